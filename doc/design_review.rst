@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below was shown by a failing
+case, and the plan was then corrected. A second review of the plan added the
+cases S1 to S4. Test runs are named as in :doc:`testplan`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - A class counter gated on "class-2 record taken" is reset for 20
+       cycles with no record moving. Its gated clock never rises, so it keeps
+       its old count. A gated valid bit that should reset to 0 repeats one
+       contact's write and record every cycle.
+     - serious
+     - A gated flop with a synchronous reset gets ``enable | reset`` as its
+       gate enable, and stage valid bits stay on the ungated clock.
+     - bench ``reset_idle``: reset with traffic stopped, then counters,
+       valids and the first record after reset
+   * - R2
+     - After reset, a contact with pulse frame 5 sees frames 0 to 4 as
+       indices 11 to 15 on an empty entry, and index 15 emits a five-sample
+       fit with intercept and slope 0.
+     - serious
+     - An entry is opened only by index 0. Another index on an empty entry
+       is dropped without a write and counted, and index 15 emits only from
+       an open fit.
+     - bench ``first_field``: no record before index 0, ``DROPPED`` against
+       the model
+   * - R3
+     - At 1,024 contacts a lane, contact 600 maps to table word 300, past
+       the 256-word macro, and 16 state macros in one row are 198 um wide in
+       a 104 um lane.
+     - serious
+     - ``max(1, CONTACTS_PER_LANE / 512)`` tables a slot. The RTL accepts
+       256 to 1,024, and the floorplan is drawn for the value chosen, 512.
+     - run ``runs/`` elaboration and synthesis of the partitions at 256 and
+       1,024
+   * - R4
+     - A 32-bit write of contact 6's entry rewrites all of word 3, since the
+       table has no write mask, and destroys contact 7's entry. The single
+       port is read on every beat, so the write has no cycle.
+     - serious
+     - A table write is a read-modify-write that holds the beat at the
+       table read for two cycles, a read for one. The order is fixed at the
+       table read.
+     - bench ``registers``: both entries of one word written and read while
+       samples stream
+   * - R5
+     - In an aligned field lane 0 issues an index-15 sample every cycle and
+       the merger takes one record in four. About 21 records are inside the
+       fixed-latency pipeline when the registered ready falls, with room for
+       two.
+     - serious
+     - Eight-entry result FIFO in each lane. An index-15 sample issues only
+       against a free credit, so every stall is taken at issue.
+     - bench ``backpressure``: ``result_ready`` low for long stretches, an
+       aligned field, every record once
+   * - R6
+     - With ``rclk`` and ``wclk`` free-running, each register file draws
+       5.85 mW against a budget of 2.5 mW, and the die's macros about
+       200 mW.
+     - serious
+     - Each bank's ``rclk`` is gated on its read enable and ``wclk`` on its
+       write enable. Each table clock is gated on its chip enable.
+     - power and IR runs at each level, macro power read from the report
+       (not run yet)
+   * - R7
+     - The top's registers sit near the clock root on a local tree (about
+       100 ps), while partition flops arrive near 420 ps, a skew of about
+       300 ps against the limit of 100 ps.
+     - serious
+     - A sixth H-tree branch, delay-matched to the taps, feeds the top's own
+       registers.
+     - skew script across the hierarchy and flat hold timing (not run yet)
+   * - R8
+     - With a prior of 64 and 16-bit operands, the final ``P22`` of a
+       16-frame fit is 1.5 LSB. The slope's gain is then wrong by about two
+       thirds, and for a contact 256 times brighter ``P22`` rounds to zero.
+     - serious
+     - ``P`` keeps a shared exponent in the state, and operands are
+       normalized after the read and before the write. The model states the
+       error bound at the dimmest and brightest signal.
+     - ``model/lane_error.py`` at both extremes, and the bench vectors
+       drawn from the model
+   * - R9
+     - Read as SDC delays, 25% on each side lets each partition spend 706
+       ps, and the flat path needs 1,412 ps in 941.
+     - minor
+     - The budgets are the share spent inside each partition, so the SDC
+       delays are 75% between partitions and 65% towards the top.
+     - flat timing across the levels (not run yet)
+   * - R10
+     - With every contact pulsed in one frame, all fits end in that frame
+       and the field takes 9,728 cycles.
+     - minor
+     - The throughput target applies to interleaved pulse frames. The
+       aligned case is measured as its own figure.
+     - bench ``workload``: ``field_cycles`` and ``aligned_field_cycles``
+   * - R11
+     - The denominator is ``1/w + s``, but the slot sends ``w`` and the only
+       reciprocal is of that sum.
+     - minor
+     - The slot sends the variance ``v = 1/w``, from an exp2 table on its
+       ``log2`` value.
+     - model and bench vectors
+   * - R12
+     - Intensity 100 on a baseline of 120 gives a signal of -20, whose
+       ``log2`` is undefined.
+     - minor
+     - The signal is clamped to one count and the sample is marked
+       ``noweight``. A fit whose every sample is clamped reports the prior
+       with ``count`` 0.
+     - bench ``clamp``
+   * - S1
+     - One 16-frame field after reset, with pulse frames spread, gives
+       records only for the 128 contacts with pulse frame 0. If the next
+       field images other contacts, its first frames close the old fits and
+       mixed records leave without an error.
+     - serious
+     - Partly fixed. Software clears the fits (lane ``CONTROL``) when the
+       imaged contacts change, so no record mixes two contacts. Fits stay on
+       pulse periods, because closing every fit at the field's end needs
+       about 12 more macros to hold the records (see the specification,
+       "Fits and fields"). The lost first field remains.
+     - bench ``first_field``: records of the first field and after a clear
+   * - S2
+     - A contact pulsed at raster time 200 and imaged at raster time 100
+       gets index 0 in its pulse frame, so a sample taken before the pulse
+       starts the new fit.
+     - serious
+     - Time and index come from one 12-bit difference of
+       ``{frame, raster}`` and ``{pulse_frame, pulse_time}``.
+     - bench ``phase``
+   * - S3
+     - A clamped sample still carries the largest finite variance, so nine
+       clamped samples move the slope of a fast decay by 15%, and a clamped
+       sample at index 0 sets the intercept to 0.
+     - serious
+     - Each slot carries a ``noweight`` flag. The lane then forces the gain
+       to zero, keeps the coefficients and covariance (the prior at index 0)
+       and counts the sample.
+     - bench ``clamp``
+   * - S4
+     - Under back-pressure, beats accepted before a table write but still
+       waiting ahead of the table read see the new entry, while the plan
+       promised the old one.
+     - minor
+     - The order is defined at the table read. ``STATUS`` and
+       ``COND_STATUS`` bit 0 tell software that no beat is waiting there.
+     - bench ``registers``: table write under back-pressure
+
+A register request caught by the core reset is served after the reset (see
+:doc:`interface`, "Requests that meet"). It is covered by the bench's reset
+runs.
