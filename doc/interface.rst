@@ -310,6 +310,8 @@ Register map
      - ``TABLE``
      - RW
      - Contact table entry. Bits 11:10 give the slot, bits 9:0 the contact.
+       Contact bits above ``log2(CONTACTS_PER_LANE)`` are ignored, as in
+       the slot format.
    * - ``0x2000`` to ``0x23FF``
      - lane registers
      - see below
@@ -501,6 +503,8 @@ outstanding. ``cfg_addr`` carries the full register address.
 The slot fields are those of the conditioner's output: ``index`` is the
 window index, ``time`` the 12-bit time ``d``, ``logval`` the signed
 ``log2(signal / current)`` with 10 fraction bits, ``var`` the sample's
-variance in the variance format, and ``noweight`` marks a clamped sample. The variance format is the one of the
+variance in the variance format, and ``noweight`` marks a clamped sample, which carries ``var`` ``0x0FF`` and
+the ``logval`` of a one-count signal. ``contact`` is the slot's 10-bit
+contact field unchanged. The variance format is the one of the
 ``quality`` field: ``var[12:8]`` is the exponent ``E`` and ``var[7:0]`` the
 mantissa ``M`` of ``(1 + M/256) * 2^(1-E)``.
