@@ -41,7 +41,8 @@ The core logic enters reset at most 4 cycles of ``clk`` after ``rst_n``
 falls, and leaves it at most 4 cycles after ``rst_n`` rises. While the core is
 in reset, ``sample_ready`` and ``result_valid`` are low and no register
 request is served. After the reset the lanes run their initialization sweep,
-which takes at most ``CONTACTS_PER_LANE / 4 + 8`` cycles (136), and
+which takes at most 136 cycles at every lane size because all banks are
+written at once, and
 ``sample_ready`` stays low until every lane has finished. Register requests
 are served during the sweep.
 
@@ -138,7 +139,8 @@ gives exactly one record.
      - Description
    * - 9:0
      - ``contact``
-     - Contact number within the lane.
+     - Contact number within the lane. Bits above
+       ``log2(CONTACTS_PER_LANE)`` read 0.
    * - 11:10
      - ``lane``
      - Lane, equal to the slot that carried the contact.
@@ -154,7 +156,9 @@ gives exactly one record.
        bits.
    * - 50:46
      - ``count``
-     - Number of weighted samples in the fit, 0 to 16.
+     - Number of weighted samples in the fit, 0 to 16 in a normal field.
+       A contact sent more than 16 times in one pulse period saturates at
+       30.
    * - 63:51
      - ``quality``
      - Variance of the slope estimate in the variance format: exponent
@@ -392,9 +396,15 @@ A repeat of an in-flight contact
   See `Fits`_. The repeat waits at the lane's issue stage until the earlier
   update has been written back, and the lane's later samples wait behind it.
 
+A counter cleared while it counts
+  When a write that clears a counter and an event that it counts fall in
+  the same cycle, the counter reads 1 afterwards.
+
 Lane initialization sweep
   After reset and after a ``CONTROL`` write, the lane writes every state
-  entry empty. Its ``slot_ready`` is low during the sweep, so the stream
+  entry empty. Samples that had already issued when ``CONTROL`` was written
+  finish and still produce their records and counts, but their state
+  writes give way to the sweep, so the cleared entries stay empty. Its ``slot_ready`` is low during the sweep, so the stream
   stops at the conditioner. A sample waiting in the lane's input buffer is
   applied after the sweep. Register reads of the lane are served during the
   sweep.

@@ -1,0 +1,356 @@
+Fit lane
+========
+
+Each lane keeps a weighted two-parameter recursive least-squares fit for every
+one of its ``CONTACTS_PER_LANE`` contacts and updates it with one sample per
+cycle. A sample reads its contact's 128-bit state from the state memory, runs
+through a fixed-latency update pipeline, and is written back 21 cycles after
+the read. The sample with window index 15 also produces a ``fit_data``
+record. The bit-accurate reference is ``model/lane.py``, and the RTL matches it
+bit for bit.
+
+Update
+------
+
+The regressor is ``phi = [1, tau]``, where ``tau`` is the time since the fit's
+first sample in units of four frames::
+
+    tau = ((d - origin) mod 4096) / 1024
+
+Here ``d`` is the slot's 12-bit time and ``origin`` is the low byte of ``d``
+of the index-0 sample, kept in the state. The fit is referred to its own first
+sample so that the covariance after that sample has no off-diagonal term,
+which a 16-bit mantissa could not hold. The intercept is moved back to the
+pulse when the record is formed.
+
+For variance ``v``, coefficients ``theta = [a, c]``, covariance ``P`` and its
+determinant ``det``, one update is::
+
+    u = P phi        s = phi' u        g = 1 / (v + s)
+    e = y - a - c tau
+    a += g u1 e      c += g u2 e
+    P := g (v P + det [tau^2, -tau; -tau, 1])
+    det := g v det
+
+For two parameters the covariance line equals ``P - g u u'``, because
+``s P - u u'`` is ``det`` times the outer product of ``[tau, -1]``. Since
+``tau`` is never negative, ``P12`` is never positive, and every term of the
+line is non-negative, so there is no cancellation. The plain form
+``P - g u u'`` subtracts nearly equal terms after the first sample, when the
+prior is large, and 16-bit mantissas then lose the covariance.
+
+A clamped sample (``noweight``) skips the update. At index 0 the state is set
+to the prior before the update.
+
+Formats
+-------
+
+Every multiplier operand is at most 16 bits. Values with a wide range are
+carried as a 16-bit mantissa and an exponent, and the three covariance
+entries share one exponent.
+
+.. list-table:: State entry (128 bits, bits 63:0 in the low macro of the bank)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 4:0
+     - ``fill``
+     - 0 for an empty entry, otherwise the weighted sample count plus one
+       (count saturates at 30)
+   * - 12:5
+     - ``origin``
+     - low byte of ``d`` of the index-0 sample
+   * - 31:13
+     - ``a``
+     - intercept at the origin, signed, 13 fraction bits, saturating
+   * - 51:32
+     - ``c``
+     - slope per four frames, signed, 13 fraction bits, saturating
+   * - 67:52, 83:68, 99:84
+     - ``P11``, ``Q12``, ``P22``
+     - unsigned mantissas, ``Q12 = -P12``
+   * - 105:100
+     - ``eP``
+     - ``P = mantissa * 2^(eP - 58)``
+   * - 120:106
+     - ``det``
+     - mantissa bits 14:0, the leading one implicit
+   * - 127:121
+     - ``eD``
+     - ``det = mantissa * 2^(eD - 102)``, and ``eD = 0`` means zero
+
+The prior is ``a = c = 0``, ``P = 2^20 I`` (mantissas ``0x8000``, ``eP``
+63) and ``det = 2^40`` (``eD`` 127). The sweep writes all zeros, which is an
+empty entry.
+
+The slot fields enter as ``y = logval / 1024`` and
+``v = (256 + M) * 2^(-7 - E)``. The prediction error ``e`` is formed exactly
+at 23 fraction bits and normalized. The denominator sum ``s = u1 + u2 tau``
+is formed exactly from the wide ``u`` and normalized from 41 bits.
+
+Every narrowing to a 16-bit mantissa truncates. A coefficient step
+``g u e`` is truncated in magnitude and then added with its sign, and ``a``
+and ``c`` saturate. The record rounds half up:
+
+.. list-table:: Record fields from the state
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``intercept``
+     - ``(a * 2^10 - c * origin + 2^12) >> 13``, saturated to 16 bits
+   * - ``slope``
+     - ``(c + 8) >> 4``, saturated to 16 bits
+   * - ``count``
+     - weighted samples of the fit
+   * - ``quality``
+     - ``P22 / 16`` (the slope variance per frame squared) in the variance
+       format, mantissa truncated; at or above 4 it reads ``E = 0, M = 255``,
+       below ``2^-30`` it reads ``E = 31, M = 0``
+
+A fit whose every sample was clamped reports intercept 0, slope 0, count 0 and
+the prior's quality, ``E = 0, M = 255``.
+
+Reciprocal
+----------
+
+The denominator ``v + s`` is normalized to a mantissa ``D`` in
+``[2^15, 2^16)``. Bits 14:8 of ``D`` select a seed from a 128-entry table,
+``x0 = round(2^24 / (257 + 2i))``, the reciprocal at the middle of each
+interval. One Newton step follows: ``r`` is bits 31:16 of the complement of
+``D * x0`` (``2 - D x0``, one unit in the last place low), and the gain is
+the top of ``x0 * r``. For every ``D`` the relative error of the gain is
+below ``2.1 * 2^-15``. Only ``D = 0xFFFF`` gives a product below ``2^30``,
+and its gain is held at ``0x8000`` to keep the mantissa normalized. The table
+is built by a constant function in ``cda_lane_reciprocal``.
+
+Pipeline
+--------
+
+A sample issues in cycle 0 and its state is written at the end of cycle 21,
+so read to write is 21 cycles. The update never stalls after issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - hazard and credit check, read address and read enable to the bank
+   * - 1
+     - macro read, bank multiplexer
+   * - 2
+     - entry decode, prior at index 0, elapsed time, drop decision
+   * - 3 to 4
+     - first products (``Q12 tau``, ``P22 tau``, ``c tau``, ``v P``,
+       ``v det``, ``det tau``), sample minus intercept
+   * - 5
+     - ``u1``, ``u2``, error sum, variance block
+   * - 6
+     - normalize ``u``, error magnitude, start ``|u2| tau`` and ``det tau^2``
+   * - 7
+     - normalize the error, sum ``det tau^2``
+   * - 8
+     - ``s`` exact, scale the determinant block and compare it with the
+       variance block, start the error products
+   * - 9
+     - normalize ``s``, covariance sums
+   * - 10
+     - compare the exponents of ``s`` and ``v``, normalize the sums
+   * - 11
+     - denominator ``v + s``
+   * - 12
+     - seed lookup
+   * - 13 to 14
+     - ``D x0``
+   * - 15 to 16
+     - ``x0 (2 - D x0)``
+   * - 17 to 18
+     - gain products for ``a``, ``c``, ``P`` and ``det``
+   * - 19
+     - scale the coefficient steps, pack ``P`` and ``det``
+   * - 20
+     - coefficient update with saturation, entry assembly
+   * - 21
+     - state write
+   * - 22 to 23
+     - ``c * origin``, rounding, quality, push to the result buffer
+
+Every 16x16 multiply takes two cycles: partial products reduced to two rows
+in the first, the final add in the second.
+
+Issue, hazards and credits
+--------------------------
+
+Every stall is taken at issue. The head of the input buffer issues unless one
+of these holds:
+
+* the initialization sweep is running;
+* a valid sample in cycles 1 to 21 has the same contact (the hazard table is
+  the contact register of each of those 21 stages);
+* the head has index 15 and no result credit is free.
+
+A repeat therefore issues one cycle after the earlier sample's write, at the
+earliest 22 cycles after it, and a read and a write never meet on one address
+in one cycle. Later samples wait behind a stalled head, so every sample is
+applied in arrival order.
+
+Eight credits match the eight-entry result buffer. An index-15 sample takes a
+credit at issue. The credit comes back when its record leaves the buffer for
+``fit_data``, or in cycle 2 when the entry turns out to be empty and the
+sample is dropped.
+
+Ports
+-----
+
+The input register and a five-entry input buffer receive ``slot_*``.
+``slot_ready`` is driven from a flop and is high when the buffer, after this
+cycle's push and pop, has room for the beat on the wire and three more. That
+is enough for the two beats that a sender may still start after ``ready``
+falls, and keeps one sample per cycle with ``ready`` registered on both
+sides.
+
+``fit_ready`` is registered, and a record moves from the result buffer to
+the ``fit_valid`` and ``fit_data`` flops only while that copy is high.
+
+Initialization sweep
+--------------------
+
+After reset and after a ``CONTROL`` write the lane writes every entry empty,
+all banks at once, one row per cycle, which takes 128 cycles at every lane
+size. ``slot_ready`` is low and nothing issues meanwhile. After reset,
+``slot_ready`` rises 130 cycles after ``rst_n`` rises. Samples already issued
+when a ``CONTROL`` write arrives finish their update, count in ``DROPPED`` and
+``FITS`` and produce their records, but their state writes give way to the
+sweep, so they count as applied before the clear. Samples still in the input
+buffer are applied after the sweep.
+
+Registers
+---------
+
+A ``cfg`` request is registered, and ``cfg_ack`` and ``cfg_rdata`` follow two
+cycles after ``cfg_req``. ``DROPPED`` counts in cycle 2 and ``FITS`` when a
+record enters the result buffer. A write that clears a counter in the cycle of
+a new event leaves the counter at 1.
+
+Error bound
+-----------
+
+The fixed-point fit is compared with a double-precision weighted
+least-squares fit of the same slot fields (numpy) over 16 samples, at a
+signal of 4 counts and of 65,000 counts with decay rates from 0 to 2 ``log2``
+per frame. Counts are drawn from a Poisson distribution, and the slot fields
+are formed as the conditioner would form them. Fits with fewer than three
+weighted samples are left out, because a line through them is not
+determined. Run::
+
+    python3 model/lane_error.py
+
+.. list-table:: Largest error against double precision (seed 1, 200 fits per row)
+   :header-rows: 1
+
+   * - Signal
+     - Rate
+     - Fits
+     - Intercept (LSB)
+     - Slope (LSB)
+     - Quality (relative)
+   * - 4 counts
+     - 0
+     - 200
+     - 1.044
+     - 0.656
+     - 0.0039
+   * - 4 counts
+     - 0.25
+     - 200
+     - 1.171
+     - 0.663
+     - 0.0039
+   * - 4 counts
+     - 1
+     - 124
+     - 1.000
+     - 0.684
+     - 0.0038
+   * - 4 counts
+     - 2
+     - 9
+     - 0.701
+     - 0.429
+     - 0.0038
+   * - 65,000 counts
+     - 0
+     - 200
+     - 0.961
+     - 0.633
+     - 0.0029
+   * - 65,000 counts
+     - 0.25
+     - 200
+     - 1.396
+     - 0.669
+     - 0.0029
+   * - 65,000 counts
+     - 1
+     - 200
+     - 1.321
+     - 0.776
+     - 0.0042
+   * - 65,000 counts
+     - 2
+     - 200
+     - 1.152
+     - 0.989
+     - 0.0038
+
+The stated bound is 2 LSB of intercept, 1.5 LSB of slope and 1/128 of the
+quality, and the script fails (exit 1) above it. The figures include the
+half LSB of the output rounding. With ``--fixed-p-exponent`` the covariance is
+kept in plain fixed point, and the script fails with errors of tens of
+thousands of LSB.
+
+Verification
+------------
+
+``tests/lane/run.sh`` builds the lane testbench with Verilator at 512, 256
+and 1,024 contacts and runs the vectors in ``tests/cases/lane/``, which
+``python3 model/lane.py --cases tests/cases/lane`` writes from the model. Each
+case runs with ``fit_ready`` low in 20% and in 70% of cycles. The testbench
+sends only while its twice-registered copy of ``slot_ready`` is high, checks
+every record bit for bit and in order, checks that ``fit_valid`` never rises
+unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
+``FITS`` against the model, and checks that no contact issues again within
+21 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - ``fits``
+     - 48 contacts with interleaved pulse frames, then 4 contacts whose
+       samples always meet an earlier one in flight
+   * - ``aligned``
+     - 64 contacts pulsed in one frame, so index-15 samples arrive together
+       and stall on credits
+   * - ``random``
+     - random indices, times, values and variances on 6 contacts, with
+       drops, restarts, saturation, two ``CONTROL`` clears and a reset
+   * - ``banks256``, ``banks1024``
+     - fits spread over every bank at the smallest and largest lane size
+
+Implementation estimate
+-----------------------
+
+A trial synthesis (Yosys with ``read_slang``, mapped to the ASAP7 LVT SS
+libraries) gives 43,031 cells, of which 7,776 are flops and 42 are clock
+gates, plus the 8 macros, and 5,800 um2 of standard-cell area. After a trial
+global placement, ``repair_design`` and two passes of ``repair_timing`` with
+LVT cells only and ideal clocks, the worst setup slack at 941 ps is -77 ps,
+in the denominator add (cycle 11), the covariance sums (cycle 9), the
+coefficient update (cycle 20), the sum ``s`` (cycle 8) and the input buffer.
+These figures are estimates: the macro timing is typical-only, and no
+clock tree, routing or SLVT cells were used.
