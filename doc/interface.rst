@@ -46,7 +46,9 @@ written at once, and
 ``sample_ready`` stays low until every lane has finished. Register requests
 are served during the sweep.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored.
+You must apply both resets at power-up. From the third edge of ``reg_clk``
+after ``reg_rst_n`` falls until it has risen again, ``reg_ack`` is low and
+``reg_req`` is ignored.
 The core logic, the sample stream and the results are not affected.
 
 The effect of each reset on a register request in flight is given under
@@ -222,7 +224,7 @@ Classes
      - otherwise
      - slow decay, floating node
 
-The comparisons are signed. Each class has a 32-bit counter of the records
+Intercept and slope compare signed, ``count`` and ``MIN_COUNT`` unsigned. Each class has a 32-bit counter of the records
 delivered with that class, which wraps.
 
 Register port
@@ -410,16 +412,18 @@ Lane initialization sweep
   sweep.
 
 A register request caught by the core reset
-  The request is served after the core leaves reset, and only then
-  acknowledged. A write that was already done before
-  the reset may be done a second time, which changes nothing, because every
-  write stores a value or clears a counter. A read returns the value after
-  reset.
+  A request that the core had not finished when the reset reached the top
+  is served after the reset, and only then acknowledged. A request that the
+  core had finished is answered with its result: a read returns the value
+  from before the reset, and a write may then be undone by the reset.
 
 A register request caught by the register-port reset
   The port drops ``reg_ack`` and forgets the request. If the core had already
-  started the access, it finishes it. After ``reg_rst_n`` rises, you start
-  again with ``reg_req`` low.
+  started the access, it finishes it but raises no acknowledge. After
+  ``reg_rst_n`` rises, you start again with ``reg_req`` low.
+
+A threshold write while records wait
+  Records already classified and waiting at the output keep their class.
 
 Partition ports
 ---------------
@@ -504,11 +508,14 @@ falls, and the receiver keeps room for them.
 ``contact``, 25:10 ``intercept``, 41:26 ``slope``, 46:42 ``count`` and 59:47
 ``quality``.
 
-The ``cfg`` bus is a single-request bus on ``clk``. The top raises
+Each lane keeps ``slot_ready`` low during its reset and its initialization
+sweep. The ``cfg`` bus is a single-request bus on ``clk``. The top raises
 ``cfg_req`` for one cycle with the other request signals valid in that
 cycle, and the partition answers with a one-cycle ``cfg_ack`` and
-``cfg_rdata`` some cycles later. The top has at most one request
-outstanding. ``cfg_addr`` carries the full register address.
+``cfg_rdata`` some cycles later. Every ``cfg_req`` gets exactly one
+``cfg_ack``, also during a sweep, and a partition that is reset drops the
+request. The top has at most one request outstanding and sends none while
+the partitions are in reset. ``cfg_addr`` carries the full register address.
 
 The slot fields are those of the conditioner's output: ``index`` is the
 window index, ``time`` the 12-bit time ``d``, ``logval`` the signed

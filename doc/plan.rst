@@ -195,30 +195,28 @@ and once more at each partition's ``rst_n`` input, so it reaches the
 partitions' flops four cycles after the synchronizer first samples it low.
 
 Core reset (``rst_n``)
-  Clears every valid bit, state machine, counter and configuration register
-  of the core, the crossing's core side and the result FIFOs. The contact
-  tables are SRAM and keep their contents. When the reset ends, each lane
-  runs its initialization sweep, writing every state entry empty, and holds
-  ``slot_ready`` low until it has finished. The register port's own domain
-  is not reset, so a request caught by the core reset is served after it.
+  Clears every valid bit, FIFO pointer, state machine, counter and
+  configuration register of the core, and the core side of a register
+  transfer in progress. The contact tables are SRAM and keep their contents.
+  When the reset ends, each lane runs its initialization sweep, writing every
+  state entry empty, and holds ``slot_ready`` low until it has finished. The
+  register port's own domain is not reset, so a request caught by the core
+  reset is served after it.
 
 Register-port reset (``reg_rst_n``)
-  Clears the register port's request, acknowledge and read-data registers.
-  The core does not see it, except that the request level falls, so an
-  access already started in the core finishes there and its acknowledge is
-  dropped.
+  Clears the port's request and acknowledge. The core sees the request fall
+  and raises no acknowledge for an access already started. The core also
+  takes ``reg_rst_n`` through its own synchronizer and starts no access while
+  it is low, so that a request flop that powers up set is never served.
 
 Minimum lengths
-  ``rst_n`` must stay low for 8 cycles of ``clk``. The synchronizer needs
-  two edges to take one clean low sample, the reset then takes two more
-  registers to reach the partitions, and every flop with a reset needs one
-  edge of it. Eight cycles leave at least four reset edges at every flop.
-  ``reg_rst_n`` must stay low for 4 cycles of ``reg_clk``. Two edges give one
-  clean sample, and the remaining time (at least 20 ns) is long enough for
-  the core to see the request level fall through its synchronizer and drop
-  its acknowledge (at most 4 cycles of ``clk`` when no access is in progress,
-  and an access in progress ends within 16), so that no stale acknowledge is
-  seen after the reset.
+  ``rst_n`` must stay low for 8 cycles of ``clk`` and ``reg_rst_n`` for 4
+  cycles of ``reg_clk``. The top needs 3 of each, derived under the top's
+  resets below: two clean samples through the synchronizer, and one more
+  edge so that a partition, which enters reset one edge after the top, sends
+  nothing that the top takes after its own reset. Every flop of a partition
+  needs a single reset edge. The rest is margin for a first sample taken
+  while the pin still settles.
 
 Sizes
 -----
