@@ -1,0 +1,163 @@
+# Neuquen-CDA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export TMPDIR := /tmp
+export BUILD_DIR = $(BUILD)
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+BUILD ?= build
+RTL_DIR ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+RTL_SHARED := $(wildcard $(RTL_DIR)/cda_clock_gate.sv $(RTL_DIR)/cda_sync.sv $(RTL_DIR)/*_pkg.sv)
+RTL_cda_lane := $(sort $(wildcard $(RTL_DIR)/cda_lane*.sv $(RTL_DIR)/cda_state_ram.sv) $(RTL_SHARED))
+RTL_cda_conditioner := $(sort $(wildcard $(RTL_DIR)/cda_conditioner*.sv $(RTL_DIR)/cda_table_ram.sv) $(RTL_SHARED))
+RTL_cda_top := $(RTL_FILES)
+SCRIPTS := flow/scripts
+SDC_DIR := flow/sdc
+STAMP := $(SCRIPTS)/stamp.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads 4
+YOSYS := yosys
+
+LEVELS := cda_lane cda_conditioner cda_top
+PARTITIONS := cda_lane cda_conditioner
+
+# Cell libraries at the slow corner
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+corner_libs = $(call lib_set,LVT,$(1)) $(call lib_set,SLVT,$(1)) $(call lib_set,RVT,$(1))
+export SYNTH_LIBS := $(call lib_set,LVT,SS)
+export DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export CORNER := slow
+export CORNER_LIBS := $(call corner_libs,SS)
+export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Synthesis settings
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF := 3.898
+export CLOCK_PERIOD_PS := 941
+export TIEHI := TIEHIx1_ASAP7_75t_L H
+export TIELO := TIELOx1_ASAP7_75t_L L
+export MIN_BUF := BUFx2_ASAP7_75t_L A Y
+SYNTH_SETTINGS = $(SYNTH_LIBS) $(DFF_LIB) $(MACRO_LIBS) $(DONT_USE_CELLS) $(ABC_SCRIPT) \
+                 $(ABC_DRIVER) $(ABC_LOAD_FF) $(CLOCK_PERIOD_PS) $(TIEHI) $(TIELO) $(MIN_BUF)
+ORFS_SETTINGS = $(CORNER_LIBS) $(MACRO_LIBS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+
+COMMON_TCL := $(SCRIPTS)/setup.tcl
+
+RUN := $(SCRIPTS)/run_stage.sh
+
+.PHONY: all place lane-place conditioner-place top-place lane-gpl conditioner-gpl top-gpl \
+        abstracts check-floorplan check-floorplan-bad FORCE
+all: place
+place: lane-place conditioner-place top-place
+
+# One set of stage rules for each level
+define level_rules
+$(BUILD)/$(1)/.synth.stamp: FORCE
+	@$(STAMP) $$@ '$(SYNTH_SETTINGS) $(2)' $(SCRIPTS)/synth.tcl $(RTL_$(1))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/.synth.stamp
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(2)" \
+	  $(RUN) $(BUILD)/$(1) 1_synth $$@ $(YOSYS) -c $(SCRIPTS)/synth.tcl
+
+$(BUILD)/$(1)/.floorplan.stamp: FORCE
+	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/floorplan.tcl \
+	  $(SCRIPTS)/floorplan_$(1).tcl $(SCRIPTS)/scan_replace.tcl
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/.floorplan.stamp $(BUILD)/$(1)/1_synth.v $(3)
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 2_floorplan $$@ $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+
+$(BUILD)/$(1)/.pdn.stamp: FORCE
+	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/pdn.tcl $(SCRIPTS)/pdn_top.tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/.pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 3_pdn $$@ $(OPENROAD) $(SCRIPTS)/pdn.tcl
+
+$(BUILD)/$(1)/.gpl.stamp: FORCE
+	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/global_place.tcl \
+	  $(SCRIPTS)/scan_stitch.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/4_1_gpl.odb: $(BUILD)/$(1)/.gpl.stamp $(BUILD)/$(1)/3_pdn.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 4_1_gpl $$@ $(OPENROAD) $(SCRIPTS)/global_place.tcl
+
+$(BUILD)/$(1)/.place.stamp: FORCE
+	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/place.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/.place.stamp $(BUILD)/$(1)/4_1_gpl.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 4_place $$@ $(OPENROAD) $(SCRIPTS)/place.tcl
+endef
+
+$(eval $(call level_rules,cda_lane,,$(BUILD)/cda_conditioner/1_synth.v))
+$(eval $(call level_rules,cda_conditioner,,$(BUILD)/cda_lane/2_floorplan.odb))
+$(eval $(call level_rules,cda_top,$(PARTITIONS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib)))
+
+# Partition views for the top, each corner's timing model in a session of its own
+VIEWS = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib
+
+define abstract_rules
+$(BUILD)/$(1)/.abstract.stamp: FORCE
+	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/abstract.tcl $(SDC_DIR)/$(1).*sdc
+
+$(call VIEWS,$(1)) &: $(BUILD)/$(1)/.abstract.stamp $(BUILD)/$(1)/4_place.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 5_abstract_slow $(BUILD)/$(1)/$(1)_slow.lib \
+	  $(OPENROAD) $(SCRIPTS)/abstract.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER=typical CORNER_LIBS="$(call corner_libs,TT)" \
+	  $(RUN) $(BUILD)/$(1) 5_abstract_typical $(BUILD)/$(1)/$(1)_typical.lib $(OPENROAD) $(SCRIPTS)/abstract.tcl
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER=fast CORNER_LIBS="$(call corner_libs,FF)" \
+	  $(RUN) $(BUILD)/$(1) 5_abstract_fast $(BUILD)/$(1)/$(1)_fast.lib $(OPENROAD) $(SCRIPTS)/abstract.tcl
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+
+abstracts: $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
+
+lane-gpl: $(BUILD)/cda_lane/4_1_gpl.odb
+conditioner-gpl: $(BUILD)/cda_conditioner/4_1_gpl.odb
+top-gpl: $(BUILD)/cda_top/4_1_gpl.odb
+lane-place: $(BUILD)/cda_lane/4_place.odb
+conditioner-place: $(BUILD)/cda_conditioner/4_place.odb
+top-place: $(BUILD)/cda_top/4_place.odb
+
+# Floorplan and scan targets on the placed levels (CI checks the lane after global placement)
+CHECK_LEVELS ?= $(LEVELS)
+CHECK_STAGE ?= 4_place
+check-floorplan: $(foreach l,$(CHECK_LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level LEVEL_DIR=$(BUILD)/$$level DATABASE=$(BUILD)/$$level/$(CHECK_STAGE).odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl | grep "^check_floorplan"; \
+	done
+
+# The check must reject each bad lane database made from the good one
+check-floorplan-bad: $(BUILD)/cda_lane/$(CHECK_STAGE).odb
+	@rm -rf $(BUILD)/cda_lane/bad
+	@LEVEL=cda_lane LEVEL_DIR=$(BUILD)/cda_lane DATABASE=$< \
+	  $(OPENROAD) tests/cases/floorplan/make_bad.tcl | grep "^make_bad"
+	@for case in $(BUILD)/cda_lane/bad/*.odb; do \
+	  if LEVEL=cda_lane LEVEL_DIR=$(BUILD)/cda_lane DATABASE=$$case \
+	      $(OPENROAD) scripts/check_floorplan.tcl >$$case.log 2>&1; then \
+	    echo "check-floorplan-bad: $$case passed, but must fail"; exit 1; \
+	  elif ! grep -q "check_floorplan: cda_lane FAIL" $$case.log; then \
+	    echo "check-floorplan-bad: $$case did not run the check"; cat $$case.log; exit 1; \
+	  else \
+	    echo "check-floorplan-bad: $$(basename $$case) rejected: $$(grep -m1 FAIL: $$case.log)"; \
+	  fi; \
+	done
+
+FORCE:
+
+# Continuous integration: bench, lane through global placement, early sign-off, floorplan check
+.PHONY: ci
+ci:
+	scripts/ci.sh

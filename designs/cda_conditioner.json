@@ -1,0 +1,84 @@
+{
+ "top": "cda_conditioner",
+ "files": [
+  "rtl/cda_clock_gate.sv",
+  "rtl/cda_sync.sv",
+  "rtl/cda_conditioner.sv",
+  "rtl/cda_conditioner_cfg.sv",
+  "rtl/cda_conditioner_input_fifo.sv",
+  "rtl/cda_conditioner_log2.sv",
+  "rtl/cda_conditioner_slot.sv",
+  "rtl/cda_conditioner_slot_fifo.sv",
+  "rtl/cda_conditioner_table_access.sv",
+  "rtl/cda_conditioner_variance.sv",
+  "rtl/cda_table_ram.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "cda_tb",
+  "files": [
+   "rtl/cda_lane.sv",
+   "rtl/cda_lane_cfg.sv",
+   "rtl/cda_lane_delay.sv",
+   "rtl/cda_lane_input.sv",
+   "rtl/cda_lane_issue.sv",
+   "rtl/cda_lane_multiplier.sv",
+   "rtl/cda_lane_normalize.sv",
+   "rtl/cda_lane_reciprocal.sv",
+   "rtl/cda_lane_record.sv",
+   "rtl/cda_lane_result.sv",
+   "rtl/cda_lane_update.sv",
+   "rtl/cda_state_ram.sv",
+   "rtl/cda_top_class_counters.sv",
+   "rtl/cda_top_classifier.sv",
+   "rtl/cda_top_fit_fifo.sv",
+   "rtl/cda_top_merger.sv",
+   "rtl/cda_top_register_port.sv",
+   "rtl/cda_top_registers.sv",
+   "rtl/cda_top_sample_buffer.sv",
+   "rtl/cda_top.sv",
+   "tb/cda_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/bench"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_conditioner",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/conditioner.py",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "flow/sdc/cda_conditioner.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_field_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,20 @@
+# Top, scan shift mode
+set period 10000
+set reg_period 10000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+
+# Hold every flop and clock gate in shift
+set_case_analysis 1 [get_ports scan_enable]
+
+source [file join [file dirname [info script]] cda_top.sdc]
+
+# Every other port at half the period of its clock
+set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports {sample_valid sample_data* result_ready}]
+set_input_delay {*}$core -min 0 [get_ports {sample_valid sample_data* result_ready}]
+set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {sample_ready result_valid result_data*}]
+set_output_delay {*}$core -min 0 [get_ports {sample_ready result_valid result_data*}]
+set_input_delay {*}$register -max [expr {0.5 * $reg_period}] [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$register -max [expr {0.5 * $reg_period}] [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]

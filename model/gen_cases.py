@@ -1,0 +1,783 @@
+#!/usr/bin/env python3
+"""Top-level testbench cases"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.classifier import DEFAULT_THRESHOLDS, classify, record  # noqa: E402
+from model.conditioner import Conditioner  # noqa: E402
+from model.lane import Lane  # noqa: E402
+
+COMMAND = "python3 model/gen_cases.py"
+OUTPUT = os.path.join(ROOT, "tests", "cases", "bench")
+
+CONTACTS = 512
+LANES = 4
+
+# Threshold registers after the core reset: SLOPE_FAST, SLOPE_SLOW, AMP_MIN, MIN_COUNT
+RESET_THRESHOLDS = (0xF000, 0xFE00, 0xEC00, 8)
+
+# Phase flags, as tb/cda_tb.sv reads them
+CORE_RESET = 1
+CLEAR_FITS = 2
+SET_THRESHOLDS = 4
+PREFIX_ONLY = 8
+KEEP_COUNTERS = 16
+
+# Layout of info.hex
+HEADER_WORDS = 8
+PHASE_WORDS = 32
+MAX_PHASES = 8
+
+# Array sizes in the testbench
+MAX_BEATS = 24576
+MAX_TABLE = 4608
+MAX_RECORDS = 4096
+MAX_OPS = 1024
+MAX_ALTERNATES = 256
+
+OP_WRITE = 1
+OP_READ = 2
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def model_thresholds(values):
+    """Turn the four register values into the classifier's thresholds."""
+    slope_fast, slope_slow, amp_min, min_count = values
+    fields = {
+        "slope_fast": signed16(slope_fast),
+        "slope_slow": signed16(slope_slow),
+        "amp_min": signed16(amp_min),
+        "min_count": min_count & 0x1F,
+    }
+    if isinstance(DEFAULT_THRESHOLDS, dict):
+        converted = dict(DEFAULT_THRESHOLDS)
+        for key in DEFAULT_THRESHOLDS:
+            converted[key] = fields[key.lower()]
+        return converted
+    return type(DEFAULT_THRESHOLDS)(fields[name] for name in ("slope_fast", "slope_slow", "amp_min", "min_count"))
+
+
+def table_address(slot, contact):
+    return 0x1000 | (slot << 10) | contact
+
+
+def entry_value(baseline, pulse_frame, pulse_time, spare=0):
+    return (spare << 28) | (pulse_time << 20) | (pulse_frame << 16) | baseline
+
+
+def slot_word(contact, frame, raster, current, intensity):
+    return (intensity << 32) | (current << 22) | (raster << 14) | ((frame & 15) << 10) | contact
+
+
+def window_time(frame, raster, pulse_frame, pulse_time):
+    return ((((frame & 15) << 8) | raster) - ((pulse_frame << 8) | pulse_time)) & 0xFFF
+
+
+class Contact:
+    """Table entry and decay of one contact"""
+
+    def __init__(self, number, raster, pulse_frame, pulse_time, baseline, amplitude, rate, current,
+                 spare=0, jitter=4):
+        self.number = number
+        self.raster = raster
+        self.pulse_frame = pulse_frame
+        self.pulse_time = pulse_time
+        self.baseline = baseline
+        self.amplitude = amplitude
+        self.rate = rate
+        self.current = current
+        self.spare = spare
+        self.jitter = jitter
+        self.shape = None
+        self.alias_frames = ()
+
+    def entry(self):
+        return entry_value(self.baseline, self.pulse_frame, self.pulse_time, self.spare)
+
+    def sample(self, rng, frame):
+        time = window_time(frame, self.raster, self.pulse_frame, self.pulse_time)
+        current = self.current
+        if self.jitter:
+            current = min(1023, max(1, current + rng.randint(-self.jitter, self.jitter)))
+        if self.shape is not None:
+            intensity = self.shape(rng, time >> 8, time)
+        else:
+            signal = self.amplitude * (max(current, 1) / max(self.current, 1)) * 2.0 ** (-self.rate * time / 256)
+            noise = rng.gauss(0.0, 0.5 * math.sqrt(signal + 4.0))
+            intensity = round(self.baseline + signal + noise)
+        intensity = min(65535, max(0, intensity))
+
+        # Set the contact bit above the lane's range, which the design ignores
+        number = self.number | (CONTACTS if (frame & 15) in self.alias_frames else 0)
+        return slot_word(number, frame, self.raster, current, intensity)
+
+
+def random_contact(rng, number, raster, pulse_frame, pulse_time, kind=None):
+    """Draw a contact of one of the four kinds that the classes tell apart."""
+    if kind is None:
+        kind = rng.choices(["floating", "resistive", "connected", "dim"], weights=[25, 40, 20, 15])[0]
+    baseline = rng.randrange(100, 3000)
+    current = rng.randrange(200, 1000)
+    if kind == "floating":
+        rate = rng.uniform(-0.05, 0.2)
+        amplitude = rng.uniform(800, 40000)
+    elif kind == "resistive":
+        rate = rng.uniform(0.3, 1.8)
+        amplitude = rng.uniform(2000, 50000)
+    elif kind == "connected":
+        rate = rng.uniform(2.05, 2.2)
+        amplitude = rng.uniform(40000, 60000)
+        baseline = rng.randrange(100, 1500)
+    else:
+        rate = rng.uniform(0.0, 1.0)
+        amplitude = rng.uniform(2, 12)
+    return Contact(number, raster, pulse_frame, pulse_time, baseline, amplitude, rate, current,
+                   spare=rng.randrange(16))
+
+
+class Run:
+    """One testbench run: its table writes, beats, register accesses and expected records"""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.conditioner = Conditioner(CONTACTS)
+        self.lanes = [Lane(CONTACTS) for _ in range(LANES)]
+        self.thresholds = RESET_THRESHOLDS
+        self.entries = {}
+        self.table = []
+        self.beats = []
+        self.ops = []
+        self.pending = []
+        self.records = [[] for _ in range(LANES)]
+        self.alternates = []
+        self.phases = []
+        self.phase = None
+
+    # Phases
+
+    def begin(self, flags=0, thresholds=None):
+        if self.phase is not None:
+            raise RuntimeError("phase already open")
+        if flags & CORE_RESET:
+            for lane in self.lanes:
+                lane.reset()
+            self.thresholds = RESET_THRESHOLDS
+        if flags & CLEAR_FITS:
+            for lane in self.lanes:
+                lane.clear()
+        if flags & SET_THRESHOLDS:
+            self.thresholds = tuple(thresholds)
+        self.phase = {
+            "flags": flags,
+            "table_start": len(self.table),
+            "beat_start": None,
+            "beat_count": 0,
+            "ops_start": len(self.ops),
+            "record_start": [len(records) for records in self.records],
+            "dropped": [lane.dropped for lane in self.lanes],
+            "fits": [lane.fits for lane in self.lanes],
+            "thresholds": self.thresholds,
+            "classes": [0, 0, 0, 0],
+            "streamed": set(),
+        }
+
+    def end(self):
+        phase = self.phase
+        phase["table_count"] = phase.get("table_count", len(self.table) - phase["table_start"])
+        phase["ops_count"] = len(self.ops) - phase["ops_start"]
+        phase["record_count"] = [len(self.records[lane]) - phase["record_start"][lane] for lane in range(LANES)]
+        phase["dropped"] = [self.lanes[lane].dropped - phase["dropped"][lane] for lane in range(LANES)]
+        phase["fits"] = [self.lanes[lane].fits - phase["fits"][lane] for lane in range(LANES)]
+        if phase["beat_start"] is None:
+            phase["beat_start"] = len(self.beats)
+
+        # Apply register writes that ran beside the stream
+        for slot, contact, value in self.pending:
+            self.conditioner.write_entry(slot, contact, value)
+        self.pending = []
+        self.phases.append(phase)
+        self.phase = None
+
+    # Table and register port
+
+    def write_entry(self, slot, contact, value):
+        if self.phase is None or self.phase["beat_start"] is not None:
+            raise RuntimeError("table writes belong at the start of a phase")
+        self.table.append((table_address(slot, contact), value))
+        self.conditioner.write_entry(slot, contact, value)
+        self.entries[(slot, contact)] = value
+
+    def op_write_entry(self, slot, contact, value):
+        """A table write beside the stream, which must not change what the stream sees."""
+        old = self.entries.get((slot, contact), 0)
+        if (slot, contact) in self.phase["streamed"] and (old ^ value) & 0x0FFFFFFF:
+            raise RuntimeError(f"{self.name}: write of streamed contact {contact} changes a used field")
+        self.ops.append((OP_WRITE, table_address(slot, contact), value, 0))
+        self.entries[(slot, contact)] = value
+        self.pending.append((slot, contact, value))
+
+    def op_read(self, address, expected):
+        self.ops.append((OP_READ, address, 0, expected))
+
+    def op_read_entry(self, slot, contact):
+        self.op_read(table_address(slot, contact), self.entries.get((slot, contact), 0))
+
+    # Stream
+
+    def _apply(self, beat):
+        outputs = self.conditioner.process_beat(beat)
+        for lane in range(LANES):
+            self.phase["streamed"].add((lane, outputs[lane]["contact"] & (CONTACTS - 1)))
+            fit = self.lanes[lane].step(**outputs[lane])
+            if fit is not None:
+                category = classify(fit, model_thresholds(self.thresholds))
+                self.records[lane].append(record(fit, lane, category))
+                self.phase["classes"][category] += 1
+
+    def send(self, beat):
+        phase = self.phase
+        if phase["beat_start"] is None:
+            phase["beat_start"] = len(self.beats)
+            phase["table_count"] = len(self.table) - phase["table_start"]
+        if phase["beat_start"] + phase["beat_count"] != len(self.beats):
+            raise RuntimeError("beats of a phase must be contiguous")
+        self.beats.append(beat)
+        phase["beat_count"] += 1
+        self._apply(beat)
+
+    def replay(self, start, count):
+        """Send beats that an earlier phase already holds."""
+        phase = self.phase
+        if phase["beat_start"] is not None:
+            raise RuntimeError("replay starts a phase's stream")
+        phase["beat_start"] = start
+        phase["beat_count"] = count
+        phase["table_count"] = len(self.table) - phase["table_start"]
+        for beat in self.beats[start:start + count]:
+            self._apply(beat)
+
+    # Files
+
+    def write(self, directory):
+        path = os.path.join(directory, self.name)
+        os.makedirs(path, exist_ok=True)
+        for old in os.listdir(path):
+            if old.endswith(".hex"):
+                os.remove(os.path.join(path, old))
+        if len(self.phases) > MAX_PHASES or len(self.beats) > MAX_BEATS or len(self.table) > MAX_TABLE:
+            raise RuntimeError(f"{self.name}: too large for the testbench")
+        if len(self.ops) > MAX_OPS or len(self.alternates) > MAX_ALTERNATES:
+            raise RuntimeError(f"{self.name}: too many accesses or alternates")
+        if max(len(records) for records in self.records) > MAX_RECORDS:
+            raise RuntimeError(f"{self.name}: too many records in a lane")
+
+        info = [len(self.phases), len(self.beats), len(self.table), len(self.ops), len(self.alternates), 0, 0, 0]
+        for phase in self.phases:
+            words = [phase["flags"], phase["table_start"], phase["table_count"], phase["beat_start"],
+                     phase["beat_count"], phase["ops_start"], phase["ops_count"]]
+            words += phase["record_start"] + phase["record_count"] + phase["dropped"] + phase["fits"]
+            words += list(phase["thresholds"]) + phase["classes"]
+            words += [0] * (PHASE_WORDS - len(words))
+            info += words
+        self._file(path, "info.hex", [f"{word:08x}" for word in info],
+                   "header: phases, beats, table writes, register accesses, alternates; then 32 words a phase")
+        self._file(path, "table.hex", [f"{address:04x}{value:08x}" for address, value in self.table],
+                   "address (16 bits), entry (32 bits)")
+        self._file(path, "beats.hex", [f"{beat:048x}" for beat in self.beats], "slot 3 to slot 0")
+        self._file(path, "ops.hex",
+                   [f"{kind:02x}00{address:04x}{value:08x}{expected:08x}"
+                    for kind, address, value, expected in self.ops],
+                   "kind (8 bits, 1 write, 2 read), 8 bits 0, address, write data, expected read data")
+        for lane in range(LANES):
+            self._file(path, f"lane{lane}.hex", [f"{word:016x}" for word in self.records[lane]],
+                       f"records of lane {lane} in order")
+        self._file(path, "alternates.hex", [f"{word:016x}" for word in self.alternates],
+                   "records of lane 0 when the table write reaches the waiting beat")
+        total = sum(len(records) for records in self.records)
+        print(f"{self.name}: {len(self.phases)} phases, {len(self.beats)} beats, {len(self.table)} table writes, "
+              f"{len(self.ops)} accesses, {total} records")
+
+    def _file(self, path, name, lines, layout):
+        if not lines:
+            return
+        with open(os.path.join(path, name), "w") as out:
+            out.write(f"// Generated by {COMMAND}, do not edit\n")
+            out.write(f"// {self.name}: {layout}\n")
+            for line in lines:
+                out.write(line + "\n")
+
+
+# Stream helpers
+
+def aligned_frame(contact, index):
+    """The frame number in which a contact's sample has the given window index."""
+    late = 1 if contact.pulse_time > contact.raster else 0
+    return (index + contact.pulse_frame + late) & 15
+
+
+def interleaved_beat(run, contacts, frame, position):
+    beat = 0
+    for lane in range(LANES):
+        beat |= contacts[lane][position].sample(run.rng, frame) << (48 * lane)
+    return beat
+
+
+def stream_frames(run, contacts, first_frame, frame_count):
+    """Image every contact once a frame, in order, with each lane's own list."""
+    size = len(contacts[0])
+    for frame in range(first_frame, first_frame + frame_count):
+        for position in range(size):
+            run.send(interleaved_beat(run, contacts, frame, position))
+
+
+def load_contacts(run, contacts):
+    for lane in range(LANES):
+        for contact in contacts[lane]:
+            run.write_entry(lane, contact.number, contact.entry())
+
+
+def closing_beats(run, contacts):
+    """One index-15 sample of every contact, highest contact number first."""
+    size = len(contacts[0])
+    for position in reversed(range(size)):
+        beat = 0
+        for lane in range(LANES):
+            contact = contacts[lane][position]
+            frame = (contact.pulse_frame + 15) & 15
+            saved = contact.raster
+            contact.raster = contact.pulse_time
+            beat |= contact.sample(run.rng, frame) << (48 * lane)
+            contact.raster = saved
+        run.send(beat)
+
+
+def spread_contacts(rng, numbers, kinds=None, late_every=0):
+    """Contacts with pulse frames spread over the field and rasters spread over the frame."""
+    lanes = []
+    for lane in range(LANES):
+        contacts = []
+        for position, number in enumerate(numbers):
+            raster = (position * 256) // len(numbers)
+            pulse_frame = position % 16
+            pulse_time = max(0, raster - rng.randrange(4))
+            if late_every and position % late_every == late_every - 1:
+                pulse_time = min(255, raster + 1 + rng.randrange(60))
+            kind = kinds(rng, lane, position) if kinds else None
+            contacts.append(random_contact(rng, number, raster, pulse_frame, pulse_time, kind))
+        lanes.append(contacts)
+    return lanes
+
+
+# Runs
+
+def build_workload():
+    run = Run("workload", 1)
+    rng = run.rng
+
+    # Interleaved pulse frames over a full field
+    contacts = []
+    for lane in range(LANES):
+        lane_contacts = []
+        for number in range(CONTACTS):
+            raster = number >> 1
+            pulse_time = max(0, raster - number % 5)
+            if number % 13 == 7:
+                pulse_time = min(255, raster + 1 + number % 40)
+            lane_contacts.append(random_contact(rng, number, raster, number % 16, pulse_time))
+        contacts.append(lane_contacts)
+    run.begin()
+    load_contacts(run, contacts)
+    stream_frames(run, contacts, 0, 32)
+    run.end()
+
+    # Aligned field: each contact's frame number is offset by its pulse frame, so that every contact has the
+    # same window index in each beat and all fits close in the last frame, without rewriting the tables
+    run.begin(CLEAR_FITS)
+    for index in range(16):
+        for position in range(CONTACTS):
+            beat = 0
+            for lane in range(LANES):
+                contact = contacts[lane][position]
+                beat |= contact.sample(rng, aligned_frame(contact, index)) << (48 * lane)
+            run.send(beat)
+    run.end()
+    return run
+
+
+def build_hazard():
+    run = Run("hazard", 2)
+    rng = run.rng
+    beat_count = 23 * 16 * 2
+
+    # Lane 0 sends one contact back to back for three fits, then three in turn; the others 4, 11 and 23 in turn
+    sizes = [4, 4, 11, 23]
+    contacts = []
+    for lane, size in enumerate(sizes):
+        numbers = [(37 * position + 101 * lane) % CONTACTS for position in range(size)]
+        lane_contacts = []
+        for position, number in enumerate(numbers):
+            raster = (position * 256) // size + 3
+            lane_contacts.append(random_contact(rng, number, raster, (5 * position + lane) % 16, raster - 3))
+        contacts.append(lane_contacts)
+
+    def choice(lane, index):
+        if lane == 0:
+            return 0 if index < 48 else 1 + (index - 48) % 3
+        return index % sizes[lane]
+
+    run.begin()
+    load_contacts(run, contacts)
+    sent = [[0] * size for size in sizes]
+    for index in range(beat_count):
+        beat = 0
+        for lane in range(LANES):
+            position = choice(lane, index)
+            beat |= contacts[lane][position].sample(rng, sent[lane][position]) << (48 * lane)
+            sent[lane][position] += 1
+        run.send(beat)
+    run.end()
+    return run
+
+
+def build_backpressure():
+    run = Run("backpressure", 3)
+    rng = run.rng
+
+    # Every contact pulsed in frame 0
+    numbers = list(range(0, CONTACTS, 8))
+    contacts = []
+    for lane in range(LANES):
+        lane_contacts = []
+        for position, number in enumerate(numbers):
+            raster = (position * 256) // len(numbers)
+            lane_contacts.append(random_contact(rng, number, raster, 0, 0))
+        contacts.append(lane_contacts)
+    run.begin()
+    load_contacts(run, contacts)
+    stream_frames(run, contacts, 0, 16)
+    run.end()
+    run.begin()
+    stream_frames(run, contacts, 0, 16)
+    run.end()
+    return run
+
+
+def build_registers():
+    run = Run("registers", 4)
+    rng = run.rng
+    size = 64
+
+    # Aligned contacts, two to a table word
+    contacts = []
+    for lane in range(LANES):
+        lane_contacts = []
+        for number in range(size):
+            raster = (number * 256) // size
+            lane_contacts.append(random_contact(rng, number, raster, 0, 0))
+        contacts.append(lane_contacts)
+    even = [[contact for contact in lane_contacts if contact.number % 2 == 0] for lane_contacts in contacts]
+    odd = [[contact for contact in lane_contacts if contact.number % 2 == 1] for lane_contacts in contacts]
+
+    # Even contacts stream while the odd entries of their words change
+    run.begin()
+    load_contacts(run, contacts)
+    stream_frames(run, even, 0, 48)
+    for step in range(10):
+        lane = step % LANES
+        word = rng.randrange(size // 2)
+        streamed = contacts[lane][2 * word]
+        partner = contacts[lane][2 * word + 1]
+        partner.baseline = rng.randrange(100, 3000)
+        partner.spare = rng.randrange(16)
+        run.op_write_entry(lane, partner.number, partner.entry())
+        run.op_read_entry(lane, streamed.number)
+        run.op_read_entry(lane, partner.number)
+        streamed.spare = (streamed.spare + 1) & 15
+        run.op_write_entry(lane, streamed.number, streamed.entry())
+        run.op_read_entry(lane, partner.number)
+        run.op_read_entry(lane, streamed.number)
+    run.end()
+
+    # Odd contacts with their new entries and other thresholds
+    run.begin(SET_THRESHOLDS, (0xF800, 0xFC00, 0x0400, 12))
+    stream_frames(run, odd, 0, 16)
+    run.end()
+
+    # Aligned field under back-pressure
+    run.begin(SET_THRESHOLDS, RESET_THRESHOLDS)
+    stream_frames(run, contacts, 0, 16)
+    run.end()
+
+    # The waiting beat's contact with a baseline above every intensity
+    phase = run.phases[-1]
+    beats = run.beats[phase["beat_start"]:phase["beat_start"] + phase["beat_count"]]
+    for first_frame in (14, 15):
+        for position in range(size):
+            lane = Lane(CONTACTS)
+            conditioner = Conditioner(CONTACTS)
+            contact = contacts[0][position]
+            fit = None
+            for frame in range(16):
+                slot = beats[frame * size + position] & ((1 << 48) - 1)
+                baseline = 0xFFFF if frame >= first_frame else contact.baseline
+                conditioner.write_entry(0, contact.number, entry_value(baseline, 0, 0, contact.spare))
+                fit = lane.step(**conditioner.process_beat(slot)[0])
+            category = classify(fit, model_thresholds(RESET_THRESHOLDS))
+            run.alternates.append(record(fit, 0, category))
+    return run
+
+
+def clamp_contacts(rng, lane):
+    """Contacts whose signal reaches or falls below the baseline, and the signal extremes."""
+    def fixed(values):
+        return lambda rng, index, time: values[index]
+
+    def decay(baseline, amplitude, rate, clamp_at=()):
+        def shape(rng, index, time):
+            if index in clamp_at:
+                return baseline - rng.randrange(0, 3)
+            return round(baseline + amplitude * 2.0 ** (-rate * time / 256))
+        return shape
+
+    size = 32
+    contacts = []
+    for position in range(size):
+        number = 16 * position + lane
+        raster = (position * 256) // size
+        contact = random_contact(rng, number, raster, 0, raster)
+        baseline = contact.baseline
+        if position == 1:
+            contact.shape = decay(baseline, 20000, 0.8, clamp_at=(0,))
+        elif position == 2:
+            contact.shape = decay(baseline, 20000, 0.8)
+            contact.shape = (lambda shape: lambda rng, index, time: 0 if index == 0 else shape(rng, index, time))(
+                contact.shape)
+        elif position == 3:
+            contact.shape = lambda rng, index, time, b=baseline: rng.randrange(0, b + 1)
+        elif position == 4:
+            contact.shape = fixed([baseline] * 16)
+        elif position == 5:
+            contact.shape = decay(baseline, 30000, 0.5, clamp_at=(15,))
+        elif position == 6:
+            contact.shape = decay(baseline, 30000, 0.5, clamp_at=(1, 3, 5, 7, 9, 11, 13))
+        elif position == 7:
+            contact.current = 1023
+            contact.jitter = 0
+            contact.shape = fixed([baseline + 1] * 16)
+        elif position == 8:
+            contact.baseline = 0
+            contact.current = 1
+            contact.jitter = 0
+            contact.shape = fixed([65535] * 16)
+        elif position == 9:
+            contact.baseline = 0
+            contact.current = 0
+            contact.jitter = 0
+            contact.shape = fixed([65535] * 16)
+        elif position == 10:
+            contact.baseline = 0
+            contact.current = 1
+            contact.jitter = 0
+            contact.shape = decay(0, 65535, 1.0)
+        elif position == 11:
+            contact.current = 1023
+            contact.shape = decay(baseline, 30, 0.5)
+        elif position == 12:
+            contact.baseline = 65535
+        elif position == 13:
+            contact.baseline = 0
+            contact.shape = fixed([0] * 16)
+        elif position == 14:
+            contact.shape = decay(baseline, 50000, 2.1)
+        elif position == 15:
+            contact.shape = decay(baseline, 40000, 1.0, clamp_at=tuple(range(8, 16)))
+        elif position == 16:
+            contact.shape = decay(baseline, 40000, 1.0, clamp_at=tuple(range(7, 16)))
+        elif position == 17:
+            contact.shape = lambda rng, index, time, b=baseline: round(b + 50 * 2.0 ** (0.6 * time / 256))
+        elif position == 18:
+            contact.shape = lambda rng, index, time, b=baseline: b + rng.randrange(-3, 4)
+        elif position == 19:
+            contact.baseline = 500
+            contact.shape = lambda rng, index, time: min(65535, round(500 + 200000 * 2.0 ** (-0.9 * time / 256)))
+        contacts.append(contact)
+    return contacts
+
+
+def build_clamp():
+    run = Run("clamp", 5)
+    contacts = [clamp_contacts(run.rng, lane) for lane in range(LANES)]
+    run.begin()
+    load_contacts(run, contacts)
+    stream_frames(run, contacts, 0, 32)
+    run.end()
+    return run
+
+
+def build_phase():
+    run = Run("phase", 6)
+    rng = run.rng
+
+    # Pulse time against raster time, at the frame wrap and in the middle
+    cases = [(200, 10, 3), (10, 200, 3), (100, 100, 5), (100, 101, 5), (101, 100, 5), (255, 0, 15),
+             (0, 255, 15), (128, 255, 0), (255, 255, 0), (0, 0, 0), (40, 240, 8), (240, 40, 8),
+             (64, 65, 12), (65, 64, 12), (1, 2, 1), (2, 1, 1)]
+    contacts = []
+    for lane in range(LANES):
+        lane_contacts = []
+        for position in range(32):
+            raster, pulse_time, pulse_frame = cases[position % 16]
+            if position >= 16:
+                pulse_frame = (pulse_frame + 7 + lane) % 16
+            number = 8 * position + 3 * lane
+            contact = random_contact(rng, number, raster, pulse_frame, pulse_time, "resistive")
+            if position % 4 == 3:
+                contact.alias_frames = (0, 3, 7, 11, 14, 15)
+            lane_contacts.append(contact)
+        contacts.append(lane_contacts)
+    run.begin()
+    load_contacts(run, contacts)
+    stream_frames(run, contacts, 0, 48)
+    run.end()
+    return run
+
+
+def build_first_field():
+    run = Run("first_field", 7)
+    rng = run.rng
+    numbers = [16 * position + 5 for position in range(32)]
+
+    # From reset with spread pulse frames, ending inside a field
+    contacts = spread_contacts(rng, numbers, late_every=9)
+    run.begin()
+    load_contacts(run, contacts)
+    stream_frames(run, contacts, 0, 36)
+    run.end()
+
+    # New contacts on the same numbers after a fit clear, starting inside a field
+    fresh = []
+    for lane in range(LANES):
+        lane_contacts = []
+        for position, number in enumerate(numbers):
+            raster = contacts[lane][position].raster
+            pulse_frame = (7 * position + 3) % 16
+            lane_contacts.append(random_contact(rng, number, raster, pulse_frame, max(0, raster - 1)))
+        fresh.append(lane_contacts)
+    run.begin(CLEAR_FITS)
+    load_contacts(run, fresh)
+    stream_frames(run, fresh, 6, 26)
+    run.end()
+    return run
+
+
+def build_reset_idle():
+    run = Run("reset_idle", 8)
+    rng = run.rng
+    numbers = [8 * position for position in range(64)]
+    contacts = spread_contacts(rng, numbers)
+
+    # Records of every class under other thresholds, counters kept
+    run.begin(SET_THRESHOLDS | KEEP_COUNTERS, (0xF400, 0xFF00, 0xF000, 10))
+    load_contacts(run, contacts)
+    stream_frames(run, contacts, 0, 28)
+    run.end()
+
+    # After the reset, closing samples first, then two fields
+    run.begin(CORE_RESET)
+    closing_beats(run, contacts)
+    stream_frames(run, contacts, 0, 20)
+    run.end()
+    return run
+
+
+RESET_NUMBERS = [0, 1, 2, 3, 126, 127, 128, 129, 254, 255, 256, 257, 382, 383, 510, 511]
+QUIET_ENTRIES = [(1, 300), (1, 301), (2, 302), (2, 303)]
+
+
+def build_reset(name, seed, core_reset):
+    run = Run(name, seed)
+    rng = run.rng
+
+    # Resistive and floating contacts only, so SLOPE_FAST at -2.0 or below moves no class
+    def kinds(rng, lane, position):
+        return ["resistive", "floating", "dim"][position % 3]
+
+    contacts = spread_contacts(rng, RESET_NUMBERS, kinds=kinds)
+    for contact in (c for lane_contacts in contacts for c in lane_contacts):
+        contact.rate = min(contact.rate, 1.5)
+    run.begin(PREFIX_ONLY if core_reset else 0)
+    load_contacts(run, contacts)
+    for slot, number in QUIET_ENTRIES:
+        run.write_entry(slot, number, entry_value(rng.randrange(65536), rng.randrange(16), rng.randrange(256),
+                                                  rng.randrange(16)))
+    stream_frames(run, contacts, 0, 48)
+    run.end()
+
+    # After the reset in mid-traffic, or beside the register-port resets
+    if core_reset:
+        run.begin(CORE_RESET)
+        closing_beats(run, contacts)
+        stream_frames(run, contacts, 0, 32)
+    else:
+        run.begin()
+        stream_frames(run, contacts, 48, 64)
+    run.end()
+
+    lowest = list(RESET_THRESHOLDS)
+    lowest[0] = 0x8000
+    for phase in run.phases:
+        for lane in range(LANES):
+            start = phase["record_start"][lane]
+            for word in run.records[lane][start:start + phase["record_count"][lane]]:
+                fit = ((word >> 14) << 10) | (word & 0x3FF)
+                fit &= (1 << 60) - 1
+                if classify(fit, model_thresholds(lowest)) != (word >> 12) & 3:
+                    raise RuntimeError(f"{name}: a record's class depends on SLOPE_FAST")
+
+    # Clean restart after the sweeps
+    run.begin(CORE_RESET)
+    stream_frames(run, contacts, 0, 32)
+    run.end()
+    return run
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "hazard": build_hazard,
+    "backpressure": build_backpressure,
+    "registers": build_registers,
+    "clamp": build_clamp,
+    "phase": build_phase,
+    "first_field": build_first_field,
+    "reset_idle": build_reset_idle,
+    "reset_core": lambda: build_reset("reset_core", 9, True),
+    "reset_reg": lambda: build_reset("reset_reg", 10, False),
+    "reset_both": lambda: build_reset("reset_both", 11, True),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top-level testbench cases")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--output", default=OUTPUT, help="directory of the cases")
+    args = parser.parse_args()
+    names = args.runs or list(BUILDERS)
+    for name in names:
+        if name not in BUILDERS:
+            parser.error(f"unknown run {name}")
+        BUILDERS[name]().write(args.output)
+
+
+if __name__ == "__main__":
+    main()

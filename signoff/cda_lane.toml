@@ -1,0 +1,49 @@
+include = "signoff/cda_lane.limits.toml"
+design = "designs/cda_lane.json"
+
+[files]
+synth = "build/cda_lane/1_synth.v"
+odb = "build/cda_lane/6_final.odb"
+gds = "build/cda_lane/6_final.gds"
+
+# Port budgets: the share of the period spent outside the partition
+[[timing.port]]
+name = ["slot_*"]
+modes = ["func"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["fit_*", "cfg_*", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/cda_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/cda_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after synthesis"
