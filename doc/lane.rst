@@ -1,5 +1,5 @@
 Fit lane
-========
+--------
 
 Each lane keeps a weighted two-parameter recursive least-squares fit for every
 one of its ``CONTACTS_PER_LANE`` contacts and updates it with one sample per
@@ -10,7 +10,7 @@ record. The bit-accurate reference is ``model/lane.py``, and the RTL matches it
 bit for bit.
 
 Update
-------
+~~~~~~
 
 The regressor is ``phi = [1, tau]``, where ``tau`` is the time since the fit's
 first sample in units of four frames::
@@ -43,7 +43,7 @@ A clamped sample (``noweight``) skips the update. At index 0 the state is set
 to the prior before the update.
 
 Formats
--------
+~~~~~~~
 
 Every multiplier operand is at most 16 bits. Values with a wide range are
 carried as a 16-bit mantissa and an exponent, and the three covariance
@@ -114,7 +114,7 @@ A fit whose every sample was clamped reports intercept 0, slope 0, count 0 and
 the prior's quality, ``E = 0, M = 255``.
 
 Reciprocal
-----------
+~~~~~~~~~~
 
 The denominator ``v + s`` is normalized to a mantissa ``D`` in
 ``[2^15, 2^16)``. Bits 14:8 of ``D`` select a seed from a 128-entry table,
@@ -127,7 +127,7 @@ and its gain is held at ``0x8000`` to keep the mantissa normalized. The table
 is built by a constant function in ``cda_lane_reciprocal``.
 
 Pipeline
---------
+~~~~~~~~
 
 A sample issues in cycle 0 and its state is written at the end of cycle 21,
 so read to write is 21 cycles. The update never stalls after issue.
@@ -182,7 +182,7 @@ Every 16x16 multiply takes two cycles: partial products reduced to two rows
 in the first, the final add in the second.
 
 Issue, hazards and credits
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every stall is taken at issue. The head of the input buffer issues unless one
 of these holds:
@@ -203,7 +203,7 @@ credit at issue. The credit comes back when its record leaves the buffer for
 sample is dropped.
 
 Ports
------
+~~~~~
 
 The input register and a five-entry input buffer receive ``slot_*``.
 ``slot_ready`` is driven from a flop and is high when the buffer, after this
@@ -216,7 +216,7 @@ sides.
 the ``fit_valid`` and ``fit_data`` flops only while that copy is high.
 
 Initialization sweep
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 After reset and after a ``CONTROL`` write the lane writes every entry empty,
 all banks at once, one row per cycle, which takes 128 cycles at every lane
@@ -228,7 +228,7 @@ sweep, so they count as applied before the clear. Samples still in the input
 buffer are applied after the sweep.
 
 Registers
----------
+~~~~~~~~~
 
 A ``cfg`` request is registered, and ``cfg_ack`` and ``cfg_rdata`` follow two
 cycles after ``cfg_req``. ``DROPPED`` counts in cycle 2 and ``FITS`` when a
@@ -236,7 +236,7 @@ record enters the result buffer. A write that clears a counter in the cycle of
 a new event leaves the counter at 1.
 
 Error bound
------------
+~~~~~~~~~~~
 
 The fixed-point fit is compared with a double-precision weighted
 least-squares fit of the same slot fields (numpy) over 16 samples, at a
@@ -313,7 +313,7 @@ kept in plain fixed point, and the script fails with errors of tens of
 thousands of LSB.
 
 Verification
-------------
+~~~~~~~~~~~~
 
 ``tests/lane/run.sh`` builds the lane testbench with Verilator at 512, 256
 and 1,024 contacts and runs the vectors in ``tests/cases/lane/``, which
@@ -343,7 +343,7 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
      - fits spread over every bank at the smallest and largest lane size
 
 Implementation estimate
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 A trial synthesis (Yosys with ``read_slang``, mapped to the ASAP7 LVT SS
 libraries) gives 43,031 cells, of which 7,776 are flops and 42 are clock

@@ -60,11 +60,13 @@ with the model's and with the registers.
    * - ``sample_ready`` rises within 148 cycles of ``rst_n`` rising
      - Clocks and resets (4 to leave reset, 136 for the sweep, 8 for the
        ready path, see `Assumptions`_)
-   * - ``reg_ack`` is low from the fourth ``reg_clk`` edge of a
+   * - ``reg_ack`` is low from the third ``reg_clk`` edge of a
        register-port reset until it ends
      - Clocks and resets
    * - ``reg_ack`` rises only with ``reg_req`` high, falls only after
-       ``reg_req`` falls, and ``reg_rdata`` holds while ``reg_ack`` is high
+       ``reg_req`` falls, and ``reg_rdata`` holds while ``reg_ack`` is high.
+       The bench keeps ``reg_req`` high for up to two cycles after
+       ``reg_ack`` rises, so that the last two are exercised.
      - Register port
    * - ``reg_rdata`` reads 0 after a write
      - Register port
@@ -94,9 +96,10 @@ The sign-off runs are the plusargs list in ``design.json``::
 ``+seed`` moves the bench's own timing: gaps in ``sample_valid``, the
 pattern of ``result_ready``, the phase of ``reg_clk`` against ``clk`` and the
 beat at which a reset is asserted. ``reg_clk`` runs at 10 ns in
-``registers`` and the three reset runs, and at 2 ns elsewhere so that the
-tables load quickly, which the specification allows because ``reg_clk`` is
-asynchronous. ``+reg_period_ns`` overrides it.
+``registers`` and the three reset runs. The other runs use the register port
+only to load tables, so they run it at 1 ns, which the specification allows
+because ``reg_clk`` is asynchronous. ``+reg_period_ns`` overrides it, and
+``+error_limit`` sets how many failures are printed (40).
 
 .. list-table::
    :header-rows: 1
@@ -110,20 +113,25 @@ asynchronous. ``+reg_period_ns`` overrides it.
        frame = contact mod 16), frames 0 to 31 at full rate with
        ``result_ready`` high. ``FIGURE field_cycles`` counts the cycles from
        the first accepted sample of frame 16 to the last of frame 31 and is
-       checked against 8,200. The tables are then rewritten with every
-       contact pulsed in frame 0, the fits are cleared, and frames 16 to 31
-       are sent again for ``FIGURE aligned_field_cycles``. Every record is
-       checked, and the counters after each field. This run gives the
+       checked against 8,200. The fits are then cleared and an aligned
+       field is sent for ``FIGURE aligned_field_cycles``: each contact's
+       frame number is offset by its pulse frame, so that every contact has
+       the same window index in each beat and all 2,048 fits close in the
+       last frame, as they do when every contact is pulsed in one frame.
+       This keeps the tables of the first field and saves 2,048 register
+       writes. Every record is checked, and the counters after each field. This run gives the
        activity for power, between ``FIGURE field_start_ns`` and
        ``FIGURE field_end_ns``.
      - Throughput target, finding R10, every record
    * - ``hazard``
-     - Lanes of 1, 4, 11 and 23 contacts, so that every lane repeats a
-       contact inside the lane's in-flight window, with gaps in
-       ``sample_valid`` and ``result_ready``. Records bit for bit.
+     - Lane 0 sends one contact in 48 consecutive beats (three fits back to
+       back), then three contacts in turn. Lanes 1 to 3 send 4, 11 and 23
+       contacts in turn, so that every lane repeats a contact inside the
+       lane's in-flight window. Gaps in ``sample_valid`` and
+       ``result_ready``. Records bit for bit.
      - "A repeat of an in-flight contact"
    * - ``backpressure``
-     - Two aligned fields of 128 contacts a lane. In the first,
+     - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
        second it is held low until the stream stops for 1,000 cycles and then
        for 2,000 more. Every record arrives exactly once and in order.
@@ -131,11 +139,12 @@ asynchronous. ``+reg_period_ns`` overrides it.
    * - ``registers``
      - ``ID``, ``PARAMS``, ``STATUS``, ``COND_STATUS``, reset values of the
        thresholds and counters, unmapped and read-only addresses, thresholds
-       read back. Then 64 even contacts stream while the odd entry of the
-       same table words is written and both entries are read back, and the
-       even entries are rewritten in their unused bits. The odd contacts then
+       read back, and a table entry written and read through an address
+       with contact bit 9 set. Then 32 even contacts stream while the odd
+       entry of the same table words is written and both entries are read
+       back, and the even entries are rewritten in their unused bits. The odd contacts then
        stream with their new entries under other thresholds. Last, an aligned
-       field of 128 contacts runs with ``result_ready`` held low until the
+       field of 64 contacts runs with ``result_ready`` held low until the
        stream stops: ``STATUS`` or ``COND_STATUS`` must show a beat waiting
        ahead of the table read, the entry of the last accepted beat's
        lane-0 contact is rewritten with baseline 0xFFFF, and that beat must
@@ -143,7 +152,7 @@ asynchronous. ``+reg_period_ns`` overrides it.
        bits must read 1. ``DROPPED``, ``FITS`` and ``CLASS_COUNT`` are read,
        cleared by a write and read as 0 after each phase.
      - Findings R4 and S4, "Table access while samples stream", "Both
-       entries of one word", register map
+       entries of one word", register map, table address alias
    * - ``clamp``
      - Signals at and below the baseline: at index 0 only, at index 15 only,
        at every index (intensity below, equal to the baseline, baseline
@@ -180,8 +189,9 @@ asynchronous. ``+reg_period_ns`` overrides it.
        first cycle after it. A request raised inside a 40-cycle core reset is
        acknowledged only after the reset. A read is raised in the first
        ``reg_clk`` cycle after a reset ends. The core reset is then swept
-       over every ``clk`` cycle of a register transfer, for a table write, a
-       threshold write, a threshold read and an ``ID`` read (see
+       over every ``clk`` cycle of a register transfer: a table write at
+       every cycle, and a threshold write, a threshold read and an ``ID``
+       read in turn (see
        `Requests caught by a reset`_). A clean stream ends the run.
      - "A register request caught by the core reset", reset lengths
    * - ``reset_reg``
@@ -238,13 +248,10 @@ below.
 
 * ``sample_ready`` may lag the end of the sweep by up to 8 cycles, for the
   registered ready path from the lanes through the conditioner to the top.
-* The register port enters its reset within 3 ``reg_clk`` edges of
-  ``reg_rst_n`` falling, as a two-flop synchronizer and an output flop do.
 * An acknowledge that rises more than 4 ``reg_clk`` cycles after ``rst_n``
-  falls cannot come from an access completed before the reset, because the
-  acknowledge crosses through a two-flop synchronizer to an output flop.
-* A contact number in a slot with bit 9 set is the contact with that bit
-  cleared, and its record carries the cleared number.
+  falls belongs to a request that the core had not finished when the reset
+  reached the top, because a finished access is acknowledged through a
+  two-flop synchronizer and an output flop.
 
 What is not tested
 ------------------
@@ -254,17 +261,25 @@ What is not tested
   outputs only act in a four-state simulator.
 * ``CONTACTS_PER_LANE`` of 256 and 1,024: the bench is written for the 512
   that is built.
-* Table addresses with contact bit 9 set, and register bits above a
-  threshold's width, which the specification does not define.
+* Register bits above a threshold's width, which the specification does not
+  define.
 * Saturation of ``DROPPED`` and wrapping of ``FITS`` and the class counters,
   which need 2^32 events.
-* A fit with more than 16 samples (an index repeated inside one fit), whose
-  ``count`` the specification does not define.
+* A contact sent more than 16 times in one pulse period, whose ``count``
+  saturates at 30.
+* A counter cleared in the same cycle as an event that it counts.
 * A ``CONTROL`` write while samples stream: the bench clears fits only with
-  the stream stopped, because which samples land before the sweep is not
-  defined.
-* Threshold changes while records are in flight, whose class is then not
-  defined.
+  the stream stopped, because which samples had issued when the sweep starts
+  depends on timing.
+* A threshold write while records wait at the output.
+
+Checking the checks
+-------------------
+
+Each check of the bench was seen to fail once on a bad input. The port and
+reset checks failed against a top that breaks one rule at a time, and the
+record, counter and register-read checks failed on case files with one
+value changed.
 
 Misses
 ------

@@ -1,0 +1,50 @@
+.. list-table:: Placed sizes at 941 ps, slow corner (placement run of ``runs/``)
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Cells placed
+     - Cell area (um2)
+     - Utilization
+     - Flops
+     - Clock gates
+     - Setup WNS
+   * - ``cda_lane``
+     - 140.6 x 123.4
+     - 48,790
+     - 7,201
+     - 52.9%
+     - 7,813
+     - 42
+     - 0 ps
+   * - ``cda_conditioner``
+     - 47.3 x 256.8
+     - 28,108
+     - 4,530
+     - 53.0%
+     - 7,237
+     - 151
+     - 0 ps
+   * - ``cda_top`` (own logic)
+     - 349.1 x 269.5
+     - 5,880
+     - 989
+     - 9.8% of the die
+     - 1,639
+     - 29
+     - 0 ps
+
+Cells placed leave out taps and count scan flops, clock gates and the buffers
+of repair. The whole design places 229,148 cells (four lanes, the
+conditioner and the top) and 36 macros. This is about 1.8 times the
+requirements' estimate of 125,000, because each lane needs about 49,000
+cells (within the specification's planned size of 48,000 and its 1.5 times
+margin at synthesis) against the estimate of 24,000. The lane's update
+pipeline holds about 7,800 flops and its multipliers most of the rest.
+``CONTACTS_PER_LANE`` cannot bring the count nearer, because it moves the
+lane by under 3% over its whole range (``runs/r3_sizes.rst``), so 512 is kept
+for its 36 macros.
+
+Slack at placement is with scan flops, clock gates, 5% on-chip variation and
+the uncertainty in, on ideal clocks and estimated wires. The macros' timing
+rests on typical-only views, so those paths are estimates.
