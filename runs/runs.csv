@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,record
+r01,cda_lane,3_pdn (failed),,,,,,6383.3 (synthesis),52.9 (floorplan),47023 (synthesis),r01_pdn_rail_at_die_edge.rst
+r02,cda_lane,4_place,-1.1,-1.8,10.7,,,7083.6,54.1,48304,r01_pdn_rail_at_die_edge.rst
+r03,cda_conditioner,4_place,0.0,0.0,-3.4,,,4559.7,53.5,28343,r06_scan_enable_in_function_mode.rst
+r04,cda_lane,4_place,-0.9,-0.9,10.9,,,7222.1,53.0,48944,
+r05,cda_lane,4_place,-1.0,-1.0,11.2,,,7226.6,53.0,49012,r05_die_aspect.rst
+r05,cda_conditioner,4_place,0.0,0.0,4.1,,,4555.5,53.3,28303,r05_die_aspect.rst
+r06,cda_top,4_place,-155.6,-1400.7,14.2,,,1001.4,9.9,5961,r06_scan_enable_in_function_mode.rst
+r07,cda_lane,4_place,0.0,0.0,10.7,0.10 (RUDY 1.41),not run,7201.4,52.9,48790,r07_placement_all_levels.rst
+r07,cda_conditioner,4_place,0.0,0.0,3.0,0.10 (RUDY 1.18),not run,4529.9,53.0,28108,r07_placement_all_levels.rst
+r07,cda_top,4_place,0.0,0.0,15.3,0.10 (RUDY 0.92),not run,989.3,9.8 (channels),5880,r07_placement_all_levels.rst
