@@ -11,14 +11,20 @@ Lane
   slot, result, configuration and scan pins are on the lane's own east edge,
   which faces the conditioner, and the clock pin is at the middle of the
   north edge, which faces the channel between the lane rows. The lane's
-  shape is chosen so that the die comes out near 1.3 to 1.
+  shape is solved from its own area and the conditioner's synthesis, so that
+  the die comes out near 1.3 to 1 (``runs/r05_die_aspect.rst``). It is
+  140.6 x 123.4 um, with the macro row in a 100.9 x 35.6 um band and its 209
+  signal pins at 0.41 um pitch.
 
 Conditioner
   Two ``fakeram_256x64`` tables stand against the west edge and two against
   the east edge, at the lower and upper quarters, facing inward. The middle
   of each edge is left free for the slot outputs towards the lanes and the
-  clock pin, at mid-height of the west edge. The column is exactly as tall
-  as two lanes and the channel between them.
+  clock pin, at mid-height of the west edge. The ``cfg_*``, ``rst_n`` and
+  scan pins are on the west edge below the lower table, because beside the
+  192 sample pins on the south edge they would stand 0.16 um apart. The
+  column is 47.3 x 256.8 um, exactly as tall as two lanes and the channel
+  between them.
 
 Top
   ``u_lane0`` is placed south-west (R0), ``u_lane1`` south-east (MY),
@@ -31,7 +37,9 @@ Top
   ``result_data[0]`` to ``[63]``, ``rst_n``, ``clk``, ``sample_valid``,
   ``sample_ready``, ``sample_data[0]`` to ``[191]``, with ``clk`` on the
   die's vertical centre line. The register port and the scan pins are on the
-  west edge.
+  west edge. The die is 349.1 x 269.5 um (1.30 to 1). The south pins are on
+  M7 and the west pins on M6, and the partitions are placed so that their
+  pins land on the top's M4 and M5 tracks.
 
 Routing uses M1 to M5 in the partitions, with their supply pins on M5, and M1
 to M7 at the top, with power on M8 and M9.
