@@ -17,7 +17,7 @@ bash tests/conditioner/run.sh
 
 # Run the testbench under sign-off
 echo "ci: sign-off of the bench"
-signoff run signoff/cda_top.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out $out/ci-top-bench
+signoff run signoff/cda_top.toml --only lock,design,bench,mutants --out $out/ci-top-bench
 
 # Place the lane and synthesize the other levels
 echo "ci: lane through global placement, other levels synthesized"
