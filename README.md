@@ -29,6 +29,7 @@ been run yet. Figures below are from commit `COMMIT` and the runs named in
 | SLVT share | at most 32% | lane 0.2%, conditioner 0%, top 0% | placement |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
 | Testbench | every run passes | 11 of 11 runs pass, 55 s in all (target 40 s) | `signoff run --only bench` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 15 of 20 | `signoff run --only mutants` |
 | Tap spread, flop skew, insertion delay, hold buffers, IR drop, power | see the specification | not run | |
 
 ## What is open
@@ -38,7 +39,8 @@ been run yet. Figures below are from commit `COMMIT` and the runs named in
   power and IR drop have not been run.
 - The testbench's runs take 55 s together, over the 40 s that keeps gate
   simulation and mutants quick.
-- Mutants and coverage have not been judged yet.
+- Five mutants survive (`tb/pending`), one more than the bar allows over
+  all modules. Coverage has not been judged yet.
 - The placed cell count is about 1.8 times the requirements' estimate,
   because a lane needs about 49,000 cells (see `doc/plan.rst`, "Sizes").
 - The first field after reset or a fit clear gives records only for contacts
