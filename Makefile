@@ -59,6 +59,7 @@ COMMON_TCL := $(SCRIPTS)/setup.tcl
 RUN := $(SCRIPTS)/run_stage.sh
 
 .PHONY: all place lane-place conditioner-place top-place lane-gpl conditioner-gpl top-gpl \
+        lane-cts conditioner-cts \
         abstracts check-floorplan check-floorplan-bad FORCE
 all: place
 place: lane-place conditioner-place top-place
@@ -122,6 +123,26 @@ endef
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 
 abstracts: $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
+
+# Stages after placement time the slow and fast corners in one session, with the macros' views in both
+export SLOW_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
+export FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
+ROUTE_SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+ROUTE_TCL := $(COMMON_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/summary.tcl
+
+define route_rules
+$(BUILD)/$(1)/.cts.stamp: FORCE
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	  $(RUN) $(BUILD)/$(1) 5_cts $$@ $(OPENROAD) $(SCRIPTS)/cts.tcl
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p))))
+
+lane-cts: $(BUILD)/cda_lane/5_cts.odb
+conditioner-cts: $(BUILD)/cda_conditioner/5_cts.odb
 
 lane-gpl: $(BUILD)/cda_lane/4_1_gpl.odb
 conditioner-gpl: $(BUILD)/cda_conditioner/4_1_gpl.odb

@@ -15,7 +15,7 @@ start=$(date +%s)
 # Show the flow's own progress lines and the tool's errors
 "$@" > "$log" 2>&1 &
 tool=$!
-tail -n +1 -f --pid=$tool "$log" | grep --line-buffered -E "^(synth|floorplan|outline|scan|pdn|gpl|place|abstract|Error|ERROR|\[ERROR)"
+tail -n +1 -f --pid=$tool "$log" | grep --line-buffered -E "^(synth|floorplan|outline|scan|pdn|gpl|place|abstract|cts|grt|drt|final|gds|Error|ERROR|\[ERROR)"
 wait $tool
 status=$?
 

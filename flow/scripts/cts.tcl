@@ -1,0 +1,78 @@
+# Clock tree and timing repair
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/scripts/summary.tcl
+read_design 4_place.odb
+read_constraints $flow_dir/sdc/$level.func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Give each register file a tie cell of its own for its write mask. Synthesis leaves one tie cell
+# for every constant in the level, and its net would cross the macro row, which has no horizontal
+# track, and carry hundreds of pins.
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set mask_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wmask_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend mask_pins $iterm
+    }
+  }
+  if {![llength $mask_pins]} {
+    continue
+  }
+  set tie [odb::dbInst_create $block $tie_master mask_tie_$index]
+  set net [odb::dbNet_create $block mask_tie_$index]
+  [$tie findITerm H] connect $net
+  foreach iterm $mask_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [$inst getBBox]
+  $tie setLocation [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMax] + 3 * $dbu}]
+  $tie setPlacementStatus PLACED
+  incr index
+}
+puts "cts: $index register files given their own write-mask tie"
+
+# Buffer the scan enable. Case analysis holds it constant in function mode, so neither buffer_ports
+# nor the placement's repair touched its net of some 7,800 pins.
+estimate_parasitics -placement
+set scan_enable [get_ports scan_enable]
+unset_case_analysis $scan_enable
+set scan_term [$block findBTerm scan_enable]
+set port_box [$scan_term getBBox]
+insert_buffer -net [get_nets [[$scan_term getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+  -location [list [ord::dbu_to_microns [expr {[$port_box xMin] - 2 * $dbu}]] [ord::dbu_to_microns [$port_box yMin]]] \
+  -buffer_name scan_enable_input
+repair_design
+set_case_analysis 0 $scan_enable
+detailed_placement
+
+# Build the tree, with clock wires estimated on M5
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Legalize, then read the constraints again against the built tree
+detailed_placement
+estimate_parasitics -placement
+read_built_constraints
+write_summary 5_cts_tree
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_summary 5_cts
+write_stage 5_cts.odb
