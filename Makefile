@@ -59,7 +59,8 @@ COMMON_TCL := $(SCRIPTS)/setup.tcl
 RUN := $(SCRIPTS)/run_stage.sh
 
 .PHONY: all place lane-place conditioner-place top-place lane-gpl conditioner-gpl top-gpl \
-        lane-cts conditioner-cts \
+        lane-cts conditioner-cts lane-grt conditioner-grt lane-route conditioner-route \
+        lane-final conditioner-final \
         abstracts check-floorplan check-floorplan-bad FORCE
 all: place
 place: lane-place conditioner-place top-place
@@ -137,12 +138,45 @@ $(BUILD)/$(1)/.cts.stamp: FORCE
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 5_cts $$@ $(OPENROAD) $(SCRIPTS)/cts.tcl
+
+$(BUILD)/$(1)/.grt.stamp: FORCE
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/global_route.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/5_2_grt.odb: $(BUILD)/$(1)/.grt.stamp $(BUILD)/$(1)/5_cts.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	  $(RUN) $(BUILD)/$(1) 5_2_grt $$@ $(OPENROAD) $(SCRIPTS)/global_route.tcl
+
+$(BUILD)/$(1)/.drt.stamp: FORCE
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	  $(RUN) $(BUILD)/$(1) 5_3_drt $$@ $(OPENROAD) $(SCRIPTS)/detail_route.tcl
+
+$(BUILD)/$(1)/.final.stamp: FORCE
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/final.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_3_drt.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	  $(RUN) $(BUILD)/$(1) 6_final $$@ $(OPENROAD) $(SCRIPTS)/final.tcl
+
+$(BUILD)/$(1)/.gds.stamp: FORCE
+	@$(STAMP) $$@ '$(MACRO_LEFS)' $(SCRIPTS)/gds.sh
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/.gds.stamp $(BUILD)/$(1)/6_final.odb
+	@$(RUN) $(BUILD)/$(1) 6_gds $$@ $(SCRIPTS)/gds.sh $(1) $(BUILD)/$(1)
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p))))
 
 lane-cts: $(BUILD)/cda_lane/5_cts.odb
 conditioner-cts: $(BUILD)/cda_conditioner/5_cts.odb
+lane-grt: $(BUILD)/cda_lane/5_2_grt.odb
+conditioner-grt: $(BUILD)/cda_conditioner/5_2_grt.odb
+lane-route: $(BUILD)/cda_lane/5_3_drt.odb
+conditioner-route: $(BUILD)/cda_conditioner/5_3_drt.odb
+lane-final: $(BUILD)/cda_lane/6_final.odb $(BUILD)/cda_lane/6_final.gds
+conditioner-final: $(BUILD)/cda_conditioner/6_final.odb $(BUILD)/cda_conditioner/6_final.gds
 
 lane-gpl: $(BUILD)/cda_lane/4_1_gpl.odb
 conditioner-gpl: $(BUILD)/cda_conditioner/4_1_gpl.odb

@@ -9,4 +9,8 @@ r06,cda_top,4_place,-155.6,-1400.7,14.2,,,1001.4,9.9,5961,r06_scan_enable_in_fun
 r07,cda_lane,4_place,0.0,0.0,10.7,0.10 (RUDY 1.41),not run,7201.4,52.9,48790,r07_placement_all_levels.rst
 r07,cda_conditioner,4_place,0.0,0.0,3.0,0.10 (RUDY 1.18),not run,4529.9,53.0,28108,r07_placement_all_levels.rst
 r07,cda_top,4_place,0.0,0.0,15.3,0.10 (RUDY 0.92),not run,989.3,9.8 (channels),5880,r07_placement_all_levels.rst
-r08,cda_lane,5_cts,0.0,0.0,7.7 (fast),,not run,8080.5,59.3,57297,r08_lane_clock_tree.rst
+r08,cda_lane,5_cts (stopped in setup repair),-139.2,,-195.2 (fast; -301.5 slow),,not run,,,,r08_register_file_clock_pins.rst
+r09,cda_lane,5_cts,0.0,0.0,7.5 (fast),,not run,8080.4,59.3,57297,r09_lane_clock_tree.rst
+r10,cda_lane,5_2_grt,-2.6,-3.5,3.6 (fast),0,not run,8186.5,60.1,,r10_register_file_channels.rst
+r11,cda_conditioner,5_cts,0.0,0.0,7.4 (fast),,not run,5298.1,,,r11_conditioner_hold_delay_cells.rst
+r12,cda_conditioner,5_cts,-9.8,,-12.4 (fast),,not run,5345.9,,,r11_conditioner_hold_delay_cells.rst

@@ -47,9 +47,11 @@ set scan_enable [get_ports scan_enable]
 unset_case_analysis $scan_enable
 set scan_term [$block findBTerm scan_enable]
 set port_box [$scan_term getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max([$port_box xCenter], [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+set y [expr {min(max([$port_box yCenter], [$core yMin] + $dbu), [$core yMax] - $dbu)}]
 insert_buffer -net [get_nets [[$scan_term getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_L \
-  -location [list [ord::dbu_to_microns [expr {[$port_box xMin] - 2 * $dbu}]] [ord::dbu_to_microns [$port_box yMin]]] \
-  -buffer_name scan_enable_input
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_enable_input
 repair_design
 set_case_analysis 0 $scan_enable
 detailed_placement

@@ -1,0 +1,24 @@
+# Detailed route
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/scripts/summary.tcl
+read_design 5_2_grt.odb
+if {![grt::have_routes]} {
+  error "drt: 5_2_grt.odb holds no global route"
+}
+
+# Route on the layers that read_design set, on a pinned eight threads so that runs repeat
+set_thread_count 8
+detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "drt: $violations violations after detailed route"
+write_stage 5_3_drt.odb
+
+# Time the routed wires, reading the extracted parasitics into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/5_3_drt.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/5_3_drt.spef
+}
+read_built_constraints
+write_summary 5_3_drt [list "router violations $violations"]

@@ -1,0 +1,58 @@
+# Global route and timing repair
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/scripts/summary.tcl
+read_design 5_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Layer adjustments
+# Every register file brings about 150 nets out of the 4 um channel at its west edge, and only M3
+# and M5 run along it, so those layers keep 90% of their tracks. M2 keeps the stock 25% back for
+# pin access in the rows, and M4 carries the pin stubs out of the channels.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+
+# Route and keep the overflow. An incremental route prints no congestion table and writes its
+# report only where a gcell overflows, so its overflow is the count of that report's entries.
+proc route_globally {report args} {
+  file delete $report
+  utl::teeStringBegin
+  global_route -congestion_report_file $report {*}$args
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    return $overflow
+  }
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $overflow
+}
+
+pin_access
+set overflow [route_globally $report_dir/5_2_grt_congestion.rpt -congestion_iterations 30 -verbose]
+puts "grt: overflow $overflow after the first route"
+estimate_parasitics -global_routing
+read_built_constraints
+write_summary 5_2_grt_routed [list "overflow $overflow"]
+
+# Repair on global-route parasitics, rerouting the nets that legalization moves. Slew and
+# capacitance keep a 10% margin, because setup repair resizes drivers afterwards.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_summary 5_2_grt [list "overflow $overflow"]
+write_stage 5_2_grt.odb
