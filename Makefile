@@ -216,3 +216,6 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Own checks of the targets that sign-off does not measure
+include flow/checks.mk
