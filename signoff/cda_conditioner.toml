@@ -47,3 +47,11 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+# Power of the bench's sustained workload over its second field, at the specification's corner
+[power]
+mode = "func"
+corner = "SS"
+workload = "test=workload"
+from_ns = "field_start_ns"
+to_ns = "field_end_ns"

@@ -46,3 +46,32 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+# Power of the bench's sustained workload over its second field, at the specification's corner
+[power]
+mode = "func"
+corner = "SS"
+workload = "test=workload"
+from_ns = "field_start_ns"
+to_ns = "field_end_ns"
+
+# Bumps on the M9 straps, one row every 40 um, VDD and VSS alternating along the row. The straps
+# stand 20 um apart, so each rail's bumps are 40 um apart both ways.
+sources.VDD = [
+  ["M9", 30.216, 14.73], ["M9", 70.216, 14.73], ["M9", 110.216, 14.73], ["M9", 150.216, 14.73], ["M9", 190.216, 14.73], ["M9", 230.216, 14.73], ["M9", 270.216, 14.73], ["M9", 310.216, 14.73],
+  ["M9", 30.216, 54.73], ["M9", 70.216, 54.73], ["M9", 110.216, 54.73], ["M9", 150.216, 54.73], ["M9", 190.216, 54.73], ["M9", 230.216, 54.73], ["M9", 270.216, 54.73], ["M9", 310.216, 54.73],
+  ["M9", 30.216, 94.73], ["M9", 70.216, 94.73], ["M9", 110.216, 94.73], ["M9", 150.216, 94.73], ["M9", 190.216, 94.73], ["M9", 230.216, 94.73], ["M9", 270.216, 94.73], ["M9", 310.216, 94.73],
+  ["M9", 30.216, 134.73], ["M9", 70.216, 134.73], ["M9", 110.216, 134.73], ["M9", 150.216, 134.73], ["M9", 190.216, 134.73], ["M9", 230.216, 134.73], ["M9", 270.216, 134.73], ["M9", 310.216, 134.73],
+  ["M9", 30.216, 174.73], ["M9", 70.216, 174.73], ["M9", 110.216, 174.73], ["M9", 150.216, 174.73], ["M9", 190.216, 174.73], ["M9", 230.216, 174.73], ["M9", 270.216, 174.73], ["M9", 310.216, 174.73],
+  ["M9", 30.216, 214.73], ["M9", 70.216, 214.73], ["M9", 110.216, 214.73], ["M9", 150.216, 214.73], ["M9", 190.216, 214.73], ["M9", 230.216, 214.73], ["M9", 270.216, 214.73], ["M9", 310.216, 214.73],
+  ["M9", 30.216, 254.73], ["M9", 70.216, 254.73], ["M9", 110.216, 254.73], ["M9", 150.216, 254.73], ["M9", 190.216, 254.73], ["M9", 230.216, 254.73], ["M9", 270.216, 254.73], ["M9", 310.216, 254.73],
+]
+sources.VSS = [
+  ["M9", 10.216, 14.73], ["M9", 50.216, 14.73], ["M9", 90.216, 14.73], ["M9", 130.216, 14.73], ["M9", 170.216, 14.73], ["M9", 210.216, 14.73], ["M9", 250.216, 14.73], ["M9", 290.216, 14.73], ["M9", 330.216, 14.73],
+  ["M9", 10.216, 54.73], ["M9", 50.216, 54.73], ["M9", 90.216, 54.73], ["M9", 130.216, 54.73], ["M9", 170.216, 54.73], ["M9", 210.216, 54.73], ["M9", 250.216, 54.73], ["M9", 290.216, 54.73], ["M9", 330.216, 54.73],
+  ["M9", 10.216, 94.73], ["M9", 50.216, 94.73], ["M9", 90.216, 94.73], ["M9", 130.216, 94.73], ["M9", 170.216, 94.73], ["M9", 210.216, 94.73], ["M9", 250.216, 94.73], ["M9", 290.216, 94.73], ["M9", 330.216, 94.73],
+  ["M9", 10.216, 134.73], ["M9", 50.216, 134.73], ["M9", 90.216, 134.73], ["M9", 130.216, 134.73], ["M9", 170.216, 134.73], ["M9", 210.216, 134.73], ["M9", 250.216, 134.73], ["M9", 290.216, 134.73], ["M9", 330.216, 134.73],
+  ["M9", 10.216, 174.73], ["M9", 50.216, 174.73], ["M9", 90.216, 174.73], ["M9", 130.216, 174.73], ["M9", 170.216, 174.73], ["M9", 210.216, 174.73], ["M9", 250.216, 174.73], ["M9", 290.216, 174.73], ["M9", 330.216, 174.73],
+  ["M9", 10.216, 214.73], ["M9", 50.216, 214.73], ["M9", 90.216, 214.73], ["M9", 130.216, 214.73], ["M9", 170.216, 214.73], ["M9", 210.216, 214.73], ["M9", 250.216, 214.73], ["M9", 290.216, 214.73], ["M9", 330.216, 214.73],
+  ["M9", 10.216, 254.73], ["M9", 50.216, 254.73], ["M9", 90.216, 254.73], ["M9", 130.216, 254.73], ["M9", 170.216, 254.73], ["M9", 210.216, 254.73], ["M9", 250.216, 254.73], ["M9", 290.216, 254.73], ["M9", 330.216, 254.73],
+]
