@@ -19,15 +19,29 @@ Rebuild the cases after any change to the model, and commit them with it::
 
     python3 model/gen_cases.py
 
-Build once and run each entry of the list below from the project's root.
-The clock period is given as a plusarg, as the sign-off command does::
+The sign-off command builds the bench and runs every entry of the list
+below::
+
+    signoff run signoff/cda_top.toml --only lock,design,bench
+
+It also supplies the simulation model of the clock-gate cell
+(``ICGx2_ASAP7_75t_L``), which it builds from the kit's Liberty. To run the
+bench in Verilator directly, for example to repeat one run, you must add a
+behavioural model of that cell (the enable latched while ``CLK`` is low, and
+``GCLK`` the AND of ``CLK`` with the latch). Build once, then run from the
+project's root with the clock period as a plusarg, as the sign-off command
+gives it::
 
     verilator --binary --timing -Wno-fatal --top-module cda_tb -Mdir build/bench/obj \
-        rtl/*.sv models/*.sv tb/cda_tb.sv
+        rtl/*.sv models/*.sv tb/cda_tb.sv ICG_MODEL.sv
     build/bench/obj/Vcda_tb +test=workload +period_ns=0.941
 
 A run ends with ``BENCH PASS`` when every check passed, and with
-``BENCH FAIL`` otherwise. Every check prints what it checks as it runs, and a
+``BENCH FAIL`` otherwise. The eleven runs must take less than 40 s together,
+because gate-level simulation and mutation testing repeat them. On the RTL
+they take about 36 s (``rtl_simulation_s`` of ``signoff run --only bench``),
+most of it in table loads, because each edge of either clock costs a full
+evaluation of the design. Every check prints what it checks as it runs, and a
 failure prints the record or register value next to the expected one.
 
 Checks in every run
@@ -95,11 +109,13 @@ The sign-off runs are the plusargs list in ``design.json``::
 
 ``+seed`` moves the bench's own timing: gaps in ``sample_valid``, the
 pattern of ``result_ready``, the phase of ``reg_clk`` against ``clk`` and the
-beat at which a reset is asserted. ``reg_clk`` runs at 10 ns in
-``registers`` and the three reset runs. The other runs use the register port
-only to load tables, so they run it at 1 ns, which the specification allows
-because ``reg_clk`` is asynchronous. ``+reg_period_ns`` overrides it, and
-``+error_limit`` sets how many failures are printed (40).
+beat at which a reset is asserted. ``reg_clk`` runs at 10 ns. In every run
+but ``registers`` it runs at 2 ns while a table loads with the stream
+stopped, which the specification allows because ``reg_clk`` is
+asynchronous. A table write then takes about a third less simulation time,
+and the streams keep the cheaper 10 ns clock. ``+reg_period_ns`` and
+``+load_period_ns`` override the two periods, and ``+error_limit`` sets how
+many failures are printed (40).
 
 .. list-table::
    :header-rows: 1
@@ -285,4 +301,5 @@ Misses
 ------
 
 Runs that fail on the design as it stands are listed here with the failing
-check, and stay in the list until the design passes them.
+check, and stay in the list until the design passes them. No run fails on
+the RTL as it stands.

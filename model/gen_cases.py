@@ -30,8 +30,7 @@ SET_THRESHOLDS = 4
 PREFIX_ONLY = 8
 KEEP_COUNTERS = 16
 
-# Layout of info.hex
-HEADER_WORDS = 8
+# Layout of info.hex: 8 header words, then each phase
 PHASE_WORDS = 32
 MAX_PHASES = 8
 
@@ -256,17 +255,6 @@ class Run:
         phase["beat_count"] += 1
         self._apply(beat)
 
-    def replay(self, start, count):
-        """Send beats that an earlier phase already holds."""
-        phase = self.phase
-        if phase["beat_start"] is not None:
-            raise RuntimeError("replay starts a phase's stream")
-        phase["beat_start"] = start
-        phase["beat_count"] = count
-        phase["table_count"] = len(self.table) - phase["table_start"]
-        for beat in self.beats[start:start + count]:
-            self._apply(beat)
-
     # Files
 
     def write(self, directory):
@@ -318,7 +306,7 @@ class Run:
                 out.write(line + "\n")
 
 
-# Stream helpers
+# Beat building
 
 def aligned_frame(contact, index):
     """The frame number in which a contact's sample has the given window index."""

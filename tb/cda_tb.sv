@@ -129,7 +129,9 @@ module cda_tb;
   string test_name = "";
   int seed = 1;
   real clk_period_ns = 0.941;
-  real reg_period_ns = 0.0;
+  real reg_period_ns = 10.0;
+  real load_period_ns = 0.0;
+  realtime reg_half = 5.0;
   longint max_cycles = 4000000;
 
   // Progress and verdict
@@ -245,13 +247,12 @@ module cda_tb;
     end
   endtask
 
+  // The half period is read every half cycle, so a change takes effect at the next edge without a glitch
   task automatic drive_reg_clk(realtime offset);
-    realtime half;
-    half = reg_period_ns / 2.0;
     #(offset);
     forever begin
-      #(half) reg_clk = 1'b1;
-      #(half) reg_clk = 1'b0;
+      #(reg_half) reg_clk = 1'b1;
+      #(reg_half) reg_clk = 1'b0;
     end
   endtask
 
@@ -522,7 +523,6 @@ module cda_tb;
   bit rst_n_before = 1'b0;
   bit awaiting_ready = 1'b0;
   longint core_release_cycle = 0;
-  longint core_fall_cycle = 0;
   realtime core_fall_time = 0;
 
   always @(posedge clk) begin
@@ -563,7 +563,6 @@ module cda_tb;
   end
 
   // Register port protocol
-  longint reg_cycle = 0;
   int reg_low_edges = 0;
   int reg_since_release = 99;
   bit reg_armed = 1'b0;
@@ -572,7 +571,6 @@ module cda_tb;
   logic [31:0] reg_rdata_sampled = '0;
 
   always @(posedge reg_clk) begin
-    reg_cycle <= reg_cycle + 1;
     if (!reg_rst_n) begin
       reg_low_edges++;
       reg_since_release = 0;
@@ -623,7 +621,6 @@ module cda_tb;
   realtime ack_rise_time = 0;
   realtime ack_fall_time = 0;
   realtime request_time = 0;
-  longint request_cycle = 0;
 
   // Drive the port at falling edges of reg_clk, where nothing samples it, and read it there too
   bit reg_start_now = 1'b0;
@@ -649,7 +646,6 @@ module cda_tb;
     reg_addr = address;
     reg_wdata = data;
     request_time = $realtime;
-    request_cycle = cycle;
 
     // Wait for the acknowledge
     waited = 0;
@@ -751,12 +747,17 @@ module cda_tb;
     if (count == 0) begin
       return;
     end
-    note($sformatf("load %0d table entries through the register port", count));
+    note($sformatf("load %0d table entries through the register port, reg_clk at %0.1f ns", count,
+                   load_period_ns));
+
+    // Run reg_clk faster while the stream is stopped: every reg_clk edge costs the simulator a full evaluation
+    reg_half = load_period_ns / 2.0;
     for (int index = start; index < start + count; index++) begin
       write = table_writes[index];
       reg_write_word(write[47:32], write[31:0]);
       table_shadow[int'(write[43:42]) * CONTACTS + int'(write[40:32])] = write[31:0];
     end
+    reg_half = reg_period_ns / 2.0;
   endtask
 
   // Background register reads beside the stream
@@ -1111,7 +1112,6 @@ module cda_tb;
   task automatic core_reset_pulse_now(int cycles, int next_phase);
     rst_n = 1'b0;
     core_fall_time = $realtime;
-    core_fall_cycle = cycle;
     repeat (cycles - 1) @(negedge clk);
     shadow_core_reset();
     if (next_phase >= 0) begin
@@ -1230,6 +1230,7 @@ module cda_tb;
 
   task automatic run_backpressure();
     int waited;
+    int first;
 
     // Long stretches of result_ready low
     valid_gap_percent = 5;
@@ -1241,13 +1242,14 @@ module cda_tb;
     ready_mode = READY_HOLD;
     valid_gap_percent = 0;
     begin_phase(1);
+    first = beats_accepted;
     stream_phase(1);
     waited = 0;
     while (!stream_done() && waited < 1000) begin
       @(negedge clk);
       waited = sample_ready ? 0 : waited + 1;
     end
-    note($sformatf("check: stream stopped after %0d beats with result_ready held low", beats_accepted));
+    note($sformatf("check: stream stopped after %0d beats with result_ready held low", beats_accepted - first));
     check(!stream_done(), "the stream never stopped with result_ready held low");
     check(result_valid === 1'b1, "result_valid is low with records waiting");
     wait_cycles(2000);
@@ -1487,7 +1489,7 @@ module cda_tb;
 
     index = 0;
     for (int offset = 0; offset <= length; offset++) begin
-      for (int kind = 0; kind < 4; kind++) begin
+      for (int kind = 0; kind <= KIND_ID_READ; kind++) begin
 
         // Take the table write at every offset and the other kinds in turn, to keep the run short
         if (kind != KIND_TABLE_WRITE && kind != 1 + offset % 3) begin
@@ -1821,15 +1823,16 @@ module cda_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("error_limit=%d", error_limit));
-    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) begin
-      reg_period_ns = (test_name == "registers" || test_name == "reset_core" || test_name == "reset_reg" ||
-                       test_name == "reset_both") ? 10.0 : 1.0;
+    void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    if (!$value$plusargs("load_period_ns=%f", load_period_ns)) begin
+      load_period_ns = test_name == "registers" ? reg_period_ns : 2.0;
     end
+    reg_half = reg_period_ns / 2.0;
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     void'(random_word());
     offset = (random_below(1000) / 1000.0) * reg_period_ns;
-    note($sformatf("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, clk_period_ns,
-                   reg_period_ns));
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns (%0.3f ns while tables load)", test_name,
+                   seed, clk_period_ns, reg_period_ns, load_period_ns));
     fork
       drive_clk();
       drive_reg_clk(offset);
