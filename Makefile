@@ -219,3 +219,6 @@ ci:
 
 # Own checks of the targets that sign-off does not measure
 include flow/checks.mk
+
+# Top stages after placement
+include flow/top.mk

@@ -1,0 +1,300 @@
+# Top clock H-tree and timing repair
+source [file join [file dirname [info script]] corners_top.tcl]
+source $flow_dir/scripts/summary.tcl
+source $flow_dir/scripts/tree_top.tcl
+read_design 4_place.odb
+read_constraints $flow_dir/sdc/$level.func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+estimate_parasitics -placement
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Buffer the scan enable. Case analysis holds it constant in function mode, so neither buffer_ports
+# nor the placement's repair touched its net of about 1,700 pins.
+set scan_enable [get_ports scan_enable]
+unset_case_analysis $scan_enable
+set scan_term [$block findBTerm scan_enable]
+set core [$block getCoreArea]
+lassign [centre [$scan_term getBBox]] x y
+set x [expr {min(max($x, [microns [$core xMin]] + 1), [microns [$core xMax]] - 1)}]
+set y [expr {min(max($y, [microns [$core yMin]] + 1), [microns [$core yMax]] - 1)}]
+insert_buffer -net [get_nets [[$scan_term getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+  -location [list $x $y] -buffer_name scan_enable_input
+repair_design
+set_case_analysis 0 $scan_enable
+detailed_placement
+estimate_parasitics -placement
+
+# Find the clock port, the partitions on its net and their clock pins
+set clock_term [$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]]
+set clock_net [$clock_term getNet]
+lassign [centre [$clock_term getBBox]] axis_x
+set partition_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict set partition_pins [[$iterm getInst] getName] $iterm
+  }
+}
+if {[dict size $partition_pins] != 5} {
+  error "cts: [dict size $partition_pins] partitions on the clock net, expected 5"
+}
+
+# Build the trees of the top's own registers and of reg_clk first, with the partitions taken off the
+# clock net. The builder buffers again any trunk that it can trace from the clock pin, and with
+# -clk_nets it does not balance the trees behind the clock gates, so it runs before the trunk is
+# joined to the pin.
+dict for {name iterm} $partition_pins {
+  $iterm disconnect
+}
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+detailed_placement
+set register_pins [$clock_net getITerms]
+puts "cts: top register tree built below [join [lmap iterm $register_pins {[$iterm getInst] getName}] {, }]"
+
+# Sort the partitions by place: the conditioner spans the die's centre line, the lanes sit at the corners
+set lanes {west {} east {}}
+set south_lanes {}
+set north_lanes {}
+set lowest [tcl::mathfunc::min {*}[lmap iterm [dict values $partition_pins] {[[$iterm getInst] getBBox] yMin}]]
+dict for {name iterm} $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[microns [$box xMin]] < $axis_x && [microns [$box xMax]] > $axis_x} {
+    set conditioner $name
+    continue
+  }
+  dict lappend lanes [expr {[microns [$box xMax]] < $axis_x ? "west" : "east"}] $name
+  if {[$box yMin] == $lowest} {
+    lappend south_lanes $box
+  } else {
+    lappend north_lanes $box
+  }
+}
+foreach side {west east} {
+  if {[llength [dict get $lanes $side]] != 2} {
+    error "cts: expected two lanes on the $side side, found [dict get $lanes $side]"
+  }
+}
+
+# Channel centre lines from the partitions' edges
+set conditioner_box [[$block findInst $conditioner] getBBox]
+set west_lane_box [[$block findInst [lindex [dict get $lanes west] 0]] getBBox]
+set east_lane_box [[$block findInst [lindex [dict get $lanes east] 0]] getBBox]
+set west_channel_x [expr {([microns [$west_lane_box xMax]] + [microns [$conditioner_box xMin]]) / 2}]
+set east_channel_x [expr {([microns [$conditioner_box xMax]] + [microns [$east_lane_box xMin]]) / 2}]
+set row_channel_y [expr {([microns [tcl::mathfunc::max {*}[lmap box $south_lanes {$box yMax}]]] +
+  [microns [tcl::mathfunc::min {*}[lmap box $north_lanes {$box yMin}]]]) / 2}]
+set strip_y [expr {([microns [[$block getDieArea] yMin]] + [microns $lowest]) / 2}]
+puts [format "cts: trunk axis x %.2f um, channels at x %.2f and %.2f um, lane-row channel at y %.2f um, south strip at y %.2f um" \
+  $axis_x $west_channel_x $east_channel_x $row_channel_y $strip_y]
+
+# Place a clock buffer and return it
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Create a clock net from a buffer's output to the given input pins
+proc drive_clock {name driver loads} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $net
+}
+
+# Root at the clock pin, driving the south trunk
+set root [place_buffer clock_root BUFx24_ASAP7_75t_L $axis_x $strip_y]
+[$root findITerm A] connect $clock_net
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx16f_ASAP7_75t_L
+set trunk_nets {}
+
+# Side branches: south strip, channel, lane-row channel, taps
+set conditioner_pin [dict get $partition_pins $conditioner]
+lassign [centre [$conditioner_pin getBBox]] conditioner_pin_x conditioner_pin_y
+set tap_offset 1.6
+set taps {}
+foreach side {west east} channel_x [list $west_channel_x $east_channel_x] sign {-1 1} {
+  set foot [place_buffer clock_${side}_foot $trunk_cell $channel_x $strip_y]
+  set corner [place_buffer clock_${side}_corner $trunk_cell $channel_x $row_channel_y]
+
+  # Tap each lane of this side beside its clock pin, and the conditioner (west) or its dummy (east) beside the column
+  set tap_inputs {}
+  set lane_x {}
+  foreach lane [dict get $lanes $side] {
+    set pin [dict get $partition_pins $lane]
+    lassign [centre [$pin getBBox]] x y
+    set y [expr {$y < $row_channel_y ? $y + $tap_offset : $y - $tap_offset}]
+    set tap [place_buffer clock_tap_$lane $tap_cell $x $y]
+    drive_clock clock_tap_$lane $tap [list $pin]
+    dict set taps $lane $tap
+    lappend tap_inputs [$tap findITerm A]
+    lappend lane_x $x
+  }
+  set column_x [expr {$axis_x + $sign * ($axis_x - $conditioner_pin_x + $tap_offset)}]
+  if {$side eq "west"} {
+    set tap [place_buffer clock_tap_$conditioner $tap_cell $column_x $conditioner_pin_y]
+    drive_clock clock_tap_$conditioner $tap [list $conditioner_pin]
+    dict set taps $conditioner $tap
+  } else {
+    set tap [place_buffer clock_tap_dummy $tap_cell $column_x $conditioner_pin_y]
+    set dummy $tap
+  }
+  lappend tap_inputs [$tap findITerm A]
+
+  # Branch point midway between the lane pins and the column, so both arms are equally long
+  set lane_x [expr {([lindex $lane_x 0] + [lindex $lane_x 1]) / 2}]
+  set branch [place_buffer clock_${side}_branch $trunk_cell [expr {($lane_x + $column_x) / 2}] $row_channel_y]
+  lappend trunk_nets [drive_clock clock_${side}_arms $branch $tap_inputs]
+  lappend trunk_nets [drive_clock clock_${side}_row $corner [list [$branch findITerm A]]]
+  lappend trunk_nets [drive_clock clock_${side}_channel $foot [list [$corner findITerm A]]]
+  dict set feet $side $foot
+}
+
+# Sixth branch for the top's own registers, starting beside the root
+set top_branch [place_buffer clock_top_branch $trunk_cell [expr {$axis_x + 2.0}] $strip_y]
+set top_tap [place_buffer clock_top_tap $trunk_cell [expr {$axis_x + 4.0}] $strip_y]
+lappend trunk_nets [drive_clock clock_south $root [list [[dict get $feet west] findITerm A] \
+  [[dict get $feet east] findITerm A] [$top_branch findITerm A]]]
+drive_clock clock_top_feed $top_branch [list [$top_tap findITerm A]]
+set top_net [drive_clock clock_top $top_tap $register_pins]
+puts "cts: trunk of [llength $trunk_nets] nets, [dict size $taps] taps and a dummy, [llength $register_pins] top clock pins on [$top_net getName]"
+
+# Legalize the trunk
+detailed_placement
+set clock_cells [concat [list $root $top_branch $top_tap $dummy] [dict values $taps]]
+foreach net $trunk_nets {
+  lappend clock_cells [[$net getFirstOutput] getInst]
+}
+set clock_cells [lsort -unique $clock_cells]
+
+# Route the trunk on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M5 *1 M6:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+
+# Time the trunk with clock wires on M6
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Tap arrivals and their spread at one corner
+set tap_pins [partition_clock_pins]
+proc tap_spread {corner} {
+  set arrivals [lmap pin [dict values $::tap_pins] {clock_arrival $pin $corner}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Size each tap buffer so that the five taps arrive together at both corners. A partition view
+# written before the partition's own tree carries its whole clock net as pin load, so the loads can
+# differ threefold. Each tap takes the cell nearest to the latest tap at its fastest.
+set tap_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set choices {}
+dict for {name tap} $taps {
+  foreach cell $tap_cells {
+    $tap swapMaster [$db findMaster $cell]
+    foreach corner {slow fast} {
+      dict set choices $name $cell $corner [clock_arrival [dict get $tap_pins $name] $corner]
+    }
+  }
+}
+foreach corner {slow fast} {
+  dict set target $corner [tcl::mathfunc::max {*}[lmap name [dict keys $taps] {
+    tcl::mathfunc::min {*}[lmap cell $tap_cells {dict get $choices $name $cell $corner}]
+  }]]
+}
+dict for {name tap} $taps {
+  set best ""
+  foreach cell $tap_cells {
+    set miss 0.0
+    foreach corner {slow fast} {
+      set miss [expr {$miss + abs([dict get $choices $name $cell $corner] - [dict get $target $corner])}]
+    }
+    if {$best eq "" || $miss < $best_miss} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  $tap swapMaster [$db findMaster $best]
+  puts [format "cts: tap %s %s, %.1f ps at the slow corner" $name $best [clock_arrival [dict get $tap_pins $name] slow]]
+}
+$dummy swapMaster [[dict get $taps $conditioner] getMaster]
+foreach corner {slow fast} {
+  lassign [tap_spread $corner] early late
+  puts [format "cts: taps arrive %.1f to %.1f ps at the %s corner, spread %.1f ps" $early $late $corner [expr {$late - $early}]]
+}
+
+# Delay the sixth branch until the top's registers meet the partitions' mean arrival. Each stage
+# goes just ahead of the top tap, in the south strip beside the root.
+proc arrival_gap {corner} {
+  set registers [register_arrivals $corner]
+  return [expr {[partition_arrival $corner] - [tcl::mathop::+ {*}$registers] / [llength $registers]}]
+}
+foreach name [views_without_tree] {
+  puts "cts: the view of $name has no clock tree, so its flops are taken at its tap"
+}
+set stage_cell BUFx4_ASAP7_75t_L
+set stages {}
+set gap [arrival_gap slow]
+set stage_delay 0.0
+puts [format "cts: top registers %+.1f ps from the partitions' mean arrival at the slow corner" [expr {-$gap}]]
+while {$gap > $stage_delay / 2} {
+  if {[llength $stages] >= 40} {
+    error "cts: 40 delay stages leave the top registers [format %.1f $gap] ps ahead of the partitions"
+  }
+  set count [llength $stages]
+  set stage [place_buffer clock_top_delay_$count $stage_cell [expr {$axis_x + 6.0 + 0.6 * $count}] $strip_y]
+  set input [$top_tap findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  [$stage findITerm A] connect $feed
+  drive_clock clock_top_delay_$count $stage [list $input]
+  lappend stages $stage
+  set previous $gap
+  set gap [arrival_gap slow]
+  set stage_delay [expr {$previous - $gap}]
+}
+
+# Legalize the resized taps and the delay stages, then hold the whole trunk in place through the repairs
+detailed_placement
+foreach inst [concat $clock_cells $stages] {
+  $inst setPlacementStatus FIRM
+}
+foreach corner {slow fast} {
+  puts [format "cts: %d delay stages, top registers %+.1f ps from the partitions' mean arrival at the %s corner" \
+    [llength $stages] [expr {-[arrival_gap $corner]}] $corner]
+}
+
+# Read the constraints again against the built tree
+estimate_parasitics -placement
+read_built_constraints
+write_summary 5_cts_tree [tree_figures]
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_summary 5_cts [tree_figures]
+write_stage 5_cts.odb

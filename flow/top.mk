@@ -1,0 +1,16 @@
+# Top stages from the clock tree to the stream
+
+TOP := $(BUILD)/cda_top
+TOP_SETTINGS = $(ROUTE_SETTINGS) $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
+TOP_TCL := $(ROUTE_TCL) $(SCRIPTS)/corners_top.tcl $(SCRIPTS)/tree_top.tcl
+TOP_STAGE = LEVEL=cda_top LEVEL_DIR=$(TOP) CORNER_LIBS= MACRO_LIBS= $(RUN) $(TOP)
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+
+$(TOP)/.cts.stamp: FORCE
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/cts_top.tcl $(SDC_DIR)/cda_top.*sdc
+
+$(TOP)/5_cts.odb: $(TOP)/.cts.stamp $(TOP)/4_place.odb $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
+	@$(TOP_STAGE) 5_cts $@ $(OPENROAD) $(SCRIPTS)/cts_top.tcl
+
+top-cts: $(TOP)/5_cts.odb
