@@ -127,7 +127,8 @@ foreach cell $macro_cells {
 }
 
 # Check parasitic coverage. Drivers with no load (the tree's dummy loads) and constant nets (tie cells)
-# carry no timing, so only a timed driver with loads and without parasitics fails the run.
+# carry no timing, so only a timed driver with loads and without parasitics fails the run. The run
+# goes on, so that its other figures show, but none of them then counts.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set log [sta::redirect_string_end]
@@ -159,10 +160,9 @@ foreach line [split $log "\n"] {
     lappend missing $name
   }
 }
-puts "flat_timing: $unannotated drivers without parasitics and $partial partly without (annotation.txt), [llength $missing] of them timed"
-if {[llength $missing]} {
-  fail_run "timed drivers without parasitics: [lrange $missing 0 4]"
-}
+puts "flat_timing: $unannotated drivers without parasitics and $partial partly without (annotation.txt)"
+judge parasitics [expr {![llength $missing]}] \
+  "[llength $missing] timed drivers with loads lack parasitics [lrange $missing 0 4], bound none"
 
 # Setup and hold at this corner
 set clock [sta::find_clock clk]
@@ -170,7 +170,7 @@ if {$clock eq "NULL"} {
   fail_run "$sdc creates no clock clk"
 }
 set period [ps [$clock period]]
-foreach {check side} {setup max hold min} {
+foreach {check side} [expr {$reports eq "clock" ? {} : {setup max hold min}}] {
   set wns [ps [sta::worst_slack_cmd $side]]
   set tns [ps [sta::total_negative_slack_cmd $side]]
   judge $check [expr {$wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps, bound WNS at least 0" $wns $tns]
