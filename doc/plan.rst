@@ -259,3 +259,5 @@ before the RTL. It fixes every format and rounding and generates the
 testbench's vectors into ``tests/cases/``. The self-checking top-level
 testbench is written from this specification and :doc:`interface`, and its
 runs are listed in :doc:`testplan`.
+
+.. include:: checks.rst

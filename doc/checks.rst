@@ -1,0 +1,365 @@
+Target checks
+-------------
+
+The sign-off command judges each level on its own. It measures the static
+IR drop of every rail against the limits files (0.5% of the supply in each
+partition and 2.0% at the top, which add up to the specification's 2.5% per
+rail, because a partition's drop comes on top of the top's), and each
+level's slack, clocks and port delays. It does not time the levels
+together, and it does not measure the targets in the table below. The
+project's own scripts measure them. Each script prints its figure and its
+bound on a line of its own and exits with an error when a figure misses its
+bound. A missing database, netlist, parasitics file, library or constraint
+file, a report that lacks the section that is read, and a line that cannot
+be parsed also fail the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Script
+     - Measured on
+   * - Partition utilization
+     - at most 53%
+     - ``scripts/targets.tcl``
+     - ``6_final.odb`` of each partition
+   * - Top channel width
+     - at most 12 um
+     - ``scripts/targets.tcl``
+     - ``6_final.odb`` of the top
+   * - Tap arrival spread
+     - at most 20 ps
+     - ``scripts/targets.tcl``
+     - the top's ``6_final.odb`` and ``6_final.spef``, slow and fast corners
+   * - Hold-buffer area
+     - under 10% of the cell area
+     - ``scripts/targets.tcl``
+     - ``6_final.odb`` of every level
+   * - SLVT share
+     - at most 32% of the cells
+     - ``scripts/targets.tcl``
+     - ``6_final.odb`` of every level
+   * - Flop skew across the hierarchy
+     - at most 100 ps
+     - ``scripts/flat_timing.tcl``
+     - every level's ``6_final.v`` and ``6_final.spef``, flat, slow and fast
+   * - Insertion delay
+     - at most 600 ps
+     - ``scripts/flat_timing.tcl``
+     - as above
+   * - Setup and hold across the hierarchy
+     - no negative slack
+     - ``scripts/flat_timing.tcl``
+     - as above, in ``func`` and ``shift``
+   * - Partition port budgets
+     - see `Port budgets in flat timing`_
+     - ``scripts/flat_timing.tcl``
+     - as above, in ``func``
+
+Layout figures
+~~~~~~~~~~~~~~
+
+``scripts/targets.tcl`` reads one database in OpenROAD. The cells it counts
+are all standard cells other than fillers and taps. The figures are defined
+as follows.
+
+Utilization
+  *U* = *A*\ :sub:`cells` / (*A*\ :sub:`core` - *A*\ :sub:`macros`), where
+  *A*\ :sub:`cells` is the area of the counted cells, *A*\ :sub:`core` the
+  core area (the bounding box of the rows) and *A*\ :sub:`macros` the
+  outlines of the macros. The keep-outs and the row fragments that the
+  floorplan removes count as free area, so this figure reads lower than the
+  flow's own figure over the rows. On the placed databases it gives 48.1%
+  for the lane and 49.2% for the conditioner, where the flow reports 52.9%
+  and 53.0%.
+
+Channel width
+  Every gap between two partition outlines that face each other with no
+  third partition between them, and every strip between a partition and the
+  core edge. The widest must be at most 12 um. The south strip counts.
+
+Hold-buffer area
+  A hold buffer is an instance whose name is ``hold`` followed by digits,
+  which is the name ``repair_timing -hold`` gives every buffer it inserts.
+  The share is their area over the area of the counted cells. A buffer that
+  an ECO adds for hold must be given a name of this form, or it is not
+  counted.
+
+SLVT share
+  The cells whose master ends in ``_ASAP7_75t_SL``, over the counted cells.
+  A cell whose master ends in none of ``_L``, ``_SL`` and ``_R`` fails the
+  check.
+
+Tap arrival spread
+  The top's database is timed in OpenROAD with the top's ``func``
+  constraints, the final parasitics (estimated wires before routing), the
+  libraries of one corner and the partitions' timing views, with propagated
+  clocks. The check takes the late arrival of the rising edge at the ``clk``
+  pin of each partition instance, and the spread is the latest minus the
+  earliest of the five. A tap that is fed straight from the clock port, with
+  no tree, fails the check.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` runs in ``sta`` with one mode and one corner in
+each session. It reads every level's ``6_final.v``, links ``cda_top``, and
+reads the top's ``6_final.spef`` and each partition copy's ``6_final.spef``
+by its instance path (``read_spef -path u_lane0``). The libraries are the
+corner's LVT, SLVT and RVT cells and the macros' typical views. The top's
+constraints for the mode are read with the tree built, so their port
+budgets count from the mean clock arrival. The partitions' constraints
+derate the typical-only macros by 10%, and the top's constraints do not
+name the macros, so the script applies that derate itself.
+
+A driver that has loads and a timed arrival but no parasitics fails the
+run. Drivers with no load (the tree's dummy loads) and constant nets are
+listed in ``annotation.txt`` and not counted. Note that ``sta`` cannot read
+the parasitics of a net that has the same name as an instance, because it
+takes the net's internal node ``NAME:1`` for pin ``1`` of instance
+``NAME`` (warning 1652).
+
+Setup and hold slack must not be negative in any mode or corner. The run
+prints the five worst paths of each path group and writes the full reports
+(``setup.txt``, ``hold.txt``) into its folder.
+
+In ``func`` mode the run takes the arrival of the rising edge at the clock
+pin of every edge-triggered register that ``clk`` reaches, macros and clock
+gates aside, in the top and in every partition copy. The flop skew is the
+latest late arrival minus the earliest late arrival over all of them, and
+the insertion delay is the latest late arrival, counted from the ``clk``
+port with its driving cell. ``clock.txt`` gives the range and the means for
+each copy and the top.
+
+Port budgets in flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every pin of every partition copy the run takes the time spent inside
+the copy and compares it with the copy's share of the 941 ps period. The
+shares follow the partitions' port delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SDC delay outside
+     - Share inside
+   * - ``slot*`` of both partitions (conditioner to lane)
+     - 75%
+     - at most 25% (235 ps)
+   * - ``fit_*``, ``sample_*``, ``cfg_*``, ``rst_n`` (to and from top flops)
+     - 65%
+     - at most 35% (329 ps)
+   * - ``scan_*``
+     - 50%
+     - at most 50%
+
+For an output, the time inside runs from the copy's mean early clock arrival
+at its flops to the latest arrival at the output's driver in the copy. For
+an input, it runs from the inputs' loads in the copy to the capturing
+register, setup time included: it is the copy's mean late clock arrival plus
+the period, less the setup uncertainty and less the earliest required time
+at those loads. The uncertainty is left to the top's share, as in the
+derivation of the budgets. The wire between a partition's port buffer and
+its pin counts to the top. A pin that carries no timed path (a constant or
+unused input) is listed in ``budgets.txt`` and not judged. The worst pin of
+each copy, direction and share is judged, and the five worst paths through
+partition pins are printed with the share inside every copy they cross.
+
+Running the checks
+~~~~~~~~~~~~~~~~~~
+
+The checks run on the final databases unless you name another stage.
+
+.. code-block:: sh
+
+   make check-targets       # every target in the table but setup, hold and budgets
+   make flat-timing         # func and shift, slow and fast, four sessions
+   make check-targets-bad   # each check against its bad inputs
+
+Before the final databases exist, you can run them on an earlier stage. The
+flat views are then written from the stage's database with wires estimated
+from placement (or from the global route where the stage has one) into
+``build/checks/flat/views/``.
+
+.. code-block:: sh
+
+   make check-targets TARGET_STAGE=5_cts FLAT_STAGE=5_cts
+   make flat-timing FLAT_STAGE=5_cts FLAT_TOP_STAGE=5_cts
+
+``TARGET_TOP_STAGE`` and ``FLAT_TOP_STAGE`` set the top's stage apart from
+the partitions'. Logs and reports go to ``build/checks/targets/`` and
+``build/checks/flat/STAGE/MODE_CORNER/``. A flat session takes about two
+minutes on four threads.
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-targets-bad`` (``tests/cases/targets/run.sh``) generates small
+inputs under ``build/checks/targets/cases/`` and requires every check to
+fail on its bad input with its own message, and to pass on a good one. The
+databases are made by ``make_block.tcl``, the three-level designs with
+their parasitics by ``make_flat.py``, and the wide channel is a copy of the
+top's database made by ``widen_channel.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Must
+   * - ``block_good``
+     - a block with one register file, cells at 45%, 5% hold buffers, 10% SLVT
+     - pass
+   * - ``utilization_high``
+     - as ``block_good``, cells at 60%
+     - fail utilization
+   * - ``hold_buffers_high``
+     - as ``block_good``, 12% hold buffers
+     - fail hold-buffer area
+   * - ``slvt_high``
+     - as ``block_good``, 40% SLVT
+     - fail SLVT share
+   * - ``missing_database``
+     - a database that does not exist
+     - fail
+   * - ``channel_wide``
+     - the top's database with ``u_conditioner`` moved 3 um east
+     - fail channel width
+   * - ``taps_good``
+     - five stand-in partitions, each tap one buffer from the root
+     - pass
+   * - ``taps_late``
+     - as ``taps_good``, six more buffers before the conditioner's tap
+     - fail tap spread
+   * - ``flat_good``
+     - a three-level design with five partition copies and top flops
+     - pass
+   * - ``flop_skew_high``
+     - as ``flat_good``, one flop of each lane clocked through eleven more buffers
+     - fail flop skew
+   * - ``insertion_delay_high``
+     - as ``flat_good``, 41 buffers before the top's clock root
+     - fail insertion delay
+   * - ``budget_high``
+     - as ``flat_good``, 24 more buffers behind each lane's ``slot_valid``
+     - fail the lanes' input budget
+   * - ``views_missing``
+     - an empty views folder
+     - fail
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The ``[power]`` section of each level's configuration sets the run from
+which sign-off takes power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Workload
+     - the bench's ``test=workload`` run, from ``FIGURE field_start_ns`` to
+       ``FIGURE field_end_ns`` (the interleaved field at full rate)
+   * - Mode and corner
+     - ``func`` at ``SS``, the specification's corner
+   * - Macro power
+     - 2.5 mW for each ``fakeregfile_128x64`` and 3 mW for each
+       ``fakeram_256x64``, from the limits files
+   * - Top supply points
+     - one bump on every M9 strap in each row, rows 40 um apart from
+       y = 14.73 um, VDD on the straps at x = 30.216 + 40 *k* um and VSS at
+       x = 10.216 + 40 *k* um
+   * - Partition supply points
+     - the partitions' M5 supply pins
+
+The M9 straps are 1.6 um wide at a pitch of 40 um for each rail, with VDD
+and VSS alternating 20 um apart (``flow/scripts/pdn_top.tcl``). The
+coordinates follow the top's die of 349.1 x 269.5 um and must be written
+again if the die changes, because a supply point that misses the strap
+fails the sign-off run.
+
+Figures
+~~~~~~~
+
+The figures below are from runs of 24 December 2026 on the clock-tree
+databases (``5_cts.odb``) of every level, with wires estimated from
+placement. They are not sign-off figures. The final databases had not been
+built when they were taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Conditioner
+     - Top
+     - Bound
+   * - Utilization
+     - 54.0% (fails)
+     - 57.6% (fails)
+     -
+     - at most 53%
+   * - Widest channel
+     -
+     -
+     - 11.92 um (south strip)
+     - at most 12 um
+   * - Hold-buffer area
+     - 5.40%
+     - 8.54%
+     - 8.83%
+     - under 10%
+   * - SLVT share
+     - 0.90%
+     - 0.36%
+     - 0.90%
+     - at most 32%
+   * - Tap arrival spread, slow / fast
+     -
+     -
+     - 34.2 / 47.3 ps (fails)
+     - at most 20 ps
+
+``make flat-timing FLAT_STAGE=5_cts`` on the same databases gave the
+figures below. The tap nets have their tap buffers' names, so ``sta`` read
+no parasitics for them, and every session failed its parasitics check. The
+figures therefore do not count, but they show where the tree stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``func``, slow
+     - ``func``, fast
+     - ``shift``, slow
+     - ``shift``, fast
+   * - Setup WNS
+     - -164.6 ps (scan inputs and outputs)
+     - +4.0 ps
+     - +4,353.1 ps
+     - +4,561.7 ps
+   * - Hold WNS
+     - -15.9 ps
+     - -61.8 ps
+     - -15.9 ps
+     - -61.8 ps
+   * - Flop skew
+     - 206.5 ps
+     - 168.6 ps
+     -
+     -
+   * - Insertion delay
+     - 577.7 ps
+     - 412.8 ps
+     -
+     -
+
+The worst hold paths run from top flops of the merger and the register
+port into the lanes' input registers, and the skew lies between the top's
+flops (late arrival from 371 ps at the slow corner) and the partitions'
+(up to 578 ps in the conditioner). At the slow corner the lanes'
+``slot_ready`` output spent 25.2% to 27.0% of the period inside each lane,
+over its 25% share, and every other port was within its share.
