@@ -137,7 +137,10 @@ Port budgets in flat timing
 
 For every pin of every partition copy the run takes the time spent inside
 the copy and compares it with the copy's share of the 941 ps period. The
-shares follow the partitions' port delays.
+shares are read from the ``[[timing.port]]`` entries of the partitions'
+sign-off configurations for ``func`` (``scripts/port_budgets.py``), where
+the first entry that matches a port binds, so they always agree with the
+port delays that sign-off holds each partition to.
 
 .. list-table::
    :header-rows: 1

@@ -265,9 +265,17 @@ if {$mode eq "func"} {
     fail_run "no setup uncertainty of clk in the constraints"
   }
 
-  set budgets {
-    cda_lane {slot_* 25 fit_* 35 cfg_* 35 rst_n 35 scan_* 50}
-    cda_conditioner {slot* 25 sample_* 35 cfg_* 35 rst_n 35 scan_* 50}
+  # Take the partitions' budgets from their sign-off configurations, in the order in which they bind
+  set script [file join [file dirname [info script]] port_budgets.py]
+  if {[catch {exec python3 $script func signoff/cda_lane.toml signoff/cda_conditioner.toml} text]} {
+    fail_run "port budgets: $text"
+  }
+  set budgets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) (input|output) (\S+) ([0-9.]+)$} $line -> level direction pattern percent]} {
+      fail_run "port budgets: cannot read '$line'"
+    }
+    dict lappend budgets $level,$direction $pattern $percent
   }
   set shares {}
   set untimed {}
@@ -279,8 +287,12 @@ if {$mode eq "func"} {
       if {$port eq "clk"} {
         continue
       }
+      set direction [get_property $pin direction]
+      if {![dict exists $budgets $reference,$direction]} {
+        fail_run "no port budget of $reference for ${direction}s"
+      }
       set budget ""
-      foreach {pattern percent} [dict get $budgets $reference] {
+      foreach {pattern percent} [dict get $budgets $reference,$direction] {
         if {[string match $pattern $port]} {
           set budget $percent
           break
@@ -289,7 +301,6 @@ if {$mode eq "func"} {
       if {$budget eq ""} {
         fail_run "no budget for the port $port of $reference"
       }
-      set direction [get_property $pin direction]
 
       # Leaf pins of the net inside the copy
       set inside {}
@@ -338,7 +349,7 @@ if {$mode eq "func"} {
         continue
       }
       set percent [expr {100.0 * $share / $period}]
-      puts $channel [format "%-40s %-7s %6.1f ps %5.1f%% of %d%% (%s)" [get_full_name $pin] $direction $share $percent \
+      puts $channel [format "%-40s %-7s %6.1f ps %5.1f%% of %g%% (%s)" [get_full_name $pin] $direction $share $percent \
         $budget $leaf]
       dict set leaf_share $leaf [list $instance $percent $budget]
       set key [list $instance $direction $budget]
@@ -354,7 +365,7 @@ if {$mode eq "func"} {
   dict for {key worst} $shares {
     lassign $key instance direction budget
     lassign $worst percent pin
-    judge budget [expr {$percent <= $budget}] [format "%s %s, %d pins, worst %.1f%% at %s, bound at most %d%%" \
+    judge budget [expr {$percent <= $budget}] [format "%s %s, %d pins, worst %.1f%% at %s, bound at most %g%%" \
       $instance [expr {$direction eq "input" ? "inputs" : "outputs"}] [dict get $counts $key] $percent $pin $budget]
   }
   puts [format "flat_timing:   %d partition pins carry no timed path (budgets.txt), %.1f ps of uncertainty left to the top" \
@@ -373,7 +384,7 @@ if {$mode eq "func"} {
         foreach leaf [list $previous $name] {
           if {[dict exists $leaf_share $leaf]} {
             lassign [dict get $leaf_share $leaf] instance percent budget
-            lappend parts [format "%s %.1f%% of %d%%" $instance $percent $budget]
+            lappend parts [format "%s %.1f%% of %g%%" $instance $percent $budget]
           }
         }
       }
