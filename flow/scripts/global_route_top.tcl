@@ -1,0 +1,88 @@
+# Top global route and timing repair
+source [file join [file dirname [info script]] corners_top.tcl]
+source $flow_dir/scripts/summary.tcl
+source $flow_dir/scripts/tree_top.tcl
+read_design 5_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Read the constraints first, so that the router sees the clock nets. The trunk and the upper levels
+# of the top's trees go on M6 and M7, and the leaf nets keep the signal layers.
+read_built_constraints
+set_routing_layers -signal M2-$top_routing_layer -clock M6-$top_routing_layer
+
+# Layer adjustments
+# M2 keeps the stock 25% back for pin access in the channels' rows. M6 is the only horizontal layer
+# over the partitions, and the supply vias from their M5 pins to the M8 straps already take its
+# tracks under every M8 strap, so M6 and M7 keep all that is left.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M5 0.10
+
+# Route and keep the overflow. An incremental route prints no congestion table and writes its
+# report only where a gcell overflows, so its overflow is the count of that report's entries.
+proc route_globally {report args} {
+  file delete $report
+  utl::teeStringBegin
+  global_route -congestion_report_file $report {*}$args
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    return $overflow
+  }
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $overflow
+}
+
+# Stop on a trunk net routed below M6 anywhere but at its pins, where a guide is a single gcell
+proc check_trunk_layers {} {
+  set longest [ord::microns_to_dbu 1.5]
+  set count 0
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+      continue
+    }
+    incr count
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      if {$layer ni {M6 M7} && max([$box dx], [$box dy]) > $longest} {
+        error "grt: trunk net [$net getName] runs [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]] um on $layer"
+      }
+    }
+  }
+  if {!$count} {
+    error "grt: no trunk net with the clock_trunk rule"
+  }
+  puts "grt: all $count trunk nets on M6 and M7 apart from their pin stacks"
+}
+
+pin_access
+set overflow [route_globally $report_dir/5_2_grt_congestion.rpt -congestion_iterations 50 -verbose]
+puts "grt: overflow $overflow after the first route"
+check_trunk_layers
+estimate_parasitics -global_routing
+write_summary 5_2_grt_routed [concat [list "overflow $overflow"] [tree_figures]]
+
+# Repair on global-route parasitics, rerouting the nets that legalization moves. Slew and
+# capacitance keep a 10% margin, because setup repair resizes drivers afterwards.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
+check_trunk_layers
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_summary 5_2_grt [concat [list "overflow $overflow"] [tree_figures]]
+write_stage 5_2_grt.odb
