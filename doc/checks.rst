@@ -98,7 +98,8 @@ Tap arrival spread
   clocks. The check takes the late arrival of the rising edge at the ``clk``
   pin of each partition instance, and the spread is the latest minus the
   earliest of the five. A tap that is fed straight from the clock port, with
-  no tree, fails the check.
+  no tree, fails the check, and so does a loaded clock net that the
+  parasitics leave out, because its arrival would be taken without wires.
 
 Flat timing
 ~~~~~~~~~~~
@@ -231,10 +232,14 @@ top's database made by ``widen_channel.tcl``.
      - the top's database with ``u_conditioner`` moved 3 um east
      - fail channel width
    * - ``taps_good``
-     - five stand-in partitions, each tap one buffer from the root
+     - five stand-in partitions (table RAMs), each with a tap buffer below
+       it, one level from the root, with estimated wires
      - pass
    * - ``taps_late``
      - as ``taps_good``, six more buffers before the conditioner's tap
+     - fail tap spread
+   * - ``taps_unannotated``
+     - ``taps_good`` with parasitics that leave out one tap net
      - fail tap spread
    * - ``flat_good``
      - a three-level design with five partition copies and top flops

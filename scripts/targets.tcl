@@ -218,6 +218,8 @@ if {"taps" in $checks} {
   if {[catch {read_sdc $::env(SDC)} message]} {
     fail_run "reading $::env(SDC): $message"
   }
+  # Propagate the clocks first, because estimate_parasitics leaves out the nets of an ideal clock
+  set_propagated_clock [all_clocks]
   set parasitics $::env(PARASITICS)
   if {$parasitics eq "estimate"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -227,7 +229,39 @@ if {"taps" in $checks} {
   } else {
     read_spef $parasitics
   }
-  set_propagated_clock [all_clocks]
+
+  # Fail on a loaded clock net that the parasitics leave out, because its arrival would come without wires
+  if {$parasitics ne "estimate"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set log [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $log]} {
+      fail_run "no count of unannotated drivers in: [string range $log 0 200]"
+    }
+    set missing {}
+    foreach line [split $log "\n"] {
+      if {[regexp {^ (\S+)$} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || ![sta::is_clock $pin]} {
+          continue
+        }
+        set loads 0
+        set pins [$pin connected_pin_iterator]
+        while {[$pins has_next]} {
+          if {[[$pins next] is_load]} {
+            incr loads
+          }
+        }
+        $pins finish
+        if {$loads} {
+          lappend missing $name
+        }
+      }
+    }
+    if {[llength $missing]} {
+      judge taps 0 "[llength $missing] clock drivers without parasitics in $parasitics ([lrange $missing 0 4])"
+    }
+  }
 
   set arrivals {}
   foreach inst $macros {

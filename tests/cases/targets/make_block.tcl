@@ -59,6 +59,7 @@ if {[dict exists $blocks $case]} {
   read_verilog $netlist
   link_design cda_block
   initialize_floorplan -die_area "0 0 30.672 41.04" -core_area "0.216 0.27 30.456 40.77" -site asap7sc7p5t
+  source $platform/openRoad/make_tracks.tcl
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
@@ -124,6 +125,7 @@ close $channel
 read_verilog $netlist
 link_design cda_top
 initialize_floorplan -die_area "0 0 120.096 60.48" -core_area "0.216 0.27 119.88 60.21" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -134,10 +136,25 @@ foreach name $names {
   $inst setPlacementStatus FIRM
   set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $dbu}]
 }
+
+# Put each tap just below its partition and the root among them, the delay chain in the lowest rows
 set keepout {0 0 0 0}
 set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
+set tap_row [lindex $rows 60]
+foreach name [concat $names u_root] {
+  if {$name eq "u_root"} {
+    set inst [$block findInst u_root]
+    set x [expr {[[[$block findInst u_lane2] getBBox] xMax] + 2 * $dbu}]
+  } else {
+    set inst [$block findInst ${name}_tap]
+    set x [[[$block findInst $name] getBBox] xMin]
+  }
+  $inst setOrient [$tap_row getOrient]
+  $inst setLocation $x [[$tap_row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![$inst isPlaced]} {
     place_in_rows $inst
   }
 }

@@ -65,13 +65,19 @@ expect slvt_high fail "slvt: .*FAIL" layout cda_lane "$cases/slvt_high.odb" slvt
 expect missing_database fail "FAIL: no database" layout cda_lane "$cases/none.odb" utilization
 expect channel_wide fail "channels: .*FAIL" layout cda_top "$cases/channel_wide.odb" channels
 
-# Tap arrival on generated tops with estimated wires
+# Tap arrival on generated tops with estimated wires, and with parasitics that leave out one tap net
 taps() {
   LEVEL=cda_top DATABASE=$cases/$1.odb CHECKS=taps CORNER=slow CORNER_LIBS="$LIBS" PARTITION_LIBS="" \
-    SDC=$cases/$1.sdc PARASITICS=estimate $OPENROAD "$root/scripts/targets.tcl"
+    SDC=$cases/$1.sdc PARASITICS=$2 $OPENROAD "$root/scripts/targets.tcl"
 }
-expect taps_good pass "taps: spread .*pass" taps taps_good
-expect taps_late fail "taps: spread .*FAIL" taps taps_late
+expect taps_good pass "taps: spread .*pass" taps taps_good estimate
+expect taps_late fail "taps: spread .*FAIL" taps taps_late estimate
+DATABASE=$cases/taps_good.odb OUT=$cases/taps_good TOP_LAYER=M7 LIBS="$LIBS $MACRO_LIBS" \
+  $OPENROAD "$root/scripts/stage_views.tcl" > "$cases/taps_unannotated.make.log" 2>&1 \
+  || { tail -5 "$cases/taps_unannotated.make.log"; fail "taps_unannotated: generator failed"; }
+awk '/^\*D_NET u_lane2_clk /{skip = 1} !skip; skip && /^\*END/{skip = 0}' "$cases/taps_good.spef" \
+  > "$cases/taps_unannotated.spef"
+expect taps_unannotated fail "taps: .*clock drivers without parasitics.*FAIL" taps taps_good "$cases/taps_unannotated.spef"
 
 # Flat timing on generated three-level designs
 flat() {
