@@ -98,12 +98,18 @@ class Contact:
         self.spare = spare
         self.jitter = jitter
         self.shape = None
+        self.script = None
         self.alias_frames = ()
 
     def entry(self):
         return entry_value(self.baseline, self.pulse_frame, self.pulse_time, self.spare)
 
     def sample(self, rng, frame):
+        # Take raster, current and intensity from the script at each window index, and clamp the other frames
+        if self.script is not None:
+            raster, current, intensity = self.script.get(frame & 15, (self.raster, 1, self.baseline))
+            return slot_word(self.number, frame, raster, current, intensity)
+
         time = window_time(frame, self.raster, self.pulse_frame, self.pulse_time)
         current = self.current
         if self.jitter:
@@ -408,7 +414,7 @@ def build_hazard():
     rng = run.rng
     beat_count = 23 * 16 * 2
 
-    # Lane 0 sends one contact back to back for three fits, then three in turn; the others 4, 11 and 23 in turn
+    # Lane 0 sends one contact back to back for two fits, then three in turn; the others 4, 11 and 23 in turn
     sizes = [4, 4, 11, 23]
     contacts = []
     for lane, size in enumerate(sizes):
@@ -416,13 +422,20 @@ def build_hazard():
         lane_contacts = []
         for position, number in enumerate(numbers):
             raster = (position * 256) // size + 3
-            lane_contacts.append(random_contact(rng, number, raster, (5 * position + lane) % 16, raster - 3))
+            kind = "resistive" if lane == 0 and position == 0 else None
+            lane_contacts.append(random_contact(rng, number, raster, (5 * position + lane) % 16, raster - 3, kind))
         contacts.append(lane_contacts)
 
     def choice(lane, index):
         if lane == 0:
             return 0 if index < 48 else 1 + (index - 48) % 3
         return index % sizes[lane]
+
+    # The first fit of lane 0 takes 32 samples, indices 1 to 14 twice and more, so that its count saturates
+    def frame(lane, position, sent):
+        if lane == 0 and position == 0 and sent < 32:
+            return 0 if sent == 0 else 15 if sent == 31 else 1 + (sent - 1) % 14
+        return sent
 
     run.begin()
     load_contacts(run, contacts)
@@ -431,7 +444,7 @@ def build_hazard():
         beat = 0
         for lane in range(LANES):
             position = choice(lane, index)
-            beat |= contacts[lane][position].sample(rng, sent[lane][position]) << (48 * lane)
+            beat |= contacts[lane][position].sample(rng, frame(lane, position, sent[lane][position])) << (48 * lane)
             sent[lane][position] += 1
         run.send(beat)
     run.end()
@@ -526,6 +539,21 @@ def build_registers():
     return run
 
 
+# Fits that drive the lane's saturations, as raster, current and intensity at each window index on a baseline of
+# 0 and a pulse at time 0. They were found by a search of random short fits through the model.
+EXTREME_FITS = {
+    20: {0: (0, 1023, 1), 1: (0, 1, 65535)},
+    21: {0: (1, 512, 1), 8: (255, 1, 1), 10: (0, 1, 2), 11: (255, 1, 30000), 12: (128, 1023, 300)},
+    22: {0: (254, 1023, 65535), 1: (0, 1, 300)},
+    23: {0: (128, 1, 1), 1: (254, 1023, 65535), 2: (1, 1023, 30000), 6: (255, 1023, 65535), 12: (255, 1023, 65535)},
+    24: {0: (128, 512, 300), 3: (128, 512, 1), 8: (254, 1, 65535), 10: (0, 1023, 65535), 13: (0, 1023, 30000)},
+    25: {0: (1, 1, 1), 5: (255, 512, 65535), 6: (1, 512, 65535), 9: (254, 1, 65535), 14: (1, 1, 300)},
+    26: {0: (255, 1023, 1), 1: (0, 1, 300), 3: (255, 1023, 65535), 7: (254, 1023, 2), 8: (0, 512, 65535)},
+    27: {0: (1, 1023, 300), 7: (255, 1023, 2), 8: (254, 512, 65535), 9: (0, 512, 1)},
+    28: {0: (128, 512, 2), 12: (255, 1, 65535), 13: (0, 1023, 30000)},
+}
+
+
 def clamp_contacts(rng, lane):
     """Contacts whose signal reaches or falls below the baseline, and the signal extremes."""
     def fixed(values):
@@ -599,6 +627,10 @@ def clamp_contacts(rng, lane):
         elif position == 19:
             contact.baseline = 500
             contact.shape = lambda rng, index, time: min(65535, round(500 + 200000 * 2.0 ** (-0.9 * time / 256)))
+        elif position in EXTREME_FITS:
+            contact.baseline = 0
+            contact.pulse_time = 0
+            contact.script = EXTREME_FITS[position]
         contacts.append(contact)
     return contacts
 

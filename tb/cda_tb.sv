@@ -17,6 +17,7 @@ module cda_tb;
   localparam int MAX_PHASES = 8;
   localparam int INFO_WORDS = HEADER_WORDS + MAX_PHASES * PHASE_WORDS;
   localparam int SHADOW_DEPTH = 1024;
+  localparam int COUNT_LIMIT = 30;
 
   // Phase flags and words of info.hex
   localparam int CORE_RESET = 1;
@@ -321,7 +322,8 @@ module cda_tb;
             fail($sformatf("lane %0d: more than %0d records outstanding", lane, SHADOW_DEPTH));
           end
           closed_contact[lane][closed_tail[lane] % SHADOW_DEPTH] = int'(slot[8:0]);
-          closed_count[lane][closed_tail[lane] % SHADOW_DEPTH] = fit_weighted[id];
+          closed_count[lane][closed_tail[lane] % SHADOW_DEPTH] = fit_weighted[id] > COUNT_LIMIT ? COUNT_LIMIT
+                                                                                                : fit_weighted[id];
           closed_tail[lane]++;
           fit_open[id] = 1'b0;
           shadow_fits[lane]++;
@@ -624,6 +626,7 @@ module cda_tb;
 
   // Drive the port at falling edges of reg_clk, where nothing samples it, and read it there too
   bit reg_start_now = 1'b0;
+  int hold_limit = 3;
 
   task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output bit done);
@@ -674,8 +677,9 @@ module cda_tb;
       fail($sformatf("reg_rdata is %08h after a write of %04h, not 0", rdata, address));
     end
 
-    // Hold the request a little at random, so that the acknowledge and read data must hold with it
-    repeat (random_below(3)) begin
+    // Hold the request a little at random, so that the acknowledge and read data must hold with it. Holds of
+    // three and four cycles outlast the acknowledge's return through the port's synchronizer.
+    repeat (random_below(hold_limit)) begin
       @(negedge reg_clk);
       if (!reg_rst_n) begin
         reg_req = 1'b0;
@@ -942,15 +946,30 @@ module cda_tb;
 
   task automatic clear_fits();
     logic [31:0] data;
+    logic [31:0] first_status;
+    logic [31:0] last_status;
     int waited;
-    note("clear every fit through lane CONTROL");
-    for (int lane = 0; lane < LANES; lane++) begin
+    note("clear every fit through lane CONTROL, lane 3 first");
+
+    // Read STATUS between two reads of LANE_STATUS while lane 3 sweeps alone. Run reg_clk at the load period, so
+    // that all three fit inside one sweep.
+    reg_half = load_period_ns / 2.0;
+    reg_write_word(lane_address(3, LANE_CONTROL), 32'h1);
+    reg_read_word(lane_address(3, LANE_STATUS), first_status);
+    reg_read_word(ADDR_STATUS, data);
+    reg_read_word(lane_address(3, LANE_STATUS), last_status);
+    reg_half = reg_period_ns / 2.0;
+    note($sformatf("check: STATUS reads %08h between lane 3 LANE_STATUS reads of %08h and %08h", data, first_status,
+                   last_status));
+    check(first_status[0] && last_status[0],
+          "lane 3's sweep did not cover the STATUS read, so STATUS bit 1 went unchecked");
+    check(data[1], "STATUS bit 1 is clear while lane 3 runs its sweep");
+
+    for (int lane = 0; lane < 3; lane++) begin
       reg_write_word(lane_address(lane, LANE_CONTROL), 32'h1);
     end
-    reg_read_word(lane_address(3, LANE_STATUS), data);
-    note($sformatf("check: lane 3 LANE_STATUS reads %08h right after its CONTROL write, and is served", data));
-    reg_read_word(lane_address(3, LANE_DROPPED), data);
-    check(data == 0, $sformatf("lane 3 DROPPED reads %0d during the sweep, expected 0", data));
+    reg_read_word(lane_address(2, LANE_DROPPED), data);
+    check(data == 0, $sformatf("lane 2 DROPPED reads %0d during the sweep, expected 0", data));
     waited = 0;
     do begin
       reg_read_word(ADDR_STATUS, data);
@@ -1009,33 +1028,36 @@ module cda_tb;
     int flags;
     flags = phase_word(phase, P_FLAGS);
     note($sformatf("check: DROPPED and FITS of each lane against the model and the fit rules, phase %0d", phase));
+
+    // Clear each counter by writing, whatever the data, right after reading it, so that a lane's counters are
+    // read after the other lanes' clears
     for (int lane = 0; lane < LANES; lane++) begin
       reg_read_word(lane_address(lane, LANE_DROPPED), data);
       check(data == phase_word(phase, P_DROPPED + lane) && data == shadow_dropped[lane],
             $sformatf("lane %0d DROPPED reads %0d, model %0d, rules %0d", lane, data,
                       phase_word(phase, P_DROPPED + lane), shadow_dropped[lane]));
+      if ((flags & KEEP_COUNTERS) == 0) begin
+        reg_write_word(lane_address(lane, LANE_DROPPED), 32'h5A5A_5A5A);
+      end
       reg_read_word(lane_address(lane, LANE_FITS), data);
       check(data == phase_word(phase, P_FITS + lane) && data == shadow_fits[lane],
             $sformatf("lane %0d FITS reads %0d, model %0d, rules %0d", lane, data, phase_word(phase, P_FITS + lane),
                       shadow_fits[lane]));
+      if ((flags & KEEP_COUNTERS) == 0) begin
+        reg_write_word(lane_address(lane, LANE_FITS), 32'hFFFF_FFFF);
+      end
     end
     note($sformatf("check: CLASS_COUNT0 to 3 against the records taken (%0d %0d %0d %0d)", received_class[0],
                    received_class[1], received_class[2], received_class[3]));
     for (int category = 0; category < 4; category++) begin
       reg_expect(ADDR_CLASS_COUNT + 16'(category), received_class[category],
                  $sformatf("CLASS_COUNT%0d", category));
+      if ((flags & KEEP_COUNTERS) == 0) begin
+        reg_write_word(ADDR_CLASS_COUNT + 16'(category), 32'h1234_5678);
+      end
     end
     if ((flags & KEEP_COUNTERS) != 0) begin
       return;
-    end
-
-    // Clear by writing, whatever the data
-    for (int lane = 0; lane < LANES; lane++) begin
-      reg_write_word(lane_address(lane, LANE_DROPPED), 32'h5A5A_5A5A);
-      reg_write_word(lane_address(lane, LANE_FITS), 32'hFFFF_FFFF);
-    end
-    for (int category = 0; category < 4; category++) begin
-      reg_write_word(ADDR_CLASS_COUNT + 16'(category), 32'h1234_5678);
     end
     // Read back only where the register rules are the subject; elsewhere the next phase's counts show the clear
     if (test_name != "registers") begin
@@ -1083,6 +1105,11 @@ module cda_tb;
     finish_phase(phase);
   endtask
 
+  // Processes still running in a fork. Every fork ends in join_none and a wait on one of these counts: with
+  // coverage on, the simulator can split a long initial block between a fork's set-up and its join.
+  int outer_running = 0;
+  int inner_running = 0;
+
   // Resets, asserted at a falling edge so that the pins change between sampling edges
   task automatic core_reset_pulse(int cycles, int next_phase);
     @(negedge clk);
@@ -1098,14 +1125,20 @@ module cda_tb;
 
   task automatic both_reset_pulse(int next_phase);
     @(negedge reg_clk);
+    inner_running = 2;
     fork
-      core_reset_pulse_now(CORE_RESET_CYCLES, next_phase);
+      begin
+        core_reset_pulse_now(CORE_RESET_CYCLES, next_phase);
+        inner_running--;
+      end
       begin
         reg_rst_n = 1'b0;
         repeat (REG_RESET_CYCLES) @(negedge reg_clk);
         reg_rst_n = 1'b1;
+        inner_running--;
       end
-    join
+    join_none
+    wait (inner_running == 0);
   endtask
 
   // Core reset from now, switching to the next phase in its last cycle so that the first beat waits at the port
@@ -1130,6 +1163,7 @@ module cda_tb;
   task automatic initial_reset();
     note($sformatf("reset: rst_n for %0d cycles of clk, reg_rst_n for %0d cycles of reg_clk", CORE_RESET_CYCLES,
                    REG_RESET_CYCLES));
+    outer_running = 2;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(negedge clk);
@@ -1137,13 +1171,16 @@ module cda_tb;
         rst_n = 1'b1;
         protocol_armed = 1'b1;
         first_beat_pending = 1'b1;
+        outer_running--;
       end
       begin
         repeat (REG_RESET_CYCLES) @(negedge reg_clk);
         reg_rst_n = 1'b1;
         reg_armed = 1'b1;
+        outer_running--;
       end
-    join
+    join_none
+    wait (outer_running == 0);
     wait_sample_ready();
     check(sample_ready === 1'b1, "sample_ready never rose after the first reset");
   endtask
@@ -1372,6 +1409,10 @@ module cda_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
     reg_write_word(ADDR_PARAMS, 32'h0);
     reg_expect(ADDR_PARAMS, CONTACTS, "PARAMS after a write");
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after a write");
+    reg_write_word(ADDR_COND_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_COND_STATUS, 32'h1, "COND_STATUS after a write");
     check_reset_values();
 
     // Thresholds hold what is written
@@ -1400,6 +1441,7 @@ module cda_tb;
   endtask
 
   task automatic run_registers();
+    hold_limit = 5;
     valid_gap_percent = 10;
     ready_mode = READY_RANDOM;
     ready_low_percent = 10;
@@ -1506,6 +1548,7 @@ module cda_tb;
           KIND_THRESHOLD_WRITE: value = 32'h0000_8000 | 32'(offset << 4);
           default: value = '0;
         endcase
+        outer_running = 2;
         fork
           begin
             case (kind)
@@ -1514,6 +1557,7 @@ module cda_tb;
               KIND_THRESHOLD_READ: reg_transfer(1'b0, ADDR_SLOPE_FAST, '0, data, done);
               default: reg_transfer(1'b0, ADDR_ID, '0, data, done);
             endcase
+            outer_running--;
           end
           begin
             do begin
@@ -1521,8 +1565,10 @@ module cda_tb;
             end while (reg_req !== 1'b1);
             repeat (offset) @(negedge clk);
             core_reset_pulse_now(CORE_RESET_CYCLES, -1);
+            outer_running--;
           end
-        join
+        join_none
+        wait (outer_running == 0);
         check(done, $sformatf("offset %0d kind %0d: the transfer caught by the core reset never finished", offset,
                               kind));
         wait_sample_ready();
@@ -1598,6 +1644,7 @@ module cda_tb;
           KIND_THRESHOLD_WRITE: value = 32'h0000_8000 | 32'(offset << 4) | 32'(kind);
           default: value = '0;
         endcase
+        outer_running = 2;
         fork
           begin
             case (kind)
@@ -1605,6 +1652,7 @@ module cda_tb;
               KIND_THRESHOLD_WRITE: reg_transfer(1'b1, ADDR_SLOPE_FAST, value, data, done);
               default: reg_transfer(1'b0, ADDR_ID, '0, data, done);
             endcase
+            outer_running--;
           end
           begin
             do begin
@@ -1616,8 +1664,10 @@ module cda_tb;
             end else begin
               reg_reset_pulse(REG_RESET_CYCLES);
             end
+            outer_running--;
           end
-        join
+        join_none
+        wait (outer_running == 0);
 
         // Access in the first cycle after the reset ends
         reg_start_now = 1'b1;
@@ -1686,22 +1736,34 @@ module cda_tb;
 
     // A request raised while the core is in reset waits for the reset to end
     note("check: a request raised in a 40-cycle core reset is served only after it");
+    outer_running = 2;
     fork
-      core_reset_pulse(40, -1);
+      begin
+        core_reset_pulse(40, -1);
+        outer_running--;
+      end
       begin
         wait_cycles(RESET_ENTRY_CYCLES + 2);
+        inner_running = 2;
         fork
-          reg_transfer(1'b0, ADDR_ID, '0, data, done);
+          begin
+            reg_transfer(1'b0, ADDR_ID, '0, data, done);
+            inner_running--;
+          end
           begin
             acked_in_reset = 1'b0;
             while (!rst_n) begin
               @(posedge clk);
               acked_in_reset = acked_in_reset || reg_ack === 1'b1;
             end
+            inner_running--;
           end
-        join
+        join_none
+        wait (inner_running == 0);
+        outer_running--;
       end
-    join
+    join_none
+    wait (outer_running == 0);
     check(!acked_in_reset, "reg_ack rose while the core was in reset");
     check(done && data == ID_VALUE, $sformatf("read of ID across the core reset returned %08h", data));
 
@@ -1737,22 +1799,20 @@ module cda_tb;
     stop_background();
     note($sformatf("reset: reg_rst_n alone for 4 cycles after %0d beats, a write of SLOPE_SLOW raised inside it",
                    beats_accepted));
-    fork
-      reg_reset_pulse(REG_RESET_CYCLES);
-      begin
-        do begin
-          @(posedge reg_clk);
-        end while (reg_rst_n);
-        @(posedge reg_clk);
-        @(negedge reg_clk);
-        reg_req = 1'b1;
-        reg_write = 1'b1;
-        reg_addr = ADDR_SLOPE_SLOW;
-        reg_wdata = 32'h0000_8001;
-        repeat (2) @(negedge reg_clk);
-        reg_req = 1'b0;
-      end
-    join
+
+    // Raise the write a quarter cycle into the reset, before the port's own synchronizer has acted, and hold it
+    // past the third edge. The port may still take it, but the core must start no access while reg_rst_n is low.
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    #(reg_period_ns / 4.0);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_SLOPE_SLOW;
+    reg_wdata = 32'h0000_8001;
+    repeat (REG_RESET_CYCLES - 1) @(negedge reg_clk);
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
     reg_start_now = 1'b1;
     note("check: a read of ID raised in the first reg_clk cycle after the reset");
     reg_expect(ADDR_ID, ID_VALUE, "ID right after the register-port reset");
