@@ -93,7 +93,8 @@ SLVT share
 
 Tap arrival spread
   The top's database is timed in OpenROAD with the top's ``func``
-  constraints, the final parasitics (estimated wires before routing), the
+  constraints, the final parasitics (before routing, wires estimated from
+  the global route or from placement), the
   libraries of one corner and the partitions' timing views, with propagated
   clocks. The check takes the late arrival of the rising edge at the ``clk``
   pin of each partition instance, and the spread is the latest minus the
@@ -292,10 +293,12 @@ fails the sign-off run.
 Figures
 ~~~~~~~
 
-The figures below are from runs of 24 December 2026 on the clock-tree
-databases (``5_cts.odb``) of every level, with wires estimated from
-placement. They are not sign-off figures. The final databases had not been
-built when they were taken.
+The figures below are from runs of 24 December 2026 on the global-route
+databases (``5_2_grt.odb``) of every level, with wires estimated from the
+global route (``make check-targets TARGET_STAGE=5_2_grt FLAT_STAGE=5_2_grt``
+and ``make flat-timing FLAT_STAGE=5_2_grt``). They are not sign-off
+figures, because the final databases had not been built when they were
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +309,8 @@ built when they were taken.
      - Top
      - Bound
    * - Utilization
-     - 54.0% (fails)
-     - 57.6% (fails)
+     - 54.7% (fails)
+     - 57.9% (fails)
      -
      - at most 53%
    * - Widest channel
@@ -316,25 +319,30 @@ built when they were taken.
      - 11.92 um (south strip)
      - at most 12 um
    * - Hold-buffer area
-     - 5.40%
-     - 8.54%
-     - 8.83%
+     - 5.66%
+     - 9.08%
+     - 10.82% (fails)
      - under 10%
    * - SLVT share
-     - 0.90%
-     - 0.36%
-     - 0.90%
+     - 1.28%
+     - 0.35%
+     - 1.53%
      - at most 32%
    * - Tap arrival spread, slow / fast
      -
      -
-     - 34.2 / 47.3 ps (fails)
+     - 65.7 / 74.8 ps (fails)
      - at most 20 ps
 
-``make flat-timing FLAT_STAGE=5_cts`` on the same databases gave the
-figures below. The tap nets have their tap buffers' names, so ``sta`` read
-no parasitics for them, and every session failed its parasitics check. The
-figures therefore do not count, but they show where the tree stands.
+In the tap runs the conditioner's tap was the latest at both corners (366.1
+ps against 300.5 ps for ``u_lane0`` at the slow corner). On the clock-tree
+databases, with wires estimated from placement, the spread had read 34.2 and
+47.3 ps.
+
+The flat runs gave the figures below. The tap nets have their tap buffers'
+names, so ``sta`` read no parasitics for them, and every session failed its
+parasitics check. The figures therefore do not count, but they show where
+the design stands.
 
 .. list-table::
    :header-rows: 1
@@ -345,29 +353,33 @@ figures therefore do not count, but they show where the tree stands.
      - ``shift``, slow
      - ``shift``, fast
    * - Setup WNS
-     - -164.6 ps (scan inputs and outputs)
-     - +4.0 ps
-     - +4,353.1 ps
-     - +4,561.7 ps
+     - -161.8 ps
+     - +22.2 ps
+     - +4,423.0 ps
+     - +4,636.5 ps
    * - Hold WNS
-     - -15.9 ps
-     - -61.8 ps
-     - -15.9 ps
-     - -61.8 ps
+     - +19.1 ps
+     - +6.0 ps
+     - +31.3 ps
+     - +9.2 ps
    * - Flop skew
-     - 206.5 ps
-     - 168.6 ps
+     - 147.2 ps
+     - 105.0 ps
      -
      -
    * - Insertion delay
-     - 577.7 ps
-     - 412.8 ps
+     - 478.0 ps
+     - 313.8 ps
      -
      -
 
-The worst hold paths run from top flops of the merger and the register
-port into the lanes' input registers, and the skew lies between the top's
-flops (late arrival from 371 ps at the slow corner) and the partitions'
-(up to 578 ps in the conditioner). At the slow corner the lanes'
-``slot_ready`` output spent 25.2% to 27.0% of the period inside each lane,
-over its 25% share, and every other port was within its share.
+Every failing setup path in ``func`` at the slow corner runs from a scan
+input or to a scan output, which the top's constraints time at half the
+period in that mode (``scan_in[0]`` to a conditioner flop's ``SI`` at
+-161.8 ps). The next is ``rst_n`` to its synchronizer at -4.5 ps. The skew
+lies between the top's flops (late arrival from 330.8 ps at the slow corner)
+and the partitions' (up to 478.0 ps in the conditioner). At the slow corner
+three port budgets were missed: the conditioner's inputs spent up to 38.4%
+inside (``cfg_addr[6]``, share 35%), and the ``slot_ready`` output of
+``u_lane1`` and ``u_lane3`` 25.9% and 25.2% (share 25%). Every budget was
+met at the fast corner.

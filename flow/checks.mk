@@ -1,7 +1,9 @@
 # Own checks of the targets that sign-off does not measure
 
 CHECKS_DIR := $(BUILD)/checks
-STA := sta -no_splash -exit -threads 4
+TIMEOUT := timeout 3600
+STA := $(TIMEOUT) sta -no_splash -exit -threads 4
+CHECK_OPENROAD := $(TIMEOUT) $(OPENROAD)
 TARGET_STAGE ?= 6_final
 TARGET_TOP_STAGE ?= $(TARGET_STAGE)
 FLAT_STAGE ?= 6_final
@@ -34,7 +36,7 @@ check-targets:
 	  stage=$$([ $$level = cda_top ] && echo $(TARGET_TOP_STAGE) || echo $(TARGET_STAGE)); \
 	  log=$(CHECKS_DIR)/targets/$$level.$$stage.log; \
 	  LEVEL=$$level DATABASE=$(BUILD)/$$level/$$stage.odb CHECKS="$$checks" \
-	    $(OPENROAD) scripts/targets.tcl > $$log 2>&1 || status=1; \
+	    $(CHECK_OPENROAD) scripts/targets.tcl > $$log 2>&1 || status=1; \
 	  grep "^targets:" $$log || tail -5 $$log; \
 	done; \
 	for corner in slow fast; do \
@@ -43,7 +45,7 @@ check-targets:
 	  LEVEL=cda_top DATABASE=$(BUILD)/cda_top/$(TARGET_TOP_STAGE).odb CHECKS=taps CORNER=$$corner \
 	    CORNER_LIBS="$$libs" PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_$$corner.lib)" \
 	    SDC=flow/sdc/cda_top.func.sdc PARASITICS=$(TOP_PARASITICS) \
-	    $(OPENROAD) scripts/targets.tcl > $$log 2>&1 || status=1; \
+	    $(CHECK_OPENROAD) scripts/targets.tcl > $$log 2>&1 || status=1; \
 	  grep "^targets:" $$log || tail -5 $$log; \
 	done; \
 	$(MAKE) --no-print-directory flat-clock || status=1; \
@@ -58,7 +60,7 @@ flat-views:
 	    layer=$$([ $$level = cda_top ] && echo M7 || echo M5); \
 	    DATABASE=$(BUILD)/$$level/$$stage.odb OUT=$(FLAT_VIEWS)/$$level TOP_LAYER=$$layer \
 	      LIBS="$(call corner_libs,SS) $(MACRO_LIBS) $$([ $$level = cda_top ] && echo $(call partition_libs,slow))" \
-	      $(OPENROAD) scripts/stage_views.tcl > $(CHECKS_DIR)/flat/views.$$level.log 2>&1 \
+	      $(CHECK_OPENROAD) scripts/stage_views.tcl > $(CHECKS_DIR)/flat/views.$$level.log 2>&1 \
 	      || { tail -5 $(CHECKS_DIR)/flat/views.$$level.log; exit 1; }; \
 	    grep "^stage_views:" $(CHECKS_DIR)/flat/views.$$level.log; \
 	  done; \
@@ -98,4 +100,4 @@ flat-clock: flat-views
 check-targets-bad:
 	@CHECKS_DIR=$(CHECKS_DIR) TOP_DATABASE=$(BAD_TOP_DATABASE) MACRO_LEFS="$(MACRO_LEFS)" \
 	  MACRO_LIBS="$(MACRO_LIBS)" LIBS="$(call cell_libs,slow)" \
-	  OPENROAD="$(OPENROAD)" STA="$(STA)" tests/cases/targets/run.sh
+	  OPENROAD="$(CHECK_OPENROAD)" STA="$(STA)" tests/cases/targets/run.sh

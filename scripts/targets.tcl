@@ -223,7 +223,7 @@ if {"taps" in $checks} {
   set parasitics $::env(PARASITICS)
   if {$parasitics eq "estimate"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    estimate_parasitics [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
   } elseif {![file exists $parasitics]} {
     fail_run "no parasitics $parasitics"
   } else {
