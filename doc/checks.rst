@@ -168,7 +168,8 @@ the period, less the setup uncertainty and less the earliest required time
 at those loads. The uncertainty is left to the top's share, as in the
 derivation of the budgets. The wire between a partition's port buffer and
 its pin counts to the top. A pin that carries no timed path (a constant or
-unused input) is listed in ``budgets.txt`` and not judged. The worst pin of
+unused input) is listed in ``budgets.txt`` and not judged, but a copy's
+direction and share whose pins all lack a timed path fail. The worst pin of
 each copy, direction and share is judged, and the five worst paths through
 partition pins are printed with the share inside every copy they cross.
 
@@ -253,6 +254,9 @@ top's database made by ``widen_channel.tcl``.
      - fail insertion delay
    * - ``budget_high``
      - as ``flat_good``, 24 more buffers behind each lane's ``slot_valid``
+     - fail the lanes' input budget
+   * - ``budget_untimed``
+     - as ``flat_good``, each lane's ``fit_ready`` left without a load
      - fail the lanes' input budget
    * - ``views_missing``
      - an empty views folder

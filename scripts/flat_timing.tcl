@@ -278,6 +278,7 @@ if {$mode eq "func"} {
     dict lappend budgets $level,$direction $pattern $percent
   }
   set shares {}
+  set classes {}
   set untimed {}
   set channel [open $out/budgets.txt w]
   dict for {instance reference} $partitions {
@@ -343,6 +344,7 @@ if {$mode eq "func"} {
           }
         }
       }
+      dict set classes [list $instance $direction $budget] 1
       if {$share eq ""} {
         lappend untimed [get_full_name $pin]
         puts $channel [format "%-40s %-7s untimed" [get_full_name $pin] $direction]
@@ -361,7 +363,13 @@ if {$mode eq "func"} {
   }
   close $channel
 
-  # Judge the worst pin of each copy, direction and budget
+  # Judge the worst pin of each copy, direction and budget, and fail a class with no timed pin
+  dict for {key -} $classes {
+    if {![dict exists $shares $key]} {
+      lassign $key instance direction budget
+      judge budget 0 [format "%s %ss with a share of %g%%: none carries a timed path" $instance $direction $budget]
+    }
+  }
   dict for {key worst} $shares {
     lassign $key instance direction budget
     lassign $worst percent pin

@@ -14,6 +14,7 @@ CASES = {
     "flop_skew_high": {"lane_flop_clock": 10},
     "insertion_delay_high": {"top_root": 40},
     "budget_high": {"lane_slot_input": 24},
+    "budget_untimed": {"lane_ready_open": True},
 }
 
 
@@ -105,8 +106,11 @@ def lane(case):
     module.flop("slot_register", "clock_late" if skewed else "clock_leaf", "slot_data", "slot_q")
     module.buffer(BUFFER, "fit_logic", "slot_q", "fit_d")
     module.flop("fit_register", "clock_leaf", "fit_d", "fit_valid")
-    module.buffer(BUFFER, "ready_input", "fit_ready", "ready_d")
-    module.flop("ready_register", "clock_leaf", "ready_d", "slot_ready")
+    if case.get("lane_ready_open"):
+        module.flop("ready_register", "clock_leaf", "slot_q", "slot_ready")
+    else:
+        module.buffer(BUFFER, "ready_input", "fit_ready", "ready_d")
+        module.flop("ready_register", "clock_leaf", "ready_d", "slot_ready")
     return module
 
 

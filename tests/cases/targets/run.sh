@@ -43,7 +43,7 @@ for name in block_good utilization_high hold_buffers_high slvt_high taps_good ta
   CASE=$name OUT_DIR=$cases $OPENROAD "$generators/make_block.tcl" > "$cases/$name.make.log" 2>&1 \
     || { tail -5 "$cases/$name.make.log"; fail "$name: generator failed"; }
 done
-for name in flat_good flop_skew_high insertion_delay_high budget_high; do
+for name in flat_good flop_skew_high insertion_delay_high budget_high budget_untimed; do
   python3 "$generators/make_flat.py" $name "$cases/$name" > "$cases/$name.make.log" 2>&1 \
     || { tail -5 "$cases/$name.make.log"; fail "$name: generator failed"; }
 done
@@ -87,6 +87,7 @@ expect flat_good pass "func slow PASS" flat flat_good
 expect flop_skew_high fail "flop_skew: .*FAIL" flat flop_skew_high
 expect insertion_delay_high fail "insertion_delay: .*FAIL" flat insertion_delay_high
 expect budget_high fail "budget: u_lane0 inputs.*FAIL" flat budget_high
+expect budget_untimed fail "budget: u_lane0 inputs with a share of 35%: none carries a timed path: FAIL" flat budget_untimed
 mkdir -p "$cases/views_missing"
 expect views_missing fail "FAIL: no .*cda_top.v" flat views_missing
 
