@@ -167,18 +167,16 @@ foreach side {west east} channel_x [list $west_channel_x $east_channel_x] sign {
   dict set feet $side $foot
 }
 
-# Sixth branch for the top's own registers, starting beside the root
-set top_branch [place_buffer clock_top_branch $trunk_cell [expr {$axis_x + 2.0}] $strip_y]
-set top_tap [place_buffer clock_top_tap $trunk_cell [expr {$axis_x + 4.0}] $strip_y]
+# Sixth branch for the top's own registers, beside the root
+set top_tap [place_buffer clock_top_tap $trunk_cell [expr {$axis_x + 2.0}] $strip_y]
 lappend trunk_nets [drive_clock clock_south $root [list [[dict get $feet west] findITerm A] \
-  [[dict get $feet east] findITerm A] [$top_branch findITerm A]]]
-drive_clock clock_top_feed $top_branch [list [$top_tap findITerm A]]
+  [[dict get $feet east] findITerm A] [$top_tap findITerm A]]]
 set top_net [drive_clock clock_top $top_tap $register_pins]
 puts "cts: trunk of [llength $trunk_nets] nets, [dict size $taps] taps and a dummy, [llength $register_pins] top clock pins on [$top_net getName]"
 
 # Legalize the trunk
 detailed_placement
-set clock_cells [concat [list $root $top_branch $top_tap $dummy] [dict values $taps]]
+set clock_cells [concat [list $root $top_tap $dummy] [dict values $taps]]
 foreach net $trunk_nets {
   lappend clock_cells [[$net getFirstOutput] getInst]
 }
@@ -261,7 +259,7 @@ while {$gap > $stage_delay / 2} {
     error "cts: 40 delay stages leave the top registers [format %.1f $gap] ps ahead of the partitions"
   }
   set count [llength $stages]
-  set stage [place_buffer clock_top_delay_$count $stage_cell [expr {$axis_x + 6.0 + 0.6 * $count}] $strip_y]
+  set stage [place_buffer clock_top_delay_$count $stage_cell [expr {$axis_x + 4.0 + 0.6 * $count}] $strip_y]
   set input [$top_tap findITerm A]
   set feed [$input getNet]
   $input disconnect
