@@ -131,7 +131,7 @@ module cda_tb;
   int seed = 1;
   real clk_period_ns = 0.941;
   real reg_period_ns = 10.0;
-  real load_period_ns = 0.0;
+  real load_period_ns = 2.0;
   realtime reg_half = 5.0;
   longint max_cycles = 4000000;
 
@@ -748,19 +748,24 @@ module cda_tb;
 
   task automatic load_table(int start, int count);
     logic [47:0] write;
+    int hold_before;
     if (count == 0) begin
       return;
     end
     note($sformatf("load %0d table entries through the register port, reg_clk at %0.1f ns", count,
                    load_period_ns));
 
-    // Run reg_clk faster while the stream is stopped: every reg_clk edge costs the simulator a full evaluation
+    // Run reg_clk faster and drop reg_req as soon as reg_ack rises while the stream is stopped: every reg_clk edge
+    // costs the simulator a full evaluation
     reg_half = load_period_ns / 2.0;
+    hold_before = hold_limit;
+    hold_limit = 1;
     for (int index = start; index < start + count; index++) begin
       write = table_writes[index];
       reg_write_word(write[47:32], write[31:0]);
       table_shadow[int'(write[43:42]) * CONTACTS + int'(write[40:32])] = write[31:0];
     end
+    hold_limit = hold_before;
     reg_half = reg_period_ns / 2.0;
   endtask
 
@@ -1441,11 +1446,12 @@ module cda_tb;
   endtask
 
   task automatic run_registers();
-    hold_limit = 5;
     valid_gap_percent = 10;
     ready_mode = READY_RANDOM;
     ready_low_percent = 10;
+    hold_limit = 5;
     check_register_map();
+    hold_limit = 3;
 
     // Table accesses while the even contacts stream, slowed so that the two overlap
     begin_phase(0);
@@ -1884,9 +1890,7 @@ module cda_tb;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
-    if (!$value$plusargs("load_period_ns=%f", load_period_ns)) begin
-      load_period_ns = test_name == "registers" ? reg_period_ns : 2.0;
-    end
+    void'($value$plusargs("load_period_ns=%f", load_period_ns));
     reg_half = reg_period_ns / 2.0;
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     void'(random_word());
