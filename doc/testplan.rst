@@ -37,12 +37,16 @@ gives it::
     build/bench/obj/Vcda_tb +test=workload +period_ns=0.941
 
 A run ends with ``BENCH PASS`` when every check passed, and with
-``BENCH FAIL`` otherwise. The eleven runs must take less than 40 s together,
-because gate-level simulation and mutation testing repeat them. On the RTL
-they take about 36 s (``rtl_simulation_s`` of ``signoff run --only bench``),
-most of it in table loads, because each edge of either clock costs a full
-evaluation of the design. Every check prints what it checks as it runs, and a
+``BENCH FAIL`` otherwise. Every check prints what it checks as it runs, and a
 failure prints the record or register value next to the expected one.
+
+The eleven runs must take less than 40 s together, because gate-level
+simulation and mutation testing repeat them. Each edge of either clock costs
+a full evaluation of the design, so register transfers, and table loads in
+particular, take most of that time. The time of each run is given in the
+table under `Runs`_, from the bench logs of one ``signoff run --only
+lock,design,bench,mutants`` on a shared machine, which gave
+``rtl_simulation_s`` = 37.3 s for the eleven runs.
 
 Checks in every run
 -------------------
@@ -53,10 +57,12 @@ itself from the beats and the table entries that it wrote: the window index
 from the 12-bit difference of ``{frame, raster}`` and
 ``{pulse_frame, pulse_time}``, a record only for a fit that saw index 0 and
 then index 15, the lane's records in the order of their index-15 samples,
-``count`` equal to the number of samples above the baseline, the prior for a
-fit with every sample clamped, and ``class`` from the thresholds in force.
-The same rules give the expected ``DROPPED`` and ``FITS``, which must agree
-with the model's and with the registers.
+``count`` equal to the number of samples above the baseline up to its limit
+of 30, the prior for a fit with every sample clamped, and ``class`` from the
+thresholds in force. The same rules give the expected ``DROPPED`` and
+``FITS``, which must agree with the model's and with the registers. At the
+end of a phase each lane's counters are read and then cleared by a write in
+turn, so that every lane but lane 0 is read after another lane's clear.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +86,9 @@ with the model's and with the registers.
    * - ``reg_ack`` rises only with ``reg_req`` high, falls only after
        ``reg_req`` falls, and ``reg_rdata`` holds while ``reg_ack`` is high.
        The bench keeps ``reg_req`` high for up to two cycles after
-       ``reg_ack`` rises, so that the last two are exercised.
+       ``reg_ack`` rises, so that the last two are exercised, and for up to
+       four in the register-map part of ``registers``, which outlasts the
+       acknowledge's return through the port's synchronizer.
      - Register port
    * - ``reg_rdata`` reads 0 after a write
      - Register port
@@ -109,21 +117,23 @@ The sign-off runs are the plusargs list in ``design.json``::
 
 ``+seed`` moves the bench's own timing: gaps in ``sample_valid``, the
 pattern of ``result_ready``, the phase of ``reg_clk`` against ``clk`` and the
-beat at which a reset is asserted. ``reg_clk`` runs at 10 ns. In every run
-but ``registers`` it runs at 2 ns while a table loads with the stream
-stopped, which the specification allows because ``reg_clk`` is
-asynchronous. A table write then takes about a third less simulation time,
-and the streams keep the cheaper 10 ns clock. ``+reg_period_ns`` and
+beat at which a reset is asserted. ``reg_clk`` runs at 10 ns. It runs at
+2 ns while a table loads with the stream stopped, and while a fit clear is
+checked, which the specification allows because ``reg_clk`` is asynchronous.
+During a load ``reg_req`` also falls as soon as ``reg_ack`` rises. A table
+write then takes about a third of the simulation time, and the streams keep
+the cheaper 10 ns clock. ``+reg_period_ns`` and
 ``+load_period_ns`` override the two periods, and ``+error_limit`` sets how
 many failures are printed (40).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 14 56 22 8
 
    * - Run
-     - What it checks
+     - What it drives and checks
      - Covers
+     - Time (s)
    * - ``workload``
      - 2,048 contacts (512 a lane) with interleaved pulse frames (pulse
        frame = contact mod 16), frames 0 to 31 at full rate with
@@ -135,61 +145,75 @@ many failures are printed (40).
        the same window index in each beat and all 2,048 fits close in the
        last frame, as they do when every contact is pulsed in one frame.
        This keeps the tables of the first field and saves 2,048 register
-       writes. Every record is checked, and the counters after each field. This run gives the
-       activity for power, between ``FIGURE field_start_ns`` and
-       ``FIGURE field_end_ns``.
+       writes. Every record is checked, and the counters after each field.
+       This run gives the activity for power, between
+       ``FIGURE field_start_ns`` and ``FIGURE field_end_ns``.
      - Throughput target, finding R10, every record
+     - 12.6
    * - ``hazard``
-     - Lane 0 sends one contact in 48 consecutive beats (three fits back to
-       back), then three contacts in turn. Lanes 1 to 3 send 4, 11 and 23
-       contacts in turn, so that every lane repeats a contact inside the
-       lane's in-flight window. Gaps in ``sample_valid`` and
-       ``result_ready``. Records bit for bit.
-     - "A repeat of an in-flight contact"
+     - Lane 0 sends one contact in 48 consecutive beats: a fit of 32
+       samples, which repeats indices 1 to 14 so that ``count`` saturates at
+       30, and a fit of 16 back to back. It then sends three contacts in
+       turn. Lanes 1 to 3 send 4, 11 and 23 contacts in turn, so that every
+       lane repeats a contact inside the lane's in-flight window. Gaps in
+       ``sample_valid`` and ``result_ready``. Records bit for bit.
+     - "A repeat of an in-flight contact", ``count`` limit
+     - 1.5
    * - ``backpressure``
      - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
        second it is held low until the stream stops for 1,000 cycles and then
        for 2,000 more. Every record arrives exactly once and in order.
      - Finding R5, result port
+     - 2.4
    * - ``registers``
      - ``ID``, ``PARAMS``, ``STATUS``, ``COND_STATUS``, reset values of the
-       thresholds and counters, unmapped and read-only addresses, thresholds
-       read back, and a table entry written and read through an address
-       with contact bit 9 set. Then 32 even contacts stream while the odd
-       entry of the same table words is written and both entries are read
-       back, and the even entries are rewritten in their unused bits. The odd contacts then
-       stream with their new entries under other thresholds. Last, an aligned
-       field of 64 contacts runs with ``result_ready`` held low until the
-       stream stops: ``STATUS`` or ``COND_STATUS`` must show a beat waiting
-       ahead of the table read, the entry of the last accepted beat's
-       lane-0 contact is rewritten with baseline 0xFFFF, and that beat must
-       see it (its sample is clamped). After the stream drains, both status
-       bits must read 1. ``DROPPED``, ``FITS`` and ``CLASS_COUNT`` are read,
-       cleared by a write and read as 0 after each phase.
+       thresholds and counters, unmapped and read-only addresses (``ID``,
+       ``PARAMS``, ``STATUS`` and ``COND_STATUS`` written, then read back),
+       thresholds read back, and a table entry written and read through an
+       address with contact bit 9 set. Then 32 even contacts stream while the
+       odd entry of the same table words is written and both entries are
+       read back, and the even entries are rewritten in their unused bits.
+       The odd contacts then stream with their new entries under other
+       thresholds. Last, an aligned field of 64 contacts runs with
+       ``result_ready`` held low until the stream stops: ``STATUS`` or
+       ``COND_STATUS`` must show a beat waiting ahead of the table read, the
+       entry of the last accepted beat's lane-0 contact is rewritten with
+       baseline 0xFFFF, and that beat must see it (its sample is clamped).
+       After the stream drains, both status bits must read 1. ``DROPPED``,
+       ``FITS`` and ``CLASS_COUNT`` are read, cleared by a write and read as
+       0 after each phase.
      - Findings R4 and S4, "Table access while samples stream", "Both
        entries of one word", register map, table address alias
+     - 4.9
    * - ``clamp``
      - Signals at and below the baseline: at index 0 only, at index 15 only,
        at every index (intensity below, equal to the baseline, baseline
        0xFFFF, intensity 0 on baseline 0), at every other index, and fits
        with exactly 8 and 7 samples above the baseline against ``MIN_COUNT``.
        Also the signal extremes: one count above the baseline at current
-       1023, full scale at current 1 and 0, and a rising signal.
+       1023, full scale at current 1 and 0, and a rising signal. Nine short
+       fits, with raster time, current and intensity set at each index,
+       drive the lane's limits: the slope at its largest value, the
+       intercept at both ends, both coefficients at both ends, the
+       covariance exponent at its top, a negative denominator sum and a
+       variance far above it.
      - Finding R12, review case S3, finding R8 (model's extremes)
+     - 0.9
    * - ``phase``
      - Pulse times later and earlier than the raster time, equal, one apart,
        and across the frame wrap (raster 255 against pulse time 0 and the
        reverse), with pulse frames 0, 1, 3, 5, 8, 12 and 15 and others.
      - Review case S2, "Fits"
+     - 1.0
    * - ``first_field``
      - From reset with spread pulse frames: no record before a fit has seen
        index 0, ``DROPPED`` against the model. The stream stops inside a
        field, the same contact numbers get new entries, every lane's fits are
-       cleared through ``CONTROL`` (``LANE_STATUS``, ``DROPPED`` read during
-       the sweep, ``STATUS`` bit 1 polled), and the new contacts stream from
-       frame 6. No record mixes old and new contacts.
+       cleared through ``CONTROL`` (see `Fit clears`_), and the new contacts
+       stream from frame 6. No record mixes old and new contacts.
      - Finding R2, review case S1, "Lane initialization sweep"
+     - 1.8
    * - ``reset_idle``
      - A field under non-default thresholds, with counters left set. With
        the stream stopped and every record taken, ``rst_n`` is asserted alone
@@ -198,6 +222,7 @@ many failures are printed (40).
        index-15 sample of every contact, highest contact first, must then be
        dropped, and the first records after reset must match the model.
      - Finding R1
+     - 2.2
    * - ``reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic, with register reads
        running through it: records before it are checked as a prefix of the
@@ -207,16 +232,22 @@ many failures are printed (40).
        ``reg_clk`` cycle after a reset ends. The core reset is then swept
        over every ``clk`` cycle of a register transfer: a table write at
        every cycle, and a threshold write, a threshold read and an ``ID``
-       read in turn (see
-       `Requests caught by a reset`_). A clean stream ends the run.
+       read in turn (see `Requests caught by a reset`_). A clean stream ends
+       the run.
      - "A register request caught by the core reset", reset lengths
+     - 5.8
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 4 cycles in mid-traffic. A write of
-       ``SLOPE_SLOW`` raised inside the reset must be ignored. A read is
-       raised in the first ``reg_clk`` cycle after it. Every record of the
-       stream must arrive. The register-port reset is then swept over every
-       ``reg_clk`` cycle of a transfer while samples stream.
+       ``SLOPE_SLOW`` is raised a quarter cycle after ``reg_rst_n`` falls,
+       before the port's own synchronizer has acted, and held past the third
+       edge. The port may take it, but the core starts no access while
+       ``reg_rst_n`` is low (specification, "Resets"), so ``SLOPE_SLOW``
+       must keep its value. A read is raised in the first ``reg_clk`` cycle
+       after the reset. Every record of the stream must arrive. The
+       register-port reset is then swept over every ``reg_clk`` cycle of a
+       transfer while samples stream.
      - "A register request caught by the register-port reset"
+     - 2.7
    * - ``reset_both``
      - Both resets together at their minimum lengths in mid-traffic: the
        tables keep their entries, the thresholds return to their reset
@@ -224,6 +255,23 @@ many failures are printed (40).
        ends. Both resets are then swept over every ``reg_clk`` cycle of a
        transfer.
      - Both resets together
+     - 1.9
+   * - All eleven
+     -
+     -
+     - 37.6
+
+Fit clears
+~~~~~~~~~~
+
+A fit clear writes ``CONTROL`` of lane 3 alone and then reads lane 3's
+``LANE_STATUS``, ``STATUS`` and lane 3's ``LANE_STATUS`` again, with
+``reg_clk`` at 2 ns so that the three reads fit inside one sweep. Both
+``LANE_STATUS`` reads must show the sweep running, or the check fails as not
+run, and ``STATUS`` bit 1 must then be set. The other lanes are cleared
+next, lane 2's ``DROPPED`` is read during its sweep, and ``STATUS`` is
+polled until bit 1 clears. Every lane's ``LANE_STATUS`` and ``CONTROL`` must
+then read 0.
 
 Requests caught by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,8 +329,6 @@ What is not tested
   define.
 * Saturation of ``DROPPED`` and wrapping of ``FITS`` and the class counters,
   which need 2^32 events.
-* A contact sent more than 16 times in one pulse period, whose ``count``
-  saturates at 30.
 * A counter cleared in the same cycle as an event that it counts.
 * A ``CONTROL`` write while samples stream: the bench clears fits only with
   the stream stopped, because which samples had issued when the sweep starts
@@ -295,7 +341,78 @@ Checking the checks
 Each check of the bench was seen to fail once on a bad input. The port and
 reset checks failed against a top that breaks one rule at a time, and the
 record, counter and register-read checks failed on case files with one
-value changed.
+value changed. The checks listed under `Mutants`_ failed on the mutants
+that they answer, simulated from the sign-off command's mutated netlist, and
+the ``STATUS`` check of a fit clear failed on a mutant that ends the poll
+after lane 0.
+
+Mutants
+-------
+
+``signoff run signoff/cda_top.toml --only mutants`` draws 30 mutants over
+all modules and 20 in control logic. The bench must catch 85% and 70% of
+them. The bench catches 28 of 30 (93%) over all modules and 17 of 20 (85%)
+in control logic. These checks were written for one mutant each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Check
+   * - ``request_q`` inverted in a lane's ``DROPPED`` clear
+       (``cda_lane_cfg``)
+     - Counters read and cleared lane by lane (``first_field``)
+   * - Bit 3 of the slope's saturation value inverted (``cda_lane_record``)
+     - The saturated slope fit of ``clamp``, against the model
+   * - ``reg_rst_n`` synchronizer in the core stuck at 1
+       (``cda_top_registers``)
+     - The write raised a quarter cycle into the register-port reset
+       (``reset_reg``)
+   * - ``!reg_ack`` stuck at 1 in the port's start (``cda_top_register_port``)
+     - ``reg_ack`` rises only with ``reg_req``, with holds of up to four
+       cycles (``registers``)
+   * - ``!cfg_write`` stuck at 1 in the ``STATUS`` decode
+       (``cda_top_registers``)
+     - ``reg_rdata`` reads 0 after a write of ``STATUS`` (``registers``)
+
+A survivor that changes no port is argued in ``tb/pending``, one row each,
+and no test can catch it. These are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port changes
+   * - ``det_merged[1]`` loses ``dd_8[27]`` (``cda_lane_update``)
+     - The bit decides the determinant block's scale only while ``dtt_8``
+       is below 2^38, and a set ``dd_8[27]`` makes ``dtt_8`` larger than
+       that.
+   * - ``refined_17[31]`` stuck at 0 (``cda_lane_reciprocal``)
+     - The refined reciprocal never reaches 2^31 for a denominator with
+       bit 15 set, which every denominator has.
+   * - ``read_hit`` of bank 0 stuck at 1 (``cda_state_ram``)
+     - The extra reads of bank 0 fall in cycles in which the lane does not
+       take the read data.
+   * - ``poll_lane`` bit 0 or bit 1 inverted (``cda_top_registers``)
+     - Three hold cycles pass between two polls, so the mutated ``STATUS``
+       poll still visits every lane once.
+
+Coverage
+--------
+
+``signoff run signoff/cda_top.toml --only coverage`` runs the eleven runs
+with line and branch coverage and needs 90% of each. The runs reach 879 of
+881 lines (99.8%) and 428 of 429 branches (99.8%). The true arm of
+``if (refined_17[31])`` in ``cda_lane_reciprocal`` is excluded in
+``signoff/cda_top.toml``, for the reason given above.
+
+The one branch left is the upper limit of the determinant exponent
+(``det_exponent_sum > 127`` in ``cda_lane_update``). The prior starts the
+determinant at that exponent and an update does not make the determinant
+larger, so no stimulus is known to reach it. It is not excluded, because
+this has not been shown for the rounded arithmetic.
 
 Misses
 ------

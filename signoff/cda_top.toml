@@ -75,3 +75,8 @@ sources.VSS = [
   ["M9", 10.216, 214.73], ["M9", 50.216, 214.73], ["M9", 90.216, 214.73], ["M9", 130.216, 214.73], ["M9", 170.216, 214.73], ["M9", 210.216, 214.73], ["M9", 250.216, 214.73], ["M9", 290.216, 214.73], ["M9", 330.216, 214.73],
   ["M9", 10.216, 254.73], ["M9", 50.216, 254.73], ["M9", 90.216, 254.73], ["M9", 130.216, 254.73], ["M9", 170.216, 254.73], ["M9", 210.216, 254.73], ["M9", 250.216, 254.73], ["M9", 290.216, 254.73], ["M9", 330.216, 254.73],
 ]
+
+[[coverage.exclude]]
+module = "cda_lane_reciprocal"
+text = ["if (refined_17[31]) begin"]
+reason = "refined_17 never reaches 2^31. The denominator always has bit 15 set, because the variance mantissa keeps its leading one and a nonzero s mantissa is normalized, and over all 32,768 such values the seed and one Newton step give at most 0x7FFF017F."
