@@ -539,17 +539,26 @@ def build_registers():
     return run
 
 
-# Fits that drive the lane's saturations, as raster, current and intensity at each window index on a baseline of
-# 0 and a pulse at time 0. They were found by a search of random short fits through the model.
+# Short fits that drive the lane's limits, as raster, current and intensity at each window index on a baseline of
+# 0 and a pulse at time 0
 EXTREME_FITS = {
+    # Largest slope
     20: {0: (0, 1023, 1), 1: (0, 1, 65535)},
+    # Intercept and a at the top
     21: {0: (1, 512, 1), 8: (255, 1, 1), 10: (0, 1, 2), 11: (255, 1, 30000), 12: (128, 1023, 300)},
+    # c at the top
     22: {0: (254, 1023, 65535), 1: (0, 1, 300)},
+    # c at the bottom
     23: {0: (128, 1, 1), 1: (254, 1023, 65535), 2: (1, 1023, 30000), 6: (255, 1023, 65535), 12: (255, 1023, 65535)},
+    # Intercept and a at the bottom
     24: {0: (128, 512, 300), 3: (128, 512, 1), 8: (254, 1, 65535), 10: (0, 1023, 65535), 13: (0, 1023, 30000)},
+    # Negative denominator sum s
     25: {0: (1, 1, 1), 5: (255, 512, 65535), 6: (1, 512, 65535), 9: (254, 1, 65535), 14: (1, 1, 300)},
+    # Covariance exponent at the top
     26: {0: (255, 1023, 1), 1: (0, 1, 300), 3: (255, 1023, 65535), 7: (254, 1023, 2), 8: (0, 512, 65535)},
+    # Variance far above s
     27: {0: (1, 1023, 300), 7: (255, 1023, 2), 8: (254, 512, 65535), 9: (0, 512, 1)},
+    # Negative second gain term u2
     28: {0: (128, 512, 2), 12: (255, 1, 65535), 13: (0, 1023, 30000)},
 }
 
