@@ -139,9 +139,10 @@ many failures are printed (40).
        frame = contact mod 16), frames 0 to 31 at full rate with
        ``result_ready`` high. ``FIGURE field_cycles`` counts the cycles from
        the first accepted sample of frame 16 to the last of frame 31 and is
-       checked against 8,200. The fits are then cleared and an aligned
-       field is sent for ``FIGURE aligned_field_cycles``: each contact's
-       frame number is offset by its pulse frame, so that every contact has
+       checked against 8,200. The fits are then cleared (see
+       `Fit clears`_) and an aligned field is sent for
+       ``FIGURE aligned_field_cycles``: each contact's frame number is
+       offset by its pulse frame, so that every contact has
        the same window index in each beat and all 2,048 fits close in the
        last frame, as they do when every contact is pulsed in one frame.
        This keeps the tables of the first field and saves 2,048 register
@@ -196,8 +197,8 @@ many failures are printed (40).
        fits, with raster time, current and intensity set at each index,
        drive the lane's limits: the slope at its largest value, the
        intercept at both ends, both coefficients at both ends, the
-       covariance exponent at its top, a negative denominator sum and a
-       variance far above it.
+       covariance exponent at its top, a negative second gain term, a
+       negative denominator sum and a variance far above it.
      - Finding R12, review case S3, finding R8 (model's extremes)
      - 0.9
    * - ``phase``
