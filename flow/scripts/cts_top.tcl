@@ -281,6 +281,41 @@ foreach corner {slow fast} {
     [llength $stages] [expr {-[arrival_gap $corner]}] $corner]
 }
 
+# Buffer every partition output beside its pin where its net runs further than the channel. The
+# partitions drive their pins from small cells (about 5 ps a femtofarad at the slow corner), and the
+# repair does not buffer a net at a partition's pin.
+estimate_parasitics -placement
+set reach [ord::microns_to_dbu 12.0]
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [centre [$iterm getBBox]] x y
+    set far 0
+    foreach load [$net getITerms] {
+      lassign [centre [$load getBBox]] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > [microns $reach]} {
+        set far 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set far 1
+    }
+    if {$far} {
+      insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+        -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] -buffer_name port_[incr port_buffers]
+    }
+  }
+}
+puts "cts: $port_buffers partition outputs buffered beside their pins"
+detailed_placement
+
 # Read the constraints again against the built tree
 estimate_parasitics -placement
 read_built_constraints
