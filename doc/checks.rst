@@ -288,6 +288,29 @@ which sign-off takes power and IR drop.
    * - Partition supply points
      - the partitions' M5 supply pins
 
+``signoff run signoff/cda_conditioner.toml --only power,ir`` on the
+conditioner's ``6_final.odb`` of 24 December 2026 (01:54) passed both
+checks. The window ran from 48,675 to 56,382 ns of the workload run (7,707
+ns, the 8,190 cycles of the field), with 100% of 120,520 pins annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Conditioner
+     - Limit
+   * - Power
+     - 42.1 mW (3.0 mW in each table)
+     -
+   * - IR drop, VDD
+     - 0.295% (1.86 mV)
+     - 0.5%
+   * - IR drop, VSS
+     - 0.32% (2.02 mV)
+     - 0.5%
+
+The lane and the top had not been routed when this was run.
+
 The M9 straps are 1.6 um wide at a pitch of 40 um for each rail, with VDD
 and VSS alternating 20 um apart (``flow/scripts/pdn_top.tcl``). The
 coordinates follow the top's die of 349.1 x 269.5 um and must be written
