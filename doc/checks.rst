@@ -410,3 +410,35 @@ three port budgets were missed: the conditioner's inputs spent up to 38.4%
 inside (``cfg_addr[6]``, share 35%), and the ``slot_ready`` output of
 ``u_lane1`` and ``u_lane3`` 25.9% and 25.2% (share 25%). Every budget was
 met at the fast corner.
+
+A later flat run read the conditioner's final views (``6_final.v`` and
+``6_final.spef``, extracted), the lane's routed views (a netlist written
+from ``5_3_drt.odb`` with the flow's extracted ``5_3_drt.spef``) and the
+top's global-route views, in ``func``. It again failed its parasitics check
+on the five tap nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Setup WNS
+     - -146.3 ps (scan ports)
+     - +23.7 ps
+   * - Hold WNS
+     - +20.1 ps
+     - +2.0 ps
+   * - Flop skew
+     - 136.4 ps
+     - 98.0 ps
+   * - Insertion delay
+     - 467.2 ps
+     - 306.9 ps
+
+Every lane port kept its share in this run, and ``slot_ready`` spent at
+most 24.8% inside. The conditioner's configuration inputs did not: nine of
+them spent more than 35% inside at the slow corner, up to 38.2% at
+``cfg_addr[6]``, and each enters the conditioner through a hold buffer
+chain (``hold8736`` for ``cfg_addr[6]``).
+
