@@ -22,3 +22,25 @@ $(TOP)/5_2_grt.odb: $(TOP)/.grt.stamp $(TOP)/5_cts.odb
 	@$(TOP_STAGE) 5_2_grt $@ $(OPENROAD) $(SCRIPTS)/global_route_top.tcl
 
 top-grt: $(TOP)/5_2_grt.odb
+
+$(TOP)/.drt.stamp: FORCE
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/detail_route_top.tcl $(SDC_DIR)/cda_top.*sdc
+
+$(TOP)/5_3_drt.odb: $(TOP)/.drt.stamp $(TOP)/5_2_grt.odb
+	@$(TOP_STAGE) 5_3_drt $@ $(OPENROAD) $(SCRIPTS)/detail_route_top.tcl
+
+$(TOP)/.final.stamp: FORCE
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/final_top.tcl $(SDC_DIR)/cda_top.*sdc
+
+$(TOP)/6_final.odb: $(TOP)/.final.stamp $(TOP)/5_3_drt.odb
+	@$(TOP_STAGE) 6_final $@ $(OPENROAD) $(SCRIPTS)/final_top.tcl
+
+# The stream merges every partition's stream, and the script stops while one is missing
+$(TOP)/.gds.stamp: FORCE
+	@$(STAMP) $@ '$(MACRO_LEFS)' $(SCRIPTS)/gds_top.sh
+
+$(TOP)/6_final.gds: $(TOP)/.gds.stamp $(TOP)/6_final.odb $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+	@$(RUN) $(TOP) 6_gds $@ $(SCRIPTS)/gds_top.sh $(TOP) $(BUILD)
+
+top-route: $(TOP)/5_3_drt.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds

@@ -1,0 +1,87 @@
+# Top detailed route
+source [file join [file dirname [info script]] corners_top.tcl]
+source $flow_dir/scripts/summary.tcl
+source $flow_dir/scripts/tree_top.tcl
+read_design 5_2_grt.odb
+if {![grt::have_routes]} {
+  error "drt: 5_2_grt.odb holds no global route"
+}
+set block [ord::get_db_block]
+
+# Block M5 in a narrow band along each upright trunk net while routing. Left free, the router moved
+# 38 um of the west channel's trunk from its M7 guides down to M5.
+set bands {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getBBox]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {[$iterm isOutputSignal] || abs([$box xCenter] - [$driver xCenter]) > [ord::microns_to_dbu 1.0]} {
+      continue
+    }
+    set low [expr {min([$box yCenter], [$driver yCenter]) + [ord::microns_to_dbu 2.0]}]
+    set high [expr {max([$box yCenter], [$driver yCenter]) - [ord::microns_to_dbu 2.0]}]
+    if {$high > $low} {
+      set x [$driver xCenter]
+      lappend bands [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        [expr {$x - [ord::microns_to_dbu 0.3]}] $low [expr {$x + [ord::microns_to_dbu 0.3]}] $high]
+    }
+  }
+}
+puts "drt: M5 blocked along [llength $bands] upright trunk nets"
+
+# Route on the layers that read_design set, then lift the bands
+detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "drt: $violations violations after detailed route"
+foreach band $bands {
+  odb::dbObstruction_destroy $band
+}
+write_stage 5_3_drt.odb
+
+# Stop on a trunk net with wire below M6 beyond the short stacks down to its buffers' pins
+set longest [ord::microns_to_dbu 1.5]
+set count 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    continue
+  }
+  incr count
+  set lengths {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {![$shape isVia]} {
+        dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  dict for {layer length} $lengths {
+    if {$layer ni {M6 M7} && $length > $longest} {
+      write_db $level_dir/5_3_drt_failed.odb
+      error "drt: trunk net [$net getName] has [ord::dbu_to_microns $length] um of wire on $layer"
+    }
+  }
+  puts "drt: trunk net [$net getName]: [join [lmap {layer length} $lengths {format "%s %.1f um" $layer [ord::dbu_to_microns $length]}] {, }]"
+}
+if {!$count} {
+  error "drt: no trunk net with the clock_trunk rule"
+}
+
+# Time the routed wires, reading the extracted parasitics into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/5_3_drt.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/5_3_drt.spef
+}
+read_built_constraints
+write_summary 5_3_drt [concat [list "router violations $violations"] [tree_figures]]

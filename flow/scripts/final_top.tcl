@@ -1,0 +1,36 @@
+# Top fill and final views
+source [file join [file dirname [info script]] corners_top.tcl]
+source $flow_dir/scripts/summary.tcl
+source $flow_dir/scripts/tree_top.tcl
+read_design 5_3_drt.odb
+
+# Fill every gap in the rows with plain filler cells. Decap cells are left out, because placed after
+# routing they can break spacing to the wires.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+write_stage 6_final.odb
+
+# Write the views for the stream and for hand-off
+write_def $level_dir/6_final.def.tmp
+file rename -force $level_dir/6_final.def.tmp $level_dir/6_final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $level_dir/6_final.v
+
+# Count the markers that the detailed route left
+set markers 0
+if {[file exists $report_dir/5_3_drt_drc.rpt]} {
+  set channel [open $report_dir/5_3_drt_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+
+# Time the final layout on extracted parasitics at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/6_final.spef
+}
+read_built_constraints
+write_summary 6_final [concat [list "router violations $markers"] [tree_figures]]
