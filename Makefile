@@ -60,7 +60,7 @@ RUN := $(SCRIPTS)/run_stage.sh
 
 .PHONY: all place lane-place conditioner-place top-place lane-gpl conditioner-gpl top-gpl \
         lane-cts conditioner-cts lane-grt conditioner-grt lane-route conditioner-route \
-        lane-final conditioner-final \
+        lane-final conditioner-final lane-eco conditioner-eco \
         abstracts check-floorplan check-floorplan-bad FORCE
 all: place
 place: lane-place conditioner-place top-place
@@ -153,10 +153,17 @@ $(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 5_3_drt $$@ $(OPENROAD) $(SCRIPTS)/detail_route.tcl
 
+$(BUILD)/$(1)/.eco.stamp: FORCE
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/.eco.stamp $(BUILD)/$(1)/5_3_drt.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	  $(RUN) $(BUILD)/$(1) 5_4_eco $$@ $(OPENROAD) $(SCRIPTS)/eco.tcl
+
 $(BUILD)/$(1)/.final.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/final.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_3_drt.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_4_eco.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 6_final $$@ $(OPENROAD) $(SCRIPTS)/final.tcl
 
@@ -175,6 +182,8 @@ lane-grt: $(BUILD)/cda_lane/5_2_grt.odb
 conditioner-grt: $(BUILD)/cda_conditioner/5_2_grt.odb
 lane-route: $(BUILD)/cda_lane/5_3_drt.odb
 conditioner-route: $(BUILD)/cda_conditioner/5_3_drt.odb
+lane-eco: $(BUILD)/cda_lane/5_4_eco.odb
+conditioner-eco: $(BUILD)/cda_conditioner/5_4_eco.odb
 lane-final: $(BUILD)/cda_lane/6_final.odb $(BUILD)/cda_lane/6_final.gds
 conditioner-final: $(BUILD)/cda_conditioner/6_final.odb $(BUILD)/cda_conditioner/6_final.gds
 

@@ -260,4 +260,14 @@ testbench's vectors into ``tests/cases/``. The self-checking top-level
 testbench is written from this specification and :doc:`interface`, and its
 runs are listed in :doc:`testplan`.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. With the last runs of the testbench, the bench covers
+99.8% of the lines and of the branches (``signoff run --only coverage``),
+and catches 28 of 30 mutants over all modules and 17 of 20 in the control
+logic. Coverage runs in continuous integration from the freeze on. Any
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test.
+
 .. include:: checks.rst

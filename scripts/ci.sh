@@ -16,8 +16,8 @@ bash tests/lane/run.sh
 bash tests/conditioner/run.sh
 
 # Run the testbench under sign-off
-echo "ci: sign-off of the bench"
-signoff run signoff/cda_top.toml --only lock,design,bench,mutants --out $out/ci-top-bench
+echo "ci: sign-off of the bench, mutants and coverage"
+signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage --out $out/ci-top-bench
 
 # Place the lane and synthesize the other levels
 echo "ci: lane through global placement, other levels synthesized"

@@ -55,3 +55,8 @@ corner = "SS"
 workload = "test=workload"
 from_ns = "field_start_ns"
 to_ns = "field_end_ns"
+
+# The bench runs the whole top, so the lanes' register files need their model here too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]

@@ -55,3 +55,8 @@ corner = "SS"
 workload = "test=workload"
 from_ns = "field_start_ns"
 to_ns = "field_end_ns"
+
+# The bench runs the whole top, so the conditioner's tables need their model here too
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]

@@ -1,11 +1,15 @@
 # Fill and final views
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/scripts/summary.tcl
-read_design 5_3_drt.odb
+read_design 5_4_eco.odb
 
-# Fill every gap in the rows with plain filler cells. Decap cells are left out, because placed after
+# Fill every gap in the rows with plain filler cells of each threshold voltage, since the filler
+# placer matches a gap's implant to its neighbours. Decap cells are left out, because placed after
 # routing they can break spacing to the wires.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
@@ -18,8 +22,8 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $level_dir/6_f
 
 # Count the markers that the detailed route left
 set markers 0
-if {[file exists $report_dir/5_3_drt_drc.rpt]} {
-  set channel [open $report_dir/5_3_drt_drc.rpt]
+if {[file exists $report_dir/5_4_eco_drc.rpt]} {
+  set channel [open $report_dir/5_4_eco_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }

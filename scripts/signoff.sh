@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Full build and sign-off of every level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+out=build/signoff
+failed=()
+
+# Run one step, keeping on after a failure so that every level is judged
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  if ! "$@"; then
+    echo "signoff: $name FAILED"
+    failed+=("$name")
+  fi
+}
+
+# Build the partitions to GDS, their views from the final databases, then the top
+step "partitions to GDS" make lane-final conditioner-final
+step "partition views" make abstracts ABSTRACT_STAGE=6_final
+step "top to GDS" make top-final ABSTRACT_STAGE=6_final
+
+# Judge the partitions first, since the top takes their power from their own runs
+for level in cda_lane cda_conditioner cda_top; do
+  step "signoff run $level" signoff run signoff/$level.toml --out $out/$level
+done
+
+# Run the project's own checks on the final databases
+step "floorplan check" make check-floorplan CHECK_STAGE=6_final
+step "scan shift" bash scripts/scan_shift.sh
+step "four-state reset" bash scripts/xcheck.sh
+step "targets" make check-targets
+step "flat timing" make flat-timing
+
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "signoff: failed: ${failed[*]}"
+  exit 1
+fi
+echo "signoff: every step passed"
