@@ -207,7 +207,10 @@ inputs under ``build/checks/targets/cases/`` and requires every check to
 fail on its bad input with its own message, and to pass on a good one. The
 databases are made by ``make_block.tcl``, the three-level designs with
 their parasitics by ``make_flat.py``, and the wide channel is a copy of the
-top's database made by ``widen_channel.tcl``.
+top's database made by ``widen_channel.tcl``. That copy is taken from the
+stage that ``TARGET_TOP_STAGE`` names, so before the top's final database
+exists you run ``make check-targets-bad TARGET_TOP_STAGE=5_2_grt``, and
+without the database the run fails.
 
 .. list-table::
    :header-rows: 1
