@@ -4,9 +4,24 @@ source $flow_dir/scripts/summary.tcl
 source $flow_dir/scripts/tree_top.tcl
 read_design 5_3_drt.odb
 
-# Fill every gap in the rows with plain filler cells. Decap cells are left out, because placed after
+# Rename each net that has the name of an instance, because a SPEF reader takes the net's nodes for
+# that instance's pins and drops its parasitics
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net"
+  }
+}
+
+# Fill every gap in the rows with plain filler cells of each threshold voltage, since the filler
+# placer matches a gap's implant to its neighbours. Decap cells are left out, because placed after
 # routing they can break spacing to the wires.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
@@ -18,12 +33,12 @@ file rename -force $level_dir/6_final.def.tmp $level_dir/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $level_dir/6_final.v
 
 # Count the markers that the detailed route left
-set markers 0
-if {[file exists $report_dir/5_3_drt_drc.rpt]} {
-  set channel [open $report_dir/5_3_drt_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+if {![file exists $report_dir/5_3_drt_drc.rpt]} {
+  error "final: the detailed route left no marker report"
 }
+set channel [open $report_dir/5_3_drt_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
 
 # Time the final layout on extracted parasitics at each corner
 define_process_corner -ext_model_index 0 X
