@@ -14,3 +14,7 @@ r09,cda_lane,5_cts,0.0,0.0,7.5 (fast),,not run,8080.4,59.3,57297,r09_lane_clock_
 r10,cda_lane,5_2_grt,-2.6,-3.5,3.6 (fast),0,not run,8186.5,60.1,,r10_register_file_channels.rst
 r11,cda_conditioner,5_cts,0.0,0.0,7.4 (fast),,not run,5298.1,,,r11_conditioner_hold_delay_cells.rst
 r12,cda_conditioner,5_cts,-9.8,,-12.4 (fast),,not run,5345.9,,,r11_conditioner_hold_delay_cells.rst
+r20,cda_top,5_cts (placed partition views),-59.4,-64.2,7.4 (fast),,not run,1271.0,12.6 (channels),8513,r20_top_clock_tree.rst
+r21,cda_top,5_cts (trial on views from the partitions' routed databases),-36.5,-167.5,8.4 (fast),,not run,1235.9,12.2 (channels),8027,r20_top_clock_tree.rst
+r22,cda_top,5_2_grt (placed partition views),-24.5,-24.5,9.9 (fast),0,not run,1329.0,13.2 (channels),9100,r20_top_clock_tree.rst
+r23,cda_top,5_3_drt (stopped: out of memory in the second iteration),,,,,6633 (first iteration),,,,r20_top_clock_tree.rst
