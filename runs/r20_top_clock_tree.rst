@@ -186,9 +186,10 @@ Its global route had kept the net on M7 (134 um of M7 guide). The stage now
 blocks M5 in a 0.6 um band along each upright trunk net while it routes, and
 lifts the band before the database is written. A failed check keeps the routed
 database as ``5_3_drt_failed.odb``, because make deletes the stage's output.
-The next route (r23) was stopped by the machine's memory limit in its second
-iteration, at 6,633 violations after the first, with the partitions' own
-detailed routes running beside it. Final views, the top's stream and extracted
+An earlier route of the same database had been killed for memory while the
+partitions' detailed routes ran beside it. The next route (r23) ended after
+19 minutes in its second iteration, at 6,633 violations after the first, with
+no error from the tool, when the machine had about 2.4 GB of memory free. Final views, the top's stream and extracted
 timing have not been produced from this flow yet.
 
 The stream step was run once with the lane's stream missing and stopped as it

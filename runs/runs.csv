@@ -17,4 +17,4 @@ r12,cda_conditioner,5_cts,-9.8,,-12.4 (fast),,not run,5345.9,,,r11_conditioner_h
 r20,cda_top,5_cts (placed partition views),-59.4,-64.2,7.4 (fast),,not run,1271.0,12.6 (channels),8513,r20_top_clock_tree.rst
 r21,cda_top,5_cts (trial on views from the partitions' routed databases),-36.5,-167.5,8.4 (fast),,not run,1235.9,12.2 (channels),8027,r20_top_clock_tree.rst
 r22,cda_top,5_2_grt (placed partition views),-24.5,-24.5,9.9 (fast),0,not run,1329.0,13.2 (channels),9100,r20_top_clock_tree.rst
-r23,cda_top,5_3_drt (stopped: out of memory in the second iteration),,,,,6633 (first iteration),,,,r20_top_clock_tree.rst
+r23,cda_top,5_3_drt (ended in the second iteration with no tool error),,,,,6633 (first iteration),,,,r20_top_clock_tree.rst
