@@ -14,6 +14,8 @@ config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeram_256x64.lef")]
+# Partition abstracts for a top-level DEF follow as further arguments
+config.lef_files = config.lef_files + sys.argv[3:]
 config.macro_resolution_mode = 1
 layout = db.Layout()
 layout.read(def_path, options)
