@@ -189,7 +189,11 @@ database as ``5_3_drt_failed.odb``, because make deletes the stage's output.
 An earlier route of the same database had been killed for memory while the
 partitions' detailed routes ran beside it. The next route (r23) ended after
 19 minutes in its second iteration, at 6,633 violations after the first, with
-no error from the tool, when the machine had about 2.4 GB of memory free. Final views, the top's stream and extracted
+no error from the tool, when the machine had about 2.4 GB of memory free. A
+later route of the same database with the same script reached 40% of its
+second iteration (5,054 violations) in 7 minutes and was still there 34 minutes
+later, so the M5 bands may leave the router a region that it cannot clear.
+That route was not judged. Final views, the top's stream and extracted
 timing have not been produced from this flow yet.
 
 The stream step was run once with the lane's stream missing and stopped as it
