@@ -108,11 +108,14 @@ $(eval $(call level_rules,cda_top,$(PARTITIONS),$(foreach p,$(PARTITIONS),$(BUIL
 # Partition views for the top, each corner's timing model in a session of its own
 VIEWS = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib
 
+# The views come from the final database, with its extracted wires and built tree
+export ABSTRACT_STAGE ?= 6_final
+
 define abstract_rules
 $(BUILD)/$(1)/.abstract.stamp: FORCE
-	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/abstract.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ORFS_SETTINGS) $(ABSTRACT_STAGE)' $(COMMON_TCL) $(SCRIPTS)/abstract.tcl $(SDC_DIR)/$(1).*sdc
 
-$(call VIEWS,$(1)) &: $(BUILD)/$(1)/.abstract.stamp $(BUILD)/$(1)/4_place.odb
+$(call VIEWS,$(1)) &: $(BUILD)/$(1)/.abstract.stamp $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 5_abstract_slow $(BUILD)/$(1)/$(1)_slow.lib \
 	  $(OPENROAD) $(SCRIPTS)/abstract.tcl
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER=typical CORNER_LIBS="$(call corner_libs,TT)" \
@@ -231,3 +234,8 @@ include flow/checks.mk
 
 # Top stages after placement
 include flow/top.mk
+
+# Every level to GDS, the sign-off command on each and the project's own checks (hours)
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

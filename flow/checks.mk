@@ -101,3 +101,13 @@ check-targets-bad:
 	@CHECKS_DIR=$(CHECKS_DIR) TOP_DATABASE=$(BAD_TOP_DATABASE) MACRO_LEFS="$(MACRO_LEFS)" \
 	  MACRO_LIBS="$(MACRO_LIBS)" LIBS="$(call cell_libs,slow)" \
 	  OPENROAD="$(CHECK_OPENROAD)" STA="$(STA)" tests/cases/targets/run.sh
+
+# The top's clock trunk on M6 and M7, beyond the stubs down to its buffers' pins, as the detailed
+# route stage reports it
+.PHONY: check-trunk
+check-trunk:
+	@report=$(BUILD)/cda_top/reports/5_3_drt_trunk.txt; \
+	if [ ! -s $$report ]; then echo "check-trunk: FAIL: no trunk report $$report"; exit 1; fi; \
+	if grep -q "^FAIL" $$report; then grep "^FAIL" $$report | sed 's/^/check-trunk: /'; echo "check-trunk: FAIL"; exit 1; fi; \
+	if ! grep -q "^PASS" $$report; then echo "check-trunk: FAIL: no verdict in $$report"; exit 1; fi; \
+	echo "check-trunk: PASS"

@@ -33,6 +33,7 @@ step "floorplan check" make check-floorplan CHECK_STAGE=6_final
 step "scan shift" bash scripts/scan_shift.sh
 step "four-state reset" bash scripts/xcheck.sh
 step "targets" make check-targets
+step "top clock trunk" make check-trunk
 step "flat timing" make flat-timing
 
 if [ ${#failed[@]} -ne 0 ]; then

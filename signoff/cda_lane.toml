@@ -60,3 +60,24 @@ to_ns = "field_end_ns"
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+# Ports that the lane leaves unread or constant at 512 contacts a lane
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[8]", "cfg_addr[9]", "cfg_addr[10]", "cfg_addr[11]", "cfg_addr[12]", "cfg_addr[13]", "cfg_addr[14]", "cfg_addr[15]"]
+reason = "the lane decodes only the low byte of the configuration address"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "CONTROL is the lane's only writable register and takes bit 0 of the write data"
+
+[[allow]]
+what = "unread_input"
+names = ["slot_contact[9]"]
+reason = "a lane of 512 contacts numbers them with 9 bits, so bit 9 is read only at 1,024"
+
+[[allow]]
+what = "constant_output"
+names = ["fit_data[9]"]
+reason = "the record's contact field is 10 bits wide and its bit 9 is 0 at 512 contacts a lane"

@@ -80,3 +80,15 @@ sources.VSS = [
 module = "cda_lane_reciprocal"
 text = ["if (refined_17[31]) begin"]
 reason = "refined_17 never reaches 2^31. The denominator always has bit 15 set, because the variance mantissa keeps its leading one and a nonzero s mantissa is normalized, and over all 32,768 such values the seed and one Newton step give at most 0x7FFF017F."
+
+# Register port handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "request"]
+reason = "four-phase request and acknowledge levels, each taken by a two-flop cda_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data", "request_write", "request_wdata", "request_address"]
+to = ["reg_rdata", "cfg_write", "cfg_wdata", "cfg_addr"]
+reason = "held stable by the handshake while the other domain samples them, on the synchronized request or acknowledge"

@@ -3,8 +3,18 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Leave every driver out of the constraints, because write_timing_model adds its delay to each arc
 set ::timing_model 1
-read_stage 4_place.odb
-estimate_parasitics -placement
+set stage $::env(ABSTRACT_STAGE)
+read_stage $stage.odb
+
+# Time a routed partition on its extracted wires and its built tree, a placed one on estimates
+if {$stage in {4_place 4_1_gpl}} {
+  estimate_parasitics -placement
+} elseif {[file exists $level_dir/$stage.spef]} {
+  read_spef $level_dir/$stage.spef
+  set_propagated_clock [all_clocks]
+} else {
+  error "abstract: $stage.odb has no $stage.spef beside it"
+}
 
 # Abstract with every layer that the partition uses blocked, once at the slow corner
 set corner $::env(CORNER)

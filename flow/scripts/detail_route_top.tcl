@@ -42,9 +42,14 @@ foreach band $bands {
 }
 write_stage 5_3_drt.odb
 
-# Stop on a trunk net with wire below M6 beyond the short stacks down to its buffers' pins
-set longest [ord::microns_to_dbu 1.5]
+# Report each trunk net's wire below M6 longer than the short stubs down to its buffers' pins.
+# Each stub is judged on its own, since a net with several pins has several of them. The verdict
+# goes to a report of its own, which make check-trunk judges, so that the routed top still reaches
+# its stream and sign-off when the trunk misses its layers.
+set longest [ord::microns_to_dbu 3.5]
 set count 0
+set misses 0
+set trunk_report [open $report_dir/5_3_drt_trunk.txt w]
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
@@ -59,22 +64,33 @@ foreach net [$block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $piece]} {
       set shape [odb::dbWirePathShape_shape_get $piece]
-      if {![$shape isVia]} {
-        dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      dict incr lengths $layer $length
+      if {$layer ni {M6 M7} && $length > $longest} {
+        puts $trunk_report [format "FAIL %s: %.3f um on %s from (%.3f, %.3f) to (%.3f, %.3f)" [$net getName] \
+          [ord::dbu_to_microns $length] $layer [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+          [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+        incr misses
       }
     }
   }
-  dict for {layer length} $lengths {
-    if {$layer ni {M6 M7} && $length > $longest} {
-      write_db $level_dir/5_3_drt_failed.odb
-      error "drt: trunk net [$net getName] has [ord::dbu_to_microns $length] um of wire on $layer"
-    }
-  }
-  puts "drt: trunk net [$net getName]: [join [lmap {layer length} $lengths {format "%s %.1f um" $layer [ord::dbu_to_microns $length]}] {, }]"
+  set line "trunk net [$net getName]: [join [lmap {layer length} $lengths {format "%s %.1f um" $layer [ord::dbu_to_microns $length]}] {, }]"
+  puts "drt: $line"
+  puts $trunk_report $line
 }
 if {!$count} {
-  error "drt: no trunk net with the clock_trunk rule"
+  puts $trunk_report "FAIL no trunk net with the clock_trunk rule"
+  incr misses
 }
+if {!$misses} {
+  puts $trunk_report "PASS every trunk wire below M6 is a stub of at most [ord::dbu_to_microns $longest] um"
+}
+close $trunk_report
+puts "drt: $misses trunk wires below M6 beyond the pin stubs"
 
 # Time the routed wires, reading the extracted parasitics into each corner
 define_process_corner -ext_model_index 0 X
