@@ -71,8 +71,9 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
      - serious
      - Each bank's ``rclk`` is gated on its read enable and ``wclk`` on its
        write enable. Each table clock is gated on its chip enable.
-     - power and IR runs at each level, macro power read from the report
-       (not run yet)
+     - power and IR in the partitions' sign-off (r24): lane 69.9 mW with
+       32.0 mW in its macros, conditioner 42.1 mW with 24.0 mW, IR drop
+       0.32% in each
    * - R7
      - The top's registers sit near the clock root on a local tree (about
        100 ps), while partition flops arrive near 420 ps, a skew of about
@@ -80,7 +81,9 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
      - serious
      - A sixth H-tree branch, delay-matched to the taps, feeds the top's own
        registers.
-     - skew script across the hierarchy and flat hold timing (not run yet)
+     - ``make flat-timing`` (r24): the top's registers arrive 1.9 ps
+       before the partitions' mean, but flop skew across the levels is
+       119.1 ps at the slow corner, still over 100 ps (open)
    * - R8
      - With a prior of 64 and 16-bit operands, the final ``P22`` of a
        16-frame fit is 1.5 LSB. The slope's gain is then wrong by about two
@@ -97,7 +100,9 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
      - minor
      - The budgets are the share spent inside each partition, so the SDC
        delays are 75% between partitions and 65% towards the top.
-     - flat timing across the levels (not run yet)
+     - ``make flat-timing`` (r24): every lane port keeps its share; the
+       conditioner's configuration inputs spend up to 36.7% against 35%
+       (open)
    * - R10
      - With every contact pulsed in one frame, all fits end in that frame
        and the field takes 9,728 cycles.

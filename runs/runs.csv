@@ -18,3 +18,8 @@ r20,cda_top,5_cts (placed partition views),-59.4,-64.2,7.4 (fast),,not run,1271.
 r21,cda_top,5_cts (trial on views from the partitions' routed databases),-36.5,-167.5,8.4 (fast),,not run,1235.9,12.2 (channels),8027,r20_top_clock_tree.rst
 r22,cda_top,5_2_grt (placed partition views),-24.5,-24.5,9.9 (fast),0,not run,1329.0,13.2 (channels),9100,r20_top_clock_tree.rst
 r23,cda_top,5_3_drt (ended in the second iteration with no tool error),,,,,6633 (first iteration),,,,r20_top_clock_tree.rst
+r13,cda_lane,6_final (GDS),0.0 (worst +5.0),0.0,0.6 (fast),0,1 (short on M4),8188.1,60.1,58030,r13_partitions_to_gds.rst
+r13,cda_conditioner,6_final (GDS),0.0 (worst +16.8),0.0,4.8 (fast),0,0,5330.2,62.4,36167,r13_partitions_to_gds.rst
+r24,cda_top,6_final (GDS; views from the routed partitions),-48.0,-54.1,-3.1 (fast),0,0,1263.8,12.5 (channels),8243,r24_top_to_gds.rst
+r15,cda_lane,5_2_grt (20% slew margin and a second slew pass; detailed route not finished),-1.1,-1.1,5.7 (fast),0,not run,8203.1,60.2,,r15_global_route_slew_margin.rst
+r15,cda_conditioner,5_2_grt (20% slew margin and a second slew pass; detailed route not finished),0.0 (worst +3.3),0.0,8.9 (fast),0,not run,5337.5,62.5,,r15_global_route_slew_margin.rst

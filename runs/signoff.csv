@@ -1,0 +1,33 @@
+name,figure,value
+cda_conditioner,bench_aligned_field_cycles,9643
+cda_conditioner,bench_field_cycles,8192
+cda_conditioner,bench_field_end_ns,56382
+cda_conditioner,bench_field_start_ns,48675
+cda_conditioner,cell_area_um2,5330.24
+cda_conditioner,core_area_um2,12010
+cda_conditioner,die_area_um2,12146.2
+cda_conditioner,excepted_endpoints,0
+cda_conditioner,exceptions,2
+cda_conditioner,hold_slack_ns,0.004764
+cda_conditioner,period_ns,0.941
+cda_conditioner,power_mw,42.1233
+cda_conditioner,setup_slack_ns,0.015661
+cda_conditioner,synth_cells,28289
+cda_conditioner,timed_endpoints,30370
+cda_conditioner,wire_length_um,202190
+cda_lane,bench_aligned_field_cycles,9643
+cda_lane,bench_field_cycles,8192
+cda_lane,bench_field_end_ns,56382
+cda_lane,bench_field_start_ns,48675
+cda_lane,cell_area_um2,8188.08
+cda_lane,core_area_um2,17221.6
+cda_lane,die_area_um2,17350.6
+cda_lane,excepted_endpoints,0
+cda_lane,exceptions,2
+cda_lane,hold_slack_ns,0.000517
+cda_lane,period_ns,0.941
+cda_lane,power_mw,69.9182
+cda_lane,setup_slack_ns,0.005043
+cda_lane,synth_cells,49366
+cda_lane,timed_endpoints,32794
+cda_lane,wire_length_um,333422

@@ -8,65 +8,115 @@ pulsed frames, classifies the fitted amplitude and decay rate, and returns one
 top level, `cda_top`, with two hardened partitions, `cda_conditioner` (placed
 once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
-![Placed lane](doc/images/lane_placed.png)
+![Top level after routing](doc/images/top_final.png)
 
 ## Status
 
-The design is carried through placement at every level at 941 ps. It is not
-signed off: clock trees, routing, GDS and the full `signoff run` have not
-been run yet. Figures below are from commit `COMMIT` and the runs named in
-`runs/`.
+Every level is routed to GDS at 941 ps and has had a full `signoff run` in
+both modes. The design is **not signed off**: the lane and the conditioner
+end in `SIGNOFF FAIL` and the top has failing timing, slew and clock items,
+all listed in `tb/pending`. The RTL is frozen. Figures below are from the
+layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
+(top and sign-off) of `runs/`, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | placed WNS 0 ps at every level (ideal clocks) | placement runs in `runs/` |
+| Core clock, slow corner | 941 ps | lane +5.0 ps, conditioner +15.7 ps setup; top -0.9 ps setup, -3.1 ps hold at FF | sign-off, r24 |
 | Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
 | Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
-| Cells placed | about 125,000 | 229,148 (lane 48,790 x 4, conditioner 28,108, top 5,880) | placement |
-| Partition utilization | 53% | lane 52.9%, conditioner 53.0% | placement |
-| Top channels | at most 12 um | 10 um channels, 12 um south strip (by construction) | floorplan |
-| SLVT share | at most 32% | lane 0.2%, conditioner 0%, top 0% | placement |
+| Cells placed | about 125,000 | 276,530 routed (lane 58,030 x 4, conditioner 36,167, top 8,243) | r13, r24 |
+| Die outline at 53% partition utilization | near 1.3 to 1 | 349.1 x 269.5 um (1.30 to 1) | floorplan |
+| Partition utilization | 53% | 52.9% and 53.1% as floorplanned; 54.7% and 57.9% of the free core after routing (`make check-targets`) | r13 |
+| Top channels | at most 12 um | 11.92 um widest (south strip) | `make check-targets` |
+| Tap arrival spread | 20 ps | 29.2 ps slow, 24.4 ps fast | `make check-targets` |
+| Flop skew across the hierarchy | 100 ps | 119.1 ps slow, 93.0 ps fast | `make flat-timing` |
+| Insertion delay | 600 ps | 489.2 ps | `make flat-timing` |
+| Hold-buffer area | under 10% of cell area | lane 5.66%, conditioner 9.08%, top 6.80% | r13, r24 |
+| SLVT share | at most 32% | lane 1.3%, conditioner 0.4%, top 1.3% | r13, r24 |
+| Static IR drop | 0.5% in each partition | lane 0.32%, conditioner 0.32% | sign-off |
+| Power (SS, workload) | measured | lane 69.9 mW, conditioner 42.1 mW | sign-off |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
-| Testbench | every run passes | 11 of 11 runs pass, 55 s in all (target 40 s) | `signoff run --only bench` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, 15 of 20 | `signoff run --only mutants` |
-| Tap spread, flop skew, insertion delay, hold buffers, IR drop, power | see the specification | not run | |
+| Testbench | every run passes, under 40 s | 11 of 11 runs pass, 37.3 s in all | `signoff run --only bench` |
+| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% | `signoff run --only coverage` |
+
+## What is closed
+
+- The specification, the review table, the model, the RTL and the testbench.
+  The RTL is frozen (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
+- The flow from synthesis to GDS at every level: scan swap and stitch, the
+  partitions' clock trees, the top's scripted H-tree, global and detailed
+  route, a threshold-voltage ECO on the routed partitions, fill and stream.
+- Partition views written from the final databases, one corner a session.
+- At every level, sign-off passes placement, grid, design, crossings,
+  equivalence, RTL match, parasitics, corners, constraints, SDC, exceptions
+  and LVS. DRC passes on both partitions, routing on the conditioner, slack,
+  power and IR drop on both partitions.
 
 ## What is open
 
-- Clock trees (partition trees and the top's H-tree), routing, GDS, partition
-  views from routed databases, full sign-off in both modes, flat timing,
-  power and IR drop have not been run.
-- The testbench's runs take 55 s together, over the 40 s that keeps gate
-  simulation and mutants quick.
-- Five mutants survive (`tb/pending`), one more than the bar allows over
-  all modules. Coverage has not been judged yet.
-- The placed cell count is about 1.8 times the requirements' estimate,
-  because a lane needs about 49,000 cells (see `doc/plan.rst`, "Sizes").
+- Slew: 105 pins in the lane and 4 in the conditioner are over 320 ps after
+  detailed route. The routed ECO that would mend them stopped on router
+  error DRT-1231 (`runs/r13_partitions_to_gds.rst`). A global route with a
+  20% margin and a second slew pass removed every miss at global route, but
+  its detailed route was not finished (`runs/r15_global_route_slew_margin.rst`),
+  so that change is not in the flow yet.
+- `scan_out[0]` of each partition has no port buffer, and the lane has one
+  short on M4 beside a register file.
+- Clock slew at TT (one lane pin at 64.3 ps, 35 conditioner pins up to
+  122.6 ps, against 60 ps), and the conditioner's port skew (53.7 ps against
+  47.05 ps).
+- The top: the west channel's trunk leaves M7 for 62 um (`make check-trunk`),
+  so the taps spread 29.2 ps and flop skew across the levels is 119.1 ps.
+  Setup misses by 0.9 ps at one endpoint and the conditioner's `scan_out[1]`
+  path to its port misses by 53.7 ps. Hold misses by 3.1 ps at the fast
+  corner.
+- Flat timing: the function-mode scan paths at the top's ports miss setup
+  by up to 84.2 ps, and the conditioner's configuration inputs spend 36.7%
+  of the period inside it, against 35%.
+- Partition utilization, read as the final cell area over the free core, is
+  above 53%, because the clock tree, hold buffers and repair add area after
+  the floorplan sizes each outline.
+- The partitions' own mutant draws catch 24 of 30 (lane) and 25 of 30
+  (conditioner), under the 85% bar.
+- The placed size is about 2.2 times the requirements' 125,000 cells,
+  because a lane needs about 58,000 cells once routed (`doc/plan.rst`,
+  "Sizes").
 - The first field after reset or a fit clear gives records only for contacts
   with pulse frame 0 (`doc/design_review.rst`, S1).
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan, clocking and sizes
+- `doc/plan.rst`: the specification, with floorplan, clocking, sizes and the
+  project's own checks
 - `doc/interface.rst`: ports, formats, register map and ordering rules
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/testplan.rst`: the testbench's runs
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs, the sign-off figures (`runs/signoff.csv`) and
+  a record of each run that decided something
 
 ## Tools
 
 The project needs the tools installed on the build machine: Yosys (with
-`read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, Python 3 with
-NumPy, GNU make, the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME/platforms/asap7` (used in place), and the `signoff` command, which
-is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
+`read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout with
+its Python module, Python 3 with NumPy, GNU make, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7` (used in place),
+and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from it counts as signed off.
 
 ## Test command
 
     make ci
 
-runs what continuous integration runs (`.ci/run` calls it): the testbench
-through `signoff run signoff/cda_top.toml --only lock,design,bench`, the
-flow of `cda_lane` through global placement, `signoff run --early` on every
-level, and the floorplan check.
+runs what continuous integration runs (`.ci/run` calls it): the model's
+error bound, the unit benches, the testbench through
+`signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage`,
+the flow of `cda_lane` through global placement, `signoff run --early` on
+every level, and the floorplan check.
+
+    make signoff
+
+builds every level to GDS from a clean checkout, runs `signoff run` on each
+level and then the project's own checks (`scripts/signoff.sh`). It takes
+several hours.
