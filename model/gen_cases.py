@@ -35,7 +35,7 @@ PHASE_WORDS = 32
 MAX_PHASES = 8
 
 # Array sizes in the testbench
-MAX_BEATS = 24576
+MAX_BEATS = 24640
 MAX_TABLE = 4608
 MAX_RECORDS = 4096
 MAX_OPS = 1024
@@ -405,6 +405,15 @@ def build_workload():
                 contact = contacts[lane][position]
                 beat |= contact.sample(rng, aligned_frame(contact, index)) << (48 * lane)
             run.send(beat)
+
+    # Send eight samples with no open fit after the field closes, so that every lane's DROPPED reads 8 and its bit 3
+    # is seen at the register port
+    for position in range(8):
+        beat = 0
+        for lane in range(LANES):
+            contact = contacts[lane][position]
+            beat |= contact.sample(rng, aligned_frame(contact, 1 + position)) << (48 * lane)
+        run.send(beat)
     run.end()
     return run
 

@@ -7,7 +7,7 @@ module cda_tb;
   // Sizes
   localparam int CONTACTS = 512;
   localparam int LANES = 4;
-  localparam int MAX_BEATS = 24576;
+  localparam int MAX_BEATS = 24640;
   localparam int MAX_TABLE = 4608;
   localparam int MAX_RECORDS = 4096;
   localparam int MAX_OPS = 1024;
@@ -956,9 +956,19 @@ module cda_tb;
     int waited;
     note("clear every fit through lane CONTROL, lane 3 first");
 
-    // Read STATUS between two reads of LANE_STATUS while lane 3 sweeps alone. Run reg_clk at the load period, so
-    // that all three fit inside one sweep.
+    // Run reg_clk at the load period, so that a read right after a CONTROL write falls inside the sweep
     reg_half = load_period_ns / 2.0;
+
+    // Write CONTROL with bit 0 clear, which must start no sweep
+    note("check: CONTROL written with bit 0 clear starts no sweep in any lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write_word(lane_address(lane, LANE_CONTROL), 32'hFFFF_FFFE);
+      reg_read_word(lane_address(lane, LANE_STATUS), data);
+      check(data == 0, $sformatf("lane %0d LANE_STATUS reads %08h after CONTROL is written with bit 0 clear", lane,
+                                 data));
+    end
+
+    // Read STATUS between two reads of LANE_STATUS while lane 3 sweeps alone, all three inside one sweep
     reg_write_word(lane_address(3, LANE_CONTROL), 32'h1);
     reg_read_word(lane_address(3, LANE_STATUS), first_status);
     reg_read_word(ADDR_STATUS, data);
@@ -1239,6 +1249,15 @@ module cda_tb;
     beat_start = phase_word(0, P_BEAT_START);
     note("check: sustained stream with interleaved pulse frames, every record against the model");
     stream_phase(0);
+
+    // Read table entries beside the first field only. A read holds a beat at the table read for one cycle, so the
+    // reads stop two frames ahead of the measured field.
+    note("check: table and ID reads beside the stream in frames 0 to 13");
+    start_background();
+    while (stream_next < beat_start + 14 * CONTACTS) begin
+      @(negedge clk);
+    end
+    stop_background();
     wait_stream();
     first = accept_cycle[beat_start + 16 * CONTACTS];
     last = accept_cycle[beat_start + 32 * CONTACTS - 1];
@@ -1257,7 +1276,7 @@ module cda_tb;
     wait_stream();
     beat_start = phase_word(1, P_BEAT_START);
     first = accept_cycle[beat_start];
-    last = accept_cycle[beat_start + phase_word(1, P_BEAT_COUNT) - 1];
+    last = accept_cycle[beat_start + 16 * CONTACTS - 1];
     $display("FIGURE aligned_field_cycles %0d", last - first + 1);
     finish_phase(1);
   endtask
