@@ -56,6 +56,10 @@ be parsed also fail the check.
      - see `Port budgets in flat timing`_
      - ``scripts/flat_timing.tcl``
      - as above, in ``func``
+   * - Top clock trunk on M6 and M7
+     - no trunk wire below M6 longer than 3.5 um
+     - ``make check-trunk``
+     - the top's detailed-route report ``5_3_drt_trunk.txt``
 
 Layout figures
 ~~~~~~~~~~~~~~
@@ -445,3 +449,15 @@ them spent more than 35% inside at the slow corner, up to 38.2% at
 ``cfg_addr[6]``, and each enters the conditioner through a hold buffer
 chain (``hold8736`` for ``cfg_addr[6]``).
 
+
+Clock trunk layers
+~~~~~~~~~~~~~~~~~~
+
+The top's detailed route stage walks the wires of every net with the
+``clock_trunk`` rule and writes ``reports/5_3_drt_trunk.txt``: each net's
+wire length by layer, a ``FAIL`` line for every wire below M6 longer than
+3.5 um, and ``PASS`` when there is none. The allowance covers the drops from
+the trunk to its buffers' pins, the longest of which is 3.3 um at the tap of
+``u_lane0``. ``make check-trunk`` fails on a ``FAIL`` line, on a missing
+report and on a report with no verdict. On the top of run r24 it fails on
+the west channel's trunk, which has 30.1 um on M5 and 32.0 um on M3.
