@@ -46,7 +46,13 @@ a full evaluation of the design, so register transfers, and table loads in
 particular, take most of that time. The time of each run is given in the
 table under `Runs`_, from the bench logs of one ``signoff run --only
 lock,design,bench,mutants`` on a shared machine, which gave
-``rtl_simulation_s`` = 37.3 s for the eleven runs.
+``rtl_simulation_s`` = 37.3 s for the eleven runs. The reads beside the
+first field, the eight dropped samples and the ``CONTROL`` writes of a fit
+clear were added later. They add 268 cycles to ``workload`` and 155 to
+``first_field``, and with the two runs timed alone (12.8 s and 2.0 s) the
+eleven take about 37.8 s. The sign-off bench run that followed gave
+``rtl_simulation_s`` = 48.0 s on a loaded machine, where runs that had not
+changed took up to 1.9 times as long as before.
 
 Checks in every run
 -------------------
@@ -137,20 +143,25 @@ many failures are printed (40).
    * - ``workload``
      - 2,048 contacts (512 a lane) with interleaved pulse frames (pulse
        frame = contact mod 16), frames 0 to 31 at full rate with
-       ``result_ready`` high. ``FIGURE field_cycles`` counts the cycles from
-       the first accepted sample of frame 16 to the last of frame 31 and is
-       checked against 8,200. The fits are then cleared (see
-       `Fit clears`_) and an aligned field is sent for
+       ``result_ready`` high. Table and ``ID`` reads run beside the stream
+       in frames 0 to 13 and stop before the measured field, because each
+       table read holds a beat for one cycle. ``FIGURE field_cycles``
+       counts the cycles from the first accepted sample of frame 16 to the
+       last of frame 31 and is checked against 8,200. The fits are then
+       cleared (see `Fit clears`_) and an aligned field is sent for
        ``FIGURE aligned_field_cycles``: each contact's frame number is
        offset by its pulse frame, so that every contact has
        the same window index in each beat and all 2,048 fits close in the
        last frame, as they do when every contact is pulsed in one frame.
        This keeps the tables of the first field and saves 2,048 register
-       writes. Every record is checked, and the counters after each field.
+       writes. Eight beats of samples with no open fit follow the aligned
+       field, so that every lane's ``DROPPED`` reads 8 and its bit 3 is
+       seen. Every record is checked, and the counters after each field.
        This run gives the activity for power, between
        ``FIGURE field_start_ns`` and ``FIGURE field_end_ns``.
-     - Throughput target, finding R10, every record
-     - 12.6
+     - Throughput target, finding R10, every record, "Table access while
+       samples stream"
+     - 12.8
    * - ``hazard``
      - Lane 0 sends one contact in 48 consecutive beats: a fit of 32
        samples, which repeats indices 1 to 14 so that ``count`` saturates at
@@ -214,7 +225,7 @@ many failures are printed (40).
        cleared through ``CONTROL`` (see `Fit clears`_), and the new contacts
        stream from frame 6. No record mixes old and new contacts.
      - Finding R2, review case S1, "Lane initialization sweep"
-     - 1.8
+     - 2.0
    * - ``reset_idle``
      - A field under non-default thresholds, with counters left set. With
        the stream stopped and every record taken, ``rst_n`` is asserted alone
@@ -260,12 +271,15 @@ many failures are printed (40).
    * - All eleven
      -
      -
-     - 37.6
+     - 37.8
 
 Fit clears
 ~~~~~~~~~~
 
-A fit clear writes ``CONTROL`` of lane 3 alone and then reads lane 3's
+A fit clear first writes every lane's ``CONTROL`` with bit 0 clear
+(``0xFFFFFFFE``) and reads that lane's ``LANE_STATUS`` right after, which
+must read 0 because such a write starts no sweep. It then writes
+``CONTROL`` of lane 3 alone and reads lane 3's
 ``LANE_STATUS``, ``STATUS`` and lane 3's ``LANE_STATUS`` again, with
 ``reg_clk`` at 2 ns so that the three reads fit inside one sweep. Both
 ``LANE_STATUS`` reads must show the sweep running, or the check fails as not
@@ -376,6 +390,35 @@ in control logic. These checks were written for one mutant each:
    * - ``!cfg_write`` stuck at 1 in the ``STATUS`` decode
        (``cda_top_registers``)
      - ``reg_rdata`` reads 0 after a write of ``STATUS`` (``registers``)
+   * - Bit 3 of a lane's read data stuck at 0 (``cda_lane_cfg``)
+     - ``DROPPED`` reads 8 after the aligned field (``workload``)
+   * - ``data_q`` stuck at 1 in the ``CONTROL`` decode (``cda_lane_cfg``)
+     - ``LANE_STATUS`` reads 0 after ``CONTROL`` is written with bit 0 clear
+       (every fit clear)
+   * - ``!port_busy`` stuck at 1 in the table access
+       (``cda_conditioner_table_access``)
+     - Table reads beside the stream in frames 0 to 13 (``workload``)
+   * - ``!request_write`` stuck at 0 in the read tracking
+       (``cda_conditioner_table_access``)
+     - Table reads beside the stream in frames 0 to 13 (``workload``)
+
+The partitions' own mutant draws (``signoff/cda_lane.toml`` and
+``signoff/cda_conditioner.toml``) simulate the whole top with the mutant in
+``dut.u_lane0`` or ``dut.u_conditioner``, and their design files list the
+``workload`` run alone. A check that must catch a partition's mutant
+therefore belongs in ``workload``, and the last four checks above were
+placed there or in the fit clear that ``workload`` runs. With them,
+``signoff run signoff/cda_conditioner.toml --only mutants`` catches 27 of 30
+(90%) over all modules and 20 of 20 in control logic. The conditioner's
+survivors are an inverted ``contact_6[9]`` in slot 2, bit 0 of a rounding
+constant in the variance, and one bit of a slot FIFO entry. The lane's
+draw caught 24 of 30 before these checks and has not been run again. The
+bench, built against that draw's mutated netlist, fails ``workload`` on
+bit 3 of the read data and on ``data_q``, which would give 25 of 30 (83%)
+over all modules, still below the 85% bar. Its other survivors over all
+modules are the determinant exponent's underflow clamp, which the model
+never reaches on the cases of the first eight runs, and four
+partial-product bits of ``cda_lane_multiplier``.
 
 A survivor that changes no port is argued in ``tb/pending``, one row each,
 and no test can catch it. These are:
