@@ -13,9 +13,9 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 ## Status
 
 Every level is routed to GDS at 941 ps and has had a full `signoff run` in
-both modes. The design is **not signed off**: the lane and the conditioner
-end in `SIGNOFF FAIL` and the top has failing timing, slew and clock items,
-all listed in `tb/pending`. The RTL is frozen. Figures below are from the
+both modes. The design is **not signed off**: all three levels end in
+`SIGNOFF FAIL`. Their failing items are listed in `tb/pending`, with their
+figures and causes. The RTL is frozen. Figures below are from the
 layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 (top and sign-off) of `runs/`, unless another run is named.
 
@@ -51,8 +51,9 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 - Partition views written from the final databases, one corner a session.
 - At every level, sign-off passes placement, grid, design, crossings,
   equivalence, RTL match, parasitics, corners, constraints, SDC, exceptions
-  and LVS. DRC passes on both partitions, routing on the conditioner, slack,
-  power and IR drop on both partitions.
+  and LVS. The top also passes the bench, gate simulation, coverage and
+  mutants. DRC, slack, power and IR drop pass on both partitions, and
+  routing on the conditioner and the top.
 
 ## What is open
 
@@ -72,6 +73,12 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
   Setup misses by 0.9 ps at one endpoint and the conditioner's `scan_out[1]`
   path to its port misses by 53.7 ps. Hold misses by 3.1 ps at the fast
   corner.
+- Top DRC: 2,441 markers of the M6 maximum width at the via stacks from the
+  channels' M5 straps to M8, and 18 markers on M6 and M7 where the trunk's
+  double-width rule gives an even multiple of the minimum width.
+- Top power and IR drop were not judged, because the workload loaded its
+  tables with `reg_clk` at 2 ns. The workload now runs it at 10 ns, and the
+  full run has not been repeated.
 - Flat timing: the function-mode scan paths at the top's ports miss setup
   by up to 84.2 ps, and the conditioner's configuration inputs spend 36.7%
   of the period inside it, against 35%.
