@@ -54,7 +54,8 @@ conditioner's and the west lanes' taps arrive late.
 
 Sign-off (``signoff run signoff/NAME.toml --record``) of each level on these
 databases gave the following. The partitions' failing items are listed in
-``tb/pending``.
+``tb/pending``. The top passed the bench, gate simulation, coverage, mutants,
+crossings, equivalence, LVS and routing.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +76,10 @@ databases gave the following. The partitions' failing items are listed in
      - 42.1 mW, 0.32%
      - electrical (4 slew pins, ``scan_out[0]``), clocks (port skew 53.7 ps against 47.05 ps, 35 clock pins over 60 ps at TT), mutants (25 of 30)
    * - ``cda_top``
-     - see the README
+     - FAIL
      - -0.9 / -3.1 ps
-     -
-     - slack (one setup endpoint, the conditioner's ``scan_out[1]`` to its port, 22 hold endpoints at FF), electrical (6 slew pins)
+     - not judged
+     - slack (one setup endpoint, the conditioner's ``scan_out[1]`` to its port, 22 hold endpoints at FF), electrical (6 slew pins), clocks (11 clock pins up to 149.8 ps at TT), drc (2,441 M6 width markers at the M5 to M8 via stacks, 18 on the trunk's double width), power and IR (workload ran ``reg_clk`` at 2 ns), levels (the partitions fail)
 
 Flat timing (``make flat-timing``) read every level's final netlist and
 parasitics, each partition copy by its path. In function mode at the slow
