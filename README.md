@@ -77,8 +77,8 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
   channels' M5 straps to M8, and 18 markers on M6 and M7 where the trunk's
   double-width rule gives an even multiple of the minimum width.
 - Top power and IR drop were not judged, because the workload loaded its
-  tables with `reg_clk` at 2 ns. The workload now runs it at 10 ns, and the
-  full run has not been repeated.
+  tables with `reg_clk` at 2 ns. With loads at 10 ns the workload failed on
+  the final netlist, which is not yet understood.
 - Flat timing: the function-mode scan paths at the top's ports miss setup
   by up to 84.2 ps, and the conditioner's configuration inputs spend 36.7%
   of the period inside it, against 35%.
