@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 53% partition utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12147

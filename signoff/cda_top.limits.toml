@@ -54,3 +54,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_field_cycles"
 max = 8200
+
+# Outline at 53% partition utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 94057
