@@ -131,6 +131,53 @@ proc serpentine {flops band} {
   return $ordered
 }
 
+# Clock gate that a flop hangs under, or "free" for a flop on the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return free
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return free
+}
+
+# Order flops gate by gate, each gate's flops in a serpentine and the gates in a serpentine of
+# their centres. A chain that steps between branches of the tree needs hold buffers on the step,
+# since gated and free branches arrive up to 100 ps apart, while steps under one gate need almost
+# none (r27).
+proc gate_order {flops band} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $entry 2]] $band]
+  }
+  return $ordered
+}
+
 # Choose each domain's chains and their ports
 if {$level eq "cda_top"} {
   # The top's own chains take the scan ports that no partition uses, one chain for each clock.
@@ -178,7 +225,7 @@ dict for {port flops} $domains {
     }
   }
   set ordered {}
-  foreach inst [serpentine $units $band] {
+  foreach inst [gate_order $units $band] {
     if {[dict exists $follows [$inst getName]]} {
       lappend ordered [dict get $follows [$inst getName]]
     }
