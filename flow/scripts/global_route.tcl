@@ -39,15 +39,20 @@ estimate_parasitics -global_routing
 read_built_constraints
 write_summary 5_2_grt_routed [list "overflow $overflow"]
 
-# Repair on global-route parasitics, rerouting the nets that legalization moves. Slew and
-# capacitance keep a 10% margin, because setup repair resizes drivers afterwards.
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on global-route parasitics, rerouting the nets that legalization moves. Slew keeps a 30%
+# margin, because detailed routes came out up to a third slower in slew than their global routes
+# (r13), and capacitance 20%.
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# Repair slew again, since setup and hold repair load nets after the first pass
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]

@@ -5,6 +5,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
+set_max_fanout $max_fanout [current_design]
 repair_design
 
 # Legalize, then repair setup on legal positions

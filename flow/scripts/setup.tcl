@@ -13,6 +13,10 @@ file mkdir $report_dir
 # Highest signal layer: the partitions keep M6 and up for the top
 set top_routing_layer [expr {$level eq "cda_top" ? "M7" : "M5"}]
 
+# Fanout bound for repair. A register-file write-data net of 98 pins came out of detailed route at
+# 390 ps of slew (r13), so repair splits any net above this.
+set max_fanout 32
+
 # Partition supply straps on M5, shared by the grid and the pin placement
 set strap_width 0.12
 set strap_spacing 0.072
