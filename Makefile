@@ -108,8 +108,10 @@ $(eval $(call level_rules,cda_top,$(PARTITIONS),$(foreach p,$(PARTITIONS),$(BUIL
 # Partition views for the top, each corner's timing model in a session of its own
 VIEWS = $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib
 
-# The views come from the final database, with its extracted wires and built tree
-export ABSTRACT_STAGE ?= 6_final
+# The views come from the final database, with its extracted wires and built tree, and the top is
+# built only on them
+override ABSTRACT_STAGE := 6_final
+export ABSTRACT_STAGE
 
 define abstract_rules
 $(BUILD)/$(1)/.abstract.stamp: FORCE
@@ -136,7 +138,7 @@ ROUTE_TCL := $(COMMON_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/summary.tcl
 
 define route_rules
 $(BUILD)/$(1)/.cts.stamp: FORCE
-	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_split.tcl $(SDC_DIR)/$(1).*sdc
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \

@@ -20,8 +20,8 @@ step() {
 
 # Build the partitions to GDS, their views from the final databases, then the top
 step "partitions to GDS" make lane-final conditioner-final
-step "partition views" make abstracts ABSTRACT_STAGE=6_final
-step "top to GDS" make top-final ABSTRACT_STAGE=6_final
+step "partition views" make abstracts
+step "top to GDS" make top-final
 
 # Judge the partitions first, since the top takes their power from their own runs
 for level in cda_lane cda_conditioner cda_top; do

@@ -62,6 +62,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Split clock nets that span more than 45 um. Leaf nets of gated branches stretched up to 66 um
+# along the conditioner's column and reached 123 ps of slew at the typical corner (r13).
+source $flow_dir/scripts/clock_split.tcl
+for {set pass 0} {$pass < 3} {incr pass} {
+  puts "cts: split [split_clock_leaves 45.0] clock nets longer than 45 um"
+}
+
 # Legalize, then read the constraints again against the built tree
 detailed_placement
 estimate_parasitics -placement
