@@ -425,6 +425,17 @@ A register request caught by the register-port reset
 A threshold write while records wait
   Records already classified and waiting at the output keep their class.
 
+Scan port
+---------
+
+The design has 12 scan chains. ``scan_in[k]`` feeds chain ``k`` and
+``scan_out[k]`` shows its last flop. Chains 0 to 10 shift on ``clk`` and
+chain 11 on ``reg_clk``, both at 10 ns while ``scan_enable`` is high.
+
+In function mode you must hold ``scan_enable`` low. Every scan flop then
+takes its functional input, so ``scan_in`` is ignored, and ``scan_out``
+carries no defined value and must not be sampled.
+
 Partition ports
 ---------------
 

@@ -29,15 +29,20 @@ set lane_side [expr {0.75 * $period}]
 set top_side [expr {0.65 * $period}]
 set scan_side [expr {0.50 * $period}]
 
+# Every input but scan leaves a flop in the top or the neighbouring partition, whose clock-to-output
+# is about 30 ps at the fast corner (SDFHx1, flat timing of r24). Hold inside counts from 25 ps of
+# it, so that hold buffers for the rest go in once, at the top, which sees both ends.
+set launch_min 25
+
 # Lane slots
 set_output_delay {*}$core -max $lane_side [get_ports {slot*_valid slot*_contact* slot*_index* slot*_time* slot*_logval* slot*_var* slot*_noweight}]
 set_output_delay {*}$core -min 0 [get_ports {slot*_valid slot*_contact* slot*_index* slot*_time* slot*_logval* slot*_var* slot*_noweight}]
 set_input_delay {*}$core -max $lane_side [get_ports slot*_ready]
-set_input_delay {*}$core -min 0 [get_ports slot*_ready]
+set_input_delay {*}$core -min $launch_min [get_ports slot*_ready]
 
 # Samples, configuration and reset from top flops
 set_input_delay {*}$core -max $top_side [get_ports {sample_valid sample_data* cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {sample_valid sample_data* cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
+set_input_delay {*}$core -min $launch_min [get_ports {sample_valid sample_data* cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
 set_output_delay {*}$core -max $top_side [get_ports {sample_ready cfg_ack cfg_rdata*}]
 set_output_delay {*}$core -min 0 [get_ports {sample_ready cfg_ack cfg_rdata*}]
 

@@ -29,15 +29,20 @@ set conditioner_side [expr {0.75 * $period}]
 set top_side [expr {0.65 * $period}]
 set scan_side [expr {0.50 * $period}]
 
+# Every input but scan leaves a flop in the top or the neighbouring partition, whose clock-to-output
+# is about 30 ps at the fast corner (SDFHx1, flat timing of r24). Hold inside counts from 25 ps of
+# it, so that hold buffers for the rest go in once, at the top, which sees both ends.
+set launch_min 25
+
 # Conditioner slot
 set_input_delay {*}$core -max $conditioner_side [get_ports {slot_valid slot_contact* slot_index* slot_time* slot_logval* slot_var* slot_noweight}]
-set_input_delay {*}$core -min 0 [get_ports {slot_valid slot_contact* slot_index* slot_time* slot_logval* slot_var* slot_noweight}]
+set_input_delay {*}$core -min $launch_min [get_ports {slot_valid slot_contact* slot_index* slot_time* slot_logval* slot_var* slot_noweight}]
 set_output_delay {*}$core -max $conditioner_side [get_ports slot_ready]
 set_output_delay {*}$core -min 0 [get_ports slot_ready]
 
 # Results, configuration and reset from top flops
 set_input_delay {*}$core -max $top_side [get_ports {fit_ready cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {fit_ready cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
+set_input_delay {*}$core -min $launch_min [get_ports {fit_ready cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}]
 set_output_delay {*}$core -max $top_side [get_ports {fit_valid fit_data* cfg_ack cfg_rdata*}]
 set_output_delay {*}$core -min 0 [get_ports {fit_valid fit_data* cfg_ack cfg_rdata*}]
 

@@ -20,3 +20,11 @@ set_input_delay {*}$register -max 5000 [get_ports {reg_req reg_write reg_addr* r
 set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Scan ports in function mode
+# scan_enable is held low here, so each scan flop takes D and no scan_in value reaches a flop,
+# and the interface leaves scan_out undefined outside shift (interface, "Scan port"). Setup on
+# these ports is therefore not timed in function mode; hold stays checked, and shift mode times
+# both.
+set_false_path -setup -from [get_ports {scan_in*}]
+set_false_path -setup -to [get_ports {scan_out*}]
