@@ -21,9 +21,9 @@ be parsed also fail the check.
      - Script
      - Measured on
    * - Partition utilization
-     - at most 53%
+     - 53% +- 0.5
      - ``scripts/targets.tcl``
-     - ``6_final.odb`` of each partition
+     - ``4_place.odb`` of each partition
    * - Top channel width
      - at most 12 um
      - ``scripts/targets.tcl``
@@ -69,14 +69,15 @@ are all standard cells other than fillers and taps. The figures are defined
 as follows.
 
 Utilization
-  *U* = *A*\ :sub:`cells` / (*A*\ :sub:`core` - *A*\ :sub:`macros`), where
-  *A*\ :sub:`cells` is the area of the counted cells, *A*\ :sub:`core` the
-  core area (the bounding box of the rows) and *A*\ :sub:`macros` the
-  outlines of the macros. The keep-outs and the row fragments that the
-  floorplan removes count as free area, so this figure reads lower than the
-  flow's own figure over the rows. On the placed databases it gives 48.1%
-  for the lane and 49.2% for the conditioner, where the flow reports 52.9%
-  and 53.0%.
+  *U* = *A*\ :sub:`cells` / *A*\ :sub:`rows`, measured on the placed
+  database (``4_place.odb``). *A*\ :sub:`cells` is the area of the counted
+  cells after placement, with scan flops, clock gates, port buffers and the
+  placement's repair, before the clock tree. *A*\ :sub:`rows` is the area of
+  the placement rows, which the floorplan cuts around each macro and its
+  2 um halo, so it is the core area less the macros and their halos. *U*
+  must be within half a point of 53%. The same ratio on ``6_final.odb`` is
+  printed as the routed density, for information only, because the clock
+  tree, hold buffers and routing repair add to it.
 
 Channel width
   Every gap between two partition outlines that face each other with no
@@ -223,10 +224,13 @@ without the database the run fails.
      - Input
      - Must
    * - ``block_good``
-     - a block with one register file, cells at 45%, 5% hold buffers, 10% SLVT
+     - a block with one register file, cells at 53% of the rows, 5% hold buffers, 10% SLVT
      - pass
    * - ``utilization_high``
      - as ``block_good``, cells at 60%
+     - fail utilization
+   * - ``utilization_low``
+     - as ``block_good``, cells at 45%
      - fail utilization
    * - ``hold_buffers_high``
      - as ``block_good``, 12% hold buffers

@@ -31,8 +31,14 @@ endif
 check-targets:
 	@mkdir -p $(CHECKS_DIR)/targets
 	@status=0; \
+	for level in $(PARTITIONS); do \
+	  log=$(CHECKS_DIR)/targets/$$level.4_place.log; \
+	  LEVEL=$$level DATABASE=$(BUILD)/$$level/4_place.odb CHECKS=utilization \
+	    $(CHECK_OPENROAD) scripts/targets.tcl > $$log 2>&1 || status=1; \
+	  grep "^targets:" $$log || tail -5 $$log; \
+	done; \
 	for level in $(LEVELS); do \
-	  checks=$$([ $$level = cda_top ] && echo "channels hold_buffers slvt" || echo "utilization hold_buffers slvt"); \
+	  checks=$$([ $$level = cda_top ] && echo "channels hold_buffers slvt" || echo "density hold_buffers slvt"); \
 	  stage=$$([ $$level = cda_top ] && echo $(TARGET_TOP_STAGE) || echo $(TARGET_STAGE)); \
 	  log=$(CHECKS_DIR)/targets/$$level.$$stage.log; \
 	  LEVEL=$$level DATABASE=$(BUILD)/$$level/$$stage.odb CHECKS="$$checks" \

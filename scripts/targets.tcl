@@ -90,17 +90,25 @@ if {$cell_count == 0} {
   fail_run "no standard cell in $database"
 }
 
-# Utilization: standard-cell area over the core less the macros
+# Placement area: the rows, which the floorplan cuts around each macro and its halo
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+
+# Utilization of the placed database, held to 53% within half a point
 if {"utilization" in $checks} {
-  set free [expr {$core_area - $macro_area}]
-  if {$free <= 0} {
-    judge utilization 0 "macros fill the core"
-  } else {
-    set utilization [expr {100.0 * $cell_area / $free}]
-    judge utilization [expr {$utilization <= 53.0}] \
-      [format "%.1f%% = %s um2 / (%s - %s um2), bound at most 53.0%%" $utilization [thousands $cell_area] \
-        [thousands $core_area] [thousands $macro_area]]
-  }
+  set utilization [expr {100.0 * $cell_area / $row_area}]
+  judge utilization [expr {abs($utilization - 53.0) <= 0.5}] \
+    [format "%.2f%% = %s um2 / %s um2 of rows, bound 53.0%% +- 0.5" $utilization [thousands $cell_area] \
+      [thousands $row_area]]
+}
+
+# Density after routing, for information
+if {"density" in $checks} {
+  puts [format "targets: %s density: %.2f%% = %s um2 / %s um2 of rows after routing (information)" $level \
+    [expr {100.0 * $cell_area / $row_area}] [thousands $cell_area] [thousands $row_area]]
 }
 
 # Hold buffers as a share of cell area

@@ -6,10 +6,11 @@ file mkdir $out_dir
 
 # Utilization, hold-buffer area share and SLVT share of the cell count, in percent
 set blocks {
-  block_good {45 5 10}
+  block_good {53 5 10}
   utilization_high {60 5 10}
-  hold_buffers_high {45 12 10}
-  slvt_high {45 5 40}
+  utilization_low {45 5 10}
+  hold_buffers_high {53 12 10}
+  slvt_high {53 5 40}
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -68,6 +69,9 @@ if {[dict exists $blocks $case]} {
   $bank setPlacementStatus FIRM
   set bank_box [$bank getBBox]
   set keepout [list [$bank_box xMin] [$bank_box yMin] [expr {[$bank_box xMax] + 2 * $dbu}] [$bank_box yMax]]
+
+  # Cut the rows around the register file and its halo, as the floorplan does
+  cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 5
   set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
 
   # Fill the free core to the utilization, with the hold buffers and SLVT cells among them
@@ -76,9 +80,12 @@ if {[dict exists $blocks $case]} {
   set fast [$db findMaster BUFx2_ASAP7_75t_SL]
   set hold [$db findMaster BUFx2_ASAP7_75t_R]
   set cell_area [expr {double([$plain getWidth]) * [$plain getHeight] / $dbu / $dbu}]
-  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set bank_area [expr {double([$bank_box getDX]) * [$bank_box getDY] / $dbu / $dbu}]
-  set count [expr {int(round($utilization / 100.0 * ($core_area - $bank_area) / $cell_area))}]
+  set row_area 0.0
+  foreach row $rows {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  set count [expr {int(round($utilization / 100.0 * $row_area / $cell_area))}]
   set hold_count [expr {int(round($hold_share / 100.0 * $count))}]
   set fast_count [expr {int(round($slvt_share / 100.0 * $count))}]
   for {set index 0} {$index < $count} {incr index} {
@@ -92,7 +99,7 @@ if {[dict exists $blocks $case]} {
     place_in_rows $inst
   }
   write_db $out_dir/$case.odb
-  puts "make_block: $case.odb, $count cells at $utilization% of the free core, $hold_count hold buffers, $fast_count SLVT"
+  puts "make_block: $case.odb, $count cells at $utilization% of the rows, $hold_count hold buffers, $fast_count SLVT"
   exit 0
 }
 
