@@ -11,6 +11,34 @@ set_thread_count 8
 detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "drt: $violations violations after detailed route"
+
+# Route again the nets of any violation left, from their global route. The router's last
+# iterations left one M4 wire inside a register file's obstruction (r13), which a fresh route of
+# that net alone avoids. No cell moves, so every pin keeps its access points.
+set block [ord::get_db_block]
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set channel [open $report_dir/5_3_drt_drc.rpt]
+  set text [read $channel]
+  close $channel
+  file copy -force $report_dir/5_3_drt_drc.rpt $report_dir/5_3_drt_drc_round$round.rpt
+  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  set cleared 0
+  foreach entry $names {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  if {!$cleared} {
+    break
+  }
+  puts "drt: round $round routes $cleared nets of the violations again"
+  detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "drt: $violations violations after round $round"
+}
 write_stage 5_3_drt.odb
 
 # Time the routed wires, reading the extracted parasitics into each corner

@@ -66,6 +66,22 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 puts "eco: $swapped cells swapped to SLVT"
+
+# Count the pins still over their slew limit
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set remaining [llength [slew_violators]]
+puts "eco: $remaining pins over their slew limit after the swaps"
 write_stage 5_4_eco.odb
 file copy -force $level_dir/5_3_drt.spef $level_dir/5_4_eco.spef
-write_summary 5_4_eco [list "cells swapped to SLVT $swapped"]
+write_summary 5_4_eco [list "cells swapped to SLVT $swapped" "pins over their slew limit $remaining"]
