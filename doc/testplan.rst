@@ -128,9 +128,12 @@ beat at which a reset is asserted. ``reg_clk`` runs at 10 ns. It runs at
 checked, which the specification allows because ``reg_clk`` is asynchronous.
 During a load ``reg_req`` also falls as soon as ``reg_ack`` rises. A table
 write then takes about a third of the simulation time, and the streams keep
-the cheaper 10 ns clock. ``+reg_period_ns`` and
-``+load_period_ns`` override the two periods, and ``+error_limit`` sets how
-many failures are printed (40).
+the cheaper 10 ns clock. ``+reg_period_ns`` overrides the 10 ns period,
+``+load_period_ns`` the period of the loads, and ``+error_limit`` sets how
+many failures are printed (40). The fit-clear check keeps 2 ns whatever the
+load period (see `Fit clears`_). The power workload of the sign-off
+configuration adds ``+load_period_ns=10``, so that the tables load at the
+period that the function mode signs off.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +284,9 @@ A fit clear first writes every lane's ``CONTROL`` with bit 0 clear
 must read 0 because such a write starts no sweep. It then writes
 ``CONTROL`` of lane 3 alone and reads lane 3's
 ``LANE_STATUS``, ``STATUS`` and lane 3's ``LANE_STATUS`` again, with
-``reg_clk`` at 2 ns so that the three reads fit inside one sweep. Both
+``reg_clk`` at 2 ns so that the three reads fit inside one sweep of 128
+cycles of ``clk``. At 10 ns a transfer takes about 70 cycles of ``clk``, so
+the two ``LANE_STATUS`` reads would lie about 140 cycles apart. Both
 ``LANE_STATUS`` reads must show the sweep running, or the check fails as not
 run, and ``STATUS`` bit 1 must then be set. The other lanes are cleared
 next, lane 2's ``DROPPED`` is read during its sweep, and ``STATUS`` is

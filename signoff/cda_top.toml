@@ -51,7 +51,8 @@ reason = "scan flops are swapped and chains stitched after synthesis"
 [power]
 mode = "func"
 corner = "SS"
-workload = "test=workload"
+# Load the tables with reg_clk at the 10 ns that the function mode signs off
+workload = "test=workload +load_period_ns=10"
 from_ns = "field_start_ns"
 to_ns = "field_end_ns"
 

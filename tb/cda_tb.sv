@@ -70,6 +70,7 @@ module cda_tb;
   localparam int REG_TIMEOUT = 4000;
   localparam int PROGRESS_LIMIT = 60000;
   localparam int SETTLE_CYCLES = 300;
+  localparam real SWEEP_CHECK_PERIOD_NS = 2.0;
 
   // Result handshake patterns
   localparam int READY_ALWAYS = 0;
@@ -956,8 +957,10 @@ module cda_tb;
     int waited;
     note("clear every fit through lane CONTROL, lane 3 first");
 
-    // Run reg_clk at the load period, so that a read right after a CONTROL write falls inside the sweep
-    reg_half = load_period_ns / 2.0;
+    // Run reg_clk at 2 ns whatever the load period, so that three reads fit inside one sweep. At 10 ns a
+    // transfer takes about 70 cycles of clk, and the two LANE_STATUS reads would lie further apart than the
+    // 128-cycle sweep.
+    reg_half = SWEEP_CHECK_PERIOD_NS / 2.0;
 
     // Write CONTROL with bit 0 clear, which must start no sweep
     note("check: CONTROL written with bit 0 clear starts no sweep in any lane");
