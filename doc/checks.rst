@@ -282,7 +282,9 @@ which sign-off takes power and IR drop.
      - Value
    * - Workload
      - the bench's ``test=workload`` run, from ``FIGURE field_start_ns`` to
-       ``FIGURE field_end_ns`` (the interleaved field at full rate)
+       ``FIGURE field_end_ns`` (the interleaved field at full rate). At the
+       top the run adds ``+load_period_ns=10``, so that ``reg_clk`` runs at
+       the 10 ns that the function mode signs off.
    * - Mode and corner
      - ``func`` at ``SS``, the specification's corner
    * - Macro power

@@ -43,6 +43,7 @@ cda_top,exceptions,10
 cda_top,hold_slack_ns,-0.003084
 cda_top,max_delays_ns,10.941
 cda_top,period_ns,0.941
+cda_top,power_mw,324.569
 cda_top,setup_slack_ns,-0.053673
 cda_top,synth_cells,5540
 cda_top,timed_endpoints,7880

@@ -34,8 +34,8 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 | Insertion delay | 600 ps | 489.2 ps | `make flat-timing` |
 | Hold-buffer area | under 10% of cell area | lane 5.66%, conditioner 9.08%, top 6.80% | r13, r24 |
 | SLVT share | at most 32% | lane 1.3%, conditioner 0.4%, top 1.3% | r13, r24 |
-| Static IR drop | 0.5% in each partition | lane 0.32%, conditioner 0.32% | sign-off |
-| Power (SS, workload) | measured | lane 69.9 mW, conditioner 42.1 mW | sign-off |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.32%, conditioner 0.32%; top 9.11% (VDD) and 10.79% (VSS) | sign-off; top in r25 |
+| Power (SS, workload) | measured | lane 69.9 mW, conditioner 42.1 mW, top 324.6 mW with the partitions | sign-off; top in r25 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
 | Testbench | every run passes, under 40 s | 11 of 11 runs pass, 37.3 s in all | `signoff run --only bench` |
 | Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | `signoff run --only mutants` |
@@ -76,9 +76,10 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 - Top DRC: 2,441 markers of the M6 maximum width at the via stacks from the
   channels' M5 straps to M8, and 18 markers on M6 and M7 where the trunk's
   double-width rule gives an even multiple of the minimum width.
-- Top power and IR drop were not judged, because the workload loaded its
-  tables with `reg_clk` at 2 ns. With loads at 10 ns the workload failed on
-  the final netlist, which is not yet understood.
+- Top IR drop: 9.11% on VDD and 10.79% on VSS against 2.0%, worst at the
+  partitions' supply nodes, at 324.6 mW on the workload with `reg_clk` at
+  10 ns (`runs/r25_power_workload_reg_clk.rst`). The top grid has not yet
+  been analysed for that load.
 - Flat timing: the function-mode scan paths at the top's ports miss setup
   by up to 84.2 ps, and the conditioner's configuration inputs spend 36.7%
   of the period inside it, against 35%.
