@@ -79,8 +79,9 @@ so the measured field starts 82,040 ns later and keeps its 7,708 ns. Power is 32
 both runs, because the window holds the same activity. Of that, 321.8 mW
 is the partitions' own (4 x 69.92 mW and 42.12 mW from their runs) and
 2.8 mW the top's cells. The eleven runs of the bench still pass. Sign-off
-reported 46 s for them before the change and 47 s after, on a shared
-machine, where the project's figure is 37.3 s.
+reported 46 s for them before the change and 47 s and 40 s in two runs
+after it, on a shared and busy machine, where the project's figure is
+37.3 s. The change leaves those runs' timing as it was.
 
 Open
 ----
@@ -91,13 +92,15 @@ IR drop at the top fails by a wide margin::
    fail drop/VSS: 10.785 % (at most 2), 67.9 mV at u_lane1 (278.64, 73.885)
 
 The worst nodes are the partitions' supply nodes near their centres (lanes
-0 and 1 at 66 and 68 mV on VSS). The top's own cells beside them see up to
-27.7 mV on VDD and 36.1 mV on VSS. The heaviest current, 23.2 mA, flows in
+0 and 1 at 66 and 68 mV on VSS). The top's own cells see up to 27.7 mV on
+VDD and 36.1 mV on VSS. The heaviest current, 23.2 mA, flows in
 the M9 strap at the VDD bump at (190.2, 134.7) um next to the conditioner.
 The top grid (1.0 um M8 straps at 5.4 um, 1.6 um M9 straps at 40 um for
 each rail) had not been judged at the partitions' full load of 515 mA
 before this run. Why the drop is this large was not analysed further.
 
 Run folders: ``build/signoff/p1_load10`` (loads at 10 ns, old bench),
-``build/signoff/p2_power_ir`` (power and IR with the fix) and
-``build/signoff/b2_bench`` (the eleven runs at RTL).
+``build/signoff/p2_power_ir`` (power and IR with the fix),
+``build/signoff/p3_power_ir`` (the same with the pending list updated:
+power passes and IR drop is open) and ``build/signoff/c3_ci`` (design and
+the eleven runs at RTL, 40 s).
