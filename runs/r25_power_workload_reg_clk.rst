@@ -97,7 +97,12 @@ VDD and 36.1 mV on VSS. The heaviest current, 23.2 mA, flows in
 the M9 strap at the VDD bump at (190.2, 134.7) um next to the conditioner.
 The top grid (1.0 um M8 straps at 5.4 um, 1.6 um M9 straps at 40 um for
 each rail) had not been judged at the partitions' full load of 515 mA
-before this run. Why the drop is this large was not analysed further.
+before this run. A survey of ``6_final.odb`` counts 1,081 via stacks from
+M5 to M8 over each lane and 768 over the conditioner on each rail, so the
+partitions' pins are well joined to M8. The lateral path on M8 and M9 is
+the one to analyse next. Sign-off's IR script gives both layers
+0.401 ohm per square, so a 40 um length of a 1.6 um M9 strap is about
+10 ohm. No change was made to the grid in this run.
 
 Run folders: ``build/signoff/p1_load10`` (loads at 10 ns, old bench),
 ``build/signoff/p2_power_ir`` (power and IR with the fix),
