@@ -234,6 +234,7 @@ include flow/checks.mk
 
 # Top stages after placement
 include flow/top.mk
+include flow/handoff.mk
 
 # Every level to GDS, the sign-off command on each and the project's own checks (hours)
 .PHONY: signoff
