@@ -461,3 +461,35 @@ the trunk to its buffers' pins, the longest of which is 3.3 um at the tap of
 ``u_lane0``. ``make check-trunk`` fails on a ``FAIL`` line, on a missing
 report and on a report with no verdict. On the top of run r24 it fails on
 the west channel's trunk, which has 30.1 um on M5 and 32.0 um on M3.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` simulates shift mode on the final netlists. It
+traces every chain from its ``scan_in`` pin through buffers, inverters and
+scan flops to a ``scan_out`` pin, and a partition's chains are traced on the
+partition's own netlist first and followed through each copy at the top. A
+fork, a dead end, a loop or a scan flop on no chain fails the trace. The
+netlists then run in Verilator with cell models built from the kit's
+Liberty, from a random start with ``scan_enable`` high and both clocks at
+10 ns, and every chain must return the pattern shifted in after exactly its
+length, inverted when the chain holds an odd number of inverting stages.
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh build/cda_lane/6_final.v
+   scripts/scan_shift.sh build/cda_conditioner/6_final.v
+   scripts/scan_shift.sh build/cda_top/6_final.v build/cda_lane/6_final.v build/cda_conditioner/6_final.v
+   scripts/scan_shift.sh --selftest build/cda_conditioner/6_final.v
+
+Each partition's abstract must stand beside its netlist, because the top's
+netlist is linked against it. A placed database (``.odb``) can be given in
+place of a netlist. On the r24 netlists every level passed: the top's 12
+chains (3,619 and 3,618 flops through the conditioner, 3,907 and 3,906
+through each lane, 1,552 on ``clk`` and 87 on ``reg_clk`` in the top) and
+each partition's two. ``--selftest`` makes two bad copies of the view with
+the generators in ``tests/cases/scan/`` and requires the check to reject
+each with the message in its ``.expect`` file: a chain cut in the middle of
+``scan_in[1]``, which the trace rejects, and a flop of ``scan_in[0]`` with
+its scan enable tied low, which only the simulation finds. On the
+conditioner's final netlist both were rejected.

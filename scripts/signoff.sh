@@ -23,6 +23,9 @@ step "partitions to GDS" make lane-final conditioner-final
 step "partition views" make abstracts ABSTRACT_STAGE=6_final
 step "top to GDS" make top-final ABSTRACT_STAGE=6_final
 
+# Write and read back the hand-off views of every level
+step "hand-off views" make handoff ABSTRACT_STAGE=6_final
+
 # Judge the partitions first, since the top takes their power from their own runs
 for level in cda_lane cda_conditioner cda_top; do
   step "signoff run $level" signoff run signoff/$level.toml --out $out/$level
@@ -30,7 +33,11 @@ done
 
 # Run the project's own checks on the final databases
 step "floorplan check" make check-floorplan CHECK_STAGE=6_final
-step "scan shift" bash scripts/scan_shift.sh
+for level in cda_lane cda_conditioner; do
+  step "scan shift $level" bash scripts/scan_shift.sh build/$level/6_final.v
+done
+step "scan shift cda_top" bash scripts/scan_shift.sh build/cda_top/6_final.v build/cda_lane/6_final.v \
+  build/cda_conditioner/6_final.v
 step "four-state reset" bash scripts/xcheck.sh
 step "targets" make check-targets
 step "top clock trunk" make check-trunk

@@ -3,14 +3,19 @@ source [file join [file dirname [info script]] trace.tcl]
 
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
-read_db $::env(DATABASE)
+read_design_view
 set block [ord::get_db_block]
 set level [$block getName]
 set failures {}
 
-# Write the netlist
-write_verilog $out_dir/netlist.v
-puts "scan_shift: $level netlist written from $::env(DATABASE)"
+# Simulate a netlist as given, and write one from a database
+if {[info exists ::env(NETLIST)]} {
+  file copy -force $::env(NETLIST) $out_dir/netlist.v
+  puts "scan_shift: $level netlist $::env(NETLIST)"
+} else {
+  write_verilog $out_dir/netlist.v
+  puts "scan_shift: $level netlist written from $::env(DATABASE)"
+}
 
 # Read the chains of the partitions, traced by their own runs
 set partition_chains {}

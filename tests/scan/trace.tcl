@@ -1,5 +1,18 @@
 # Scan chain tracing
 
+# Read a placed database, or a netlist linked against the LEF views that LEFS names
+proc read_design_view {} {
+  if {[info exists ::env(NETLIST)]} {
+    foreach lef $::env(LEFS) {
+      read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP_MODULE)
+  } else {
+    read_db $::env(DATABASE)
+  }
+}
+
 # Find every scan input, scan output and partition scan pin that a net reaches. The search
 # passes only buffers, delay cells and inverters and counts the inverters on the way.
 proc scan_loads {net} {

@@ -1,6 +1,6 @@
 # Flop that does not shift
 source [file join [file dirname [info script]] .. .. scan trace.tcl]
-read_db $::env(DATABASE)
+read_design_view
 set block [ord::get_db_block]
 
 # Tie the scan enable of the middle flop of the first chain low
@@ -13,5 +13,9 @@ set net [odb::dbNet_create $block selftest_enable_low]
 set enable [$flop findITerm SE]
 $enable disconnect
 $enable connect $net
-write_db $::env(BAD_DATABASE)
+if {[info exists ::env(NETLIST)]} {
+  write_verilog $::env(BAD_NETLIST)
+} else {
+  write_db $::env(BAD_DATABASE)
+}
 puts "scan_shift: SE of [$flop getName] tied low, flop [expr {[llength $flops] / 2 + 1}] of [llength $flops] on scan_in\[0\]"
