@@ -26,14 +26,14 @@ below::
 
 It also supplies the simulation model of the clock-gate cell
 (``ICGx2_ASAP7_75t_L``), which it builds from the kit's Liberty. To run the
-bench in Verilator directly, for example to repeat one run, you must add a
-behavioural model of that cell (the enable latched while ``CLK`` is low, and
-``GCLK`` the AND of ``CLK`` with the latch). Build once, then run from the
-project's root with the clock period as a plusarg, as the sign-off command
-gives it::
+bench in Verilator directly, for example to repeat one run, build it with the
+behavioural model of that cell in ``models/`` (the enable latched while
+``CLK`` is low, and ``GCLK`` the AND of ``CLK`` with the latch). Build once,
+then run from the project's root with the clock period as a plusarg, as the
+sign-off command gives it::
 
     verilator --binary --timing -Wno-fatal --top-module cda_tb -Mdir build/bench/obj \
-        rtl/*.sv models/*.sv tb/cda_tb.sv ICG_MODEL.sv
+        rtl/*.sv models/*.sv tb/cda_tb.sv
     build/bench/obj/Vcda_tb +test=workload +period_ns=0.941
 
 A run ends with ``BENCH PASS`` when every check passed, and with
@@ -53,6 +53,25 @@ clear were added later. They add 268 cycles to ``workload`` and 155 to
 eleven take about 37.8 s. The sign-off bench run that followed gave
 ``rtl_simulation_s`` = 48.0 s on a loaded machine, where runs that had not
 changed took up to 1.9 times as long as before.
+
+Unit benches
+------------
+
+The lane and the conditioner have unit benches of their own
+(``tests/lane/run.sh`` and ``tests/conditioner/run.sh``), which CI runs.
+The top has none. A unit bench of the top ran it with behavioural models of
+the partitions that were kept outside the repository, so it could not run
+from a checkout and was removed. It is not needed, because this testbench
+drives the top with the partitions' RTL in every run and covers what that
+bench covered: the register map and configuration routing (``registers``),
+the sample buffer at full rate and under back-pressure (``workload``,
+``backpressure``), the merger's order and every record against the model
+(every run), and each reset alone, together and at each offset of a
+transfer (``reset_core``, ``reset_reg``, ``reset_both``). The two cases that
+only that bench drove are listed under `What is not tested`_.
+
+Every simulation that needs the clock-gate cell, apart from the sign-off
+command's own, takes the one model in ``models/ICGx2_ASAP7_75t_L.sv``.
 
 Checks in every run
 -------------------
@@ -345,6 +364,8 @@ What is not tested
 * Saturation of ``DROPPED`` and wrapping of ``FITS`` and the class counters,
   which need 2^32 events.
 * A counter cleared in the same cycle as an event that it counts.
+* A register-port request flop that powers up set, which the specification
+  covers under "Resets".
 * A ``CONTROL`` write while samples stream: the bench clears fits only with
   the stream stopped, because which samples had issued when the sweep starts
   depends on timing.

@@ -249,16 +249,8 @@ What the top expects of the partitions
 Unit test
 ~~~~~~~~~
 
-``tests/top/run.sh`` builds the top with throwaway models of the partitions
-under Verilator and checks it against ``model/classifier.py``. The models
-are kept outside the repository and are named by ``STUB_DIR``. The test
-drives ``clk`` at 941 ps and ``reg_clk`` at 10 ns with random initial flop
-values, and covers the registers and cfg routing, the sample buffer at full
-rate and under back-pressure, the merger order, 12,000 records against the
-model under two threshold sets with ``result_ready`` held and random, clears
-of a counter in the cycle of a record, ``rst_n`` alone in mid-traffic and at
-each ``clk`` offset of a transfer, ``reg_rst_n`` alone and with ``rst_n`` at
-each ``reg_clk`` offset of a transfer, a lane read that outlasts the
-register-port reset, and a request flop that powers up set. The test is also
-run against one corrupted record and must fail. ``tests/top/synth.sh`` runs
-the trial synthesis above.
+The top has no unit bench of its own. The top-level testbench drives it with
+the partitions' RTL in every run (:doc:`testplan`, "Unit benches"). The
+figures from unit simulation given above were taken, before integration,
+with behavioural models of the partitions that are not part of the
+repository. ``tests/top/synth.sh`` runs the trial synthesis above.

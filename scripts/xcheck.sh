@@ -55,9 +55,7 @@ fi
 start=$(date +%s)
 mkdir -p "$run"
 cd "$run"
-printf 'module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\n  icg_gate u_gate (.*);\nendmodule\n' \
-  > icg_cell.sv
-bench="$root/tests/xcheck/xcheck_tb.sv $root/tests/scan/icg_gate.sv $run/icg_cell.sv $root/models/fakeram_256x64.sv \
+bench="$root/tests/xcheck/xcheck_tb.sv $root/models/ICGx2_ASAP7_75t_L.sv $root/models/fakeram_256x64.sv \
   $root/models/fakeregfile_128x64.sv"
 
 # Report what Icarus makes of the RTL as written
@@ -75,7 +73,7 @@ lane_files=$(ls "$rtl"/cda_lane*.sv "$rtl"/cda_state_ram.sv)
 if [ $parsed -eq 0 ]; then
   echo "xcheck: elaborating cda_lane with yosys for Icarus"
   yosys -q -l lane_yosys.log -p "read_slang --top cda_lane --blackboxed-module ICGx2_ASAP7_75t_L \
-      --blackboxed-module fakeregfile_128x64 $root/tests/scan/icg_gate.sv $run/icg_cell.sv \
+      --blackboxed-module fakeregfile_128x64 $root/models/ICGx2_ASAP7_75t_L.sv \
       $root/models/fakeregfile_128x64.sv $rtl/*.sv; proc; pmuxtree; opt_clean; write_verilog -noattr cda_lane.v" \
     > /dev/null 2>&1 || { tail -5 lane_yosys.log; fail "yosys elaboration of cda_lane"; }
   sources="$(ls "$rtl"/*.sv | grep -vxF "$lane_files") $run/cda_lane.v"

@@ -4,11 +4,11 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/cond-unit}
+build=${BUILD_DIR:-$root/build}/cond-unit
 cases=$root/tests/cases/conditioner
 mkdir -p "$build"
 
-sources="$root/tests/conditioner/clock_gate_cell.sv
+sources="$root/models/ICGx2_ASAP7_75t_L.sv
 $root/models/fakeram_256x64.sv
 $root/rtl/cda_clock_gate.sv
 $root/rtl/cda_table_ram.sv

@@ -6,7 +6,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-/var/cache/cda-build/lane-unit}
+build=${BUILD_DIR:-$root/build}/lane-unit
 mkdir -p "$build"
 
 rtl="$root/rtl/cda_lane.sv $root/rtl/cda_lane_input.sv $root/rtl/cda_lane_issue.sv \
@@ -14,7 +14,7 @@ rtl="$root/rtl/cda_lane.sv $root/rtl/cda_lane_input.sv $root/rtl/cda_lane_issue.
   $root/rtl/cda_lane_reciprocal.sv $root/rtl/cda_lane_record.sv $root/rtl/cda_lane_delay.sv \
   $root/rtl/cda_lane_result.sv $root/rtl/cda_lane_cfg.sv $root/rtl/cda_state_ram.sv \
   $root/rtl/cda_clock_gate.sv"
-bench="$root/models/fakeregfile_128x64.sv $root/tests/lane/ICGx2_ASAP7_75t_L.sv $root/tests/lane/lane_tb.sv"
+bench="$root/models/fakeregfile_128x64.sv $root/models/ICGx2_ASAP7_75t_L.sv $root/tests/lane/lane_tb.sv"
 flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module lane_tb"
 status=0
 
