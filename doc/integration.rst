@@ -1,0 +1,307 @@
+Neuquen-CDA integration notes
+=============================
+
+Neuquen-CDA is hardened as one block, ``cda_top``, that you place once for
+each beamlet column group of the image computer. It contains one
+``cda_conditioner`` and four ``cda_lane`` partitions, each a hard macro with
+its own abstract, and 36 SRAM macros inside the partitions. The block runs
+at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
+and registers is specified in :doc:`interface`. This guide gives what you
+need to place, route, time and test it.
+
+The design is not signed off. Every level ended its last full sign-off run in
+``SIGNOFF FAIL`` (r24, see `What is not signed off`_), so you integrate the
+best routed layout, not a released one.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every level's views from its final database into
+``build/handoff/LEVEL/`` and reads each one back. The partitions' abstracts
+and timing models are copies of the files that the top's stages and its
+sign-off read, and make rebuilds the top whenever one of them changes. In
+r24 the top was built on views written from the partitions' routed
+databases and signed off on views written again from their final ones,
+which differ by the swaps of the partitions' threshold-voltage ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Stream of the level. The top's stream holds the partitions' own
+       layouts in place of their abstracts.
+   * - ``LEVEL.lef``
+     - Abstract, with every layer that the level uses blocked over its
+       outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models at the SS, TT and FF corners, each written in its own
+       session on the extracted wires and the built clock tree, with no
+       driving cell on the ports
+   * - ``LEVEL.v``
+     - Final netlist, without fill and tap cells. The top's netlist
+       instantiates the partitions by their module names.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the final layout
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of each mode, written out by OpenSTA against the built
+       tree, so that they need none of the flow's procedures
+
+The kit has one set of extraction rules, so one extraction serves every
+corner and the three SPEF files of a level are the same. The budgets in the
+SDC files count from a register clock pin inside the level
+(``-reference_pin``), the one nearest the mean arrival of its clock.
+
+``make check-handoff`` repeats the read-back alone: it links each netlist
+with its parasitics and both constraint files, requires the abstract and
+every timing model to carry exactly the netlist's signal ports, and opens
+the stream in KLayout, whose outline must match the abstract. A view that is
+missing, empty or gives a reader warning fails the check.
+
+Outline and placement
+---------------------
+
+The block is a 349.056 x 269.460 um rectangle (1.30 to 1) with its long side
+south, towards the stream hub. Its own logic and clock tree stand only in
+the channels between the partitions, which are at most 12 um wide, and in a
+strip along the south edge. Routing uses M1 to M7 at the top and M1 to M5
+inside the partitions, and power uses M8 and M9. The top's abstract blocks
+M1 to M9 from the origin to (348.840, 269.213) um, which is the outline less
+0.2 um along the north and east edges, so you route nothing across the
+block.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-placements:
+   :end-before: .. _integration-south-pins:
+
+Pins
+----
+
+The samples and the results share the south edge with the clock and the
+core reset, in the hub's pin order, which is fixed. Every south pin is on
+M7. The register port and the scan pins are on the west edge, on M6. No pin
+is on the north or east edge. The tables below are read from the final
+database.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-south-pins:
+   :end-before: .. _integration-west-pins:
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-west-pins:
+   :end-before: .. _integration-abstracts:
+
+Each input is timed with a ``BUFx4_ASAP7_75t_L`` driving it and each output
+with 5 fF of load. The port budgets are those of the specification: 400 ps
+of input delay on ``sample_*`` and ``result_ready``, 470 ps of output delay
+on ``result_*`` and ``sample_ready``, 5 ns each way on ``reg_*``, and half
+the period of the port's clock on the scan pins.
+
+Clock
+-----
+
+``clk`` enters on the south edge at the die's vertical centre line. A
+scripted H-tree carries it from a root buffer beside the pin along the south
+strip on M6, up the two channels beside the conditioner on M7, and along the
+channel between the lane rows on M6 to a tap buffer beside the clock pin of
+each of the five partitions. A dummy tap balances the east arm against the
+conditioner's tap on the west. The trunk nets use a routing rule of twice
+the minimum width and spacing on M6 and M7. The top's own registers hang on
+a sixth branch beside the root, which is delayed until they arrive with the
+partitions' mean, and below it on a tree that the flow's clock tree builder
+made. ``reg_clk`` enters on the west edge and has a tree of its own.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-tree:
+   :end-before: .. _integration-straps:
+
+The figures below are counted from the ``clk`` pin, with a
+``BUFx4_ASAP7_75t_L`` driving it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - r24, slow corner
+     - r24, fast corner
+     - Final run
+   * - Tap arrival spread over the five partitions
+     - 20 ps
+     - 29.2 ps
+     - 24.4 ps
+     - (figure of the final run)
+   * - Flop skew across the hierarchy
+     - 100 ps
+     - 119.1 ps
+     - 93.0 ps
+     - (figure of the final run)
+   * - Insertion delay, ``clk`` pin to the latest flop
+     - 600 ps
+     - 489.2 ps
+     - not reported
+     - (figure of the final run)
+
+The tap spread comes from the top's final stage (``make check-targets``) and
+the other two from flat timing of every level on extracted parasitics
+(``make flat-timing``). In
+r24 the west channel's trunk left M7 for its lowest 62 um, so the
+conditioner's and the west lanes' taps arrive late, and the spread and the
+skew miss their targets.
+
+Power
+-----
+
+The supply pins of the block are its M9 straps, where the bumps land. The M8
+straps run across the whole die and join the partitions' M5 supply pins and
+the channels' M5 straps through via stacks.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-straps:
+   :end-before: .. _integration-chains:
+
+The sign-off configuration of the top places the supply points on the M9
+straps in seven rows, 40 um apart from y = 14.73 um. In each row ``VDD``
+stands at x = 30.216 um and every 40 um after (8 points), and ``VSS`` at
+x = 10.216 um and every 40 um after (9 points), so each rail's points are
+40 um apart both ways.
+
+The specification's 2.5% static IR drop on each rail is shared between the
+levels, because their drops add on a path from a bump to a cell inside a
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - r24
+   * - ``cda_top`` (bumps to the partitions' supply pins)
+     - 2.0%
+     - not judged
+   * - ``cda_lane``
+     - 0.5%
+     - 0.32%
+   * - ``cda_conditioner``
+     - 0.5%
+     - 0.32%
+
+The partitions' figures come from their own sign-off runs, which take each
+partition's power from the testbench's sustained workload at the slow
+corner (69.9 mW a lane, 42.1 mW for the conditioner). The top's drop was not
+judged in r24, because its workload loaded the tables with ``reg_clk`` at
+2 ns.
+
+Partitions
+----------
+
+Each partition is placed from its abstract and timed from its timing
+models. Its pins face its neighbours: a lane's data pins are on its own east
+edge, towards the conditioner, and its clock pin is at the middle of its
+north edge. The conditioner has slot pins on both long edges and its sample
+pins on the south edge.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-abstracts:
+   :end-before: .. _integration-tree:
+
+A partition's ports are budgeted as the share of the 941 ps period that the
+partition may spend inside. The SDC of each partition gives the rest as port
+delay, counted from its own register nearest its clock's mean arrival,
+with a minimum delay of 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports of ``cda_lane``
+     - Ports of ``cda_conditioner``
+     - Port delay (max)
+     - Share inside
+   * - Conditioner to lane
+     - ``slot_*`` in, ``slot_ready`` out
+     - ``slot*_*`` out, ``slot*_ready`` in
+     - 75% (705.75 ps)
+     - 25% (235 ps)
+   * - To and from top flops
+     - ``fit_ready``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``rst_n`` in, ``fit_valid``, ``fit_data``,
+       ``cfg_ack``, ``cfg_rdata`` out
+     - ``sample_valid``, ``sample_data``, ``cfg_*``, ``rst_n`` in,
+       ``sample_ready``, ``cfg_ack``, ``cfg_rdata`` out
+     - 65% (611.65 ps)
+     - 35% (329 ps)
+   * - Scan
+     - ``scan_enable``, ``scan_in`` in, ``scan_out`` out
+     - the same
+     - 50% (470.5 ps)
+     - 50%
+
+Hold between neighbours (conditioner to lanes, lanes to the merger) is
+closed at the top. Each partition is held to its ports with a minimum delay
+of 0, so it adds no hold need of its own. The top repairs hold at its clock
+tree and global route stages with a 10 ps margin over the partitions' timing
+models at both corners, and flat timing of every level on extracted
+parasitics, with 5% on-chip variation, checks every boundary path. In r24,
+flat timing passed hold at the slow corner (+8.0 ps) and missed it by 3.1 ps
+at the fast corner, on 22 scan inputs of the top's own flops behind the
+sample buffer, as at the top alone.
+
+Resets and the register port
+----------------------------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized
+inside, each in its own domain. Hold ``rst_n`` low for at least 8 cycles of
+``clk`` and ``reg_rst_n`` for at least 4 cycles of ``reg_clk``, with both
+clocks running, and apply both at power-up. The register port is a
+request and acknowledge port on ``reg_clk`` (100 MHz, asynchronous to
+``clk``) with a 16-bit address and 32-bit data. Its protocol, the register
+map and what each reset does to a transfer in flight are given in
+:doc:`interface`.
+
+Scan
+----
+
+Every flop is a scan flop on one of 12 chains, and every clock gate is
+transparent while ``scan_enable`` is high. Shift both clocks at 10 ns with
+``scan_enable`` high. Each partition has two chains of its own, which the
+top wires straight to its pins, and the top has one chain for each clock.
+The scan flops have only an inverted output, so a chain with an odd number
+of flops inverts. ``scripts/scan_shift.sh`` shifts a random pattern through
+every chain at the top's pins on the final netlists and checks what leaves.
+
+.. include:: integration_tables.rst
+   :start-after: .. _integration-chains:
+
+What rests on estimates
+-----------------------
+
+The SRAM macros (``fakeram_256x64`` and ``fakeregfile_128x64``) have a
+typical Liberty view only, which the flow and sign-off use at every corner
+with 10% on-chip variation in place of 5%. Every timing figure on a path
+through a macro, the partitions' timing models and the power figures
+therefore rest on estimates. Timing at the top rests on the partitions'
+timing models, and flat timing on extracted parasitics of every level is
+the check across the boundaries.
+
+What is not signed off
+----------------------
+
+The r24 sign-off runs ended in ``SIGNOFF FAIL`` at every level. The items
+that you see at integration are these:
+
+* setup at the top misses by 0.9 ps at one endpoint, and the conditioner's
+  ``scan_out[1]`` path to its top pin by 53.7 ps, because the partition
+  drives it without a port buffer
+* hold at the top misses by 3.1 ps at the fast corner
+* tap spread and flop skew, as given under `Clock`_
+* 2,441 DRC markers of the M6 maximum width at the via stacks from the
+  channels' M5 straps to M8, and 18 on the trunk's double-width wires
+* the top's power and IR drop, which were not judged
+* slew at the slow corner in both partitions and at the top, and clock slew
+  at the typical corner
+* one short on M4 inside the lane
+
+Each item, its figure and its cause are listed in the project's list of
+pending items, and the README gives the state of every target.

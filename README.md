@@ -100,6 +100,8 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 - `doc/interface.rst`: ports, formats, register map and ordering rules
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/testplan.rst`: the testbench's runs
+- `doc/integration.rst`: outline, pins, clock, power, partitions and scan
+  for the engineer who places the block
 - `runs/`: the table of runs, the sign-off figures (`runs/signoff.csv`) and
   a record of each run that decided something
 
@@ -124,6 +126,12 @@ every level, and the floorplan check.
 
     make signoff
 
-builds every level to GDS from a clean checkout, runs `signoff run` on each
-level and then the project's own checks (`scripts/signoff.sh`). It takes
-several hours.
+builds every level to GDS from a clean checkout, writes the hand-off views,
+runs `signoff run` on each level and then the project's own checks
+(`scripts/signoff.sh`). It takes several hours.
+
+    make handoff
+
+writes the GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and the
+SDC of each mode of every level from its final database into
+`build/handoff/LEVEL/` and reads each view back.
