@@ -145,10 +145,9 @@ The figures below are counted from the ``clk`` pin, with a
 
 The tap spread comes from the top's final stage (``make check-targets``) and
 the other two from flat timing of every level on extracted parasitics
-(``make flat-timing``). In
-r24 the west channel's trunk left M7 for its lowest 62 um, so the
-conditioner's and the west lanes' taps arrive late, and the spread and the
-skew miss their targets.
+(``make flat-timing``). In r24 the west channel's trunk left M7 for its
+lowest 62 um, so the conditioner's and the west lanes' taps arrive late, and
+the spread and the skew miss their targets.
 
 Power
 -----
@@ -268,8 +267,9 @@ transparent while ``scan_enable`` is high. Shift both clocks at 10 ns with
 ``scan_enable`` high. Each partition has two chains of its own, which the
 top wires straight to its pins, and the top has one chain for each clock.
 The scan flops have only an inverted output, so a chain with an odd number
-of flops inverts. ``scripts/scan_shift.sh`` shifts a random pattern through
-every chain at the top's pins on the final netlists and checks what leaves.
+of flops inverts, as the table shows. ``scripts/scan_shift.sh`` shifts a
+random pattern through every chain at the top's pins on the final netlists
+and checks what leaves.
 
 .. include:: integration_tables.rst
    :start-after: .. _integration-chains:

@@ -47,6 +47,15 @@ if {[llength $failures] > 0} {
   exit 1
 }
 
+# A partition's abstract and timing models must be the files that the top reads
+if {$level ne "cda_top"} {
+  foreach view [concat [list $level.lef] [lmap corner $corners {format %s_%s.lib $level $corner}]] {
+    if {[catch {exec cmp -s $dir/$view $::env(BUILD_DIR)/$level/$view}]} {
+      fail "$view differs from $::env(BUILD_DIR)/$level/$view, which the top reads"
+    }
+  }
+}
+
 # Read the kit's views, then the partitions' hand-off views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {

@@ -4,10 +4,10 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/cond-unit}/synth
+build=${BUILD_DIR:-$root/build}/cond-unit/synth
 contacts=${CONTACTS_PER_LANE:-512}
 abc_delay=${ABC_DELAY:-941}
-lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$build"
 cd "$build"
 export TMPDIR=/tmp

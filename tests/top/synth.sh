@@ -5,7 +5,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build}/top-unit/synth
-lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$build"
 cd "$build"
 export TMPDIR=/tmp
