@@ -49,6 +49,10 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
   partitions' clock trees, the top's scripted H-tree, global and detailed
   route, a threshold-voltage ECO on the routed partitions, fill and stream.
 - Partition views written from the final databases, one corner a session.
+- Hand-off views of every level (`make handoff`): GDS, LEF, Liberty at three
+  corners, netlist, SPEF and the SDC of each mode, each read back.
+- Scan shift through all 12 chains at the top's pins on the final netlists of
+  every level, and through each partition's two on its own netlist.
 - At every level, sign-off passes placement, grid, design, crossings,
   equivalence, RTL match, parasitics, corners, constraints, SDC, exceptions
   and LVS. The top also passes the bench, gate simulation, coverage and
