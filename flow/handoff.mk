@@ -9,6 +9,9 @@ handoff_sources = $(addprefix $(BUILD)/$(1)/,6_final.odb 6_final.gds 6_final.v 6
 
 .PHONY: handoff check-handoff check-handoff-bad
 
+# The final stage writes the netlist and parasitics beside its database
+$(foreach l,$(LEVELS),$(eval $(BUILD)/$(l)/6_final.v $(BUILD)/$(l)/6_final.spef: $(BUILD)/$(l)/6_final.odb ;))
+
 # Top abstract and timing models, one corner a session as for the partitions, on the partitions'
 # views of the same corner
 $(TOP)/.abstract.stamp: FORCE
