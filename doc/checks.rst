@@ -493,3 +493,65 @@ each with the message in its ``.expect`` file: a chain cut in the middle of
 ``scan_in[1]``, which the trace rejects, and a flop of ``scan_in[0]`` with
 its scan enable tied low, which only the simulation finds. On the
 conditioner's final netlist both were rejected.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (``scripts/ci.sh``) aims at 20 minutes. Each of its parts was
+timed alone, one after another, on two cores of a shared machine, so the
+figures below are slower than on the CI runner, where the whole took about
+30 minutes. Their shares still show where the time goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s)
+     - Share
+   * - Lane error bound (``model/lane_error.py``)
+     - 1
+     - 0.0%
+   * - Lane unit bench, three table sizes
+     - 101
+     - 2.3%
+   * - Conditioner unit bench
+     - 46
+     - 1.0%
+   * - ``signoff run --only lock,design,bench,mutants,coverage``
+     - 3,511
+     - 79.6%
+   * - Conditioner, lane and top synthesis
+     - 31, 119, 9
+     - 3.6%
+   * - Lane floorplan, grid, global placement
+     - 9, 41, 297
+     - 7.9%
+   * - ``signoff run --early`` of the lane, conditioner and top
+     - 104, 64, 34
+     - 4.6%
+   * - Floorplan check and its bad databases
+     - 8, 36
+     - 1.0%
+   * - All, one after another
+     - 4,411
+     -
+
+Inside the sign-off run the bench and coverage builds ran side by side and
+each took about 28 minutes, almost all of it the C++ compile of the
+testbench's own unit (``Vbench_cda_tb__0``, 11 minutes on one core after
+every other unit had finished). The eleven runs took 49 s, and mutants
+ended 16 minutes after the bench.
+
+No part reads what another writes, apart from the early runs and the
+floorplan check, which read the flow's netlists and database. The script
+therefore runs three groups side by side, each line tagged with its group:
+the model and unit benches, the sign-off run, and the flow with its early
+runs and floorplan check. The three synthesis runs go in one ``make -j3``.
+The wall time is then that of the sign-off run alone, which saves the
+flow's 752 s and the benches' 148 s, about a fifth of the total, and no
+check is dropped. The sign-off run is given every core but four (``-j``),
+which the flow's OpenROAD sessions use, so that the bench, coverage and
+mutant builds need not wait for each other. That part of the saving was not
+measured, because the one large compile unit of the testbench cannot be
+split across cores. Splitting the testbench's longest tasks into smaller
+ones would shorten that unit, and is the next saving to try.
