@@ -536,8 +536,8 @@ figures below are slower than on the CI runner, where the whole took about
      - 4,411
      -
 
-Inside the sign-off run the bench and coverage builds ran side by side and
-each took about 28 minutes, almost all of it the C++ compile of the
+Inside the sign-off run the bench and coverage builds ran side by side. The
+bench build took about 28 minutes, most of it the C++ compile of the
 testbench's own unit (``Vbench_cda_tb__0``, 11 minutes on one core after
 every other unit had finished). The eleven runs took 49 s, and mutants
 ended 16 minutes after the bench.

@@ -238,11 +238,14 @@ with a minimum delay of 0 on every port.
      - 50%
 
 Hold between neighbours (conditioner to lanes, lanes to the merger) is
-closed at the top. Each partition is held to its ports with a minimum delay
-of 0, so it adds no hold need of its own. The top repairs hold at its clock
+closed in two parts. Each partition closes hold at its own ports against a
+minimum port delay of 0, counted from its own mean clock arrival, so data
+that leaves a neighbour right after that neighbour's clock edge is safe
+inside the partition. What remains is the skew between the two partitions'
+taps and the top's wire between them, which the top repairs at its clock
 tree and global route stages with a 10 ps margin over the partitions' timing
-models at both corners, and flat timing of every level on extracted
-parasitics, with 5% on-chip variation, checks every boundary path. In r24,
+models at both corners. Flat timing of every level on extracted parasitics,
+with 5% on-chip variation, then checks every boundary path. In r24,
 flat timing passed hold at the slow corner (+8.0 ps) and missed it by 3.1 ps
 at the fast corner, on 22 scan inputs of the top's own flops behind the
 sample buffer, as at the top alone.
