@@ -126,7 +126,8 @@ runs what continuous integration runs (`.ci/run` calls it): the model's
 error bound, the unit benches, the testbench through
 `signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage`,
 the flow of `cda_lane` through global placement, `signoff run --early` on
-every level, and the floorplan check.
+every level, and the floorplan check, in three groups side by side
+(specification, "Continuous integration").
 
     make signoff
 
