@@ -467,3 +467,97 @@ the trunk to its buffers' pins, the longest of which is 3.3 um at the tap of
 ``u_lane0``. ``make check-trunk`` fails on a ``FAIL`` line, on a missing
 report and on a report with no verdict. On the top of run r24 it fails on
 the west channel's trunk, which has 30.1 um on M5 and 32.0 um on M3.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` simulates shift mode on the final netlists. It
+traces every chain from its ``scan_in`` pin through buffers, inverters and
+scan flops to a ``scan_out`` pin, and a partition's chains are traced on the
+partition's own netlist first and followed through each copy at the top. A
+fork, a dead end, a loop or a scan flop on no chain fails the trace. The
+netlists then run in Verilator with cell models built from the kit's
+Liberty, from a random start with ``scan_enable`` high and both clocks at
+10 ns, and every chain must return the pattern shifted in after exactly its
+length, inverted when the chain holds an odd number of inverting stages.
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh build/cda_lane/6_final.v
+   scripts/scan_shift.sh build/cda_conditioner/6_final.v
+   scripts/scan_shift.sh build/cda_top/6_final.v build/cda_lane/6_final.v build/cda_conditioner/6_final.v
+   scripts/scan_shift.sh --selftest build/cda_conditioner/6_final.v
+
+Each partition's abstract must stand beside its netlist, because the top's
+netlist is linked against it. A placed database (``.odb``) can be given in
+place of a netlist. On the r24 netlists every level passed: the top's 12
+chains (3,619 and 3,618 flops through the conditioner, 3,907 and 3,906
+through each lane, 1,552 on ``clk`` and 87 on ``reg_clk`` in the top) and
+each partition's two. ``--selftest`` makes two bad copies of the view with
+the generators in ``tests/cases/scan/`` and requires the check to reject
+each with the message in its ``.expect`` file: a chain cut in the middle of
+``scan_in[1]``, which the trace rejects, and a flop of ``scan_in[0]`` with
+its scan enable tied low, which only the simulation finds. On the
+conditioner's final netlist both were rejected.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` (``scripts/ci.sh``) aims at 20 minutes. Each of its parts was
+timed alone, one after another, on two cores of a shared machine, so the
+figures below are slower than on the CI runner, where the whole took about
+30 minutes. Their shares still show where the time goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s)
+     - Share
+   * - Lane error bound (``model/lane_error.py``)
+     - 1
+     - 0.0%
+   * - Lane unit bench, three table sizes
+     - 101
+     - 2.3%
+   * - Conditioner unit bench
+     - 46
+     - 1.0%
+   * - ``signoff run --only lock,design,bench,mutants,coverage``
+     - 3,511
+     - 79.6%
+   * - Conditioner, lane and top synthesis
+     - 31, 119, 9
+     - 3.6%
+   * - Lane floorplan, grid, global placement
+     - 9, 41, 297
+     - 7.9%
+   * - ``signoff run --early`` of the lane, conditioner and top
+     - 104, 64, 34
+     - 4.6%
+   * - Floorplan check and its bad databases
+     - 8, 36
+     - 1.0%
+   * - All, one after another
+     - 4,411
+     -
+
+Inside the sign-off run the bench and coverage builds ran side by side. The
+bench build took about 28 minutes, most of it the C++ compile of the
+testbench's own unit (``Vbench_cda_tb__0``, 11 minutes on one core after
+every other unit had finished). The eleven runs took 49 s, and mutants
+ended 16 minutes after the bench.
+
+No part reads what another writes, apart from the early runs and the
+floorplan check, which read the flow's netlists and database. The script
+therefore runs three groups side by side, each line tagged with its group:
+the model and unit benches, the sign-off run, and the flow with its early
+runs and floorplan check. The three synthesis runs go in one ``make -j3``.
+The wall time is then that of the sign-off run alone, which saves the
+flow's 752 s and the benches' 148 s, about a fifth of the total, and no
+check is dropped. The sign-off run is given every core but four (``-j``),
+which the flow's OpenROAD sessions use, so that the bench, coverage and
+mutant builds need not wait for each other. That part of the saving was not
+measured, because the one large compile unit of the testbench cannot be
+split across cores. Splitting the testbench's longest tasks into smaller
+ones would shorten that unit, and is the next saving to try.

@@ -1,4 +1,4 @@
-// Simulation model of the ASAP7 clock gate cell
+// ASAP7 clock gate cell model
 
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
@@ -9,6 +9,7 @@ module ICGx2_ASAP7_75t_L (
 
   logic enable_latched;
 
+  // Open the latch while the clock is low
   always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;

@@ -49,6 +49,10 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
   partitions' clock trees, the top's scripted H-tree, global and detailed
   route, a threshold-voltage ECO on the routed partitions, fill and stream.
 - Partition views written from the final databases, one corner a session.
+- Hand-off views of every level (`make handoff`): GDS, LEF, Liberty at three
+  corners, netlist, SPEF and the SDC of each mode, each read back.
+- Scan shift through all 12 chains at the top's pins on the final netlists of
+  every level, and through each partition's two on its own netlist.
 - At every level, sign-off passes placement, grid, design, crossings,
   equivalence, RTL match, parasitics, corners, constraints, SDC, exceptions
   and LVS. The top also passes the bench, gate simulation, coverage and
@@ -101,6 +105,8 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 - `doc/interface.rst`: ports, formats, register map and ordering rules
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/testplan.rst`: the testbench's runs
+- `doc/integration.rst`: outline, pins, clock, power, partitions and scan
+  for the engineer who places the block
 - `runs/`: the table of runs, the sign-off figures (`runs/signoff.csv`) and
   a record of each run that decided something
 
@@ -121,10 +127,17 @@ runs what continuous integration runs (`.ci/run` calls it): the model's
 error bound, the unit benches, the testbench through
 `signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage`,
 the flow of `cda_lane` through global placement, `signoff run --early` on
-every level, and the floorplan check.
+every level, and the floorplan check, in three groups side by side
+(specification, "Continuous integration").
 
     make signoff
 
-builds every level to GDS from a clean checkout, runs `signoff run` on each
-level and then the project's own checks (`scripts/signoff.sh`). It takes
-several hours.
+builds every level to GDS from a clean checkout, writes the hand-off views,
+runs `signoff run` on each level and then the project's own checks
+(`scripts/signoff.sh`). It takes several hours.
+
+    make handoff
+
+writes the GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and the
+SDC of each mode of every level from its final database into
+`build/handoff/LEVEL/` and reads each view back.
