@@ -41,6 +41,21 @@ foreach table $tables {
   puts [format "floorplan: slot %d table at %.2f %.2f %s" $slot $x $y $orientation]
 }
 
+# Thin out the placement between each pair of tables. The channel carries the column's vertical
+# traffic past the tables, and global route overflowed at the mouth of the lower one with cells
+# placed at full density there (r27).
+set dbu [$block getDefUnits]
+foreach quarter {0.25 0.75} {
+  set y [expr {$margin_y + floor(($quarter * $height - $table_height / 2) / $row_height) * $row_height}]
+  set x0 [expr {$margin_x + $table_width + $halo}]
+  set x1 [expr {$margin_x + $width - $table_width - $halo}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round(($y + $table_height) * $dbu)}]]
+  $blockage setSoft
+  $blockage setMaxDensity 40.0
+  puts [format "floorplan: channel between tables from %.2f to %.2f um held to 40%% density" $y [expr {$y + $table_height}]]
+}
+
 set width [expr {$width + 2 * $margin_x}]
 set height [expr {$height + 2 * $margin_y}]
 
