@@ -24,7 +24,7 @@ step "partition views" make abstracts
 step "top to GDS" make top-final
 
 # Write and read back the hand-off views of every level
-step "hand-off views" make handoff ABSTRACT_STAGE=6_final
+step "hand-off views" make handoff
 
 # Judge the partitions first, since the top takes their power from their own runs
 for level in cda_lane cda_conditioner cda_top; do

@@ -12,6 +12,14 @@ log=$level_dir/logs/$stage.log
 echo "== $(basename "$level_dir"): $stage"
 start=$(date +%s)
 
+# Remember the output's content and date, so that an unchanged result keeps its date and the
+# stages after it stand
+old_sum=""
+if [ -f "$output" ]; then
+  old_sum=$(sha256sum "$output" | cut -d' ' -f1)
+  old_date=$(stat -c %Y "$output")
+fi
+
 # Show the flow's own progress lines and the tool's errors
 "$@" > "$log" 2>&1 &
 tool=$!
@@ -24,5 +32,9 @@ echo "$stage $seconds s" >> "$level_dir/reports/runtime.txt"
 if [ $status -ne 0 ] || [ ! -f "$output" ]; then
   echo "== $(basename "$level_dir"): $stage failed after $seconds s, see $log"
   exit 1
+fi
+if [ -n "$old_sum" ] && [ "$(sha256sum "$output" | cut -d' ' -f1)" = "$old_sum" ]; then
+  touch -d "@$old_date" "$output"
+  echo "== $(basename "$level_dir"): $stage gave the same $(basename "$output") as before"
 fi
 echo "== $(basename "$level_dir"): $stage done in $seconds s"
