@@ -42,17 +42,25 @@ write_summary 5_2_grt_routed [list "overflow $overflow"]
 # Repair on global-route parasitics, rerouting the nets that legalization moves. Slew keeps a 30%
 # margin, because detailed routes came out up to a third slower in slew than their global routes
 # (r13), and capacitance 20%.
+# Case analysis holds scan_enable constant in function mode, so repair would skip its tree of
+# some 7,800 pins, whose routed slew reached 362 ps (r27). Its case is lifted for the repairs.
 set_max_fanout $max_fanout [current_design]
+set scan_enable [get_ports scan_enable]
+unset_case_analysis $scan_enable
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
-# Repair slew again, since setup and hold repair load nets after the first pass
+# Repair slew again, since setup and hold repair load nets after the first pass. Setup keeps
+# 15 ps of margin, because the lane lost 6 ps from global to detailed route (r27).
+unset_case_analysis $scan_enable
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_enable
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
