@@ -11,7 +11,7 @@ module cda_lane_multiplier (
   localparam int LEVELS = 6;
   localparam int ROWS [LEVELS + 1] = '{16, 11, 8, 6, 4, 3, 2};
 
-  logic [31:0] rows [LEVELS + 1][16];
+  logic [31:0] rows [LEVELS + 1][16] /* verilator split_var */;
   logic [31:0] sum_q;
   logic [31:0] carry_q;
 

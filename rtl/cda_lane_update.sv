@@ -46,7 +46,7 @@ module cda_lane_update #(
     logic [5:0]         p_exponent;
   } keep_t;
 
-  logic                      [LAST:0] valid;
+  logic                      [LAST:0] valid /* verilator split_var */;
   logic                      [LAST:1] stage_clk;
   tag_t                      tag_next;
   keep_t                     keep_next;
