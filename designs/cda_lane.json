@@ -58,7 +58,17 @@
   "seconds": 40,
   "instance": "dut.u_lane0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=hazard",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=clamp",
+   "+test=phase",
+   "+test=first_field",
+   "+test=reset_idle",
+   "+test=reset_core +seed=1",
+   "+test=reset_reg +seed=2",
+   "+test=reset_both +seed=3"
   ]
  },
  "spec": "doc/plan.rst",
