@@ -43,16 +43,22 @@ failure prints the record or register value next to the expected one.
 The eleven runs must take less than 40 s together, because gate-level
 simulation and mutation testing repeat them. Each edge of either clock costs
 a full evaluation of the design, so register transfers, and table loads in
-particular, take most of that time. The time of each run is given in the
-table under `Runs`_, from the bench logs of one ``signoff run --only
-lock,design,bench,mutants`` on a shared machine, which gave
-``rtl_simulation_s`` = 37.3 s for the eleven runs. The reads beside the
-first field, the eight dropped samples and the ``CONTROL`` writes of a fit
-clear were added later. They add 268 cycles to ``workload`` and 155 to
-``first_field``, and with the two runs timed alone (12.8 s and 2.0 s) the
-eleven take about 37.8 s. The sign-off bench run that followed gave
-``rtl_simulation_s`` = 48.0 s on a loaded machine, where runs that had not
-changed took up to 1.9 times as long as before.
+particular, take most of the simulated cycles.
+
+Most of the simulator's time went into two combinational loops of the lane
+that Verilator reports as ``UNOPTFLAT`` and evaluates as whole vectors until
+they settle: the update's stage valid bits, which reach the issue logic
+through the hazard check and come back as ``valid[0]``, and the reduction
+rows of every ``cda_lane_multiplier``, which are one unpacked array. A
+``split_var`` metacomment on each declaration lets Verilator schedule them
+bit by bit. The change is a comment, and the synthesized netlists of
+``cda_lane`` and ``cda_top`` are byte-identical before and after it. The
+sign-off figure ``rtl_simulation_s`` fell from 42.3 s to 6.2 s, in
+``signoff run signoff/cda_top.toml --only lock,design,bench`` before the
+change and ``signoff run signoff/cda_lane.toml --only
+lock,design,bench,mutants`` after it, both on the same two cores. The time
+of each run in the table under `Runs`_ is its wall time in the second run's
+bench logs.
 
 Checks in every run
 -------------------
@@ -161,7 +167,7 @@ many failures are printed (40).
        ``FIGURE field_start_ns`` and ``FIGURE field_end_ns``.
      - Throughput target, finding R10, every record, "Table access while
        samples stream"
-     - 12.8
+     - 3.5
    * - ``hazard``
      - Lane 0 sends one contact in 48 consecutive beats: a fit of 32
        samples, which repeats indices 1 to 14 so that ``count`` saturates at
@@ -170,14 +176,14 @@ many failures are printed (40).
        lane repeats a contact inside the lane's in-flight window. Gaps in
        ``sample_valid`` and ``result_ready``. Records bit for bit.
      - "A repeat of an in-flight contact", ``count`` limit
-     - 1.5
+     - 0.5
    * - ``backpressure``
      - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
        second it is held low until the stream stops for 1,000 cycles and then
        for 2,000 more. Every record arrives exactly once and in order.
      - Finding R5, result port
-     - 2.4
+     - 0.6
    * - ``registers``
      - ``ID``, ``PARAMS``, ``STATUS``, ``COND_STATUS``, reset values of the
        thresholds and counters, unmapped and read-only addresses (``ID``,
@@ -197,27 +203,33 @@ many failures are printed (40).
        0 after each phase.
      - Findings R4 and S4, "Table access while samples stream", "Both
        entries of one word", register map, table address alias
-     - 4.9
+     - 0.8
    * - ``clamp``
      - Signals at and below the baseline: at index 0 only, at index 15 only,
        at every index (intensity below, equal to the baseline, baseline
        0xFFFF, intensity 0 on baseline 0), at every other index, and fits
        with exactly 8 and 7 samples above the baseline against ``MIN_COUNT``.
        Also the signal extremes: one count above the baseline at current
-       1023, full scale at current 1 and 0, and a rising signal. Nine short
+       1023, full scale at current 1 and 0, and a rising signal. Twelve short
        fits, with raster time, current and intensity set at each index,
        drive the lane's limits: the slope at its largest value, the
        intercept at both ends, both coefficients at both ends, the
        covariance exponent at its top, a negative second gain term, a
-       negative denominator sum and a variance far above it.
+       negative denominator sum and a variance far above it. The last three
+       reach carry patterns that no other fit of the bench reaches: in the
+       upper partial product of ``det tau^2``, in the lower partial product
+       of ``u2 tau``, and in the ``P11`` covariance product just below a
+       carry into its mantissa. Their sample values were chosen with the
+       reference model so that each fit reaches its pattern (see
+       `Mutants`_).
      - Finding R12, review case S3, finding R8 (model's extremes)
-     - 0.9
+     - 0.2
    * - ``phase``
      - Pulse times later and earlier than the raster time, equal, one apart,
        and across the frame wrap (raster 255 against pulse time 0 and the
        reverse), with pulse frames 0, 1, 3, 5, 8, 12 and 15 and others.
      - Review case S2, "Fits"
-     - 1.0
+     - 0.2
    * - ``first_field``
      - From reset with spread pulse frames: no record before a fit has seen
        index 0, ``DROPPED`` against the model. The stream stops inside a
@@ -225,7 +237,7 @@ many failures are printed (40).
        cleared through ``CONTROL`` (see `Fit clears`_), and the new contacts
        stream from frame 6. No record mixes old and new contacts.
      - Finding R2, review case S1, "Lane initialization sweep"
-     - 2.0
+     - 0.4
    * - ``reset_idle``
      - A field under non-default thresholds, with counters left set. With
        the stream stopped and every record taken, ``rst_n`` is asserted alone
@@ -234,7 +246,7 @@ many failures are printed (40).
        index-15 sample of every contact, highest contact first, must then be
        dropped, and the first records after reset must match the model.
      - Finding R1
-     - 2.2
+     - 0.5
    * - ``reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic, with register reads
        running through it: records before it are checked as a prefix of the
@@ -247,7 +259,7 @@ many failures are printed (40).
        read in turn (see `Requests caught by a reset`_). A clean stream ends
        the run.
      - "A register request caught by the core reset", reset lengths
-     - 5.8
+     - 1.0
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 4 cycles in mid-traffic. A write of
        ``SLOPE_SLOW`` is raised a quarter cycle after ``reg_rst_n`` falls,
@@ -259,7 +271,7 @@ many failures are printed (40).
        register-port reset is then swept over every ``reg_clk`` cycle of a
        transfer while samples stream.
      - "A register request caught by the register-port reset"
-     - 2.7
+     - 0.5
    * - ``reset_both``
      - Both resets together at their minimum lengths in mid-traffic: the
        tables keep their entries, the thresholds return to their reset
@@ -267,11 +279,11 @@ many failures are printed (40).
        ends. Both resets are then swept over every ``reg_clk`` cycle of a
        transfer.
      - Both resets together
-     - 1.9
+     - 0.4
    * - All eleven
      -
      -
-     - 37.8
+     - 8.5
 
 Fit clears
 ~~~~~~~~~~
@@ -401,24 +413,47 @@ in control logic. These checks were written for one mutant each:
    * - ``!request_write`` stuck at 0 in the read tracking
        (``cda_conditioner_table_access``)
      - Table reads beside the stream in frames 0 to 13 (``workload``)
+   * - A carry of the upper partial product of ``det tau^2``
+       (``cda_lane_multiplier`` in ``u_dtt_high``)
+     - Scripted fit 29 of ``clamp``, against the model
+   * - A carry of the lower partial product of ``u2 tau``
+       (``cda_lane_multiplier`` in ``u_su_low``)
+     - Scripted fit 30 of ``clamp``, against the model
+   * - A constant carry bit of the ``P11`` covariance product
+       (``cda_lane_multiplier`` in ``g_covariance_product[0]``)
+     - Scripted fit 31 of ``clamp``, against the model
 
 The partitions' own mutant draws (``signoff/cda_lane.toml`` and
 ``signoff/cda_conditioner.toml``) simulate the whole top with the mutant in
-``dut.u_lane0`` or ``dut.u_conditioner``, and their design files list the
-``workload`` run alone. A check that must catch a partition's mutant
-therefore belongs in ``workload``, and the last four checks above were
-placed there or in the fit clear that ``workload`` runs. With them,
-``signoff run signoff/cda_conditioner.toml --only mutants`` catches 27 of 30
-(90%) over all modules and 20 of 20 in control logic. The conditioner's
-survivors are an inverted ``contact_6[9]`` in slot 2, bit 0 of a rounding
-constant in the variance, and one bit of a slot FIFO entry. The lane's
-draw caught 24 of 30 before these checks and has not been run again. The
-bench, built against that draw's mutated netlist, fails ``workload`` on
-bit 3 of the read data and on ``data_q``, which would give 25 of 30 (83%)
-over all modules, still below the 85% bar. Its other survivors over all
-modules are the determinant exponent's underflow clamp, which the model
-never reaches on the cases of the first eight runs, and four
-partial-product bits of ``cda_lane_multiplier``.
+every instance of the partition, and their design files list the same
+eleven runs as the top's. With all eleven runs,
+``signoff run signoff/cda_conditioner.toml --only lock,design,bench,mutants``
+catches 29 of 30 (97%) over all modules and 20 of 20 in control logic. Its
+one survivor, ``contact_6[9]`` inverted in slot 2, changes no port of the
+top (below).
+
+The lane's draw with all eleven runs caught 25 of 30 (83%) over all
+modules and 18 of 20 (90%) in control logic. Four of its survivors were
+partial-product bits of ``cda_lane_multiplier``. The reference model, with
+each of these mutants written into its products, showed which fits give
+a different record, and three of them became fits 29 to 31 of ``clamp``.
+The fourth adds 32 to the reciprocal's refinement product and changes no
+port (below). With these fits a second run of the draw catches 28 of 30 (93%) over all
+modules and 18 of 20 (90%) in control logic. These survivors remain:
+
+* The determinant exponent's underflow clamp (``cda_lane_update``). In the
+  model, one contact that is sent full-scale samples at indices 1 to 14
+  reaches the clamp only after 268,953 samples in one fit, which is far
+  beyond a run's length.
+* ``needs_credit`` stuck at 1 in the issue (control). The lane then also
+  stalls samples other than index 15 while no result credit is free. This
+  shows at the ports only as fewer beats taken before the stream stops
+  under held ``result_ready``. The exact count depends on the timing
+  of every buffer between the pins and the lane, so the bench would have to
+  copy the design's cycle timing to check it.
+
+The input buffer's write position compare for entry 4 stuck at 1 (control)
+survives as well, but changes no port (below).
 
 A survivor that changes no port is argued in ``tb/pending``, one row each,
 and no test can catch it. These are:
@@ -436,6 +471,17 @@ and no test can catch it. These are:
    * - ``refined_17[31]`` stuck at 0 (``cda_lane_reciprocal``)
      - The refined reciprocal never reaches 2^31 for a denominator with
        bit 15 set, which every denominator has.
+   * - Bit 5 of partial product 13 inverted in ``u_refine``
+       (``cda_lane_multiplier``)
+     - It adds 32 to the refined reciprocal, whose low 15 bits never
+       exceed 0x7FD2 for a denominator with bit 15 set, so the gain is
+       unchanged.
+   * - ``write_position == 4`` stuck at 1 (``cda_lane_input``)
+     - Entry 4 then takes every arriving sample, but it holds a queued
+       sample only after a write at position 4, which both designs make.
+   * - ``contact_6[9]`` inverted in slot 2 (``cda_conditioner_slot``)
+     - The bit only reaches the lane's ``slot_contact[9]``, which a lane
+       of 512 contacts does not read.
    * - ``read_hit`` of bank 0 stuck at 1 (``cda_state_ram``)
      - The extra reads of bank 0 fall in cycles in which the lane does not
        take the read data.
