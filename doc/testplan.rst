@@ -53,12 +53,12 @@ rows of every ``cda_lane_multiplier``, which are one unpacked array. A
 ``split_var`` metacomment on each declaration lets Verilator schedule them
 bit by bit. The change is a comment, and the synthesized netlists of
 ``cda_lane`` and ``cda_top`` are byte-identical before and after it. The
-sign-off figure ``rtl_simulation_s`` fell from 42.3 s to 6.2 s, in
+sign-off figure ``rtl_simulation_s`` fell from 42.3 s to 5.9 s, in
 ``signoff run signoff/cda_top.toml --only lock,design,bench`` before the
-change and ``signoff run signoff/cda_lane.toml --only
-lock,design,bench,mutants`` after it, both on the same two cores. The time
-of each run in the table under `Runs`_ is its wall time in the second run's
-bench logs.
+change and ``signoff run signoff/cda_top.toml --only
+lock,design,bench,mutants`` after it and after the clamp fits below, both
+on the same two cores. The time of each run in the table under `Runs`_ is
+its wall time in the second run's bench logs.
 
 Checks in every run
 -------------------
@@ -167,7 +167,7 @@ many failures are printed (40).
        ``FIGURE field_start_ns`` and ``FIGURE field_end_ns``.
      - Throughput target, finding R10, every record, "Table access while
        samples stream"
-     - 3.5
+     - 2.4
    * - ``hazard``
      - Lane 0 sends one contact in 48 consecutive beats: a fit of 32
        samples, which repeats indices 1 to 14 so that ``count`` saturates at
@@ -176,14 +176,14 @@ many failures are printed (40).
        lane repeats a contact inside the lane's in-flight window. Gaps in
        ``sample_valid`` and ``result_ready``. Records bit for bit.
      - "A repeat of an in-flight contact", ``count`` limit
-     - 0.5
+     - 0.4
    * - ``backpressure``
      - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
        second it is held low until the stream stops for 1,000 cycles and then
        for 2,000 more. Every record arrives exactly once and in order.
      - Finding R5, result port
-     - 0.6
+     - 0.8
    * - ``registers``
      - ``ID``, ``PARAMS``, ``STATUS``, ``COND_STATUS``, reset values of the
        thresholds and counters, unmapped and read-only addresses (``ID``,
@@ -223,7 +223,7 @@ many failures are printed (40).
        reference model so that each fit reaches its pattern (see
        `Mutants`_).
      - Finding R12, review case S3, finding R8 (model's extremes)
-     - 0.2
+     - 0.3
    * - ``phase``
      - Pulse times later and earlier than the raster time, equal, one apart,
        and across the frame wrap (raster 255 against pulse time 0 and the
@@ -259,7 +259,7 @@ many failures are printed (40).
        read in turn (see `Requests caught by a reset`_). A clean stream ends
        the run.
      - "A register request caught by the core reset", reset lengths
-     - 1.0
+     - 0.9
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 4 cycles in mid-traffic. A write of
        ``SLOPE_SLOW`` is raised a quarter cycle after ``reg_rst_n`` falls,
@@ -283,7 +283,7 @@ many failures are printed (40).
    * - All eleven
      -
      -
-     - 8.5
+     - 7.4
 
 Fit clears
 ~~~~~~~~~~

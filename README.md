@@ -37,7 +37,7 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 | Static IR drop | 0.5% in each partition | lane 0.32%, conditioner 0.32% | sign-off |
 | Power (SS, workload) | measured | lane 69.9 mW, conditioner 42.1 mW | sign-off |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
-| Testbench | every run passes, under 40 s | 11 of 11 runs pass, 37.3 s in all | `signoff run --only bench` |
+| Testbench | every run passes, under 40 s | 11 of 11 runs pass, 5.9 s in all | `signoff run --only bench` |
 | Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | `signoff run --only coverage` |
 
@@ -52,7 +52,10 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 - At every level, sign-off passes placement, grid, design, crossings,
   equivalence, RTL match, parasitics, corners, constraints, SDC, exceptions
   and LVS. The top also passes the bench, gate simulation, coverage and
-  mutants. DRC, slack, power and IR drop pass on both partitions, and
+  mutants. The partitions' own mutant draws, over the bench's eleven runs,
+  catch 28 of 30 and 18 of 20 (lane) and 29 of 30 and 20 of 20
+  (conditioner) in `signoff run --only lock,design,bench,mutants`. DRC, slack, power
+  and IR drop pass on both partitions, and
   routing on the conditioner and the top.
 
 ## What is open
@@ -85,8 +88,6 @@ layouts built by commit `5bbf235` in runs `r13` (partitions) and `r24`
 - Partition utilization, read as the final cell area over the free core, is
   above 53%, because the clock tree, hold buffers and repair add area after
   the floorplan sizes each outline.
-- The partitions' own mutant draws catch 24 of 30 (lane) and 25 of 30
-  (conditioner), under the 85% bar.
 - The placed size is about 2.2 times the requirements' 125,000 cells,
   because a lane needs about 58,000 cells once routed (`doc/plan.rst`,
   "Sizes").
