@@ -73,6 +73,7 @@ $(BUILD)/$(1)/.synth.stamp: FORCE
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/.synth.stamp
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(2)" \
 	  $(RUN) $(BUILD)/$(1) 1_synth $$@ $(YOSYS) -c $(SCRIPTS)/synth.tcl
+	@touch -r $$@ $$<  # an unchanged netlist keeps its date, and so does its stamp
 
 $(BUILD)/$(1)/.floorplan.stamp: FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/floorplan.tcl \
