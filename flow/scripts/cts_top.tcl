@@ -55,9 +55,13 @@ if {[dict size $partition_pins] != 5} {
 dict for {name iterm} $partition_pins {
   $iterm disconnect
 }
+# The leaves keep a 60 ps slew at the slow corner and clusters of at most 40 um, so that no clock
+# pin exceeds the 60 ps that sign-off allows at the typical corner.
 set_wire_rc -clock -layer M5
+configure_cts_characterization -max_slew 60
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
+  -sink_clustering_max_diameter 40 -repair_clock_nets
 detailed_placement
 set register_pins [$clock_net getITerms]
 puts "cts: top register tree built below [join [lmap iterm $register_pins {[$iterm getInst] getName}] {, }]"
@@ -98,9 +102,13 @@ set strip_y [expr {([microns [[$block getDieArea] yMin]] + [microns $lowest]) / 
 puts [format "cts: trunk axis x %.2f um, channels at x %.2f and %.2f um, lane-row channel at y %.2f um, south strip at y %.2f um" \
   $axis_x $west_channel_x $east_channel_x $row_channel_y $strip_y]
 
-# Place a clock buffer and return it
+# Place a clock buffer and return it. The buffer is moved off the M5 straps, so that its pins'
+# via stacks to the trunk pass between the straps' own stacks.
+set ::trunk_straps [power_boxes M5]
 proc place_buffer {name master x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set master [$::db findMaster $master]
+  set inst [odb::dbInst_create $::block $master $name]
+  set x [clear_of_straps $x $y [microns [$master getWidth]]]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   return $inst
@@ -182,8 +190,9 @@ foreach net $trunk_nets {
 }
 set clock_cells [lsort -unique $clock_cells]
 
-# Route the trunk on M6 and M7 at double width and spacing
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M5 *1 M6:M7 *2}
+# Give the trunk three times the minimum width on M6 and M7, since the kit forbids even multiples,
+# and double spacing
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *3} -spacing {M1:M5 *1 M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net $trunk_nets {
   $net setNonDefaultRule $trunk_rule
@@ -271,11 +280,14 @@ while {$gap > $stage_delay / 2} {
   set stage_delay [expr {$previous - $gap}]
 }
 
-# Legalize the resized taps and the delay stages, then hold the whole trunk in place through the repairs
+# Legalize the resized taps and the delay stages, then hold the whole trunk in place through the
+# repairs, with neither its buffers resized nor its nets buffered
 detailed_placement
 foreach inst [concat $clock_cells $stages] {
   $inst setPlacementStatus FIRM
 }
+set_dont_touch [get_cells [lmap inst $clock_cells {$inst getName}]]
+set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 foreach corner {slow fast} {
   puts [format "cts: %d delay stages, top registers %+.1f ps from the partitions' mean arrival at the %s corner" \
     [llength $stages] [expr {-[arrival_gap $corner]}] $corner]
@@ -328,6 +340,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Route the trunk on M6 and M7, where the routers leave it
+route_trunk $trunk_nets
+puts "cts: trunk of [llength $trunk_nets] nets routed on M6 and M7"
 
 write_summary 5_cts [tree_figures]
 write_stage 5_cts.odb

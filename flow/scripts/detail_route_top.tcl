@@ -3,43 +3,69 @@ source [file join [file dirname [info script]] corners_top.tcl]
 source $flow_dir/scripts/summary.tcl
 source $flow_dir/scripts/tree_top.tcl
 read_design 5_2_grt.odb
-if {![grt::have_routes]} {
-  error "drt: 5_2_grt.odb holds no global route"
-}
 set block [ord::get_db_block]
 
-# Block M5 in a narrow band along each upright trunk net while routing. Left free, the router moved
-# 38 um of the west channel's trunk from its M7 guides down to M5.
-set bands {}
+# Stop unless the global route left guides. The trunk has its wires instead, which
+# grt::have_routes takes for a missing route.
+set guided 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getBBox]
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {[$iterm isOutputSignal] || abs([$box xCenter] - [$driver xCenter]) > [ord::microns_to_dbu 1.0]} {
-      continue
-    }
-    set low [expr {min([$box yCenter], [$driver yCenter]) + [ord::microns_to_dbu 2.0]}]
-    set high [expr {max([$box yCenter], [$driver yCenter]) - [ord::microns_to_dbu 2.0]}]
-    if {$high > $low} {
-      set x [$driver xCenter]
-      lappend bands [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-        [expr {$x - [ord::microns_to_dbu 0.3]}] $low [expr {$x + [ord::microns_to_dbu 0.3]}] $high]
-    }
+  if {[llength [$net getGuides]]} {
+    incr guided
   }
 }
-puts "drt: M5 blocked along [llength $bands] upright trunk nets"
+if {!$guided} {
+  error "drt: 5_2_grt.odb holds no global route"
+}
 
-# Route on the layers that read_design set, then lift the bands
+# Hold the trunk that the tree stage routed. For the detailed route each trunk net is a special
+# net with its wire as special wires, which the router neither routes nor moves but routes around.
+# Left as an ordinary routed net, the trunk was rerouted with the signals.
+set trunk {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    lappend trunk $net
+  }
+}
+if {![llength $trunk]} {
+  error "drt: no trunk net with the clock_trunk rule"
+}
+foreach net $trunk {
+  if {[$net getWire] eq "NULL"} {
+    error "drt: trunk net [$net getName] has no route"
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $piece]
+        odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+}
+puts "drt: [llength $trunk] trunk nets held as special wires"
+
+# Route on the layers that read_design set, then give the trunk its wires back
 detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "drt: $violations violations after detailed route"
-foreach band $bands {
-  odb::dbObstruction_destroy $band
+foreach net $trunk {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
 }
+route_trunk $trunk
 write_stage 5_3_drt.odb
 
 # Report each trunk net's wire below M6 longer than the short stubs down to its buffers' pins.

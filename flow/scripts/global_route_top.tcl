@@ -37,34 +37,35 @@ proc route_globally {report args} {
   return $overflow
 }
 
-# Stop on a trunk net routed below M6 anywhere but at its pins, where a guide is a single gcell
-proc check_trunk_layers {} {
-  set longest [ord::microns_to_dbu 1.5]
-  set count 0
+# Trunk nets, which the tree stage routed on M6 and M7
+proc trunk_nets {} {
+  set nets {}
   foreach net [$::block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
-      continue
-    }
-    incr count
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set layer [[$guide getLayer] getName]
-      if {$layer ni {M6 M7} && max([$box dx], [$box dy]) > $longest} {
-        error "grt: trunk net [$net getName] runs [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]] um on $layer"
-      }
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend nets $net
     }
   }
-  if {!$count} {
+  if {![llength $nets]} {
     error "grt: no trunk net with the clock_trunk rule"
   }
-  puts "grt: all $count trunk nets on M6 and M7 apart from their pin stacks"
+  return $nets
+}
+
+# Give the trunk to the router without its wires. The router skips a net that has a wire, and its
+# estimate then gives that net no wire at all, so the trunk's buffers would look 50 ps faster.
+# The tree stage's route is written back once the repairs are done.
+set trunk [trunk_nets]
+foreach net $trunk {
+  if {[$net getWire] eq "NULL"} {
+    error "grt: trunk net [$net getName] has no route from the tree stage"
+  }
+  odb::dbWire_destroy [$net getWire]
 }
 
 pin_access
 set overflow [route_globally $report_dir/5_2_grt_congestion.rpt -congestion_iterations 50 -verbose]
 puts "grt: overflow $overflow after the first route"
-check_trunk_layers
 estimate_parasitics -global_routing
 write_summary 5_2_grt_routed [concat [list "overflow $overflow"] [tree_figures]]
 
@@ -75,14 +76,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
-check_trunk_layers
 check_placement -verbose
 estimate_parasitics -global_routing
+
+# Write the trunk's routes back in place of its guides, so that the detailed route holds them
+foreach net $trunk {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+route_trunk $trunk
+puts "grt: [llength $trunk] trunk nets routed on M6 and M7 again"
 
 write_summary 5_2_grt [concat [list "overflow $overflow"] [tree_figures]]
 write_stage 5_2_grt.odb

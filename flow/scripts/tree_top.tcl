@@ -132,3 +132,402 @@ proc tree_figures {} {
   }
   return $lines
 }
+
+# Trunk routes, written by the tree stage on M6 and M7 with via stacks down to the buffers' pins
+
+# Supply boxes on one layer, each as {xMin yMin xMax yMax net}
+proc power_boxes {layer} {
+  set boxes {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Centre of the tallest M1 shape of a pin, where its via stack lands
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set best {}
+  set tallest 0
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M1" && [$box getDY] > $tallest} {
+        set tallest [$box getDY]
+        set best [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "trunk: [$inst getName]/[[$iterm getMTerm] getName] has no M1 shape"
+  }
+  lassign $best x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch [$inst getOrient] {
+    R0 {}
+    MX { set y [expr {$height - $y}] }
+    MY { set x [expr {$width - $x}] }
+    R180 {
+      set x [expr {$width - $x}]
+      set y [expr {$height - $y}]
+    }
+    default { error "trunk: [$inst getName] has orientation [$inst getOrient]" }
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  return [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]
+}
+
+# Nearest x to a pin point at which a via stack clears the M5 straps and their stacks to M8
+proc stack_x {x y} {
+  set clearance [ord::microns_to_dbu 0.1]
+  set step [ord::microns_to_dbu 0.018]
+  for {set k 0} {$k < 80} {incr k} {
+    foreach candidate [list [expr {$x + $k * $step}] [expr {$x - $k * $step}]] {
+      set clear 1
+      foreach box $::trunk_straps {
+        lassign $box x0 y0 x1 y1
+        if {$y >= $y0 && $y <= $y1 && $candidate > $x0 - $clearance && $candidate < $x1 + $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "trunk: no via stack position within 1.4 um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+# Nearest lower-left x, in microns, at which a cell of the given width at y keeps 0.15 um clear
+# of every M5 strap
+proc clear_of_straps {x y width} {
+  set y [ord::microns_to_dbu $y]
+  set margin [ord::microns_to_dbu 0.15]
+  set step [ord::microns_to_dbu 0.054]
+  set width [ord::microns_to_dbu $width]
+  set x [ord::microns_to_dbu $x]
+  for {set k 0} {$k < 60} {incr k} {
+    foreach candidate [list [expr {$x + $k * $step}] [expr {$x - $k * $step}]] {
+      set clear 1
+      foreach box $::trunk_straps {
+        lassign $box x0 y0 x1 y1
+        if {$y >= $y0 && $y <= $y1 && [range_gap $candidate [expr {$candidate + $width}] $x0 $x1] < $margin} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [ord::dbu_to_microns $candidate]
+      }
+    }
+  }
+  return [ord::dbu_to_microns $x]
+}
+
+# Distance between two ranges, negative where they overlap
+proc range_gap {low0 high0 low1 high1} {
+  return [expr {max($low1 - $high0, $low0 - $high1)}]
+}
+
+# Stop on a trunk shape closer than the clearance to a shape of another trunk net on its layer
+proc claim_shape {net layer x0 y0 x1 y1} {
+  set spacing [ord::microns_to_dbu 0.064]
+  foreach shape $::trunk_shapes {
+    lassign $shape other other_layer ox0 oy0 ox1 oy1
+    if {$other ne $net && $other_layer eq $layer &&
+        [range_gap $x0 $x1 $ox0 $ox1] < $spacing && [range_gap $y0 $y1 $oy0 $oy1] < $spacing} {
+      error "trunk: $net on $layer at ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) meets $other"
+    }
+  }
+  lappend ::trunk_shapes [list $net $layer $x0 $y0 $x1 $y1]
+}
+
+# Track for a spine: on M6 a y over the span low to high in x, on M7 an x over the span in y. The
+# spine keeps clear of the power vias under the M8 straps (M6) or over the M5 straps (M7), of
+# every trunk pin near it and of the other nets' spines.
+proc spine_track {net layer target low high} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [expr {$layer eq "M6" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  set half [expr {[[$rule getLayerRule [[ord::get_db_tech] findLayer $layer]] getWidth] / 2}]
+  set keepout [expr {$half + [ord::microns_to_dbu 0.064]}]
+  set pin_gap [ord::microns_to_dbu 0.3]
+  set straps [expr {$layer eq "M6" ? $::trunk_m8 : $::trunk_straps}]
+  set first [expr {round(double($target - $origin) / $step)}]
+  for {set k 0} {$k < 200} {incr k} {
+    foreach index [list [expr {$first + $k}] [expr {$first - $k}]] {
+      set track [expr {$origin + $index * $step}]
+      set clear 1
+      foreach box $straps {
+        lassign $box x0 y0 x1 y1
+        if {$layer eq "M6"} {
+          lassign [list $y0 $x0 $y1 $x1] x0 y0 x1 y1
+        }
+        if {[range_gap $low $high $y0 $y1] < $pin_gap && [range_gap $track $track $x0 $x1] < $keepout} {
+          set clear 0
+          break
+        }
+      }
+      foreach pin $::trunk_pins {
+        lassign $pin along across
+        if {$layer eq "M6"} {
+          lassign [list $across $along] along across
+        }
+        if {$clear && $across >= $low - $pin_gap && $across <= $high + $pin_gap && abs($along - $track) < $pin_gap} {
+          set clear 0
+        }
+      }
+      foreach shape $::trunk_shapes {
+        lassign $shape other other_layer x0 y0 x1 y1
+        if {$layer eq "M6"} {
+          lassign [list $y0 $x0 $y1 $x1] x0 y0 x1 y1
+        }
+        if {$clear && $other ne $net && $other_layer eq $layer &&
+            [range_gap $low $high $y0 $y1] < $keepout && [range_gap $track $track $x0 $x1] < $keepout} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return $track
+      }
+    }
+  }
+  error "trunk: no $layer track for $net"
+}
+
+# Whether an M6 branch at y from left to right keeps clear of the supply vias, which stand where
+# an M5 strap crosses an M8 strap of its own net
+proc branch_clear {left right y} {
+  foreach box $::trunk_m8 {
+    lassign $box x0 y0 x1 y1 supply
+    if {$y <= $y0 - 100 || $y >= $y1 + 100} {
+      continue
+    }
+    foreach strap $::trunk_straps {
+      lassign $strap x0 y0 x1 y1 strap_supply
+      if {$strap_supply eq $supply && $y > $y0 && $y < $y1 && [range_gap $left $right $x0 $x1] < 100} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Plan one trunk net: a spine at three times the minimum width, on M6 when the pins spread wider
+# than tall and on M7 otherwise, and a branch at the minimum width from the spine to each pin's
+# via stack. Returns the encoder's steps: start LAYER X Y, pin ITERM, via NAME [JOINT],
+# to X Y [JOINT], from JOINT [RULE].
+proc plan_trunk {net} {
+  set name [$net getName]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set entry [concat [list $iterm] [dict get $::trunk_stacks [$iterm getId]]]
+    if {[$iterm isOutputSignal]} {
+      set pins [linsert $pins 0 $entry]
+    } else {
+      lappend pins $entry
+    }
+  }
+  if {[llength $pins] < 2 || ![[lindex $pins 0 0] isOutputSignal]} {
+    error "trunk: $name needs a driver and a load"
+  }
+  set xs [lmap pin $pins {lindex $pin 3}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set spine_layer [expr {$horizontal ? "M6" : "M7"}]
+  set branch_layer [expr {$horizontal ? "M7" : "M6"}]
+  set along [expr {$horizontal ? $xs : $ys}]
+  set across [expr {$horizontal ? $ys : $xs}]
+  set low [tcl::mathfunc::min {*}$along]
+  set high [tcl::mathfunc::max {*}$along]
+
+  # An upright spine takes the first track, nearest the pins' mean or else nearest one of the pins,
+  # from which no branch crosses the supply vias
+  set targets [list [expr {[tcl::mathop::+ {*}$across] / [llength $across]}]]
+  if {!$horizontal} {
+    foreach x $xs {
+      lappend targets [expr {$x - 400}] [expr {$x + 400}]
+    }
+  }
+  foreach target $targets {
+    set track [spine_track $name $spine_layer $target $low $high]
+    set clear 1
+    if {!$horizontal} {
+      foreach pin $pins {
+        lassign $pin iterm x y stack
+        if {![branch_clear [expr {min($stack, $track)}] [expr {max($stack, $track)}] $y]} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  set rule [[$net getNonDefaultRule] getLayerRule [[ord::get_db_tech] findLayer $spine_layer]]
+  set half [expr {[$rule getWidth] / 2}]
+  set branch_half [expr {[[[ord::get_db_tech] findLayer $branch_layer] getWidth] / 2}]
+  if {$horizontal} {
+    claim_shape $name M6 [expr {$low - $half}] [expr {$track - $half}] [expr {$high + $half}] [expr {$track + $half}]
+  } else {
+    claim_shape $name M7 [expr {$track - $half}] [expr {$low - $half}] [expr {$track + $half}] [expr {$high + $half}]
+  }
+
+  # Claim each pin's via stack and branch, where the stack clears the straps after a jog on M2
+  set joints {}
+  foreach pin $pins {
+    lassign $pin iterm x y stack
+    foreach layer {M2 M3 M4 M5} {
+      claim_shape $name $layer [expr {min($x, $stack) - 30}] [expr {$y - 30}] [expr {max($x, $stack) + 30}] [expr {$y + 30}]
+    }
+    if {$horizontal} {
+      lappend joints [list $stack $track]
+      claim_shape $name M7 [expr {$stack - $branch_half}] [expr {min($y, $track) - $branch_half}] \
+        [expr {$stack + $branch_half}] [expr {max($y, $track) + $branch_half}]
+    } else {
+      lappend joints [list $track $y]
+      set left [expr {min($stack, $track)}]
+      set right [expr {max($stack, $track)}]
+      claim_shape $name M6 [expr {$left - $branch_half}] [expr {$y - $branch_half}] [expr {$right + $branch_half}] \
+        [expr {$y + $branch_half}]
+      if {![branch_clear $left $right $y]} {
+        error "trunk: the M6 branch of $name at y [ord::dbu_to_microns $y] from x [ord::dbu_to_microns $left] to [ord::dbu_to_microns $right] meets supply vias"
+      }
+    }
+  }
+
+  # Driver: up its stack and along its branch to the first joint
+  lassign [lindex $pins 0] iterm x y stack
+  set steps [list [list start M1 $x $y] [list pin $iterm] [list via VIA12]]
+  if {$stack != $x} {
+    lappend steps [list to $stack $y]
+  }
+  foreach via {VIA23 VIA34 VIA45 VIA56} {
+    lappend steps [list via $via]
+  }
+  if {$horizontal} {
+    lappend steps [list via VIA67] [list to $stack $track] [list via VIA67 joint_0]
+  } else {
+    lappend steps [list to $track $y] [list via VIA67 joint_0]
+  }
+
+  # Spine from the driver's joint to either side, naming each joint on the way
+  set axis [expr {$horizontal ? 0 : 1}]
+  set start [lindex $joints 0 $axis]
+  set ahead {}
+  set behind {}
+  foreach index [lsort -integer -indices [lmap joint $joints {lindex $joint $axis}]] {
+    if {$index == 0} {
+      continue
+    }
+    if {[lindex $joints $index $axis] > $start} {
+      lappend ahead $index
+    } else {
+      set behind [linsert $behind 0 $index]
+    }
+  }
+  foreach side [list $ahead $behind] {
+    if {[llength $side]} {
+      lappend steps [list from joint_0 $rule]
+      foreach index $side {
+        lappend steps [list to {*}[lindex $joints $index] joint_$index]
+      }
+    }
+  }
+
+  # Loads: from each joint along the branch and down the stack to the pin
+  for {set index 1} {$index < [llength $pins]} {incr index} {
+    lassign [lindex $pins $index] iterm x y stack
+    lappend steps [list from joint_$index] [list via VIA67]
+    if {$horizontal} {
+      lappend steps [list to $stack $y] [list via VIA67]
+    } else {
+      lappend steps [list to $stack $y]
+    }
+    foreach via {VIA56 VIA45 VIA34 VIA23} {
+      lappend steps [list via $via]
+    }
+    if {$stack != $x} {
+      lappend steps [list to $x $y]
+    }
+    lappend steps [list via VIA12] [list pin $iterm]
+  }
+  return $steps
+}
+
+# Write planned steps as the net's wire
+proc write_trunk_wire {net steps} {
+  set tech [ord::get_db_tech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set joints {}
+  foreach step $steps {
+    switch [lindex $step 0] {
+      start {
+        lassign $step - layer x y
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        $encoder addPoint $x $y
+      }
+      pin {
+        $encoder addITerm [lindex $step 1]
+      }
+      via {
+        set id [$encoder addTechVia [$tech findVia [lindex $step 1]]]
+        if {[llength $step] > 2} {
+          dict set joints [lindex $step 2] $id
+        }
+      }
+      to {
+        set id [$encoder addPoint [lindex $step 1] [lindex $step 2]]
+        if {[llength $step] > 3} {
+          dict set joints [lindex $step 3] $id
+        }
+      }
+      from {
+        if {[llength $step] > 2} {
+          $encoder newPath [dict get $joints [lindex $step 1]] ROUTED [lindex $step 2]
+        } else {
+          $encoder newPath [dict get $joints [lindex $step 1]] ROUTED
+        }
+      }
+    }
+  }
+  $encoder end
+}
+
+# Route every trunk net. Each pin's stack position is found first, so that every spine can keep
+# clear of all trunk pins.
+proc route_trunk {nets} {
+  set ::trunk_straps [power_boxes M5]
+  set ::trunk_m8 [power_boxes M8]
+  set ::trunk_shapes {}
+  set ::trunk_pins {}
+  set ::trunk_stacks {}
+  if {![llength $::trunk_straps] || ![llength $::trunk_m8]} {
+    error "trunk: no M5 or M8 supply straps found"
+  }
+  set nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      set stack [stack_x $x $y]
+      dict set ::trunk_stacks [$iterm getId] [list $x $y $stack]
+      lappend ::trunk_pins [list $stack $y]
+    }
+  }
+  foreach net $nets {
+    write_trunk_wire $net [plan_trunk $net]
+  }
+}
