@@ -23,3 +23,5 @@ r13,cda_conditioner,6_final (GDS),0.0 (worst +16.8),0.0,4.8 (fast),0,0,5330.2,62
 r24,cda_top,6_final (GDS; views from the routed partitions),-48.0,-54.1,-3.1 (fast),0,0,1263.8,12.5 (channels),8243,r24_top_to_gds.rst
 r15,cda_lane,5_2_grt (20% slew margin and a second slew pass; detailed route not finished),-1.1,-1.1,5.7 (fast),0,not run,8203.1,60.2,,r15_global_route_slew_margin.rst
 r15,cda_conditioner,5_2_grt (20% slew margin and a second slew pass; detailed route not finished),0.0 (worst +3.3),0.0,8.9 (fast),0,not run,5337.5,62.5,,r15_global_route_slew_margin.rst
+r26,cda_top,5_2_grt (hold margin 25 ps; trunk routed by the tree stage),0.0 (worst +17.1),0.0,14.8 (fast),0,not run,1373.9,13.6 (channels),9921,r26_top_grid_and_trunk.rst
+r26,cda_top,5_2_grt (hold margin 15 ps; trunk routed by the tree stage),0.0 (worst +17.0),0.0,14.8 (fast),0,not run,1283.2,12.7 (channels),8676,r26_top_grid_and_trunk.rst
