@@ -116,6 +116,48 @@ the margin, which was not examined.
 The detailed route of the 15 ps database was started with the trunk held as
 special wires (``drt: 7 trunk nets held as special wires``).
 
+Kit rules on the global-route stream
+------------------------------------
+
+The 5_2_grt database (grid, cells and trunk, no signal wires yet) was
+streamed with the kit's cells and checked with the kit's V5, M6, M7, V6 and
+V7 rules alone (a copy of those sections of the kit's deck, run in scratch
+space). Against the same rules on the r24 stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - r24 final stream
+     - r26 global-route stream
+   * - M6.W.2
+     - 11,590
+     - 0
+   * - M6.W.3
+     - 24
+     - 0
+   * - M7.W.3
+     - 10
+     - 0
+   * - V5.M6.AUX.2
+     - 21
+     - 8
+   * - V6.M7.AUX.2
+     - 30
+     - 4
+   * - V7.M8.AUX.2
+     - 31
+     - 25
+   * - every other V5 to V7, M6 and M7 rule
+     - 0
+     - 0
+
+The four V6.M7.AUX.2 markers are the vias that join the channel nets' M7
+spines, where a single cut stands in the 96 nm wire. That class was already
+in the r24 stream on the double-width trunk and is not among the failures of
+its sign-off. Signal wires and the partitions' streams were not in this
+check.
+
 Not checked
 -----------
 
