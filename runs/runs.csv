@@ -26,3 +26,5 @@ r15,cda_conditioner,5_2_grt (20% slew margin and a second slew pass; detailed ro
 r25,cda_top,6_final of r24 (sign-off power and IR only; workload loads tables with reg_clk at 10 ns),,,,,,1263.8,12.5 (channels),8243,r25_power_workload_reg_clk.rst
 r27a,cda_lane,5_3_drt (chains stitched by clock gate; 30% slew margin; fanout 32; clock nets split at 45 um),-12.7,-12.7,3.9 (fast),0,0,8000.3,58.7,54997,r27_partition_closure.rst
 r27a,cda_conditioner,5_2_grt (as the lane; global route overflowed 34 times before the channel blockages),0.0 (worst +5.5),0.0,10.0 (fast),0,not run,4977.7,58.3,31138,r27_partition_closure.rst
+r26,cda_top,5_2_grt (hold margin 25 ps; trunk routed by the tree stage),0.0 (worst +17.1),0.0,14.8 (fast),0,not run,1373.9,13.6 (channels),9921,r26_top_grid_and_trunk.rst
+r26,cda_top,5_2_grt (hold margin 15 ps; trunk routed by the tree stage),0.0 (worst +17.0),0.0,14.8 (fast),0,not run,1283.2,12.7 (channels),8676,r26_top_grid_and_trunk.rst
