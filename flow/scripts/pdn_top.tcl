@@ -7,10 +7,40 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
 
-# Power layers over the whole die, fine enough on M8 that every channel and the south strip hold a pair.
-# The M9 straps are the supply pins, where the bumps land.
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 0.7 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+# Find the partitions' mid-rows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set mid_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    set box [$inst getBBox]
+    lappend mid_rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set mid_rows [lsort -real -unique $mid_rows]
+
+# Lay the M8 pairs so that one VSS and VDD pair straddles every mid-row. Sign-off's solver feeds each
+# partition supply pin at its midpoint, and the 0.12 um M5 pins carry that current to the nearest M8
+# straps only, so the drop there is set by the distance from the mid-row to the pair.
+set m8_width 2.0
+set m8_spacing 1.0
+set span [expr {[lindex $mid_rows 1] - [lindex $mid_rows 0]}]
+set m8_pitch [expr {round(1000 * $span / int($span / (2 * ($m8_width + $m8_spacing)))) / 1000.0}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m8_offset [expr {fmod([lindex $mid_rows 0] - $core_y - ($m8_width + $m8_spacing) / 2, $m8_pitch)}]
+foreach row $mid_rows {
+  set miss [expr {fmod($row - $core_y - $m8_offset - ($m8_width + $m8_spacing) / 2 + $m8_pitch / 2, $m8_pitch) - $m8_pitch / 2}]
+  if {abs($miss) > 0.05} {
+    error "pdn: M8 pair misses the partition mid-row at $row um by $miss um"
+  }
+  puts [format "pdn: M8 pair centred %.3f um from the partition mid-row at %.3f um" $miss $row]
+}
+puts [format "pdn: M8 straps %.1f um wide, %.1f um apart, pairs at %.3f um" $m8_width $m8_spacing $m8_pitch]
+
+# Power layers over the whole die, at the kit's maximum width of 2 um and 1 um spacing.
+# The M9 straps are the supply pins, under the bump pads.
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 10.0
 
 # The V6 and V8 arrays are spread to the deck's cut spacing, which pdngen's default arrays break.
 add_pdn_connect -grid core -layers {M1 M2}
