@@ -295,9 +295,10 @@ which sign-off takes power and IR drop.
      - 2.5 mW for each ``fakeregfile_128x64`` and 3 mW for each
        ``fakeram_256x64``, from the limits files
    * - Top supply points
-     - one bump on every M9 strap in each row, rows 40 um apart from
-       y = 14.73 um, VDD on the straps at x = 30.216 + 40 *k* um and VSS at
-       x = 10.216 + 40 *k* um
+     - bumps in rows 40 um apart from y = 14.73 um, VDD at
+       x = 30.216 + 40 *k* um and VSS at x = 10.216 + 40 *k* um, each on a
+       12 um pad that feeds its rail's M9 straps under it at points 1.6 um
+       apart (``flow/scripts/bump_sources.tcl``)
    * - Partition supply points
      - the partitions' M5 supply pins
 

@@ -24,3 +24,4 @@ r24,cda_top,6_final (GDS; views from the routed partitions),-48.0,-54.1,-3.1 (fa
 r15,cda_lane,5_2_grt (20% slew margin and a second slew pass; detailed route not finished),-1.1,-1.1,5.7 (fast),0,not run,8203.1,60.2,,r15_global_route_slew_margin.rst
 r15,cda_conditioner,5_2_grt (20% slew margin and a second slew pass; detailed route not finished),0.0 (worst +3.3),0.0,8.9 (fast),0,not run,5337.5,62.5,,r15_global_route_slew_margin.rst
 r25,cda_top,6_final of r24 (sign-off power and IR only; workload loads tables with reg_clk at 10 ns),,,,,,1263.8,12.5 (channels),8243,r25_power_workload_reg_clk.rst
+r28,cda_top,4_place (new M8 and M9 grid; static IR drop 3.20% VDD and 3.35% VSS by estimate),0.0,0.0,,,,987.2,9.8,,r28_top_ir_drop.rst
