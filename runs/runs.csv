@@ -28,3 +28,4 @@ r27a,cda_lane,5_3_drt (chains stitched by clock gate; 30% slew margin; fanout 32
 r27a,cda_conditioner,5_2_grt (as the lane; global route overflowed 34 times before the channel blockages),0.0 (worst +5.5),0.0,10.0 (fast),0,not run,4977.7,58.3,31138,r27_partition_closure.rst
 r26,cda_top,5_2_grt (hold margin 25 ps; trunk routed by the tree stage),0.0 (worst +17.1),0.0,14.8 (fast),0,not run,1373.9,13.6 (channels),9921,r26_top_grid_and_trunk.rst
 r26,cda_top,5_2_grt (hold margin 15 ps; trunk routed by the tree stage),0.0 (worst +17.0),0.0,14.8 (fast),0,not run,1283.2,12.7 (channels),8676,r26_top_grid_and_trunk.rst
+r28,cda_top,4_place (new M8 and M9 grid; static IR drop 3.20% VDD and 3.35% VSS by estimate),0.0,0.0,,,,987.2,9.8,,r28_top_ir_drop.rst
