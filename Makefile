@@ -83,7 +83,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/.floorplan.stamp $(BUILD)/$(1)/1_sy
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 2_floorplan $$@ $(OPENROAD) $(SCRIPTS)/floorplan.tcl
 
 $(BUILD)/$(1)/.pdn.stamp: FORCE
-	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/pdn.tcl $(SCRIPTS)/pdn_top.tcl
+	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/pdn.tcl $(if $(filter cda_top,$(1)),$(SCRIPTS)/pdn_top.tcl)
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/.pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 3_pdn $$@ $(OPENROAD) $(SCRIPTS)/pdn.tcl
