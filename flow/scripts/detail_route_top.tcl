@@ -56,6 +56,8 @@ foreach net $trunk {
 puts "drt: [llength $trunk] trunk nets held as special wires"
 
 # Route on the layers that read_design set, then give the trunk its wires back
+# Route on a pinned eight threads so that runs repeat
+set_thread_count 8
 detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "drt: $violations violations after detailed route"
