@@ -89,3 +89,39 @@ Options that were tried and not kept:
      - -6.5 / +8.8 ps
      - +13.4 / +6.7 ps
      - +5.5 / +10.0 ps
+   * - Detailed route violations
+     - 1 (M4 short)
+     - 0
+     - 0
+     - 0
+   * - Final setup / hold (flow, extracted)
+     - +5.0 / +0.5 ps
+     - +7.6 / -2.2 ps
+     - +15.7 / +4.8 ps
+     - +16.5 / +8.1 ps
+   * - Slew misses after the ECO (flow)
+     - 105
+     - 0
+     - 4
+     - 0
+   * - Hold buffers, final
+     - 5.66%
+     - 2.49%
+     - 9.08%
+     - 1.79%
+   * - Cells, cell area, final
+     - 58,030, 8,188.1 um2
+     - 55,606, 8,129.5 um2
+     - 36,167, 5,330.2 um2
+     - 31,673, 5,083.6 um2
+
+The lane's final database misses hold at FF by 2.2 ps on 5 of 16,301
+endpoints (6.6 ps in all), on steps of the update's delay pipeline whose
+launch and capture hang under two different clock gates. A trial ECO that
+swapped the data cells of those paths to their RVT twins, on the same
+outline, mended 2 of them (-4.5 ps in all) with 10 ps of setup kept. It is
+not in the flow, because the partitions had already been signed off and the
+remaining endpoints need a delay cell, and so the router.
+
+The partitions' sign-off runs on these final databases are recorded in
+``runs/signoff.csv`` and summed up below.
