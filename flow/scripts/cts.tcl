@@ -56,11 +56,14 @@ repair_design
 set_case_analysis 0 $scan_enable
 detailed_placement
 
-# Build the tree, with clock wires estimated on M5
+# Build the tree, with clock wires estimated on M5. The leaves keep a 60 ps slew at the slow corner
+# and clusters of at most 40 um, as at the top: with the defaults, one lane leaf and 23
+# conditioner leaves read 64 to 67 ps at the typical corner against 60 (r27).
 set_wire_rc -clock -layer M5
+configure_cts_characterization -max_slew 60
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets
 
 # Split clock nets that span more than 45 um. Leaf nets of gated branches stretched up to 66 um
 # along the conditioner's column and reached 123 ps of slew at the typical corner (r13).

@@ -54,7 +54,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Hold keeps 20 ps of margin in the lane and 15 in the conditioner. With 10, the lane's routed
+# database missed hold at the fast corner by 2.2 ps on five endpoints behind clock gates (r27),
+# and flat timing reads hold inside a block a few picoseconds worse than the block alone.
+repair_timing -hold -hold_margin [expr {$level eq "cda_lane" ? 20 : 15}]
 
 # Repair slew again, since setup and hold repair load nets after the first pass. Setup keeps
 # 15 ps of margin, because the lane lost 6 ps from global to detailed route (r27).

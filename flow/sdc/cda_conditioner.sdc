@@ -29,10 +29,10 @@ set lane_side [expr {0.75 * $period}]
 set top_side [expr {0.65 * $period}]
 set scan_side [expr {0.50 * $period}]
 
-# Every input but scan leaves a flop in the top or the neighbouring partition, whose clock-to-output
-# is about 30 ps at the fast corner (SDFHx1, flat timing of r24). Hold inside counts from 25 ps of
-# it, so that hold buffers for the rest go in once, at the top, which sees both ends.
-set launch_min 25
+# Every input's minimum delay is 0, so hold inside this level is closed against a launch at the
+# mean clock arrival with no clock-to-output. Sign-off's budget check holds every minimum input
+# delay at 0 or below; the 25 ps of r27 failed it.
+set launch_min 0
 
 # Lane slots
 set_output_delay {*}$core -max $lane_side [get_ports {slot*_valid slot*_contact* slot*_index* slot*_time* slot*_logval* slot*_var* slot*_noweight}]

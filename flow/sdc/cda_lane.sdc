@@ -29,10 +29,10 @@ set conditioner_side [expr {0.75 * $period}]
 set top_side [expr {0.65 * $period}]
 set scan_side [expr {0.50 * $period}]
 
-# Every input but scan leaves a flop in the top or the neighbouring partition, whose clock-to-output
-# is about 30 ps at the fast corner (SDFHx1, flat timing of r24). Hold inside counts from 25 ps of
-# it, so that hold buffers for the rest go in once, at the top, which sees both ends.
-set launch_min 25
+# Every input's minimum delay is 0, so hold inside this level is closed against a launch at the
+# mean clock arrival with no clock-to-output. Sign-off's budget check holds every minimum input
+# delay at 0 or below; the 25 ps of r27 failed it.
+set launch_min 0
 
 # Conditioner slot
 set_input_delay {*}$core -max $conditioner_side [get_ports {slot_valid slot_contact* slot_index* slot_time* slot_logval* slot_var* slot_noweight}]
