@@ -5,7 +5,7 @@ TOP_SETTINGS = $(ROUTE_SETTINGS) $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
 TOP_TCL := $(ROUTE_TCL) $(SCRIPTS)/corners_top.tcl $(SCRIPTS)/tree_top.tcl
 TOP_STAGE = LEVEL=cda_top LEVEL_DIR=$(TOP) CORNER_LIBS= MACRO_LIBS= $(RUN) $(TOP)
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 $(TOP)/.cts.stamp: FORCE
 	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/cts_top.tcl $(SDC_DIR)/cda_top.*sdc
@@ -32,7 +32,14 @@ $(TOP)/5_3_drt.odb: $(TOP)/.drt.stamp $(TOP)/5_2_grt.odb
 $(TOP)/.final.stamp: FORCE
 	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/final_top.tcl $(SDC_DIR)/cda_top.*sdc
 
-$(TOP)/6_final.odb: $(TOP)/.final.stamp $(TOP)/5_3_drt.odb
+# The routed ECO swaps threshold voltages only, so the routes stand
+$(TOP)/.eco.stamp: FORCE
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/eco.tcl $(SDC_DIR)/cda_top.*sdc
+
+$(TOP)/5_4_eco.odb: $(TOP)/.eco.stamp $(TOP)/5_3_drt.odb
+	@$(TOP_STAGE) 5_4_eco $@ $(OPENROAD) $(SCRIPTS)/eco.tcl
+
+$(TOP)/6_final.odb: $(TOP)/.final.stamp $(TOP)/5_4_eco.odb
 	@$(TOP_STAGE) 6_final $@ $(OPENROAD) $(SCRIPTS)/final_top.tcl
 
 # The stream merges every partition's stream, and the script stops while one is missing
@@ -43,4 +50,5 @@ $(TOP)/6_final.gds: $(TOP)/.gds.stamp $(TOP)/6_final.odb $(foreach p,$(PARTITION
 	@$(RUN) $(TOP) 6_gds $@ $(SCRIPTS)/gds_top.sh $(TOP) $(BUILD)
 
 top-route: $(TOP)/5_3_drt.odb
+top-eco: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] corners_top.tcl]
 source $flow_dir/scripts/summary.tcl
 source $flow_dir/scripts/tree_top.tcl
-read_design 5_3_drt.odb
+read_design 5_4_eco.odb
 
 # Rename each net that has the name of an instance, because a SPEF reader takes the net's nodes for
 # that instance's pins and drops its parasitics

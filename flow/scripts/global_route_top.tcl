@@ -69,15 +69,27 @@ puts "grt: overflow $overflow after the first route"
 estimate_parasitics -global_routing
 write_summary 5_2_grt_routed [concat [list "overflow $overflow"] [tree_figures]]
 
-# Repair on global-route parasitics, rerouting the nets that legalization moves. Slew and
-# capacitance keep a 10% margin, because setup repair resizes drivers afterwards.
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on global-route parasitics, rerouting the nets that legalization moves. Slew keeps a 30%
+# margin and capacitance 20%, as in the partitions: with 10%, six top pins came out of detailed
+# route over 320 ps at the slow corner (r24). Case analysis holds scan_enable constant in
+# function mode, so its case is lifted for the slew repairs, whose net reached the sample
+# buffer's clock-gate SE pins at 328 ps (r24).
+set_max_fanout $max_fanout [current_design]
+set scan_enable [get_ports scan_enable]
+unset_case_analysis $scan_enable
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 15
+
+# Repair slew again, since setup and hold repair load nets after the first pass
+unset_case_analysis $scan_enable
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_enable
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
