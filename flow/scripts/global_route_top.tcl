@@ -84,7 +84,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 15
+# Hold keeps 10 ps of margin: 15 gave hold buffers of 10.15% of the top's cell area against its
+# target of under 10% (r26), and the routed ECO swaps threshold voltages on what is left.
+repair_timing -hold -hold_margin 10
 
 # Repair slew again, since setup and hold repair load nets after the first pass
 unset_case_analysis $scan_enable
