@@ -19,7 +19,9 @@ if {!$guided} {
 
 # Hold the trunk that the tree stage routed. For the detailed route each trunk net is a special
 # net with its wire as special wires, which the router neither routes nor moves but routes around.
-# Left as an ordinary routed net, the trunk was rerouted with the signals.
+# Left as an ordinary routed net, the trunk was rerouted with the signals. Its pins are taken off
+# the net for the route and put back after it: with them on, the router aborted on a double free
+# as it ended, after the last iteration (r27, and a two-iteration trial on the same database).
 set trunk {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -51,6 +53,20 @@ foreach net $trunk {
     }
   }
   odb::dbWire_destroy [$net getWire]
+  set held_pins($net) [$net getITerms]
+  set held_ports($net) [$net getBTerms]
+  set held_touch($net) [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $held_pins($net) {
+    set inst [$iterm getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $touch
+  }
+  foreach bterm $held_ports($net) {
+    $bterm disconnect
+  }
   $net setSpecial
 }
 puts "drt: [llength $trunk] trunk nets held as special wires"
@@ -66,6 +82,17 @@ foreach net $trunk {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  foreach iterm $held_pins($net) {
+    set inst [$iterm getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $touch
+  }
+  foreach bterm $held_ports($net) {
+    $bterm connect $net
+  }
+  $net setDoNotTouch $held_touch($net)
 }
 route_trunk $trunk
 write_stage 5_3_drt.odb
