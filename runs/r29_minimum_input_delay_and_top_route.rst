@@ -1,0 +1,66 @@
+r29: partitions rebuilt with a minimum input delay of 0, the top routed to the end
+===============================================================================
+
+Both partitions were rebuilt from global placement, and the top from its
+floorplan on the partitions' new final views.
+
+Minimum input delay
+-------------------
+
+r27 gave every partition input other than scan a minimum input delay of
+25 ps, the launching flop's clock-to-output at the fast corner, so that hold
+on those inputs would be fixed once, at the top. Sign-off's budget check
+holds every minimum input delay at 0 or below::
+
+   fail input_delay/func: cfg_addr[0], cfg_addr[1], cfg_addr[2] and 10 more:
+     [0.025, 0.6117] ns as written at SS (min at most 0, max at least 0.61165)
+
+That failed the continuous-integration run of the r27 commit in the lane's
+early sign-off. Both partition SDCs are back at a minimum of 0, and
+``signoff run --early`` passes ``sdc`` on every level again.
+
+Clock tree, hold margin and the routed ECO
+------------------------------------------
+
+- The partitions' trees are built as the top's register tree: leaves with a
+  60 ps slew target at the slow corner and sink clusters of at most 40 um
+  (``configure_cts_characterization -max_slew 60``,
+  ``-sink_clustering_max_diameter 40``). r27 left one lane clock pin at
+  67.4 ps and 23 conditioner pins up to 63.9 ps at TT, against 60 ps.
+- Global route repairs hold with 20 ps of margin in the lane and 15 ps in the
+  conditioner (10 ps in r27, where the lane's routed database missed hold
+  at FF by 2.2 ps on five endpoints). In the lane the 20 ps margin took hold
+  buffers from 2.49% to 7.63% of the cell area at global route, and the
+  repair left four endpoints between 3.7 and 7.8 ps, which setup bounds.
+- The routed ECO now also swaps one cell on each hold path under 4 ps to its
+  slower twin (SLVT to LVT, LVT to RVT), the cell with the most setup slack
+  through it, where that slack is at least 25 ps. A twin has the cell's
+  outline and pins, so the routes stand. On the r27 lane database under the
+  new constraints (a trial, not a sign-off run) it swapped 85 cells and took
+  slow-corner hold from -11.9 to -0.8 ps; the input paths left at the fast
+  corner have no cell to swap, because that database was built for the
+  25 ps minimum.
+- The top has the same ECO as a stage of its own (``make top-eco``), and its
+  global route now repairs slew with the partitions' margins (30% slew, 20%
+  capacitance, fanout 32, a second pass after timing repair, the scan
+  enable's case lifted), and hold with 10 ps of margin in place of 15.
+
+The top's detailed route
+------------------------
+
+The r27 top's detailed route ended all its iterations with 0 violations and
+then aborted as the router returned::
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 03:05:06, elapsed time = 00:35:10, ...
+   double free or corruption (!prev)
+   Signal 6 received
+
+The flow holds the trunk, which the tree stage routes on M6 and M7, as
+special nets with their wires as special wires during the route. A trial
+of two router iterations on the same global-route database aborted the same
+way after 64 minutes on three threads. A second trial that took the trunk
+buffers' pins off the special nets for the route, and put them back after
+it, returned and wrote its database. ``detail_route_top.tcl`` now does that.
+A third trial that handed the router the trunk as guides drawn from its
+route stopped on a segmentation fault before routing and was dropped.
