@@ -116,7 +116,7 @@ export ABSTRACT_STAGE
 
 define abstract_rules
 $(BUILD)/$(1)/.abstract.stamp: FORCE
-	@$(STAMP) $$@ '$(ORFS_SETTINGS) $(ABSTRACT_STAGE)' $(COMMON_TCL) $(SCRIPTS)/abstract.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ORFS_SETTINGS) $(ABSTRACT_STAGE)' $(COMMON_TCL) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/segment_supply_pins.tcl $(SDC_DIR)/$(1).*sdc
 
 $(call VIEWS,$(1)) &: $(BUILD)/$(1)/.abstract.stamp $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 5_abstract_slow $(BUILD)/$(1)/$(1)_slow.lib \

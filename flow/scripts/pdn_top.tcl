@@ -53,3 +53,74 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Join each partition's M5 supply pins to the M8 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {cda_lane cda_conditioner}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+
+# The partitions' abstracts split each M5 supply pin into segments (segment_supply_pins.tcl), whose
+# boundaries must lie off every M8 strap of their net, or the via stacks at a boundary would be cut
+# in two. Boundaries lie in the 1.0 um gap of each pair, 0.5 um from either strap. Stop on any that
+# lies within 0.2 um of a strap of its net, and print the least clearance.
+proc check_segment_boundaries {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set least ""
+  set boundaries 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    if {[llength $straps] == 0} {
+      error "pdn: no M8 strap on $net_name"
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getName] ni $::partitions} {
+        continue
+      }
+      # A boundary is where one rectangle of a strap ends and the next begins
+      set starts {}
+      set ends {}
+      foreach geometry [[$inst findITerm $net_name] getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M5"} {
+          lappend starts "[$rect xMin],[$rect yMin]"
+          lappend ends "[$rect xMin],[$rect yMax]"
+        }
+      }
+      foreach end $ends {
+        if {$end ni $starts} {
+          continue
+        }
+        set y [lindex [split $end ,] 1]
+        incr boundaries
+        foreach strap $straps {
+          lassign $strap lo hi
+          set clearance [expr {($y < $lo ? $lo - $y : ($y > $hi ? $y - $hi : -1)) / double($dbu)}]
+          if {$least eq "" || $clearance < $least} {
+            set least $clearance
+          }
+          if {$clearance < 0.2} {
+            error [format "pdn: a %s pin segment of %s ends at y = %.3f um, %.3f um from an M8 strap of its net" \
+              $net_name [$inst getName] [expr {$y / double($dbu)}] $clearance]
+          }
+        }
+      }
+    }
+  }
+  if {$boundaries == 0} {
+    error "pdn: the partitions' supply pins have no segment boundary"
+  }
+  puts [format "pdn: %d partition supply-pin segment boundaries, each at least %.3f um from an M8 strap of its net" \
+    $boundaries $least]
+}
+
+# Check the boundaries as soon as pdn.tcl has built the grid
+rename pdngen pdngen_stock
+proc pdngen {args} {
+  pdngen_stock {*}$args
+  check_segment_boundaries
+}
