@@ -64,3 +64,40 @@ buffers' pins off the special nets for the route, and put them back after
 it, returned and wrote its database. ``detail_route_top.tcl`` now does that.
 A third trial that handed the router the trunk as guides drawn from its
 route stopped on a segmentation fault before routing and was dropped.
+
+Partition supply pins in segments
+---------------------------------
+
+r28 traced what is left of the top's static drop (3.20% on VDD and 3.35%
+on VSS by estimate, against 2.0%) to the partitions' supply pins: each is
+one M5 rectangle over the partition's full height in the abstract, sign-off
+feeds each rectangle at its midpoint, and so a partition's whole current
+enters the top at its mid-row, through the one via stack of each pin there.
+In the partition the strap takes current from its M1 and M2 rails along
+its whole height.
+
+The abstract now gives each M5 supply strap as abutting rectangles, one for
+each M8 strap of its net at the top (``flow/scripts/segment_supply_pins.tcl``,
+called by ``abstract.tcl``): boundaries every 6.063 um, the top's M8 pair
+pitch, from the partition's mid-row, so that each boundary lies in the
+1.0 um gap of a pair and each segment's midpoint lies about 0.5 um from an
+M8 strap of its net, in either orientation of the instance. The rectangles
+cover exactly the strap, so the metal and the LEF's outline are unchanged.
+
+The top's grid script checks every boundary against the M8 straps it
+builds and stops on one within 0.2 um of a strap of its net, or on
+partitions without boundaries. Scratch runs of the top's floorplan and
+grid on abstracts written from the partitions' ``3_pdn.odb``:
+
+- segmented pins: 9,272 boundaries, each at least 0.497 um from a strap of
+  its net; the grid has the same cuts on every via layer as with whole pins
+  (35,593 on each of V5 to V7 for VDD and 36,204 for VSS);
+- whole pins: the check stops with ``the partitions' supply pins have no
+  segment boundary``;
+- a first choice of boundaries for one net half a pitch off, with the
+  check's bound at 0.5 um, stopped it with ``a VSS pin segment of
+  u_conditioner ends at y = 13.254 um, 0.497 um from an M8 strap of its
+  net``.
+
+Both grids print the same 162 PDN-0195 warnings, on the top's own M5
+straps, so those do not come from the segments.
