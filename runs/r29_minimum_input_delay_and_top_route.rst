@@ -94,10 +94,11 @@ grid on abstracts written from the partitions' ``3_pdn.odb``:
   (35,593 on each of V5 to V7 for VDD and 36,204 for VSS);
 - whole pins: the check stops with ``the partitions' supply pins have no
   segment boundary``;
-- a first choice of boundaries for one net half a pitch off, with the
-  check's bound at 0.5 um, stopped it with ``a VSS pin segment of
-  u_conditioner ends at y = 13.254 um, 0.497 um from an M8 strap of its
-  net``.
+- with the check's bound first set at 0.5 um, it stopped on ``a VSS pin
+  segment of u_conditioner ends at y = 13.254 um, 0.497 um from an M8 strap
+  of its net``: the boundaries lie 0.5 um from the straps by design, less
+  the 3 nm by which the pair misses the conditioner's mid-row, so the bound
+  is now 0.2 um.
 
 Both grids print the same 162 PDN-0195 warnings, on the top's own M5
 straps, so those do not come from the segments.
