@@ -160,11 +160,23 @@ the channels' M5 straps through via stacks.
    :start-after: .. _integration-straps:
    :end-before: .. _integration-chains:
 
-The sign-off configuration of the top places the supply points on the M9
-straps in seven rows, 40 um apart from y = 14.73 um. In each row ``VDD``
-stands at x = 30.216 um and every 40 um after (8 points), and ``VSS`` at
-x = 10.216 um and every 40 um after (9 points), so each rail's points are
-40 um apart both ways.
+The sign-off configuration of the top places the bumps in seven rows,
+40 um apart from y = 14.73 um. In each row ``VDD`` stands at x = 30.216 um
+and every 40 um after (8 bumps), and ``VSS`` at x = 10.216 um and every
+40 um after (9 bumps), so each rail's bumps are 40 um apart both ways. Each
+bump lands on a 12 um square pad, which covers one or two M9 straps of its
+rail and feeds them at points 1.6 um apart over the pad's height
+(``flow/scripts/bump_sources.tcl`` writes the points from the top's grid).
+
+Each partition's supply pins are its M5 straps, which run its full height.
+Its abstract gives each strap as abutting rectangles 6.063 um long, one for
+each M8 strap of its net at the top, with boundaries in the 1.0 um gap of
+each M8 pair (``flow/scripts/segment_supply_pins.tcl``). The metal is one
+strap; the segments tell a drop solver that the current enters along the
+strap's height, as it does from the partition's rails, and not at its
+midpoint. A top that moves the partitions or changes the M8 pitch must
+write the abstracts again with its pitch: the top's grid script stops on a
+boundary that falls under an M8 strap of its net.
 
 The specification's 2.5% static IR drop on each rail is shared between the
 levels, because their drops add on a path from a bump to a cell inside a
