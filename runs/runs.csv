@@ -29,3 +29,9 @@ r27a,cda_conditioner,5_2_grt (as the lane; global route overflowed 34 times befo
 r26,cda_top,5_2_grt (hold margin 25 ps; trunk routed by the tree stage),0.0 (worst +17.1),0.0,14.8 (fast),0,not run,1373.9,13.6 (channels),9921,r26_top_grid_and_trunk.rst
 r26,cda_top,5_2_grt (hold margin 15 ps; trunk routed by the tree stage),0.0 (worst +17.0),0.0,14.8 (fast),0,not run,1283.2,12.7 (channels),8676,r26_top_grid_and_trunk.rst
 r28,cda_top,4_place (new M8 and M9 grid; static IR drop 3.20% VDD and 3.35% VSS by estimate),0.0,0.0,,,,987.2,9.8,,r28_top_ir_drop.rst
+r29,cda_lane,5_2_grt (minimum input delay 0; leaf slew 60 ps; hold margin 20 ps),-5.8,-5.8,3.7 (fast),0,not run,8336.2,61.2,59969,r29_minimum_input_delay_and_top_route.rst
+r29,cda_lane,5_3_drt,-24.0,-49.6,1.0 (fast),,0 (router),8336.2,61.2,59969,r29_minimum_input_delay_and_top_route.rst
+r29,cda_lane,6_final (routed ECO: 56 cells to SLVT for setup and 2 to a slower twin for hold),0.0 (worst +4.8),0.0,3.3 (fast),,0 (router),8336.2,61.2,59969,r29_minimum_input_delay_and_top_route.rst
+r29,cda_conditioner,5_2_grt (minimum input delay 0; leaf slew 60 ps; hold margin 15 ps),0.0 (worst +23.4),0.0,8.7 (fast),0,not run,5197.6,60.9,33218,r29_minimum_input_delay_and_top_route.rst
+r29,cda_conditioner,5_3_drt,0.0 (worst +12.4),0.0,0.4 (fast),,0 (router),5197.6,60.9,33218,r29_minimum_input_delay_and_top_route.rst
+r29,cda_conditioner,6_final (routed ECO: 7 cells to a slower twin for hold),0.0 (worst +12.4),0.0,3.2 (fast),,0 (router),5197.6,60.9,33218,r29_minimum_input_delay_and_top_route.rst
