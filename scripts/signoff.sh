@@ -32,7 +32,9 @@ for level in cda_lane cda_conditioner cda_top; do
 done
 
 # Run the project's own checks on the final databases
-step "floorplan check" make check-floorplan CHECK_STAGE=6_final
+# The floorplan check holds the placed databases, where utilization is defined (specification,
+# "Utilization"); on the final ones the clock tree, hold buffers and filler cells would count too
+step "floorplan check" make check-floorplan CHECK_STAGE=4_place
 for level in cda_lane cda_conditioner; do
   step "scan shift $level" bash scripts/scan_shift.sh build/$level/6_final.v
 done
