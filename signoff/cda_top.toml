@@ -41,6 +41,16 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each taken by a two-flop synchronizer in its own domain"
 
+# The top's scan inputs feed the partitions' chains straight from the pins, each to the first
+# scan flop of a chain. Function mode holds scan_enable at 0 by case analysis, so those flops take
+# their functional D and no scan_in value reaches a flop there; shift mode times the paths.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_conditioner.scan_in", "u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_enable is held at 0 in function mode, so the partitions' first scan flops ignore scan_in; shift mode times these paths"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

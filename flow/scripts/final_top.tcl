@@ -24,7 +24,33 @@ foreach vt {L R SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+
+# Tie every cell's supply pins. global_connect leaves do-not-touch instances alone, and the
+# trunk's buffers are do-not-touch since the tree stage, so their supply pins were on no net (r29
+# sign-off: 28 pins). Lift the mark for the call, put it back, and stop on any pin still loose.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $loose]} {
+  error "final: [llength $loose] supply pins on no net: [lrange $loose 0 4]"
+}
+puts "final: every supply pin on its net ([llength $held] do-not-touch instances connected too)"
 write_stage 6_final.odb
 
 # Write the views for the stream and for hand-off
