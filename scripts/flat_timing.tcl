@@ -344,7 +344,7 @@ if {$mode eq "func"} {
           }
         }
       }
-      dict set classes [list $instance $direction $budget] 1
+      dict lappend classes [list $instance $direction $budget] $port
       if {$share eq ""} {
         lappend untimed [get_full_name $pin]
         puts $channel [format "%-40s %-7s untimed" [get_full_name $pin] $direction]
@@ -364,9 +364,22 @@ if {$mode eq "func"} {
   close $channel
 
   # Judge the worst pin of each copy, direction and budget, and fail a class with no timed pin
-  dict for {key -} $classes {
+  # In function mode the SDC holds scan_enable at 0, so a partition's scan inputs reach no flop
+  # there and carry no timed path; shift mode times them. Any other class without a timed pin fails.
+  dict for {key ports} $classes {
     if {![dict exists $shares $key]} {
       lassign $key instance direction budget
+      set scan_only [expr {$mode eq "func" && $direction eq "input"}]
+      foreach port $ports {
+        if {![string match {scan_in*} $port] && $port ne "scan_enable"} {
+          set scan_only 0
+        }
+      }
+      if {$scan_only} {
+        puts [format "flat_timing:   note: %s inputs with a share of %g%% are only %s, held off by scan_enable = 0 in function mode: not judged here" \
+          $instance $budget [join [lsort -unique $ports] ", "]]
+        continue
+      }
       judge budget 0 [format "%s %ss with a share of %g%%: none carries a timed path" $instance $direction $budget]
     }
   }
