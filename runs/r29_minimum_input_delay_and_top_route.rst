@@ -102,3 +102,123 @@ grid on abstracts written from the partitions' ``3_pdn.odb``:
 
 Both grids print the same 162 PDN-0195 warnings, on the top's own M5
 straps, so those do not come from the segments.
+
+Results
+-------
+
+Every level was built again from synthesis on an empty build folder (the
+partitions and the top by commit ``993a52b``), routed with no router
+violation, and judged by a whole ``signoff run`` each.
+
+.. list-table:: Stage figures (slow setup worst slack, fast hold worst slack)
+   :header-rows: 1
+
+   * - Level, stage
+     - Setup
+     - Hold
+     - Hold buffers
+   * - lane, global route (20 ps hold margin)
+     - -5.8 ps
+     - +3.7 ps
+     - 7.63%
+   * - lane, detailed route
+     - -24.0 ps
+     - +1.0 ps
+     - 7.63%
+   * - lane, routed ECO (56 cells to SLVT, 2 to a slower twin)
+     - +4.8 ps
+     - +3.3 ps
+     - 7.63%
+   * - conditioner, global route (15 ps hold margin)
+     - +23.4 ps
+     - +8.7 ps
+     - 3.93%
+   * - conditioner, detailed route
+     - +12.4 ps
+     - +0.4 ps
+     - 3.93%
+   * - conditioner, routed ECO (7 cells to a slower twin)
+     - +12.4 ps
+     - +3.2 ps
+     - 3.93%
+   * - top, global route (10 ps hold margin)
+     - -1.7 ps
+     - +9.8 ps
+     - 4.70%
+   * - top, detailed route
+     - -40.7 ps
+     - +3.7 ps
+     - 4.70%
+   * - top, routed ECO (26 cells to SLVT, 1 to a slower twin)
+     - -40.9 ps
+     - (slow +28.5 ps)
+     - 4.70%
+
+The top's detailed route ended and wrote its database with the trunk's pins
+taken off its special nets. The lane's detailed route took 2 h 43 min at
+eight threads, 64 iterations down to 0 violations.
+
+Sign-off
+~~~~~~~~
+
+- ``cda_lane``: SIGNOFF FAIL. Slack passes at every corner (setup +4.1 ps,
+  hold +3.3 ps; r27 missed hold by 2.2 ps); electrical fails on one pin,
+  ``place2582/A`` at 363.3 ps against 320 ps, on a register-file data net
+  that the routed wire lengthened; clock slew at TT is 73.3 ps on 41 pins
+  (pending). Power 66.4 mW, IR drop passes.
+- ``cda_conditioner``: SIGNOFF FAIL on ``clocks`` alone: port skew
+  49.8 ps against 47.05 ps (r27 passed) and clock slew at TT 70.8 ps on
+  36 pins (pending). Slack +11.6 ps setup and +3.2 ps hold; power 42.3 mW.
+- ``cda_top``: SIGNOFF FAIL. Passed: the bench, gate simulation on the final
+  netlists, coverage, mutants, equivalence, RTL match, LVS, power, SDC,
+  constraints, exceptions. Failed: setup -40.9 ps (``result_ready`` to the
+  merger's output clock gate), clock slew at TT 116.8 ps and port skew
+  54.7 ps, routing markers on the trunk's own via stacks (Min_Area on M2 to
+  M6, Cut_Short on V6), and three pending rows that now pass (the
+  neighbours' hold, electrical slew and the conditioner's ``scan_out[1]``
+  path), which sign-off asks to remove. Two more came from the flow and are
+  mended since (below): ``grid`` (28 supply pins of the 14 trunk buffers on
+  no net) and ``crossings`` (the top's ``scan_in`` ports into the
+  partitions' chains, unlisted), and ``ir`` could not count the trunk
+  buffers' current for the same loose pins.
+
+Mended after the run
+~~~~~~~~~~~~~~~~~~~~
+
+- ``global_connect`` leaves do-not-touch instances alone, and the trunk's
+  buffers are do-not-touch since the tree stage. The top's final stage now
+  lifts the mark around the call and stops on any supply pin left on no
+  net; on the r29 final database that test finds the 28 pins.
+- The top's configuration lists the function-mode crossing from its
+  ``scan_in`` ports into the partitions' chains (scheme ``other``), since
+  ``scan_enable`` is held at 0 there.
+- The top's final stage was run again from the r29 routed ECO database with
+  that change (outside the build folder), and
+  ``signoff run --only grid,crossings,power,ir`` on it passed grid,
+  crossings and power (310.9 mW on the workload, ``reg_clk`` at 10 ns) and
+  found a static drop of **0.53% (3.3 mV)**, against 2.0%, with the
+  segmented partition supply pins; it then asked to remove the pending row
+  of the top's drop. r28's estimate for whole pins was 3.20% and 3.35%.
+- Flat timing failed each partition's input class at 50%, which holds only
+  ``scan_in`` and ``scan_enable``, as carrying no timed path: function mode
+  holds ``scan_enable`` at 0. That class is now noted, in function mode
+  only, and every other class still fails without a timed pin. With that,
+  every port budget passes; the conditioner's configuration inputs spend
+  33.3% of the period against 35% (36.7% in r24, when the minimum input
+  delay doubled their hold repair).
+- ``make signoff`` ran the floorplan check on the final databases, where the
+  filler cells count into utilization (99.6%); it now runs on the placed
+  ones, where the specification defines utilization (lane 52.97%,
+  conditioner 53.26%).
+
+Own checks on r29: scan shift through every chain of every level on the
+final netlists, four-state reset, the trunk check and the hand-off views
+pass; ``check-targets`` passes utilization, channels, hold buffers, SLVT
+and the tap spread (13.8 ps slow, 9.3 ps fast) and fails the flop skew
+across the levels (135.6 ps at SS against 100 ps, from the conditioner's own
+tree).
+
+A bookkeeping slip: the conditioner's clock-tree stage ran a second time
+after its route (a stale stage stamp), and its ``5_cts.odb`` in the build
+folder is that second run's; the routed database was built from the first,
+whose figures are above.

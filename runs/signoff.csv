@@ -17,20 +17,20 @@ cda_conditioner,timed_endpoints,30370
 cda_conditioner,wire_length_um,218025
 cda_lane,bench_aligned_field_cycles,9643
 cda_lane,bench_field_cycles,8192
-cda_lane,bench_field_end_ns,56382
-cda_lane,bench_field_start_ns,48675
-cda_lane,cell_area_um2,8188.08
+cda_lane,bench_field_end_ns,56631
+cda_lane,bench_field_start_ns,48923
+cda_lane,cell_area_um2,8336.22
 cda_lane,core_area_um2,17221.6
 cda_lane,die_area_um2,17350.6
 cda_lane,excepted_endpoints,0
 cda_lane,exceptions,2
-cda_lane,hold_slack_ns,0.000517
+cda_lane,hold_slack_ns,0.003334
 cda_lane,period_ns,0.941
-cda_lane,power_mw,69.9182
-cda_lane,setup_slack_ns,0.005043
+cda_lane,power_mw,66.425
+cda_lane,setup_slack_ns,0.004141
 cda_lane,synth_cells,49366
 cda_lane,timed_endpoints,32794
-cda_lane,wire_length_um,333422
+cda_lane,wire_length_um,347136
 cda_top,bench_aligned_field_cycles,9643
 cda_top,bench_field_cycles,8192
 cda_top,bench_field_end_ns,56631
