@@ -35,3 +35,6 @@ r29,cda_lane,6_final (routed ECO: 56 cells to SLVT for setup and 2 to a slower t
 r29,cda_conditioner,5_2_grt (minimum input delay 0; leaf slew 60 ps; hold margin 15 ps),0.0 (worst +23.4),0.0,8.7 (fast),0,not run,5197.6,60.9,33218,r29_minimum_input_delay_and_top_route.rst
 r29,cda_conditioner,5_3_drt,0.0 (worst +12.4),0.0,0.4 (fast),,0 (router),5197.6,60.9,33218,r29_minimum_input_delay_and_top_route.rst
 r29,cda_conditioner,6_final (routed ECO: 7 cells to a slower twin for hold),0.0 (worst +12.4),0.0,3.2 (fast),,0 (router),5197.6,60.9,33218,r29_minimum_input_delay_and_top_route.rst
+r29,cda_top,5_2_grt (hold margin 10 ps; slew repair with the partitions' margins),-1.7,-1.7,9.8 (fast),0,not run,1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
+r29,cda_top,5_3_drt (trunk pins off its special nets during the route),-40.7,-45.6,3.7 (fast),,0 (router),1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
+r29,cda_top,6_final (routed ECO: 26 cells to SLVT and 1 to a slower twin; sign-off FAIL; static IR 0.53% on the re-run final stage),-40.9,-42.5,5.8 (sign-off),,0 (router),1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
