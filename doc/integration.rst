@@ -187,22 +187,23 @@ partition.
 
    * - Level
      - Share
-     - r24
+     - r29
    * - ``cda_top`` (bumps to the partitions' supply pins)
      - 2.0%
-     - not judged
+     - 0.53% (3.3 mV), on the final stage re-run with the trunk
+       buffers' supply pins tied
    * - ``cda_lane``
      - 0.5%
-     - 0.32%
+     - passes (sign-off)
    * - ``cda_conditioner``
      - 0.5%
-     - 0.32%
+     - passes (sign-off)
 
 The partitions' figures come from their own sign-off runs, which take each
 partition's power from the testbench's sustained workload at the slow
-corner (69.9 mW a lane, 42.1 mW for the conditioner). The top's drop was not
-judged in r24, because its workload loaded the tables with ``reg_clk`` at
-2 ns.
+corner (66.4 mW a lane, 42.3 mW for the conditioner in r29). The top's
+drop was judged at 310.9 mW on the same workload with ``reg_clk`` at
+10 ns, with the partitions' supply pins given in segments (above).
 
 Partitions
 ----------
