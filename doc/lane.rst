@@ -341,6 +341,10 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
        drops, restarts, saturation, two ``CONTROL`` clears and a reset
    * - ``banks256``, ``banks1024``
      - fits spread over every bank at the smallest and largest lane size
+   * - ``underflow``
+     - one fit of 4,902 samples at variance exponent 31 and elapsed times
+       of 256 and 3,839, whose determinant exponent reaches 0 after 4,889
+       samples, so the last samples pass through the underflow clamp
 
 Implementation estimate
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -411,12 +411,25 @@ def _case_banks(rng, contacts_per_lane):
     return _stream(rng, contacts, 34, pulse, raster)
 
 
+def _case_underflow(rng, contacts_per_lane):
+    # Drive one fit's determinant exponent below 0 with the smallest variance and the widest time spread. About 4,900
+    # samples reach the clamp at variance exponent 31, which the conditioner never sends (its exponent stays below 17).
+    contact = rng.randrange(contacts_per_lane)
+    events = [("S", contact, 0, 0, 0x4000, 0x1F00, 0)]
+    for number in range(4900):
+        time = 3839 if number % 2 else 256
+        events.append(("S", contact, time >> 8, time, 0x4000 - (number % 7) * 16, 0x1F00, 0))
+    events.append(("S", contact, 15, 3900, 0x3000, 0x1F00, 0))
+    return events
+
+
 CASES = (
     ("fits", 512, _case_fits),
     ("aligned", 512, _case_aligned),
     ("random", 512, _case_random),
     ("banks256", 256, _case_banks),
     ("banks1024", 1024, _case_banks),
+    ("underflow", 512, _case_underflow),
 )
 
 

@@ -51,7 +51,7 @@ else
     verilator $flags -GCONTACTS_PER_LANE=$size --Mdir "$build/obj_$size" -o lane_tb $rtl $bench \
       > "$build/build_$size.log" 2>&1 || { echo "build failed, see $build/build_$size.log"; exit 1; }
     case $size in
-      512) cases="fits aligned random" ;;
+      512) cases="fits aligned random underflow" ;;
       256) cases="banks256" ;;
       1024) cases="banks1024" ;;
     esac
