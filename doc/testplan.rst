@@ -203,9 +203,14 @@ period that the function mode signs off.
      - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
        second it is held low until the stream stops for 1,000 cycles and then
-       for 2,000 more. Every record arrives exactly once and in order.
+       for 2,000 more. In a third phase ``result_ready`` is held low while
+       lane 0 closes 11 fits 48 beats apart and then 400 beats close none.
+       Eleven records are what the top holds for one lane (eight in the
+       lane's result buffer, one in its merger FIFO, the output and spare
+       registers), so the stream must run to its end. Every record arrives
+       exactly once and in order.
      - Finding R5, result port
-     - 0.8
+     - 1.2
    * - ``registers``
      - ``ID``, ``PARAMS``, ``STATUS``, ``COND_STATUS``, reset values of the
        thresholds and counters, unmapped and read-only addresses (``ID``,
@@ -465,18 +470,27 @@ each of these mutants written into its products, showed which fits give
 a different record, and three of them became fits 29 to 31 of ``clamp``.
 The fourth adds 32 to the reciprocal's refinement product and changes no
 port (below). With these fits a second run of the draw catches 28 of 30 (93%) over all
-modules and 18 of 20 (90%) in control logic. These survivors remain:
+modules and 18 of 20 (90%) in control logic, and with the third phase of
+``backpressure`` 28 of 30 (93%) and 19 of 20 (95%). This survivor
+remains:
 
-* The determinant exponent's underflow clamp (``cda_lane_update``). In the
-  model, one contact that is sent full-scale samples at indices 1 to 14
-  reaches the clamp only after 268,953 samples in one fit, which is far
-  beyond a run's length.
-* ``needs_credit`` stuck at 1 in the issue (control). The lane then also
-  stalls samples other than index 15 while no result credit is free. This
-  shows at the ports only as fewer beats taken before the stream stops
-  under held ``result_ready``. The exact count depends on the timing
-  of every buffer between the pins and the lane, so the bench would have to
-  copy the design's cycle timing to check it.
+* The determinant exponent's underflow clamp stuck at 0
+  (``cda_lane_update``). It changes the lane's ``fit_data``, and the lane
+  unit case ``underflow`` catches it after 4,902 samples at variance
+  exponent 31. Through the conditioner the variance exponent stays below
+  17, and in the model one contact sent full-scale samples at elapsed
+  times of 256 and 3,839 reaches the clamp only after 256,991 samples.
+  A contact issues at most once in 22 cycles, so that run would take more
+  than 5.6 million cycles, far beyond the bench's 40 seconds.
+
+``needs_credit`` stuck at 1 in the issue (control) stalled samples other
+than index 15 while no result credit was free, and survived until the third
+phase of ``backpressure``. That phase closes exactly the 11 fits that the
+top holds for lane 0 under held ``result_ready``, 48 beats apart so that
+each record settles before the next, and then sends 400 beats that close
+none. The design takes all 1,027 beats of the phase. The mutant stalls
+lane 0 at the first beat after its last credit, and the stream stops after
+607 beats.
 
 The input buffer's write position compare for entry 4 stuck at 1 (control)
 survives as well, but changes no port (below).

@@ -44,6 +44,15 @@ MAX_ALTERNATES = 256
 OP_WRITE = 1
 OP_READ = 2
 
+# Records of one lane that the top holds with result_ready low: the lane's result buffer (8), the output and spare
+# registers, and one in the lane's merger FIFO, whose fit_ready stays low from then on
+RESULT_HOLD = 11
+
+# Beats between lane 0's closing samples in the run-on phase, more than the path from the pins to the lane's issue
+# holds, and beats sent after the last of them
+CLOSING_SPACING = 48
+RUN_ON_BEATS = 400
+
 
 def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
@@ -480,6 +489,37 @@ def build_backpressure():
     run.begin()
     stream_frames(run, contacts, 0, 16)
     run.end()
+
+    # Lane 0 closes exactly as many fits as the top holds with result_ready low, then the stream runs on without
+    # closing another, so that only samples of other indices meet the lane's last credit
+    closers = [contacts[0][position] for position in range(RESULT_HOLD)]
+    fillers = [contacts[0][position] for position in range(RESULT_HOLD, len(numbers))]
+    sent = [0]
+
+    def beat_with(lane0_word):
+        beat = lane0_word
+        for lane in range(1, LANES):
+            beat |= contacts[lane][sent[0] % len(numbers)].sample(rng, 0) << (48 * lane)
+        sent[0] += 1
+        run.send(beat)
+
+    def filler_beats(count):
+        for _ in range(count):
+            beat_with(fillers[sent[0] % len(fillers)].sample(rng, 0))
+
+    run.begin()
+    for index in (0, 5, 10):
+        for contact in closers:
+            beat_with(contact.sample(rng, index))
+            filler_beats(2)
+    for contact in closers:
+        beat_with(contact.sample(rng, 15))
+        filler_beats(CLOSING_SPACING - 1)
+    filler_beats(RUN_ON_BEATS)
+    run.end()
+    if [len(run.records[lane]) - run.phases[-1]["record_start"][lane] for lane in range(LANES)] != \
+            [RESULT_HOLD, 0, 0, 0]:
+        raise RuntimeError("backpressure: the run-on phase must close fits in lane 0 alone")
     return run
 
 

@@ -1319,6 +1319,23 @@ module cda_tb;
     wait_cycles(2000);
     ready_mode = READY_STRETCH;
     finish_phase(1);
+
+    // Lane 0 fills what the top holds, then the stream runs on with no closing sample
+    ready_mode = READY_HOLD;
+    begin_phase(2);
+    note("check: result_ready held low while lane 0 closes as many fits as the top holds, then beats that close none");
+    stream_phase(2);
+    waited = 0;
+    while (!stream_done() && waited < 1000) begin
+      @(negedge clk);
+      waited = sample_ready ? 0 : waited + 1;
+    end
+    note($sformatf("check: %0d of %0d beats taken, %0d records waiting", last_accepted + 1 - phase_word(2, P_BEAT_START),
+                   phase_word(2, P_BEAT_COUNT), records_left()));
+    check(stream_done(), "the stream stopped with result_ready held low, though no closing sample was left to wait");
+    check(result_valid === 1'b1, "result_valid is low with records waiting");
+    ready_mode = READY_ALWAYS;
+    finish_phase(2);
   endtask
 
   // Table write that meets a waiting beat, under back-pressure
