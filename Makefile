@@ -160,7 +160,7 @@ $(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
 	  $(RUN) $(BUILD)/$(1) 5_3_drt $$@ $(OPENROAD) $(SCRIPTS)/detail_route.tcl
 
 $(BUILD)/$(1)/.eco.stamp: FORCE
-	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/$(1).*sdc
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/.eco.stamp $(BUILD)/$(1)/5_3_drt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \

@@ -8,7 +8,7 @@ TOP_STAGE = LEVEL=cda_top LEVEL_DIR=$(TOP) CORNER_LIBS= MACRO_LIBS= $(RUN) $(TOP
 .PHONY: top-cts top-grt top-route top-eco top-final
 
 $(TOP)/.cts.stamp: FORCE
-	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/cts_top.tcl $(SDC_DIR)/cda_top.*sdc
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/clock_split.tcl $(SDC_DIR)/cda_top.*sdc
 
 $(TOP)/5_cts.odb: $(TOP)/.cts.stamp $(TOP)/4_place.odb $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
 	@$(TOP_STAGE) 5_cts $@ $(OPENROAD) $(SCRIPTS)/cts_top.tcl
@@ -32,9 +32,10 @@ $(TOP)/5_3_drt.odb: $(TOP)/.drt.stamp $(TOP)/5_2_grt.odb
 $(TOP)/.final.stamp: FORCE
 	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/final_top.tcl $(SDC_DIR)/cda_top.*sdc
 
-# The routed ECO swaps threshold voltages only, so the routes stand
+# The routed ECO splits slow clock leaves, resizes slew drivers and buffers long setup wires, routes
+# those nets again, then swaps threshold voltages
 $(TOP)/.eco.stamp: FORCE
-	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/eco.tcl $(SDC_DIR)/cda_top.*sdc
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/cda_top.*sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/.eco.stamp $(TOP)/5_3_drt.odb
 	@$(TOP_STAGE) 5_4_eco $@ $(OPENROAD) $(SCRIPTS)/eco.tcl

@@ -62,6 +62,13 @@ configure_cts_characterization -max_slew 60
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
   -sink_clustering_max_diameter 40 -repair_clock_nets
+# Split the register tree's clock nets that span more than 45 um, as in the partitions. The merger's
+# gated output and FIFO leaves follow their registers along the south edge, and with 6 to 13 sinks
+# on one BUFx12f they reached 82.8 to 116.7 ps of slew at the typical corner (r29).
+source $flow_dir/scripts/clock_split.tcl
+for {set pass 0} {$pass < 3} {incr pass} {
+  puts "cts: split [split_clock_leaves 45.0] clock nets longer than 45 um"
+}
 detailed_placement
 set register_pins [$clock_net getITerms]
 puts "cts: top register tree built below [join [lmap iterm $register_pins {[$iterm getInst] getName}] {, }]"

@@ -17,58 +17,8 @@ if {!$guided} {
   error "drt: 5_2_grt.odb holds no global route"
 }
 
-# Hold the trunk that the tree stage routed. For the detailed route each trunk net is a special
-# net with its wire as special wires, which the router neither routes nor moves but routes around.
-# Left as an ordinary routed net, the trunk was rerouted with the signals. Its pins are taken off
-# the net for the route and put back after it: with them on, the router aborted on a double free
-# as it ended, after the last iteration (r27, and a two-iteration trial on the same database).
-set trunk {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    lappend trunk $net
-  }
-}
-if {![llength $trunk]} {
-  error "drt: no trunk net with the clock_trunk rule"
-}
-foreach net $trunk {
-  if {[$net getWire] eq "NULL"} {
-    error "drt: trunk net [$net getName] has no route"
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $piece]
-        odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  odb::dbWire_destroy [$net getWire]
-  set held_pins($net) [$net getITerms]
-  set held_ports($net) [$net getBTerms]
-  set held_touch($net) [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  foreach iterm $held_pins($net) {
-    set inst [$iterm getInst]
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $inst setDoNotTouch $touch
-  }
-  foreach bterm $held_ports($net) {
-    $bterm disconnect
-  }
-  $net setSpecial
-}
+# Hold the trunk that the tree stage routed (hold_trunk in tree_top.tcl)
+set trunk [hold_trunk]
 puts "drt: [llength $trunk] trunk nets held as special wires"
 
 # Route on the layers that read_design set, then give the trunk its wires back
@@ -77,24 +27,7 @@ set_thread_count 8
 detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "drt: $violations violations after detailed route"
-foreach net $trunk {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  foreach iterm $held_pins($net) {
-    set inst [$iterm getInst]
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm connect $net
-    $inst setDoNotTouch $touch
-  }
-  foreach bterm $held_ports($net) {
-    $bterm connect $net
-  }
-  $net setDoNotTouch $held_touch($net)
-}
-route_trunk $trunk
+release_trunk $trunk
 write_stage 5_3_drt.odb
 
 # Report each trunk net's wire below M6 longer than the short stubs down to its buffers' pins.

@@ -5,6 +5,10 @@ if {$::env(LEVEL) eq "cda_top"} {
   source [file join [file dirname [info script]] corners.tcl]
 }
 source $flow_dir/scripts/summary.tcl
+source $flow_dir/scripts/eco_route.tcl
+if {$::env(LEVEL) eq "cda_top"} {
+  source $flow_dir/scripts/tree_top.tcl
+}
 read_design 5_3_drt.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,15 +20,74 @@ foreach corner {slow fast} {
 read_built_constraints
 write_summary 5_4_eco_before
 
-# Swap cells on the failing setup paths to their SLVT twins, where the hold slack allows. A twin has
-# the same outline and pins, so the routing stays as it is. Resizing and buffering would need the router again, which on these
-# databases stops on pins that lose their access points (DRT-1231).
+# Pins over their slew limit
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Repairs that need the router. Clock leaves over 60 ps at the slow corner are split: sign-off
+# allows 60 ps at the typical corner, and r29 left 41 lane, 36 conditioner and 44 top clock pins
+# over it, on leaves whose slew is mostly wire (a BUFx24 in place of the lane's worst BUFx8 leaf
+# still read 61.6 ps). Signal pins over 290 ps get a larger driver: the lane's routed
+# place2582/A read 363 ps against 320 in r29 and no Vt swap reaches it. Wires of more than 25 ps
+# on paths that miss setup by over 5 ps get a buffer halfway: the top's output clock gate enable
+# lost 71 ps to one routed wire in r29.
+global_route -start_incremental
+set rewired [eco_split_clock_leaves 60.0]
+set edited $::eco_split_copies
+set_max_transition 290 [current_design]
+set resized [eco_resize_slew_drivers 290 250]
+set buffers [eco_buffer_long_wires -5.0 25.0 BUFx4_ASAP7_75t_SL]
+set edited [concat $edited $resized $buffers]
+set route_markers ""
+if {[llength $edited]} {
+  puts "eco: [llength $edited] cells new or resized, routing their nets again"
+  set route_markers [eco_route $edited $rewired $report_dir/5_4_eco_drc.rpt]
+  # Time the new wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/5_4_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/5_4_eco.spef
+  }
+  read_built_constraints
+} else {
+  file copy -force $level_dir/5_3_drt.spef $level_dir/5_4_eco.spef
+  file copy -force $report_dir/5_3_drt_drc.rpt $report_dir/5_4_eco_drc.rpt
+}
+write_summary 5_4_eco_routed
+
+# Twins of a cell at another threshold voltage, with the same outline and pins
 proc slvt_twin {master_name} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> base vt]} {
     return ""
   }
   return [$::db findMaster ${base}SL]
 }
+proc slower_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base vt]} {
+    return ""
+  }
+  return [$::db findMaster ${base}[expr {$vt eq "SL" ? "L" : "R"}]]
+}
+
+# Port registers: a late gated branch gets SLVT clock cells, an early one slower twins, where the
+# register's clock arrives more than 4% of the period from the port registers' mean (sign-off's
+# bound is 5%)
+set port_swaps [eco_balance_port_registers [expr {0.04 * [get_property [get_clocks clk] period]}]]
+puts "eco: $port_swaps clock cells swapped for port register skew"
+
+# Swap cells on the failing setup paths to their SLVT twins, where the hold slack allows. A twin has
+# the same outline and pins, so the routing stays as it is.
 set margin 5.0
 set hold_margin 15.0
 set swapped 0
@@ -35,11 +98,18 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
   # Collect the pins first, since a hold query or a swap invalidates the paths found
+  # The endpoint's register counts by its output pins, since its SLVT twin has a shorter setup time
   set outputs {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    set endpoint [get_property [lindex [get_property $path points] end] pin]
+    if {[string first / [get_full_name $endpoint]] >= 0} {
+      foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "direction==output"] {
         lappend outputs $pin
       }
     }
@@ -52,7 +122,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
   set changed 0
   foreach name [lsort -unique $candidates] {
-    set inst [$block findInst $name]
+    set inst [eco_db_inst $name]
     if {$inst eq "NULL"} {
       continue
     }
@@ -76,12 +146,6 @@ puts "eco: $swapped cells swapped to SLVT"
 # allows. The lane's routed database missed hold at the fast corner by up to 2.2 ps on five
 # endpoints that global route had left with 10 ps (r27). Hold is judged here with 4 ps to spare,
 # since sign-off's own extraction reads it a few picoseconds apart.
-proc slower_twin {master_name} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base vt]} {
-    return ""
-  }
-  return [$::db findMaster ${base}[expr {$vt eq "SL" ? "L" : "R"}]]
-}
 set hold_target 4.0
 set setup_reserve 25.0
 set hold_swapped 0
@@ -114,7 +178,7 @@ for {set round 0} {$round < 10} {incr round} {
         continue
       }
       set name [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
-      set inst [$block findInst $name]
+      set inst [eco_db_inst $name]
       if {$inst eq "NULL" || [slower_twin [[$inst getMaster] getName]] in {"" NULL}} {
         continue
       }
@@ -127,7 +191,7 @@ for {set round 0} {$round < 10} {incr round} {
   }
   set changed 0
   foreach name [lsort -unique $chosen] {
-    set inst [$block findInst $name]
+    set inst [eco_db_inst $name]
     $inst swapMaster [slower_twin [[$inst getMaster] getName]]
     incr changed
   }
@@ -140,22 +204,10 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "eco: $hold_swapped cells swapped to a slower twin for hold"
 
-# Count the pins still over their slew limit
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
 set remaining [llength [slew_violators]]
 puts "eco: $remaining pins over their slew limit after the swaps"
 write_stage 5_4_eco.odb
-file copy -force $level_dir/5_3_drt.spef $level_dir/5_4_eco.spef
-write_summary 5_4_eco [list "cells swapped to SLVT $swapped" "cells swapped to a slower twin for hold $hold_swapped" \
+write_summary 5_4_eco [list "cells new or resized before the route [llength $edited]" \
+  "clock cells swapped for port register skew $port_swaps" \
+  "cells swapped to SLVT $swapped" "cells swapped to a slower twin for hold $hold_swapped" \
   "pins over their slew limit $remaining"]

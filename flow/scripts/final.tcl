@@ -32,10 +32,10 @@ file rename -force $level_dir/6_final.def.tmp $level_dir/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $level_dir/6_final.v
 
 # Count the markers that the detailed route left
-if {![file exists $report_dir/5_3_drt_drc.rpt]} {
-  error "final: the detailed route left no marker report"
+if {![file exists $report_dir/5_4_eco_drc.rpt]} {
+  error "final: the routed ECO left no marker report"
 }
-set channel [open $report_dir/5_3_drt_drc.rpt]
+set channel [open $report_dir/5_4_eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 

@@ -185,12 +185,21 @@ proc pin_point {iterm} {
 }
 
 # Nearest x to a pin point at which a via stack clears the M5 straps and their stacks to M8
-proc stack_x {x y} {
+# and keeps 0.15 um from the stacks already placed on its net (avoid), since two stacks on one x
+# meet a horizontal spine at one joint, where their two V6 cuts fall on each other (r29: Cut_Short
+# on V6 at the east and west arms)
+proc stack_x {x y {avoid {}}} {
   set clearance [ord::microns_to_dbu 0.1]
   set step [ord::microns_to_dbu 0.018]
+  set apart [ord::microns_to_dbu 0.15]
   for {set k 0} {$k < 80} {incr k} {
     foreach candidate [list [expr {$x + $k * $step}] [expr {$x - $k * $step}]] {
       set clear 1
+      foreach other $avoid {
+        if {abs($candidate - $other) < $apart} {
+          set clear 0
+        }
+      }
       foreach box $::trunk_straps {
         lassign $box x0 y0 x1 y1
         if {$y >= $y0 && $y <= $y1 && $candidate > $x0 - $clearance && $candidate < $x1 + $clearance} {
@@ -387,7 +396,7 @@ proc plan_trunk {net} {
   foreach pin $pins {
     lassign $pin iterm x y stack
     foreach layer {M2 M3 M4 M5} {
-      claim_shape $name $layer [expr {min($x, $stack) - 30}] [expr {$y - 30}] [expr {max($x, $stack) + 30}] [expr {$y + 30}]
+      claim_shape $name $layer [expr {min($x, $stack) - 50}] [expr {$y - 50}] [expr {max($x, $stack) + 50}] [expr {$y + 50}]
     }
     if {$horizontal} {
       lappend joints [list $stack $track]
@@ -464,7 +473,23 @@ proc plan_trunk {net} {
   return $steps
 }
 
-# Write planned steps as the net's wire
+# Minimum-area pad of a via stack on an intermediate layer at a point: the vias' own pads are
+# smaller than each layer's minimum area (M2 and M3 0.000666 um2, M4 and M5 0.002, M6 0.0021875),
+# and the router does not pad the trunk's special wires (r29: Min_Area on M2 to M6 at every stack).
+# Each pad runs along the layer's direction at its minimum width. Returns {x0 y0 x1 y1}, or {} for
+# a layer that needs none.
+proc trunk_pad {layer x y} {
+  switch $layer {
+    M2 { return [list [expr {$x - 22}] [expr {$y - 9}] [expr {$x + 22}] [expr {$y + 9}]] }
+    M3 { return [list [expr {$x - 9}] [expr {$y - 22}] [expr {$x + 9}] [expr {$y + 22}]] }
+    M4 { return [list [expr {$x - 44}] [expr {$y - 12}] [expr {$x + 44}] [expr {$y + 12}]] }
+    M5 { return [list [expr {$x - 12}] [expr {$y - 44}] [expr {$x + 12}] [expr {$y + 44}]] }
+    M6 { return [list [expr {$x - 36}] [expr {$y - 16}] [expr {$x + 36}] [expr {$y + 16}]] }
+  }
+  return {}
+}
+
+# Write planned steps as the net's wire, with a pad after each via on an intermediate layer
 proc write_trunk_wire {net steps} {
   set tech [ord::get_db_tech]
   if {[$net getWire] ne "NULL"} {
@@ -473,6 +498,7 @@ proc write_trunk_wire {net steps} {
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   set joints {}
+  set joint_places {}
   foreach step $steps {
     switch [lindex $step 0] {
       start {
@@ -484,18 +510,31 @@ proc write_trunk_wire {net steps} {
         $encoder addITerm [lindex $step 1]
       }
       via {
-        set id [$encoder addTechVia [$tech findVia [lindex $step 1]]]
+        set via [$tech findVia [lindex $step 1]]
+        set id [$encoder addTechVia $via]
+        set layer [expr {[[$via getBottomLayer] getName] eq $layer ? [[$via getTopLayer] getName] :
+          [[$via getBottomLayer] getName]}]
+        set pad [trunk_pad $layer $x $y]
+        if {[llength $pad]} {
+          lassign $pad x0 y0 x1 y1
+          $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+        }
         if {[llength $step] > 2} {
           dict set joints [lindex $step 2] $id
+          dict set joint_places [lindex $step 2] [list $layer $x $y]
         }
       }
       to {
-        set id [$encoder addPoint [lindex $step 1] [lindex $step 2]]
+        set x [lindex $step 1]
+        set y [lindex $step 2]
+        set id [$encoder addPoint $x $y]
         if {[llength $step] > 3} {
           dict set joints [lindex $step 3] $id
+          dict set joint_places [lindex $step 3] [list $layer $x $y]
         }
       }
       from {
+        lassign [dict get $joint_places [lindex $step 1]] layer x y
         if {[llength $step] > 2} {
           $encoder newPath [dict get $joints [lindex $step 1]] ROUTED [lindex $step 2]
         } else {
@@ -520,9 +559,11 @@ proc route_trunk {nets} {
   }
   set nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets]
   foreach net $nets {
+    set placed {}
     foreach iterm [$net getITerms] {
       lassign [pin_point $iterm] x y
-      set stack [stack_x $x $y]
+      set stack [stack_x $x $y $placed]
+      lappend placed $stack
       dict set ::trunk_stacks [$iterm getId] [list $x $y $stack]
       lappend ::trunk_pins [list $stack $y]
     }
@@ -530,4 +571,91 @@ proc route_trunk {nets} {
   foreach net $nets {
     write_trunk_wire $net [plan_trunk $net]
   }
+}
+
+# Hold the trunk that the tree stage routed. For the detailed route each trunk net is a special
+# net with its wire as special wires, which the router neither routes nor moves but routes around.
+# Left as an ordinary routed net, the trunk was rerouted with the signals. Its pins are taken off
+# the net for the route and put back after it: with them on, the router aborted on a double free
+# as it ended, after the last iteration (r27, and a two-iteration trial on the same database).
+# hold_trunk returns the trunk nets; release_trunk gives them their pins and wires back.
+proc hold_trunk {} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend trunk $net
+    }
+  }
+  if {![llength $trunk]} {
+    error "drt: no trunk net with the clock_trunk rule"
+  }
+  foreach net $trunk {
+    if {[$net getWire] eq "NULL"} {
+      error "drt: trunk net [$net getName] has no route"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $piece]
+          set via [$shape getTechVia]
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          # The wire's pads (write_trunk_wire), which the path iterator does not return
+          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            set pad [trunk_pad [$layer getName] [$point getX] [$point getY]]
+            if {[llength $pad]} {
+              odb::dbSBox_create $swire $layer {*}$pad NONE
+            }
+          }
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    set ::trunk_held_pins($net) [$net getITerms]
+    set ::trunk_held_ports($net) [$net getBTerms]
+    set ::trunk_held_touch($net) [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm $::trunk_held_pins($net) {
+      set inst [$iterm getInst]
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch $touch
+    }
+    foreach bterm $::trunk_held_ports($net) {
+      $bterm disconnect
+    }
+    $net setSpecial
+  }
+  return $trunk
+}
+
+proc release_trunk {trunk} {
+  foreach net $trunk {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm $::trunk_held_pins($net) {
+      set inst [$iterm getInst]
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $touch
+    }
+    foreach bterm $::trunk_held_ports($net) {
+      $bterm connect $net
+    }
+    $net setDoNotTouch $::trunk_held_touch($net)
+  }
+  route_trunk $trunk
 }

@@ -1,0 +1,481 @@
+# Routed repairs that need the router, for eco.tcl: clock leaves over their slew target, signal
+# pins over their slew limit and long wires on failing setup paths. Each new cell is named eco_*,
+# every other cell stays where it is, and only the nets of new, resized or rewired cells are routed
+# again, from an incremental global route.
+
+# The database object of a timer name. The database keeps the brackets of a flattened name
+# escaped (u_state.data\[49\]), the timer does not.
+proc eco_db_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+proc eco_db_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+# Worst slew at the slow corner over a net's input pins, in ps
+proc eco_net_sink_slew {net_name} {
+  set worst 0.0
+  set net [get_nets -quiet $net_name]
+  if {$net eq ""} {
+    return $worst
+  }
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Split each clock leaf net whose worst sink slew exceeds the target: a copy of its buffer on the
+# same input net takes the far half of its sinks, as clock_split.tcl does by span in the tree stage.
+# Both halves stay at one tree level, so the latency moves little. Returns the nets that changed.
+set eco_split_copies {}
+proc eco_split_clock_leaves {target} {
+  set block [ord::get_db_block]
+  set changed {}
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set slew [eco_net_sink_slew [$net getName]]
+    if {$slew <= $target} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set wide [expr {[$box dx] >= [$box dy]}]
+    set keyed {}
+    foreach sink $sinks {
+      set pin [$sink getBBox]
+      lappend keyed [list [expr {$wide ? [$pin xCenter] : [$pin yCenter]}] $sink]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set origin [$inst getLocation]
+    set near_low [expr {($wide ? [lindex $origin 0] : [lindex $origin 1]) < [lindex $keyed $half 0]}]
+    set moved [expr {$near_low ? [lrange $keyed $half end] : [lrange $keyed 0 [expr {$half - 1}]]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+        set input_name [[$iterm getMTerm] getName]
+      }
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_split_$index]
+    set copy_net [odb::dbNet_create $block eco_clock_split_net_$index]
+    incr index
+    $copy_net setSigType CLOCK
+    [$copy findITerm $input_name] connect $input_net
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set x 0
+    set y 0
+    foreach entry $moved {
+      set sink [lindex $entry 1]
+      set pin [$sink getBBox]
+      incr x [$pin xCenter]
+      incr y [$pin yCenter]
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    set count [llength $moved]
+    $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $copy setPlacementStatus PLACED
+    lappend changed $net $copy_net $input_net
+    lappend ::eco_split_copies $copy
+    puts [format "eco: clock net %s at %.1f ps split, %d of %d sinks to %s" [$net getName] $slew $count \
+      [llength $sinks] [$copy getName]]
+  }
+  return $changed
+}
+
+# Larger drives of a cell, smallest area first: the same function name, any drive, this threshold
+# voltage or SLVT
+proc eco_larger_drives {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $name -> base drive vt]} {
+    return {}
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_(L|SL)\$" $other_name -> other_vt]} {
+        continue
+      }
+      set other_area [expr {[$other getWidth] * [$other getHeight]}]
+      if {$other_area <= $area || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $other_name]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      lappend found [list $other_area $other_name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# Resize the driver of each signal pin over the slew limit to the smallest larger drive that brings
+# its net under the target. Returns the resized instances.
+proc eco_resize_slew_drivers {limit target} {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [eco_db_net [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [eco_db_inst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [lsearch -exact $resized $inst] >= 0} {
+      continue
+    }
+    set before [eco_net_sink_slew [get_full_name $net]]
+    set original [[$inst getMaster] getName]
+    # The first drive under the target, or else the one with the least slew if that is under the limit
+    set chosen ""
+    set best_slew $limit
+    set best ""
+    foreach candidate [eco_larger_drives [$inst getMaster]] {
+      replace_cell $cell $candidate
+      set after [eco_net_sink_slew [get_full_name $net]]
+      if {$after <= $target} {
+        set chosen $candidate
+        break
+      }
+      if {$after < $best_slew} {
+        set best_slew $after
+        set best $candidate
+      }
+    }
+    if {$chosen eq "" && $best ne ""} {
+      set chosen $best
+      set after $best_slew
+      replace_cell $cell $chosen
+    }
+    if {$chosen eq ""} {
+      replace_cell $cell $original
+      puts [format "eco: no larger drive of %s brings %s under %.0f ps" [$inst getName] $pin_name $limit]
+      continue
+    }
+    lappend resized $inst
+    puts [format "eco: %s %s to %s, slew at %s %.1f to %.1f ps" [$inst getName] $original $chosen \
+      $pin_name $before $after]
+  }
+  return $resized
+}
+
+# Buffer each long wire on a setup path that misses by more than the given slack: a wire whose
+# delay from its driver to the path's next pin exceeds the bound gets a buffer halfway, for that
+# one load. Returns the new buffers.
+proc eco_buffer_long_wires {slack_limit wire_bound buffer_cell} {
+  set block [ord::get_db_block]
+  set inserted {}
+  set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $slack_limit -sort_by_slack]
+  set wires {}
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" &&
+          [string first / [get_full_name [lindex $previous 0]]] >= 0} {
+        set delay [expr {$arrival - [lindex $previous 1]}]
+        if {$delay > $wire_bound} {
+          dict set wires [get_full_name $pin] [list [get_full_name [lindex $previous 0]] $delay]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  set index 0
+  dict for {load entry} $wires {
+    lassign $entry driver delay
+    set net [get_nets -of_objects [get_pins $load]]
+    if {[[eco_db_net [get_full_name $net]] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set points {}
+    foreach name [list $driver $load] {
+      set inst [eco_db_inst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+      set box [$inst getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign $points x0 y0 x1 y1
+    set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $load] -location [list $x $y] \
+      -buffer_name eco_setup_buffer_$index -net_name eco_setup_net_$index
+    set new_net [get_nets -of_objects [get_pins $load]]
+    set new_driver [get_pins -of_objects $new_net -filter "direction==output"]
+    set buffer [eco_db_inst [get_full_name [get_cells -of_objects $new_driver]]]
+    if {$buffer eq "NULL"} {
+      error "eco: no buffer found on the new net of $load"
+    }
+    lappend inserted $buffer
+    puts [format "eco: %s to %s, %.1f ps of wire, buffered at (%.2f, %.2f) um" $driver $load $delay $x $y]
+    incr index
+  }
+  return $inserted
+}
+
+# Legalize the new and resized cells with every other cell locked, then take the wires off every
+# net of theirs and of the rewired nets, route those again globally and in detail, and extract.
+# Returns the router's violation count.
+proc eco_route {edited rewired drc_report} {
+  set block [ord::get_db_block]
+  set keep {}
+  foreach inst $edited {
+    dict set keep [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets $rewired
+  foreach inst $edited {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+      }
+    }
+  }
+  # The nets of the cells beside each new or resized one come off too: in a first trial the router
+  # stopped on a neighbour's scan-enable pin that had lost its access point (DRT-1231).
+  set reach [ord::microns_to_dbu 0.5]
+  foreach inst $edited {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach ||
+          [$other_box yMin] > [$box yMax] + $reach || [$other_box yMax] < [$box yMin] - $reach ||
+          [[$other getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $cleared nets' wires taken off for the route"
+  global_route -end_incremental
+
+  if {$::level eq "cda_top"} {
+    set trunk [hold_trunk]
+  }
+  # The router can stop on a pin left without an access point (DRT-1231), on a net that no edit
+  # touched, next to a new cell (conditioner, first trial of this stage). The wires of that pin's
+  # net then come off too, and the route runs again.
+  set_thread_count 8
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: DRT-1231 on $inst_name/$pin_name, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: $violations violations after detailed route"
+
+  # Route again the nets of any violation left, as the detailed route stage does
+  for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+    set channel [open $drc_report]
+    set text [read $channel]
+    close $channel
+    file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
+    set cleared 0
+    foreach entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    if {!$cleared} {
+      break
+    }
+    puts "eco: round $round routes $cleared nets of the violations again"
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: $violations violations after round $round"
+  }
+  if {$::level eq "cda_top"} {
+    release_trunk $trunk
+  }
+  return $violations
+}
+
+# Port registers: the registers that the inputs reach and that reach the outputs, from the timer's
+# paths at the slow corner. Returns the timer's clock pins of those registers.
+proc eco_port_register_clocks {} {
+  set clocks {}
+  set inputs [all_inputs -no_clocks]
+  foreach {from to} [list $inputs {} {} [all_outputs]] {
+    if {[llength $from]} {
+      set paths [find_timing_paths -path_delay max -from $from -group_path_count 100000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay max -to $to -group_path_count 100000 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      set points [get_property $path points]
+      set pin [get_property [lindex $points [expr {[llength $from] ? "end" : 0}]] pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set clock [get_pins -quiet $cell/CLK]
+      if {[llength $clock] == 1} {
+        dict set clocks [get_full_name $clock] 1
+      }
+    }
+  }
+  return [dict keys $clocks]
+}
+
+# The clock cells of a register's gated branch: up its clock path through buffers to the nearest
+# clock gate, that gate included. Empty where no gate lies within eight levels.
+proc eco_gated_branch {clock_pin} {
+  set cells {}
+  set pin [get_pins $clock_pin]
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    lappend cells [get_full_name $cell]
+    if {[string match ICG* $master]} {
+      return $cells
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return {}
+}
+
+# Bring port registers whose clock arrives more than the bound from the port registers' mean at
+# the slow corner back toward it, by a Vt swap of their gated branch: an SLVT twin for a late
+# branch, a slower twin for an early one. Sign-off bounds each port register to 5% of the period
+# from that mean, and the conditioner's FIFO output branches arrived 49.8 ps late against 47.05
+# (r29). Returns the number of cells swapped.
+proc eco_balance_port_registers {bound} {
+  set clocks [eco_port_register_clocks]
+  if {![llength $clocks]} {
+    return 0
+  }
+  set arrivals {}
+  foreach name $clocks {
+    dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "eco: %d port registers, clock arrival %.1f to %.1f ps, mean %.1f ps" [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  set late {}
+  set early {}
+  dict for {name arrival} $arrivals {
+    if {$arrival > $mean + $bound} {
+      foreach cell [eco_gated_branch $name] {
+        dict set late $cell 1
+      }
+    } elseif {$arrival < $mean - $bound} {
+      foreach cell [eco_gated_branch $name] {
+        dict set early $cell 1
+      }
+    }
+  }
+  set swapped 0
+  foreach {cells direction} [list [dict keys $late] faster [dict keys $early] slower] {
+    foreach name $cells {
+      set inst [eco_db_inst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set twin [expr {$direction eq "faster" ? [slvt_twin $master] : [slower_twin $master]}]
+      if {$twin eq "" || $twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr swapped
+      puts "eco: $name $master to [$twin getName] for port register skew ($direction)"
+    }
+  }
+  return $swapped
+}
