@@ -293,33 +293,6 @@ proc eco_route {edited rewired drc_report} {
       }
     }
   }
-  # In the lane and the top the nets of the cells beside each new or resized one come off too,
-  # after a first conditioner trial stopped on a neighbour's scan-enable pin that had lost its access
-  # point (DRT-1231). In the conditioner that made it worse: the route stopped three times on
-  # scan pins of other neighbours, so there only a failing pin's own net is routed again.
-  set reach [ord::microns_to_dbu 0.5]
-  if {$::level eq "cda_conditioner"} {
-    set edited_for_neighbours {}
-  } else {
-    set edited_for_neighbours $edited
-  }
-  foreach inst $edited_for_neighbours {
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach ||
-          [$other_box yMin] > [$box yMax] + $reach || [$other_box yMax] < [$box yMin] - $reach ||
-          [[$other getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          lappend nets $net
-        }
-      }
-    }
-  }
   set cleared 0
   foreach net [lsort -unique $nets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
