@@ -131,6 +131,10 @@ $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 
 abstracts: $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
 
+# The routed ECO's repairs that need the router are off unless ECO_ROUTE=1 (eco.tcl)
+ECO_ROUTE ?= 0
+export ECO_ROUTE
+
 # Stages after placement time the slow and fast corners in one session, with the macros' views in both
 export SLOW_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
 export FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
@@ -160,7 +164,7 @@ $(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
 	  $(RUN) $(BUILD)/$(1) 5_3_drt $$@ $(OPENROAD) $(SCRIPTS)/detail_route.tcl
 
 $(BUILD)/$(1)/.eco.stamp: FORCE
-	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS) ECO_ROUTE=$(ECO_ROUTE)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/$(1).*sdc
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/.eco.stamp $(BUILD)/$(1)/5_3_drt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \

@@ -32,10 +32,10 @@ $(TOP)/5_3_drt.odb: $(TOP)/.drt.stamp $(TOP)/5_2_grt.odb
 $(TOP)/.final.stamp: FORCE
 	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/final_top.tcl $(SDC_DIR)/cda_top.*sdc
 
-# The routed ECO splits slow clock leaves, resizes slew drivers and buffers long setup wires, routes
-# those nets again, then swaps threshold voltages
+# The routed ECO swaps threshold voltages, and with ECO_ROUTE=1 first splits slow clock leaves,
+# resizes slew drivers and buffers long setup wires, and routes those nets again
 $(TOP)/.eco.stamp: FORCE
-	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/cda_top.*sdc
+	@$(STAMP) $@ '$(TOP_SETTINGS) ECO_ROUTE=$(ECO_ROUTE)' $(TOP_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/cda_top.*sdc
 
 $(TOP)/5_4_eco.odb: $(TOP)/.eco.stamp $(TOP)/5_3_drt.odb
 	@$(TOP_STAGE) 5_4_eco $@ $(OPENROAD) $(SCRIPTS)/eco.tcl

@@ -41,14 +41,16 @@ proc slew_violators {} {
 # place2582/A read 363 ps against 320 in r29 and no Vt swap reaches it. Wires of more than 25 ps
 # on paths that miss setup by over 5 ps get a buffer halfway: the top's output clock gate enable
 # lost 71 ps to one routed wire in r29.
-# These run at the top alone. In the lane the route of the split leaves and of the 1,020 nets
-# around the new cells gave rerouted clock nets up to 34 fF, and hold at the fast corner went from
-# +1.0 to -37.4 ps. In the conditioner the route stopped four times on scan pins left without an
-# access point (DRT-1231), each after some 25 minutes (r30).
+# They run only with ECO_ROUTE=1 (make ECO_ROUTE=1), since none has yet served on a routed
+# database here (r30). In the lane the route of the split leaves and of the 1,020 nets around the new
+# cells gave rerouted clock nets up to 34 fF, and hold at the fast corner went from +1.0 to
+# -37.4 ps. In the conditioner the route stopped four times on scan pins left without an access
+# point (DRT-1231), each after some 25 minutes. At the top its first route left 347 markers, where
+# the stage's input had none.
 set rewired {}
 set edited {}
 set_max_transition 290 [current_design]
-if {$level eq "cda_top"} {
+if {$::env(ECO_ROUTE)} {
   global_route -start_incremental
   set rewired [eco_split_clock_leaves 60.0]
   set edited $::eco_split_copies
