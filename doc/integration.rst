@@ -9,9 +9,10 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-The design is not signed off. Every level ended its last full sign-off run in
-``SIGNOFF FAIL`` (r24, see `What is not signed off`_), so you integrate the
-best routed layout, not a released one.
+The design is not signed off. Every level ended its last full sign-off run
+short of ``SIGNOFF PASS`` (the partitions in r29, the top in r30, see `What
+is not signed off`_), so you integrate the best routed layout, not a
+released one.
 
 Hand-off views
 --------------
@@ -20,9 +21,8 @@ Hand-off views
 ``build/handoff/LEVEL/`` and reads each one back. The partitions' abstracts
 and timing models are copies of the files that the top's stages and its
 sign-off read, and make rebuilds the top whenever one of them changes. In
-r24 the top was built on views written from the partitions' routed
-databases and signed off on views written again from their final ones,
-which differ by the swaps of the partitions' threshold-voltage ECO.
+r30 the top was built and signed off on the views of the partitions' r29
+final databases.
 
 .. list-table::
    :header-rows: 1
@@ -124,30 +124,27 @@ The figures below are counted from the ``clk`` pin, with a
 
    * - Figure
      - Specification
-     - r24, slow corner
-     - r24, fast corner
-     - Final run
+     - r30, slow corner
+     - r30, fast corner
    * - Tap arrival spread over the five partitions
      - 20 ps
-     - 29.2 ps
-     - 24.4 ps
-     - (figure of the final run)
+     - 16.2 ps
+     - 11.2 ps
    * - Flop skew across the hierarchy
      - 100 ps
-     - 119.1 ps
-     - 93.0 ps
-     - (figure of the final run)
+     - 127.9 ps
+     - 80.8 ps
    * - Insertion delay, ``clk`` pin to the latest flop
      - 600 ps
-     - 489.2 ps
-     - not reported
-     - (figure of the final run)
+     - 500.0 ps
+     - 310.7 ps
 
 The tap spread comes from the top's final stage (``make check-targets``) and
 the other two from flat timing of every level on extracted parasitics
-(``make flat-timing``). In r24 the west channel's trunk left M7 for its
-lowest 62 um, so the conditioner's and the west lanes' taps arrive late, and
-the spread and the skew miss their targets.
+(``make flat-timing``). The flop skew misses its target at the slow corner
+because of the conditioner's own tree: its gated slot branches arrive up to
+500.0 ps, against 372.2 ps for the earliest flop (a merger FIFO at the top).
+The block is not signed off on this figure.
 
 Power
 -----
@@ -187,11 +184,10 @@ partition.
 
    * - Level
      - Share
-     - r29
+     - Drop (r29 partitions, r30 top)
    * - ``cda_top`` (bumps to the partitions' supply pins)
      - 2.0%
-     - 0.53% (3.3 mV), on the final stage re-run with the trunk
-       buffers' supply pins tied
+     - 0.44% on VDD (2.8 mV), 0.49% on VSS (3.1 mV)
    * - ``cda_lane``
      - 0.5%
      - passes (sign-off)
@@ -202,7 +198,7 @@ partition.
 The partitions' figures come from their own sign-off runs, which take each
 partition's power from the testbench's sustained workload at the slow
 corner (66.4 mW a lane, 42.3 mW for the conditioner in r29). The top's
-drop was judged at 310.9 mW on the same workload with ``reg_clk`` at
+drop was judged at 311.1 mW on the same workload with ``reg_clk`` at
 10 ns, with the partitions' supply pins given in segments (above).
 
 Partitions
@@ -258,10 +254,9 @@ inside the partition. What remains is the skew between the two partitions'
 taps and the top's wire between them, which the top repairs at its clock
 tree and global route stages with a 10 ps margin over the partitions' timing
 models at both corners. Flat timing of every level on extracted parasitics,
-with 5% on-chip variation, then checks every boundary path. In r24,
-flat timing passed hold at the slow corner (+8.0 ps) and missed it by 3.1 ps
-at the fast corner, on 22 scan inputs of the top's own flops behind the
-sample buffer, as at the top alone.
+with 5% on-chip variation, then checks every boundary path. In r30 flat
+timing passes hold at both corners and in both modes, with +12.1 ps at the
+slow corner and +3.3 ps at the fast corner in function mode (inside a lane).
 
 Resets and the register port
 ----------------------------
@@ -304,20 +299,16 @@ the check across the boundaries.
 What is not signed off
 ----------------------
 
-The r24 sign-off runs ended in ``SIGNOFF FAIL`` at every level. The items
-that you see at integration are these:
+The partitions' r29 runs and the top's r30 run are not signed off. The
+items that you see at integration are these:
 
-* setup at the top misses by 0.9 ps at one endpoint, and the conditioner's
-  ``scan_out[1]`` path to its top pin by 53.7 ps, because the partition
-  drives it without a port buffer
-* hold at the top misses by 3.1 ps at the fast corner
-* tap spread and flop skew, as given under `Clock`_
-* 2,441 DRC markers of the M6 maximum width at the via stacks from the
-  channels' M5 straps to M8, and 18 on the trunk's double-width wires
-* the top's power and IR drop, which were not judged
-* slew at the slow corner in both partitions and at the top, and clock slew
-  at the typical corner
-* one short on M4 inside the lane
-
+* clock slew at the typical corner over 60 ps on gated leaves in both
+  partitions (73.3 ps in the lane, 70.8 ps in the conditioner) and on two
+  top pins (75.6 ps)
+* the conditioner's port skew (49.8 ps against 47.05 ps) and the flop skew
+  across the hierarchy, as given under `Clock`_
+* one lane pin at 363.3 ps of slew at the slow corner, against 320 ps
+* one Corner_Spacing marker on M3 at a via stack of the clock trunk
+no marker on the 189 of 945 windows that the deck ran on; r29's 9 V1.M2.EN.2 markers are gone_ITEM
 Each item, its figure and its cause are listed in the project's list of
 pending items, and the README gives the state of every target.

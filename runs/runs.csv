@@ -38,3 +38,9 @@ r29,cda_conditioner,6_final (routed ECO: 7 cells to a slower twin for hold),0.0 
 r29,cda_top,5_2_grt (hold margin 10 ps; slew repair with the partitions' margins),-1.7,-1.7,9.8 (fast),0,not run,1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
 r29,cda_top,5_3_drt (trunk pins off its special nets during the route),-40.7,-45.6,3.7 (fast),,0 (router),1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
 r29,cda_top,6_final (routed ECO: 26 cells to SLVT and 1 to a slower twin; sign-off FAIL; static IR 0.53% on the re-run final stage),-40.9,-42.5,5.8 (sign-off),,0 (router),1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
+r30,cda_lane,5_4_eco (routed ECO trial: 23 leaves split, 1 driver resized, 8 wires buffered, 1020 nets routed again; discarded),-75.9 (before swaps),-369.0,-37.4 (fast; -28.0 after swaps),,,8341.2,61.2,60000,r30_routed_eco.rst
+r30,cda_conditioner,5_4_eco (routed ECO trial: 14 leaves split; stopped after four DRT-1231 stops),,,,,,,,,r30_routed_eco.rst
+r30,cda_conditioner,6_final trial outside the build (swaps and port-register balancing; --only clocks,slack: port skew passes),0.0 (worst +11.7),0.0,4.3 (sign-off),,,5197.6,60.9,33218,r30_routed_eco.rst
+r30,cda_top,5_2_grt (register-tree leaves split at 45 um; trunk stacks padded),0.0 (worst +9.4),0.0,9.5 (fast),0,,1287.5,12.8,8205,r30_routed_eco.rst
+r30,cda_top,5_3_drt,0.0 (worst +2.6),0.0,1.3 (fast),,0 (router),1287.5,12.8,8205,r30_routed_eco.rst
+r30,cda_top,5_4_eco (routed repairs trial: 347 markers after the first route; stopped),,,,,347 (router),,,,r30_routed_eco.rst
