@@ -126,7 +126,10 @@ Full ``signoff run`` of the final database (commit ``f1ba55b``)::
 
 The three stale pending rows were removed and ``runs/signoff.csv`` was
 brought up to the run's figures, so what stays is the clock slew on two
-pins, one routing marker and the partitions' verdicts.
+pins, one routing marker and the partitions' verdicts. A re-run of
+``--only slack,clocks,record,lock`` on the same database then read slack and
+record as passing and clocks as open; drc, routing and levels were not run
+again.
 
 =============================  ================  =================
 Top figure                     r29               r30

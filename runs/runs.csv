@@ -44,3 +44,4 @@ r30,cda_conditioner,6_final trial outside the build (swaps and port-register bal
 r30,cda_top,5_2_grt (register-tree leaves split at 45 um; trunk stacks padded),0.0 (worst +9.4),0.0,9.5 (fast),0,,1287.5,12.8,8205,r30_routed_eco.rst
 r30,cda_top,5_3_drt,0.0 (worst +2.6),0.0,1.3 (fast),,0 (router),1287.5,12.8,8205,r30_routed_eco.rst
 r30,cda_top,5_4_eco (routed repairs trial: 347 markers after the first route; stopped),,,,,347 (router),,,,r30_routed_eco.rst
+r30,cda_top,6_final (Vt swaps and port-register balancing; sign-off FAIL on stale pending rows and figures, open: 2 clock-slew pins, 1 routing marker, levels),0.0 (worst +13.1),0.0,3.4 (sign-off),,1 (sign-off routing),1287.5,12.8,8205,r30_routed_eco.rst
