@@ -21,7 +21,7 @@ The partitions' final databases and their sign-off runs are those of run
 `r29` (`runs/r29_minimum_input_delay_and_top_route.rst`), built by commit
 `993a52b`. The top was rebuilt in run `r30` (`runs/r30_routed_eco.rst`) from
 its clock tree on those partitions' views, by the scripts of commit
-`f1ba55b`, and judged by a full `signoff run`. Since `f1ba55b` the partitions'
+`f1ba55b`, and judged by a full `signoff run`. In those scripts the partitions'
 ECO stage also balances port registers and swaps registers at a path's end;
 a partition built from this commit would differ from its `r29` database
 there, and has not been rebuilt (a trial of the conditioner's is in `r30`).
