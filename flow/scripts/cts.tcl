@@ -71,6 +71,15 @@ source $flow_dir/scripts/clock_split.tcl
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "cts: split [split_clock_leaves 45.0] clock nets longer than 45 um"
 }
+# Then split the clock nets whose estimated slew still reads over 40 ps at the slow corner. The span
+# alone left 41 lane and 36 conditioner clock pins at 61 to 73 ps at the typical corner after
+# detailed route (r29): leaves of 13 to 30 flops over 20 to 40 um, wire-bound, since a BUFx24 in place
+# of the lane's worst BUFx8 still read 61.6 ps, and fed by upper nets of the tree at up to 109 ps.
+# The lane's target is 35 ps: its routed leaves read at the typical corner as slow as their global
+# routes at the slow corner (70.2 against 71.4 ps in r29), where the conditioner's read 22% faster.
+set_propagated_clock [all_clocks]
+set slew_target [expr {$level eq "cda_lane" ? 35.0 : 40.0}]
+puts "cts: split [split_slow_clock_nets $slew_target 4] clock nets over $slew_target ps in all"
 
 # Legalize, then read the constraints again against the built tree
 detailed_placement

@@ -69,6 +69,11 @@ source $flow_dir/scripts/clock_split.tcl
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "cts: split [split_clock_leaves 45.0] clock nets longer than 45 um"
 }
+# Then split the nets whose estimated slew still reads over 40 ps at the slow corner, as in the
+# partitions: a register-tree leaf of three sinks over 52 x 79 um read 75.6 ps at the typical corner
+# after detailed route (r30). The trunk is not built yet, so only these trees are split.
+set_propagated_clock [all_clocks]
+puts "cts: split [split_slow_clock_nets 40.0 4] clock nets over 40 ps in all"
 detailed_placement
 set register_pins [$clock_net getITerms]
 puts "cts: top register tree built below [join [lmap iterm $register_pins {[$iterm getInst] getName}] {, }]"
