@@ -72,6 +72,52 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Then split the nets whose estimated slew still reads over 40 ps at the slow corner, as in the
 # partitions: a register-tree leaf of three sinks over 52 x 79 um read 75.6 ps at the typical corner
 # after detailed route (r30). The trunk is not built yet, so only these trees are split.
+# A repeater's halfway point can fall on a partition, and legalization then took one back to its
+# driver, 126 um from the merger's output clock gate (trial on the r30 placement). Here it goes to
+# the first point along the net, from halfway outwards, that no partition or macro covers.
+proc repeat_clock_net {net driver sinks} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set sink [lindex $sinks 0]
+  set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$::clock_splits]
+  set copy_net [odb::dbNet_create $block clock_split_net_$::clock_splits]
+  incr ::clock_splits
+  $copy_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  $sink disconnect
+  $sink connect $copy_net
+  set from [$driver getBBox]
+  set to [$sink getBBox]
+  set blocks {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      lappend blocks [$other getBBox]
+    }
+  }
+  set margin [expr {2 * [$block getDefUnits]}]
+  foreach t {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+    set x [expr {int([$from xCenter] + $t * ([$to xCenter] - [$from xCenter]))}]
+    set y [expr {int([$from yCenter] + $t * ([$to yCenter] - [$from yCenter]))}]
+    set covered 0
+    foreach box $blocks {
+      if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+          $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      break
+    }
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 puts "cts: split [split_slow_clock_nets 40.0 4] clock nets over 40 ps in all"
 detailed_placement
