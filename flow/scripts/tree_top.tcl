@@ -579,6 +579,7 @@ proc route_trunk {nets} {
 # the net for the route and put back after it: with them on, the router aborted on a double free
 # as it ended, after the last iteration (r27, and a two-iteration trial on the same database).
 # hold_trunk returns the trunk nets; release_trunk gives them their pins and wires back.
+set trunk_pad_blockages {}
 proc hold_trunk {} {
   set block [ord::get_db_block]
   set trunk {}
@@ -612,6 +613,14 @@ proc hold_trunk {} {
             set pad [trunk_pad [$layer getName] [$point getX] [$point getY]]
             if {[llength $pad]} {
               odb::dbSBox_create $swire $layer {*}$pad NONE
+              # The router keeps the parallel spacing to a held pad but not the corner spacing
+              # (one Corner_Spacing marker on M3 in r30), so a blockage 20 nm wider than the pad
+              # keeps signal wires off its corners while the trunk is held
+              if {[$layer getName] in {M3 M4 M5 M6}} {
+                lassign $pad x0 y0 x1 y1
+                lappend ::trunk_pad_blockages [odb::dbObstruction_create [ord::get_db_block] $layer \
+                  [expr {$x0 - 20}] [expr {$y0 - 20}] [expr {$x1 + 20}] [expr {$y1 + 20}]]
+              }
             }
           }
         } else {
@@ -640,6 +649,10 @@ proc hold_trunk {} {
 }
 
 proc release_trunk {trunk} {
+  foreach blockage $::trunk_pad_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set ::trunk_pad_blockages {}
   foreach net $trunk {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
