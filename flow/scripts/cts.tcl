@@ -85,6 +85,20 @@ puts "cts: split [split_slow_clock_nets $slew_target 4] clock nets over $slew_ta
 detailed_placement
 estimate_parasitics -placement
 read_built_constraints
+
+# Delay the clock pins of the lane's input-path ends that the tree clocks early. slot_valid feeds
+# the enable of the input stage's clock gate and the slot_ready register straight from its port,
+# and with the estimate-driven split they were clocked 150 and 67 ps before the mean arrival, so
+# the gate's enable missed setup by 45.5 ps and slot_ready by 28.0 ps at global route (r31). Three
+# buffers on each clock pin took the tree stage's setup from -32.5 to +3.5 ps (trial, r31). The
+# conditioner's input paths met the tree stage with 12.7 ps or more in r31.
+if {$level eq "cda_lane"} {
+  source $flow_dir/scripts/port_skew.tcl
+  puts "cts: [delay_early_port_endpoints 25.0 3 BUFx12f_ASAP7_75t_L] port-path clock pins delayed"
+  detailed_placement
+  estimate_parasitics -placement
+  read_built_constraints
+}
 write_summary 5_cts_tree
 
 # Repair setup, then hold, at both corners
