@@ -45,3 +45,11 @@ r30,cda_top,5_2_grt (register-tree leaves split at 45 um; trunk stacks padded),0
 r30,cda_top,5_3_drt,0.0 (worst +2.6),0.0,1.3 (fast),,0 (router),1287.5,12.8,8205,r30_routed_eco.rst
 r30,cda_top,5_4_eco (routed repairs trial: 347 markers after the first route; stopped),,,,,347 (router),,,,r30_routed_eco.rst
 r30,cda_top,6_final (Vt swaps and port-register balancing; sign-off FAIL on stale pending rows and figures, open: 2 clock-slew pins, 1 routing marker, levels),0.0 (worst +13.1),0.0,3.4 (sign-off),,1 (sign-off routing),1287.5,12.8,8205,r30_routed_eco.rst
+r31,cda_conditioner,5_cts (clock nets split by estimated slew over 40 ps: 41 nets in four passes),0.0 (worst +10.7),0.0,8.9 (fast),,,4983.6,58.4,31276,r31_clock_slew_split.rst
+r31,cda_conditioner,5_2_grt,0.0 (worst +3.6),0.0,6.7 (fast),0,not run,5186.3,60.7,32936,r31_clock_slew_split.rst
+r31,cda_conditioner,5_3_drt,0.0 (worst +1.0),0.0,4.7 (fast),,0 (router),5186.3,60.7,32936,r31_clock_slew_split.rst
+r31,cda_conditioner,6_final (Vt ECO: 6 clock cells of one gated branch to SLVT for port skew and 12 cells to SLVT for setup; SIGNOFF PASS),0.0 (worst +8.8),0.0,4.7 (sign-off),,0 (sign-off routing),5186.3,60.7,32936,r31_clock_slew_split.rst
+r31,cda_lane,5_cts (split by estimated slew over 35 ps: 346 nets),-32.5,-50.8,2.5 (fast),,,7755.4,56.9,53632,r31_clock_slew_split.rst
+r31,cda_lane,5_2_grt (stopped in detailed route: input paths to early clock ends),-45.5,-155.1,-1.6 (fast),0,not run,8470.7,62.2,61249,r31_clock_slew_split.rst
+r31,cda_lane,5_cts (as above with useful skew at 2 input-path ends: 6 buffers),0.0 (worst +3.5),0.0,0.0 (fast),,,7764.2,57.0,53738,r31_clock_slew_split.rst
+r31,cda_lane,5_2_grt,-0.3,-0.3,-8.3 (fast),0,not run,8477.8,62.2,61314,r31_clock_slew_split.rst
