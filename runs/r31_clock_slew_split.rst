@@ -96,6 +96,14 @@ Power, SS                      42.3 mW           42.5 mW
 IR drop                        passes            0.31%
 =============================  ================  =================
 
+The conditioner was built before the lane's useful skew entered
+``cts.tcl``. Its tree stage run again with the later scripts (outside the
+build) gave the same database but for one register's orientation (MX
+against R180 on ``g_slot[1].u_slot.u_fifo.entry[160]``, from the
+mirroring step), since the new step runs in the lane alone; the
+conditioner's tree-stage stamp was renewed with those scripts rather than
+rebuilding it.
+
 Lane
 ----
 

@@ -12,27 +12,32 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
 ## Status
 
-Every level is routed to GDS at 941 ps. The design is **not signed off**:
-`cda_lane` and `cda_conditioner` end in `SIGNOFF FAIL` in run `r29`, and
-`cda_top` in `SIGNOFF FAIL` in run `r30`, on three open items (clock slew on two pins, one routing marker, the partitions' verdicts) and on pending rows and recorded figures that the run had made stale, which were then brought up to date in run `r30`. What fails is listed in `tb/pending`
-with its figure and cause. The RTL is frozen.
+Every level is routed to GDS at 941 ps. The design is **not signed off**.
+`cda_conditioner` signs off: `SIGNOFF PASS` in run `r31`, on its database
+rebuilt from the clock tree by commit `f849bcd`'s tree stage
+(`runs/r31_clock_slew_split.rst`). `cda_lane` ends in `SIGNOFF FAIL` in run
+`r29` on clock slew and one signal slew pin; its rebuild from the same tree
+stage (with useful skew at two input-path ends, commit `9c199a4`) had
+reached detailed route when this README was written, and is recorded in
+`r31`. `cda_top` ends in `SIGNOFF FAIL` in run `r30`, built on the
+partitions' `r29` views, on clock slew on two pins, one routing marker and
+the partitions' verdicts; it is to be rebuilt on the partitions' `r31`
+views. What fails is listed in `tb/pending` with its figure and cause. The
+RTL is frozen.
 
-The partitions' final databases and their sign-off runs are those of run
-`r29` (`runs/r29_minimum_input_delay_and_top_route.rst`), built by commit
-`993a52b`. The top was rebuilt in run `r30` (`runs/r30_routed_eco.rst`) from
-its clock tree on those partitions' views, by the scripts of commit
-`f1ba55b`, and judged by a full `signoff run`. In those scripts the partitions'
-ECO stage also balances port registers and swaps registers at a path's end;
-a partition built from this commit would differ from its `r29` database
-there, and has not been rebuilt (a trial of the conditioner's is in `r30`).
+Figures below name their run: `r31` for the conditioner (commit `4d85740`
+records it), `r29` for the lane (commit `993a52b`) and `r30` for the top
+(commit `f1ba55b`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | setup met at every level (lane +4.8 ps, conditioner +11.6 ps, top +13.1 ps); hold met at every level and both corners (top +3.4 ps at FF) | sign-off, r29 (partitions), r30 (top) |
+| Core clock, slow corner | 941 ps | setup met at every level (lane +4.8 ps, conditioner +8.8 ps, top +13.1 ps); hold met at every level and both corners (conditioner +4.7 ps, top +3.4 ps at FF) | sign-off, r29 (lane), r31 (conditioner), r30 (top) |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | conditioner 49.3 ps (r31); lane 73.3 ps, 41 pins over (r29); top 75.6 ps, 2 pins over (r30) | sign-off |
+| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 34.3 ps (r31), lane 18.1 ps (r29), top 29.6 ps (r30) | sign-off |
 | Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
 | Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
-| Cells placed | about 125,000 | 281,299 routed (lane 59,969 x 4, conditioner 33,218, top 8,205) | r29, r30 |
+| Cells placed | about 125,000 | 281,017 routed (lane 59,969 x 4, conditioner 32,936, top 8,205) | r29 (lane), r31 (conditioner), r30 (top) |
 | Die outline | 94,057 um2 | 349.1 x 269.5 um (1.30 to 1) | floorplan |
 | Partition utilization, placed | 53% within half a point | lane 52.97%, conditioner 53.26% (routed density 61.2% and 60.9%) | `make check-targets`, r29 databases |
 | Top channels | at most 12 um | 11.92 um widest (south strip) | `make check-targets`, r30 |
@@ -40,10 +45,10 @@ there, and has not been rebuilt (a trial of the conditioner's is in `r30`).
 | Flop skew across the hierarchy | 100 ps | 127.9 ps slow, 80.8 ps fast | `make flat-timing`, r30 |
 | Insertion delay | 600 ps | 500.0 ps slow, 310.7 ps fast | `make flat-timing`, r30 |
 | Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.3% of 35% | `make flat-timing`, r30 |
-| Hold-buffer area | under 10% of cell area | lane 7.63%, conditioner 3.93%, top 5.12% | `make check-targets` |
-| SLVT share | at most 32% | lane 1.36%, conditioner 0.41%, top 2.21% | `make check-targets` |
-| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane and conditioner pass their 0.5%; top 0.44% VDD, 0.49% VSS | sign-off, r29 (partitions), r30 (top) |
-| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 66.4 mW, conditioner 42.3 mW, top 311.1 mW with the partitions | sign-off, r29, r30 |
+| Hold-buffer area | under 10% of cell area | lane 7.63% (r29), conditioner 3.47% (r31), top 5.12% (r30) | `make check-targets` (conditioner: its `targets.tcl` step alone) |
+| SLVT share | at most 32% | lane 1.36% (r29), conditioner 0.47% (r31), top 2.21% (r30) | `make check-targets` (conditioner: its `targets.tcl` step alone) |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane passes its 0.5% (r29); conditioner 0.31% (r31); top 0.44% VDD, 0.49% VSS (r30) | sign-off |
+| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 66.4 mW (r29), conditioner 42.5 mW (r31), top 311.1 mW with the partitions (r30, on the r29 partitions) | sign-off |
 | Top DRC | no marker | no marker on the 189 of 945 windows that the deck ran on; r29's 9 V1.M2.EN.2 markers are gone | sign-off, r30 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
 | Testbench | every run passes, under 40 s | 11 of 11 runs pass, about 11 s in all | sign-off, r30 |
