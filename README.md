@@ -57,6 +57,9 @@ records it), `r29` for the lane (commit `993a52b`) and `r30` for the top
 
 ## What is closed
 
+- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r31`, with clock
+  slew 49.3 ps at TT and port skew 34.3 ps, on its database rebuilt from
+  the clock tree.
 - The specification, the review table, the model, the RTL and the testbench.
   The RTL is frozen (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
 - The flow from synthesis to GDS at every level: scan swap and stitch with
@@ -87,23 +90,23 @@ records it), `r29` for the lane (commit `993a52b`) and `r30` for the top
 Every item below is a row of `tb/pending` with its figure, cause and next
 step.
 
-- Clock slew at TT over 60 ps on gated leaves: lane 73.3 ps on 41 pins,
-  conditioner 70.8 ps on 36 (r29), top 75.6 ps on 2 (r30, from 116.8 ps on
-  44). The slew is the leaf's wire: a BUFx24 in place of the lane's worst
-  leaf driver still reads 61.6 ps. Splitting the leaves on the routed
-  databases (`make ECO_ROUTE=1`) failed in r30 (lane hold, conditioner
-  DRT-1231); it has to be done in the partitions' tree stage.
-- The conditioner's port skew, 49.8 ps against 47.05 ps in r29. The ECO's
-  port-register balancing passes it in a trial of the conditioner's ECO and
-  final stages (r30, `--only clocks,slack`); the build still holds the r29
-  database.
-- Flop skew across the levels, 127.9 ps at SS against 100 ps, from the
-  conditioner's own tree, and flat setup -1.7 ps on `rst_n` to its first
+- Clock slew at TT over 60 ps: lane 73.3 ps on 41 pins (r29), top 75.6 ps
+  on 2 (r30). The slew is the leaf's wire. The tree stage now splits every
+  clock net whose estimate reads over 40 ps at SS (35 in the lane), which
+  took the conditioner to 49.3 ps in sign-off (r31) and the lane's worst
+  clock pin at global route from 71.5 to 42.2 ps at SS; the rebuilt lane
+  had not finished detailed route at this writing (`r31`). At the top the
+  repeaters on the merger's output clock gate, which the tree builder hangs
+  from a leaf 126 um away, made its registers 89 ps later in a routed trial;
+  that gate's clock is to come from near the register tree's root first.
+- Flop skew across the levels, 127.9 ps at SS against 100 ps (r30), from the
+  conditioner's own tree, whose skew the split raised from 138 to 151 ps in
+  the flow's figures (r31); and flat setup -1.7 ps on `rst_n` to its first
   synchronizer stage (sign-off's own timing passes it).
-- The lane's one slew pin (`place2582/A`, 363.3 ps against 320 ps).
+- The lane's one slew pin (`place2582/A`, 363.3 ps against 320 ps, r29).
 - The top's routing check: one Corner_Spacing marker on M3 at a trunk
-  stack's pad (r29's 96 Min_Area and 2 Cut_Short markers are gone).
-  no marker on the 189 of 945 windows that the deck ran on; r29's 9 V1.M2.EN.2 markers are gone_OPEN
+  stack's pad (r30). The route stages now hold a blockage around each pad;
+  a trial route ended with no router violation, not yet judged by sign-off.
 - `cda_top:levels`, which passes once the partitions do.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
