@@ -299,16 +299,17 @@ the check across the boundaries.
 What is not signed off
 ----------------------
 
-The partitions' r29 runs and the top's r30 run are not signed off. The
-items that you see at integration are these:
+The conditioner signs off in run r31 (clock slew 49.3 ps at the typical
+corner, port skew 34.3 ps). The lane's r29 run and the top's r30 run, which
+was built on the partitions' r29 views, are not signed off. The items that
+you see at integration are these:
 
-* clock slew at the typical corner over 60 ps on gated leaves in both
-  partitions (73.3 ps in the lane, 70.8 ps in the conditioner) and on two
-  top pins (75.6 ps)
-* the conditioner's port skew (49.8 ps against 47.05 ps) and the flop skew
-  across the hierarchy, as given under `Clock`_
+* clock slew at the typical corner over 60 ps on gated leaves of the lane
+  (73.3 ps, r29) and on two top pins (75.6 ps, r30); the lane is being
+  rebuilt from its clock tree with the split that closed the conditioner's
+* the flop skew across the hierarchy, as given under `Clock`_
 * one lane pin at 363.3 ps of slew at the slow corner, against 320 ps
 * one Corner_Spacing marker on M3 at a via stack of the clock trunk
-no marker on the 189 of 945 windows that the deck ran on; r29's 9 V1.M2.EN.2 markers are gone_ITEM
+
 Each item, its figure and its cause are listed in the project's list of
 pending items, and the README gives the state of every target.
