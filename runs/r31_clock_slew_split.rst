@@ -111,7 +111,11 @@ Lane
 stage (+3.5 ps) and global route: setup -0.3 ps, hold -8.3 ps at FF (17.8
 ps in all), hold buffers 8.34% of the cell area, no overflow. The worst
 clock pin of its tree read 42.2 ps at the slow corner at global route (r29:
-71.5 ps). Detailed route was still running when this record was written.
+71.5 ps). Detailed route had run an hour and fifty minutes when this record was
+written: 21,834 violations after the first pass, 101 after the sixth, 10
+after the twelfth, and 4 from the thirty-first to the forty-first, as r29's
+lane spent its last hour on four. Its ECO, final stage and sign-off are
+the next step; the build holds its tree and global route.
 
 Top (trial, not in the build)
 -----------------------------
