@@ -113,7 +113,7 @@ ps in all), hold buffers 8.34% of the cell area, no overflow. The worst
 clock pin of its tree read 42.2 ps at the slow corner at global route (r29:
 71.5 ps). Detailed route had run an hour and fifty minutes when this record was
 written: 21,834 violations after the first pass, 101 after the sixth, 10
-after the twelfth, and 4 from the thirty-first to the forty-first, as r29's
+after the thirteenth, and 4 from the thirty-second to the forty-first, as r29's
 lane spent its last hour on four. Its ECO, final stage and sign-off are
 the next step; the build holds its tree and global route.
 
