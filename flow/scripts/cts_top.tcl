@@ -55,6 +55,137 @@ if {[dict size $partition_pins] != 5} {
 dict for {name iterm} $partition_pins {
   $iterm disconnect
 }
+
+# Whether a point, in um, lies on a partition or a macro
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_boxes [$inst getBBox]
+  }
+}
+proc on_block {x y} {
+  foreach box $::block_boxes {
+    if {$x * $::dbu > [$box xMin] && $x * $::dbu < [$box xMax] && $y * $::dbu > [$box yMin] && $y * $::dbu < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree builder moves each clock gate that it may move to the centre of its registers' bounding
+# box. Where that centre lies on a partition or a macro, legalization then takes the gate to the
+# nearest free row: the merger's output gate, whose 64 result registers run from the south strip's west end up
+# the west channel, went to (83.3, 10.8) um, 60 um from most of them, and its registers arrived
+# 138 ps after the port registers' mean at the slow corner (547.6 against 409.1 ps, trial on the
+# r30 placement, routed). Such a gate goes to its registers' median point instead, and is held
+# there (FIRM) while the tree is built, since the builder leaves fixed cells where they are.
+# A gate whose registers spread over more than 80 um (half the box's perimeter, twice the leaf
+# clusters' diameter) is cloned: the clone, on the same enable, test enable and clock, takes the
+# smaller of two clusters of the registers (two-means on their places), and each clone is held at
+# its own registers' median. The output gate's registers are 57 in the west channel and 7 along
+# the south strip up to 125 um west of them; held at their median and built as one tree, the far
+# seven arrived 85 ps after the rest (598 against 513 ps, trial on the r30 placement). One
+# register of the merger's lane 1 FIFO, in the west channel with the other 59 of its gate in the
+# east channel, was clocked across the conditioner and read 76.9 ps at the slow corner at global
+# route (trial on the r30 placement). Sign-off's equivalence check proves clock gates as enables,
+# clones included.
+proc clock_pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend places [list $iterm {*}[centre [$iterm getBBox]]]
+    }
+  }
+  return $places
+}
+proc two_clusters {places} {
+  # Seeds: the two places furthest apart along x + y
+  set keyed [lsort -real -index 0 [lmap place $places {list [expr {[lindex $place 1] + [lindex $place 2]}] $place}]]
+  set seeds [list [lrange [lindex $keyed 0 1] 1 2] [lrange [lindex $keyed end 1] 1 2]]
+  for {set round 0} {$round < 20} {incr round} {
+    set clusters {{} {}}
+    foreach place $places {
+      lassign $place iterm x y
+      set distances [lmap seed $seeds {expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}}]
+      set index [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset clusters $index [concat [lindex $clusters $index] [list $place]]
+    }
+    set seeds [lmap cluster $clusters {
+      list [expr {[tcl::mathop::+ {*}[lmap place $cluster {lindex $place 1}]] / [llength $cluster]}] \
+        [expr {[tcl::mathop::+ {*}[lmap place $cluster {lindex $place 2}]] / [llength $cluster]}]
+    }]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
+}
+set clock_gate_clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set places [clock_pin_places [[$inst findITerm GCLK] getNet]]
+  if {[llength $places] < 2} {
+    continue
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= 80.0} {
+    continue
+  }
+  lassign [two_clusters $places] kept moved
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set clone_net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_clone]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach place $moved {
+    set iterm [lindex $place 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation {*}[$inst getLocation]
+  $clone setPlacementStatus PLACED
+  incr clock_gate_clones
+  puts [format "cts: clock gate %s, registers over %.1f um, cloned for %d of its %d registers" \
+    [$inst getName] $spread [llength $moved] [llength $places]]
+}
+
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set places [clock_pin_places [[$inst findITerm GCLK] getNet]]
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  if {![llength $xs]} {
+    continue
+  }
+  set clone [string match *_clone [$inst getName]]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {![on_block $centre_x $centre_y] && !$clone} {
+    continue
+  }
+  set median_x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+  $inst setLocation [expr {round($median_x * $dbu)}] [expr {round($median_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend held_gates $inst
+  puts [format "cts: clock gate %s, its %d registers' box centred at (%.1f, %.1f) um%s, held at their median (%.1f, %.1f) um" \
+    [$inst getName] [llength $xs] $centre_x $centre_y [expr {$clone ? "" : " on a block"}] $median_x $median_y]
+}
+if {[llength $held_gates]} {
+  detailed_placement
+}
+foreach inst $held_gates {
+  $inst setPlacementStatus FIRM
+}
+
 # The leaves keep a 60 ps slew at the slow corner and clusters of at most 40 um, so that no clock
 # pin exceeds the 60 ps that sign-off allows at the typical corner.
 set_wire_rc -clock -layer M5
@@ -62,6 +193,9 @@ configure_cts_characterization -max_slew 60
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
   -sink_clustering_max_diameter 40 -repair_clock_nets
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 # Split the register tree's clock nets that span more than 45 um, as in the partitions. The merger's
 # gated output and FIFO leaves follow their registers along the south edge, and with 6 to 13 sinks
 # on one BUFx12f they reached 82.8 to 116.7 ps of slew at the typical corner (r29).
@@ -69,9 +203,11 @@ source $flow_dir/scripts/clock_split.tcl
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "cts: split [split_clock_leaves 45.0] clock nets longer than 45 um"
 }
-# Then split the nets whose estimated slew still reads over 40 ps at the slow corner, as in the
+# Then split the nets whose estimated slew still reads over 35 ps at the slow corner, as in the
 # partitions: a register-tree leaf of three sinks over 52 x 79 um read 75.6 ps at the typical corner
-# after detailed route (r30). The trunk is not built yet, so only these trees are split.
+# after detailed route (r30). The trunk is not built yet, so only these trees are split. At 40 ps
+# and four passes, the last pass still split two nets, and a split copy with three sinks over
+# 51 um read 79.0 ps at the slow corner at global route (trial on the r30 placement).
 # A repeater's halfway point can fall on a partition, and legalization then took one back to its
 # driver, 126 um from the merger's output clock gate (trial on the r30 placement). Here it goes to
 # the first point along the net, from halfway outwards, that no partition or macro covers.
@@ -119,7 +255,88 @@ proc repeat_clock_net {net driver sinks} {
   $copy setPlacementStatus PLACED
 }
 set_propagated_clock [all_clocks]
-puts "cts: split [split_slow_clock_nets 40.0 4] clock nets over 40 ps in all"
+puts "cts: split [split_slow_clock_nets 35.0 6] clock nets over 35 ps in all"
+detailed_placement
+
+# The builder balances the gated branches coarsely: on the r30 placement the sample buffer's two
+# gates, 192 registers each along the south edge, came 83 and 94 ps before the mean of the top's
+# registers at the slow corner. Each branch of clk whose registers' mean arrival lies more than
+# half a stage (about 10 ps) before the median arrival of all the top's registers gets delay stages
+# just ahead of its gate. The median, unlike the mean, stays put as the early branches move.
+proc gated_register_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        # The builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
+      }
+    }
+  }
+  return $pins
+}
+proc branch_mean {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_full_name $pin] $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+estimate_parasitics -placement
+set gate_stages 0
+set registers [lsort -real [register_arrivals slow]]
+set gate_target [lindex $registers [expr {[llength $registers] / 2}]]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] ||
+      [catch {clock_arrival [$gate getName]/CLK slow}]} {
+    continue
+  }
+  set gate_pins [gated_register_pins $gate]
+  if {![llength $gate_pins]} {
+    continue
+  }
+  set gate_mean [branch_mean $gate_pins slow]
+  set gate_first $gate_mean
+  set stage_delay 20.0
+  set gate_count 0
+  while {$gate_target - $gate_mean > $stage_delay / 2 && $gate_count < 12} {
+    set gate_input [$gate findITerm CLK]
+    set gate_feed [$gate_input getNet]
+    set stage [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clock_gate_stage_$gate_stages]
+    lassign [$gate getLocation] x y
+    $stage setLocation [expr {$x - round((0.6 + 0.6 * $gate_count) * $dbu)}] $y
+    $stage setPlacementStatus PLACED
+    $gate_input disconnect
+    [$stage findITerm A] connect $gate_feed
+    set stage_net [odb::dbNet_create $block clock_gate_stage_$gate_stages]
+    $stage_net setSigType CLOCK
+    [$stage findITerm Y] connect $stage_net
+    $gate_input connect $stage_net
+    incr gate_stages
+    incr gate_count
+    estimate_parasitics -placement
+    set previous $gate_mean
+    set gate_mean [branch_mean $gate_pins slow]
+    set stage_delay [expr {$gate_mean - $previous}]
+  }
+  if {$gate_count} {
+    puts [format "cts: %d stages ahead of %s, its %d registers from %+.1f to %+.1f ps of the median %.1f ps" \
+      $gate_count [$gate getName] [llength $gate_pins] [expr {$gate_first - $gate_target}] [expr {$gate_mean - $gate_target}] $gate_target]
+  }
+}
+puts "cts: $gate_stages delay stages ahead of clock gates"
 detailed_placement
 set register_pins [$clock_net getITerms]
 puts "cts: top register tree built below [join [lmap iterm $register_pins {[$iterm getInst] getName}] {, }]"
@@ -336,6 +553,34 @@ while {$gap > $stage_delay / 2} {
   set previous $gap
   set gap [arrival_gap slow]
   set stage_delay [expr {$previous - $gap}]
+}
+
+# Where the top's registers arrive more than half a stage after the partitions, the top tap moves
+# ahead of the root, onto the clock pin's net, and the root takes delay stages ahead of it until
+# the partitions meet the top's registers. The gated branches' stages above raise the top's mean.
+if {$gap < -10.0} {
+  set input [$top_tap findITerm A]
+  $input disconnect
+  $input connect $clock_net
+  set gap [arrival_gap slow]
+  puts [format "cts: top tap ahead of the root, top registers %+.1f ps from the partitions' mean arrival at the slow corner" [expr {-$gap}]]
+  set stage_delay 20.0
+  while {-$gap > $stage_delay / 2} {
+    if {[llength $stages] >= 40} {
+      error "cts: 40 delay stages leave the partitions [format %.1f [expr {-$gap}]] ps ahead of the top registers"
+    }
+    set count [llength $stages]
+    set stage [place_buffer clock_root_delay_$count $stage_cell [expr {$axis_x - 4.0 - 0.6 * $count}] $strip_y]
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    [$stage findITerm A] connect $feed
+    drive_clock clock_root_delay_$count $stage [list $input]
+    lappend stages $stage
+    set previous $gap
+    set gap [arrival_gap slow]
+    set stage_delay [expr {$gap - $previous}]
+  }
 }
 
 # Legalize the resized taps and the delay stages, then hold the whole trunk in place through the
