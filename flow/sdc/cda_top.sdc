@@ -31,8 +31,12 @@ set register [at_mean_arrival reg_clk]
 # Reset pins
 # Both resets are asynchronous at the pin and enter a two-flop synchronizer in their own
 # domain, so the path to the first stage is bounded to the domain's period and has no hold check.
-set_input_delay {*}$core [expr {0.5 * $period}] [get_ports rst_n]
-set_input_delay {*}$register [expr {0.5 * $reg_period}] [get_ports reg_rst_n]
+# The bound counts from the pin: its delay is zero from the clock's edge at its source. Counted
+# from the registers' mean arrival with half a period outside, as before, the bound took in the
+# clock tree's latency too, and a tree whose registers arrive later missed it by 41.7 ps at global
+# route (trial on the r30 placement) with 470 ps left to the pin itself.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
