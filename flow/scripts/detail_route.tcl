@@ -6,9 +6,13 @@ if {![grt::have_routes]} {
   error "drt: 5_2_grt.odb holds no global route"
 }
 
-# Route on the layers that read_design set, on a pinned eight threads so that runs repeat
+# Route on the layers that read_design set, on a pinned eight threads so that runs repeat. The
+# router stops after 30 iterations, and the nets of what is left are routed again below: the
+# lane's r31 route held 4 violations from its 12th iteration to its 46th, whose last tiles
+# iterations took over half an hour each (2 h 45 min in all, stopped), while the conditioner's
+# route ends clean after 15.
 set_thread_count 8
-detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1 -droute_end_iter 30
 set violations [drt::detailed_route_num_drvs]
 puts "drt: $violations violations after detailed route"
 
@@ -35,7 +39,7 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
     break
   }
   puts "drt: round $round routes $cleared nets of the violations again"
-  detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1 -droute_end_iter 30
   set violations [drt::detailed_route_num_drvs]
   puts "drt: $violations violations after round $round"
 }
