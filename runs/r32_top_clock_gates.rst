@@ -103,3 +103,17 @@ turned r30's flat-timing miss of 1.7 ps into 41.7. The pins' input delay is
 now zero from the clock's edge at its source (``cda_top.sdc``, commit
 ``4c09087``): the bound then holds the pin-to-synchronizer path to one
 period, as its comment states.
+
+The lane's detailed route
+-------------------------
+
+``make lane-final`` ran the lane's detailed route again from its r31
+global route (the same inputs as in r31, eight threads). It repeated r31's
+route exactly: 21,834 violations after the first pass, 10 after the 13th
+iteration, 5 from the 19th, and 4 from the 32nd. The tiles iterations then
+grew from 2 to 5 minutes (27th to 39th) to 33 minutes (43rd), with the
+same four violations, and the run was stopped in its 46th iteration, 2 h
+45 min in. The router now stops after 30 iterations, and the stage's two
+existing rounds route the nets of what is left again from their global
+route (``detail_route.tcl``, commit ``b118860``); the conditioner's route
+ended clean after 15 iterations, below the cap.
