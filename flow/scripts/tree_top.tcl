@@ -334,10 +334,20 @@ proc branch_clear {left right y} {
 # than tall and on M7 otherwise, and a branch at the minimum width from the spine to each pin's
 # via stack. Returns the encoder's steps: start LAYER X Y, pin ITERM, via NAME [JOINT],
 # to X Y [JOINT], from JOINT [RULE].
+# A trunk net's pins in a fixed order, by instance and pin name. The route stages take the pins off
+# the trunk and put them back, which changes the order in which the net lists them; planned in
+# that order, the trunk's stacks at the detailed route's end were not where the router had been
+# kept from them (r32: a lane tap's stack moved by 0.16 um onto a signal wire, one short).
+proc trunk_iterms {net} {
+  return [lsort -command {apply {{a b} {
+    string compare "[[$a getInst] getName]/[[$a getMTerm] getName]" "[[$b getInst] getName]/[[$b getMTerm] getName]"
+  }}} [$net getITerms]]
+}
+
 proc plan_trunk {net} {
   set name [$net getName]
   set pins {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [trunk_iterms $net] {
     set entry [concat [list $iterm] [dict get $::trunk_stacks [$iterm getId]]]
     if {[$iterm isOutputSignal]} {
       set pins [linsert $pins 0 $entry]
@@ -560,7 +570,7 @@ proc route_trunk {nets} {
   set nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets]
   foreach net $nets {
     set placed {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [trunk_iterms $net] {
       lassign [pin_point $iterm] x y
       set stack [stack_x $x $y $placed]
       lappend placed $stack
