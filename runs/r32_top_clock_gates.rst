@@ -117,3 +117,28 @@ same four violations, and the run was stopped in its 46th iteration, 2 h
 existing rounds route the nets of what is left again from their global
 route (``detail_route.tcl``, commit ``b118860``); the conditioner's route
 ended clean after 15 iterations, below the cap.
+
+The top on the partitions' views
+--------------------------------
+
+The lane's r31 database did not reach its final stage, so the top was
+rebuilt (``make top-final``, with the partitions' final databases held as
+they are by ``make -o``) on the conditioner's r31 views and the lane's r29
+views, which are the views of the databases that their last sign-off runs
+judged. Run r32a (commit ``4c09087``'s top scripts): floorplan to GDS, tree
+stage setup +24.0 ps, no overflow at global route, no router violation,
+final setup +21.5 ps at SS and hold +3.2 ps at FF, hold buffers 6.86% of
+the cell area, tap spread 15.7 ps at SS, top registers 376.0 to 436.1 ps at
+SS (21.7 ps before the partitions' mean).
+
+Sign-off's LVS on r32a found one short, ``_0452_`` to ``clock_west_arms``,
+on M3 and M4 at (70.6, 144.05) um, at the stack of the trunk's pin on a
+lane tap, where r30 had its Corner_Spacing marker. The trunk's wire in the
+global-route database has that stack at x = 70.767 um, after a jog on M2;
+the final database has it at x = 70.605 um, on the signal wire. The route
+stages take the trunk's pins off the nets and put them back, which changes
+the order in which a net lists its pins, and the trunk is planned again
+in that order when it is released after the detailed route: the stacks'
+places depend on the order. Each trunk net's pins are now planned in a
+fixed order, by instance and pin name (``tree_top.tcl``, commit
+``6702549``), and the top was built again from its tree stage (r32b).
