@@ -9,9 +9,10 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-The design is not signed off. Every level ended its last full sign-off run
-short of ``SIGNOFF PASS`` (the partitions in r29, the top in r30, see `What
-is not signed off`_), so you integrate the best routed layout, not a
+The design is not signed off. The conditioner signs off (r31); the lane
+ended its last full sign-off run short of ``SIGNOFF PASS`` (r29), and the
+top, built on the lane's r29 views, cannot pass until the lane does (r32,
+see `What is not signed off`_). You integrate the best routed layout, not a
 released one.
 
 Hand-off views
@@ -21,8 +22,8 @@ Hand-off views
 ``build/handoff/LEVEL/`` and reads each one back. The partitions' abstracts
 and timing models are copies of the files that the top's stages and its
 sign-off read, and make rebuilds the top whenever one of them changes. In
-r30 the top was built and signed off on the views of the partitions' r29
-final databases.
+r32 the top was built and signed off on the views of the conditioner's r31
+and the lane's r29 final databases.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,11 @@ conditioner's tap on the west. The trunk nets use a routing rule of twice
 the minimum width and spacing on M6 and M7. The top's own registers hang on
 a sixth branch beside the root, which is delayed until they arrive with the
 partitions' mean, and below it on a tree that the flow's clock tree builder
-made. ``reg_clk`` enters on the west edge and has a tree of its own.
+made. In that tree each clock gate stands at its registers' median point; a
+gate whose registers spread over more than 80 um has a clone for the far
+cluster (the merger's output gate and the sample buffer's two gates in r32),
+and a gated branch that the builder left early has delay stages ahead of its
+gate. ``reg_clk`` enters on the west edge and has a tree of its own.
 
 .. include:: integration_tables.rst
    :start-after: .. _integration-tree:
@@ -124,26 +129,27 @@ The figures below are counted from the ``clk`` pin, with a
 
    * - Figure
      - Specification
-     - r30, slow corner
-     - r30, fast corner
+     - r32, slow corner
+     - r32, fast corner
    * - Tap arrival spread over the five partitions
      - 20 ps
-     - 16.2 ps
-     - 11.2 ps
+     - 12.2 ps
+     - 7.7 ps
    * - Flop skew across the hierarchy
      - 100 ps
-     - 127.9 ps
-     - 80.8 ps
+     - 137.3 ps
+     - 68.7 ps
    * - Insertion delay, ``clk`` pin to the latest flop
      - 600 ps
-     - 500.0 ps
-     - 310.7 ps
+     - 514.7 ps
+     - 314.4 ps
 
 The tap spread comes from the top's final stage (``make check-targets``) and
 the other two from flat timing of every level on extracted parasitics
 (``make flat-timing``). The flop skew misses its target at the slow corner
 because of the conditioner's own tree: its gated slot branches arrive up to
-500.0 ps, against 372.2 ps for the earliest flop (a merger FIFO at the top).
+514.7 ps, against 377.4 ps for the earliest flop (a sample-buffer register at
+the top, whose registers all arrive within 377.4 to 438.4 ps).
 The block is not signed off on this figure.
 
 Power

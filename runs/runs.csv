@@ -53,3 +53,8 @@ r31,cda_lane,5_cts (split by estimated slew over 35 ps: 346 nets),-32.5,-50.8,2.
 r31,cda_lane,5_2_grt (stopped in detailed route: input paths to early clock ends),-45.5,-155.1,-1.6 (fast),0,not run,8470.7,62.2,61249,r31_clock_slew_split.rst
 r31,cda_lane,5_cts (as above with useful skew at 2 input-path ends: 6 buffers),0.0 (worst +3.5),0.0,0.0 (fast),,,7764.2,57.0,53738,r31_clock_slew_split.rst
 r31,cda_lane,5_2_grt,-0.3,-0.3,-8.3 (fast),0,not run,8477.8,62.2,61314,r31_clock_slew_split.rst
+r32,cda_top,5_cts (trial L on the r30 placement: gates held at their registers' median, four cloned, 20 delay stages on early gated branches),0.0 (worst +10.5),0.0,9.6 (fast),,,1203.0,11.9,7478,r32_top_clock_gates.rst
+r32,cda_lane,5_3_drt (r31 inputs again; stopped in iteration 46 with 4 violations),,,,0,4 (router),,,,r32_top_clock_gates.rst
+r32,cda_top,6_final (r32a on the conditioner's r31 and the lane's r29 views; sign-off LVS: one short at a trunk stack),0.0 (worst +21.5),0.0,3.2 (fast),0,0 (router),1309.7,13.0,8530,r32_top_clock_gates.rst
+r32,cda_top,6_final (r32b: trunk pins planned in a fixed order),0.0 (worst +19.7),0.0,3.9 (fast),0,0 (router),1307.8,13.0,8482,r32_top_clock_gates.rst
+r32,cda_lane,5_3_drt (router stopped at 30 iterations: 5 violations at register file u_state.g_bank[3].u_low; rounds still routing at landing),,,,0,5 (router),,,,r32_top_clock_gates.rst
