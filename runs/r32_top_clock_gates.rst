@@ -142,3 +142,30 @@ in that order when it is released after the detailed route: the stacks'
 places depend on the order. Each trunk net's pins are now planned in a
 fixed order, by instance and pin name (``tree_top.tcl``, commit
 ``6702549``), and the top was built again from its tree stage (r32b).
+
+The conditioner's release run
+-----------------------------
+
+``signoff run signoff/cda_conditioner.toml --release`` on the conditioner's
+r31 database (its own folder, four cores, beside the routes)::
+
+   SIGNOFF PASS cda_conditioner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as r31's full run (setup +8.8 ps, hold +4.7 ps, power
+42.5 mW). The release bars fail any open item; the conditioner has none.
+
+The lane's capped route
+-----------------------
+
+With the router stopped at 30 iterations (commit ``b118860``), the lane's
+route left 5 violations, all at register file ``u_state.g_bank[3].u_low``:
+M4 spacing and end-of-line spacing between the macro and two signal nets
+(``net2761``, ``u_state.bank_low[1]``) along its edge at x = 99.0 um, and M3
+spacing between ``VSS`` and two signal nets (``u_state.bank_low[88]``,
+``net4725``) at x = 99.96 um. The first round routed those four nets again
+from their global route and left 10 violations, on the same nets at the
+same edge; the second round was running when this record was written. The
+nets' global route holds them against the register file, so routing them
+again within the same guides does not clear them: the next step is the
+register files' pin access and the blockage along their edges (the class of
+r29's M4 short beside ``u_state.g_bank[2].u_low``).
