@@ -306,16 +306,18 @@ What is not signed off
 ----------------------
 
 The conditioner signs off in run r31 (clock slew 49.3 ps at the typical
-corner, port skew 34.3 ps). The lane's r29 run and the top's r30 run, which
-was built on the partitions' r29 views, are not signed off. The items that
-you see at integration are these:
+corner, port skew 34.3 ps), and its release run passes (r32). The top's
+r32 run passes every check of its own (clock slew 28.9 ps at the typical
+corner, port skew 32.1 ps, no DRC marker on the windows judged, no LVS
+short) and stays open only because the lane's r29 run fails; it was built
+on the lane's r29 views. The items that you see at integration are these:
 
 * clock slew at the typical corner over 60 ps on gated leaves of the lane
-  (73.3 ps, r29) and on two top pins (75.6 ps, r30); the lane is being
-  rebuilt from its clock tree with the split that closed the conditioner's
+  (73.3 ps, r29), and one lane pin at 363.3 ps of slew at the slow corner,
+  against 320 ps; the lane's rebuild that cures both in its global route
+  has not yet routed clean along one register file's edge
 * the flop skew across the hierarchy, as given under `Clock`_
-* one lane pin at 363.3 ps of slew at the slow corner, against 320 ps
-* one Corner_Spacing marker on M3 at a via stack of the clock trunk
+* the top is to be built again on the lane's next views
 
 Each item, its figure and its cause are listed in the project's list of
 pending items, and the README gives the state of every target.

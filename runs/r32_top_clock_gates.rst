@@ -169,3 +169,36 @@ nets' global route holds them against the register file, so routing them
 again within the same guides does not clear them: the next step is the
 register files' pin access and the blockage along their edges (the class of
 r29's M4 short beside ``u_state.g_bank[2].u_low``).
+
+The top's sign-off (r32b)
+-------------------------
+
+``make top-final`` from the tree stage with the fixed pin order (the
+partitions' final databases held by ``make -o``): no router violation,
+setup +19.7 ps at SS, hold +3.9 ps at FF, hold buffers 6.49%, and the
+trunk's stack at (70.6, 144.05) um the same in the global-route and final
+databases. ``signoff run signoff/cda_top.toml --record``::
+
+   SIGNOFF OPEN cda_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============================  ===================  ===================
+Top figure (sign-off)            r30                  r32b
+===============================  ===================  ===================
+Setup, SS                        +13.1 ps             +19.7 ps
+Hold, FF                         +3.4 ps              +4.2 ps
+Clock slew, TT                   75.6 ps (2 over)     28.9 ps
+Port skew, SS                    29.6 ps              32.1 ps
+Routing and LVS                  1 marker             pass
+IR drop, VDD / VSS               0.44% / 0.49%        0.44% / 0.42%
+Power, SS                        311.1 mW             311.3 mW
+===============================  ===================  ===================
+
+``levels`` is the only open check: the lane's own run (r29) fails, and its
+row in ``tb/pending`` says so. The project's own checks on r32b: ``make
+check-trunk`` passes; ``make check-targets`` passes every item but the
+flop skew (tap spread 12.2 ps at SS and 7.7 ps at FF, channels 11.92 um,
+hold buffers 6.49%, SLVT 1.78%); ``make flat-timing`` passes setup (+9.4
+ps), hold (+13.1 ps) and every port budget at SS, the fast corner and shift
+mode, and fails only the flop skew across the levels, 137.3 ps at SS
+(insertion 514.7 ps); the scan shift passes through all 12 chains on the
+final netlists of every level.
