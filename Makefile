@@ -143,7 +143,7 @@ ROUTE_TCL := $(COMMON_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/summary.tcl
 
 define route_rules
 $(BUILD)/$(1)/.cts.stamp: FORCE
-	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_split.tcl $(SCRIPTS)/port_skew.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_split.tcl $(SCRIPTS)/port_skew.tcl $(SDC_DIR)/$(1).*sdc
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \

@@ -8,7 +8,7 @@ TOP_STAGE = LEVEL=cda_top LEVEL_DIR=$(TOP) CORNER_LIBS= MACRO_LIBS= $(RUN) $(TOP
 .PHONY: top-cts top-grt top-route top-eco top-final
 
 $(TOP)/.cts.stamp: FORCE
-	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/clock_split.tcl $(SDC_DIR)/cda_top.*sdc
+	@$(STAMP) $@ '$(TOP_SETTINGS)' $(TOP_TCL) $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_split.tcl $(SDC_DIR)/cda_top.*sdc
 
 $(TOP)/5_cts.odb: $(TOP)/.cts.stamp $(TOP)/4_place.odb $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
 	@$(TOP_STAGE) 5_cts $@ $(OPENROAD) $(SCRIPTS)/cts_top.tcl

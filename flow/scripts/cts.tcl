@@ -56,6 +56,33 @@ repair_design
 set_case_analysis 0 $scan_enable
 detailed_placement
 
+# Clone the conditioner's clock gates whose registers spread over more than 80 um, and hold each
+# clone at its registers' median while the tree is built (FIRM, since the builder moves every free
+# gate to its registers' box centre). Gate 0 of slot 2, whose 48 sample registers run 118 um up the
+# column from its gate, arrived 40 ps after any other branch in r31 and set the flop skew across
+# the levels (137.3 ps against 100 in flat timing, r32). With six gates cloned, the tree stage's
+# estimate put the conditioner's gated registers within 256 to 332 ps at the slow corner, against
+# 227 to 352 ps (trial on the r31 placement). Holding the original gates as well undid most of the
+# gain (latest clock pin 347.7 against 351.9 ps). The lane's gates each clock 180 to 570 registers
+# over the whole lane (150 to 195 um), and its registers span 52 ps in flat timing.
+set held_gates {}
+if {$level eq "cda_conditioner"} {
+  source $flow_dir/scripts/clock_gates.tcl
+  puts "cts: [clone_spread_clock_gates $block 80.0] clock gates cloned"
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *_clone [$inst getName]]} {
+      lassign [hold_at_median $inst] centre_x centre_y median_x median_y
+      lappend held_gates $inst
+      puts [format "cts: clock gate %s held at its registers' median (%.1f, %.1f) um" \
+        [$inst getName] $median_x $median_y]
+    }
+  }
+  detailed_placement
+  foreach inst $held_gates {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Build the tree, with clock wires estimated on M5. The leaves keep a 60 ps slew at the slow corner
 # and clusters of at most 40 um, as at the top: with the defaults, one lane leaf and 23
 # conditioner leaves read 64 to 67 ps at the typical corner against 60 (r27).
@@ -64,6 +91,9 @@ configure_cts_characterization -max_slew 60
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # Split clock nets that span more than 45 um. Leaf nets of gated branches stretched up to 66 um
 # along the conditioner's column and reached 123 ps of slew at the typical corner (r13).

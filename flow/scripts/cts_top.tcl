@@ -89,70 +89,8 @@ proc on_block {x y} {
 # east channel, was clocked across the conditioner and read 76.9 ps at the slow corner at global
 # route (trial on the r30 placement). Sign-off's equivalence check proves clock gates as enables,
 # clones included.
-proc clock_pin_places {net} {
-  set places {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend places [list $iterm {*}[centre [$iterm getBBox]]]
-    }
-  }
-  return $places
-}
-proc two_clusters {places} {
-  # Seeds: the two places furthest apart along x + y
-  set keyed [lsort -real -index 0 [lmap place $places {list [expr {[lindex $place 1] + [lindex $place 2]}] $place}]]
-  set seeds [list [lrange [lindex $keyed 0 1] 1 2] [lrange [lindex $keyed end 1] 1 2]]
-  for {set round 0} {$round < 20} {incr round} {
-    set clusters {{} {}}
-    foreach place $places {
-      lassign $place iterm x y
-      set distances [lmap seed $seeds {expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}}]
-      set index [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
-      lset clusters $index [concat [lindex $clusters $index] [list $place]]
-    }
-    set seeds [lmap cluster $clusters {
-      list [expr {[tcl::mathop::+ {*}[lmap place $cluster {lindex $place 1}]] / [llength $cluster]}] \
-        [expr {[tcl::mathop::+ {*}[lmap place $cluster {lindex $place 2}]] / [llength $cluster]}]
-    }]
-  }
-  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
-}
-set clock_gate_clones 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set places [clock_pin_places [[$inst findITerm GCLK] getNet]]
-  if {[llength $places] < 2} {
-    continue
-  }
-  set xs [lmap place $places {lindex $place 1}]
-  set ys [lmap place $places {lindex $place 2}]
-  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$spread <= 80.0} {
-    continue
-  }
-  lassign [two_clusters $places] kept moved
-  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set clone_net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_clone]
-  $clone_net setSigType CLOCK
-  [$clone findITerm GCLK] connect $clone_net
-  foreach place $moved {
-    set iterm [lindex $place 0]
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  $clone setLocation {*}[$inst getLocation]
-  $clone setPlacementStatus PLACED
-  incr clock_gate_clones
-  puts [format "cts: clock gate %s, registers over %.1f um, cloned for %d of its %d registers" \
-    [$inst getName] $spread [llength $moved] [llength $places]]
-}
+source $flow_dir/scripts/clock_gates.tcl
+set clock_gate_clones [clone_spread_clock_gates $block 80.0]
 
 set held_gates {}
 foreach inst [$block getInsts] {
@@ -525,8 +463,12 @@ foreach corner {slow fast} {
 }
 
 # Delay the sixth branch until the top's registers meet the partitions' mean arrival. Each stage
-# goes just ahead of the top tap, in the south strip beside the root.
+# goes just ahead of the top tap, in the south strip beside the root. The gap is read on wires
+# estimated afresh after each change: read on the estimate from before the taps were resized and
+# legalized, it stopped 5.5 ps short, and the tree stage then reported the top's registers 20.0 ps
+# before the partitions' mean at the slow corner (r32).
 proc arrival_gap {corner} {
+  estimate_parasitics -placement
   set registers [register_arrivals $corner]
   return [expr {[partition_arrival $corner] - [tcl::mathop::+ {*}$registers] / [llength $registers]}]
 }
