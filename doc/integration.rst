@@ -129,28 +129,28 @@ The figures below are counted from the ``clk`` pin, with a
 
    * - Figure
      - Specification
-     - r32, slow corner
-     - r32, fast corner
+     - r33, slow corner
+     - r33, fast corner
    * - Tap arrival spread over the five partitions
      - 20 ps
-     - 12.2 ps
-     - 7.7 ps
+     - 13.7 ps
+     - 9.1 ps
    * - Flop skew across the hierarchy
      - 100 ps
-     - 137.3 ps
-     - 68.7 ps
+     - 125.4 ps
+     - 74.6 ps
    * - Insertion delay, ``clk`` pin to the latest flop
      - 600 ps
-     - 514.7 ps
-     - 314.4 ps
+     - 515.0 ps
+     - 321.7 ps
 
-The tap spread comes from the top's final stage (``make check-targets``) and
-the other two from flat timing of every level on extracted parasitics
-(``make flat-timing``). The flop skew misses its target at the slow corner
-because of the conditioner's own tree: its gated slot branches arrive up to
-514.7 ps, against 377.4 ps for the earliest flop (a sample-buffer register at
-the top, whose registers all arrive within 377.4 to 438.4 ps).
-The block is not signed off on this figure.
+The tap spread comes from the top's final stage and the other two from flat
+timing of every level on extracted parasitics (``make flat-timing``). At the
+slow corner the top's registers arrive within 406.7 to 463.5 ps, the
+conditioner's within 389.7 to 475.4 ps and each lane's over 97 ps, up to
+515.0 ps. The flop skew misses its target there because of the lanes' own
+trees, whose split of slow clock nets adds repeater stages to some leaves
+and not to others. The block is not signed off on this figure.
 
 Power
 -----

@@ -58,3 +58,8 @@ r32,cda_lane,5_3_drt (r31 inputs again; stopped in iteration 46 with 4 violation
 r32,cda_top,6_final (r32a on the conditioner's r31 and the lane's r29 views; sign-off LVS: one short at a trunk stack),0.0 (worst +21.5),0.0,3.2 (fast),0,0 (router),1309.7,13.0,8530,r32_top_clock_gates.rst
 r32,cda_top,6_final (r32b: trunk pins planned in a fixed order),0.0 (worst +19.7),0.0,3.9 (fast),0,0 (router),1307.8,13.0,8482,r32_top_clock_gates.rst
 r32,cda_lane,5_3_drt (router stopped at 30 iterations: 5 violations at register file u_state.g_bank[3].u_low; rounds still routing at landing),,,,0,5 (router),,,,r32_top_clock_gates.rst
+r33,cda_conditioner,5_cts (trials on the r31 placement: A as r31 193.2-351.9 ps; B six spread gates cloned and the clones held 219.5-332.5 ps; C gates held at their median 224.5-334.0 ps; clock pins at SS),0.0 (worst +10.7),0.0,16.8 (slow),,,,,,r33_edges_and_skew.rst
+r33,cda_top,5_cts (trial on the r32 placement: top registers' gap read on fresh wire estimates; registers 409.8-467.9 ps at SS against 384.0-442.1),,,,,,,,,r33_edges_and_skew.rst
+r33,cda_lane,5_3_drt (register files' open M4 edge strips blocked: 2 router markers after 30 iterations; rounds of 80 and 292 nets near them: 11),0.0 (worst +15.0),0.0,-2.9 (fast),0,11 (router),8477.8,62.2,61314,r33_edges_and_skew.rst
+r33,cda_conditioner,6_final (trial B's tree; 2 router markers at a table RAM's edge; sign-off: no marker),0.0 (worst +22.8),0.0,7.1 (fast),0,0 (sign-off),5171.7,60.6,32798,r33_edges_and_skew.rst
+r33,cda_top,6_final (on the lane's and the conditioner's r33 views),0.0 (worst +21.5),0.0,4.0 (fast),0,0 (router),1316.8,13.0,8593,r33_edges_and_skew.rst

@@ -14,46 +14,47 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
 Every level is routed to GDS at 941 ps. The design is **not signed off**.
 
-- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r31`, and
-  `signoff run --release` passes on the same database in run `r32`.
-- `cda_top` was rebuilt in run `r32` with a new clock-tree stage for its
-  clock gates and a fixed order for its trunk's pins
-  (`runs/r32_top_clock_gates.rst`), on the conditioner's `r31` views and the
-  lane's `r29` views. Its sign-off run ends in `SIGNOFF OPEN`: 28 checks
-  pass, and the only open one is `levels`, since the lane's own run fails.
-- `cda_lane` ends in `SIGNOFF FAIL` in run `r29` on clock slew and one
-  signal slew pin. Its rebuild from the `r31` tree stage (worst clock pin
-  42.2 ps at SS at global route, and the slew pin gone) has not reached its
-  final stage: its detailed route leaves 5 to 10 violations along one
-  register file's edge (`r32`).
+- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r33`, with a clock
+  tree whose widely spread gates are cloned (`runs/r33_edges_and_skew.rst`).
+  Its release run on `r33` was not finished at this writing; the one on
+  `r31` passed.
+- `cda_lane` ends in `SIGNOFF FAIL` in run `r33`: 29 endpoints miss hold at
+  FF by up to 2.8 ps, four pins read 352 ps of slew against 320 ps, and
+  sign-off finds one routing marker. Its clock slew, open since `r29`,
+  passes (40.8 ps at TT).
+- `cda_top` was rebuilt in run `r33` on both partitions' `r33` views (setup
+  +21.5 ps, hold +4.0 ps at FF, no router marker in the flow). Its last
+  recorded sign-off run is `r32b` (`SIGNOFF OPEN`, open only on `levels`);
+  the `r33` run was not finished at this writing.
 
 What fails is listed in `tb/pending` with its figure and cause. The RTL is
 frozen.
 
-Figures below name their run: `r31` for the conditioner (commit `4d85740`
-records it), `r29` for the lane (commit `993a52b`) and `r32` for the top
-(commit `6702549`'s scripts; this README's commit records it).
+Figures below name their run: `r33` for the conditioner and the lane
+(commit `4139657`'s scripts), `r32` for the top's sign-off figures (commit
+`6702549`'s scripts) and `r33` for its flow and flat-timing figures. This
+README's commit records them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | setup met at every level (lane +4.8 ps, conditioner +8.8 ps, top +19.7 ps); hold met at every level and both corners (conditioner +4.7 ps, top +4.2 ps at FF) | sign-off, r29 (lane), r31 (conditioner), r32 (top) |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | conditioner 49.3 ps (r31); top 28.9 ps (r32); lane 73.3 ps, 41 pins over (r29) | sign-off |
-| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 34.3 ps (r31), lane 18.1 ps (r29), top 32.1 ps (r32) | sign-off |
+| Core clock, slow corner | 941 ps | setup met at every level (lane +15.6 ps, conditioner +22.8 ps, top +19.7 ps); hold met by the conditioner (+7.1 ps) and the top (+4.2 ps at FF), missed by the lane (-2.8 ps at FF on 29 endpoints) | sign-off, r33 (partitions), r32 (top) |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 40.8 ps, conditioner 40.6 ps (r33); top 28.9 ps (r32) | sign-off |
+| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 45.1 ps, lane 33.3 ps (r33), top 32.1 ps (r32) | sign-off |
 | Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
 | Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
-| Cells placed | about 125,000 | 281,294 routed (lane 59,969 x 4, conditioner 32,936, top 8,482) | r29 (lane), r31 (conditioner), r32 (top) |
+| Cells placed | about 125,000 | 286,647 routed (lane 61,314 x 4, conditioner 32,798, top 8,593) | r33 |
 | Die outline | 94,057 um2 | 349.1 x 269.5 um (1.30 to 1) | floorplan |
-| Partition utilization, placed | 53% within half a point | lane 52.97%, conditioner 53.26% (routed density 61.2% and 60.7%) | `make check-targets`, r29 and r31 databases |
+| Partition utilization, placed | 53% within half a point | lane 52.97%, conditioner 53.26% (routed density 62.2% and 60.6% in r33) | `make check-targets` on the placed databases that r33 routed |
 | Top channels | at most 12 um | 11.92 um widest (south strip) | `make check-targets`, r32 |
 | Tap arrival spread | 20 ps | 12.2 ps slow, 7.7 ps fast | `make check-targets`, r32 |
-| Flop skew across the hierarchy | 100 ps | 137.3 ps slow, 68.7 ps fast | `make flat-timing`, r32 |
-| Insertion delay | 600 ps | 514.7 ps slow, 314.4 ps fast | `make flat-timing`, r32 |
-| Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 34.7% of 35% | `make flat-timing`, r32 |
-| Hold-buffer area | under 10% of cell area | lane 7.63% (r29), conditioner 3.47% (r31), top 6.49% (r32) | `make check-targets` |
-| SLVT share | at most 32% | lane 1.36% (r29), conditioner 0.47% (r31), top 1.78% (r32) | `make check-targets` |
-| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane passes its 0.5% (r29); conditioner 0.31% (r31); top 0.44% VDD, 0.42% VSS (r32) | sign-off |
-| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 66.4 mW (r29), conditioner 42.5 mW (r31), top 311.3 mW with the partitions (r32, on the lane's r29 run) | sign-off |
+| Flop skew across the hierarchy | 100 ps | 125.4 ps slow, 74.6 ps fast | `make flat-timing`, r33 |
+| Insertion delay | 600 ps | 515.0 ps slow, 321.7 ps fast | `make flat-timing`, r33 |
+| Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.7% of 35% | `make flat-timing`, r33 |
+| Hold-buffer area | under 10% of cell area | lane 8.34%, conditioner 3.33% (r33, flow summary), top 6.49% (r32) | flow summary, `make check-targets` (r32) |
+| SLVT share | at most 32% | lane 1.5%, conditioner 0.4% (r33, flow summary, by count), top 1.78% (r32) | flow summary, `make check-targets` (r32) |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27% (r33); top 0.44% VDD, 0.42% VSS (r32) | sign-off |
+| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW (r33), top 311.3 mW with the partitions (r32, on the lane's r29 run) | sign-off |
 | Top DRC and LVS | no marker, no short | no judged marker on the 189 of 945 windows that the deck ran on (258 rules; 109,334 markers in 17 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r32 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
 | Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r32 |
@@ -62,27 +63,29 @@ records it), `r29` for the lane (commit `993a52b`) and `r32` for the top
 
 ## What is closed
 
-- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r31`, with clock
-  slew 49.3 ps at TT and port skew 34.3 ps, and its release run passes
-  (`r32`).
-- `cda_top`'s own checks in sign-off (`r32`): setup and hold at every
+- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r33`, with clock
+  slew 40.6 ps at TT, port skew 45.1 ps and its registers within 86 ps of
+  each other in flat timing (120 ps in `r32`).
+- The lane's clock slew: 40.8 ps at TT in `r33` (73.3 ps on 41 pins in
+  `r29`), from the tree stage's split of every clock net whose estimate
+  reads over 35 ps.
+- `cda_top`'s own checks in sign-off (`r32b`): setup and hold at every
   corner and in both modes, clock slew 28.9 ps at TT, port skew 32.1 ps,
-  electrical slew, DRC on the windows it ran, LVS (r30's marker and r32a's short
-  at a trunk stack are gone), grid, crossings, equivalence, gate
-  simulation, power and IR drop (0.44% and 0.42%). Only `levels` is open.
+  electrical slew, DRC on the windows it ran, LVS, grid, crossings,
+  equivalence, gate simulation, power and IR drop. Only `levels` was open.
 - The top's clock tree: each clock gate stands at its registers' median
   point through the tree builder, widely spread gates are cloned, early
-  gated branches get delay stages, and the trunk is planned the same way
-  in every stage. The top's registers arrive within 61 ps of each other at
-  SS (377.4 to 438.4 ps, r32), against 235 ps in the r31 trial.
+  gated branches get delay stages, the top's registers are delayed to the
+  partitions' mean on fresh wire estimates (406.7 to 463.5 ps at SS in
+  `r33`), and the trunk is planned the same way in every stage.
 - The specification, the review table, the model, the RTL and the testbench.
   The RTL is frozen (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
 - The flow from synthesis to GDS at every level: scan swap and stitch with
   buffered scan ports, the partitions' clock trees split by estimated slew,
   the top's scripted H-tree routed on M6 and M7 with padded via stacks and
-  held through both routes, global and detailed route, a routed
-  threshold-voltage ECO for setup, hold and port-register skew, fill and
-  stream.
+  held through both routes, global and detailed route with the register
+  files' open edge strips blocked, a routed threshold-voltage ECO for
+  setup, hold and port-register skew, fill and stream.
 - Partition views written from the final databases, one corner a session,
   with the M5 supply pins split at the top's M8 pitch; the top is built only
   on them (a make dependency).
@@ -91,10 +94,8 @@ records it), `r29` for the lane (commit `993a52b`) and `r32` for the top
 - Function: the top's bench, gate simulation on the final netlists of every
   level (workload with `reg_clk` at 10 ns), coverage and mutants pass in
   sign-off; each partition's own draw passes its mutant bar.
-- Scan shift through all 12 chains at the top's pins on the final netlists
-  of every level, the trunk check (`make check-trunk`), the tap spread, and
-  in flat timing setup, hold and every port budget at both corners and in
-  both modes (`r32`).
+- In flat timing on `r33`: setup, hold and every port budget at both
+  corners and in both modes, and the flop skew at FF (74.6 ps).
 - Placed partition utilization within half a point of 53% (52.97% and
   53.26%), channels, hold-buffer area and SLVT share (`make check-targets`).
 
@@ -103,29 +104,28 @@ records it), `r29` for the lane (commit `993a52b`) and `r32` for the top
 Every item below is a row of `tb/pending` with its figure, cause and next
 step.
 
-- `cda_lane`: clock slew at TT, 73.3 ps on 41 pins, and one signal pin at
-  363.3 ps of slew (`place2582/A`), both in `r29`. Its `r31` tree stage
-  splits every clock net whose estimate reads over 35 ps at SS (42.2 ps at
-  global route), and its global route's repair took the slew pin to 30.5 ps,
-  but that database has not reached its final stage. Its detailed route
-  held 4 violations from the 32nd iteration to the 46th (2 h 45 min, `r32`);
-  stopped at 30 iterations it leaves 5, all along register file
-  `u_state.g_bank[3].u_low` (M4 spacing to the macro, M3 spacing to `VSS`),
-  and routing those nets again inside their global route gave 10. Next: the
-  register files' pin access and the blockage along their edges.
+- `cda_lane` in `r33`: hold at FF, -2.8 ps on 29 endpoints (the ECO stage
+  adds no hold buffer on a routed database); four pins at 352 ps of slew on
+  one net that runs from the register-file row's west half to gates east
+  of the row; one routing marker (M3 spacing to `VDD`). The router's own
+  markers gather at the north-east corner of the last register file, where
+  every net between the cells east of the row and the rest of the lane
+  turns. Next: fewer nets through that corner (global-route capacity or no
+  cells east of the row), then hold buffers by a scripted ECO.
 - `cda_top:levels`, which passes once the lane does; the top must then be
-  built again on the lane's new views.
-- Flop skew across the levels, 137.3 ps at SS against 100 ps (`r32`), from
-  the conditioner's own tree (its registers up to 324 ps after its tap),
-  while the top's registers span 61 ps.
+  built again on the lane's new views and signed off.
+- Flop skew across the levels, 125.4 ps at SS against 100 ps (`r33`). The
+  conditioner (86 ps) and the top (57 ps) now fit, but each lane's
+  registers span 97 ps since the slow-net split. Next: delay stages on the
+  lane's early branches after the split.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
   catches it at `fit_data`, but the top's bench cannot reach the clamp
   within its time bar, and the sign-off draw counts only that bench.
-- The conditioner's route stage now stops the router at 30 iterations
-  (`r32`); its route ended clean after 15, below that, but it has not been
-  run again under the change, so `make` routes it again.
+- Release 1.0 is not made: the lane does not sign off, and the release's
+  figures must come from one `make signoff` from a clean checkout followed
+  by `signoff run --release` on every level.
 - The placed size is about 2.2 times the requirements' 125,000 cells,
   because a lane needs about 60,000 cells once routed (`doc/plan.rst`,
   "Sizes").
