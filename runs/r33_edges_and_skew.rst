@@ -164,10 +164,23 @@ at FF), every port budget and shift mode pass; the flop skew at FF is
 74.6 ps. The next step is delay stages on the lane's early branches after
 the split, as the top's tree stage gives its early gated branches.
 
+The top's sign-off run on r33 (``--record``)::
+
+   SIGNOFF OPEN cda_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +21.5 ps at SS, hold +4.8 ps at FF, clock slew 28.9 ps at TT, port
+skew 29.1 ps at SS, routing, LVS and DRC (on the windows it ran) pass, IR
+drop 0.36% on VDD and 0.35% on VSS. ``levels`` reports that no run of each
+partition's own has judged its GDS, because the partitions' r33 runs above
+wrote to folders of their own rather than ``build/signoff/``. For the same
+reason the top's power, 3.2 mW, counts only the top's own cells (311.3 mW
+with the partitions in r32).
+
 What was not run
 ----------------
 
 The routed ECO with its router (``ECO_ROUTE=1``) was not tried on the
-lane's r33 database. The top's sign-off run on r33 was still running when
-this record was written (see ``runs/signoff.csv`` for its figures once
-recorded), and the release runs of the lane and the top were not made.
+lane's r33 database. The conditioner's ``--record`` and ``--release`` runs
+on r33 were stopped unfinished, and the release runs of the lane and the
+top were not made. ``make check-targets``, ``make check-trunk`` and the scan
+shift were not run on r33.

@@ -35,16 +35,16 @@ cda_top,bench_aligned_field_cycles,9643
 cda_top,bench_field_cycles,8192
 cda_top,bench_field_end_ns,56631
 cda_top,bench_field_start_ns,48923
-cda_top,cell_area_um2,1307.84
+cda_top,cell_area_um2,1316.78
 cda_top,core_area_um2,93752
 cda_top,die_area_um2,94056.6
 cda_top,excepted_endpoints,372
 cda_top,exceptions,12
-cda_top,hold_slack_ns,0.004223
+cda_top,hold_slack_ns,0.004754
 cda_top,max_delays_ns,10.941
 cda_top,period_ns,0.941
-cda_top,power_mw,311.336
-cda_top,setup_slack_ns,0.019694
+cda_top,power_mw,3.19345
+cda_top,setup_slack_ns,0.021483
 cda_top,synth_cells,5540
 cda_top,timed_endpoints,7862
-cda_top,wire_length_um,159208
+cda_top,wire_length_um,159263

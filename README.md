@@ -16,30 +16,28 @@ Every level is routed to GDS at 941 ps. The design is **not signed off**.
 
 - `cda_conditioner` signs off: `SIGNOFF PASS` in run `r33`, with a clock
   tree whose widely spread gates are cloned (`runs/r33_edges_and_skew.rst`).
-  Its release run on `r33` was not finished at this writing; the one on
-  `r31` passed.
+  Its release run was made on `r31` (pass), not yet on `r33`.
 - `cda_lane` ends in `SIGNOFF FAIL` in run `r33`: 29 endpoints miss hold at
   FF by up to 2.8 ps, four pins read 352 ps of slew against 320 ps, and
   sign-off finds one routing marker. Its clock slew, open since `r29`,
   passes (40.8 ps at TT).
-- `cda_top` was rebuilt in run `r33` on both partitions' `r33` views (setup
-  +21.5 ps, hold +4.0 ps at FF, no router marker in the flow). Its last
-  recorded sign-off run is `r32b` (`SIGNOFF OPEN`, open only on `levels`);
-  the `r33` run was not finished at this writing.
+- `cda_top` was rebuilt in run `r33` on both partitions' `r33` views. Its
+  sign-off run ends in `SIGNOFF OPEN`: 28 checks pass and only `levels` is
+  open (setup +21.5 ps, hold +4.8 ps at FF, clock slew 28.9 ps, port skew
+  29.1 ps, IR drop 0.36%).
 
 What fails is listed in `tb/pending` with its figure and cause. The RTL is
 frozen.
 
 Figures below name their run: `r33` for the conditioner and the lane
-(commit `4139657`'s scripts), `r32` for the top's sign-off figures (commit
-`6702549`'s scripts) and `r33` for its flow and flat-timing figures. This
-README's commit records them.
+(commit `4139657`'s scripts) and for the top, except where a row names
+`r32`. This README's commit records them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | setup met at every level (lane +15.6 ps, conditioner +22.8 ps, top +19.7 ps); hold met by the conditioner (+7.1 ps) and the top (+4.2 ps at FF), missed by the lane (-2.8 ps at FF on 29 endpoints) | sign-off, r33 (partitions), r32 (top) |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 40.8 ps, conditioner 40.6 ps (r33); top 28.9 ps (r32) | sign-off |
-| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 45.1 ps, lane 33.3 ps (r33), top 32.1 ps (r32) | sign-off |
+| Core clock, slow corner | 941 ps | setup met at every level (lane +15.6 ps, conditioner +22.8 ps, top +21.5 ps); hold met by the conditioner (+7.1 ps) and the top (+4.8 ps at FF), missed by the lane (-2.8 ps at FF on 29 endpoints) | sign-off, r33 |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 40.8 ps, conditioner 40.6 ps, top 28.9 ps | sign-off, r33 |
+| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 45.1 ps, lane 33.3 ps, top 29.1 ps | sign-off, r33 |
 | Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
 | Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
@@ -53,8 +51,8 @@ README's commit records them.
 | Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.7% of 35% | `make flat-timing`, r33 |
 | Hold-buffer area | under 10% of cell area | lane 8.34%, conditioner 3.33% (r33, flow summary), top 6.49% (r32) | flow summary, `make check-targets` (r32) |
 | SLVT share | at most 32% | lane 1.5%, conditioner 0.4% (r33, flow summary, by count), top 1.78% (r32) | flow summary, `make check-targets` (r32) |
-| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27% (r33); top 0.44% VDD, 0.42% VSS (r32) | sign-off |
-| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW (r33), top 311.3 mW with the partitions (r32, on the lane's r29 run) | sign-off |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.36% VDD, 0.35% VSS | sign-off, r33 |
+| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW (r33), top 311.3 mW with the partitions (r32, on the lane's r29 run; r33's top run counts only its own cells, 3.2 mW, since no partition run of r33 is in `build/signoff/`) | sign-off |
 | Top DRC and LVS | no marker, no short | no judged marker on the 189 of 945 windows that the deck ran on (258 rules; 109,334 markers in 17 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r32 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
 | Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r32 |
