@@ -67,10 +67,10 @@ Figures below name their run: `r33` for the conditioner and the lane
 - The lane's clock slew: 40.8 ps at TT in `r33` (73.3 ps on 41 pins in
   `r29`), from the tree stage's split of every clock net whose estimate
   reads over 35 ps.
-- `cda_top`'s own checks in sign-off (`r32b`): setup and hold at every
-  corner and in both modes, clock slew 28.9 ps at TT, port skew 32.1 ps,
+- `cda_top`'s own checks in sign-off (`r33`): setup and hold at every
+  corner and in both modes, clock slew 28.9 ps at TT, port skew 29.1 ps,
   electrical slew, DRC on the windows it ran, LVS, grid, crossings,
-  equivalence, gate simulation, power and IR drop. Only `levels` was open.
+  equivalence, gate simulation, power and IR drop. Only `levels` is open.
 - The top's clock tree: each clock gate stands at its registers' median
   point through the tree builder, widely spread gates are cloned, early
   gated branches get delay stages, the top's registers are delayed to the
