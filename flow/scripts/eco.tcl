@@ -42,7 +42,7 @@ proc slew_violators {} {
 # on paths that miss setup by over 5 ps get a buffer halfway: the top's output clock gate enable
 # lost 71 ps to one routed wire in r29.
 # They run only with ECO_ROUTE=1 (make ECO_ROUTE=1), since none has yet served on a routed
-# database here (r30). In the lane the route of the split leaves and of the 1,020 nets around the new
+# database here (r30); the partitions' narrower routed repairs after the swaps, below, replace them. In the lane the route of the split leaves and of the 1,020 nets around the new
 # cells gave rerouted clock nets up to 34 fF, and hold at the fast corner went from +1.0 to
 # -37.4 ps. In the conditioner the route stopped four times on scan pins left without an access
 # point (DRT-1231), each after some 25 minutes. At the top its first route left 347 markers, where
@@ -95,6 +95,15 @@ proc slower_twin {master_name} {
 # bound is 5%)
 set port_swaps [eco_balance_port_registers [expr {0.04 * [get_property [get_clocks clk] period]}]]
 puts "eco: $port_swaps clock cells swapped for port register skew"
+
+# Partitions: bring every register's clock within 30 ps of the registers' mean at SS where the
+# slacks allow, since the flop skew across the levels adds the partitions' spans (r33: lanes 97 ps,
+# conditioner 86 ps, 125.4 ps across the levels against 100). Setup keeps 10 ps, hold 6 ps.
+set balance_swaps 0
+if {$::env(LEVEL) ne "cda_top"} {
+  set balance_swaps [eco_balance_clock_tree 30.0 10.0 6.0]
+}
+puts "eco: $balance_swaps clock cells swapped to balance the registers' clock arrivals"
 
 # Swap cells on the failing setup paths to their SLVT twins, where the hold slack allows. A twin has
 # the same outline and pins, so the routing stays as it is.
@@ -214,10 +223,76 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "eco: $hold_swapped cells swapped to a slower twin for hold"
 
+# Hold misses left where no data cell has a slower twin get an earlier clock at their register
+# (partitions): the lane's input registers behind the delayed input clock gate missed by 2.8 ps at
+# FF in r33 with three RVT hold buffers on each path
+set clock_hold_swaps 0
+if {$::env(LEVEL) ne "cda_top"} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_target -sort_by_slack] {
+    set pin [get_property [lindex [get_property $path points] end] pin]
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend endpoints [get_full_name $pin]
+    }
+  }
+  set clock_hold_swaps [eco_hold_by_clock [lsort -unique $endpoints] $hold_target 10.0]
+}
+puts "eco: $clock_hold_swaps clock cells swapped to SLVT for hold"
+
+# Partitions: the misses that no swap mends get cells of their own, and only the nets of those
+# cells are routed again, from an incremental global route. A net with pins over the slew limit
+# gets a repeater (eco_repeat_slew_nets); a register input that still misses hold by more than half
+# the target, with setup slack for it, gets an RVT buffer beside the register. In r33 the lane kept
+# four pins at 352 ps on one long wire, and 29 input-port registers behind the delayed input clock
+# gate at -2.8 ps at FF, after the swaps.
+# Nets routed again because sign-off's routing check marked them where the router saw nothing: the
+# lane's _09223_ lay too close to a VDD M3 shape at (76.349, 41.040) um in r33.
+set reroute_nets [dict create cda_lane {_09223_} cda_conditioner {}]
+set repairs {}
+set rerouted {}
+if {!$::env(ECO_ROUTE) && $::env(LEVEL) ne "cda_top"} {
+  foreach name [dict get $reroute_nets $::env(LEVEL)] {
+    set net [eco_db_net $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name to route again is not in the design"
+    }
+    lappend rerouted $net
+  }
+  set hold_pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_target / 2.0}] -sort_by_slack] {
+    set pin [get_property [lindex [get_property $path points] end] pin]
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend hold_pins [get_full_name $pin]
+    }
+  }
+  set hold_pins [lsort -unique $hold_pins]
+  set slew_pins [slew_violators]
+  if {[llength $hold_pins] || [llength $slew_pins] || [llength $rerouted]} {
+    global_route -start_incremental
+    set repairs [eco_repeat_slew_nets BUFx4f_ASAP7_75t_L]
+    lappend repairs {*}[eco_hold_buffers $hold_pins 30.0 BUFx2_ASAP7_75t_R]
+  }
+  if {[llength $repairs] || [llength $rerouted]} {
+    puts "eco: [llength $repairs] new cells after the swaps and [llength $rerouted] nets named, routing their nets"
+    set route_markers [eco_route $repairs $rerouted $report_dir/5_4_eco_drc.rpt]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $level_dir/5_4_eco.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $level_dir/5_4_eco.spef
+    }
+    read_built_constraints
+  }
+}
+
 set remaining [llength [slew_violators]]
 puts "eco: $remaining pins over their slew limit after the swaps"
 write_stage 5_4_eco.odb
 write_summary 5_4_eco [list "cells new or resized before the route [llength $edited]" \
+  "cells new after the swaps [llength $repairs]" "nets named for a new route [llength $rerouted]" \
   "clock cells swapped for port register skew $port_swaps" \
+  "clock cells swapped to balance clock arrivals $balance_swaps" "clock cells swapped for hold $clock_hold_swaps" \
   "cells swapped to SLVT $swapped" "cells swapped to a slower twin for hold $hold_swapped" \
   "pins over their slew limit $remaining"]

@@ -262,6 +262,88 @@ proc eco_buffer_long_wires {slack_limit wire_bound buffer_cell} {
   return $inserted
 }
 
+# Repeat each signal net whose sink pins exceed the slew limit: one buffer halfway between the
+# driver and the centre of those sinks takes them over, so that each half of the long wire drives
+# less. The lane's routed wire14750 (a BUFx16f) reached four NAND2 pins some 70 um away at 352 ps
+# in r33, against sign-off's 320 ps; a larger driver does not shorten the wire. Returns the new
+# buffers.
+proc eco_repeat_slew_nets {buffer_cell} {
+  set by_net [dict create]
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set db_net [eco_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict lappend by_net $net $pin_name
+  }
+  set inserted {}
+  set index 0
+  dict for {net loads} $by_net {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $net has no single driver, left over its slew limit"
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      set box [[eco_db_inst [get_full_name [get_cells -of_objects [get_pins $load]]]] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+    }
+    set box [[eco_db_inst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+    set x [ord::dbu_to_microns [expr {round((([$box xMin] + [$box xMax]) / 2.0 + $sx) / 2.0)}]]
+    set y [ord::dbu_to_microns [expr {round((([$box yMin] + [$box yMax]) / 2.0 + $sy) / 2.0)}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+    set new_driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0]]] -filter "direction==output"]
+    set buffer [eco_db_inst [get_full_name [get_cells -of_objects $new_driver]]]
+    if {$buffer eq "NULL"} {
+      error "eco: no buffer found on the new net of [lindex $loads 0]"
+    }
+    lappend inserted $buffer
+    puts [format "eco: %s repeated for %d pins over the slew limit, buffer at (%.2f, %.2f) um" $net \
+      [llength $loads] $x $y]
+    incr index
+  }
+  return $inserted
+}
+
+# A buffer beside each register input that misses hold, where its setup slack is at least the
+# given reserve. Returns the new buffers.
+proc eco_hold_buffers {pins setup_reserve buffer_cell} {
+  set inserted {}
+  set index 0
+  foreach pin_name $pins {
+    set pin [get_pins $pin_name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "" || $setup eq "INF" || $setup < $setup_reserve} {
+      puts [format "eco: %s misses hold by %.1f ps with %s ps of setup slack, left" $pin_name $hold $setup]
+      continue
+    }
+    set box [[eco_db_inst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+    set new_driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"]
+    set buffer [eco_db_inst [get_full_name [get_cells -of_objects $new_driver]]]
+    if {$buffer eq "NULL"} {
+      error "eco: no buffer found on the new net of $pin_name"
+    }
+    lappend inserted $buffer
+    puts [format "eco: %s hold %.1f ps, setup %.1f ps, buffered at (%.2f, %.2f) um" $pin_name $hold $setup $x $y]
+    incr index
+  }
+  return $inserted
+}
+
 # Legalize the new and resized cells with every other cell locked, then take the wires off every
 # net of theirs and of the rewired nets, route those again globally and in detail, and extract.
 # Returns the router's violation count.
@@ -312,7 +394,7 @@ proc eco_route {edited rewired drc_report} {
   set_thread_count 8
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -330,7 +412,9 @@ proc eco_route {edited rewired drc_report} {
   puts "eco: $violations violations after detailed route"
 
   # Route again the nets of any violation left, as the detailed route stage does
-  for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  # One round at most: on the lane the route keeps every other wire but sweeps the whole die each
+  # iteration, some 8 minutes at first (r34)
+  for {set round 1} {$violations > 0 && $round <= 1} {incr round} {
     set channel [open $drc_report]
     set text [read $channel]
     close $channel
@@ -348,7 +432,7 @@ proc eco_route {edited rewired drc_report} {
       break
     }
     puts "eco: round $round routes $cleared nets of the violations again"
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
     set violations [drt::detailed_route_num_drvs]
     puts "eco: $violations violations after round $round"
   }
@@ -455,6 +539,270 @@ proc eco_balance_port_registers {bound} {
       $inst swapMaster $twin
       incr swapped
       puts "eco: $name $master to [$twin getName] for port register skew ($direction)"
+    }
+  }
+  return $swapped
+}
+
+# Clock sinks and their clock cells, for the Vt balancing below. A sink is a register or a macro
+# clock pin; its clock cells are the buffers, inverters and clock gates from the root down to it.
+# Sets ::eco_sink_pin (sink -> timer clock pin), ::eco_sink_flop (sink -> 1 for a register, which
+# flop skew counts), ::eco_cell_inst (clock cell -> database instance), ::eco_sink_cells (sink ->
+# clock cells, root first) and ::eco_cell_checks (clock cell -> the sinks and clock gates below it,
+# whose timing checks move with it).
+proc eco_clock_structure {} {
+  set block [ord::get_db_block]
+  set ::eco_sink_pin [dict create]
+  set ::eco_sink_flop [dict create]
+  set ::eco_cell_inst [dict create]
+  set ::eco_sink_cells [dict create]
+  set ::eco_cell_checks [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {!([$master isSequential] || [$master isBlock]) || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm clk]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set sink [$inst getName]
+    set pin [get_pins -quiet $sink/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    dict set ::eco_sink_pin $sink $pin
+    dict set ::eco_sink_flop $sink [expr {![$master isBlock]}]
+    set cells {}
+    for {set level 0} {$level < 40} {incr level} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set cell_master [[$cell getMaster] getName]
+      if {[string match ICG* $cell_master]} {
+        set iterm [$cell findITerm CLK]
+      } elseif {[regexp {^(BUF|INV|HB)} $cell_master]} {
+        set iterm [$cell findITerm A]
+      } else {
+        break
+      }
+      set cells [linsert $cells 0 [$cell getName]]
+      dict set ::eco_cell_inst [$cell getName] $cell
+      if {$iterm eq "NULL"} {
+        break
+      }
+    }
+    dict set ::eco_sink_cells $sink $cells
+    # The sink and every clock gate below a cell move with that cell
+    set gates {}
+    for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
+      set cell [lindex $cells $index]
+      if {[string match ICG* [[[dict get $::eco_cell_inst $cell] getMaster] getName]]} {
+        lappend gates $cell
+      }
+      dict lappend ::eco_cell_checks $cell $sink {*}$gates
+    }
+  }
+  foreach cell [dict keys $::eco_cell_checks] {
+    dict set ::eco_cell_checks $cell [lsort -unique [dict get $::eco_cell_checks $cell]]
+  }
+}
+
+# Slow-corner clock arrival of a sink, in ps
+proc eco_sink_arrival {sink} {
+  return [get_property [dict get $::eco_sink_pin $sink] arrival_max_rise]
+}
+
+# The slacks that a shift of a cell's clock moves against: for an earlier clock, setup at the
+# inputs and hold at the outputs of each sink and clock gate below it; for a later clock, the
+# reverse. Returns a list of pin, slack pairs.
+proc eco_shift_slacks {cell direction} {
+  set slacks {}
+  foreach name [dict get $::eco_cell_checks $cell] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+      set pin_direction [get_property $pin direction]
+      if {[get_property $pin is_clock] || $pin_direction ni {input output}} {
+        continue
+      }
+      if {($direction eq "faster") == ($pin_direction eq "input")} {
+        set slack [get_property $pin slack_max]
+      } else {
+        set slack [get_property $pin slack_min]
+      }
+      if {$slack ne "" && $slack ne "INF" && $slack < 1e6} {
+        lappend slacks [get_full_name $pin] $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+# Swap one clock cell to its faster or slower twin, and keep the swap only where every register
+# below it stays inside the window [low, high] at the slow corner and no slack that the shift
+# moves against ends under its margin worse than it was. Returns 1 if the swap stays.
+proc eco_try_clock_swap {cell direction low high setup_margin hold_margin} {
+  set inst [dict get $::eco_cell_inst $cell]
+  set master [$inst getMaster]
+  set twin [expr {$direction eq "faster" ? [slvt_twin [$master getName]] : [slower_twin [$master getName]]}]
+  if {$twin eq "" || $twin eq "NULL"} {
+    return 0
+  }
+  # Registers below that already sit at the window's near edge rule the cell out before a swap
+  set registers {}
+  foreach sink [dict get $::eco_cell_checks $cell] {
+    if {[dict exists $::eco_sink_flop $sink] && [dict get $::eco_sink_flop $sink]} {
+      set arrival [dict get $::eco_arrival $sink]
+      if {($direction eq "faster" && $arrival < $low + 0.5) || ($direction eq "slower" && $arrival > $high - 0.5)} {
+        return 0
+      }
+      lappend registers $sink
+    }
+  }
+  set before [eco_shift_slacks $cell $direction]
+  $inst swapMaster $twin
+  set keep 1
+  set moved {}
+  foreach sink $registers {
+    set arrival [eco_sink_arrival $sink]
+    if {($direction eq "faster" && $arrival < $low) || ($direction eq "slower" && $arrival > $high)} {
+      set keep 0
+      break
+    }
+    lappend moved $sink $arrival
+  }
+  if {$keep} {
+    set after [eco_shift_slacks $cell $direction]
+    foreach {pin slack} $before {
+      if {![dict exists $after $pin]} {
+        continue
+      }
+      set margin [expr {($direction eq "faster") == ([get_property [get_pins $pin] direction] eq "input") ? $setup_margin : $hold_margin}]
+      set new [dict get $after $pin]
+      if {$new < $margin && $new < $slack - 0.05} {
+        set keep 0
+        break
+      }
+    }
+  }
+  if {!$keep} {
+    $inst swapMaster $master
+  } else {
+    dict for {sink arrival} $moved {
+      dict set ::eco_arrival $sink $arrival
+    }
+  }
+  return $keep
+}
+
+# Bring the registers' clock arrivals at the slow corner into a window of the given half width
+# around their mean, by Vt swaps of clock cells: on the path of each register outside the window,
+# from the root down, the first cells whose every register stays in the window get their SLVT twin
+# (late registers) or a slower twin (early ones). A swap keeps the routing, and stays only where
+# the setup and hold slacks that it moves against keep their margins. The flop skew across the
+# levels counts both partitions' spans, and the lane's registers spanned 97 ps at SS in r33.
+# Returns the number of cells swapped.
+proc eco_balance_clock_tree {half_window setup_margin hold_margin} {
+  eco_clock_structure
+  set flops [dict keys [dict filter $::eco_sink_flop value 1]]
+  set arrivals {}
+  set ::eco_arrival [dict create]
+  foreach sink $flops {
+    set arrival [eco_sink_arrival $sink]
+    lappend arrivals $arrival
+    dict set ::eco_arrival $sink $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [expr {$mean - $half_window}]
+  set high [expr {$mean + $half_window}]
+  set ::eco_window [list $low $high]
+  puts [format "eco: %d registers, clock arrival %.1f to %.1f ps at SS, mean %.1f ps, window %.1f to %.1f ps" \
+    [llength $flops] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $low $high]
+  set swapped 0
+  set tried [dict create]
+  foreach direction {faster slower} {
+    for {set round 0} {$round < 4} {incr round} {
+      set outliers {}
+      foreach sink $flops {
+        set arrival [eco_sink_arrival $sink]
+        dict set ::eco_arrival $sink $arrival
+        if {$direction eq "faster" && $arrival > $high} {
+          lappend outliers [list $sink [expr {$arrival - $high}]]
+        } elseif {$direction eq "slower" && $arrival < $low} {
+          lappend outliers [list $sink [expr {$low - $arrival}]]
+        }
+      }
+      set changed 0
+      foreach entry [lsort -real -decreasing -index 1 $outliers] {
+        set sink [lindex $entry 0]
+        foreach cell [dict get $::eco_sink_cells $sink] {
+          set arrival [eco_sink_arrival $sink]
+          if {$arrival >= $low && $arrival <= $high} {
+            break
+          }
+          if {[dict exists $tried $direction,$cell]} {
+            continue
+          }
+          dict set tried $direction,$cell 1
+          if {[eco_try_clock_swap $cell $direction $low $high $setup_margin $hold_margin]} {
+            incr changed
+          }
+        }
+      }
+      incr swapped $changed
+      puts [format "eco: clock balance %s round %d, %d registers outside the window, %d cells swapped" \
+        $direction $round [llength $outliers] $changed]
+      if {!$changed} {
+        break
+      }
+    }
+  }
+  set arrivals {}
+  foreach sink $flops {
+    lappend arrivals [eco_sink_arrival $sink]
+  }
+  puts [format "eco: registers' clock arrival now %.1f to %.1f ps at SS" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  return $swapped
+}
+
+# Mend a hold miss at a register whose data path has no slower cell left by an earlier clock: its
+# clock cells from the leaf up get their SLVT twin, each kept only where the registers below stay
+# in the window, setup keeps its margin and the hold of the paths that they launch its target. Returns the number of cells swapped.
+proc eco_hold_by_clock {endpoint_pins hold_target setup_margin} {
+  lassign $::eco_window low high
+  if {![info exists ::eco_sink_cells]} {
+    eco_clock_structure
+  }
+  set ::eco_arrival [dict create]
+  dict for {sink flop} $::eco_sink_flop {
+    if {$flop} {
+      dict set ::eco_arrival $sink [eco_sink_arrival $sink]
+    }
+  }
+  set swapped 0
+  foreach pin_name $endpoint_pins {
+    set sink [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+    set sink [[eco_db_inst $sink] getName]
+    if {![dict exists $::eco_sink_cells $sink]} {
+      continue
+    }
+    foreach cell [lreverse [dict get $::eco_sink_cells $sink]] {
+      set slack [get_property [get_pins $pin_name] slack_min]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $hold_target} {
+        break
+      }
+      if {[eco_try_clock_swap $cell faster $low $high $setup_margin $hold_target]} {
+        incr swapped
+      }
     }
   }
   return $swapped
