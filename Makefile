@@ -178,7 +178,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_4_eco.odb
 	  $(RUN) $(BUILD)/$(1) 6_final $$@ $(OPENROAD) $(SCRIPTS)/final.tcl
 
 $(BUILD)/$(1)/.gds.stamp: FORCE
-	@$(STAMP) $$@ '$(MACRO_LEFS)' $(SCRIPTS)/gds.sh
+	@$(STAMP) $$@ '$(MACRO_LEFS)' $(SCRIPTS)/gds.sh $(SCRIPTS)/def_short_tails.py
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/.gds.stamp $(BUILD)/$(1)/6_final.odb
 	@$(RUN) $(BUILD)/$(1) 6_gds $$@ $(SCRIPTS)/gds.sh $(1) $(BUILD)/$(1)

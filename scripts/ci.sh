@@ -13,6 +13,7 @@ benches() {
   echo "ci: unit benches"
   bash tests/lane/run.sh
   bash tests/conditioner/run.sh
+  bash tests/flow/run.sh
 }
 
 # Run the testbench under sign-off. Its bench and coverage builds take most of the time, so it gets

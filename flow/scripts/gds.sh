@@ -15,10 +15,14 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --reference-dir "$level_dir"
 echo "gds: technology file $level_dir/klayout.lyt"
 
+# Drop the router's few-nanometre zero-extension wire tails, which the DEF reader would join into
+# the segment before them and shorten it (def_short_tails.py)
+python3 "$(dirname "$0")/def_short_tails.py" "$level_dir/6_final.def" "$level_dir/6_final.stream.def"
+
 # The kit has no layout for the fake macros, so they stay empty cells
 export GDS_ALLOW_EMPTY='fake.*'
 klayout -zz -rd design_name="$level" \
-  -rd in_def="$level_dir/6_final.def" \
+  -rd in_def="$level_dir/6_final.stream.def" \
   -rd in_files="$(echo "$platform"/gds/asap7sc7p5t_28_{L,SL,R}_220121a.gds)" \
   -rd seal_file="" \
   -rd out_file="$level_dir/6_final.tmp.gds" \
