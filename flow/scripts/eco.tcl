@@ -42,7 +42,9 @@ proc slew_violators {} {
 # on paths that miss setup by over 5 ps get a buffer halfway: the top's output clock gate enable
 # lost 71 ps to one routed wire in r29.
 # They run only with ECO_ROUTE=1 (make ECO_ROUTE=1), since none has yet served on a routed
-# database here (r30); the partitions' narrower routed repairs after the swaps, below, replace them. In the lane the route of the split leaves and of the 1,020 nets around the new
+# database here (r30); the partitions' narrower routed repairs after the swaps, below, replace them.
+# Their swaps come after the extraction, which drops the route's patches, so the database that this
+# path writes lacks them (r34): it is not for use until that changes. In the lane the route of the split leaves and of the 1,020 nets around the new
 # cells gave rerouted clock nets up to 34 fF, and hold at the fast corner went from +1.0 to
 # -37.4 ps. In the conditioner the route stopped four times on scan pins left without an access
 # point (DRT-1231), each after some 25 minutes. At the top its first route left 347 markers, where
@@ -251,6 +253,7 @@ puts "eco: $clock_hold_swaps clock cells swapped to SLVT for hold"
 set reroute_nets [dict create cda_lane {_09223_} cda_conditioner {}]
 set repairs {}
 set rerouted {}
+set written 0
 if {!$::env(ECO_ROUTE) && $::env(LEVEL) ne "cda_top"} {
   foreach name [dict get $reroute_nets $::env(LEVEL)] {
     set net [eco_db_net $name]
@@ -277,6 +280,11 @@ if {!$::env(ECO_ROUTE) && $::env(LEVEL) ne "cda_top"} {
   if {[llength $repairs] || [llength $rerouted]} {
     puts "eco: [llength $repairs] new cells after the swaps and [llength $rerouted] nets named, routing their nets"
     set route_markers [eco_route $repairs $rerouted $report_dir/5_4_eco_drc.rpt]
+    # Write the routed database before the extraction, which drops the router's patches: r34's lane,
+    # written after it, lost every patch and sign-off found 22,000 minimum-area and corner-spacing
+    # markers. Nothing edits the database after this point.
+    write_stage 5_4_eco.odb
+    set written 1
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $level_dir/5_4_eco.spef
@@ -289,7 +297,9 @@ if {!$::env(ECO_ROUTE) && $::env(LEVEL) ne "cda_top"} {
 
 set remaining [llength [slew_violators]]
 puts "eco: $remaining pins over their slew limit after the swaps"
-write_stage 5_4_eco.odb
+if {!$written} {
+  write_stage 5_4_eco.odb
+}
 write_summary 5_4_eco [list "cells new or resized before the route [llength $edited]" \
   "cells new after the swaps [llength $repairs]" "nets named for a new route [llength $rerouted]" \
   "clock cells swapped for port register skew $port_swaps" \
