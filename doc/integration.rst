@@ -9,11 +9,11 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-The design is not signed off. The conditioner signs off (r31); the lane
-ended its last full sign-off run short of ``SIGNOFF PASS`` (r29), and the
-top, built on the lane's r29 views, cannot pass until the lane does (r32,
-see `What is not signed off`_). You integrate the best routed layout, not a
-released one.
+The design is not signed off. The conditioner signs off (r34, release run
+included); the lane's r34 run fails on routing and DRC only, from patches
+that its ECO stage lost, and the top, built on the partitions' r34 views,
+cannot pass until the lane does (see `What is not signed off`_). You
+integrate the best routed layout, not a released one.
 
 Hand-off views
 --------------
@@ -22,8 +22,8 @@ Hand-off views
 ``build/handoff/LEVEL/`` and reads each one back. The partitions' abstracts
 and timing models are copies of the files that the top's stages and its
 sign-off read, and make rebuilds the top whenever one of them changes. In
-r32 the top was built and signed off on the views of the conditioner's r31
-and the lane's r29 final databases.
+r34 the top was built and signed off on the views of both partitions' r34
+final databases.
 
 .. list-table::
    :header-rows: 1
@@ -129,28 +129,29 @@ The figures below are counted from the ``clk`` pin, with a
 
    * - Figure
      - Specification
-     - r33, slow corner
-     - r33, fast corner
+     - r34, slow corner
+     - r34, fast corner
    * - Tap arrival spread over the five partitions
      - 20 ps
-     - 13.7 ps
-     - 9.1 ps
+     - 14.0 ps
+     - 9.3 ps
    * - Flop skew across the hierarchy
      - 100 ps
-     - 125.4 ps
-     - 74.6 ps
+     - 85.7 ps
+     - 64.4 ps
    * - Insertion delay, ``clk`` pin to the latest flop
      - 600 ps
-     - 515.0 ps
-     - 321.7 ps
+     - 491.8 ps
+     - 316.1 ps
 
 The tap spread comes from the top's final stage and the other two from flat
 timing of every level on extracted parasitics (``make flat-timing``). At the
-slow corner the top's registers arrive within 406.7 to 463.5 ps, the
-conditioner's within 389.7 to 475.4 ps and each lane's over 97 ps, up to
-515.0 ps. The flop skew misses its target there because of the lanes' own
-trees, whose split of slow clock nets adds repeater stages to some leaves
-and not to others. The block is not signed off on this figure.
+slow corner the top's registers arrive within 406.2 to 464.4 ps, the
+conditioner's within 408.8 to 469.1 ps and each lane's within 59.5 ps
+(lanes 1 and 3 from 418.7 ps, lanes 0 and 2 up to 491.8 ps). The
+partitions' ECO stage brings every register's clock within 30 ps of its
+partition's mean by threshold-voltage swaps of clock cells, where the
+slacks allow (r34; each lane spanned 97 ps before).
 
 Power
 -----
@@ -305,19 +306,21 @@ the check across the boundaries.
 What is not signed off
 ----------------------
 
-The conditioner signs off in run r31 (clock slew 49.3 ps at the typical
-corner, port skew 34.3 ps), and its release run passes (r32). The top's
-r32 run passes every check of its own (clock slew 28.9 ps at the typical
-corner, port skew 32.1 ps, no DRC marker on the windows judged, no LVS
-short) and stays open only because the lane's r29 run fails; it was built
-on the lane's r29 views. The items that you see at integration are these:
+The conditioner signs off in run r34 (clock slew 40.6 ps at the typical
+corner, port skew 23.4 ps), and its release run passes on the same
+database. The lane's r34 run passes every timing, clock and electrical
+check (hold +0.15 ps at FF, setup +2.9 ps at SS, clock slew 41.6 ps, port
+skew 22.2 ps) but fails routing and DRC: its ECO stage wrote the routed
+database after an extraction that drops the router's patches. The top was
+built on the r34 views of both partitions. The items that you see at
+integration are these:
 
-* clock slew at the typical corner over 60 ps on gated leaves of the lane
-  (73.3 ps, r29), and one lane pin at 363.3 ps of slew at the slow corner,
-  against 320 ps; the lane's rebuild that cures both in its global route
-  has not yet routed clean along one register file's edge
-* the flop skew across the hierarchy, as given under `Clock`_
-* the top is to be built again on the lane's next views
+* the lane's layout of r34 lacks the router's minimum-area and corner
+  patches (some 23,000 sign-off markers); its ECO stage is to be run again
+  with the fix and signed off
+* the top is then to be built again on the lane's new views
+* the lane's input registers hold setup and hold with under 3 ps of
+  margin at their worst corners
 
 Each item, its figure and its cause are listed in the project's list of
 pending items, and the README gives the state of every target.

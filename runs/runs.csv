@@ -63,3 +63,6 @@ r33,cda_top,5_cts (trial on the r32 placement: top registers' gap read on fresh 
 r33,cda_lane,5_3_drt (register files' open M4 edge strips blocked: 2 router markers after 30 iterations; rounds of 80 and 292 nets near them: 11),0.0 (worst +15.0),0.0,-2.9 (fast),0,11 (router),8477.8,62.2,61314,r33_edges_and_skew.rst
 r33,cda_conditioner,6_final (trial B's tree; 2 router markers at a table RAM's edge; sign-off: no marker),0.0 (worst +22.8),0.0,7.1 (fast),0,0 (sign-off),5171.7,60.6,32798,r33_edges_and_skew.rst
 r33,cda_top,6_final (on the lane's and the conditioner's r33 views),0.0 (worst +21.5),0.0,4.0 (fast),0,0 (router),1316.8,13.0,8593,r33_edges_and_skew.rst
+r34,cda_conditioner,5_4_eco (clock arrivals balanced by Vt swaps of 12 clock cells: registers 240.1-324.7 to 260.3-317.0 ps at SS; no routed repair; SIGNOFF PASS and release run PASS),0.0 (worst +11.2),0.0,7.1 (sign-off),,0 (sign-off routing),5171.7,60.6,32798,r34_clock_balance_eco.rst
+r34,cda_lane,5_4_eco (clock balance 10 cells and 8 more for hold: registers 247.8-344.8 to 262.1-321.4 ps at SS; 2 slew repeaters and 3 hold buffers routed with _09223_; 3 router markers after 30 iterations and 5 after one round; sign-off LVS first lost 5 wire tails in the stream),0.0 (worst +3.1),0.0,0.5 (fast),,5 (router),8478.3,62.2,61319,r34_clock_balance_eco.rst
+r34,cda_top,6_final (on both partitions' r34 views; flat timing: flop skew 85.7 ps SS and 64.4 ps FF),0.0 (worst +24.0),0.0,3.2 (fast),0,0 (router),1313.2,13.0,8575,r34_clock_balance_eco.rst
