@@ -60,7 +60,7 @@ RUN := $(SCRIPTS)/run_stage.sh
 
 .PHONY: all place lane-place conditioner-place top-place lane-gpl conditioner-gpl top-gpl \
         lane-cts conditioner-cts lane-grt conditioner-grt lane-route conditioner-route \
-        lane-final conditioner-final lane-eco conditioner-eco \
+        lane-final conditioner-final lane-eco conditioner-eco lane-repair conditioner-repair \
         abstracts check-floorplan check-floorplan-bad FORCE
 all: place
 place: lane-place conditioner-place top-place
@@ -141,6 +141,13 @@ export FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
 ROUTE_SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(DONT_USE_CELLS)
 ROUTE_TCL := $(COMMON_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/summary.tcl
 
+# The route repair (repair_route.tcl) takes the markers that the lane's ECO route leaves: it takes
+# the router's steering blockages off and checks the routing rules again around them. The
+# conditioner's ECO does not route: its database and its marker report are the detailed route's
+# (two 3 nm shorts of net1689 to an SRAM's M4 obstruction in r33's route, which the router's two
+# rounds kept and sign-off's routing check does not find), and they pass on unchanged.
+ROUTE_REPAIR_LEVELS := cda_lane
+
 define route_rules
 $(BUILD)/$(1)/.cts.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_split.tcl $(SCRIPTS)/port_skew.tcl $(SDC_DIR)/$(1).*sdc
@@ -148,6 +155,7 @@ $(BUILD)/$(1)/.cts.stamp: FORCE
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 5_cts $$@ $(OPENROAD) $(SCRIPTS)/cts.tcl
+	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
 
 $(BUILD)/$(1)/.grt.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/global_route.tcl $(SDC_DIR)/$(1).*sdc
@@ -155,6 +163,7 @@ $(BUILD)/$(1)/.grt.stamp: FORCE
 $(BUILD)/$(1)/5_2_grt.odb: $(BUILD)/$(1)/.grt.stamp $(BUILD)/$(1)/5_cts.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 5_2_grt $$@ $(OPENROAD) $(SCRIPTS)/global_route.tcl
+	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
 
 $(BUILD)/$(1)/.drt.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl $(SDC_DIR)/$(1).*sdc
@@ -162,6 +171,7 @@ $(BUILD)/$(1)/.drt.stamp: FORCE
 $(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 5_3_drt $$@ $(OPENROAD) $(SCRIPTS)/detail_route.tcl
+	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
 
 $(BUILD)/$(1)/.eco.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS) ECO_ROUTE=$(ECO_ROUTE)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/$(1).*sdc
@@ -169,13 +179,30 @@ $(BUILD)/$(1)/.eco.stamp: FORCE
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/.eco.stamp $(BUILD)/$(1)/5_3_drt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 5_4_eco $$@ $(OPENROAD) $(SCRIPTS)/eco.tcl
+	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+
+ifneq ($(filter $(1),$(ROUTE_REPAIR_LEVELS)),)
+$(BUILD)/$(1)/.repair.stamp: FORCE
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/repair_route.tcl $(SDC_DIR)/$(1).*sdc
+
+$(BUILD)/$(1)/5_5_repair.odb: $(BUILD)/$(1)/.repair.stamp $(BUILD)/$(1)/5_4_eco.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	  $(RUN) $(BUILD)/$(1) 5_5_repair $$@ $(OPENROAD) $(SCRIPTS)/repair_route.tcl
+	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+else
+$(BUILD)/$(1)/5_5_repair.odb: $(BUILD)/$(1)/5_4_eco.odb
+	@cp $(BUILD)/$(1)/reports/5_3_drt_drc.rpt $(BUILD)/$(1)/reports/5_5_repair_drc.rpt
+	@cp -p $$< $$@.tmp && mv $$@.tmp $$@
+	@echo "== $(1): 5_5_repair is the ECO's database (no route repair at this level)"
+endif
 
 $(BUILD)/$(1)/.final.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/final.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_4_eco.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_5_repair.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
 	  $(RUN) $(BUILD)/$(1) 6_final $$@ $(OPENROAD) $(SCRIPTS)/final.tcl
+	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
 
 $(BUILD)/$(1)/.gds.stamp: FORCE
 	@$(STAMP) $$@ '$(MACRO_LEFS)' $(SCRIPTS)/gds.sh $(SCRIPTS)/def_short_tails.py
@@ -194,6 +221,8 @@ lane-route: $(BUILD)/cda_lane/5_3_drt.odb
 conditioner-route: $(BUILD)/cda_conditioner/5_3_drt.odb
 lane-eco: $(BUILD)/cda_lane/5_4_eco.odb
 conditioner-eco: $(BUILD)/cda_conditioner/5_4_eco.odb
+lane-repair: $(BUILD)/cda_lane/5_5_repair.odb
+conditioner-repair: $(BUILD)/cda_conditioner/5_5_repair.odb
 lane-final: $(BUILD)/cda_lane/6_final.odb $(BUILD)/cda_lane/6_final.gds
 conditioner-final: $(BUILD)/cda_conditioner/6_final.odb $(BUILD)/cda_conditioner/6_final.gds
 

@@ -5,8 +5,11 @@ extension 0, such as '( 80940 * ) ( 80937 * 0 )'. KLayout's DEF reader joins suc
 the one before it and ends the joined path at the tail's point without extension, so the stream
 loses the slice that the segment before reaches with its own half-width extension (the lane's
 r34 ECO route left six, and sign-off's LVS found five M2 wires missing from the GDS). Where the
-tail is shorter than the narrowest half width (9 nm on M2 and M3) and ends its path, the segment
-before it already covers it, so the tail point is dropped and the wire's shapes stay the same.
+tail is shorter than the narrowest half width (9 nm on M2 and M3), ends its path and follows a
+segment, that segment's own extension already covers it, so the tail point is dropped and the
+wire's shapes stay the same. A tail that follows the first point of its path stays: that point's
+extension points away from the tail, and dropping it lost 3 nm of M2 from the lane's r35 stream
+(sign-off's gds/wires, at 13.111 90.567 um).
 
 usage: def_short_tails.py IN.def OUT.def
 """
@@ -24,9 +27,11 @@ def fix_statement(text):
     dropped = 0
     x = y = None
     previous = None  # index, explicit extension of the path's last point
+    points = 0  # points read so far in this path
     for index, token in enumerate(tokens):
         if token == "NEW":
             previous = None
+            points = 0
             continue
         match = POINT.fullmatch(token.strip()) if token.startswith("(") else None
         if not match:
@@ -39,13 +44,14 @@ def fix_statement(text):
         nx = x if px == "*" else int(px)
         ny = y if py == "*" else int(py)
         if (extension == "0" and previous is not None and previous[1] is None and x is not None
-                and 0 < abs(nx - x) + abs(ny - y) < SHORTEST_HALF_WIDTH
+                and points > 1 and 0 < abs(nx - x) + abs(ny - y) < SHORTEST_HALF_WIDTH
                 and ends_path(tokens, index)):
             tokens[index] = ""
             dropped += 1
             continue
         x, y = nx, ny
         previous = (index, extension)
+        points += 1
     return "".join(tokens), dropped
 
 

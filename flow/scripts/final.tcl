@@ -1,7 +1,7 @@
 # Fill and final views
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/scripts/summary.tcl
-read_design 5_4_eco.odb
+read_design 5_5_repair.odb
 
 # Rename each net that has the name of an instance, because a SPEF reader takes the net's nodes for
 # that instance's pins and a Verilog reader sees one name declared twice
@@ -31,11 +31,11 @@ write_def $level_dir/6_final.def.tmp
 file rename -force $level_dir/6_final.def.tmp $level_dir/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $level_dir/6_final.v
 
-# Count the markers that the detailed route left
-if {![file exists $report_dir/5_4_eco_drc.rpt]} {
-  error "final: the routed ECO left no marker report"
+# Count the markers that the last route left
+if {![file exists $report_dir/5_5_repair_drc.rpt]} {
+  error "final: the route repair left no marker report"
 }
-set channel [open $report_dir/5_4_eco_drc.rpt]
+set channel [open $report_dir/5_5_repair_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 

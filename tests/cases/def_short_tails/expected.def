@@ -1,7 +1,7 @@
 VERSION 5.8 ;
 DESIGN tails ;
 UNITS DISTANCES MICRONS 1000 ;
-NETS 5 ;
+NETS 6 ;
     - short_tail ( a A ) ( b Y ) + USE SIGNAL
       + ROUTED M1 ( 81909 80145 ) VIA12 ( 81765 * ) VIA23 ( * 80073 ) ( * 77175 ) VIA23
      ( 81513 * ) VIA34 ( * 75987 ) VIA23 ( 80940 * ) 
@@ -15,6 +15,11 @@ NETS 5 ;
     - long_tail ( g A ) ( h Y ) + USE SIGNAL
       + ROUTED M2 ( 38205 114255 ) ( 38313 * 0 )
       NEW M2 ( 38000 114255 ) ( * * 0 ) ( 38100 * ) ;
+    - tail_after_path_start ( k A ) ( l Y ) + USE SIGNAL
+      + ROUTED M2 ( 12681 90801 ) ( 13005 * )
+      NEW M2 ( 13005 90567 ) ( 13110 * 0 )
+      NEW M2 ( 13110 90567 ) ( 13113 * 0 )
+      NEW M2 ( 13005 90567 ) VIA23 ;
     - unrouted ( i A ) ( j Y ) + USE SIGNAL ;
 END NETS
 END DESIGN
