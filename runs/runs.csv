@@ -66,3 +66,6 @@ r33,cda_top,6_final (on the lane's and the conditioner's r33 views),0.0 (worst +
 r34,cda_conditioner,5_4_eco (clock arrivals balanced by Vt swaps of 12 clock cells: registers 240.1-324.7 to 260.3-317.0 ps at SS; no routed repair; SIGNOFF PASS and release run PASS),0.0 (worst +11.2),0.0,7.1 (sign-off),,0 (sign-off routing),5171.7,60.6,32798,r34_clock_balance_eco.rst
 r34,cda_lane,5_4_eco (clock balance 10 cells and 8 more for hold: registers 247.8-344.8 to 262.1-321.4 ps at SS; 2 slew repeaters and 3 hold buffers routed with _09223_; 3 router markers after 30 iterations and 5 after one round; sign-off LVS first lost 5 wire tails in the stream),0.0 (worst +3.1),0.0,0.5 (fast),,5 (router),8478.3,62.2,61319,r34_clock_balance_eco.rst
 r34,cda_top,6_final (on both partitions' r34 views; flat timing: flop skew 85.7 ps SS and 64.4 ps FF),0.0 (worst +24.0),0.0,3.2 (fast),0,0 (router),1313.2,13.0,8575,r34_clock_balance_eco.rst
+r35,cda_lane,5_4_eco (r34's ECO again with the database written before extraction: same edits; 3 router markers after 30 iterations and 5 after one round; sign-off on it found 2 routing markers at a steering blockage and 3 nm of M2 missing from the stream),0.0 (worst +3.1),0.0,0.5 (fast),,5 (router),8478.3,62.2,61319,r35_route_repair.rst
+r35,cda_lane,5_5_repair (reroute of 98 nets within 1 um of the markers: 1944 to 37 violations in 8 iterations and 45 minutes; stopped),,,,,37 (router),8478.3,62.2,61319,r35_route_repair.rst
+r35,cda_lane,5_5_repair (the 8 steering blockages taken off; the router's check finds no marker within 2 um of the ECO's markers; SIGNOFF PASS),0.0 (worst +2.9 sign-off),0.0,0.15 (sign-off),,0 (check),8478.3,62.2,61319,r35_route_repair.rst
