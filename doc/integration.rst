@@ -9,11 +9,11 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-The design is not signed off. The conditioner signs off (r34, release run
-included); the lane's r34 run fails on routing and DRC only, from patches
-that its ECO stage lost, and the top, built on the partitions' r34 views,
-cannot pass until the lane does (see `What is not signed off`_). You
-integrate the best routed layout, not a released one.
+The design is not signed off. The lane (r35) and the conditioner (r34)
+sign off, release runs included; the top's r35 run passes every check but
+``levels``, whose conditioner item finds no run of the conditioner's own on
+its stream, which r35 wrote again from the same DEF (see `What is not
+signed off`_). You integrate the best routed layout, not a released one.
 
 Hand-off views
 --------------
@@ -22,8 +22,10 @@ Hand-off views
 ``build/handoff/LEVEL/`` and reads each one back. The partitions' abstracts
 and timing models are copies of the files that the top's stages and its
 sign-off read, and make rebuilds the top whenever one of them changes. In
-r34 the top was built and signed off on the views of both partitions' r34
-final databases.
+r34 the top was built on the views of both partitions' r34 final databases;
+in r35 the lane's timing models came out the same and the top's floorplan
+and tree stages gave the same databases, and the top was signed off on
+that build with the lane's r35 stream merged in.
 
 .. list-table::
    :header-rows: 1
@@ -306,21 +308,20 @@ the check across the boundaries.
 What is not signed off
 ----------------------
 
-The conditioner signs off in run r34 (clock slew 40.6 ps at the typical
-corner, port skew 23.4 ps), and its release run passes on the same
-database. The lane's r34 run passes every timing, clock and electrical
-check (hold +0.15 ps at FF, setup +2.9 ps at SS, clock slew 41.6 ps, port
-skew 22.2 ps) but fails routing and DRC: its ECO stage wrote the routed
-database after an extraction that drops the router's patches. The top was
-built on the r34 views of both partitions. The items that you see at
-integration are these:
+The lane signs off in run r35 (hold +0.15 ps at FF, setup +2.9 ps at SS,
+clock slew 41.6 ps, port skew 22.2 ps) and its release run passes on the
+same database. The conditioner signs off in run r34 (clock slew 40.6 ps at
+the typical corner, port skew 23.4 ps), and its release run passes; r35
+left its database and views unchanged. The top's r35 run passes every check
+but ``levels``. The items that you see at integration are these:
 
-* the lane's layout of r34 lacks the router's minimum-area and corner
-  patches (some 23,000 sign-off markers); its ECO stage is to be run again
-  with the fix and signed off
-* the top is then to be built again on the lane's new views
+* the conditioner's stream was written again in r35 (the same DEF, with
+  the changed stream script), so its r34 run no longer judges that stream
+  file; its sign-off and then the top's are to be run again
 * the lane's input registers hold setup and hold with under 3 ps of
   margin at their worst corners
+* the top's release run and a full ``make signoff`` from a clean checkout
+  have not been made
 
 Each item, its figure and its cause are listed in the project's list of
 pending items, and the README gives the state of every target.

@@ -1,5 +1,5 @@
 r35: the lane's ECO route with its patches, a route repair stage and the stream's path-start tails
-=================================================================================================
+==================================================================================================
 
 r34 left the lane failing sign-off on routing and DRC only, because its ECO
 stage wrote the routed database after the extraction, which drops the
@@ -102,8 +102,9 @@ The conditioner's ECO stage ran again under ``a09bf93`` and gave the same
 ``5_4_eco.odb``; its final stage, now reading ``5_5_repair.odb``, gave the
 same ``6_final.odb``, DEF and views (checked by checksum against r34's).
 Its stream was written again, from the same DEF with no tail dropped. The
-conditioner's r34 sign-off (SIGNOFF PASS, release run PASS) therefore
-stands on the same database.
+conditioner's r34 sign-off (SIGNOFF PASS, release run PASS) was made on the
+same database, but not on this stream file (see the top's ``levels``
+below).
 
 The lane's timing views came out the same as r34's, so ``make top-final``
 gave the same top floorplan and tree databases, kept the top's routed r34
@@ -146,7 +147,35 @@ The input registers' setup and hold margins stay as thin as in r34 (the
 hold buffer's 30 ps setup reserve in the ECO stage is too small on these
 paths); they pass.
 
-TOP_SIGNOFF
+The lane's release run (``--release``, in a folder of its own) on the same
+database::
+
+   SIGNOFF PASS cda_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run (``--record``, after the lane's), on its r34 database with the
+stream merged again, with the top's ``levels`` and DRC rows taken out of
+``tb/pending``::
+
+   SIGNOFF FAIL cda_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   fail cda_conditioner: no run of its own has judged this GDS; see 'signoff help levels'
+   pass cda_lane: build/signoff/cda_lane/report.json says PASS
+
+DRC now passes on the 189 windows that the deck ran on (109,439 markers in
+18 rules that stock blocks break too are not judged): the lanes' patches are
+back. Setup +24.0 ps at SS, hold +3.8 ps at FF, clock slew 29.5 ps at TT,
+port skew 30.1 ps (``clk``) and 15.9 ps (``reg_clk``), IR drop 0.39% on VDD
+and 0.41% on VSS, LVS, routing, bench, gate simulation, mutants and coverage
+pass. Its power, 276.9 mW at SS on the workload with ``reg_clk`` at 10 ns,
+now counts the four lanes' runs too.
+
+``levels`` fails on the conditioner alone: its stream was written again in
+r35 (the stream stage's script changed), from the same DEF, but a stream
+file is not the same bytes as the one that the conditioner's r34 run judged.
+The conditioner's sign-off was started again on it; the top's run must then
+be made again.
+
+A release run of the top was started beside these and stopped unfinished for
+time.
 
 Own checks
 ----------
@@ -158,3 +187,11 @@ insertion delay 491.8 ps, every port budget, shift mode at both corners),
 ``make check-trunk`` and the scan shift through the lane's two chains and
 the top's twelve at its pins, on the final netlists, all pass. The figures
 equal r34's: the wires are the same.
+
+What was not run
+----------------
+
+No ``make signoff`` from a clean checkout was run. The top's release run was
+stopped unfinished. The floorplan check, the conditioner's scan shift and
+the four-state reset check were not run again: their inputs (the placed
+databases, the conditioner's netlist and the RTL) are r34's.

@@ -38,13 +38,13 @@ r29,cda_conditioner,6_final (routed ECO: 7 cells to a slower twin for hold),0.0 
 r29,cda_top,5_2_grt (hold margin 10 ps; slew repair with the partitions' margins),-1.7,-1.7,9.8 (fast),0,not run,1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
 r29,cda_top,5_3_drt (trunk pins off its special nets during the route),-40.7,-45.6,3.7 (fast),,0 (router),1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
 r29,cda_top,6_final (routed ECO: 26 cells to SLVT and 1 to a slower twin; sign-off FAIL; static IR 0.53% on the re-run final stage),-40.9,-42.5,5.8 (sign-off),,0 (router),1276.7,12.6 (channels),8111,r29_minimum_input_delay_and_top_route.rst
-r30,cda_lane,5_4_eco (routed ECO trial: 23 leaves split, 1 driver resized, 8 wires buffered, 1020 nets routed again; discarded),-75.9 (before swaps),-369.0,-37.4 (fast; -28.0 after swaps),,,8341.2,61.2,60000,r30_routed_eco.rst
+r30,cda_lane,"5_4_eco (routed ECO trial: 23 leaves split, 1 driver resized, 8 wires buffered, 1020 nets routed again; discarded)",-75.9 (before swaps),-369.0,-37.4 (fast; -28.0 after swaps),,,8341.2,61.2,60000,r30_routed_eco.rst
 r30,cda_conditioner,5_4_eco (routed ECO trial: 14 leaves split; stopped after four DRT-1231 stops),,,,,,,,,r30_routed_eco.rst
-r30,cda_conditioner,6_final trial outside the build (swaps and port-register balancing; --only clocks,slack: port skew passes),0.0 (worst +11.7),0.0,4.3 (sign-off),,,5197.6,60.9,33218,r30_routed_eco.rst
+r30,cda_conditioner,"6_final trial outside the build (swaps and port-register balancing; --only clocks,slack: port skew passes)",0.0 (worst +11.7),0.0,4.3 (sign-off),,,5197.6,60.9,33218,r30_routed_eco.rst
 r30,cda_top,5_2_grt (register-tree leaves split at 45 um; trunk stacks padded),0.0 (worst +9.4),0.0,9.5 (fast),0,,1287.5,12.8,8205,r30_routed_eco.rst
 r30,cda_top,5_3_drt,0.0 (worst +2.6),0.0,1.3 (fast),,0 (router),1287.5,12.8,8205,r30_routed_eco.rst
 r30,cda_top,5_4_eco (routed repairs trial: 347 markers after the first route; stopped),,,,,347 (router),,,,r30_routed_eco.rst
-r30,cda_top,6_final (Vt swaps and port-register balancing; sign-off FAIL on stale pending rows and figures, open: 2 clock-slew pins, 1 routing marker, levels),0.0 (worst +13.1),0.0,3.4 (sign-off),,1 (sign-off routing),1287.5,12.8,8205,r30_routed_eco.rst
+r30,cda_top,"6_final (Vt swaps and port-register balancing; sign-off FAIL on stale pending rows and figures, open: 2 clock-slew pins, 1 routing marker, levels)",0.0 (worst +13.1),0.0,3.4 (sign-off),,1 (sign-off routing),1287.5,12.8,8205,r30_routed_eco.rst
 r31,cda_conditioner,5_cts (clock nets split by estimated slew over 40 ps: 41 nets in four passes),0.0 (worst +10.7),0.0,8.9 (fast),,,4983.6,58.4,31276,r31_clock_slew_split.rst
 r31,cda_conditioner,5_2_grt,0.0 (worst +3.6),0.0,6.7 (fast),0,not run,5186.3,60.7,32936,r31_clock_slew_split.rst
 r31,cda_conditioner,5_3_drt,0.0 (worst +1.0),0.0,4.7 (fast),,0 (router),5186.3,60.7,32936,r31_clock_slew_split.rst
@@ -53,7 +53,7 @@ r31,cda_lane,5_cts (split by estimated slew over 35 ps: 346 nets),-32.5,-50.8,2.
 r31,cda_lane,5_2_grt (stopped in detailed route: input paths to early clock ends),-45.5,-155.1,-1.6 (fast),0,not run,8470.7,62.2,61249,r31_clock_slew_split.rst
 r31,cda_lane,5_cts (as above with useful skew at 2 input-path ends: 6 buffers),0.0 (worst +3.5),0.0,0.0 (fast),,,7764.2,57.0,53738,r31_clock_slew_split.rst
 r31,cda_lane,5_2_grt,-0.3,-0.3,-8.3 (fast),0,not run,8477.8,62.2,61314,r31_clock_slew_split.rst
-r32,cda_top,5_cts (trial L on the r30 placement: gates held at their registers' median, four cloned, 20 delay stages on early gated branches),0.0 (worst +10.5),0.0,9.6 (fast),,,1203.0,11.9,7478,r32_top_clock_gates.rst
+r32,cda_top,"5_cts (trial L on the r30 placement: gates held at their registers' median, four cloned, 20 delay stages on early gated branches)",0.0 (worst +10.5),0.0,9.6 (fast),,,1203.0,11.9,7478,r32_top_clock_gates.rst
 r32,cda_lane,5_3_drt (r31 inputs again; stopped in iteration 46 with 4 violations),,,,0,4 (router),,,,r32_top_clock_gates.rst
 r32,cda_top,6_final (r32a on the conditioner's r31 and the lane's r29 views; sign-off LVS: one short at a trunk stack),0.0 (worst +21.5),0.0,3.2 (fast),0,0 (router),1309.7,13.0,8530,r32_top_clock_gates.rst
 r32,cda_top,6_final (r32b: trunk pins planned in a fixed order),0.0 (worst +19.7),0.0,3.9 (fast),0,0 (router),1307.8,13.0,8482,r32_top_clock_gates.rst
@@ -69,3 +69,5 @@ r34,cda_top,6_final (on both partitions' r34 views; flat timing: flop skew 85.7 
 r35,cda_lane,5_4_eco (r34's ECO again with the database written before extraction: same edits; 3 router markers after 30 iterations and 5 after one round; sign-off on it found 2 routing markers at a steering blockage and 3 nm of M2 missing from the stream),0.0 (worst +3.1),0.0,0.5 (fast),,5 (router),8478.3,62.2,61319,r35_route_repair.rst
 r35,cda_lane,5_5_repair (reroute of 98 nets within 1 um of the markers: 1944 to 37 violations in 8 iterations and 45 minutes; stopped),,,,,37 (router),8478.3,62.2,61319,r35_route_repair.rst
 r35,cda_lane,5_5_repair (the 8 steering blockages taken off; the router's check finds no marker within 2 um of the ECO's markers; SIGNOFF PASS),0.0 (worst +2.9 sign-off),0.0,0.15 (sign-off),,0 (check),8478.3,62.2,61319,r35_route_repair.rst
+r35,cda_conditioner,6_final (r34's database: the ECO and final stages gave the same files; stream written again from the same DEF with the changed stream script; its sign-off started again on it),0.0 (worst +11.2),0.0,7.1 (sign-off r34),,2 (router; r33's detailed route),5171.7,60.6,32798,r35_route_repair.rst
+r35,cda_top,"6_final (r34's database, whose floorplan and tree came out the same on the lane's unchanged views; stream merged again; SIGNOFF FAIL on levels alone: the conditioner's stream was written again after its run; DRC passes)",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r35_route_repair.rst

@@ -12,39 +12,45 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
 ## Status
 
-Every level is routed to GDS at 941 ps. The design is **not signed off**.
+Every level is routed to GDS at 941 ps. The design is **not signed off**:
+`signoff run` ends in `SIGNOFF PASS` for `cda_lane` in run `r35` and for
+`cda_conditioner` on its `r34` database, which `r35` left unchanged, and
+`cda_top` fails in `r35` on `levels` alone, because the conditioner's
+stream was written again after its run. Release 1.0 is not made (see
+"What is open").
 
-- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r34`, and its
-  release run (`signoff run --release`) passes on the same database. The
-  ECO stage now balances its registers' clock arrivals by threshold-voltage
-  swaps of clock cells (`runs/r34_clock_balance_eco.rst`).
-- `cda_lane` ends in `SIGNOFF FAIL` in run `r34`, on routing and DRC only:
-  hold (+0.15 ps at FF), signal slew, clock slew and port skew now pass, but
-  the ECO stage wrote its routed database after the extraction, which drops
-  the router's patches, and sign-off finds some 23,000 minimum-area,
-  corner-spacing and enclosure markers across the lane. The stage now writes
-  the database first (commit `a09bf93`); the lane's ECO stage is to be run
-  again with it and signed off.
-- `cda_top` was rebuilt in run `r34` on both partitions' `r34` views
-  (setup +24.0 ps, hold +3.2 ps at FF, no router marker). Its sign-off
-  run ends in `SIGNOFF FAIL` on `levels` (the lane's run fails) and `drc`,
-  whose markers are the lane's lost patches in the merged stream; its other
-  27 checks pass.
+- `cda_lane` signs off in `r35` (`runs/r35_route_repair.rst`), and its
+  release run (`signoff run --release`) passes on the same database. Its
+  ECO stage now writes the routed database before the extraction, so the
+  router's patches stay, and a route repair stage takes the router's
+  steering blockages off the routed database and checks the routing rules
+  again where the ECO's route left markers.
+- `cda_conditioner` signs off: `SIGNOFF PASS` and its release run in `r34`.
+  In `r35` its ECO, final database and views came out byte for byte the
+  same, and its stream was written again from the same DEF.
+- `cda_top` ends in `SIGNOFF FAIL` in `r35` with 28 checks passed and one
+  failed, `levels`: the lane's item passes, and the conditioner's finds no
+  run of its own on its stream, which `r35` wrote again from the same DEF
+  (the stream script changed). DRC, which failed in `r34` on the lane's lost
+  patches, now passes. The conditioner's sign-off was started again on the
+  new stream; the top's run must then be made again.
 - Flat timing across the levels passes at both corners and in both modes:
-  the flop skew is 85.7 ps at SS (125.4 ps in `r33`) against 100 ps.
+  the flop skew is 85.7 ps at SS against 100 ps.
 
-What fails is listed in `tb/pending` with its figure and cause. The RTL is
-frozen.
+What stays open is listed in `tb/pending` and below. The RTL is frozen.
 
-Figures below name their run: `r34` (the scripts of commits `014a49f`
-and `c31326d`, on `r33`'s placement, trees and main routes) unless a row
-names another. This README's commit records them.
+Figures below name their run. `r35` (commit `6195a81`) changed only the
+lane's routing patches, steering blockages and stream, and the top's
+merged stream; its timing, power and check figures equal `r34`'s, which
+rows name where `r34` measured them (the scripts of commits `014a49f` and
+`c31326d` on `r33`'s placement, trees and main routes). This README's
+commit records them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | setup met at every level (lane +2.9 ps, conditioner +11.2 ps, top +24.0 ps); hold met at FF by the lane (+0.15 ps), the conditioner (+7.1 ps) and the top (+3.8 ps) | sign-off, r34 |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 41.6 ps, conditioner 40.6 ps, top 29.5 ps | sign-off, r34 |
-| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 23.4 ps, lane 22.2 ps, top 30.1 ps | sign-off, r34 |
+| Core clock, slow corner | 941 ps | setup met at every level (lane +2.9 ps, conditioner +11.2 ps, top +24.0 ps); hold met at FF by the lane (+0.15 ps), the conditioner (+7.1 ps) and the top (+3.8 ps) | sign-off: lane and top r35, conditioner r34 |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 41.6 ps, conditioner 40.6 ps, top 29.5 ps | sign-off: lane and top r35, conditioner r34 |
+| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 23.4 ps, lane 22.2 ps, top 30.1 ps | sign-off: lane and top r35, conditioner r34 |
 | Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
 | Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
@@ -58,38 +64,40 @@ names another. This README's commit records them.
 | Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.3% of 35% | `make flat-timing`, r34 |
 | Hold-buffer area | under 10% of cell area | lane 8.33%, conditioner 3.33%, top 7.04% | `make check-targets`, r34 |
 | SLVT share | at most 32% | lane 1.45%, conditioner 0.38%, top 1.87% (by count) | `make check-targets`, r34 |
-| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.42% VDD, 0.41% VSS | sign-off, r34 |
-| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 45.6 mW with the conditioner and without the lanes, whose own run fails (r33: 311.3 mW with every partition, r32) | sign-off, r34 |
-| Top DRC and LVS | no marker, no short | DRC fails on the 189 of 945 windows that the deck ran on: 32,241 markers in four rules (M2.S.6, M3.S.6, V1.M2.EN.2, V1.S.3), the lane's lost router patches in the merged stream (108,562 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r34 |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.39% VDD, 0.41% VSS | sign-off: lane and top r35, conditioner r34 |
+| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 276.9 mW with every partition's own run | sign-off: lane and top r35, conditioner r34 |
+| Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,439 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r35 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
-| Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r34 |
-| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r34 |
-| Coverage | 90% of lines and branches | 99.8% of lines (4 of 4 items) | sign-off, r34 |
+| Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r35 |
+| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r35 |
+| Coverage | 90% of lines and branches | 99.8% of lines (4 of 4 items) | sign-off, r35 |
 
 ## What is closed
 
-- `cda_conditioner` signs off: `SIGNOFF PASS` in run `r34`, and its
-  release run passes, with setup +11.2 ps, hold +7.1 ps at FF, clock slew
-  40.6 ps at TT, port skew 23.4 ps (45.1 ps in `r33`) and its registers
-  within 60.3 ps of each other in flat timing (86 ps in `r33`).
-- The lane's timing and electrical checks in sign-off (`r34`): hold at FF
-  (+0.15 ps; -2.8 ps in `r33`), signal slew (worst 237 ps; four pins at
-  352 ps in `r33`, now repeated), clock slew 41.6 ps at TT, port skew
-  22.2 ps, IR drop and power. Its LVS passes with the stream's fix for the
-  router's short wire tails (`flow/scripts/def_short_tails.py`).
+- Sign-off of both partitions: `cda_lane` (`r35`) and `cda_conditioner`
+  (`r34`) end in `SIGNOFF PASS`, and so do their release runs. Every check
+  of `cda_top` in `r35` but `levels` passes: setup +24.0 ps at SS, hold
+  +3.8 ps at FF, clock slew 29.5 ps at TT, port skew 30.1 ps, DRC on the
+  windows run, LVS, routing, IR drop 0.41%, power, bench, gate simulation,
+  mutants and coverage.
+- The lane's routing and DRC: its ECO route keeps the router's patches, the
+  route repair stage (`flow/scripts/repair_route.tcl`) takes the router's
+  steering blockages off, and the stream keeps the 3 nm wire tails that
+  follow a path's first point (`flow/scripts/def_short_tails.py`, with a
+  unit test in CI).
+- The lane's timing and electrical checks in sign-off: hold at FF
+  (+0.15 ps), setup at SS (+2.9 ps), signal slew (worst 237 ps), clock
+  slew 41.6 ps at TT, port skew 22.2 ps, IR drop 0.29%, power 68.4 mW.
 - The flop skew across the hierarchy: 85.7 ps at SS and 64.4 ps at FF in
   flat timing of `r34`, from the partitions' ECO stage, which brings every
   register's clock within 30 ps of its partition's mean by threshold-voltage
   swaps of clock cells where the slacks allow.
-- Every own check on the `r34` databases: flat timing (setup, hold, flop
+- Every own check: on the `r35` databases flat timing (setup, hold, flop
   skew, insertion delay and every port budget at both corners and in both
-  modes), targets, the trunk, the floorplan check, the scan shift through
-  every chain of every level (the top's 12 at its pins) and the four-state
-  reset check.
-- `cda_top`'s own checks in sign-off (`r34`) but DRC: setup and hold at
-  every corner and in both modes, clock slew 29.5 ps at TT, port skew
-  30.1 ps, electrical slew, LVS, grid, crossings, equivalence, gate
-  simulation, power and IR drop (0.42%).
+  modes), targets, the trunk and the scan shift through every chain of the
+  lane and the top (the top's 12 at its pins); on `r34`, whose placed
+  databases and RTL `r35` did not change, the floorplan check, the
+  conditioner's scan shift and the four-state reset check.
 - The top's clock tree: each clock gate stands at its registers' median
   point through the tree builder, widely spread gates are cloned, early
   gated branches get delay stages, the top's registers are delayed to the
@@ -104,7 +112,7 @@ names another. This README's commit records them.
   files' open edge strips blocked, a routed ECO that swaps threshold
   voltages for setup, hold, port-register skew and clock balance and, in
   the partitions, adds repeaters and hold buffers and routes only their
-  nets, fill and stream.
+  nets, a route repair of the lane's last markers, fill and stream.
 - Partition views written from the final databases, one corner a session,
   with the M5 supply pins split at the top's M8 pitch; the top is built only
   on them (a make dependency).
@@ -118,27 +126,35 @@ names another. This README's commit records them.
 
 ## What is open
 
-Every item below is a row of `tb/pending` with its figure, cause and next
-step.
-
-- `cda_lane` in `r34`: routing (22,982 markers) and DRC (four rules on the
-  windows run), all from the ECO stage's writing of its routed database
-  after the extraction, which dropped every patch of the router. Fixed in
-  the stage (commit `a09bf93`); the lane's ECO stage must be run again
-  (about 95 minutes, the same route) and signed off. Its setup (+2.9 ps)
-  and hold (+0.15 ps at FF) on the input registers have no margin: a hold
-  buffer cost 27 ps of setup at `u_input.arrival[27]`.
-- `cda_top:levels`, which passes once the lane does; the top must then be
-  built again on the lane's new views and signed off.
+- `cda_top:levels` (`r35`): the conditioner's stream was written again in
+  `r35` with the changed stream script (the same DEF, no tail dropped), so
+  its `r34` run no longer judges the stream file. Its sign-off run on the
+  new stream was started at the end of `r35`; the top's run follows it.
+- Release 1.0 is not made. Its figures must come from one `make signoff`
+  from a clean checkout, which was not run: a rebuild from synthesis takes
+  longer than the working session (the lane's detailed route and ECO stage
+  alone take about four hours here). The release runs of the lane (`r35`)
+  and the conditioner (`r34`) pass; the top's was started in `r35` and
+  stopped unfinished for time.
+- The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
+  at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
+  at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
+- The top's hand-off views on disk predate `r35` (`make handoff` rebuilds
+  them, and the top with them, below).
+- The top's tree stage gave a different database in one of three runs on
+  the same inputs in `r35`, while sign-off runs loaded the machine; the cause
+  is not traced. The top built on it was not routed, and the top signed
+  off is the one that the other two runs gave. The next `make` builds the
+  top's route again from that tree.
+- Each `make` call runs the partitions' timing-model sessions and the top's
+  floorplan and tree stages again, since a result that comes out the same
+  keeps its old date; each gives the same result, at some four minutes a
+  call.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
   catches it at `fit_data`, but the top's bench cannot reach the clamp
   within its time bar, and the sign-off draw counts only that bench.
-- Release 1.0 is not made: the lane does not sign off, and the release's
-  figures must come from one `make signoff` from a clean checkout followed
-  by `signoff run --release` on every level. Only the conditioner's release
-  run has been made on `r34` (pass).
 - The placed size is about 2.2 times the requirements' 125,000 cells,
   because a lane needs about 60,000 cells once routed (`doc/plan.rst`,
   "Sizes").
