@@ -9,11 +9,13 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-The design is not signed off. The lane (r35) and the conditioner (r34)
-sign off, release runs included; the top's r35 run passes every check but
-``levels``, whose conditioner item finds no run of the conditioner's own on
-its stream, which r35 wrote again from the same DEF (see `What is not
-signed off`_). You integrate the best routed layout, not a released one.
+The design is not signed off. The lane and the conditioner sign off in
+r35, and their release runs pass; the top's r35 run passes every check but
+``levels``, whose conditioner item found no run of the conditioner's own on
+its stream, which r35 wrote again from the same DEF. The conditioner's run
+on that stream passed afterwards; the top's run is to be made again (see
+`What is not signed off`_). You integrate the best routed layout, not a
+released one.
 
 Hand-off views
 --------------
@@ -310,14 +312,15 @@ What is not signed off
 
 The lane signs off in run r35 (hold +0.15 ps at FF, setup +2.9 ps at SS,
 clock slew 41.6 ps, port skew 22.2 ps) and its release run passes on the
-same database. The conditioner signs off in run r34 (clock slew 40.6 ps at
-the typical corner, port skew 23.4 ps), and its release run passes; r35
-left its database and views unchanged. The top's r35 run passes every check
-but ``levels``. The items that you see at integration are these:
+same database. The conditioner signs off in run r35 (clock slew 40.6 ps at
+the typical corner, port skew 23.4 ps) on its r34 database with the stream
+written again, and its release run passed in r34. The top's r35 run passes
+every check but ``levels``. The items that you see at integration are
+these:
 
-* the conditioner's stream was written again in r35 (the same DEF, with
-  the changed stream script), so its r34 run no longer judges that stream
-  file; its sign-off and then the top's are to be run again
+* the top's run failed ``levels`` because the conditioner's stream was
+  written again after the conditioner's r34 run; the conditioner's r35 run
+  on it passes, and the top's full run is to be made again
 * the lane's input registers hold setup and hold with under 3 ps of
   margin at their worst corners
 * the top's release run and a full ``make signoff`` from a clean checkout

@@ -171,8 +171,17 @@ now counts the four lanes' runs too.
 ``levels`` fails on the conditioner alone: its stream was written again in
 r35 (the stream stage's script changed), from the same DEF, but a stream
 file is not the same bytes as the one that the conditioner's r34 run judged.
-The conditioner's sign-off was started again on it; the top's run must then
-be made again.
+The conditioner's run was then made again on the new stream (``--record``,
+into ``build/signoff/cda_conditioner``)::
+
+   SIGNOFF PASS cda_conditioner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the top's ``levels`` check alone, in a folder of its own (no sign-off),
+then passes both items::
+
+   PASS  levels       2 of 2 items passed, 5 s
+
+The top's full run was not made again in r35.
 
 A release run of the top was started beside these and stopped unfinished for
 time.
@@ -191,7 +200,8 @@ equal r34's: the wires are the same.
 What was not run
 ----------------
 
-No ``make signoff`` from a clean checkout was run. The top's release run was
-stopped unfinished. The floorplan check, the conditioner's scan shift and
+No ``make signoff`` from a clean checkout was run. The top's full run after
+the conditioner's new run was not made, and its release run was stopped
+unfinished. The floorplan check, the conditioner's scan shift and
 the four-state reset check were not run again: their inputs (the placed
 databases, the conditioner's netlist and the RTL) are r34's.

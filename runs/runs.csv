@@ -69,5 +69,5 @@ r34,cda_top,6_final (on both partitions' r34 views; flat timing: flop skew 85.7 
 r35,cda_lane,5_4_eco (r34's ECO again with the database written before extraction: same edits; 3 router markers after 30 iterations and 5 after one round; sign-off on it found 2 routing markers at a steering blockage and 3 nm of M2 missing from the stream),0.0 (worst +3.1),0.0,0.5 (fast),,5 (router),8478.3,62.2,61319,r35_route_repair.rst
 r35,cda_lane,5_5_repair (reroute of 98 nets within 1 um of the markers: 1944 to 37 violations in 8 iterations and 45 minutes; stopped),,,,,37 (router),8478.3,62.2,61319,r35_route_repair.rst
 r35,cda_lane,5_5_repair (the 8 steering blockages taken off; the router's check finds no marker within 2 um of the ECO's markers; SIGNOFF PASS),0.0 (worst +2.9 sign-off),0.0,0.15 (sign-off),,0 (check),8478.3,62.2,61319,r35_route_repair.rst
-r35,cda_conditioner,6_final (r34's database: the ECO and final stages gave the same files; stream written again from the same DEF with the changed stream script; its sign-off started again on it),0.0 (worst +11.2),0.0,7.1 (sign-off r34),,2 (router; r33's detailed route),5171.7,60.6,32798,r35_route_repair.rst
+r35,cda_conditioner,6_final (r34's database: the ECO and final stages gave the same files; stream written again from the same DEF with the changed stream script; SIGNOFF PASS on it),0.0 (worst +11.2),0.0,7.1 (sign-off),,2 (router; r33's detailed route),5171.7,60.6,32798,r35_route_repair.rst
 r35,cda_top,"6_final (r34's database, whose floorplan and tree came out the same on the lane's unchanged views; stream merged again; SIGNOFF FAIL on levels alone: the conditioner's stream was written again after its run; DRC passes)",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r35_route_repair.rst

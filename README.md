@@ -13,11 +13,12 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 ## Status
 
 Every level is routed to GDS at 941 ps. The design is **not signed off**:
-`signoff run` ends in `SIGNOFF PASS` for `cda_lane` in run `r35` and for
-`cda_conditioner` on its `r34` database, which `r35` left unchanged, and
-`cda_top` fails in `r35` on `levels` alone, because the conditioner's
-stream was written again after its run. Release 1.0 is not made (see
-"What is open").
+`signoff run` ends in `SIGNOFF PASS` for `cda_lane` and `cda_conditioner`
+in run `r35`, and `cda_top`'s `r35` run fails on `levels` alone, because
+the conditioner's stream was written again after its earlier run. The
+conditioner's run on the new stream then passed, and the top's `levels`
+check alone (`--only`, no sign-off) passes on it; the top's full run is to
+be made again. Release 1.0 is not made (see "What is open").
 
 - `cda_lane` signs off in `r35` (`runs/r35_route_repair.rst`), and its
   release run (`signoff run --release`) passes on the same database. Its
@@ -25,21 +26,23 @@ stream was written again after its run. Release 1.0 is not made (see
   router's patches stay, and a route repair stage takes the router's
   steering blockages off the routed database and checks the routing rules
   again where the ECO's route left markers.
-- `cda_conditioner` signs off: `SIGNOFF PASS` and its release run in `r34`.
-  In `r35` its ECO, final database and views came out byte for byte the
-  same, and its stream was written again from the same DEF.
+- `cda_conditioner` signs off: `SIGNOFF PASS` in `r35`, on its `r34`
+  database (its ECO, final database and views came out byte for byte the
+  same) with the stream written again from the same DEF; its release run
+  passed in `r34` on the earlier stream of the same DEF.
 - `cda_top` ends in `SIGNOFF FAIL` in `r35` with 28 checks passed and one
   failed, `levels`: the lane's item passes, and the conditioner's finds no
   run of its own on its stream, which `r35` wrote again from the same DEF
   (the stream script changed). DRC, which failed in `r34` on the lane's lost
-  patches, now passes. The conditioner's sign-off was started again on the
-  new stream; the top's run must then be made again.
+  patches, now passes. The conditioner's run on the new stream passed
+  afterwards, and `signoff run --only levels` on the top then passes both
+  items; the top's full run must be made again to sign it off.
 - Flat timing across the levels passes at both corners and in both modes:
   the flop skew is 85.7 ps at SS against 100 ps.
 
 What stays open is listed in `tb/pending` and below. The RTL is frozen.
 
-Figures below name their run. `r35` (commit `6195a81`) changed only the
+Figures below name their run. `r35` (the flow of commit `f424546`) changed only the
 lane's routing patches, steering blockages and stream, and the top's
 merged stream; its timing, power and check figures equal `r34`'s, which
 rows name where `r34` measured them (the scripts of commits `014a49f` and
@@ -74,8 +77,9 @@ commit records them.
 
 ## What is closed
 
-- Sign-off of both partitions: `cda_lane` (`r35`) and `cda_conditioner`
-  (`r34`) end in `SIGNOFF PASS`, and so do their release runs. Every check
+- Sign-off of both partitions: `cda_lane` and `cda_conditioner` end in
+  `SIGNOFF PASS` in `r35`, and their release runs pass (lane `r35`,
+  conditioner `r34`). Every check
   of `cda_top` in `r35` but `levels` passes: setup +24.0 ps at SS, hold
   +3.8 ps at FF, clock slew 29.5 ps at TT, port skew 30.1 ps, DRC on the
   windows run, LVS, routing, IR drop 0.41%, power, bench, gate simulation,
@@ -126,10 +130,12 @@ commit records them.
 
 ## What is open
 
-- `cda_top:levels` (`r35`): the conditioner's stream was written again in
-  `r35` with the changed stream script (the same DEF, no tail dropped), so
-  its `r34` run no longer judges the stream file. Its sign-off run on the
-  new stream was started at the end of `r35`; the top's run follows it.
+- `cda_top` is not signed off: its `r35` run failed `levels`, since the
+  conditioner's stream was written again in `r35` with the changed stream
+  script (the same DEF, no tail dropped) after the conditioner's `r34` run.
+  The conditioner's `r35` run on the new stream passes, and the top's
+  `levels` alone passes on it; the top's full run (about 80 minutes) was
+  not made again in `r35`.
 - Release 1.0 is not made. Its figures must come from one `make signoff`
   from a clean checkout, which was not run: a rebuild from synthesis takes
   longer than the working session (the lane's detailed route and ECO stage
