@@ -149,8 +149,8 @@ commit records them.
   them, and the top with them, below).
 - The top's tree stage gave a different database in one of three runs on
   the same inputs in `r35`, while sign-off runs loaded the machine; the cause
-  is not traced. The top built on it was not routed, and the top signed
-  off is the one that the other two runs gave. The next `make` builds the
+  is not traced. The top built on it was not routed, and the top that
+  sign-off judged is the one that the other two runs gave. The next `make` builds the
   top's route again from that tree.
 - Each `make` call runs the partitions' timing-model sessions and the top's
   floorplan and tree stages again, since a result that comes out the same
