@@ -58,6 +58,13 @@ COMMON_TCL := $(SCRIPTS)/setup.tcl
 
 RUN := $(SCRIPTS)/run_stage.sh
 
+# Each stage's run leaves a marker beside its result (.RESULT.done), and make runs the stage when
+# the marker is older than the stage's stamp or inputs. A run that gives the same result as before
+# keeps the result's old date (run_stage.sh), so the stages after it stand, and the marker keeps the
+# stage itself from running again at the next call. The result's own rule only makes sure that
+# the file is there.
+RESULT_CHECK = @test -f $@ || { rm -f $<; echo "$@ is missing: its stage runs at the next call"; exit 1; }
+
 .PHONY: all place lane-place conditioner-place top-place lane-gpl conditioner-gpl top-gpl \
         lane-cts conditioner-cts lane-grt conditioner-grt lane-route conditioner-route \
         lane-final conditioner-final lane-eco conditioner-eco lane-repair conditioner-repair \
@@ -70,36 +77,55 @@ define level_rules
 $(BUILD)/$(1)/.synth.stamp: FORCE
 	@$(STAMP) $$@ '$(SYNTH_SETTINGS) $(2)' $(SCRIPTS)/synth.tcl $(RTL_$(1))
 
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/.synth.stamp
+$(BUILD)/$(1)/.1_synth.v.done: $(BUILD)/$(1)/.synth.stamp
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(2)" \
-	  $(RUN) $(BUILD)/$(1) 1_synth $$@ $(YOSYS) -c $(SCRIPTS)/synth.tcl
-	@touch -r $$@ $$<  # an unchanged netlist keeps its date, and so does its stamp
+	  $(RUN) $(BUILD)/$(1) 1_synth $(BUILD)/$(1)/1_synth.v $(YOSYS) -c $(SCRIPTS)/synth.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/.1_synth.v.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.floorplan.stamp: FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/floorplan.tcl \
 	  $(SCRIPTS)/floorplan_$(1).tcl $(SCRIPTS)/scan_replace.tcl
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/.floorplan.stamp $(BUILD)/$(1)/1_synth.v $(3)
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 2_floorplan $$@ $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+$(BUILD)/$(1)/.2_floorplan.odb.done: $(BUILD)/$(1)/.floorplan.stamp $(BUILD)/$(1)/1_synth.v $(3)
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 2_floorplan $(BUILD)/$(1)/2_floorplan.odb $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/.2_floorplan.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.pdn.stamp: FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/pdn.tcl $(if $(filter cda_top,$(1)),$(SCRIPTS)/pdn_top.tcl)
 
-$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/.pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 3_pdn $$@ $(OPENROAD) $(SCRIPTS)/pdn.tcl
+$(BUILD)/$(1)/.3_pdn.odb.done: $(BUILD)/$(1)/.pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 3_pdn $(BUILD)/$(1)/3_pdn.odb $(OPENROAD) $(SCRIPTS)/pdn.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/.3_pdn.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.gpl.stamp: FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/global_place.tcl \
 	  $(SCRIPTS)/scan_stitch.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/4_1_gpl.odb: $(BUILD)/$(1)/.gpl.stamp $(BUILD)/$(1)/3_pdn.odb
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 4_1_gpl $$@ $(OPENROAD) $(SCRIPTS)/global_place.tcl
+$(BUILD)/$(1)/.4_1_gpl.odb.done: $(BUILD)/$(1)/.gpl.stamp $(BUILD)/$(1)/3_pdn.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 4_1_gpl $(BUILD)/$(1)/4_1_gpl.odb $(OPENROAD) $(SCRIPTS)/global_place.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/4_1_gpl.odb: $(BUILD)/$(1)/.4_1_gpl.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.place.stamp: FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/place.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/.place.stamp $(BUILD)/$(1)/4_1_gpl.odb
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 4_place $$@ $(OPENROAD) $(SCRIPTS)/place.tcl
+$(BUILD)/$(1)/.4_place.odb.done: $(BUILD)/$(1)/.place.stamp $(BUILD)/$(1)/4_1_gpl.odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 4_place $(BUILD)/$(1)/4_place.odb $(OPENROAD) $(SCRIPTS)/place.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/.4_place.odb.done
+	$$(RESULT_CHECK)
 endef
 
 $(eval $(call level_rules,cda_lane,,$(BUILD)/cda_conditioner/1_synth.v))
@@ -118,13 +144,17 @@ define abstract_rules
 $(BUILD)/$(1)/.abstract.stamp: FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS) $(ABSTRACT_STAGE)' $(COMMON_TCL) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/segment_supply_pins.tcl $(SDC_DIR)/$(1).*sdc
 
-$(call VIEWS,$(1)) &: $(BUILD)/$(1)/.abstract.stamp $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) $(RUN) $(BUILD)/$(1) 5_abstract_slow $(BUILD)/$(1)/$(1)_slow.lib \
-	  $(OPENROAD) $(SCRIPTS)/abstract.tcl
+$(BUILD)/$(1)/.views.done: $(BUILD)/$(1)/.abstract.stamp $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) KEEP_DATES=$(BUILD)/$(1)/$(1).lef \
+	  $(RUN) $(BUILD)/$(1) 5_abstract_slow $(BUILD)/$(1)/$(1)_slow.lib $(OPENROAD) $(SCRIPTS)/abstract.tcl
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER=typical CORNER_LIBS="$(call corner_libs,TT)" \
 	  $(RUN) $(BUILD)/$(1) 5_abstract_typical $(BUILD)/$(1)/$(1)_typical.lib $(OPENROAD) $(SCRIPTS)/abstract.tcl
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER=fast CORNER_LIBS="$(call corner_libs,FF)" \
 	  $(RUN) $(BUILD)/$(1) 5_abstract_fast $(BUILD)/$(1)/$(1)_fast.lib $(OPENROAD) $(SCRIPTS)/abstract.tcl
+	@touch $$@
+
+$(call VIEWS,$(1)): $(BUILD)/$(1)/.views.done
+	$$(RESULT_CHECK)
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
@@ -152,43 +182,58 @@ define route_rules
 $(BUILD)/$(1)/.cts.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_split.tcl $(SCRIPTS)/port_skew.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
+$(BUILD)/$(1)/.5_cts.odb.done: $(BUILD)/$(1)/.cts.stamp $(BUILD)/$(1)/4_place.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
-	  $(RUN) $(BUILD)/$(1) 5_cts $$@ $(OPENROAD) $(SCRIPTS)/cts.tcl
-	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+	  $(RUN) $(BUILD)/$(1) 5_cts $(BUILD)/$(1)/5_cts.odb $(OPENROAD) $(SCRIPTS)/cts.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.5_cts.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.grt.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/global_route.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/5_2_grt.odb: $(BUILD)/$(1)/.grt.stamp $(BUILD)/$(1)/5_cts.odb
+$(BUILD)/$(1)/.5_2_grt.odb.done: $(BUILD)/$(1)/.grt.stamp $(BUILD)/$(1)/5_cts.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
-	  $(RUN) $(BUILD)/$(1) 5_2_grt $$@ $(OPENROAD) $(SCRIPTS)/global_route.tcl
-	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+	  $(RUN) $(BUILD)/$(1) 5_2_grt $(BUILD)/$(1)/5_2_grt.odb $(OPENROAD) $(SCRIPTS)/global_route.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/5_2_grt.odb: $(BUILD)/$(1)/.5_2_grt.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.drt.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
+$(BUILD)/$(1)/.5_3_drt.odb.done: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
-	  $(RUN) $(BUILD)/$(1) 5_3_drt $$@ $(OPENROAD) $(SCRIPTS)/detail_route.tcl
-	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+	  $(RUN) $(BUILD)/$(1) 5_3_drt $(BUILD)/$(1)/5_3_drt.odb $(OPENROAD) $(SCRIPTS)/detail_route.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/5_3_drt.odb: $(BUILD)/$(1)/.5_3_drt.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.eco.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS) ECO_ROUTE=$(ECO_ROUTE)' $(ROUTE_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/.eco.stamp $(BUILD)/$(1)/5_3_drt.odb
+$(BUILD)/$(1)/.5_4_eco.odb.done: $(BUILD)/$(1)/.eco.stamp $(BUILD)/$(1)/5_3_drt.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
-	  $(RUN) $(BUILD)/$(1) 5_4_eco $$@ $(OPENROAD) $(SCRIPTS)/eco.tcl
-	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+	  $(RUN) $(BUILD)/$(1) 5_4_eco $(BUILD)/$(1)/5_4_eco.odb $(OPENROAD) $(SCRIPTS)/eco.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/.5_4_eco.odb.done
+	$$(RESULT_CHECK)
 
 ifneq ($(filter $(1),$(ROUTE_REPAIR_LEVELS)),)
 $(BUILD)/$(1)/.repair.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/repair_route.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/5_5_repair.odb: $(BUILD)/$(1)/.repair.stamp $(BUILD)/$(1)/5_4_eco.odb
+$(BUILD)/$(1)/.5_5_repair.odb.done: $(BUILD)/$(1)/.repair.stamp $(BUILD)/$(1)/5_4_eco.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
-	  $(RUN) $(BUILD)/$(1) 5_5_repair $$@ $(OPENROAD) $(SCRIPTS)/repair_route.tcl
-	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+	  $(RUN) $(BUILD)/$(1) 5_5_repair $(BUILD)/$(1)/5_5_repair.odb $(OPENROAD) $(SCRIPTS)/repair_route.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/5_5_repair.odb: $(BUILD)/$(1)/.5_5_repair.odb.done
+	$$(RESULT_CHECK)
 else
 $(BUILD)/$(1)/5_5_repair.odb: $(BUILD)/$(1)/5_4_eco.odb
 	@cp $(BUILD)/$(1)/reports/5_3_drt_drc.rpt $(BUILD)/$(1)/reports/5_5_repair_drc.rpt
@@ -199,16 +244,24 @@ endif
 $(BUILD)/$(1)/.final.stamp: FORCE
 	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/final.tcl $(SDC_DIR)/$(1).*sdc
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_5_repair.odb
+$(BUILD)/$(1)/.6_final.odb.done: $(BUILD)/$(1)/.final.stamp $(BUILD)/$(1)/5_5_repair.odb
 	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
-	  $(RUN) $(BUILD)/$(1) 6_final $$@ $(OPENROAD) $(SCRIPTS)/final.tcl
-	@touch -r $$@ $$<  # an unchanged result keeps its date, and its stamp takes it
+	  KEEP_DATES="$(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef" \
+	  $(RUN) $(BUILD)/$(1) 6_final $(BUILD)/$(1)/6_final.odb $(OPENROAD) $(SCRIPTS)/final.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.6_final.odb.done
+	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.gds.stamp: FORCE
 	@$(STAMP) $$@ '$(MACRO_LEFS)' $(SCRIPTS)/gds.sh $(SCRIPTS)/def_short_tails.py
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/.gds.stamp $(BUILD)/$(1)/6_final.odb
-	@$(RUN) $(BUILD)/$(1) 6_gds $$@ $(SCRIPTS)/gds.sh $(1) $(BUILD)/$(1)
+$(BUILD)/$(1)/.6_final.gds.done: $(BUILD)/$(1)/.gds.stamp $(BUILD)/$(1)/6_final.odb
+	@$(RUN) $(BUILD)/$(1) 6_gds $(BUILD)/$(1)/6_final.gds $(SCRIPTS)/gds.sh $(1) $(BUILD)/$(1)
+	@touch $$@
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/.6_final.gds.done
+	$$(RESULT_CHECK)
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p))))

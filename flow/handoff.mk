@@ -10,20 +10,28 @@ handoff_sources = $(addprefix $(BUILD)/$(1)/,6_final.odb 6_final.gds 6_final.v 6
 .PHONY: handoff check-handoff check-handoff-bad
 
 # The final stage writes the netlist and parasitics beside its database
-$(foreach l,$(LEVELS),$(eval $(BUILD)/$(l)/6_final.v $(BUILD)/$(l)/6_final.spef: $(BUILD)/$(l)/6_final.odb ;))
+define final_side_results
+$(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/.6_final.odb.done
+	$$(RESULT_CHECK)
+endef
+$(foreach l,$(LEVELS),$(eval $(call final_side_results,$(l))))
 
 # Top abstract and timing models, one corner a session as for the partitions, on the partitions'
 # views of the same corner
 $(TOP)/.abstract.stamp: FORCE
 	@$(STAMP) $@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/abstract_top.tcl $(SDC_DIR)/cda_top.*sdc
 
-$(call VIEWS,cda_top) &: $(TOP)/.abstract.stamp $(TOP)/6_final.odb $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
-	@LEVEL=cda_top LEVEL_DIR=$(TOP) $(RUN) $(TOP) 6_abstract_slow $(TOP)/cda_top_slow.lib \
-	  $(OPENROAD) $(SCRIPTS)/abstract_top.tcl
+$(TOP)/.views.done: $(TOP)/.abstract.stamp $(TOP)/6_final.odb $(foreach p,$(PARTITIONS),$(call VIEWS,$(p)))
+	@LEVEL=cda_top LEVEL_DIR=$(TOP) KEEP_DATES=$(TOP)/cda_top.lef \
+	  $(RUN) $(TOP) 6_abstract_slow $(TOP)/cda_top_slow.lib $(OPENROAD) $(SCRIPTS)/abstract_top.tcl
 	@LEVEL=cda_top LEVEL_DIR=$(TOP) CORNER=typical CORNER_LIBS="$(call corner_libs,TT)" \
 	  $(RUN) $(TOP) 6_abstract_typical $(TOP)/cda_top_typical.lib $(OPENROAD) $(SCRIPTS)/abstract_top.tcl
 	@LEVEL=cda_top LEVEL_DIR=$(TOP) CORNER=fast CORNER_LIBS="$(call corner_libs,FF)" \
 	  $(RUN) $(TOP) 6_abstract_fast $(TOP)/cda_top_fast.lib $(OPENROAD) $(SCRIPTS)/abstract_top.tcl
+	@touch $@
+
+$(call VIEWS,cda_top): $(TOP)/.views.done
+	$(RESULT_CHECK)
 
 # Each level's views, redone when the content of the final database or of a view changes
 define handoff_rules

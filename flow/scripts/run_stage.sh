@@ -12,13 +12,15 @@ log=$level_dir/logs/$stage.log
 echo "== $(basename "$level_dir"): $stage"
 start=$(date +%s)
 
-# Remember the output's content and date, so that an unchanged result keeps its date and the
-# stages after it stand
-old_sum=""
-if [ -f "$output" ]; then
-  old_sum=$(sha256sum "$output" | cut -d' ' -f1)
-  old_date=$(stat -c %Y "$output")
-fi
+# Remember the output's content and date, and those of any other result named in KEEP_DATES, so
+# that an unchanged result keeps its date and the stages after it stand
+declare -A old_sums old_dates
+for file in "$output" ${KEEP_DATES:-}; do
+  if [ -f "$file" ]; then
+    old_sums[$file]=$(sha256sum "$file" | cut -d' ' -f1)
+    old_dates[$file]=$(stat -c %Y "$file")
+  fi
+done
 
 # Show the flow's own progress lines and the tool's errors
 "$@" > "$log" 2>&1 &
@@ -33,8 +35,10 @@ if [ $status -ne 0 ] || [ ! -f "$output" ]; then
   echo "== $(basename "$level_dir"): $stage failed after $seconds s, see $log"
   exit 1
 fi
-if [ -n "$old_sum" ] && [ "$(sha256sum "$output" | cut -d' ' -f1)" = "$old_sum" ]; then
-  touch -d "@$old_date" "$output"
-  echo "== $(basename "$level_dir"): $stage gave the same $(basename "$output") as before"
-fi
+for file in "${!old_sums[@]}"; do
+  if [ -f "$file" ] && [ "$(sha256sum "$file" | cut -d' ' -f1)" = "${old_sums[$file]}" ]; then
+    touch -d "@${old_dates[$file]}" "$file"
+    echo "== $(basename "$level_dir"): $stage gave the same $(basename "$file") as before"
+  fi
+done
 echo "== $(basename "$level_dir"): $stage done in $seconds s"
