@@ -39,8 +39,12 @@ $(HANDOFF)/$(1)/.views.stamp: $(call handoff_sources,$(1)) FORCE
 	@$(STAMP) $$@ '$(ORFS_SETTINGS)' $(COMMON_TCL) $(SCRIPTS)/handoff.sh $(SCRIPTS)/handoff_sdc.tcl \
 	  $(SDC_DIR)/$(1).*sdc $(call handoff_sources,$(1))
 
-$(call handoff_views,$(1)) &: $(HANDOFF)/$(1)/.views.stamp $(call handoff_sources,$(1))
+$(HANDOFF)/$(1)/.views.done: $(HANDOFF)/$(1)/.views.stamp $(call handoff_sources,$(1))
 	@$(RUN) $(HANDOFF)/$(1) handoff $(HANDOFF)/$(1)/$(1).shift.sdc $(SCRIPTS)/handoff.sh $(1)
+	@touch $$@
+
+$(call handoff_views,$(1)): $(HANDOFF)/$(1)/.views.done
+	$$(RESULT_CHECK)
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(l))))
