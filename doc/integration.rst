@@ -9,13 +9,11 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-The design is not signed off. The lane and the conditioner sign off in
-r35, and their release runs pass; the top's r35 run passes every check but
-``levels``, whose conditioner item found no run of the conditioner's own on
-its stream, which r35 wrote again from the same DEF. The conditioner's run
-on that stream passed afterwards; the top's run is to be made again (see
-`What is not signed off`_). You integrate the best routed layout, not a
-released one.
+Every level signs off: the lane and the conditioner in run r35 and the top
+in run r36, whose ``levels`` check takes both partitions' runs as passed.
+Each level's release run passes on the same database. Release 1.0 is not made, since its figures must come
+from one full build and sign-off from a clean checkout, which was not run
+(see `What is not signed off`_).
 
 Hand-off views
 --------------
@@ -25,9 +23,10 @@ Hand-off views
 and timing models are copies of the files that the top's stages and its
 sign-off read, and make rebuilds the top whenever one of them changes. In
 r34 the top was built on the views of both partitions' r34 final databases;
-in r35 the lane's timing models came out the same and the top's floorplan
-and tree stages gave the same databases, and the top was signed off on
-that build with the lane's r35 stream merged in.
+in r35 the lane's timing models came out the same, and in r36 the top was
+routed again from its tree on those views and signed off with both
+partitions' r35 streams merged in. The views under ``build/handoff`` are
+r36's top and r35's partitions.
 
 .. list-table::
    :header-rows: 1
@@ -195,22 +194,23 @@ partition.
 
    * - Level
      - Share
-     - Drop (r29 partitions, r30 top)
+     - Drop (r35 partitions, r36 top)
    * - ``cda_top`` (bumps to the partitions' supply pins)
      - 2.0%
-     - 0.44% on VDD (2.8 mV), 0.49% on VSS (3.1 mV)
+     - 0.44% on VDD (2.8 mV), 0.48% on VSS (3.1 mV)
    * - ``cda_lane``
      - 0.5%
-     - passes (sign-off)
+     - 0.29%
    * - ``cda_conditioner``
      - 0.5%
-     - passes (sign-off)
+     - 0.27% (r34 and r35)
 
 The partitions' figures come from their own sign-off runs, which take each
 partition's power from the testbench's sustained workload at the slow
-corner (66.4 mW a lane, 42.3 mW for the conditioner in r29). The top's
-drop was judged at 311.1 mW on the same workload with ``reg_clk`` at
-10 ns, with the partitions' supply pins given in segments (above).
+corner (68.4 mW a lane, 42.4 mW for the conditioner). The top's drop was
+judged at 319.4 mW on the same workload with ``reg_clk`` at 10 ns (3.2 mW
+of the top's own cells and each partition's own figure), with the
+partitions' supply pins given in segments (above).
 
 Partitions
 ----------
@@ -310,21 +310,17 @@ the check across the boundaries.
 What is not signed off
 ----------------------
 
-The lane signs off in run r35 (hold +0.15 ps at FF, setup +2.9 ps at SS,
-clock slew 41.6 ps, port skew 22.2 ps) and its release run passes on the
-same database. The conditioner signs off in run r35 (clock slew 40.6 ps at
-the typical corner, port skew 23.4 ps) on its r34 database with the stream
-written again, and its release run passed in r34. The top's r35 run passes
-every check but ``levels``. The items that you see at integration are
-these:
+Every level signs off: the lane in run r35 (hold +0.15 ps at FF, setup
++2.9 ps at SS, clock slew 41.6 ps, port skew 22.2 ps), the conditioner in
+run r35 (clock slew 40.6 ps at the typical corner, port skew 23.4 ps) and
+the top in run r36 (setup +24.0 ps, hold +3.8 ps, clock slew 29.5 ps, port
+skew 30.1 ps). The items that you see at integration are these:
 
-* the top's run failed ``levels`` because the conditioner's stream was
-  written again after the conditioner's r34 run; the conditioner's r35 run
-  on it passes, and the top's full run is to be made again
 * the lane's input registers hold setup and hold with under 3 ps of
   margin at their worst corners
-* the top's release run and a full ``make signoff`` from a clean checkout
-  have not been made
+* a full ``make signoff`` from a clean checkout has not been made, so
+  release 1.0 is not made; the sign-off and release runs were made level
+  by level on the databases of r35 and r36
 
-Each item, its figure and its cause are listed in the project's list of
-pending items, and the README gives the state of every target.
+Each item, its figure and its cause are listed in the README, which gives
+the state of every target.

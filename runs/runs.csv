@@ -71,3 +71,6 @@ r35,cda_lane,5_5_repair (reroute of 98 nets within 1 um of the markers: 1944 to 
 r35,cda_lane,5_5_repair (the 8 steering blockages taken off; the router's check finds no marker within 2 um of the ECO's markers; SIGNOFF PASS),0.0 (worst +2.9 sign-off),0.0,0.15 (sign-off),,0 (check),8478.3,62.2,61319,r35_route_repair.rst
 r35,cda_conditioner,6_final (r34's database: the ECO and final stages gave the same files; stream written again from the same DEF with the changed stream script; SIGNOFF PASS on it),0.0 (worst +11.2),0.0,7.1 (sign-off),,2 (router; r33's detailed route),5171.7,60.6,32798,r35_route_repair.rst
 r35,cda_top,"6_final (r34's database, whose floorplan and tree came out the same on the lane's unchanged views; stream merged again; SIGNOFF FAIL on levels alone: the conditioner's stream was written again after its run; DRC passes)",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r35_route_repair.rst
+r36,cda_top,"6_final (routed again from its tree on the partitions' r35 views; same summary figures as r34 and r35; SIGNOFF PASS with both partitions' r35 runs, power 319.4 mW with the conditioner counted)",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r36_top_signoff.rst
+r36,cda_conditioner,"release run (signoff run --release) on r35's database and stream: SIGNOFF PASS, 29 passed",0.0 (worst +11.2),0.0,7.1 (sign-off),,0 (sign-off routing),5171.7,60.6,32798,r36_top_signoff.rst
+r36,cda_top,"release run (signoff run --release) on the r36 database: SIGNOFF PASS, 30 passed",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r36_top_signoff.rst

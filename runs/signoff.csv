@@ -43,7 +43,7 @@ cda_top,exceptions,12
 cda_top,hold_slack_ns,0.003815
 cda_top,max_delays_ns,10.941
 cda_top,period_ns,0.941
-cda_top,power_mw,276.949
+cda_top,power_mw,319.365
 cda_top,setup_slack_ns,0.024012
 cda_top,synth_cells,5540
 cda_top,timed_endpoints,7862

@@ -12,48 +12,47 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
 ## Status
 
-Every level is routed to GDS at 941 ps. The design is **not signed off**:
-`signoff run` ends in `SIGNOFF PASS` for `cda_lane` and `cda_conditioner`
-in run `r35`, and `cda_top`'s `r35` run fails on `levels` alone, because
-the conditioner's stream was written again after its earlier run. The
-conditioner's run on the new stream then passed, and the top's `levels`
-check alone (`--only`, no sign-off) passes on it; the top's full run is to
-be made again. Release 1.0 is not made (see "What is open").
+Every level is routed to GDS at 941 ps and signs off: `signoff run` ends
+in `SIGNOFF PASS` for `cda_lane` and `cda_conditioner` in run `r35` and for
+`cda_top` in run `r36`, whose `levels` check takes both partitions' runs
+as passed. Each level's release run (`signoff run --release`) passes on the
+same database: the lane in `r35`, the conditioner and the top in `r36`.
+Release 1.0 is not made: its figures must come
+from one `make signoff` from a clean checkout, which was not run (see
+"What is open").
 
-- `cda_lane` signs off in `r35` (`runs/r35_route_repair.rst`), and its
-  release run (`signoff run --release`) passes on the same database. Its
-  ECO stage now writes the routed database before the extraction, so the
-  router's patches stay, and a route repair stage takes the router's
-  steering blockages off the routed database and checks the routing rules
-  again where the ECO's route left markers.
-- `cda_conditioner` signs off: `SIGNOFF PASS` in `r35`, on its `r34`
-  database (its ECO, final database and views came out byte for byte the
-  same) with the stream written again from the same DEF; its release run
-  passed in `r34` on the earlier stream of the same DEF.
-- `cda_top` ends in `SIGNOFF FAIL` in `r35` with 28 checks passed and one
-  failed, `levels`: the lane's item passes, and the conditioner's finds no
-  run of its own on its stream, which `r35` wrote again from the same DEF
-  (the stream script changed). DRC, which failed in `r34` on the lane's lost
-  patches, now passes. The conditioner's run on the new stream passed
-  afterwards, and `signoff run --only levels` on the top then passes both
-  items; the top's full run must be made again to sign it off.
+- `cda_top` signs off in `r36` (`runs/r36_top_signoff.rst`): routed again
+  from its tree on the partitions' `r35` views, with the figures of `r35`;
+  setup +24.0 ps at SS, hold +3.8 ps at FF, power 319.4 mW with every
+  partition counted.
+- `cda_lane` signs off in `r35` (`runs/r35_route_repair.rst`): its ECO
+  stage keeps the router's patches, and a route repair stage takes the
+  router's steering blockages off the routed database and checks the
+  routing rules again where the ECO's route left markers.
+- `cda_conditioner` signs off in `r35` on its `r34` database (its ECO,
+  final database and views came out byte for byte the same) with the
+  stream written again from the same DEF.
 - Flat timing across the levels passes at both corners and in both modes:
   the flop skew is 85.7 ps at SS against 100 ps.
+- Each `make` call now runs only the stages whose inputs changed (stage
+  markers, `r36`).
 
 What stays open is listed in `tb/pending` and below. The RTL is frozen.
 
-Figures below name their run. `r35` (the flow of commit `f424546`) changed only the
-lane's routing patches, steering blockages and stream, and the top's
-merged stream; its timing, power and check figures equal `r34`'s, which
-rows name where `r34` measured them (the scripts of commits `014a49f` and
-`c31326d` on `r33`'s placement, trees and main routes). This README's
+Figures below name their run. `r36` (the flow of commit `e418cc6`, with the
+build's stage markers of commits `78f8bfc` and `f72d805`, which change no
+result) routed the top again from its tree; its timing, clock and check
+figures equal `r35`'s and `r34`'s, which rows name where those runs
+measured them. `r35` changed only the lane's routing patches, steering
+blockages and stream (the scripts of commits `014a49f`, `c31326d` and
+`f424546` on `r33`'s placement, trees and main routes). This README's
 commit records them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | setup met at every level (lane +2.9 ps, conditioner +11.2 ps, top +24.0 ps); hold met at FF by the lane (+0.15 ps), the conditioner (+7.1 ps) and the top (+3.8 ps) | sign-off: lane and top r35, conditioner r34 |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 41.6 ps, conditioner 40.6 ps, top 29.5 ps | sign-off: lane and top r35, conditioner r34 |
-| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 23.4 ps, lane 22.2 ps, top 30.1 ps | sign-off: lane and top r35, conditioner r34 |
+| Core clock, slow corner | 941 ps | setup met at every level (lane +2.9 ps, conditioner +11.2 ps, top +24.0 ps); hold met at FF by the lane (+0.15 ps), the conditioner (+7.1 ps) and the top (+3.8 ps) | sign-off: lane and conditioner r35, top r36 |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 41.6 ps, conditioner 40.6 ps, top 29.5 ps | sign-off: lane and conditioner r35, top r36 |
+| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 23.4 ps, lane 22.2 ps, top 30.1 ps | sign-off: lane and conditioner r35, top r36 |
 | Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
 | Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
@@ -61,29 +60,28 @@ commit records them.
 | Die outline | 94,057 um2 | 349.1 x 269.5 um (1.30 to 1) | floorplan |
 | Partition utilization, placed | 53% within half a point | lane 52.97%, conditioner 53.26% (routed density 62.2% and 60.6%) | `make check-targets`, r34 |
 | Top channels | at most 12 um | 11.92 um widest (south strip) | `make check-targets`, r34 |
-| Tap arrival spread | 20 ps | 14.0 ps slow, 9.3 ps fast | `make check-targets`, r34 |
-| Flop skew across the hierarchy | 100 ps | 85.7 ps slow, 64.4 ps fast | `make flat-timing`, r34 |
-| Insertion delay | 600 ps | 491.8 ps slow, 316.1 ps fast | `make flat-timing`, r34 |
-| Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.3% of 35% | `make flat-timing`, r34 |
+| Tap arrival spread | 20 ps | 14.0 ps slow, 9.3 ps fast | `make check-targets`, r34 and r36 |
+| Flop skew across the hierarchy | 100 ps | 85.7 ps slow, 64.4 ps fast | `make flat-timing`, r34 and r36 |
+| Insertion delay | 600 ps | 491.8 ps slow, 316.1 ps fast | `make flat-timing`, r34 and r36 |
+| Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.3% of 35% | `make flat-timing`, r34 and r36 |
 | Hold-buffer area | under 10% of cell area | lane 8.33%, conditioner 3.33%, top 7.04% | `make check-targets`, r34 |
 | SLVT share | at most 32% | lane 1.45%, conditioner 0.38%, top 1.87% (by count) | `make check-targets`, r34 |
-| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.39% VDD, 0.41% VSS | sign-off: lane and top r35, conditioner r34 |
-| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 276.9 mW with every partition's own run | sign-off: lane and top r35, conditioner r34 |
-| Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,439 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r35 |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.44% VDD, 0.48% VSS | sign-off: lane and conditioner r35, top r36 |
+| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 319.4 mW with every partition's own run (r35's 276.9 mW left the conditioner out) | sign-off: lane and conditioner r35, top r36 |
+| Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,439 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r36 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
-| Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r35 |
-| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r35 |
-| Coverage | 90% of lines and branches | 99.8% of lines (4 of 4 items) | sign-off, r35 |
+| Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r36 |
+| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r36 |
+| Coverage | 90% of lines and branches | 99.8% of lines (4 of 4 items) | sign-off, r36 |
 
 ## What is closed
 
-- Sign-off of both partitions: `cda_lane` and `cda_conditioner` end in
-  `SIGNOFF PASS` in `r35`, and their release runs pass (lane `r35`,
-  conditioner `r34`). Every check
-  of `cda_top` in `r35` but `levels` passes: setup +24.0 ps at SS, hold
-  +3.8 ps at FF, clock slew 29.5 ps at TT, port skew 30.1 ps, DRC on the
-  windows run, LVS, routing, IR drop 0.41%, power, bench, gate simulation,
-  mutants and coverage.
+- Sign-off of every level: `cda_lane` and `cda_conditioner` end in
+  `SIGNOFF PASS` in `r35` and `cda_top` in `r36`: setup +24.0 ps at SS,
+  hold +3.8 ps at FF, clock slew 29.5 ps at TT, port skew 30.1 ps, DRC on
+  the windows run, LVS, routing, IR drop 0.48%, power, bench, gate
+  simulation, mutants, coverage and `levels`. The release runs pass on every level
+  (lane `r35`, conditioner and top `r36`).
 - The lane's routing and DRC: its ECO route keeps the router's patches, the
   route repair stage (`flow/scripts/repair_route.tcl`) takes the router's
   steering blockages off, and the stream keeps the 3 nm wire tails that
@@ -96,12 +94,13 @@ commit records them.
   flat timing of `r34`, from the partitions' ECO stage, which brings every
   register's clock within 30 ps of its partition's mean by threshold-voltage
   swaps of clock cells where the slacks allow.
-- Every own check: on the `r35` databases flat timing (setup, hold, flop
-  skew, insertion delay and every port budget at both corners and in both
-  modes), targets, the trunk and the scan shift through every chain of the
-  lane and the top (the top's 12 at its pins); on `r34`, whose placed
-  databases and RTL `r35` did not change, the floorplan check, the
-  conditioner's scan shift and the four-state reset check.
+- Every own check: on the `r36` top with the `r35` partitions flat timing
+  (setup, hold, flop skew, insertion delay and every port budget at both
+  corners and in both modes), targets, the trunk and the scan shift through
+  the top's 12 chains at its pins; on `r35` the lane's two chains; on
+  `r34`, whose placed databases and RTL `r35` and `r36` did not change, the
+  floorplan check, the conditioner's scan shift and the four-state reset
+  check.
 - The top's clock tree: each clock gate stands at its registers' median
   point through the tree builder, widely spread gates are cloned, early
   gated branches get delay stages, the top's registers are delayed to the
@@ -121,7 +120,8 @@ commit records them.
   with the M5 supply pins split at the top's M8 pitch; the top is built only
   on them (a make dependency).
 - Hand-off views of every level (`make handoff`): GDS, LEF, Liberty at three
-  corners, netlist, SPEF and the SDC of each mode, each read back.
+  corners, netlist, SPEF and the SDC of each mode, each read back
+  (`check-handoff: PASS` on the `r36` top and `r35` partitions).
 - Function: the top's bench, gate simulation on the final netlists of every
   level (workload with `reg_clk` at 10 ns), coverage and mutants pass in
   sign-off; each partition's own draw passes its mutant bar.
@@ -130,32 +130,23 @@ commit records them.
 
 ## What is open
 
-- `cda_top` is not signed off: its `r35` run failed `levels`, since the
-  conditioner's stream was written again in `r35` with the changed stream
-  script (the same DEF, no tail dropped) after the conditioner's `r34` run.
-  The conditioner's `r35` run on the new stream passes, and the top's
-  `levels` alone passes on it; the top's full run (about 80 minutes) was
-  not made again in `r35`.
 - Release 1.0 is not made. Its figures must come from one `make signoff`
   from a clean checkout, which was not run: a rebuild from synthesis takes
-  longer than the working session (the lane's detailed route and ECO stage
-  alone take about four hours here). The release runs of the lane (`r35`)
-  and the conditioner (`r34`) pass; the top's was started in `r35` and
-  stopped unfinished for time.
+  longer than the working session (the lane's global route, detailed route
+  and ECO stages took 44, 211 and 100 minutes in their last runs). Every
+  level's sign-off and release runs were made on the databases that the
+  stages left, level by level (`r35`, `r36`).
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
   at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
   at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
-- The top's hand-off views on disk predate `r35` (`make handoff` rebuilds
-  them, and the top with them, below).
-- The top's tree stage gave a different database in one of three runs on
-  the same inputs in `r35`, while sign-off runs loaded the machine; the cause
-  is not traced. The top built on it was not routed, and the top that
-  sign-off judged is the one that the other two runs gave. The next `make` builds the
-  top's route again from that tree.
-- Each `make` call runs the partitions' timing-model sessions and the top's
-  floorplan and tree stages again, since a result that comes out the same
-  keeps its old date; each gives the same result, at some four minutes a
-  call.
+- The top's tree stage does not give the same database in every run on
+  the same inputs: its last `optimize_mirroring` call places clock buffer
+  `clock_split_42` either `S` or `FS` (0.1 ps of clock latency,
+  `runs/r36_top_signoff.rst`). `r36` routed the top from one of the two
+  results, with `r35`'s figures. The stage markers (`r36`) keep the stage
+  from running again while its inputs stand; the fix (the tree's cells
+  held out of that call) is not made, and the partitions' placement and
+  tree stages call it too.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
