@@ -117,19 +117,27 @@ now also follows the partitions' streams, which it merges.
 The tree stage's different results
 ----------------------------------
 
-The tree stage was run once more on the top's ``4_place.odb`` in a scratch
-folder (``cts_top.tcl`` unchanged, 85 s, beside two sign-off runs). Its
-database again differed from the one that r36 routed. The two DEFs differ
-in one line: clock buffer ``clock_split_42`` (``BUFx12f_ASAP7_75t_L`` at
-148.770, 142.560 um) is placed ``S`` in one and ``FS`` in the other, and
-the summary's largest clock latency moves by 0.1 ps at SS and 0.2 ps at FF.
-The stage's last ``optimize_mirroring`` call flips cells that shorten their
-nets, and it takes this one either way from run to run. The partitions' tree
-and placement stages call it too; the lane's placement stage, run once more
-the same way on its ``4_1_gpl.odb``, gave its database byte for byte. The stage was not changed in r36, since
-the top that sign-off judged was built on one of the two results; holding
-the tree's cells out of that call (or fixing their orientation after it)
-is left for the next change to the top.
+The tree stage was run again on the top's ``4_place.odb`` in scratch
+folders (``cts_top.tcl`` unchanged, about 85 s each). Three runs gave three
+databases, one of them the database that r36 routed. Their DEFs differ only
+in the orientation of the clock buffers stacked at x = 148.770 um:
+``clock_split_42`` is ``S`` or ``FS``, and ``clock_split_32`` and
+``clock_split_38`` are flipped in another run; the summary's largest clock
+latency moves by 0.1 to 0.2 ps. The stage's last ``optimize_mirroring``
+call flips cells that shorten their nets, and these come out either way
+from run to run. Two runs of a copy of the stage without that call gave the
+same database byte for byte (setup 19.4 ps against 21.4 ps at the stage,
+hold at FF 10.0 ps against 8.4 ps).
+
+The partitions' stages were tried the same way, once each: the lane's
+placement (``place.tcl``) and tree (``cts.tcl``) stages gave their
+databases byte for byte, and the conditioner's tree stage did not: hold
+buffer ``hold3878`` is ``S`` in one run and ``FS`` in the other, again
+from ``optimize_mirroring``. A clean build therefore need not give the
+signed-off conditioner and top byte for byte. No stage was changed in r36:
+the fix (leaving the call out, or holding the cells' orientation through
+it) changes the conditioner's and the top's databases, which then need
+routing and sign-off again.
 
 What was not run
 ----------------

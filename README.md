@@ -139,14 +139,16 @@ commit records them.
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
   at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
   at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
-- The top's tree stage does not give the same database in every run on
-  the same inputs: its last `optimize_mirroring` call places clock buffer
-  `clock_split_42` either `S` or `FS` (0.1 ps of clock latency,
-  `runs/r36_top_signoff.rst`). `r36` routed the top from one of the two
-  results, with `r35`'s figures. The stage markers (`r36`) keep the stage
-  from running again while its inputs stand; the fix (the tree's cells
-  held out of that call) is not made, and the partitions' placement and
-  tree stages call it too.
+- The tree stages of the top and the conditioner do not give the same
+  database in every run on the same inputs: their `optimize_mirroring`
+  call flips a few cells either way (the top's clock buffers
+  `clock_split_32`, `_38` and `_42`, 0.1 to 0.2 ps of clock latency; the
+  conditioner's hold buffer `hold3878`; `runs/r36_top_signoff.rst`). A
+  clean build need not give the signed-off databases byte for byte. The
+  top's stage without the call gave the same database twice; the fix is
+  not made, since it needs both levels routed and signed off again. The
+  stage markers (`r36`) keep a stage from running again while its inputs
+  stand.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
