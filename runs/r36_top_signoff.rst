@@ -49,7 +49,8 @@ Power is 319.4 mW at SS on the workload with ``reg_clk`` at 10 ns: 3.2 mW
 of the top's own cells, 68.44 mW for each of the four lanes and 42.42 mW
 for the conditioner, each from the partition's own run. r35's top run gave
 276.9 mW, which is 3.2 + 4 x 68.44 mW: it counted no power for the
-conditioner, whose run folder then held a run on an older stream. The IR
+conditioner (why was not traced; the conditioner's own run was made again
+after it). The IR
 drop rose with it, from 0.39% and 0.41% to 0.44% and 0.48%, under the 2%
 bound.
 
