@@ -1,11 +1,20 @@
 #!/usr/bin/env bash
 # Full build and sign-off of every level
+#
+# Stages run only where their inputs' content changed (stage markers, Makefile), so a call that was
+# stopped goes on from the last finished stage. SIGNOFF_FLAGS passes options to each sign-off run
+# (for example --record). Cores: each partition's route pins eight threads and the two partitions
+# are built side by side; the partitions' sign-off runs take five cores each while the top is built,
+# and the top's run takes ten while the project's own checks run beside it (15 cores in all).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 out=build/signoff
+logs=$out/logs
+flags=${SIGNOFF_FLAGS:-}
 failed=()
+declare -A pids
 
 # Run one step, keeping on after a failure so that every level is judged
 step() {
@@ -18,18 +27,46 @@ step() {
   fi
 }
 
-# Build the partitions to GDS, their views from the final databases, then the top
-step "partitions to GDS" make lane-final conditioner-final
+# Start one step in the background with its own log; finish_step waits for it
+start_step() {
+  local name=$1
+  shift
+  mkdir -p "$logs"
+  echo "signoff: $name (started, log $logs/${name// /_}.log)"
+  "$@" > "$logs/${name// /_}.log" 2>&1 &
+  pids[$name]=$!
+}
+
+finish_step() {
+  local name=$1
+  local status=0
+  wait "${pids[$name]}" || status=$?
+  echo "signoff: $name (finished)"
+  tail -n 5 "$logs/${name// /_}.log"
+  if [ $status -ne 0 ]; then
+    echo "signoff: $name FAILED"
+    failed+=("$name")
+  fi
+}
+
+# Build both partitions to GDS side by side, and their views from the final databases
+step "partitions to GDS" make -j2 lane-final conditioner-final
 step "partition views" make abstracts
+
+# Judge the partitions while the top is built on their views; the top's run takes their power and
+# their verdicts from these runs
+for level in cda_lane cda_conditioner; do
+  start_step "signoff run $level" signoff run signoff/$level.toml --out $out/$level -j 5 $flags
+done
 step "top to GDS" make top-final
 
 # Write and read back the hand-off views of every level
 step "hand-off views" make handoff
-
-# Judge the partitions first, since the top takes their power from their own runs
-for level in cda_lane cda_conditioner cda_top; do
-  step "signoff run $level" signoff run signoff/$level.toml --out $out/$level
+for level in cda_lane cda_conditioner; do
+  finish_step "signoff run $level"
 done
+
+start_step "signoff run cda_top" signoff run signoff/cda_top.toml --out $out/cda_top -j 10 $flags
 
 # Run the project's own checks on the final databases
 # The floorplan check holds the placed databases, where utilization is defined (specification,
@@ -44,6 +81,8 @@ step "four-state reset" bash scripts/xcheck.sh
 step "targets" make check-targets
 step "top clock trunk" make check-trunk
 step "flat timing" make flat-timing
+
+finish_step "signoff run cda_top"
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "signoff: failed: ${failed[*]}"

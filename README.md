@@ -196,7 +196,12 @@ every level, and the floorplan check, in three groups side by side
 
 builds every level to GDS from a clean checkout, writes the hand-off views,
 runs `signoff run` on each level and then the project's own checks
-(`scripts/signoff.sh`). It takes several hours.
+(`scripts/signoff.sh`). It takes about ten hours on 15 cores: the two
+partitions are built side by side, their sign-off runs go on while the top
+is built, and the top's run goes on beside the own checks. A call that was
+stopped goes on from the last finished stage, since each stage runs only
+when its inputs' content changed. `SIGNOFF_FLAGS=--record` passes
+`--record` to each sign-off run.
 
     make handoff
 
