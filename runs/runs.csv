@@ -74,3 +74,5 @@ r35,cda_top,"6_final (r34's database, whose floorplan and tree came out the same
 r36,cda_top,"6_final (routed again from its tree on the partitions' r35 views; same summary figures as r34 and r35; SIGNOFF PASS with both partitions' r35 runs, power 319.4 mW with the conditioner counted)",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r36_top_signoff.rst
 r36,cda_conditioner,"release run (signoff run --release) on r35's database and stream: SIGNOFF PASS, 29 passed",0.0 (worst +11.2),0.0,7.1 (sign-off),,0 (sign-off routing),5171.7,60.6,32798,r36_top_signoff.rst
 r36,cda_top,"release run (signoff run --release) on the r36 database: SIGNOFF PASS, 30 passed",0.0 (worst +24.0),0.0,3.8 (sign-off),0,0 (router),1313.2,13.0,8575,r36_top_signoff.rst
+r37,cda_conditioner,"6_final (make signoff from a clean checkout of 67b0e70, first part: placement differs from r35's in 3 mirrored cells and all later stages with it; a sign-off run outside the make run: SIGNOFF PASS, 29 passed)",0.0 (worst +10.1),0.0,7.7 (sign-off),0,0 (router),5180.8,60.7,32832,r37_clean_build.rst
+r37,cda_lane,"5_3_drt (make signoff from a clean checkout of 67b0e70, first part: every stage through detailed route gave r35's results, the route's DEF and SPEF the same; the ECO stopped unfinished with the part)",-20.9,-91.5,-5.4 (fast),0,11 (router),8477.8,62.2,61314,r37_clean_build.rst

@@ -18,8 +18,11 @@ in `SIGNOFF PASS` for `cda_lane` and `cda_conditioner` in run `r35` and for
 as passed. Each level's release run (`signoff run --release`) passes on the
 same database: the lane in `r35`, the conditioner and the top in `r36`.
 Release 1.0 is not made: its figures must come
-from one `make signoff` from a clean checkout, which was not run (see
-"What is open").
+from one `make signoff` from a clean checkout. That run (`r37`, on commit
+`67b0e70`) is under way in parts, since it takes longer than a working
+session: its first part built the conditioner, which a sign-off run
+outside the make run passes, and the lane through detailed route (see
+"What is open" and `runs/r37_clean_build.rst`).
 
 - `cda_top` signs off in `r36` (`runs/r36_top_signoff.rst`): routed again
   from its tree on the partitions' `r35` views, with the figures of `r35`;
@@ -131,11 +134,16 @@ commit records them.
 ## What is open
 
 - Release 1.0 is not made. Its figures must come from one `make signoff`
-  from a clean checkout, which was not run: a rebuild from synthesis takes
-  longer than the working session (the lane's global route, detailed route
-  and ECO stages took 44, 211 and 100 minutes in their last runs). Every
-  level's sign-off and release runs were made on the databases that the
-  stages left, level by level (`r35`, `r36`).
+  from a clean checkout. That run, `r37` on commit `67b0e70`, takes about
+  ten hours (the lane's global route, detailed route and ECO stages take
+  41, 211 and 100 minutes), longer than a working session, so it goes on
+  in parts with the same command on the same clone. Its first part
+  rebuilt the lane's stages through global route with the same results as
+  `r35` and a conditioner that differs from `r35` in three mirrored cells
+  and all that followed (setup +10.1 ps, hold +7.7 ps, no router marker;
+  a sign-off run on it outside the make run passes). Until it ends, every
+  level's sign-off and release runs are those made on the databases that
+  the stages left, level by level (`r35`, `r36`).
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
   at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
   at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
