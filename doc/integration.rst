@@ -9,11 +9,12 @@ at 941 ps at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
 and registers is specified in :doc:`interface`. This guide gives what you
 need to place, route, time and test it.
 
-Every level signs off: the lane and the conditioner in run r35 and the top
-in run r36, whose ``levels`` check takes both partitions' runs as passed.
-Each level's release run passes on the same database. Release 1.0 is not made, since its figures must come
-from one full build and sign-off from a clean checkout, which was not run
-(see `What is not signed off`_).
+This guide describes release 1.0, the design of commit ``67b0e70``. Its
+figures come from run r37, one ``make signoff`` from a clean checkout of
+that commit, in which every level ends in ``SIGNOFF PASS`` (the top's
+``levels`` check takes both partitions' runs as passed) and every own check
+passes. What is not signed off is listed at the end
+(`What is not signed off`_).
 
 Hand-off views
 --------------
@@ -22,11 +23,10 @@ Hand-off views
 ``build/handoff/LEVEL/`` and reads each one back. The partitions' abstracts
 and timing models are copies of the files that the top's stages and its
 sign-off read, and make rebuilds the top whenever one of them changes. In
-r34 the top was built on the views of both partitions' r34 final databases;
-in r35 the lane's timing models came out the same, and in r36 the top was
-routed again from its tree on those views and signed off with both
-partitions' r35 streams merged in. The views under ``build/handoff`` are
-r36's top and r35's partitions.
+r37 the top was built on the views of both partitions' final databases of
+the same run and signed off with their streams merged in, and
+``make signoff`` wrote every view under ``build/handoff`` from those
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -132,29 +132,29 @@ The figures below are counted from the ``clk`` pin, with a
 
    * - Figure
      - Specification
-     - r34, slow corner
-     - r34, fast corner
+     - r37, slow corner
+     - r37, fast corner
    * - Tap arrival spread over the five partitions
      - 20 ps
-     - 14.0 ps
-     - 9.3 ps
+     - 18.0 ps
+     - 12.5 ps
    * - Flop skew across the hierarchy
      - 100 ps
-     - 85.7 ps
-     - 64.4 ps
+     - 83.3 ps
+     - 68.3 ps
    * - Insertion delay, ``clk`` pin to the latest flop
      - 600 ps
-     - 491.8 ps
-     - 316.1 ps
+     - 490.8 ps
+     - 315.6 ps
 
 The tap spread comes from the top's final stage and the other two from flat
 timing of every level on extracted parasitics (``make flat-timing``). At the
-slow corner the top's registers arrive within 406.2 to 464.4 ps, the
-conditioner's within 408.8 to 469.1 ps and each lane's within 59.5 ps
-(lanes 1 and 3 from 418.7 ps, lanes 0 and 2 up to 491.8 ps). The
-partitions' ECO stage brings every register's clock within 30 ps of its
-partition's mean by threshold-voltage swaps of clock cells, where the
-slacks allow (r34; each lane spanned 97 ps before).
+slow corner the top's registers arrive within 407.5 to 468.2 ps, the
+conditioner's within 408.6 to 467.5 ps and each lane's within 59.5 ps
+(lane 1 from 413.8 ps, lane 0 up to 490.8 ps). The partitions' ECO stage
+brings every register's clock within 30 ps of its partition's mean by
+threshold-voltage swaps of clock cells, where the slacks allow (each lane
+spanned 97 ps before, r34).
 
 Power
 -----
@@ -194,21 +194,21 @@ partition.
 
    * - Level
      - Share
-     - Drop (r35 partitions, r36 top)
+     - Drop (r37)
    * - ``cda_top`` (bumps to the partitions' supply pins)
      - 2.0%
-     - 0.44% on VDD (2.8 mV), 0.48% on VSS (3.1 mV)
+     - 0.48% on VDD (3.0 mV), 0.58% on VSS (3.6 mV)
    * - ``cda_lane``
      - 0.5%
      - 0.29%
    * - ``cda_conditioner``
      - 0.5%
-     - 0.27% (r34 and r35)
+     - 0.27%
 
 The partitions' figures come from their own sign-off runs, which take each
 partition's power from the testbench's sustained workload at the slow
 corner (68.4 mW a lane, 42.4 mW for the conditioner). The top's drop was
-judged at 319.4 mW on the same workload with ``reg_clk`` at 10 ns (3.2 mW
+judged at 319.3 mW on the same workload with ``reg_clk`` at 10 ns (3.2 mW
 of the top's own cells and each partition's own figure), with the
 partitions' supply pins given in segments (above).
 
@@ -265,9 +265,12 @@ inside the partition. What remains is the skew between the two partitions'
 taps and the top's wire between them, which the top repairs at its clock
 tree and global route stages with a 10 ps margin over the partitions' timing
 models at both corners. Flat timing of every level on extracted parasitics,
-with 5% on-chip variation, then checks every boundary path. In r30 flat
-timing passes hold at both corners and in both modes, with +12.1 ps at the
-slow corner and +3.3 ps at the fast corner in function mode (inside a lane).
+with 5% on-chip variation, then checks every boundary path. Flat timing of
+r37 passes hold at both corners and in both modes, with +10.9 ps
+at the slow corner (inside the merger's lane 1 FIFO) and +4.2 ps at the fast
+corner (the register port's ``reg_wdata[4]`` input) in function mode; the
+paths across the partition boundaries are among those with at least that
+slack.
 
 Resets and the register port
 ----------------------------
@@ -310,17 +313,20 @@ the check across the boundaries.
 What is not signed off
 ----------------------
 
-Every level signs off: the lane in run r35 (hold +0.15 ps at FF, setup
-+2.9 ps at SS, clock slew 41.6 ps, port skew 22.2 ps), the conditioner in
-run r35 (clock slew 40.6 ps at the typical corner, port skew 23.4 ps) and
-the top in run r36 (setup +24.0 ps, hold +3.8 ps, clock slew 29.5 ps, port
-skew 30.1 ps). The items that you see at integration are these:
+Every level signs off in run r37: the lane (setup +2.9 ps at SS, hold
++0.15 ps at FF, clock slew 41.6 ps at the typical corner, port skew
+22.2 ps), the conditioner (setup +10.1 ps, hold +7.7 ps, clock slew
+50.4 ps, port skew 26.7 ps) and the top (setup +18.0 ps, hold +4.2 ps,
+clock slew 27.4 ps, port skew 24.8 ps). The items that you see at
+integration are these:
 
 * the lane's input registers hold setup and hold with under 3 ps of
   margin at their worst corners
-* a full ``make signoff`` from a clean checkout has not been made, so
-  release 1.0 is not made; the sign-off and release runs were made level
-  by level on the databases of r35 and r36
+* the top's DRC is judged on the windows that the sign-off deck ran on
+  (189 of 945), with the markers of 18 rules that stock blocks break too
+  left out
+* a build of the same commit need not give the same databases byte for
+  byte: the placer's cell mirroring flips a few cells between runs
 
 Each item, its figure and its cause are listed in the README, which gives
 the state of every target.

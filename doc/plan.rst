@@ -17,6 +17,16 @@ times. What you see at the ports and registers is specified in
 reference model fixes, the clocks and resets, the floorplan, and the derived
 sizes and margins.
 
+Release
+-------
+
+This specification describes release 1.0, the design of commit
+``67b0e70``. Its figures come from run r37, one ``make signoff`` from a
+clean checkout of that commit, in which every level ends in
+``SIGNOFF PASS`` and every own check of the project passes
+(``runs/r37_clean_build.rst``). Later commits change documents and
+records only.
+
 Levels and units
 ----------------
 

@@ -1,18 +1,19 @@
-r37: make signoff from a clean checkout (first part)
-===================================================
+r37: make signoff from a clean checkout
+======================================
 
 Every level had signed off (lane and conditioner in r35, top in r36), but
 on databases that had been built stage by stage over several runs. r37 is
 the full ``make signoff`` from a clean checkout with an empty ``build/``:
 a clone of commit ``67b0e70`` in a folder of its own, started with
-``SIGNOFF_FLAGS=--record make signoff``. Its figures are to be the
-release's.
+``SIGNOFF_FLAGS=--record make signoff``. Its figures are release 1.0's.
 
 The run takes longer than one working session here (the lane's detailed
-route alone 3.5 h, its routed ECO 1.7 h), so it is made in parts: the
+route alone 3.5 h, its routed ECO 1.5 h), so it was made in two parts: the
 same command on the same clone and commit goes on from the last finished
 stage, since each stage runs only when the content of its inputs changed
-(stage stamps and markers, r36). This record gives the first part.
+(stage stamps and markers, r36). The first part ended with the lane's
+routed ECO unfinished; the second went on from the lane's detailed-route
+database to the end.
 
 Changes before the run
 ----------------------
@@ -98,10 +99,195 @@ The lane's routed ECO started at the end of the first part and was
 stopped with it, unfinished (it takes about 100 minutes); its stage runs
 again from the detailed route's database.
 
-What comes next
----------------
+Second part
+-----------
 
-The same command on the same clone: the lane's detailed route (if it was
-stopped), routed ECO, route repair, final and stream stages, the
-partitions' views, the top, the hand-off views, the three sign-off runs
-and the own checks; then ``signoff run --release`` on each level.
+The same command on the same clone, started at 19:58 on the second day
+(``SIGNOFF_FLAGS=--record make signoff``; log kept outside the
+repository). Stages and checks, in the order that ``scripts/signoff.sh``
+runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``cda_lane`` routed ECO, route repair, final, stream
+     - 5,450 s, 81 s, 79 s, 13 s
+     - final DEF and netlist the same files as r35's, SPEF the same but
+       for its date line, the stream's DEF the same and the GDS the same
+       geometry (KLayout's layout compare); final stage: setup +3.1 ps at
+       SS, hold +0.5 ps at FF, 61,319 cells, 0 router markers
+   * - partition views, one corner a session
+     - 28 s, 25 s, 25 s (lane); 20 s, 18 s, 19 s (conditioner)
+     - the lane's LEF and three timing models the same files as r35's
+   * - ``cda_top``, synthesis to stream, on those views
+     - about 30 min (detailed route 1,375 s)
+     - setup +18.0 ps at SS, hold +3.8 ps at FF, 0 router markers,
+       8,138 cells, hold buffers 4.39% of cell area (r36: 8,575 cells,
+       7.04%)
+   * - hand-off views of every level, read back
+     - about 4 min
+     - ``check-handoff: PASS``
+   * - sign-off runs of the lane and the conditioner (five cores each,
+       beside the top's build)
+     - 57 min, 48 min
+     - ``SIGNOFF PASS`` each (table below)
+   * - floorplan check, scan shift (lane, conditioner, top's twelve
+       chains at its pins, on the final netlists), four-state reset,
+       targets, trunk, flat timing
+     - 16 min, beside the top's sign-off run
+     - every one passes (figures below)
+
+The top's build differs from r36's: the conditioner's views changed with
+its three mirrored cells, and the top's tree stage flips cells too
+(README, "What is open"). Its tree stage gave 633 hold buffers (r36's
+run of the stage: 787), and the routed ECO swapped 61 clock cells for
+port-register skew and 67 cells to SLVT with no new cell.
+
+Sign-off runs of the partitions
+-------------------------------
+
+``signoff run signoff/LEVEL.toml -j 5 --record`` from the make run::
+
+   SIGNOFF PASS cda_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cda_conditioner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(``record`` reads N/A in a ``--record`` run: it writes the figures rather
+than comparing them.) Figures from each run's ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_lane`` (r35)
+     - ``cda_conditioner`` (r35)
+   * - setup slack, SS
+     - +2.9 ps (+2.9)
+     - +10.1 ps (+11.2)
+   * - hold slack, FF
+     - +0.15 ps (+0.15)
+     - +7.7 ps (+7.1)
+   * - clock-pin slew, TT
+     - 41.6 ps (41.6)
+     - 50.4 ps (40.6)
+   * - port-register skew
+     - 22.2 ps (22.2)
+     - 26.7 ps (26.4)
+   * - IR drop
+     - 0.29% (0.29%)
+     - 0.27% (0.27%)
+   * - power (SS, workload)
+     - 68.44 mW (68.44)
+     - 42.42 mW (42.42)
+   * - cells, cell area
+     - 61,319, 8,478.3 um2 (the same)
+     - 32,832, 5,180.8 um2 (32,798, 5,171.7)
+   * - mutants (own draw)
+     - 93.3%, control 95% (the same)
+     - 96.7%, control 100% (the same)
+
+The lane's figures are r35's, as its layout is. The conditioner's clock
+slew rose by 9.8 ps, under the 60 ps bound, with its rebuilt tree.
+
+The top's sign-off run
+----------------------
+
+``signoff run signoff/cda_top.toml -j 10 --record`` from the make run,
+after both partitions' runs (58 minutes)::
+
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS cda_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_top`` r37
+     - r36
+   * - setup slack, SS
+     - +18.0 ps
+     - +24.0 ps
+   * - hold slack, FF
+     - +4.2 ps
+     - +3.8 ps
+   * - clock-pin slew, TT
+     - 27.4 ps
+     - 29.5 ps
+   * - port-register skew
+     - 24.8 ps
+     - 30.1 ps
+   * - IR drop, VDD and VSS
+     - 0.48%, 0.58%
+     - 0.44%, 0.48%
+   * - power (SS, workload, ``reg_clk`` at 10 ns)
+     - 319.3 mW
+     - 319.4 mW
+   * - cells, cell area
+     - 8,138, 1,282.6 um2
+     - 8,575, 1,313.2 um2
+   * - DRC
+     - 0 markers on 189 of 945 windows (109,419 in 18 stock rules not
+       judged)
+     - the same counts
+   * - mutants (top draw)
+     - 28 of 30, control 17 of 20
+     - the same
+   * - coverage
+     - 879 of 881 lines, 428 of 429 branches
+     - the same
+
+The worst signal slew is 310.6 ps at ``input249/Y`` (bound 320 ps). The
+VSS drop rose with the top's new hold buffers and placement (its worst
+point is ``delaybuf_4_clk``), under the 2% share.
+
+Own checks
+----------
+
+Run by ``scripts/signoff.sh`` beside the top's sign-off run, every one on
+the final databases of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan``
+     - PASS at every level (placed utilization 53.0% and 53.3%, macro
+       and pin positions, 2 chains a partition covering every scan flop,
+       die 349.1 x 269.5 um, channels at most 11.92 um)
+   * - scan shift, final netlists
+     - PASS: the lane's 2 chains (3,907 and 3,906 flops), the
+       conditioner's 2 (3,619 and 3,618) and the top's 12 at its pins
+       (7,814 cycles at 10 ns)
+   * - four-state reset (``scripts/xcheck.sh``)
+     - PASS
+   * - ``make check-targets``
+     - PASS: utilization 52.97% and 53.26%, hold buffers 8.33%, 3.33%
+       and 4.39%, SLVT 1.45%, 0.44% and 2.56%, widest channel 11.922 um,
+       tap spread 18.0 ps at SS and 12.5 ps at FF
+   * - ``make check-trunk``
+     - PASS
+   * - ``make flat-timing``
+     - PASS. Function mode: setup +7.3 ps at SS and +222.0 ps at FF, hold
+       +10.9 ps and +4.2 ps, flop skew 83.3 ps and 68.3 ps, insertion
+       delay 490.8 ps and 315.6 ps, every port budget (conditioner inputs
+       32.5% of 35%). Shift mode: setup +4,540.3 ps and +4,689.1 ps, hold
+       +28.0 ps and +11.0 ps.
+   * - ``make check-handoff``
+     - PASS, every view of every level read back
+
+The worst flat setup path (+7.3 ps) lies inside each lane
+(``u_update.scale_distance_11[0]`` to ``u_update.u_wait.g_stage[0]``).
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` on the same clone and
+databases, each with its own ``--out``, after the level's ``--record``
+run had written ``runs/signoff.csv`` (the lane's and the conditioner's
+on four cores each beside the top's run, the top's on eight cores): not
+finished at this commit.

@@ -3,18 +3,18 @@ cda_conditioner,bench_aligned_field_cycles,9643
 cda_conditioner,bench_field_cycles,8192
 cda_conditioner,bench_field_end_ns,56631
 cda_conditioner,bench_field_start_ns,48923
-cda_conditioner,cell_area_um2,5171.7
+cda_conditioner,cell_area_um2,5180.8
 cda_conditioner,core_area_um2,12010
 cda_conditioner,die_area_um2,12146.2
 cda_conditioner,excepted_endpoints,0
 cda_conditioner,exceptions,2
-cda_conditioner,hold_slack_ns,0.007108
+cda_conditioner,hold_slack_ns,0.007728
 cda_conditioner,period_ns,0.941
-cda_conditioner,power_mw,42.4159
-cda_conditioner,setup_slack_ns,0.011184
+cda_conditioner,power_mw,42.4215
+cda_conditioner,setup_slack_ns,0.010147
 cda_conditioner,synth_cells,28289
 cda_conditioner,timed_endpoints,30382
-cda_conditioner,wire_length_um,215722
+cda_conditioner,wire_length_um,215887
 cda_lane,bench_aligned_field_cycles,9643
 cda_lane,bench_field_cycles,8192
 cda_lane,bench_field_end_ns,56631
@@ -35,16 +35,16 @@ cda_top,bench_aligned_field_cycles,9643
 cda_top,bench_field_cycles,8192
 cda_top,bench_field_end_ns,56631
 cda_top,bench_field_start_ns,48923
-cda_top,cell_area_um2,1313.16
+cda_top,cell_area_um2,1282.65
 cda_top,core_area_um2,93752
 cda_top,die_area_um2,94056.6
 cda_top,excepted_endpoints,372
 cda_top,exceptions,12
-cda_top,hold_slack_ns,0.003815
+cda_top,hold_slack_ns,0.004194
 cda_top,max_delays_ns,10.941
 cda_top,period_ns,0.941
-cda_top,power_mw,319.365
-cda_top,setup_slack_ns,0.024012
+cda_top,power_mw,319.344
+cda_top,setup_slack_ns,0.018008
 cda_top,synth_cells,5540
-cda_top,timed_endpoints,7862
-cda_top,wire_length_um,158179
+cda_top,timed_endpoints,7866
+cda_top,wire_length_um,160199

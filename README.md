@@ -8,123 +8,93 @@ pulsed frames, classifies the fitted amplitude and decay rate, and returns one
 top level, `cda_top`, with two hardened partitions, `cda_conditioner` (placed
 once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
-![Top level after routing](doc/images/top_final.png)
+![Top level after routing (r37)](doc/images/top_final.png)
 
-## Status
+## Status: release 1.0
 
-Every level is routed to GDS at 941 ps and signs off: `signoff run` ends
-in `SIGNOFF PASS` for `cda_lane` and `cda_conditioner` in run `r35` and for
-`cda_top` in run `r36`, whose `levels` check takes both partitions' runs
-as passed. Each level's release run (`signoff run --release`) passes on the
-same database: the lane in `r35`, the conditioner and the top in `r36`.
-Release 1.0 is not made: its figures must come
-from one `make signoff` from a clean checkout. That run (`r37`, on commit
-`67b0e70`) is under way in parts, since it takes longer than a working
-session: its first part built the conditioner, which a sign-off run
-outside the make run passes, and the lane through detailed route (see
-"What is open" and `runs/r37_clean_build.rst`).
+Release 1.0 is the design of commit `67b0e70`. One `make signoff` from a
+clean checkout of that commit, with an empty `build/`, is run `r37`
+(`runs/r37_clean_build.rst`): it built every level to GDS, and
+`signoff run` ends in `SIGNOFF PASS` for `cda_lane`, `cda_conditioner`
+and `cda_top`, whose `levels` check takes both partitions' runs as
+passed. Every own check of the run passes: the floorplan check, the scan
+shift through every chain of every level on the final netlists (the top's
+12 chains at its pins), the four-state reset check, targets, the trunk
+and flat timing at both corners and in both modes. The release runs
+(`signoff run --release`) on the same databases were started after the
+make run and are not finished at this commit.
 
-- `cda_top` signs off in `r36` (`runs/r36_top_signoff.rst`): routed again
-  from its tree on the partitions' `r35` views, with the figures of `r35`;
-  setup +24.0 ps at SS, hold +3.8 ps at FF, power 319.4 mW with every
-  partition counted.
-- `cda_lane` signs off in `r35` (`runs/r35_route_repair.rst`): its ECO
-  stage keeps the router's patches, and a route repair stage takes the
-  router's steering blockages off the routed database and checks the
-  routing rules again where the ECO's route left markers.
-- `cda_conditioner` signs off in `r35` on its `r34` database (its ECO,
-  final database and views came out byte for byte the same) with the
-  stream written again from the same DEF.
-- Flat timing across the levels passes at both corners and in both modes:
-  the flop skew is 85.7 ps at SS against 100 ps.
-- Each `make` call now runs only the stages whose inputs changed (stage
-  markers, `r36`).
-
-What stays open is listed in `tb/pending` and below. The RTL is frozen.
-
-Figures below name their run. `r36` (the flow of commit `e418cc6`, with the
-build's stage markers of commits `78f8bfc` and `f72d805`, which change no
-result) routed the top again from its tree; its timing, clock and check
-figures equal `r35`'s and `r34`'s, which rows name where those runs
-measured them. `r35` changed only the lane's routing patches, steering
-blockages and stream (the scripts of commits `014a49f`, `c31326d` and
-`f424546` on `r33`'s placement, trees and main routes). This README's
-commit records them.
+Every figure below comes from `r37` unless its row names another run.
+The commits after `67b0e70` change only documents and records (this
+README, `doc/`, `runs/`), no input of any stage or check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps | setup met at every level (lane +2.9 ps, conditioner +11.2 ps, top +24.0 ps); hold met at FF by the lane (+0.15 ps), the conditioner (+7.1 ps) and the top (+3.8 ps) | sign-off: lane and conditioner r35, top r36 |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 41.6 ps, conditioner 40.6 ps, top 29.5 ps | sign-off: lane and conditioner r35, top r36 |
-| Port-register skew | 5% of the period (47.05 ps, sign-off) | conditioner 23.4 ps, lane 22.2 ps, top 30.1 ps | sign-off: lane and conditioner r35, top r36 |
-| Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload` |
-| Field with aligned pulses | measured only | 9,643 cycles | bench `workload` |
+| Core clock, slow corner | 941 ps | setup met at every level (lane +2.9 ps, conditioner +10.1 ps, top +18.0 ps); hold met at FF by the lane (+0.15 ps), the conditioner (+7.7 ps) and the top (+4.2 ps) | sign-off, r37 |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | lane 41.6 ps, conditioner 50.4 ps, top 27.4 ps | sign-off, r37 |
+| Port-register skew | 5% of the period (47.05 ps, sign-off) | lane 22.2 ps, conditioner 26.7 ps, top 24.8 ps | sign-off, r37 |
+| Field of 2,048 contacts, interleaved pulses | at most 8,200 cycles | 8,192 cycles | bench `workload`, r37 |
+| Field with aligned pulses | measured only | 9,643 cycles | bench `workload`, r37 |
 | Macros | 36 | 36 (4 tables, 32 register files) | synthesis |
-| Cells placed | about 125,000 | 286,649 routed (lane 61,319 x 4, conditioner 32,798, top 8,575) | r34 |
-| Die outline | 94,057 um2 | 349.1 x 269.5 um (1.30 to 1) | floorplan |
-| Partition utilization, placed | 53% within half a point | lane 52.97%, conditioner 53.26% (routed density 62.2% and 60.6%) | `make check-targets`, r34 |
-| Top channels | at most 12 um | 11.92 um widest (south strip) | `make check-targets`, r34 |
-| Tap arrival spread | 20 ps | 14.0 ps slow, 9.3 ps fast | `make check-targets`, r34 and r36 |
-| Flop skew across the hierarchy | 100 ps | 85.7 ps slow, 64.4 ps fast | `make flat-timing`, r34 and r36 |
-| Insertion delay | 600 ps | 491.8 ps slow, 316.1 ps fast | `make flat-timing`, r34 and r36 |
-| Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 33.3% of 35% | `make flat-timing`, r34 and r36 |
-| Hold-buffer area | under 10% of cell area | lane 8.33%, conditioner 3.33%, top 7.04% | `make check-targets`, r34 |
-| SLVT share | at most 32% | lane 1.45%, conditioner 0.38%, top 1.87% (by count) | `make check-targets`, r34 |
-| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.44% VDD, 0.48% VSS | sign-off: lane and conditioner r35, top r36 |
-| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 319.4 mW with every partition's own run (r35's 276.9 mW left the conditioner out) | sign-off: lane and conditioner r35, top r36 |
-| Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,439 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r36 |
+| Cells placed | about 125,000 | 286,246 routed (lane 61,319 x 4, conditioner 32,832, top 8,138) | r37 |
+| Die outline | 94,057 um2 | 349.1 x 269.5 um (1.30 to 1) | floorplan check, r37 |
+| Partition utilization, placed | 53% within half a point | lane 52.97%, conditioner 53.26% (routed density 62.2% and 60.7%) | `make check-targets`, r37 |
+| Top channels | at most 12 um | 11.92 um widest (south strip) | `make check-targets`, r37 |
+| Tap arrival spread | 20 ps | 18.0 ps slow, 12.5 ps fast | `make check-targets`, r37 |
+| Flop skew across the hierarchy | 100 ps | 83.3 ps slow, 68.3 ps fast | `make flat-timing`, r37 |
+| Insertion delay | 600 ps | 490.8 ps slow, 315.6 ps fast | `make flat-timing`, r37 |
+| Port budgets in flat timing | per port class | every class within its budget; conditioner inputs 32.5% of 35% | `make flat-timing`, r37 |
+| Hold-buffer area | under 10% of cell area | lane 8.33%, conditioner 3.33%, top 4.39% | `make check-targets`, r37 |
+| SLVT share | at most 32% | lane 1.45%, conditioner 0.44%, top 2.56% (by count) | `make check-targets`, r37 |
+| Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.48% VDD, 0.58% VSS | sign-off, r37 |
+| Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 319.3 mW with every partition's own run | sign-off, r37 |
+| Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,419 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r37 |
 | Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
-| Testbench | every run passes, under 40 s | 11 of 11 runs pass | sign-off, r36 |
-| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r36 |
-| Coverage | 90% of lines and branches | 99.8% of lines (4 of 4 items) | sign-off, r36 |
+| Testbench | every run passes, under 40 s | 11 of 11 runs pass; RTL simulation 7.8 s | sign-off, r37 |
+| Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r37 |
+| Coverage | 90% of lines and branches | 99.8% of lines (879 of 881) and of branches (428 of 429) | sign-off, r37 |
 
 ## What is closed
 
-- Sign-off of every level: `cda_lane` and `cda_conditioner` end in
-  `SIGNOFF PASS` in `r35` and `cda_top` in `r36`: setup +24.0 ps at SS,
-  hold +3.8 ps at FF, clock slew 29.5 ps at TT, port skew 30.1 ps, DRC on
-  the windows run, LVS, routing, IR drop 0.48%, power, bench, gate
-  simulation, mutants, coverage and `levels`. The release runs pass on every level
-  (lane `r35`, conditioner and top `r36`).
+- Sign-off of every level in one `make signoff` from a clean checkout
+  (`r37`, commit `67b0e70`): `SIGNOFF PASS` for `cda_lane`,
+  `cda_conditioner` and `cda_top` (setup, hold, clock slew, port skew,
+  DRC on the windows run, LVS, routing, IR drop, power, bench, gate
+  simulation, mutants, coverage and `levels`), with every own check
+  passing. Earlier, level by level: lane and conditioner in `r35`, top in
+  `r36`.
+- Hand-off views of every level (`make handoff`, built by `make signoff`):
+  GDS (the top's with the partitions and macros merged in), LEF, Liberty at
+  the slow, typical and fast corners, netlist, SPEF for each corner and the
+  SDC of each mode, each read back (`check-handoff: PASS` in `r37`). The
+  partitions' views are the ones the top was built and signed off with.
 - The lane's routing and DRC: its ECO route keeps the router's patches, the
   route repair stage (`flow/scripts/repair_route.tcl`) takes the router's
   steering blockages off, and the stream keeps the 3 nm wire tails that
   follow a path's first point (`flow/scripts/def_short_tails.py`, with a
   unit test in CI).
-- The lane's timing and electrical checks in sign-off: hold at FF
-  (+0.15 ps), setup at SS (+2.9 ps), signal slew (worst 237 ps), clock
-  slew 41.6 ps at TT, port skew 22.2 ps, IR drop 0.29%, power 68.4 mW.
-- The flop skew across the hierarchy: 85.7 ps at SS and 64.4 ps at FF in
-  flat timing of `r34`, from the partitions' ECO stage, which brings every
-  register's clock within 30 ps of its partition's mean by threshold-voltage
-  swaps of clock cells where the slacks allow.
-- Every own check: on the `r36` top with the `r35` partitions flat timing
-  (setup, hold, flop skew, insertion delay and every port budget at both
-  corners and in both modes), targets, the trunk and the scan shift through
-  the top's 12 chains at its pins; on `r35` the lane's two chains; on
-  `r34`, whose placed databases and RTL `r35` and `r36` did not change, the
-  floorplan check, the conditioner's scan shift and the four-state reset
-  check.
-- The top's clock tree: each clock gate stands at its registers' median
-  point through the tree builder, widely spread gates are cloned, early
-  gated branches get delay stages, the top's registers are delayed to the
-  partitions' mean on fresh wire estimates (406.2 to 464.4 ps at SS in
-  `r34`), and the trunk is planned the same way in every stage.
+- The flop skew across the hierarchy: 83.3 ps at SS and 68.3 ps at FF in
+  flat timing, from the partitions' ECO stage, which brings every
+  register's clock within 30 ps of its partition's mean by
+  threshold-voltage swaps of clock cells where the slacks allow.
+- The top's clock tree: the scripted H-tree routed on M6 and M7 with padded
+  via stacks and held through both routes (`make check-trunk`), each clock
+  gate at its registers' median point, widely spread gates cloned, early
+  gated branches given delay stages, and the top's registers delayed to
+  the partitions' mean (2.2 ps from it at SS in `r37`).
 - The specification, the review table, the model, the RTL and the testbench.
   The RTL is frozen (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
 - The flow from synthesis to GDS at every level: scan swap and stitch with
   buffered scan ports, the partitions' clock trees split by estimated slew,
-  the top's scripted H-tree routed on M6 and M7 with padded via stacks and
-  held through both routes, global and detailed route with the register
-  files' open edge strips blocked, a routed ECO that swaps threshold
-  voltages for setup, hold, port-register skew and clock balance and, in
-  the partitions, adds repeaters and hold buffers and routes only their
-  nets, a route repair of the lane's last markers, fill and stream.
+  global and detailed route with the register files' open edge strips
+  blocked, a routed ECO that swaps threshold voltages for setup, hold,
+  port-register skew and clock balance and, in the partitions, adds
+  repeaters and hold buffers and routes only their nets, a route repair of
+  the lane's last markers, fill and stream. Each stage runs only when the
+  content of its inputs changed.
 - Partition views written from the final databases, one corner a session,
-  with the M5 supply pins split at the top's M8 pitch; the top is built only
-  on them (a make dependency).
-- Hand-off views of every level (`make handoff`): GDS, LEF, Liberty at three
-  corners, netlist, SPEF and the SDC of each mode, each read back
-  (`check-handoff: PASS` on the `r36` top and `r35` partitions).
+  from constraints without a driving cell, with the M5 supply pins split at
+  the top's M8 pitch; the top is built only on them (a make dependency).
 - Function: the top's bench, gate simulation on the final netlists of every
   level (workload with `reg_clk` at 10 ns), coverage and mutants pass in
   sign-off; each partition's own draw passes its mutant bar.
@@ -133,37 +103,33 @@ commit records them.
 
 ## What is open
 
-- Release 1.0 is not made. Its figures must come from one `make signoff`
-  from a clean checkout. That run, `r37` on commit `67b0e70`, takes about
-  ten hours (the lane's global route, detailed route and ECO stages take
-  41, 211 and 100 minutes), longer than a working session, so it goes on
-  in parts with the same command on the same clone. Its first part
-  rebuilt the lane's stages through global route with the same results as
-  `r35` and a conditioner that differs from `r35` in three mirrored cells
-  and all that followed (setup +10.1 ps, hold +7.7 ps, no router marker;
-  a sign-off run on it outside the make run passes). Until it ends, every
-  level's sign-off and release runs are those made on the databases that
-  the stages left, level by level (`r35`, `r36`).
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
   at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
   at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
-- The tree stages of the top and the conditioner do not give the same
-  database in every run on the same inputs: their `optimize_mirroring`
-  call flips a few cells either way (the top's clock buffers
-  `clock_split_32`, `_38` and `_42`, 0.1 to 0.2 ps of clock latency; the
-  conditioner's hold buffer `hold3878`; `runs/r36_top_signoff.rst`). A
-  clean build need not give the signed-off databases byte for byte. The
-  top's stage without the call gave the same database twice; the fix is
-  not made, since it needs both levels routed and signed off again. The
-  stage markers (`r36`) keep a stage from running again while its inputs
-  stand.
+- A build is not repeatable byte for byte: the `optimize_mirroring` call
+  in the placement and tree stages flips a few cells either way between
+  runs on the same inputs. In `r37` the conditioner's placement differed
+  from `r35`'s in three mirrored cells and every later stage with it
+  (setup +10.1 ps against +11.2 ps, clock slew 50.4 ps against 40.6 ps),
+  and the top, built on its views and with its own tree stage's flips,
+  differs from `r36`'s (772 hold buffers against 1,268). The lane's
+  stages gave `r35`'s layout exactly. The cause of the
+  flip was not found: the command alone repeats on one input. The stage
+  markers keep a stage from running again while its inputs stand.
+- The conditioner's ECO session printed setup -734.0 ps at SS on one
+  endpoint after swapping a FIFO clock gate to SLVT, while its own path
+  report, the final stage and sign-off read +10.1 ps on the same database.
+  The incremental timing figure was not traced.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
   catches it at `fit_data`, but the top's bench cannot reach the clamp
   within its time bar, and the sign-off draw counts only that bench.
-- The placed size is about 2.2 times the requirements' 125,000 cells,
-  because a lane needs about 60,000 cells once routed (`doc/plan.rst`,
+- The SRAM macros have typical views only, so every figure on a path
+  through a macro, the partitions' timing models and the power figures
+  are estimates.
+- The placed size is about 2.3 times the requirements' 125,000 cells,
+  because a lane needs about 61,000 cells once routed (`doc/plan.rst`,
   "Sizes").
 - The first field after reset or a fit clear gives records only for contacts
   with pulse frame 0 (`doc/design_review.rst`, S1).
@@ -204,7 +170,8 @@ every level, and the floorplan check, in three groups side by side
 
 builds every level to GDS from a clean checkout, writes the hand-off views,
 runs `signoff run` on each level and then the project's own checks
-(`scripts/signoff.sh`). It takes about ten hours on 15 cores: the two
+(`scripts/signoff.sh`). It takes about eight hours on 15 cores (`r37`,
+in two parts: 4.5 hours to the lane's detailed route, then 3.7 hours): the two
 partitions are built side by side, their sign-off runs go on while the top
 is built, and the top's run goes on beside the own checks. A call that was
 stopped goes on from the last finished stage, since each stage runs only
