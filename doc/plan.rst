@@ -23,9 +23,10 @@ Release
 This specification describes release 1.0, the design of commit
 ``67b0e70``. Its figures come from run r37, one ``make signoff`` from a
 clean checkout of that commit, in which every level ends in
-``SIGNOFF PASS`` and every own check of the project passes
-(``runs/r37_clean_build.rst``). Later commits change documents and
-records only.
+``SIGNOFF PASS`` and every own check of the project passes, and each
+level's release run (``signoff run --release``) passes on the same
+databases (``runs/r37_clean_build.rst``). Later commits change documents
+and records only.
 
 Levels and units
 ----------------

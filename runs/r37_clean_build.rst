@@ -15,6 +15,12 @@ stage, since each stage runs only when the content of its inputs changed
 routed ECO unfinished; the second went on from the lane's detailed-route
 database to the end.
 
+Result: the make run ends with ``signoff: every step passed`` and exit
+status 0. ``signoff run`` ends in ``SIGNOFF PASS`` for ``cda_lane``,
+``cda_conditioner`` and ``cda_top`` (whose ``levels`` check passes on the
+partitions' runs), every own check passes, and each level's release run
+(``--release``) then passes on the same databases.
+
 Changes before the run
 ----------------------
 
@@ -289,5 +295,23 @@ Release runs
 ``signoff run signoff/LEVEL.toml --release`` on the same clone and
 databases, each with its own ``--out``, after the level's ``--record``
 run had written ``runs/signoff.csv`` (the lane's and the conditioner's
-on four cores each beside the top's run, the top's on eight cores): not
-finished at this commit.
+on four cores each beside the top's sign-off and release runs, the
+top's on eight cores)::
+
+   cda_conditioner (95 min):
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cda_conditioner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   cda_lane (103 min):
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cda_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   cda_top (77 min):
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cda_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars fail any open item, that is a failing check on the
+pending list; none stands at any level. Each ``record``
+item compares the run's figures with ``runs/signoff.csv`` as the
+``--record`` runs above wrote it, which this commit carries.

@@ -79,3 +79,6 @@ r37,cda_lane,"5_3_drt (make signoff from a clean checkout of 67b0e70, first part
 r37,cda_lane,"6_final (make signoff from a clean checkout of 67b0e70, second part: ECO, repair and final gave r35's DEF, netlist, SPEF and views, and the same GDS geometry; SIGNOFF PASS, 28 passed, --record)",0.0 (worst +2.9 sign-off),0.0,0.15 (sign-off),0,0 (sign-off routing),8478.3,62.2,61319,r37_clean_build.rst
 r37,cda_conditioner,"6_final (make signoff, second part: views one corner a session; SIGNOFF PASS, 28 passed, --record; clock slew 50.4 ps at TT)",0.0 (worst +10.1 sign-off),0.0,7.7 (sign-off),0,0 (sign-off routing),5180.8,60.7,32832,r37_clean_build.rst
 r37,cda_top,"6_final (make signoff, second part: built on the partitions' r37 views; SIGNOFF PASS, 29 passed, levels passed, --record; every own check passes: floorplan, scan shift of all 12 chains, four-state reset, targets, trunk, flat timing, hand-off)",0.0 (worst +18.0 sign-off),0.0,4.2 (sign-off),0,0 (router),1282.6,12.7,8138,r37_clean_build.rst
+r37,cda_conditioner,"release run (signoff run --release) on the r37 database: SIGNOFF PASS, 29 passed, record 18 of 18",0.0 (worst +10.1),0.0,7.7 (sign-off),0,0 (sign-off routing),5180.8,60.7,32832,r37_clean_build.rst
+r37,cda_lane,"release run (signoff run --release) on the r37 database: SIGNOFF PASS, 29 passed, record 18 of 18",0.0 (worst +2.9),0.0,0.15 (sign-off),0,0 (sign-off routing),8478.3,62.2,61319,r37_clean_build.rst
+r37,cda_top,"release run (signoff run --release) on the r37 database: SIGNOFF PASS, 30 passed, record 19 of 19",0.0 (worst +18.0),0.0,4.2 (sign-off),0,0 (router),1282.6,12.7,8138,r37_clean_build.rst

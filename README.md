@@ -21,8 +21,9 @@ passed. Every own check of the run passes: the floorplan check, the scan
 shift through every chain of every level on the final netlists (the top's
 12 chains at its pins), the four-state reset check, targets, the trunk
 and flat timing at both corners and in both modes. The release runs
-(`signoff run --release`) on the same databases were started after the
-make run and are not finished at this commit.
+(`signoff run --release`) on the same databases pass at every level:
+`SIGNOFF PASS` for `cda_lane` and `cda_conditioner` (29 passed each) and
+`cda_top` (30 passed), each `record` item equal to `runs/signoff.csv`.
 
 Every figure below comes from `r37` unless its row names another run.
 The commits after `67b0e70` change only documents and records (this
@@ -61,8 +62,9 @@ README, `doc/`, `runs/`), no input of any stage or check.
   `cda_conditioner` and `cda_top` (setup, hold, clock slew, port skew,
   DRC on the windows run, LVS, routing, IR drop, power, bench, gate
   simulation, mutants, coverage and `levels`), with every own check
-  passing. Earlier, level by level: lane and conditioner in `r35`, top in
-  `r36`.
+  passing, and the release runs (`--release`) of every level pass on the
+  same databases. Earlier, level by level: lane and conditioner in `r35`,
+  top in `r36`.
 - Hand-off views of every level (`make handoff`, built by `make signoff`):
   GDS (the top's with the partitions and macros merged in), LEF, Liberty at
   the slow, typical and fast corners, netlist, SPEF for each corner and the
