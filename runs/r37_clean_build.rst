@@ -1,5 +1,5 @@
 r37: make signoff from a clean checkout
-======================================
+=======================================
 
 Every level had signed off (lane and conditioner in r35, top in r36), but
 on databases that had been built stage by stage over several runs. r37 is
@@ -288,6 +288,50 @@ the final databases of this run:
 
 The worst flat setup path (+7.3 ps) lies inside each lane
 (``u_update.scale_distance_11[0]`` to ``u_update.u_wait.g_stage[0]``).
+
+Worst paths
+-----------
+
+Sign-off's ``slack`` items, function mode::
+
+   cda_lane         setup SS  +2.862 ps  slot_logval[13] to u_input.arrival[27]$_DFF_P_/D
+   cda_lane         hold FF   +0.151 ps  slot_contact[0] to u_input.arrival[46]$_DFF_P_/D
+   cda_conditioner  setup SS  +10.147 ps g_slot[1].u_slot.u_fifo.read_pointer[0]$_SDFF_PP0_/QN to slot1_logval[1]$_DFF_P_/D
+   cda_conditioner  hold FF   +7.728 ps  u_input_fifo.entry[30]$_DFF_P_/QN to g_slot[0].u_slot.sample_1[30]$_DFF_P_/D
+   cda_top          setup SS  +18.008 ps u_merger.g_lane[3].u_fifo.read_pointer[0]$_SDFFE_PN0P_/QN to result_data[12]$_DFF_P_/D
+   cda_top          hold FF   +4.194 ps  reg_wdata[4] to request_wdata[4]$_DFF_P_/D
+
+Flat timing across every level on extracted parasitics (``make
+flat-timing``), the two worst paths of each mode and corner::
+
+   flat_timing: func slow setup: WNS 7.3 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   setup     7.3 ps  u_lane1/u_update.scale_distance_11[0]$_SDFF_PP0_/QN -> u_lane1/u_update.u_wait.g_stage[0].q[143]$_DFF_P_/D
+   flat_timing:   setup     7.3 ps  u_lane3/u_update.scale_distance_11[0]$_SDFF_PP0_/QN -> u_lane3/u_update.u_wait.g_stage[0].q[143]$_DFF_P_/D
+   flat_timing: func slow hold: WNS 10.9 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   hold    10.9 ps  u_merger.g_lane[1].u_fifo.entry[60]$_DFF_P_/QN -> u_merger.g_lane[1].u_fifo.entry[74]$_DFF_P_/SI
+   flat_timing:   hold    13.6 ps  u_lane3/stage_contact[59]$_DFF_P_/QN -> u_lane3/stage_contact[68]$_DFF_P_/D
+   flat_timing: func fast setup: WNS 222.0 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   setup   222.0 ps  result_ready -> u_merger.u_output_gate.u_icg_clone/ENA
+   flat_timing:   setup   228.5 ps  result_ready -> u_class_counters.g_counter[3].u_gate.u_icg/ENA
+   flat_timing: func fast hold: WNS 4.2 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   hold     4.2 ps  reg_wdata[4] -> request_wdata[4]$_DFF_P_/D
+   flat_timing:   hold     4.5 ps  reg_wdata[2] -> request_wdata[2]$_DFF_P_/D
+   flat_timing: shift slow setup: WNS 4540.3 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   setup  4540.3 ps  result_ready -> u_class_counters.g_counter[3].u_gate.u_icg/ENA
+   flat_timing:   setup  4550.0 ps  result_ready -> u_class_counters.g_counter[2].u_gate.u_icg/ENA
+   flat_timing: shift slow hold: WNS 28.0 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   hold    28.0 ps  u_conditioner/cfg_addr_q[9]$_DFF_P_/QN -> u_conditioner/cfg_addr_q[7]$_DFF_P_/SI
+   flat_timing:   hold    29.7 ps  u_conditioner/cfg_wdata_q[17]$_DFF_P_/QN -> u_conditioner/cfg_addr_q[13]$_DFF_P_/SI
+   flat_timing: shift fast setup: WNS 4689.1 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   setup  4689.1 ps  result_ready -> u_merger.u_output_gate.u_icg_clone/ENA
+   flat_timing:   setup  4695.6 ps  result_ready -> u_class_counters.g_counter[3].u_gate.u_icg/ENA
+   flat_timing: shift fast hold: WNS 11.0 ps, TNS 0.0 ps, bound WNS at least 0: pass
+   flat_timing:   hold    11.0 ps  u_conditioner/cfg_wdata_q[17]$_DFF_P_/QN -> u_conditioner/cfg_addr_q[13]$_DFF_P_/SI
+   flat_timing:   hold    11.0 ps  u_conditioner/cfg_addr_q[9]$_DFF_P_/QN -> u_conditioner/cfg_addr_q[7]$_DFF_P_/SI
+   flat_timing: func slow flop_skew: 83.3 ps over 40041 flops (u_sample_buffer.landed_data[112]$_DFF_P_/CLK 407.5 ps to u_lane0/u_update.u_wait.g_stage[4].q[118]$_DFF_P_/CLK 490.8 ps), bound at most 100 ps: pass
+   flat_timing: func slow insertion_delay: 490.8 ps from the clk port to u_lane0/u_update.u_wait.g_stage[4].q[118]$_DFF_P_/CLK, bound at most 600 ps: pass
+   flat_timing: func fast flop_skew: 68.3 ps over 40041 flops (u_sample_buffer.landed_data[117]$_DFF_P_/CLK 247.3 ps to u_lane0/u_update.keep[770]$_DFF_P_/CLK 315.6 ps), bound at most 100 ps: pass
+   flat_timing: func fast insertion_delay: 315.6 ps from the clk port to u_lane0/u_update.keep[770]$_DFF_P_/CLK, bound at most 600 ps: pass
 
 Release runs
 ------------
