@@ -85,11 +85,77 @@ Channel width
   core edge. The widest must be at most 12 um. The south strip counts.
 
 Hold-buffer area
-  A hold buffer is an instance whose name is ``hold`` followed by digits,
-  which is the name ``repair_timing -hold`` gives every buffer it inserts.
-  The share is their area over the area of the counted cells. A buffer that
-  an ECO adds for hold must be given a name of this form, or it is not
-  counted.
+  Hold buffers are told apart from other buffers by the instance names that
+  their stages give them. Two stages insert buffers for hold: the timing
+  repair of the clock tree and global route stages (``repair_timing
+  -hold``), which names them ``hold`` followed by digits, and the routed
+  ECO (``eco_hold_buffers``), which names them ``eco_hold_buffer_`` followed
+  by digits. The share is the area of every instance with either name over
+  the area of the counted cells, and it must be under 10%.
+
+  Every buffer and delay cell (a master whose name begins with ``BUF`` or
+  ``HB``) must also carry a name that a known stage gives, or the check
+  fails and lists the first five such names. The known names are those
+  below, so a stage that inserts hold buffers under a new name cannot go
+  uncounted. Such a name must be added to ``scripts/targets.tcl`` as a hold
+  or other buffer before the check passes again.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Instance name
+       - Inserted by
+       - Hold buffer
+     * - ``hold<N>``
+       - ``repair_timing -hold``
+       - yes
+     * - ``eco_hold_buffer_<N>``
+       - the routed ECO (``eco_hold_buffers``)
+       - yes
+     * - ``_<N>_``
+       - synthesis
+       - no
+     * - ``input<N>``, ``output<N>``
+       - ``buffer_ports``
+       - no
+     * - ``place<N>``, ``fanout<N>``, ``wire<N>``, ``split<N>``,
+         ``max_cap<N>``, ``max_length<N>``, ``load_slew<N>``,
+         ``rebuffer<N>``, ``clone<N>``
+       - timing-driven placement, ``repair_design`` and ``repair_timing
+         -setup``
+       - no
+     * - ``clkbuf_*``, ``clkload<N>``, ``delaybuf_<N>_*``
+       - ``clock_tree_synthesis``
+       - no
+     * - ``clock_split_<N>``
+       - the clock tree stage's net splits
+       - no
+     * - ``clock_root``, ``clock_SIDE_foot``, ``clock_SIDE_corner``,
+         ``clock_SIDE_branch``, ``clock_tap_*``, ``clock_top_tap``,
+         ``clock_top_delay_<N>``, ``clock_root_delay_<N>``,
+         ``clock_gate_stage_<N>``
+       - the top's clock trunk (``SIDE`` is ``west`` or ``east``)
+       - no
+     * - ``scan_enable_input``, ``scan_port_buffer_<N>``, ``port_<N>``,
+         ``port_skew_<N>``
+       - the scan-enable and port buffers of the placement and clock tree
+         stages
+       - no
+     * - ``eco_clock_split_<N>``, ``eco_setup_buffer_<N>``,
+         ``eco_slew_buffer_<N>``
+       - the routed ECO's other repairs
+       - no
+
+  The flow's own names are those in its scripts. The names that OpenROAD
+  gives were read from a database of the lane's update unit (the flow's
+  synthesis of ``cda_lane_update`` alone), which the installed OpenROAD took
+  through ``buffer_ports``, timing-driven placement, ``repair_design``, the
+  clock tree and ``repair_timing -setup`` and ``-hold`` with the flow's
+  options for them, without scan, power grid or routing.
+  Every name in the table occurred there except ``split``, ``max_cap`` and
+  ``max_length``, which are listed because they are further repair reasons
+  of the resizer. The check prints how many buffer and delay cells fall
+  under each name.
 
 SLVT share
   The cells whose master ends in ``_ASAP7_75t_SL``, over the counted cells.
@@ -224,7 +290,9 @@ without the database the run fails.
      - Input
      - Must
    * - ``block_good``
-     - a block with one register file, cells at 53% of the rows, 5% hold buffers, 10% SLVT
+     - a block with one register file, cells at 53% of the rows, 5% hold
+       buffers (half named ``hold<N>``, half ``eco_hold_buffer_<N>``), 10%
+       SLVT, the other cells named as synthesis names them
      - pass
    * - ``utilization_high``
      - as ``block_good``, cells at 60%
@@ -233,8 +301,14 @@ without the database the run fails.
      - as ``block_good``, cells at 45%
      - fail utilization
    * - ``hold_buffers_high``
-     - as ``block_good``, 12% hold buffers
+     - as ``block_good``, 12% hold buffers named ``hold<N>``
      - fail hold-buffer area
+   * - ``hold_buffers_eco``
+     - as ``block_good``, 12% hold buffers named ``eco_hold_buffer_<N>``
+     - fail hold-buffer area
+   * - ``buffer_name_unknown``
+     - as ``block_good``, 5% buffers named ``eco_delay_<N>``
+     - fail hold-buffer area (unknown buffer names)
    * - ``slvt_high``
      - as ``block_good``, 40% SLVT
      - fail SLVT share

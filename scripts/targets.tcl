@@ -42,6 +42,25 @@ set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) :
   ($level eq "cda_top" ? "channels hold_buffers slvt taps" : "utilization hold_buffers slvt")}]
 puts "targets: $level on $database, checks: $checks"
 
+# Instance names of the buffers and delay cells, by the stage that inserts them. Hold buffers are
+# told apart by name alone, so a buffer or delay cell with a name that no entry matches fails the
+# hold-buffer check rather than going uncounted.
+set buffer_names {
+  hold  hold<N>                          {^hold\d+$}
+  hold  eco_hold_buffer_<N>              {^eco_hold_buffer_\d+$}
+  other synthesis                        {^_\d+_$}
+  other buffer_ports                     {^(input|output)\d+$}
+  other {placement and timing repair}    {^(place|fanout|wire|split|max_cap|max_length|load_slew|rebuffer|clone)\d+$}
+  other {clock tree}                     {^(clkbuf_.+|clkload\d+|delaybuf_\d+_.+)$}
+  other {clock splits}                   {^clock_split_\d+$}
+  other {top clock trunk}                {^clock_(root|(west|east)_(foot|corner|branch)|tap_.+|top_tap|(top|root)_delay_\d+|gate_stage_\d+)$}
+  other {scan, port and skew buffers}    {^(scan_enable_input|scan_port_buffer_\d+|port_\d+|port_skew_\d+)$}
+  other {routed ECO repairs}             {^eco_(clock_split|setup_buffer|slew_buffer)_\d+$}
+}
+set hold_counts {}
+set buffer_counts {}
+set unnamed {}
+
 # Sort the cells: macros, physical cells and the cells that count
 set cell_area 0.0
 set cell_count 0
@@ -68,10 +87,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
 
-  # Hold buffers carry the name that repair_timing -hold gives them
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # Hold buffers by name, whatever their master
+  set origin ""
+  foreach {kind label pattern} $buffer_names {
+    if {[regexp $pattern [$inst getName]]} {
+      set origin $label
+      break
+    }
+  }
+  if {$origin ne "" && $kind eq "hold"} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
+    dict incr hold_counts $origin
+  }
+  if {[regexp {^(BUF|HB)} $name]} {
+    if {$origin eq ""} {
+      lappend unnamed [$inst getName]
+    } else {
+      dict incr buffer_counts $origin
+    }
   }
   if {![regexp {_ASAP7_75t_(L|SL|R)$} $name -> flavour]} {
     lappend unknown $name
@@ -113,10 +147,24 @@ if {"density" in $checks} {
 
 # Hold buffers as a share of cell area
 if {"hold_buffers" in $checks} {
+  set origins {}
+  foreach {kind label pattern} $buffer_names {
+    if {$kind eq "hold"} {
+      lappend origins "[expr {[dict exists $hold_counts $label] ? [dict get $hold_counts $label] : 0}] $label"
+    }
+  }
+  set tally {}
+  dict for {label count} $buffer_counts {
+    lappend tally "$count $label"
+  }
+  puts "targets: $level buffer and delay cells by name: [join [concat $tally [list "[llength $unnamed] unknown"]] {, }]"
+  if {[llength $unnamed]} {
+    judge hold_buffers 0 "[llength $unnamed] buffer or delay cells with a name that no stage gives ([lrange [lsort $unnamed] 0 4])"
+  }
   set share [expr {100.0 * $hold_area / $cell_area}]
   judge hold_buffers [expr {$share < 10.0}] \
-    [format "%.2f%% = %d buffers, %s um2 of %s um2, bound under 10%%" $share $hold_count [thousands $hold_area] \
-      [thousands $cell_area]]
+    [format "%.2f%% = %d buffers (%s), %s um2 of %s um2, bound under 10%%" $share $hold_count [join $origins {, }] \
+      [thousands $hold_area] [thousands $cell_area]]
 }
 
 # SLVT share of the cells

@@ -4,13 +4,16 @@ set out_dir $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out_dir
 
-# Utilization, hold-buffer area share and SLVT share of the cell count, in percent
+# Utilization, hold-buffer area share and SLVT share of the cell count, in percent, and the names
+# given to the hold buffers in turn
 set blocks {
-  block_good {53 5 10}
-  utilization_high {60 5 10}
-  utilization_low {45 5 10}
-  hold_buffers_high {53 12 10}
-  slvt_high {53 5 40}
+  block_good {53 5 10 {hold eco_hold_buffer_}}
+  utilization_high {60 5 10 hold}
+  utilization_low {45 5 10 hold}
+  hold_buffers_high {53 12 10 hold}
+  hold_buffers_eco {53 12 10 eco_hold_buffer_}
+  buffer_name_unknown {53 5 10 eco_delay_}
+  slvt_high {53 5 40 hold}
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -50,7 +53,7 @@ proc place_in_rows {inst} {
 }
 
 if {[dict exists $blocks $case]} {
-  lassign [dict get $blocks $case] utilization hold_share slvt_share
+  lassign [dict get $blocks $case] utilization hold_share slvt_share hold_names
 
   # Write a level that holds one register file
   set netlist $out_dir/$case.v
@@ -74,7 +77,8 @@ if {[dict exists $blocks $case]} {
   cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 5
   set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
 
-  # Fill the free core to the utilization, with the hold buffers and SLVT cells among them
+  # Fill the free core to the utilization, with the hold buffers and SLVT cells among them. The
+  # other cells carry the names that synthesis gives.
   set db [ord::get_db]
   set plain [$db findMaster BUFx2_ASAP7_75t_L]
   set fast [$db findMaster BUFx2_ASAP7_75t_SL]
@@ -90,16 +94,18 @@ if {[dict exists $blocks $case]} {
   set fast_count [expr {int(round($slvt_share / 100.0 * $count))}]
   for {set index 0} {$index < $count} {incr index} {
     if {$index < $hold_count} {
-      set inst [odb::dbInst_create $block $hold hold$index]
+      set prefix [lindex $hold_names [expr {$index % [llength $hold_names]}]]
+      set inst [odb::dbInst_create $block $hold $prefix$index]
     } elseif {$index < $hold_count + $fast_count} {
-      set inst [odb::dbInst_create $block $fast buffer$index]
+      set inst [odb::dbInst_create $block $fast _${index}_]
     } else {
-      set inst [odb::dbInst_create $block $plain buffer$index]
+      set inst [odb::dbInst_create $block $plain _${index}_]
     }
     place_in_rows $inst
   }
   write_db $out_dir/$case.odb
-  puts "make_block: $case.odb, $count cells at $utilization% of the rows, $hold_count hold buffers, $fast_count SLVT"
+  puts "make_block: $case.odb, $count cells at $utilization% of the rows, $hold_count hold buffers named\
+    [join [lmap prefix $hold_names {string cat $prefix <N>}] { and }], $fast_count SLVT"
   exit 0
 }
 

@@ -39,7 +39,8 @@ expect() {
 
 # Generate the small databases and designs
 echo "check-targets-bad: generating the cases in $cases"
-for name in block_good utilization_high utilization_low hold_buffers_high slvt_high taps_good taps_late; do
+for name in block_good utilization_high utilization_low hold_buffers_high hold_buffers_eco buffer_name_unknown slvt_high \
+  taps_good taps_late; do
   CASE=$name OUT_DIR=$cases $OPENROAD "$generators/make_block.tcl" > "$cases/$name.make.log" 2>&1 \
     || { tail -5 "$cases/$name.make.log"; fail "$name: generator failed"; }
 done
@@ -61,7 +62,11 @@ layout() {
 expect block_good pass "cda_lane PASS" layout cda_lane "$cases/block_good.odb" "utilization hold_buffers slvt"
 expect utilization_high fail "utilization: .*FAIL" layout cda_lane "$cases/utilization_high.odb" utilization
 expect utilization_low fail "utilization: .*FAIL" layout cda_lane "$cases/utilization_low.odb" utilization
-expect hold_buffers_high fail "hold_buffers: .*FAIL" layout cda_lane "$cases/hold_buffers_high.odb" hold_buffers
+expect hold_buffers_high fail "hold_buffers: [0-9.]+% = .*FAIL" layout cda_lane "$cases/hold_buffers_high.odb" hold_buffers
+expect hold_buffers_eco fail "hold_buffers: [0-9.]+% = [0-9]+ buffers \(0 hold<N>, [1-9][0-9]* eco_hold_buffer_<N>\).*FAIL" \
+  layout cda_lane "$cases/hold_buffers_eco.odb" hold_buffers
+expect buffer_name_unknown fail "hold_buffers: [0-9]+ buffer or delay cells with a name that no stage gives .*FAIL" \
+  layout cda_lane "$cases/buffer_name_unknown.odb" hold_buffers
 expect slvt_high fail "slvt: .*FAIL" layout cda_lane "$cases/slvt_high.odb" slvt
 expect missing_database fail "FAIL: no database" layout cda_lane "$cases/none.odb" utilization
 expect channel_wide fail "channels: .*FAIL" layout cda_top "$cases/channel_wide.odb" channels
