@@ -68,7 +68,8 @@
    "+test=reset_idle",
    "+test=reset_core +seed=1",
    "+test=reset_reg +seed=2",
-   "+test=reset_both +seed=3"
+   "+test=reset_both +seed=3",
+   "+test=contact_change"
   ]
  },
  "spec": "doc/plan.rst",

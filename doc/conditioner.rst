@@ -66,7 +66,7 @@ and never stalls. Cycles are counted from the cycle in which
 A beat whose lane is ready leaves 13 cycles after it arrives, which the unit
 testbench measures. The lane's ``index`` and ``time[11:8]`` come from the same
 flops. The ``contact`` field is passed through in all 10 bits, including the
-bits above ``log2(CONTACTS_PER_LANE)`` that the lane ignores.
+upper bits that the lane ignores at 256 and 512 contacts.
 
 Arithmetic
 ~~~~~~~~~~
@@ -122,12 +122,13 @@ Table access
 
 Each slot has ``max(1, CONTACTS_PER_LANE / 512)`` ``fakeram_256x64`` macros
 behind ``cda_table_ram``. Contact ``c`` is word ``c >> 1`` and half ``c & 1``
-of its slot's table, and at 1,024 contacts bit 9 selects the macro. Bits of
-the contact above ``log2(CONTACTS_PER_LANE)`` are ignored, both in a sample
-and in a ``TABLE`` address, so at 512 contacts ``TABLE`` addresses with bit 9
-set alias the lower half. The macro's output is registered on the rising
-clock edge (its Liberty gives a ``rising_edge`` arc of 218 ps), and its clock
-is gated on its chip enable.
+of its slot's table, and at 1,024 contacts bit 9 selects the macro. Only the
+low ``log2(CONTACTS_PER_LANE)`` bits of the contact are used, both in a
+sample and in a ``TABLE`` address. At 512 contacts a ``TABLE`` address with
+bit 9 set therefore reaches the entry of the contact with bit 9 clear, and at
+256 contacts bits 9 and 8 are ignored in the same way. The macro's output
+is registered on the rising clock edge (its Liberty gives a ``rising_edge``
+arc of 218 ps), and its clock is gated on its chip enable.
 
 A register access owns the table port for one cycle (read) or two cycles
 (write), counted from the cycle after ``cfg_req``. Cycles are counted from the
@@ -155,9 +156,13 @@ cycle in which ``cfg_req`` is high at the port.
 
 A beat that issues in cycle 3 or later reads the new entry. A beat that issued
 before cycle 1 keeps the old one, even though it may still be in the
-pipeline. ``COND_STATUS`` bit 0 is high when the landing flop and the input
-FIFO are both empty. ``cfg_rdata`` is 0 after a write and for every address
-other than ``TABLE`` and ``COND_STATUS``.
+pipeline. ``COND_STATUS`` is sampled in cycle 1. Its bit 0 is high when the
+landing flop and the input FIFO are both empty. Bit 1 is high when, in
+addition, every slot has all its output credits back and its output flops
+are empty, so no beat is in the table read, the pipeline, a slot FIFO or the
+output flops, and every beat that the conditioner took has been passed to
+the lanes. ``cfg_rdata`` is 0 after a write and for every address other than
+``TABLE`` and ``COND_STATUS``.
 
 FIFO depths
 ~~~~~~~~~~~
@@ -214,26 +219,27 @@ estimates.
      - Clock gates
      - Macros
    * - 256
-     - 24,564
+     - 24,524
      - 7,236
      - 151
      - 4
    * - 512
-     - 24,597
+     - 24,559
      - 7,237
      - 151
      - 4
    * - 1,024
-     - 25,255
+     - 25,174
      - 7,242
      - 155
      - 8
 
-With ABC aimed at 941 ps, the worst slack is 89 ps, because ABC recovers
-area up to its target. With ABC aimed at 650 ps (``ABC_DELAY=650``), the
-slowest stage is the log2 slope-times-remainder multiply of the signal at
-about 775 ps, which leaves 139 ps of slack at 941 ps. The same multiply for
-the current leaves 171 ps, and every other stage more than 200 ps. In earlier
+With ABC aimed at 941 ps, the worst slack is 98 ps at 512 contacts (63 ps
+at 256, 89 ps at 1,024), because ABC recovers area up to its target. With
+ABC aimed at 650 ps (``ABC_DELAY=650``), the worst slack at 512 contacts is
+142 ps. The slowest stage is then the log2 slope-times-remainder multiply of
+the signal. The same multiply for the current leaves about 30 ps more, and
+every other stage more than 200 ps. In earlier
 versions, the log2 multiply and its addition in one stage needed 1,060 ps, and
 the exp2 multiply, its addition and the FIFO write in one stage needed 920 ps.
 That is why the lookup, multiply and addition each have their own stage.

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below was shown by a failing
 case, and the plan was then corrected. A second review of the plan added the
-cases S1 to S4. Test runs are named as in :doc:`testplan`.
+cases S1 to S4. Case D1 was shown later against the design, and the
+specification was corrected in the same way. Test runs are named as in
+:doc:`testplan`.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +43,10 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
        a 104 um lane.
      - serious
      - ``max(1, CONTACTS_PER_LANE / 512)`` tables a slot. The RTL accepts
-       256 to 1,024, and the floorplan is drawn for the value chosen, 512.
+       256 to 1,024, the top passes the value to every partition, and the
+       floorplan is drawn for the value chosen, 512.
      - run ``runs/`` elaboration and synthesis of the partitions at 256 and
-       1,024
+       1,024, and ``tests/top/sizes.sh``: the top at 256 and 1,024
    * - R4
      - A 32-bit write of contact 6's entry rewrites all of word 3, since the
        table has no write mask, and destroys contact 7's entry. The single
@@ -81,9 +84,8 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
      - serious
      - A sixth H-tree branch, delay-matched to the taps, feeds the top's own
        registers.
-     - ``make flat-timing`` (r24): the top's registers arrive 1.9 ps
-       before the partitions' mean, but flop skew across the levels is
-       119.1 ps at the slow corner, still over 100 ps (open)
+     - ``make flat-timing`` (r37): flop skew across the levels is 83.3 ps
+       at the slow corner and 68.3 ps at the fast corner, against 100 ps
    * - R8
      - With a prior of 64 and 16-bit operands, the final ``P22`` of a
        16-frame fit is 1.5 LSB. The slope's gain is then wrong by about two
@@ -100,9 +102,9 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
      - minor
      - The budgets are the share spent inside each partition, so the SDC
        delays are 75% between partitions and 65% towards the top.
-     - ``make flat-timing`` (r24): every lane port keeps its share; the
-       conditioner's configuration inputs spend up to 36.7% against 35%
-       (open)
+     - ``make flat-timing`` (r37): every port keeps its share. The
+       conditioner's inputs, its configuration inputs among them, spend at
+       most 32.5% against 35%
    * - R10
      - With every contact pulsed in one frame, all fits end in that frame
        and the field takes 9,728 cycles.
@@ -131,12 +133,23 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
        field images other contacts, its first frames close the old fits and
        mixed records leave without an error.
      - serious
-     - Partly fixed. Software clears the fits (lane ``CONTROL``) when the
-       imaged contacts change, so no record mixes two contacts. Fits stay on
-       pulse periods, because closing every fit at the field's end needs
-       about 12 more macros to hold the records (see the specification,
-       "Fits and fields"). The lost first field remains.
-     - bench ``first_field``: records of the first field and after a clear
+     - Partly fixed. When the imaged contacts change, software stops the
+       stream, waits for ``STATUS`` bit 0, ``COND_STATUS`` bit 1 and each
+       lane's ``LANE_STATUS`` bit 1 in that order, and only then clears the
+       fits (lane ``CONTROL``), as :doc:`interface` gives under "Fits".
+       ``COND_STATUS`` bit 1 and ``LANE_STATUS`` bit 1 cover every sample
+       from the conditioner's landing flop until its lane issues it, so no
+       sample of the old contacts is applied after the clear, and no record
+       mixes two contacts. Fits stay on pulse periods, because closing every
+       fit at the field's end needs about 12 more macros to hold the records
+       (see the specification, "Fits and fields"). What remains is that
+       the first field after reset or a clear gives records only for the
+       contacts with pulse frame 0. The design does not notice a change of
+       contacts by itself, so records still mix if software skips the
+       steps, and while ``result_ready`` is held low the wait lasts until
+       it is released.
+     - bench ``first_field``: records of the first field and after a clear.
+       Bench ``contact_change``: the steps for a change of contacts
    * - S2
      - A contact pulsed at raster time 200 and imaged at raster time 100
        gets index 0 in its pulse frame, so a sample taken before the pulse
@@ -159,9 +172,29 @@ cases S1 to S4. Test runs are named as in :doc:`testplan`.
        waiting ahead of the table read see the new entry, while the plan
        promised the old one.
      - minor
-     - The order is defined at the table read. ``STATUS`` and
-       ``COND_STATUS`` bit 0 tell software that no beat is waiting there.
+     - The order is defined at the table read. ``STATUS`` bit 0 and then
+       ``COND_STATUS`` bit 0, read in that order, tell software that no beat
+       is waiting there.
      - bench ``registers``: table write under back-pressure
+   * - D1
+     - A contact's index-0 sample is clamped (intensity 0 at frame 0), and
+       weighted samples follow at frame 2 (intensity 8192, twice) and at
+       frames 3 to 15 (intensity ``2^(15 - frame)``), all at raster 0 and
+       current 1. The fit was referred to the time of the clamped sample,
+       so the first weighted update landed at ``tau`` above 0 and left a
+       large rank-one covariance plus a part far below the resolution of
+       the 16-bit mantissas, and the second sample was fitted from
+       truncation noise. The record gave intercept 1244 and slope 3611
+       (class 2) instead of 15360 and -2048 (class 1).
+     - serious
+     - The fit is referred to its first weighted sample. ``origin`` keeps
+       all 12 bits of that sample's ``d`` (state bits 12:5 and 109:106), and
+       the stored determinant mantissa keeps its top 12 bits to make room.
+       A weighted sample that arrives after the first weighted one but is
+       earlier in time is fitted 16 frames later, which a field in frame
+       order never sends (:doc:`interface`, "Fits").
+     - bench ``clamp`` (second phase), lane unit case ``clamped_first``, and
+       ``model/lane_error.py``
 
 A register request caught by the core reset is served after the reset (see
 :doc:`interface`, "Requests that meet"). It is covered by the bench's reset

@@ -41,10 +41,11 @@ The core logic enters reset at most 4 cycles of ``clk`` after ``rst_n``
 falls, and leaves it at most 4 cycles after ``rst_n`` rises. While the core is
 in reset, ``sample_ready`` and ``result_valid`` are low and no register
 request is served. After the reset the lanes run their initialization sweep,
-which takes at most 136 cycles at every lane size because all banks are
-written at once, and
-``sample_ready`` stays low until every lane has finished. Register requests
-are served during the sweep.
+which takes 128 cycles at every lane size because all banks are written at
+once, and ``sample_ready`` stays low until every lane has finished.
+``sample_ready`` rises at most 140 cycles of ``clk`` after ``rst_n`` rises,
+unless a ``CONTROL`` write starts a sweep again. Register requests are served
+during the sweep.
 
 You must apply both resets at power-up. From the third edge of ``reg_clk``
 after ``reg_rst_n`` falls until it has risen again, ``reg_ack`` is low and
@@ -90,8 +91,9 @@ lane ``k``. Every beat carries four samples; there is no per-slot valid.
      - Description
    * - 9:0
      - ``contact``
-     - Contact number within the lane. Bits above ``log2(CONTACTS_PER_LANE)``
-       are ignored.
+     - Contact number within the lane. Only the low
+       ``log2(CONTACTS_PER_LANE)`` bits are used (8:0 at 512), and the bits
+       above them are ignored.
    * - 13:10
      - ``frame``
      - Frame number, 0 to 15, counting modulo 16.
@@ -141,8 +143,8 @@ gives exactly one record.
      - Description
    * - 9:0
      - ``contact``
-     - Contact number within the lane. Bits above
-       ``log2(CONTACTS_PER_LANE)`` read 0.
+     - Contact number within the lane. The bits above the low
+       ``log2(CONTACTS_PER_LANE)`` bits read 0.
    * - 11:10
      - ``lane``
      - Lane, equal to the slot that carried the contact.
@@ -192,15 +194,49 @@ The following rules settle the special cases.
   coefficients nor the covariance, and it does not count in ``count``. A
   fit whose every sample was clamped reports the prior (intercept and slope
   0) with ``count`` 0.
+* Time in a fit is counted from its first weighted (not clamped) sample.
+  Clamped samples ahead of it, the index-0 sample included, therefore leave
+  the record as if that sample had opened the fit. A weighted sample whose
+  ``d`` is below that of the fit's first weighted sample is fitted at
+  ``d + 4096``. This can happen only when the index-0 sample is clamped and
+  a sample that arrives after the first weighted one is earlier in time,
+  which a field that images each contact once a frame, in frame order, never
+  sends.
 * Two samples of one contact may arrive closer together than the lane's
   update takes. The later one waits until the earlier one has been written
   back, so every sample is applied in arrival order.
 
 After reset, or after a fit clear, the first field produces records only for
 the contacts whose pulse frame is 0. The other contacts produce their first
-record in the next field. When the imaged contacts change, software must
-clear the fits (lane ``CONTROL``), or the new contacts' first samples would
-close the old contacts' fits.
+record in the next field.
+
+When the imaged contacts change, you must clear the fits, or the new
+contacts' first samples would close the old contacts' fits. Take these
+steps, and start each register read only after the one before it has
+returned:
+
+1. Stop the stream (``sample_valid`` low).
+2. Read ``STATUS`` until bit 0 is 1.
+3. Read ``COND_STATUS`` until bit 1 is 1.
+4. Read ``LANE_STATUS`` of each lane until bit 1 is 1.
+5. Write 1 to ``CONTROL`` of every lane.
+6. Restart the stream. Samples sent during the sweep wait in front of the
+   lanes and are applied after it.
+
+You can write the new contacts' table entries at any time after
+``COND_STATUS`` bit 1 has read 1 and before their first samples are sent.
+
+The order of the reads is what makes the wait sound. A sample that leaves
+the top's sample buffer or the conditioner is held by the next level's
+landing flop in the following cycle, and each of these status bits covers
+its level's landing flop. Once a level reads empty with the stream stopped,
+no accepted sample can appear there again, and a sample that it passed on is
+seen by the next read. A lane issues an index-15 sample only against a free
+result credit, so while ``result_ready`` is held low the wait in step 4
+lasts until it is released. After step 5 no sample accepted before step 1 is
+applied to a fit after the clear, so no record mixes two contacts. Samples
+that had issued before the ``CONTROL`` write still finish (see "Lane
+initialization sweep" under `Requests that meet`_).
 
 Classes
 -------
@@ -316,8 +352,8 @@ Register map
      - ``TABLE``
      - RW
      - Contact table entry. Bits 11:10 give the slot, bits 9:0 the contact.
-       Contact bits above ``log2(CONTACTS_PER_LANE)`` are ignored, as in
-       the slot format.
+       Contact bits above the low ``log2(CONTACTS_PER_LANE)`` bits are
+       ignored, as in the slot format.
    * - ``0x2000`` to ``0x23FF``
      - lane registers
      - see below
@@ -325,9 +361,12 @@ Register map
    * - ``0x3000``
      - ``COND_STATUS``
      - R
-     - Bit 0: the conditioner holds no beat ahead of its table read.
+     - Bit 0: the conditioner holds no beat ahead of its table read. Bit 1:
+       the conditioner holds no sample, so every beat that it took has been
+       passed to the lanes.
 
-Unlisted addresses read 0. Registers reset on the core reset only.
+Unlisted addresses read 0. Bits outside a register's listed field read 0 and
+are not stored. Registers reset on the core reset only.
 
 .. list-table:: Contact table entry
    :header-rows: 1
@@ -361,12 +400,14 @@ uses before the first sample of that contact.
    * - ``0x00``
      - ``LANE_STATUS``
      - R
-     - Bit 0: the initialization sweep is running.
+     - Bit 0: the initialization sweep is running. Bit 1: the lane's input
+       register and input buffer are empty, so every sample that the lane
+       took has issued.
    * - ``0x01``
      - ``CONTROL``
      - W
-     - Writing 1 to bit 0 clears every fit by running the sweep again.
-       Reads 0.
+     - Writing 1 to bit 0 clears every fit by running the sweep again. Such
+       a write during a sweep starts the sweep again. Reads 0.
    * - ``0x02``
      - ``DROPPED``
      - R, write clears
@@ -388,7 +429,7 @@ Table access while samples stream
   before the request but were still waiting, for example behind a stalled
   lane. Samples that passed the table read before it see the old entry. To
   change an entry with no sample in doubt, stop the stream and wait for
-  ``STATUS`` bit 0 and ``COND_STATUS`` bit 0 before you write.
+  ``STATUS`` bit 0 and then for ``COND_STATUS`` bit 0 before you write.
 
 Both entries of one word
   A write changes only its own 32-bit entry. The other entry of the word is
@@ -406,10 +447,12 @@ Lane initialization sweep
   After reset and after a ``CONTROL`` write, the lane writes every state
   entry empty. Samples that had already issued when ``CONTROL`` was written
   finish and still produce their records and counts, but their state
-  writes give way to the sweep, so the cleared entries stay empty. Its ``slot_ready`` is low during the sweep, so the stream
-  stops at the conditioner. A sample waiting in the lane's input buffer is
-  applied after the sweep. Register reads of the lane are served during the
-  sweep.
+  writes give way to the sweep, so the cleared entries stay empty. The
+  lane's ``slot_ready`` is low during the sweep, so the stream stops at the
+  conditioner. A sample waiting in the lane's input buffer is applied after
+  the sweep. After the steps for a change of the imaged contacts (see
+  `Fits`_), no sample of the old contacts waits there. Register reads of the
+  lane are served during the sweep.
 
 A register request caught by the core reset
   A request that the core had not finished when the reset reached the top

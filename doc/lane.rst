@@ -13,15 +13,22 @@ Update
 ~~~~~~
 
 The regressor is ``phi = [1, tau]``, where ``tau`` is the time since the fit's
-first sample in units of four frames::
+first weighted sample in units of four frames::
 
     tau = ((d - origin) mod 4096) / 1024
 
-Here ``d`` is the slot's 12-bit time and ``origin`` is the low byte of ``d``
-of the index-0 sample, kept in the state. The fit is referred to its own first
-sample so that the covariance after that sample has no off-diagonal term,
-which a 16-bit mantissa could not hold. The intercept is moved back to the
-pulse when the record is formed.
+Here ``d`` is the slot's 12-bit time and ``origin`` is ``d`` of the fit's
+first weighted (not clamped) sample, kept in the state. The index-0 sample
+sets ``origin`` to its own ``d``, and while the fit has no weighted sample
+(``fill`` 1) the next weighted sample sets it again. The first weighted
+update then has ``tau = 0``, so from the diagonal prior it leaves a
+covariance with no off-diagonal term. Referred to an earlier time, such as
+that of a clamped index-0 sample, the covariance after the first weighted
+sample would be a large rank-one term plus a part far below the resolution
+of the 16-bit mantissas, and a second weighted sample close to the first
+would be fitted from truncation noise. The first weighted sample can fall in
+any of the 16 windows, so ``origin`` keeps all 12 bits of ``d``. The
+intercept is moved back to the pulse when the record is formed.
 
 For variance ``v``, coefficients ``theta = [a, c]``, covariance ``P`` and its
 determinant ``det``, one update is::
@@ -61,7 +68,8 @@ entries share one exponent.
        (count saturates at 30)
    * - 12:5
      - ``origin``
-     - low byte of ``d`` of the index-0 sample
+     - bits 7:0 of ``origin``, the time of the fit's first weighted sample
+       (see `Update`_)
    * - 31:13
      - ``a``
      - intercept at the origin, signed, 13 fraction bits, saturating
@@ -74,15 +82,20 @@ entries share one exponent.
    * - 105:100
      - ``eP``
      - ``P = mantissa * 2^(eP - 58)``
-   * - 120:106
+   * - 109:106
+     - ``origin``
+     - bits 11:8 of ``origin``
+   * - 120:110
      - ``det``
-     - mantissa bits 14:0, the leading one implicit
+     - mantissa bits 14:4, the top 12 bits of the 16-bit mantissa with the
+       leading one implicit, truncated (bits 3:0 taken as 0 when read)
    * - 127:121
      - ``eD``
      - ``det = mantissa * 2^(eD - 102)``, and ``eD = 0`` means zero
 
 The prior is ``a = c = 0``, ``P = 2^20 I`` (mantissas ``0x8000``, ``eP``
-63) and ``det = 2^40`` (``eD`` 127). The sweep writes all zeros, which is an
+63) and ``det = 2^40`` (``eD`` 127, stored mantissa bits 0), with ``origin``
+set to ``d`` of the index-0 sample. The sweep writes all zeros, which is an
 empty entry.
 
 The slot fields enter as ``y = logval / 1024`` and
@@ -90,7 +103,8 @@ The slot fields enter as ``y = logval / 1024`` and
 at 23 fraction bits and normalized. The denominator sum ``s = u1 + u2 tau``
 is formed exactly from the wide ``u`` and normalized from 41 bits.
 
-Every narrowing to a 16-bit mantissa truncates. A coefficient step
+Every narrowing to a 16-bit mantissa truncates, and so does the narrowing of
+the determinant to 12 bits when it is stored. A coefficient step
 ``g u e`` is truncated in magnitude and then added with its sign, and ``a``
 and ``c`` saturate. The record rounds half up:
 
@@ -100,7 +114,8 @@ and ``c`` saturate. The record rounds half up:
    * - Field
      - Value
    * - ``intercept``
-     - ``(a * 2^10 - c * origin + 2^12) >> 13``, saturated to 16 bits
+     - ``(a * 2^10 - c * origin + 2^12) >> 13`` with the 12-bit ``origin``,
+       saturated to 16 bits
    * - ``slope``
      - ``(c + 8) >> 4``, saturated to 16 bits
    * - ``count``
@@ -221,30 +236,44 @@ Initialization sweep
 After reset and after a ``CONTROL`` write the lane writes every entry empty,
 all banks at once, one row per cycle, which takes 128 cycles at every lane
 size. ``slot_ready`` is low and nothing issues meanwhile. After reset,
-``slot_ready`` rises 130 cycles after ``rst_n`` rises. Samples already issued
-when a ``CONTROL`` write arrives finish their update, count in ``DROPPED`` and
-``FITS`` and produce their records, but their state writes give way to the
-sweep, so they count as applied before the clear. Samples still in the input
-buffer are applied after the sweep.
+``slot_ready`` rises 130 cycles after the lane's ``rst_n`` rises. A clear
+during a sweep, also the one after reset, starts it again from row 0.
+Samples already issued when a ``CONTROL`` write arrives finish their update,
+count in ``DROPPED`` and ``FITS`` and produce their records, but their state
+writes give way to the sweep, so they count as applied before the clear.
+Samples still in the input register or the input buffer are applied after
+the sweep. The procedure for a change of the imaged contacts (interface
+specification, section Fits) waits for ``LANE_STATUS`` bit 1 before it
+writes ``CONTROL``, so that none are left there.
 
 Registers
 ~~~~~~~~~
 
 A ``cfg`` request is registered, and ``cfg_ack`` and ``cfg_rdata`` follow two
-cycles after ``cfg_req``. ``DROPPED`` counts in cycle 2 and ``FITS`` when a
-record enters the result buffer. A write that clears a counter in the cycle of
-a new event leaves the counter at 1.
+cycles after ``cfg_req``. ``LANE_STATUS`` is sampled in the cycle after
+``cfg_req``. Its bit 0 is high while the initialization sweep runs, and its
+bit 1 while the input register and the input buffer are both empty, so
+every sample that the lane took has issued. A sample that has issued is
+not covered, and finishes as described under `Initialization sweep`_.
+``DROPPED`` counts in cycle 2 and ``FITS`` when a record enters the result
+buffer. A write that clears a counter in the cycle of a new event leaves the
+counter at 1.
 
 Error bound
 ~~~~~~~~~~~
 
 The fixed-point fit is compared with a double-precision weighted
-least-squares fit of the same slot fields (numpy) over 16 samples, at a
-signal of 4 counts and of 65,000 counts with decay rates from 0 to 2 ``log2``
-per frame. Counts are drawn from a Poisson distribution, and the slot fields
-are formed as the conditioner would form them. Fits with fewer than three
-weighted samples are left out, because a line through them is not
-determined. Run::
+least-squares fit of the same slot fields (numpy). Each fit has 16 samples,
+one a frame at one raster time, at a signal of 4 counts or of 65,000 counts
+and a current of 512, with decay rates from 0 to 2 ``log2`` per frame.
+Counts are drawn from a Poisson distribution, and the slot fields are formed
+as the conditioner would form them, so a sample of 0 counts is clamped and
+some fits at 4 counts start with a clamped sample. The script checks
+``count`` against the number of weighted samples in every fit, but compares
+the fit itself only where it has at least three weighted samples. The
+others are left out: with fewer than two weighted samples the
+double-precision fit is not determined, and fits with two were not
+measured, so the bound is not stated for them. Run::
 
     python3 model/lane_error.py
 
@@ -253,64 +282,90 @@ determined. Run::
 
    * - Signal
      - Rate
-     - Fits
+     - Fits compared
+     - Left out
      - Intercept (LSB)
      - Slope (LSB)
      - Quality (relative)
    * - 4 counts
      - 0
      - 200
-     - 1.044
+     - 0
+     - 1.346
      - 0.656
-     - 0.0039
+     - 0.00483
+   * - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 1.232
+     - 0.683
+     - 0.00465
    * - 4 counts
      - 0.25
      - 200
-     - 1.171
-     - 0.663
-     - 0.0039
+     - 0
+     - 1.359
+     - 0.734
+     - 0.00431
    * - 4 counts
      - 1
      - 124
+     - 76
+     - 1.119
      - 1.000
-     - 0.684
-     - 0.0038
+     - 0.00376
    * - 4 counts
      - 2
      - 9
+     - 191
      - 0.701
-     - 0.429
-     - 0.0038
+     - 1.000
+     - 0.00376
    * - 65,000 counts
      - 0
      - 200
+     - 0
      - 0.961
      - 0.633
-     - 0.0029
+     - 0.00377
+   * - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.991
+     - 0.634
+     - 0.00466
    * - 65,000 counts
      - 0.25
      - 200
+     - 0
      - 1.396
      - 0.669
-     - 0.0029
+     - 0.00353
    * - 65,000 counts
      - 1
      - 200
+     - 0
      - 1.321
      - 0.776
-     - 0.0042
+     - 0.00436
    * - 65,000 counts
      - 2
      - 200
+     - 0
      - 1.152
      - 0.989
-     - 0.0038
+     - 0.00379
 
 The stated bound is 2 LSB of intercept, 1.5 LSB of slope and 1/128 of the
 quality, and the script fails (exit 1) above it. The figures include the
-half LSB of the output rounding. With ``--fixed-p-exponent`` the covariance is
-kept in plain fixed point, and the script fails with errors of tens of
-thousands of LSB.
+half LSB of the output rounding. The bound covers only the fits measured
+here, 16 samples one a frame at the two signals and the rates of the table
+with the first sample weighted or not, and does not hold for others, such
+as a rising signal whose later samples weigh far more than its first
+weighted one. With ``--fixed-p-exponent`` the covariance is kept in plain
+fixed point, and the script fails with errors of tens of thousands of LSB.
 
 Verification
 ~~~~~~~~~~~~
@@ -343,18 +398,21 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
      - fits spread over every bank at the smallest and largest lane size
    * - ``underflow``
      - one fit of 4,902 samples at variance exponent 31 and elapsed times
-       of 256 and 3,839, whose determinant exponent reaches 0 after 4,889
+       of 256 and 3,839, whose determinant exponent reaches 0 after 3,901
        samples, so the last samples pass through the underflow clamp
+   * - ``clamped_first``
+     - 40 contacts over four pulse periods whose fits start with 0 to 15
+       clamped samples, followed by up to three weighted samples at one time
+       or a few steps apart, with ``fit_ready`` held low until the lane waits
+       for a result credit, and a ``CONTROL`` clear before the last period
 
 Implementation estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A trial synthesis (Yosys with ``read_slang``, mapped to the ASAP7 LVT SS
-libraries) gives 43,031 cells, of which 7,776 are flops and 42 are clock
-gates, plus the 8 macros, and 5,800 um2 of standard-cell area. After a trial
-global placement, ``repair_design`` and two passes of ``repair_timing`` with
-LVT cells only and ideal clocks, the worst setup slack at 941 ps is -77 ps,
-in the denominator add (cycle 11), the covariance sums (cycle 9), the
-coefficient update (cycle 20), the sum ``s`` (cycle 8) and the input buffer.
-These figures are estimates: the macro timing is typical-only, and no
-clock tree, routing or SLVT cells were used.
+The flow's synthesis of the lane (``build/cda_lane/1_synth.v``, run r38)
+gives 49,605 cells, of which 7,854 are flops and 42 are clock gates, plus the
+8 macros, and 6,675 um2 of standard-cell area. At global route in r38, before
+its timing repair, the worst setup paths end at the register files' write
+data (cycle 21), at -136 ps; after it, the worst end at the ``DROPPED``
+counter, the input register and ``slot_ready``, at +3.0 ps or more. The
+macro timing is typical-only, so every path through a macro is an estimate.

@@ -65,7 +65,9 @@ Contacts per lane
 ~~~~~~~~~~~~~~~~~
 
 The parameter ``CONTACTS_PER_LANE`` sets the field size (four times the
-parameter) and the number of macros. The RTL accepts 256 to 1,024. A lane
+parameter) and the number of macros. The RTL accepts 256 to 1,024.
+``cda_top`` passes the value to the conditioner and to every lane, so each
+partition is built at the top's value, and ``PARAMS`` reads it. A lane
 holds ``CONTACTS_PER_LANE / 128`` banks, each a pair of
 ``fakeregfile_128x64`` for the low and high halves of the 128-bit state.
 Each conditioner slot holds ``max(1, CONTACTS_PER_LANE / 512)`` tables of
@@ -144,8 +146,11 @@ the last frame of the field, as in the aligned case above. Holding the 1,536
 records that the result port cannot take in that frame would need about 12
 more 128x64 macros. The design therefore keeps fits on pulse periods, and
 the first field after reset or after a fit clear gives records only for the
-contacts with pulse frame 0. Software clears the fits (lane ``CONTROL``)
-whenever the imaged contacts change, so that no record mixes two contacts.
+contacts with pulse frame 0. Whenever the imaged contacts change, software
+stops the stream, waits until every accepted sample has been issued by its
+lane (``STATUS``, ``COND_STATUS`` and ``LANE_STATUS``) and then clears the
+fits (lane ``CONTROL``), so that no record mixes two contacts. The steps are
+given in :doc:`interface`, section Fits.
 
 .. include:: conditioner.rst
 
@@ -274,10 +279,11 @@ runs are listed in :doc:`testplan`.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. With the last runs of the testbench, the bench covers
-99.8% of the lines and of the branches (``signoff run --only coverage``),
-and catches 28 of 30 mutants over all modules and 17 of 20 in the control
-logic. Coverage runs in continuous integration from the freeze on. Any
+The RTL is frozen. With the twelve runs of the testbench on the RTL of
+review rows R3, S1 and D1, the bench covers 99.8% of the lines and of the
+branches (``signoff run signoff/cda_top.toml --only
+lock,design,bench,mutants,coverage``), and catches 28 of 30 mutants over all
+modules and 17 of 20 in the control logic. Coverage runs in continuous integration from the freeze on. Any
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test.
 

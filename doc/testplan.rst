@@ -10,7 +10,11 @@ port, the beats in order, the register accesses that run beside the stream,
 and each lane's expected records in order. The merger interleaves the lanes
 round-robin, so the bench checks each lane's records in order and never the
 order across lanes. A record depends only on its lane's samples and the
-tables, so the bench is free to vary the timing.
+tables, so the bench is free to vary the timing. The bench instantiates
+``cda_top`` without overriding its parameters, so it runs at the
+``CONTACTS_PER_LANE`` of 512 that is built. Its own parameter ``CONTACTS``
+must equal the design's, and a run stops when its case was written for
+another size.
 
 Running the bench
 -----------------
@@ -40,10 +44,20 @@ A run ends with ``BENCH PASS`` when every check passed, and with
 ``BENCH FAIL`` otherwise. Every check prints what it checks as it runs, and a
 failure prints the record or register value next to the expected one.
 
-The eleven runs must take less than 40 s together, because gate-level
+Verilator inlines a task at every call and builds each process as one C++
+function. The bench therefore serves every register transfer from one
+process, and each run has a process of its own. The build then takes about
+a minute and a half, where one function that held every run took the C++
+compiler half an hour.
+
+The twelve runs must take less than 40 s together, because gate-level
 simulation and mutation testing repeat them. Each edge of either clock costs
 a full evaluation of the design, so register transfers, and table loads in
-particular, take most of the simulated cycles.
+particular, take most of the simulated cycles. They took 9.7 s
+(``rtl_simulation_s``) in
+``signoff run -j 4 signoff/cda_top.toml --only lock,design,bench``, with
+the eleven runs other than ``contact_change`` at 9.2 s. The time of each run
+in the table under `Runs`_ is its wall time in that command's bench logs.
 
 Most of the simulator's time went into two combinational loops of the lane
 that Verilator reports as ``UNOPTFLAT`` and evaluates as whole vectors until
@@ -57,8 +71,16 @@ sign-off figure ``rtl_simulation_s`` fell from 42.3 s to 5.9 s, in
 ``signoff run signoff/cda_top.toml --only lock,design,bench`` before the
 change and ``signoff run signoff/cda_top.toml --only
 lock,design,bench,mutants`` after it and after the clamp fits below, both
-on the same two cores. The time of each run in the table under `Runs`_ is
-its wall time in the second run's bench logs.
+on the same two cores.
+
+The sign-off runs cover the built size alone. ``tests/top/sizes.sh``, which
+CI runs with the unit benches, builds the bench and the design at 256 and at
+1,024 contacts a lane and runs ``size_256`` and ``size_1024`` (see
+`Other sizes`_). It gives the design its size through a copy of
+``rtl/cda_top.sv`` with another default, because the bench overrides no
+parameter of the design, and it takes about three minutes::
+
+    bash tests/top/sizes.sh
 
 Unit benches
 ------------
@@ -75,6 +97,28 @@ the sample buffer at full rate and under back-pressure (``workload``,
 (every run), and each reset alone, together and at each offset of a
 transfer (``reset_core``, ``reset_reg``, ``reset_both``). The two cases that
 only that bench drove are listed under `What is not tested`_.
+
+The lane's bench takes the vectors in ``tests/cases/lane``, which
+``python3 model/lane.py --cases tests/cases/lane`` writes from the model.
+Case ``clamped_first`` sends fits whose first samples are clamped, at index 0
+alone or at every index up to 14, followed by up to three weighted samples at
+the same time or one or two steps apart and then one a frame, beside fits
+that start weighted. From its second pulse period the bench holds
+``fit_ready`` low until ``slot_ready`` has been low for 40 cycles, and
+``LANE_STATUS`` must then read 0, because samples wait for a result credit.
+At a fit clear of any case the bench drains the input, writes ``CONTROL``
+and must read ``LANE_STATUS`` as 3. After that sweep it writes ``CONTROL``
+again while it sends samples of a contact that the case never uses, so that
+the last of them arrive after ``slot_ready`` falls. ``LANE_STATUS`` must then
+read 1 (sweep running, samples waiting), and 2 once they have issued. These
+samples are dropped whatever their order against the clear, and ``DROPPED``
+must count them. ``LANE_STATUS`` reads 2 at the end of every case.
+
+The conditioner's bench reads ``COND_STATUS`` as 3 once a case has drained.
+Halfway through ``stream``, ``contacts_256`` and ``contacts_1024`` it stops
+the stream, reads 3, and sends four beats with every lane stalled.
+``COND_STATUS`` must then read 1, because each beat has passed the table read
+and waits for its lane, and 3 again once the lanes have taken them.
 
 Every simulation that needs the clock-gate cell, apart from the sign-off
 command's own, takes the one model in ``models/ICGx2_ASAP7_75t_L.sv``.
@@ -108,9 +152,8 @@ turn, so that every lane but lane 0 is read after another lane's clear.
      - Clocks and resets (entry within 4 cycles)
    * - No record leaves after a core reset before a sample is accepted
      - Clocks and resets, finding R1
-   * - ``sample_ready`` rises within 148 cycles of ``rst_n`` rising
-     - Clocks and resets (4 to leave reset, 136 for the sweep, 8 for the
-       ready path, see `Assumptions`_)
+   * - ``sample_ready`` rises within 140 cycles of ``rst_n`` rising
+     - Clocks and resets
    * - ``reg_ack`` is low from the third ``reg_clk`` edge of a
        register-port reset until it ends
      - Clocks and resets
@@ -145,18 +188,21 @@ The sign-off runs are the plusargs list in ``design.json``::
     +test=reset_core +seed=1
     +test=reset_reg +seed=2
     +test=reset_both +seed=3
+    +test=contact_change
 
 ``+seed`` moves the bench's own timing: gaps in ``sample_valid``, the
 pattern of ``result_ready``, the phase of ``reg_clk`` against ``clk`` and the
 beat at which a reset is asserted. ``reg_clk`` runs at 10 ns. It runs at
-2 ns while a table loads with the stream stopped, and while a fit clear is
-checked, which the specification allows because ``reg_clk`` is asynchronous.
+2 ns while a table loads with the stream stopped, while a fit clear is
+checked and while the contacts change, which the specification allows
+because ``reg_clk`` is asynchronous.
 During a load ``reg_req`` also falls as soon as ``reg_ack`` rises. A table
 write then takes about a third of the simulation time, and the streams keep
 the cheaper 10 ns clock. ``+reg_period_ns`` overrides the 10 ns period,
 ``+load_period_ns`` the period of the loads, and ``+error_limit`` sets how
-many failures are printed (40). The fit-clear check keeps 2 ns whatever the
-load period (see `Fit clears`_). The power workload of the sign-off
+many failures are printed (40). The fit-clear check and the change of
+contacts keep 2 ns whatever the load period (see `Fit clears`_ and
+`Change of contacts`_). The power workload of the sign-off
 configuration adds ``+load_period_ns=10``, so that the tables load at the
 period that the function mode signs off.
 
@@ -189,7 +235,7 @@ period that the function mode signs off.
        ``FIGURE field_start_ns`` and ``FIGURE field_end_ns``.
      - Throughput target, finding R10, every record, "Table access while
        samples stream"
-     - 2.4
+     - 3.0
    * - ``hazard``
      - Lane 0 sends one contact in 48 consecutive beats: a fit of 32
        samples, which repeats indices 1 to 14 so that ``count`` saturates at
@@ -198,7 +244,7 @@ period that the function mode signs off.
        lane repeats a contact inside the lane's in-flight window. Gaps in
        ``sample_valid`` and ``result_ready``. Records bit for bit.
      - "A repeat of an in-flight contact", ``count`` limit
-     - 0.4
+     - 0.3
    * - ``backpressure``
      - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
@@ -210,13 +256,15 @@ period that the function mode signs off.
        registers), so the stream must run to its end. Every record arrives
        exactly once and in order.
      - Finding R5, result port
-     - 1.2
+     - 0.9
    * - ``registers``
-     - ``ID``, ``PARAMS``, ``STATUS``, ``COND_STATUS``, reset values of the
-       thresholds and counters, unmapped and read-only addresses (``ID``,
-       ``PARAMS``, ``STATUS`` and ``COND_STATUS`` written, then read back),
-       thresholds read back, and a table entry written and read through an
-       address with contact bit 9 set. Then 32 even contacts stream while the
+     - ``ID``, ``PARAMS``, ``STATUS`` (1), ``COND_STATUS`` (3) and every
+       ``LANE_STATUS`` (2) after reset, reset values of the thresholds and
+       counters, unmapped and read-only addresses (``ID``, ``PARAMS``,
+       ``STATUS`` and ``COND_STATUS`` written, then read back), thresholds
+       written with bits set outside their field and read back as the field
+       alone, and a table entry written and read through an address with
+       contact bit 9 set. Then 32 even contacts stream while the
        odd entry of the same table words is written and both entries are
        read back, and the even entries are rewritten in their unused bits.
        The odd contacts then stream with their new entries under other
@@ -225,12 +273,14 @@ period that the function mode signs off.
        ``COND_STATUS`` must show a beat waiting ahead of the table read, the
        entry of the last accepted beat's lane-0 contact is rewritten with
        baseline 0xFFFF, and that beat must see it (its sample is clamped).
-       After the stream drains, both status bits must read 1. ``DROPPED``,
+       After the stream drains, ``STATUS`` bit 0 and ``COND_STATUS`` bit 0
+       must read 1. ``DROPPED``,
        ``FITS`` and ``CLASS_COUNT`` are read, cleared by a write and read as
        0 after each phase.
      - Findings R4 and S4, "Table access while samples stream", "Both
-       entries of one word", register map, table address alias
-     - 0.8
+       entries of one word", register map and the bits outside a field,
+       table address alias
+     - 1.0
    * - ``clamp``
      - Signals at and below the baseline: at index 0 only, at index 15 only,
        at every index (intensity below, equal to the baseline, baseline
@@ -248,15 +298,26 @@ period that the function mode signs off.
        of ``u2 tau``, and in the ``P11`` covariance product just below a
        carry into its mantissa. Their sample values were chosen with the
        reference model so that each fit reaches its pattern (see
-       `Mutants`_).
-     - Finding R12, review case S3, finding R8 (model's extremes)
-     - 0.3
+       `Mutants`_). A second phase sends eight fits side by side, each
+       sample at current 1 on baseline 0: index 0 clamped (intensity 0),
+       frame 2 twice at 8192 and frames 3 to 15 at ``2^(15 - frame)``, the
+       same with a weighted index 0, index 0 clamped and frame 8 twice at
+       1000 and frame 15 at 1000, the same with the second frame-8 sample at
+       raster 1, indices 0 to 8 clamped and three samples at frame 9, two
+       samples one raster step apart across a frame boundary, clamped
+       samples between weighted ones, and a single weighted sample at
+       index 15. The generator checks that the model gives intercept 15360
+       and slope -2048 (within 2 LSB) for the first two and 10205 and 0 for
+       the third.
+     - Finding R12, review cases S3 and D1, finding R8 (model's extremes),
+       "Fits"
+     - 0.4
    * - ``phase``
      - Pulse times later and earlier than the raster time, equal, one apart,
        and across the frame wrap (raster 255 against pulse time 0 and the
        reverse), with pulse frames 0, 1, 3, 5, 8, 12 and 15 and others.
      - Review case S2, "Fits"
-     - 0.2
+     - 0.3
    * - ``first_field``
      - From reset with spread pulse frames: no record before a fit has seen
        index 0, ``DROPPED`` against the model. The stream stops inside a
@@ -264,7 +325,7 @@ period that the function mode signs off.
        cleared through ``CONTROL`` (see `Fit clears`_), and the new contacts
        stream from frame 6. No record mixes old and new contacts.
      - Finding R2, review case S1, "Lane initialization sweep"
-     - 0.4
+     - 0.5
    * - ``reset_idle``
      - A field under non-default thresholds, with counters left set. With
        the stream stopped and every record taken, ``rst_n`` is asserted alone
@@ -273,7 +334,7 @@ period that the function mode signs off.
        index-15 sample of every contact, highest contact first, must then be
        dropped, and the first records after reset must match the model.
      - Finding R1
-     - 0.5
+     - 0.4
    * - ``reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic, with register reads
        running through it: records before it are checked as a prefix of the
@@ -286,7 +347,7 @@ period that the function mode signs off.
        read in turn (see `Requests caught by a reset`_). A clean stream ends
        the run.
      - "A register request caught by the core reset", reset lengths
-     - 0.9
+     - 1.7
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 4 cycles in mid-traffic. A write of
        ``SLOPE_SLOW`` is raised a quarter cycle after ``reg_rst_n`` falls,
@@ -298,7 +359,7 @@ period that the function mode signs off.
        register-port reset is then swept over every ``reg_clk`` cycle of a
        transfer while samples stream.
      - "A register request caught by the register-port reset"
-     - 0.5
+     - 0.6
    * - ``reset_both``
      - Both resets together at their minimum lengths in mid-traffic: the
        tables keep their entries, the thresholds return to their reset
@@ -306,18 +367,31 @@ period that the function mode signs off.
        ends. Both resets are then swept over every ``reg_clk`` cycle of a
        transfer.
      - Both resets together
-     - 0.4
-   * - All eleven
+     - 0.5
+   * - ``contact_change``
+     - Two changes of the imaged contacts by the steps of :doc:`interface`,
+       "Fits" (see `Change of contacts`_). In the first, lane 0 still works
+       through a backlog of one contact's samples, each waiting for the
+       write-back of the one before, that ends in the index-0 sample of an
+       old contact 7. In the second, ``result_ready`` is held low while
+       every lane closes more fits than the top holds and then takes the
+       index-0 sample of contact 7. A new contact 7, pulsed in frame 8,
+       then sends frames 1 to 7 in every slot. No record of contact 7 may
+       leave, and ``DROPPED`` must count its seven samples in every lane.
+     - Review case S1, "Fits", ``COND_STATUS`` and ``LANE_STATUS`` bit 1
+     - 0.5
+   * - All twelve
      -
      -
-     - 7.4
+     - 9.7
 
 Fit clears
 ~~~~~~~~~~
 
 A fit clear first writes every lane's ``CONTROL`` with bit 0 clear
 (``0xFFFFFFFE``) and reads that lane's ``LANE_STATUS`` right after, which
-must read 0 because such a write starts no sweep. It then writes
+must read 2, because such a write starts no sweep and the stream has
+drained. It then writes
 ``CONTROL`` of lane 3 alone and reads lane 3's
 ``LANE_STATUS``, ``STATUS`` and lane 3's ``LANE_STATUS`` again, with
 ``reg_clk`` at 2 ns so that the three reads fit inside one sweep of 128
@@ -326,8 +400,57 @@ the two ``LANE_STATUS`` reads would lie about 140 cycles apart. Both
 ``LANE_STATUS`` reads must show the sweep running, or the check fails as not
 run, and ``STATUS`` bit 1 must then be set. The other lanes are cleared
 next, lane 2's ``DROPPED`` is read during its sweep, and ``STATUS`` is
-polled until bit 1 clears. Every lane's ``LANE_STATUS`` and ``CONTROL`` must
-then read 0.
+polled until bit 1 clears. Every lane's ``LANE_STATUS`` must then read 2
+and its ``CONTROL`` 0.
+
+Change of contacts
+~~~~~~~~~~~~~~~~~~
+
+``contact_change`` takes the steps of :doc:`interface`, "Fits", with the
+stream stopped and each read started after the one before it has returned.
+It reads ``STATUS`` until bit 0 is 1, ``COND_STATUS`` until bit 1 is 1 and
+each lane's ``LANE_STATUS`` until bit 1 is 1, each for at most 200 reads. It
+then writes 1 to ``CONTROL`` of every lane and reads ``STATUS`` until bit 1
+clears, and only then writes the new contact's entries and restarts the
+stream. ``reg_clk`` runs at 2 ns through the steps, so that ``CONTROL``
+follows the last read within a few tens of cycles of ``clk``. A status bit
+that read 1 too early would then leave a sample of the old contact behind
+the clear.
+
+In the first change, lane 0 still holds samples of contact 9 when the
+stream stops, and some read must find a level still holding samples, or the
+check fails as not run. In the second, with ``result_ready`` held low and
+the stream stopped, every lane's ``LANE_STATUS`` must read bit 1 clear.
+``result_ready`` is released after three reads of the steps have found a
+level still holding samples, and the steps must not end before that.
+
+Other sizes
+~~~~~~~~~~~
+
+``size_256`` and ``size_1024`` run on a bench built at their size by
+``tests/top/sizes.sh``. Each reads ``PARAMS`` and then runs four phases.
+
+* Two entries of slot 1 whose contacts differ only in the lane's top
+  contact bit (406 and 918 at 1,024, 22 and 150 at 256) are written and read
+  back, and so are the last two entries of slot 3. At 256, entry 92 is also
+  written through an address with contact bit 8 set (``0x155C``) and read
+  without it, and entry 93 the other way round.
+* 16 beats carry one contact with the top bit set in every slot (802 at
+  1,024, and 155 sent with bit 8 set as 411 at 256), frame ``i`` at
+  intensity ``2^(14 - i/2)``. Each lane must give one record of that
+  contact, with the bits above the lane's range at 0.
+* 32 beats carry, in each frame, a contact without the top bit (290 at
+  1,024, 27 at 256) at ``2^(15 - frame)`` and then the contact above at 64.
+  At 256 the first contact is sent with bit 8 set in every odd frame, its
+  closing sample included. Each lane must give a record of count 16 for
+  each contact. The generator checks that the model gives intercept 15360
+  and slope -2048 for the first and 6144 and 0 for the second.
+* A field of 48 contacts a lane spread over the range, with 0, the last
+  contact and both neighbours of the top bit's boundary among them, and the
+  bits above the range set at random.
+
+Every record is checked bit for bit against the model at that size and by
+the fit rules, and the counters after each phase.
 
 Requests caught by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,11 +486,9 @@ transfer must end, and the next transfer must be served.
 Assumptions
 -----------
 
-The specification leaves these numbers open, and the bench uses the values
+The specification leaves this number open, and the bench uses the value
 below.
 
-* ``sample_ready`` may lag the end of the sweep by up to 8 cycles, for the
-  registered ready path from the lanes through the conditioner to the top.
 * An acknowledge that rises more than 4 ``reg_clk`` cycles after ``rst_n``
   falls belongs to a request that the core had not finished when the reset
   reached the top, because a finished access is acknowledged through a
@@ -379,10 +500,8 @@ What is not tested
 * Scan shift and the ``shift`` mode, which a separate scan simulation covers.
 * Unknown values: Verilator has two states, so the checks for unknown
   outputs only act in a four-state simulator.
-* ``CONTACTS_PER_LANE`` of 256 and 1,024: the bench is written for the 512
-  that is built.
-* Register bits above a threshold's width, which the specification does not
-  define.
+* ``CONTACTS_PER_LANE`` of 256 and 1,024 beyond the size runs: the other
+  runs' cases are written for the 512 that is built.
 * Saturation of ``DROPPED`` and wrapping of ``FITS`` and the class counters,
   which need 2^32 events.
 * A counter cleared in the same cycle as an event that it counts.
@@ -391,6 +510,7 @@ What is not tested
 * A ``CONTROL`` write while samples stream: the bench clears fits only with
   the stream stopped, because which samples had issued when the sweep starts
   depends on timing.
+* A ``CONTROL`` write during a sweep, which starts the sweep again.
 * A threshold write while records wait at the output.
 
 Checking the checks
@@ -404,13 +524,71 @@ that they answer, simulated from the sign-off command's mutated netlist, and
 the ``STATUS`` check of a fit clear failed on a mutant that ends the poll
 after lane 0.
 
+The checks of the status bits, the bits outside a field and the bound on
+``sample_ready`` failed on copies of the RTL with one change each.
+
+* With ``COND_STATUS`` bit 1 equal to bit 0 and ``LANE_STATUS`` bit 1 always
+  set, ``contact_change`` failed in both changes. After the first, lane 0
+  gave a record of contact 7 with count 8, intercept 14330 and slope -1327,
+  and its ``DROPPED`` read 13 and then 0 instead of 0 and 7. In the second,
+  every ``LANE_STATUS`` read bit 1 set with ``result_ready`` held low, and
+  the steps ended while it was held.
+* With ``SLOPE_FAST`` storing bits 31:16 as well, ``registers`` read
+  ``0xFFFF8001`` after a write of that value.
+* With a lane's ``slot_ready`` rising 8 cycles after its sweep ends,
+  ``sample_ready`` rose 143 cycles after ``rst_n``.
+* With ``LANE_STATUS`` bit 1 always set, the lane's bench read 2 with samples
+  waiting for a result credit and 3 with samples behind a sweep. With
+  ``COND_STATUS`` bit 1 equal to bit 0, the conditioner's bench read 3 with
+  four beats waiting for the lanes.
+
+Each test below fails on the design of commit 938d465, built from that
+commit's RTL with this testbench and these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - Failure on 938d465
+   * - ``contact_change``
+     - ``COND_STATUS`` bit 1 and every ``LANE_STATUS`` bit 1 still read 0
+       after 200 reads, in both changes.
+   * - ``clamp``, second phase
+     - 28 of its 32 records differ from the model's. Contact 4 gives
+       intercept 1244 and slope 3611 (class 2) instead of 15359 and -2047
+       (class 1), contact 6 gives -86 and 1372 instead of 10204 and 0, and
+       contact 8 saturates at -32768 and 32767.
+   * - ``registers``
+     - ``COND_STATUS`` reads 1 and each ``LANE_STATUS`` 0 after reset.
+   * - ``size_1024``
+     - ``TABLE`` ``0x1596`` reads ``0x995C190B``, the value written through
+       ``0x1796``. The records of contact 802 carry contact 290, the
+       two-contact phase gives four records of contact 290 with count 30,
+       intercept 15135 and slope -1887 instead of eight records, and the run
+       ends at the watchdog.
+   * - ``size_256``
+     - Entry 92 written through ``0x155C`` reads 0 through ``0x145C``, and
+       entry 93 written through ``0x145D`` reads 0 through ``0x155D``. The
+       records of contact 155 sent as 411 carry 411, contact 27 sent with
+       bit 8 set in odd frames gives no record, and the run ends at the
+       watchdog.
+   * - Lane case ``clamped_first``
+     - 117 of its 160 records differ from the model's, and ``LANE_STATUS``
+       reads 1 instead of 3 in the sweep of its fit clear.
+   * - Conditioner cases ``stream``, ``contacts_256`` and ``contacts_1024``
+     - ``COND_STATUS`` reads 1 with the stream drained, where 3 is expected.
+
 Mutants
 -------
 
 ``signoff run signoff/cda_top.toml --only mutants`` draws 30 mutants over
 all modules and 20 in control logic. The bench must catch 85% and 70% of
-them. The bench catches 28 of 30 (93%) over all modules and 17 of 20 (85%)
-in control logic. These checks were written for one mutant each:
+them. The figures in this section were measured with the eleven runs other
+than ``contact_change`` on the design of commit 938d465, and have not been
+measured on the design as it stands. The bench catches 28 of 30 (93%) over
+all modules and 17 of 20 (85%) in control logic. These checks were written
+for one mutant each:
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +634,8 @@ in control logic. These checks were written for one mutant each:
 
 The partitions' own mutant draws (``signoff/cda_lane.toml`` and
 ``signoff/cda_conditioner.toml``) simulate the whole top with the mutant in
-every instance of the partition, and their design files list the same
-eleven runs as the top's. With all eleven runs,
+every instance of the partition, and their design files list the eleven
+runs other than ``contact_change``. With these eleven runs,
 ``signoff run signoff/cda_conditioner.toml --only lock,design,bench,mutants``
 catches 29 of 30 (97%) over all modules and 20 of 20 in control logic. Its
 one survivor, ``contact_6[9]`` inverted in slot 2, changes no port of the
@@ -532,9 +710,11 @@ and no test can catch it. These are:
 Coverage
 --------
 
-``signoff run signoff/cda_top.toml --only coverage`` runs the eleven runs
-with line and branch coverage and needs 90% of each. The runs reach 879 of
-881 lines (99.8%) and 428 of 429 branches (99.8%). The true arm of
+``signoff run signoff/cda_top.toml --only coverage`` runs the sign-off runs
+with line and branch coverage and needs 90% of each. In
+``signoff run -j 4 signoff/cda_top.toml --only lock,design,bench,coverage``
+the twelve runs reach 879 of 881 lines (99.8%) and 428 of 429 branches
+(99.8%). The true arm of
 ``if (refined_17[31])`` in ``cda_lane_reciprocal`` is excluded in
 ``signoff/cda_top.toml``, for the reason given above.
 

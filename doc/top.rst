@@ -65,10 +65,18 @@ cycle while the conditioner is ready.
 
 After a core reset ``sample_ready`` stays low until every lane has raised its
 ``slot_ready``. A lane raises it only at the end of its initialization sweep,
-so the port opens once all four sweeps are done. A later sweep started by
-``CONTROL`` does not close the port, because the stream then stops at the
-conditioner. ``STATUS`` bit 0 is set when both registers of the buffer are
-empty.
+so the port opens once all four sweeps are done. Counted in edges of ``clk``
+from the first edge that samples ``rst_n`` high (see Resets below), the lanes
+leave reset in the fifth edge and write the 128 rows of their sweep in edges
+5 to 132. ``slot_ready`` rises in edge 133, the buffer's record that every
+lane has finished in edge 134 and ``sample_ready`` in edge 135, at every lane
+size. Edge 1 comes at most one cycle after ``rst_n`` rises, or two when the
+first sample is taken while ``rst_n`` settles, so ``sample_ready`` rises at
+most 136 cycles after ``rst_n``, within the 140 cycles of the interface
+specification. A ``CONTROL`` write during that sweep starts it again and
+opens the port later. A later sweep started by ``CONTROL`` does not close the
+port, because the stream then stops at the conditioner. ``STATUS`` bit 0 is
+set when both registers of the buffer are empty.
 
 Merger
 ~~~~~~

@@ -170,6 +170,7 @@ OP_SETUP_WRITE = 1
 OP_WRITE = 2
 OP_READ = 3
 OP_ORDERED_WRITE = 4
+OP_DRAIN_STATUS = 5
 AFTER_ALL = 0xFFFF
 COND_STATUS = 0x3000
 
@@ -246,7 +247,7 @@ class Case:
 
 
 def build_stream_case(name, contacts_per_lane, seed, beat_count=600, ordered=False,
-                      send_percent=80, ready_mode=1, full_rate=0, cfg_traffic=True):
+                      send_percent=80, ready_mode=1, full_rate=0, cfg_traffic=True, drain_check=False):
     case = Case(name, contacts_per_lane, seed, send_percent, ready_mode, full_rate)
     rng = case.rng
     model = case.model
@@ -338,23 +339,25 @@ def build_stream_case(name, contacts_per_lane, seed, beat_count=600, ordered=Fal
         case.add_op(AFTER_ALL, OP_READ, table_address(slot, contact), expected=model.read_entry(slot, contact))
         case.add_op(AFTER_ALL, OP_READ, table_address(slot, contact ^ 1), expected=model.read_entry(slot, contact ^ 1))
 
-    # Status once the stream has drained
-    case.add_op(AFTER_ALL, OP_READ, COND_STATUS, expected=1)
+    # Status with beats held for the lanes halfway through, and once the stream has drained
+    if drain_check:
+        case.add_op(beat_count // 2, OP_DRAIN_STATUS, COND_STATUS)
+    case.add_op(AFTER_ALL, OP_READ, COND_STATUS, expected=3)
     return case
 
 
 def write_cases(directory):
     cases = [
-        build_stream_case("stream", 512, 1),
+        build_stream_case("stream", 512, 1, drain_check=True),
         build_stream_case("ordered", 512, 2, beat_count=400, ordered=True, cfg_traffic=False),
         build_stream_case("full_rate", 512, 3, beat_count=300, send_percent=100, ready_mode=0,
                           full_rate=1, cfg_traffic=False),
-        build_stream_case("contacts_256", 256, 4, beat_count=300),
-        build_stream_case("contacts_1024", 1024, 5, beat_count=300, ordered=True),
+        build_stream_case("contacts_256", 256, 4, beat_count=300, drain_check=True),
+        build_stream_case("contacts_1024", 1024, 5, beat_count=300, ordered=True, drain_check=True),
     ]
 
     # Corrupt one expected value, which the testbench must reject
-    bad = build_stream_case("bad_expect", 512, 1)
+    bad = build_stream_case("bad_expect", 512, 1, drain_check=True)
     row = list(bad.expect[123])
     row[2] = dict(row[2], logval=row[2]["logval"] ^ 1)
     bad.expect[123] = row

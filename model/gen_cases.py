@@ -29,6 +29,7 @@ CLEAR_FITS = 2
 SET_THRESHOLDS = 4
 PREFIX_ONLY = 8
 KEEP_COUNTERS = 16
+CHANGE_CONTACTS = 32
 
 # Layout of info.hex: 8 header words, then each phase
 PHASE_WORDS = 32
@@ -162,11 +163,12 @@ def random_contact(rng, number, raster, pulse_frame, pulse_time, kind=None):
 class Run:
     """One testbench run: its table writes, beats, register accesses and expected records"""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, contacts=CONTACTS):
         self.name = name
         self.rng = random.Random(seed)
-        self.conditioner = Conditioner(CONTACTS)
-        self.lanes = [Lane(CONTACTS) for _ in range(LANES)]
+        self.contacts = contacts
+        self.conditioner = Conditioner(contacts)
+        self.lanes = [Lane(contacts) for _ in range(LANES)]
         self.thresholds = RESET_THRESHOLDS
         self.entries = {}
         self.table = []
@@ -187,7 +189,7 @@ class Run:
             for lane in self.lanes:
                 lane.reset()
             self.thresholds = RESET_THRESHOLDS
-        if flags & CLEAR_FITS:
+        if flags & (CLEAR_FITS | CHANGE_CONTACTS):
             for lane in self.lanes:
                 lane.clear()
         if flags & SET_THRESHOLDS:
@@ -230,29 +232,30 @@ class Run:
             raise RuntimeError("table writes belong at the start of a phase")
         self.table.append((table_address(slot, contact), value))
         self.conditioner.write_entry(slot, contact, value)
-        self.entries[(slot, contact)] = value
+        self.entries[(slot, contact & (self.contacts - 1))] = value
 
     def op_write_entry(self, slot, contact, value):
         """A table write beside the stream, which must not change what the stream sees."""
-        old = self.entries.get((slot, contact), 0)
-        if (slot, contact) in self.phase["streamed"] and (old ^ value) & 0x0FFFFFFF:
+        key = (slot, contact & (self.contacts - 1))
+        old = self.entries.get(key, 0)
+        if key in self.phase["streamed"] and (old ^ value) & 0x0FFFFFFF:
             raise RuntimeError(f"{self.name}: write of streamed contact {contact} changes a used field")
         self.ops.append((OP_WRITE, table_address(slot, contact), value, 0))
-        self.entries[(slot, contact)] = value
+        self.entries[key] = value
         self.pending.append((slot, contact, value))
 
     def op_read(self, address, expected):
         self.ops.append((OP_READ, address, 0, expected))
 
     def op_read_entry(self, slot, contact):
-        self.op_read(table_address(slot, contact), self.entries.get((slot, contact), 0))
+        self.op_read(table_address(slot, contact), self.entries.get((slot, contact & (self.contacts - 1)), 0))
 
     # Stream
 
     def _apply(self, beat):
         outputs = self.conditioner.process_beat(beat)
         for lane in range(LANES):
-            self.phase["streamed"].add((lane, outputs[lane]["contact"] & (CONTACTS - 1)))
+            self.phase["streamed"].add((lane, outputs[lane]["contact"] & (self.contacts - 1)))
             fit = self.lanes[lane].step(**outputs[lane])
             if fit is not None:
                 category = classify(fit, model_thresholds(self.thresholds))
@@ -285,7 +288,8 @@ class Run:
         if max(len(records) for records in self.records) > MAX_RECORDS:
             raise RuntimeError(f"{self.name}: too many records in a lane")
 
-        info = [len(self.phases), len(self.beats), len(self.table), len(self.ops), len(self.alternates), 0, 0, 0]
+        info = [len(self.phases), len(self.beats), len(self.table), len(self.ops), len(self.alternates), self.contacts,
+                0, 0]
         for phase in self.phases:
             words = [phase["flags"], phase["table_start"], phase["table_count"], phase["beat_start"],
                      phase["beat_count"], phase["ops_start"], phase["ops_count"]]
@@ -294,7 +298,8 @@ class Run:
             words += [0] * (PHASE_WORDS - len(words))
             info += words
         self._file(path, "info.hex", [f"{word:08x}" for word in info],
-                   "header: phases, beats, table writes, register accesses, alternates; then 32 words a phase")
+                   "header: phases, beats, table writes, register accesses, alternates, contacts a lane; then 32 words "
+                   "a phase")
         self._file(path, "table.hex", [f"{address:04x}{value:08x}" for address, value in self.table],
                    "address (16 bits), entry (32 bits)")
         self._file(path, "beats.hex", [f"{beat:048x}" for beat in self.beats], "slot 3 to slot 0")
@@ -602,11 +607,12 @@ EXTREME_FITS = {
     # Intercept and a at the bottom
     24: {0: (128, 512, 300), 3: (128, 512, 1), 8: (254, 1, 65535), 10: (0, 1023, 65535), 13: (0, 1023, 30000)},
     # Negative denominator sum s
-    25: {0: (1, 1, 1), 5: (255, 512, 65535), 6: (1, 512, 65535), 9: (254, 1, 65535), 14: (1, 1, 300)},
+    25: {0: (222, 1023, 2), 1: (0, 644, 1), 3: (0, 1023, 2), 7: (254, 1, 65535), 8: (0, 512, 30000),
+         10: (255, 512, 65535)},
     # Covariance exponent at the top
     26: {0: (255, 1023, 1), 1: (0, 1, 300), 3: (255, 1023, 65535), 7: (254, 1023, 2), 8: (0, 512, 65535)},
     # Variance far above s
-    27: {0: (1, 1023, 300), 7: (255, 1023, 2), 8: (254, 512, 65535), 9: (0, 512, 1)},
+    27: {0: (115, 512, 56783), 4: (255, 512, 30000), 10: (254, 512, 65535), 11: (1, 512, 1), 12: (255, 740, 2)},
     # Negative second gain term u2
     28: {0: (128, 512, 2), 12: (255, 1, 65535), 13: (0, 1023, 30000)},
     # Carries of the upper product of det tau^2
@@ -699,6 +705,65 @@ def clamp_contacts(rng, lane):
     return contacts
 
 
+# Fits whose first samples are clamped: (frame, raster, intensity) on baseline 0, pulse frame 0 and pulse time 0
+FIRST_WEIGHTED_FITS = {
+    # Clamped index 0, frame 2 twice, then frames 3 to 15
+    4: [(0, 0, 0), (2, 0, 8192), (2, 0, 8192)] + [(frame, 0, 1 << (15 - frame)) for frame in range(3, 16)],
+    # The same with a weighted index 0
+    5: [(0, 0, 32768), (2, 0, 8192), (2, 0, 8192)] + [(frame, 0, 1 << (15 - frame)) for frame in range(3, 16)],
+    # Clamped index 0, frame 8 twice, frame 15
+    6: [(0, 0, 0), (8, 0, 1000), (8, 0, 1000), (15, 0, 1000)],
+    # The second frame-8 sample one raster step later
+    8: [(0, 0, 0), (8, 0, 1000), (8, 1, 1000), (15, 0, 1000)],
+    # Clamped indices 0 to 8, then frame 9 three times and frames 10 to 15
+    10: [(frame, 0, 0) for frame in range(9)] + [(9, 0, 3000), (9, 0, 3000), (9, 2, 2990)]
+        + [(frame, 0, 3000 >> (frame - 9)) for frame in range(10, 16)],
+    # Clamped index 0, then two samples one raster step apart across a frame boundary
+    11: [(0, 0, 0), (1, 255, 20000), (2, 0, 20000)] + [(frame, 0, 20000 >> frame) for frame in range(3, 16)],
+    # Clamped index 0 and clamped samples between weighted ones
+    12: [(0, 0, 0), (5, 0, 0), (6, 0, 5000), (7, 0, 0), (7, 0, 5000), (8, 0, 0)]
+        + [(frame, 0, 5000 >> (frame - 7)) for frame in range(9, 16)],
+    # One weighted sample, at index 15
+    13: [(frame, 0, 0) for frame in range(15)] + [(15, 0, 700)],
+}
+
+
+def first_weighted_phase(run):
+    """Fits whose first samples are clamped, sent side by side, one sample of each in turn."""
+    run.begin()
+    for contact in FIRST_WEIGHTED_FITS:
+        for lane in range(LANES):
+            run.write_entry(lane, contact, entry_value(0, 0, 0))
+
+    # Start each lane at another fit, and fill a slot whose fit has ended with a sample that has no open fit
+    fits = list(FIRST_WEIGHTED_FITS.items())
+    rounds = max(len(samples) for _, samples in fits)
+    for step in range(rounds):
+        for position in range(len(fits)):
+            beat = 0
+            for lane in range(LANES):
+                contact, samples = fits[(position + lane) % len(fits)]
+                if step < len(samples):
+                    frame, raster, intensity = samples[step]
+                    word = slot_word(contact, frame, raster, 1, intensity)
+                else:
+                    word = slot_word(40, 3, 0, 1, 1000)
+                beat |= word << (48 * lane)
+            run.send(beat)
+    run.end()
+
+    # The model must give the fits that the samples determine
+    phase = run.phases[-1]
+    for lane in range(LANES):
+        start = phase["record_start"][lane]
+        fits_by_contact = {word & 0x3FF: word for word in run.records[lane][start:]}
+        for contact, intercept, slope in ((4, 15360, -2048), (5, 15360, -2048), (6, 10205, 0)):
+            word = fits_by_contact[contact]
+            got = (signed16((word >> 14) & 0xFFFF), signed16((word >> 30) & 0xFFFF))
+            if abs(got[0] - intercept) > 2 or abs(got[1] - slope) > 2:
+                raise RuntimeError(f"{run.name}: the model fits contact {contact} as {got}")
+
+
 def build_clamp():
     run = Run("clamp", 5)
     contacts = [clamp_contacts(run.rng, lane) for lane in range(LANES)]
@@ -706,6 +771,7 @@ def build_clamp():
     load_contacts(run, contacts)
     stream_frames(run, contacts, 0, 32)
     run.end()
+    first_weighted_phase(run)
     return run
 
 
@@ -836,6 +902,137 @@ def build_reset(name, seed, core_reset):
     return run
 
 
+def build_contact_change():
+    run = Run("contact_change", 12)
+    old_entry = entry_value(0, 0, 0)
+    new_entry = entry_value(0, 8, 0)
+
+    def beat(words):
+        return sum(word << (48 * lane) for lane, word in enumerate(words))
+
+    # Lane 0 gets an index-0 sample and 24 repeats of contact 9, each of which waits for the write-back of the one
+    # before, and then index 0 of contact 7. The other slots carry samples with no open fit.
+    run.begin()
+    for contact in range(40):
+        for lane in range(LANES):
+            run.write_entry(lane, contact, old_entry)
+    others = [slot_word(31 + lane, 3, 0, 1, 1000) for lane in range(1, LANES)]
+    lane0 = [slot_word(9, 0, 0, 1, 4096)]
+    for number in range(24):
+        frame = 1 + number % 13
+        lane0.append(slot_word(9, frame, 0, 1, 1 << (12 - frame // 2)))
+    lane0.append(slot_word(7, 0, 0, 1, 16384))
+    for word in lane0:
+        run.send(beat([word] + others))
+    run.end()
+
+    # A new contact 7, pulsed in frame 8, sends frames 1 to 7 (indices 9 to 15)
+    def new_contact():
+        run.begin(CHANGE_CONTACTS)
+        for lane in range(LANES):
+            run.write_entry(lane, 7, new_entry)
+        for frame in range(1, 8):
+            run.send(beat([slot_word(7, frame, 0, 1, 64)] * LANES))
+        run.end()
+
+    new_contact()
+
+    # With result_ready held low every lane closes more fits than the top holds, then takes index 0 of contact 7
+    # and two samples with no open fit
+    run.begin()
+    for lane in range(LANES):
+        run.write_entry(lane, 7, old_entry)
+    closers = range(20, 32)
+    for contact in closers:
+        run.send(beat([slot_word(contact, 0, 0, 1, 4000 + 100 * lane) for lane in range(LANES)]))
+    for contact in closers:
+        run.send(beat([slot_word(contact, 15, 0, 1, 1000 + 10 * lane) for lane in range(LANES)]))
+    run.send(beat([slot_word(7, 0, 0, 1, 16384)] * LANES))
+    for _ in range(2):
+        run.send(beat([slot_word(33, 3, 0, 1, 1000)] * LANES))
+    run.end()
+    new_contact()
+
+    if any(len(records) != len(closers) for records in run.records):
+        raise RuntimeError("contact_change: every lane must close its fits and no other")
+    return run
+
+
+def build_size(contacts):
+    run = Run(f"size_{contacts}", 14 + contacts // 256, contacts)
+    rng = run.rng
+    top = contacts >> 1
+
+    # Table entries told apart by the top contact bit, and entries reached with a bit above the range set
+    run.begin()
+    run.op_write_entry(1, 406 % top, 0x8B12A0A6)
+    run.op_write_entry(1, 406 % top + top, 0x995C190B)
+    run.op_read_entry(1, 406 % top)
+    run.op_read_entry(1, 406 % top + top)
+    if contacts < 1024:
+        run.op_write_entry(1, 92 + contacts, 0x5EC0_71A3)
+        run.op_read_entry(1, 92)
+        run.op_write_entry(1, 93, 0x0F1E_2D3C)
+        run.op_read_entry(1, 93 + contacts)
+    run.op_write_entry(3, contacts - 2, 0x7E81_42BD)
+    run.op_write_entry(3, contacts - 1, 0xC3A5_5A3C)
+    run.op_read_entry(3, contacts - 1)
+    run.op_read_entry(3, contacts - 2)
+    run.end()
+
+    # One contact with the top bit set in every slot, 16 beats a frame apart. At 256 it is sent with bit 8 set as
+    # well, which the lane ignores.
+    first = 802 % contacts if contacts > 256 else 27 + top
+    second = first - top
+    ignored = contacts if contacts < 1024 else 0
+    run.begin()
+    for lane in range(LANES):
+        run.write_entry(lane, first, entry_value(0, 0, 0))
+    for frame in range(16):
+        word = slot_word(first | ignored, frame, 0, 1, 1 << (14 - frame // 2))
+        run.send(sum(word << (48 * lane) for lane in range(LANES)))
+    run.end()
+
+    # Two contacts that differ in the top bit, one beat of each a frame. At 256 the first one also sends every
+    # other sample with bit 8 set, which the lane ignores.
+    run.begin()
+    for lane in range(LANES):
+        run.write_entry(lane, second, entry_value(0, 0, 0))
+    for frame in range(16):
+        number = second | (ignored if frame % 2 else 0)
+        run.send(sum(slot_word(number, frame, 0, 1, 1 << (15 - frame)) << (48 * lane) for lane in range(LANES)))
+        run.send(sum(slot_word(first, frame, 0, 1, 64) << (48 * lane) for lane in range(LANES)))
+    run.end()
+    for lane in range(LANES):
+        fits = {word & 0x3FF: word for word in run.records[lane][-2:]}
+        for contact, intercept, slope in ((second, 15360, -2048), (first, 6144, 0)):
+            word = fits.get(contact)
+            if word is None or abs(signed16((word >> 14) & 0xFFFF) - intercept) > 2 or \
+                    abs(signed16((word >> 30) & 0xFFFF) - slope) > 2 or (word >> 46) & 31 != 16:
+                raise RuntimeError(f"size_{contacts}: the model does not fit contact {contact} as two contacts")
+
+    # A field of contacts spread over the range, with the bits above the range set at random
+    numbers = sorted(set([0, 1, top - 1, top, contacts - 1] + rng.sample(range(contacts), 43)))
+    lanes = []
+    for lane in range(LANES):
+        lane_contacts = []
+        for position, number in enumerate(numbers):
+            raster = (position * 256) // len(numbers)
+            lane_contacts.append(random_contact(rng, number, raster, 0, 0))
+        lanes.append(lane_contacts)
+    run.begin()
+    load_contacts(run, lanes)
+    for frame in range(16):
+        for position in range(len(numbers)):
+            beat = 0
+            for lane in range(LANES):
+                word = lanes[lane][position].sample(rng, frame)
+                beat |= (word | (rng.randrange(1024) & ~(contacts - 1) & 0x3FF)) << (48 * lane)
+            run.send(beat)
+    run.end()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "hazard": build_hazard,
@@ -848,6 +1045,9 @@ BUILDERS = {
     "reset_core": lambda: build_reset("reset_core", 9, True),
     "reset_reg": lambda: build_reset("reset_reg", 10, False),
     "reset_both": lambda: build_reset("reset_both", 11, True),
+    "contact_change": build_contact_change,
+    "size_256": lambda: build_size(256),
+    "size_1024": lambda: build_size(1024),
 }
 
 

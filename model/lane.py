@@ -62,13 +62,14 @@ def prior(origin):
 FIELDS = (
     ("fill", 0, 5),
     ("origin", 5, 8),
+    ("origin_high", 106, 4),
     ("a", 13, 19),
     ("c", 32, 20),
     ("p11", 52, 16),
     ("q12", 68, 16),
     ("p22", 84, 16),
     ("p_exponent", 100, 6),
-    ("det", 106, 15),
+    ("det", 110, 11),
     ("det_exponent", 121, 7),
 )
 
@@ -76,6 +77,9 @@ FIELDS = (
 def pack(state):
     fields = dict(state)
     fields["fill"] = state["count"] + 1 if state["started"] else 0
+    fields["origin_high"] = state["origin"] >> 8
+    # The determinant keeps the top 12 bits of its mantissa, the leading one implicit
+    fields["det"] = state["det"] >> 4
     word = 0
     for name, low, width in FIELDS:
         word |= (fields[name] & ((1 << width) - 1)) << low
@@ -86,6 +90,8 @@ def unpack(word):
     state = {}
     for name, low, width in FIELDS:
         state[name] = (word >> low) & ((1 << width) - 1)
+    state["origin"] |= state.pop("origin_high") << 8
+    state["det"] <<= 4
     state["a"] = signed(state["a"], 19)
     state["c"] = signed(state["c"], 20)
     # The determinant mantissa keeps its leading one implicit, and exponent 0 means zero
@@ -147,8 +153,11 @@ class Lane:
             return None
 
         if index == 0:
-            state = prior(time & 255)
+            state = prior(time)
         if not noweight:
+            # The fit is referred to its first weighted sample
+            if state["count"] == 0:
+                state["origin"] = time
             elapsed = (time - state["origin"]) & 0xFFF
             state = self.update(state, elapsed, signed(logval, 16), var & 0x1FFF)
 
@@ -423,6 +432,42 @@ def _case_underflow(rng, contacts_per_lane):
     return events
 
 
+def _case_clamped_first(rng, contacts_per_lane):
+    # Fits whose first samples are clamped, then up to three weighted samples at the same time or a step or two
+    # apart, beside fits that start weighted. The stream holds fit_ready low from the second pulse period on until
+    # the lane waits for a result credit, and clears the fits between the third and the fourth.
+    chosen = rng.sample(range(contacts_per_lane), 40)
+    clamped_fields = (round(math.log2(1 / 512) * 1024) & 0xFFFF, 0x0FF, 1)
+    events = []
+    for period in range(4):
+        if period == 1:
+            events.append(("H",))
+        if period == 3:
+            events.append(("C",))
+        fits = []
+        for contact in chosen:
+            amplitude = rng.choice((40, 2000, 65000))
+            rate = rng.choice((0.0, 0.25, 1.0, 2.0))
+            raster = rng.randrange(250)
+            first = rng.choice((0, 1, 1, 2, 5, 9, 14, 15))
+            repeats = 1 if first == 15 else rng.choice((2, 2, 3))
+            samples = []
+            for index in range(16):
+                times = [index * 256 + raster]
+                if index == first:
+                    times = [index * 256 + raster + rng.choice((0, 0, 1, 2)) * step for step in range(repeats)]
+                for time in times:
+                    if index < first:
+                        fields = clamped_fields
+                    else:
+                        fields = _signal_fields(rng, amplitude, rate, time / 256)
+                    samples.append(("S", contact, index, time) + fields)
+            fits.append(samples)
+        for step in range(max(len(samples) for samples in fits)):
+            events += [samples[step] for samples in fits if step < len(samples)]
+    return events
+
+
 CASES = (
     ("fits", 512, _case_fits),
     ("aligned", 512, _case_aligned),
@@ -430,6 +475,7 @@ CASES = (
     ("banks256", 256, _case_banks),
     ("banks1024", 1024, _case_banks),
     ("underflow", 512, _case_underflow),
+    ("clamped_first", 512, _case_clamped_first),
 )
 
 
@@ -437,10 +483,16 @@ def write_case(path, name, contacts_per_lane, events):
     lane = Lane(contacts_per_lane)
     lines = []
     records = []
+
+    # A fit clear names a contact that the case never sends, for samples that the testbench adds around the clear
+    used = {event[1] & (contacts_per_lane - 1) for event in events if event[0] == "S"}
+    spare = max(set(range(contacts_per_lane)) - used)
     for event in events:
         if event[0] == "C":
             lane.clear()
-            lines.append("C")
+            lines.append(f"C {spare:03x}")
+        elif event[0] == "H":
+            lines.append("H")
         elif event[0] == "X":
             lane.reset()
             lines.append(f"X {len(records):x}")

@@ -95,6 +95,7 @@ module cda_conditioner #(
   logic [15:0]          out_logval [4];
   logic [12:0]          out_var [4];
   logic [3:0]           out_noweight;
+  logic [3:0]           slot_idle;
 
   // Register the reset once more
   always_ff @(posedge clk) begin
@@ -175,6 +176,7 @@ module cda_conditioner #(
     .write        (cfg_write_q),
     .address      (cfg_addr_q),
     .idle         (!sample_valid_q && !head_valid),
+    .empty        (!sample_valid_q && !head_valid && &slot_idle),
     .table_request(table_request),
     .table_done   (table_done),
     .table_read   (table_read_done),
@@ -217,7 +219,8 @@ module cda_conditioner #(
       .out_time        (out_time[slot]),
       .out_logval      (out_logval[slot]),
       .out_var         (out_var[slot]),
-      .out_noweight    (out_noweight[slot])
+      .out_noweight    (out_noweight[slot]),
+      .idle            (slot_idle[slot])
     );
   end
 

@@ -8,6 +8,7 @@ module cda_conditioner_cfg (
   input  logic        write,
   input  logic [15:0] address,
   input  logic        idle,
+  input  logic        empty,
   output logic        table_request,
   input  logic        table_done,
   input  logic        table_read,
@@ -35,7 +36,7 @@ module cda_conditioner_cfg (
     if (table_read) begin
       response = table_entry;
     end else if (request && is_status && !write) begin
-      response = {31'd0, idle};
+      response = {30'd0, empty, idle};
     end
   end
 

@@ -21,7 +21,8 @@ module cda_conditioner_slot #(
   output logic [11:0]          out_time,
   output logic [15:0]          out_logval,
   output logic [12:0]          out_var,
-  output logic                 out_noweight
+  output logic                 out_noweight,
+  output logic                 idle
 );
 
   logic [8:0]  stage_clk;
@@ -215,7 +216,8 @@ module cda_conditioner_slot #(
     .write_data (result),
     .ready      (ready),
     .out_valid  (out_valid),
-    .out_data   (out_data)
+    .out_data   (out_data),
+    .idle       (idle)
   );
 
   assign out_contact = out_data[51:42];

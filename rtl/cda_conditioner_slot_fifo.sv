@@ -13,7 +13,8 @@ module cda_conditioner_slot_fifo #(
   input  logic [WIDTH-1:0] write_data,
   input  logic             ready,
   output logic             out_valid,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             idle
 );
 
   localparam int DEPTH = 1 << POINTER_BITS;
@@ -61,6 +62,9 @@ module cda_conditioner_slot_fifo #(
 
   // Count credits. A credit is taken when a beat issues to the table read and returned when its output leaves, so the FIFO never overflows.
   assign has_space = credit != '0;
+
+  // Every credit is back and the output flops are empty: no beat is between the table read and the lane
+  assign idle = (credit == (POINTER_BITS + 1)'(DEPTH)) && !out_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -51,6 +51,7 @@ module cda_lane #(
   logic [12:0]             head_var;
   logic                    head_noweight;
   logic                    issue;
+  logic                    input_empty;
 
   cda_lane_input #(
     .ADDRESS_BITS(ADDRESS_BITS)
@@ -74,7 +75,8 @@ module cda_lane #(
     .head_logval  (head_logval),
     .head_var     (head_var),
     .head_noweight(head_noweight),
-    .pop          (issue)
+    .pop          (issue),
+    .empty        (input_empty)
   );
 
   // Issue
@@ -174,18 +176,19 @@ module cda_lane #(
 
   // Registers
   cda_lane_cfg u_cfg (
-    .clk      (clk),
-    .reset    (reset),
-    .cfg_req  (cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_addr (cfg_addr[7:0]),
-    .cfg_wdata(cfg_wdata[0]),
-    .cfg_ack  (cfg_ack),
-    .cfg_rdata(cfg_rdata),
-    .sweep    (sweep),
-    .dropped  (dropped),
-    .fit      (record_valid),
-    .clear    (clear)
+    .clk        (clk),
+    .reset      (reset),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr[7:0]),
+    .cfg_wdata  (cfg_wdata[0]),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .sweep      (sweep),
+    .input_empty(input_empty),
+    .dropped    (dropped),
+    .fit        (record_valid),
+    .clear      (clear)
   );
 
 endmodule

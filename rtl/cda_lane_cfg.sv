@@ -10,6 +10,7 @@ module cda_lane_cfg (
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
   input  logic        sweep,
+  input  logic        input_empty,
   input  logic        dropped,
   input  logic        fit,
   output logic        clear
@@ -69,7 +70,7 @@ module cda_lane_cfg (
     read_value = 32'd0;
     if (~write_q) begin
       case (address_q)
-        LANE_STATUS: read_value = {31'd0, sweep};
+        LANE_STATUS: read_value = {30'd0, input_empty, sweep};
         DROPPED: read_value = dropped_count;
         FITS: read_value = fit_count;
         default: read_value = 32'd0;

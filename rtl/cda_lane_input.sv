@@ -22,7 +22,8 @@ module cda_lane_input #(
   output logic [15:0]             head_logval,
   output logic [12:0]             head_var,
   output logic                    head_noweight,
-  input  logic                    pop
+  input  logic                    pop,
+  output logic                    empty
 );
 
   // Five entries keep full rate with ready registered on both sides and two beats in flight
@@ -98,6 +99,9 @@ module cda_lane_input #(
   end
 
   assign head_valid = occupancy != 3'd0;
+
+  // No sample waits in the input register or the buffer: every accepted sample has issued
+  assign empty = ~arrival_valid & ~head_valid;
   assign {head_contact, head_index, head_time, head_logval, head_var, head_noweight} = entry[0];
 
 endmodule

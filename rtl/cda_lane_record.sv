@@ -10,7 +10,7 @@ module cda_lane_record #(
   input  logic [4:0]               count,
   input  logic [15:0]              p22,
   input  logic [5:0]               p_exponent,
-  input  logic [7:0]               origin,
+  input  logic [11:0]              origin,
   output logic [59:0]              record
 );
 
@@ -26,8 +26,8 @@ module cda_lane_record #(
   logic [15:0]             p22_22;
   logic [5:0]              p_exponent_22;
   logic [5:0]              p_exponent_23;
-  logic [7:0]              origin_22;
-  logic [7:0]              origin_23;
+  logic [11:0]             origin_22;
+  logic [11:0]             origin_23;
   logic [31:0]             shift_high_23;
   logic [31:0]             shift_low_23;
 
@@ -56,7 +56,7 @@ module cda_lane_record #(
     .first_clk(stage_clk[22]),
     .second_clk(stage_clk[23]),
     .multiplicand(c[19:4]),
-    .multiplier({8'd0, origin}),
+    .multiplier({4'd0, origin}),
     .product(shift_high_23)
   );
 
@@ -64,29 +64,29 @@ module cda_lane_record #(
     .first_clk(stage_clk[22]),
     .second_clk(stage_clk[23]),
     .multiplicand({12'd0, c[3:0]}),
-    .multiplier({8'd0, origin}),
+    .multiplier({4'd0, origin}),
     .product(shift_low_23)
   );
 
   // Move the intercept back to the pulse and round
-  logic signed [31:0] origin_shift;
-  logic signed [31:0] intercept_sum;
-  logic signed [18:0] intercept_wide;
+  logic signed [32:0] origin_shift;
+  logic signed [32:0] intercept_sum;
+  logic signed [19:0] intercept_wide;
   logic [15:0]        intercept;
   logic signed [16:0] slope_wide;
   logic [15:0]        slope;
 
-  assign origin_shift = $signed({4'd0, shift_high_23[23:0], 4'd0}) + $signed({20'd0, shift_low_23[11:0]})
-                      - (c_23[19] ? $signed({4'd0, origin_23, 20'd0}) : 32'sd0);
-  assign intercept_sum = $signed({{3{a_23[18]}}, a_23, 10'd0}) - origin_shift + 32'sd4096;
-  assign intercept_wide = intercept_sum[31:13];
+  assign origin_shift = $signed({1'b0, shift_high_23[27:0], 4'd0}) + $signed({17'd0, shift_low_23[15:0]})
+                      - (c_23[19] ? $signed({1'b0, origin_23, 20'd0}) : 33'sd0);
+  assign intercept_sum = $signed({{4{a_23[18]}}, a_23, 10'd0}) - origin_shift + 33'sd4096;
+  assign intercept_wide = intercept_sum[32:13];
   assign slope_wide = 17'(($signed({c_23[19], c_23}) + 21'sd8) >>> 4);
 
   always_comb begin
     intercept = intercept_wide[15:0];
-    if (intercept_wide > 19'sd32767) begin
+    if (intercept_wide > 20'sd32767) begin
       intercept = 16'h7FFF;
-    end else if (intercept_wide < -19'sd32768) begin
+    end else if (intercept_wide < -20'sd32768) begin
       intercept = 16'h8000;
     end
     slope = slope_wide[15:0];

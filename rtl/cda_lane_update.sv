@@ -41,7 +41,7 @@ module cda_lane_update #(
     logic signed [18:0] a;
     logic signed [19:0] c;
     logic [4:0]         count;
-    logic [7:0]         origin;
+    logic [11:0]        origin;
     logic [15:0]        p22;
     logic [5:0]         p_exponent;
   } keep_t;
@@ -109,15 +109,18 @@ module cda_lane_update #(
   end
 
   // Stage 2: decode the entry, or start from the prior at index 0
-  logic       start;
-  logic       started;
-  logic       open;
-  logic [7:0] origin;
+  logic        start;
+  logic        started;
+  logic        fresh;
+  logic        open;
+  logic [11:0] origin;
 
   assign start = index_2 == 4'd0;
   assign started = |state_2[4:0];
   assign open = start | started;
-  assign origin = start ? time_2[7:0] : state_2[12:5];
+  // The fit is referred to its first weighted sample: an open fit with no weighted sample takes this sample's time
+  assign fresh = start | (state_2[4:0] == 5'd1);
+  assign origin = fresh ? time_2 : {state_2[109:106], state_2[12:5]};
   assign dropped = valid[2] & ~open;
   assign release_credit = dropped & (&index_2);
 
@@ -162,10 +165,10 @@ module cda_lane_update #(
   );
 
   always_ff @(posedge stage_clk[3]) begin
-    elapsed_3 <= time_2 - {4'd0, origin};
+    elapsed_3 <= time_2 - origin;
     p11_3 <= start ? 16'h8000 : state_2[67:52];
     q12_3 <= start ? 16'h0000 : state_2[83:68];
-    det_3 <= start ? 16'h8000 : (|state_2[127:121] ? {1'b1, state_2[120:106]} : 16'd0);
+    det_3 <= start ? 16'h8000 : (|state_2[127:121] ? {1'b1, state_2[120:110], 4'd0} : 16'd0);
     det_exponent_3 <= start ? 7'd127 : state_2[127:121];
     logval_3 <= logval_2;
     var_3 <= var_2;
@@ -854,7 +857,7 @@ module cda_lane_update #(
   logic [19:0] delta_20 [2];
   logic [15:0] p_20 [3];
   logic [5:0]  p_exponent_20;
-  logic [14:0] det_20;
+  logic [10:0] det_20;
   logic [6:0]  det_exponent_20;
   logic [4:0]  count_20;
 
@@ -862,7 +865,7 @@ module cda_lane_update #(
     delta_20 <= delta;
     p_20 <= p_next;
     p_exponent_20 <= p_exponent_next;
-    det_20 <= det_next[14:0];
+    det_20 <= det_next[14:4];
     det_exponent_20 <= det_exponent_next;
     count_20 <= keep[19].count == 5'd30 ? 5'd30 : keep[19].count + 5'd1;
   end
@@ -897,9 +900,10 @@ module cda_lane_update #(
   logic [127:0] updated_entry;
   logic [127:0] prior_entry;
 
-  assign updated_entry = {det_exponent_20, det_20, p_exponent_20, p_20[2], p_20[1], p_20[0],
-                          c_next, a_next, keep[20].origin, count_20 + 5'd1};
-  assign prior_entry = {7'd127, 15'd0, 6'd63, 16'h8000, 16'h0000, 16'h8000, 20'd0, 19'd0, keep[20].origin, 5'd1};
+  assign updated_entry = {det_exponent_20, det_20, keep[20].origin[11:8], p_exponent_20, p_20[2], p_20[1], p_20[0],
+                          c_next, a_next, keep[20].origin[7:0], count_20 + 5'd1};
+  assign prior_entry = {7'd127, 11'd0, keep[20].origin[11:8], 6'd63, 16'h8000, 16'h0000, 16'h8000, 20'd0, 19'd0,
+                        keep[20].origin[7:0], 5'd1};
 
   logic                    write_21;
   logic [ADDRESS_BITS-1:0] write_contact_21;
@@ -909,7 +913,7 @@ module cda_lane_update #(
   logic [4:0]              final_count_21;
   logic [15:0]             final_p22_21;
   logic [5:0]              final_p_exponent_21;
-  logic [7:0]              final_origin_21;
+  logic [11:0]             final_origin_21;
 
   always_ff @(posedge stage_clk[21]) begin
     write_contact_21 <= tag[20].contact;

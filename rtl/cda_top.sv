@@ -111,7 +111,9 @@ module cda_top #(
   );
 
   // Partitions
-  cda_conditioner u_conditioner (
+  cda_conditioner #(
+    .CONTACTS_PER_LANE(CONTACTS_PER_LANE)
+  ) u_conditioner (
     .clk           (clk),
     .rst_n         (partition_rst_n),
     .sample_valid  (conditioner_valid),
@@ -160,7 +162,9 @@ module cda_top #(
     .scan_out      (scan_out[1:0])
   );
 
-  cda_lane u_lane0 (
+  cda_lane #(
+    .CONTACTS_PER_LANE(CONTACTS_PER_LANE)
+  ) u_lane0 (
     .clk          (clk),
     .rst_n        (partition_rst_n),
     .slot_valid   (slot_valid[0]),
@@ -185,7 +189,9 @@ module cda_top #(
     .scan_out     (scan_out[3:2])
   );
 
-  cda_lane u_lane1 (
+  cda_lane #(
+    .CONTACTS_PER_LANE(CONTACTS_PER_LANE)
+  ) u_lane1 (
     .clk          (clk),
     .rst_n        (partition_rst_n),
     .slot_valid   (slot_valid[1]),
@@ -210,7 +216,9 @@ module cda_top #(
     .scan_out     (scan_out[5:4])
   );
 
-  cda_lane u_lane2 (
+  cda_lane #(
+    .CONTACTS_PER_LANE(CONTACTS_PER_LANE)
+  ) u_lane2 (
     .clk          (clk),
     .rst_n        (partition_rst_n),
     .slot_valid   (slot_valid[2]),
@@ -235,7 +243,9 @@ module cda_top #(
     .scan_out     (scan_out[7:6])
   );
 
-  cda_lane u_lane3 (
+  cda_lane #(
+    .CONTACTS_PER_LANE(CONTACTS_PER_LANE)
+  ) u_lane3 (
     .clk          (clk),
     .rst_n        (partition_rst_n),
     .slot_valid   (slot_valid[3]),

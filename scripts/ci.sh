@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 out=build/signoff
 
-# Check the model against double precision and run the units' own benches
+# Check the model against double precision, run the units' own benches and the testbench at the sizes
+# other than the built one
 benches() {
   echo "ci: lane error bound"
   python3 model/lane_error.py
@@ -14,6 +15,8 @@ benches() {
   bash tests/lane/run.sh
   bash tests/conditioner/run.sh
   bash tests/flow/run.sh
+  echo "ci: testbench at 256 and 1,024 contacts a lane"
+  bash tests/top/sizes.sh
 }
 
 # Run the testbench under sign-off. Its bench and coverage builds take most of the time, so it gets

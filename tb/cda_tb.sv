@@ -2,10 +2,11 @@
 
 `timescale 1ns / 1ps
 
-module cda_tb;
+module cda_tb #(
+  parameter int CONTACTS = 512
+);
 
   // Sizes
-  localparam int CONTACTS = 512;
   localparam int LANES = 4;
   localparam int MAX_BEATS = 24640;
   localparam int MAX_TABLE = 4608;
@@ -25,6 +26,8 @@ module cda_tb;
   localparam int SET_THRESHOLDS = 4;
   localparam int PREFIX_ONLY = 8;
   localparam int KEEP_COUNTERS = 16;
+  // A phase flagged CHANGE_CONTACTS follows a run's own change of contacts, which clears the fits
+  localparam int CHANGE_CONTACTS = 32;
   localparam int P_FLAGS = 0;
   localparam int P_TABLE_START = 1;
   localparam int P_TABLE_COUNT = 2;
@@ -64,9 +67,7 @@ module cda_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 4;
   localparam int RESET_ENTRY_CYCLES = 4;
-  localparam int SWEEP_CYCLES = CONTACTS / 4 + 8;
-  localparam int READY_PATH_CYCLES = 8;
-  localparam int READY_BOUND = RESET_ENTRY_CYCLES + SWEEP_CYCLES + READY_PATH_CYCLES;
+  localparam int READY_BOUND = 140;
   localparam int REG_TIMEOUT = 4000;
   localparam int PROGRESS_LIMIT = 60000;
   localparam int SETTLE_CYCLES = 300;
@@ -210,6 +211,10 @@ module cda_tb;
       fail($sformatf("no case in %s (run python3 model/gen_cases.py)", directory));
       finish_run();
     end
+    if (info[5] != CONTACTS) begin
+      fail($sformatf("case %s is for %0d contacts a lane, the bench is built for %0d", test_name, info[5], CONTACTS));
+      finish_run();
+    end
     if (info[1] != 0) begin
       $readmemh({directory, "/beats.hex"}, beats);
     end
@@ -262,7 +267,15 @@ module cda_tb;
     cycle <= cycle + 1;
   end
 
-  // Contact table and fits as the specification defines them
+  // Contact table and fits as the specification defines them. Contact bits above the lane's range are ignored.
+  function automatic int contact_of(logic [9:0] field);
+    return int'(field) & (CONTACTS - 1);
+  endfunction
+
+  function automatic int entry_of(logic [15:0] address);
+    return int'(address[11:10]) * CONTACTS + contact_of(address[9:0]);
+  endfunction
+
   logic [31:0] table_shadow [LANES * CONTACTS];
   bit fit_open [LANES * CONTACTS];
   int fit_weighted [LANES * CONTACTS];
@@ -307,7 +320,7 @@ module cda_tb;
     bit weighted;
     for (int lane = 0; lane < LANES; lane++) begin
       slot = beat[48 * lane +: 48];
-      id = lane * CONTACTS + int'(slot[8:0]);
+      id = lane * CONTACTS + contact_of(slot[9:0]);
       entry = table_shadow[id];
       time_since = {slot[13:10], slot[21:14]} - {entry[19:16], entry[27:20]};
       weighted = slot[47:32] > entry[15:0];
@@ -322,7 +335,7 @@ module cda_tb;
           if (closed_tail[lane] - closed_head[lane] >= SHADOW_DEPTH) begin
             fail($sformatf("lane %0d: more than %0d records outstanding", lane, SHADOW_DEPTH));
           end
-          closed_contact[lane][closed_tail[lane] % SHADOW_DEPTH] = int'(slot[8:0]);
+          closed_contact[lane][closed_tail[lane] % SHADOW_DEPTH] = contact_of(slot[9:0]);
           closed_count[lane][closed_tail[lane] % SHADOW_DEPTH] = fit_weighted[id] > COUNT_LIMIT ? COUNT_LIMIT
                                                                                                 : fit_weighted[id];
           closed_tail[lane]++;
@@ -629,11 +642,25 @@ module cda_tb;
   bit reg_start_now = 1'b0;
   int hold_limit = 3;
 
-  task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                              output logic [31:0] rdata, output bit done);
+  // Serve every transfer from one process. Verilator inlines a task at each call, and the bench makes hundreds of
+  // transfers, so a caller only hands its request over.
+  bit transfer_pending = 1'b0;
+  bit transfer_write = 1'b0;
+  logic [15:0] transfer_address = '0;
+  logic [31:0] transfer_wdata = '0;
+  logic [31:0] transfer_rdata = '0;
+  bit transfer_done = 1'b0;
+
+  task automatic serve_transfer();
     int waited;
-    done = 1'b0;
-    rdata = '0;
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    write = transfer_write;
+    address = transfer_address;
+    data = transfer_wdata;
+    transfer_done = 1'b0;
+    transfer_rdata = '0;
 
     // Raise the request a quarter cycle from now when asked, else at the next falling edge
     if (reg_start_now) begin
@@ -670,12 +697,12 @@ module cda_tb;
         return;
       end
     end
-    rdata = reg_rdata;
+    transfer_rdata = reg_rdata;
     ack_rise_time = $realtime;
-    done = 1'b1;
+    transfer_done = 1'b1;
     last_progress = cycle;
-    if (write && rdata !== 32'h0) begin
-      fail($sformatf("reg_rdata is %08h after a write of %04h, not 0", rdata, address));
+    if (write && transfer_rdata !== 32'h0) begin
+      fail($sformatf("reg_rdata is %08h after a write of %04h, not 0", transfer_rdata, address));
     end
 
     // Hold the request a little at random, so that the acknowledge and read data must hold with it. Holds of
@@ -706,6 +733,26 @@ module cda_tb;
       end
     end
     ack_fall_time = $realtime;
+  endtask
+
+  initial begin : register_server
+    forever begin
+      wait (transfer_pending);
+      serve_transfer();
+      transfer_pending = 1'b0;
+    end
+  end
+
+  task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit done);
+    wait (!transfer_pending);
+    transfer_write = write;
+    transfer_address = address;
+    transfer_wdata = data;
+    transfer_pending = 1'b1;
+    wait (!transfer_pending);
+    rdata = transfer_rdata;
+    done = transfer_done;
   endtask
 
   task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
@@ -764,7 +811,7 @@ module cda_tb;
     for (int index = start; index < start + count; index++) begin
       write = table_writes[index];
       reg_write_word(write[47:32], write[31:0]);
-      table_shadow[int'(write[43:42]) * CONTACTS + int'(write[40:32])] = write[31:0];
+      table_shadow[entry_of(write[47:32])] = write[31:0];
     end
     hold_limit = hold_before;
     reg_half = reg_period_ns / 2.0;
@@ -789,7 +836,7 @@ module cda_tb;
       end else begin
         write = table_writes[random_below(int'(info[2]))];
         address = write[47:32];
-        value = table_shadow[int'(write[43:42]) * CONTACTS + int'(write[40:32])];
+        value = table_shadow[entry_of(write[47:32])];
       end
       reg_transfer(1'b0, address, '0, data, done);
       if (done) begin
@@ -823,8 +870,6 @@ module cda_tb;
   task automatic run_ops(int start, int count);
     logic [95:0] op;
     logic [31:0] data;
-    int slot;
-    int contact;
     int overlapped;
     overlapped = 0;
     ops_busy = 1'b1;
@@ -834,9 +879,7 @@ module cda_tb;
       if (op[95:88] == 8'd1) begin
         reg_write_word(op[79:64], op[63:32]);
         if (op[79:76] == 4'h1) begin
-          slot = int'(op[75:74]);
-          contact = int'(op[72:64]);
-          table_shadow[slot * CONTACTS + contact] = op[63:32];
+          table_shadow[entry_of(op[79:64])] = op[63:32];
         end
       end else begin
         reg_read_word(op[79:64], data);
@@ -967,8 +1010,8 @@ module cda_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       reg_write_word(lane_address(lane, LANE_CONTROL), 32'hFFFF_FFFE);
       reg_read_word(lane_address(lane, LANE_STATUS), data);
-      check(data == 0, $sformatf("lane %0d LANE_STATUS reads %08h after CONTROL is written with bit 0 clear", lane,
-                                 data));
+      check(data == 32'h2, $sformatf("lane %0d LANE_STATUS reads %08h after CONTROL is written with bit 0 clear",
+                                     lane, data));
     end
 
     // Read STATUS between two reads of LANE_STATUS while lane 3 sweeps alone, all three inside one sweep
@@ -995,7 +1038,7 @@ module cda_tb;
     end while (data[1] && waited < 100);
     check(!data[1], "STATUS bit 1 stays set after a fit clear");
     for (int lane = 0; lane < LANES; lane++) begin
-      reg_expect(lane_address(lane, LANE_STATUS), 32'h0, $sformatf("lane %0d LANE_STATUS", lane));
+      reg_expect(lane_address(lane, LANE_STATUS), 32'h2, $sformatf("lane %0d LANE_STATUS", lane));
       reg_expect(lane_address(lane, LANE_CONTROL), 32'h0, $sformatf("lane %0d CONTROL", lane));
     end
     shadow_clear_fits();
@@ -1365,7 +1408,7 @@ module cda_tb;
     end
     check(!stream_done(), "the stream never stopped with result_ready held low");
     slot = beats[last_accepted][47:0];
-    contact = int'(slot[8:0]);
+    contact = contact_of(slot[9:0]);
     frame = int'(slot[13:10]);
     note($sformatf("stream stopped; last beat accepted is %0d (frame %0d, lane 0 contact %0d)",
                    last_accepted - phase_word(phase, P_BEAT_START), frame, contact));
@@ -1427,11 +1470,11 @@ module cda_tb;
     reg_expect(ADDR_PARAMS, CONTACTS, "PARAMS");
     reg_read_word(ADDR_STATUS, data);
     check(data == 32'h1, $sformatf("STATUS reads %08h after the sweep, expected 00000001", data));
-    reg_expect(ADDR_COND_STATUS, 32'h1, "COND_STATUS");
+    reg_expect(ADDR_COND_STATUS, 32'h3, "COND_STATUS");
     check_reset_values();
     check_counters_zero();
     for (int lane = 0; lane < LANES; lane++) begin
-      reg_expect(lane_address(lane, LANE_STATUS), 32'h0, $sformatf("lane %0d LANE_STATUS", lane));
+      reg_expect(lane_address(lane, LANE_STATUS), 32'h2, $sformatf("lane %0d LANE_STATUS", lane));
       reg_expect(lane_address(lane, LANE_CONTROL), 32'h0, $sformatf("lane %0d CONTROL", lane));
     end
 
@@ -1456,15 +1499,15 @@ module cda_tb;
     reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, 32'h1, "STATUS after a write");
     reg_write_word(ADDR_COND_STATUS, 32'hFFFF_FFFF);
-    reg_expect(ADDR_COND_STATUS, 32'h1, "COND_STATUS after a write");
+    reg_expect(ADDR_COND_STATUS, 32'h3, "COND_STATUS after a write");
     check_reset_values();
 
-    // Thresholds hold what is written
-    note("check: thresholds read back what was written");
-    reg_write_word(ADDR_SLOPE_FAST, 32'h0000_8001);
-    reg_write_word(ADDR_SLOPE_SLOW, 32'h0000_7FFE);
-    reg_write_word(ADDR_AMP_MIN, 32'h0000_0001);
-    reg_write_word(ADDR_MIN_COUNT, 32'h0000_0010);
+    // Thresholds hold their field of what is written, and the bits outside it read 0
+    note("check: thresholds read back their field of what was written, and 0 outside it");
+    reg_write_word(ADDR_SLOPE_FAST, 32'hFFFF_8001);
+    reg_write_word(ADDR_SLOPE_SLOW, 32'hA5A5_7FFE);
+    reg_write_word(ADDR_AMP_MIN, 32'h8000_0001);
+    reg_write_word(ADDR_MIN_COUNT, 32'hFFFF_FFF0);
     reg_expect(ADDR_SLOPE_FAST, 32'h0000_8001, "SLOPE_FAST");
     reg_expect(ADDR_SLOPE_SLOW, 32'h0000_7FFE, "SLOPE_SLOW");
     reg_expect(ADDR_AMP_MIN, 32'h0000_0001, "AMP_MIN");
@@ -1509,7 +1552,9 @@ module cda_tb;
     ready_mode = READY_RANDOM;
     ready_low_percent = 10;
     note($sformatf("check: %s, every record against the model", what));
-    run_phase(0);
+    for (int phase = 0; phase < int'(info[0]); phase++) begin
+      run_phase(phase);
+    end
   endtask
 
   task automatic run_first_field();
@@ -1908,7 +1953,7 @@ module cda_tb;
     note("check: the contact tables keep their entries through both resets");
     for (int index = 0; index < int'(info[2]); index += 7) begin
       write = table_writes[index];
-      reg_expect(write[47:32], table_shadow[int'(write[43:42]) * CONTACTS + int'(write[40:32])], "table entry");
+      reg_expect(write[47:32], table_shadow[entry_of(write[47:32])], "table entry");
     end
     finish_phase(1);
 
@@ -1920,9 +1965,135 @@ module cda_tb;
     run_phase(2);
   endtask
 
+  // Change of the imaged contacts, with the stream stopped: STATUS bit 0, then COND_STATUS bit 1, then LANE_STATUS
+  // bit 1 of each lane, each read started after the one before it returned, then CONTROL of every lane. With
+  // release_polls above 0 and result_ready held low, result_ready is released after that many reads have found a
+  // level still holding samples.
+  localparam int CHANGE_POLL_LIMIT = 200;
+  int change_waits = 0;
+  int held_polls = 0;
+
+  task automatic wait_status_bit(logic [15:0] address, int position, string name, int release_polls);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read_word(address, data);
+      polls++;
+      if (!data[position]) begin
+        change_waits++;
+        if (ready_mode == READY_HOLD) begin
+          held_polls++;
+          if (held_polls == release_polls) begin
+            note($sformatf("release result_ready after %0d reads with samples waiting", held_polls));
+            ready_mode = READY_ALWAYS;
+          end
+        end
+      end
+    end while (!data[position] && polls < CHANGE_POLL_LIMIT);
+    note($sformatf("check: %s reads %08h after %0d reads, bit %0d must be set", name, data, polls, position));
+    check(data[position], $sformatf("%s bit %0d still reads 0 after %0d reads with the stream stopped", name,
+                                    position, polls));
+  endtask
+
+  task automatic change_contacts(int release_polls);
+    logic [31:0] data;
+    int waited;
+    change_waits = 0;
+    held_polls = 0;
+
+    // Poll with reg_clk at 2 ns, so that CONTROL follows the last read closely and a status bit that reads 1 too
+    // early leaves a sample waiting behind the clear
+    reg_half = SWEEP_CHECK_PERIOD_NS / 2.0;
+    note("change of contacts: wait for STATUS bit 0, COND_STATUS bit 1 and each LANE_STATUS bit 1 in turn");
+    wait_status_bit(ADDR_STATUS, 0, "STATUS", release_polls);
+    wait_status_bit(ADDR_COND_STATUS, 1, "COND_STATUS", release_polls);
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_status_bit(lane_address(lane, LANE_STATUS), 1, $sformatf("lane %0d LANE_STATUS", lane), release_polls);
+    end
+    if (release_polls > 0) begin
+      check(ready_mode != READY_HOLD, "the wait ended while result_ready was held low");
+    end
+
+    // Clear every lane's fits and wait for the sweep
+    note("change of contacts: CONTROL of every lane, then STATUS until bit 1 clears");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write_word(lane_address(lane, LANE_CONTROL), 32'h1);
+    end
+    shadow_clear_fits();
+    waited = 0;
+    do begin
+      reg_read_word(ADDR_STATUS, data);
+      waited++;
+    end while (data[1] && waited < 100);
+    check(!data[1], "STATUS bit 1 stays set after the CONTROL writes");
+    reg_half = reg_period_ns / 2.0;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  task automatic run_contact_change();
+    logic [31:0] data;
+    valid_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+
+    // Lane 0 still works through one contact's repeats, and an old contact's index-0 sample waits behind them
+    note("check: change of contacts while lane 0 holds a backlog that ends in an old contact's index-0 sample");
+    begin_phase(0);
+    stream_phase(0);
+    wait_stream();
+    change_contacts(0);
+    check(change_waits > 0, "no level held a sample when the wait started, so the wait went unchecked");
+    finish_phase(0);
+    note("check: the new contact's samples find no open fit, are dropped and give no record");
+    run_phase(1);
+
+    // Every lane waits for a result credit, with an old contact's index-0 sample behind the stalled one
+    note("check: change of contacts while result_ready is held low and every lane holds samples");
+    ready_mode = READY_HOLD;
+    begin_phase(2);
+    stream_phase(2);
+    wait_stream();
+    wait_cycles(SETTLE_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read_word(lane_address(lane, LANE_STATUS), data);
+      note($sformatf("check: lane %0d LANE_STATUS reads %08h with result_ready held low", lane, data));
+      check(!data[1], $sformatf("lane %0d LANE_STATUS bit 1 reads 1 with samples waiting for a result credit", lane));
+    end
+    change_contacts(3);
+    check(held_polls >= 3, "result_ready was released only after the wait ended");
+    finish_phase(2);
+    note("check: the new contact's samples find no open fit in any lane, no record");
+    run_phase(3);
+  endtask
+
+  task automatic run_size();
+    valid_gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 10;
+    note($sformatf("check: PARAMS reads %0d", CONTACTS));
+    reg_expect(ADDR_PARAMS, CONTACTS, "PARAMS");
+    note("check: table entries whose addresses differ in the top contact bit, and in a bit above the range");
+    run_phase(0);
+    note("check: one contact in every slot, fitted with its own entry");
+    run_phase(1);
+    note("check: two contacts that the top contact bit tells apart, and one sent with an ignored bit set");
+    run_phase(2);
+    note("check: a field of contacts spread over the lane's range");
+    run_phase(3);
+  endtask
+
+  // Give each run its own process, which Verilator builds as one function with every task that it calls inlined.
+  // A single function of all runs took the C++ compiler half an hour.
+  typedef enum {
+    NONE, WORKLOAD, HAZARD, BACKPRESSURE, REGISTERS, CLAMP, PHASE, FIRST_FIELD, RESET_IDLE, RESET_CORE, RESET_REG,
+    RESET_BOTH, CONTACT_CHANGE, SIZE_256, SIZE_1024
+  } run_t;
+  run_t started = NONE;
+
   // Main sequence
   initial begin : main
     realtime offset;
+    run_t run;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -1943,21 +2114,39 @@ module cda_tb;
 
     load_case();
     initial_reset();
-    case (test_name)
-      "workload": run_workload();
-      "hazard": run_hazard();
-      "backpressure": run_backpressure();
-      "registers": run_registers();
-      "clamp": run_plain("clamped samples and the signal extremes");
-      "phase": run_plain("pulse times later and earlier than the raster time");
-      "first_field": run_first_field();
-      "reset_idle": run_reset_idle();
-      "reset_core": run_reset_core();
-      "reset_reg": run_reset_reg();
-      "reset_both": run_reset_both();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    run = run.first();
+    repeat (run.num()) begin
+      if (run.name() == test_name.toupper()) begin
+        started = run;
+      end
+      run = run.next();
+    end
+    if (started == NONE) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin wait (started == WORKLOAD); run_workload(); finish_run(); end
+  initial begin wait (started == HAZARD); run_hazard(); finish_run(); end
+  initial begin wait (started == BACKPRESSURE); run_backpressure(); finish_run(); end
+  initial begin wait (started == REGISTERS); run_registers(); finish_run(); end
+  initial begin
+    wait (started == CLAMP);
+    run_plain("clamped samples, the signal extremes, and fits whose first samples are clamped");
     finish_run();
   end
+  initial begin
+    wait (started == PHASE);
+    run_plain("pulse times later and earlier than the raster time");
+    finish_run();
+  end
+  initial begin wait (started == FIRST_FIELD); run_first_field(); finish_run(); end
+  initial begin wait (started == RESET_IDLE); run_reset_idle(); finish_run(); end
+  initial begin wait (started == RESET_CORE); run_reset_core(); finish_run(); end
+  initial begin wait (started == RESET_REG); run_reset_reg(); finish_run(); end
+  initial begin wait (started == RESET_BOTH); run_reset_both(); finish_run(); end
+  initial begin wait (started == CONTACT_CHANGE); run_contact_change(); finish_run(); end
+  initial begin wait (started == SIZE_256 || started == SIZE_1024); run_size(); finish_run(); end
 
 endmodule

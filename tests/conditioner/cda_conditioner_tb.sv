@@ -13,6 +13,7 @@ module cda_conditioner_tb;
   localparam int OP_WRITE = 2;
   localparam int OP_READ = 3;
   localparam int OP_ORDERED_WRITE = 4;
+  localparam int OP_DRAIN_STATUS = 5;
   localparam int AFTER_ALL = 32'hFFFF;
 
   // Vectors
@@ -66,6 +67,7 @@ module cda_conditioner_tb;
   int           last_accept = -1;
   int           first_output = -1;
   int           ready_drops = 0;
+  int           send_limit = MAX_BEATS;
 
   always #0.5 clk = ~clk;
 
@@ -136,7 +138,8 @@ module cda_conditioner_tb;
       end
       last_accept <= cycle;
     end
-    if (running && setup_done && ready_copy && sent < beat_count && $urandom_range(99) < send_percent) begin
+    if (running && setup_done && ready_copy && sent < beat_count && sent < send_limit &&
+        $urandom_range(99) < send_percent) begin
       sample_valid <= 1'b1;
       sample_data <= beats[sent];
       sent <= sent + 1;
@@ -269,6 +272,43 @@ module cda_conditioner_tb;
     stall_all = 1'b0;
   endtask
 
+  task automatic wait_received(input int count);
+    for (int slot = 0; slot < 4; slot++) begin
+      while (received[slot] < count && cycle < TIMEOUT_CYCLES) begin
+        @(posedge clk);
+      end
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string when);
+    logic [31:0] read_data;
+    cfg_access(1'b0, 16'h3000, '0, read_data);
+    $display("COND_STATUS %08x %s", read_data, when);
+    if (read_data != expected) begin
+      fail($sformatf("COND_STATUS %08x %s, expected %08x", read_data, when, expected));
+    end
+  endtask
+
+  // Drain the conditioner, then hold four beats in the slot FIFOs with the lanes stalled. Bit 1 reads 0 while
+  // they wait and bit 0 stays 1, because each beat took a slot credit and passed the table read.
+  task automatic drain_status();
+    send_limit = sent;
+    wait_received(sent);
+    expect_status(32'd3, "with the stream stopped and drained");
+    stall_all = 1'b1;
+    send_limit = sent + 4;
+    while (sent < send_limit) begin
+      @(posedge clk);
+    end
+    repeat (30) @(posedge clk);
+    expect_status(32'd1, "with four beats waiting for the lanes");
+    stall_all = 1'b0;
+    wait_received(sent);
+    expect_status(32'd3, "once the lanes have taken them");
+    send_limit = MAX_BEATS;
+  endtask
+
   // Main sequence
   initial begin
     logic [31:0] read_data;
@@ -349,6 +389,9 @@ module cda_conditioner_tb;
         end
         OP_ORDERED_WRITE: begin
           ordered_write(address, value);
+        end
+        OP_DRAIN_STATUS: begin
+          drain_status();
         end
         default: begin
           fail($sformatf("unknown access kind %0d", kind));

@@ -62,6 +62,7 @@ module lane_tb;
   logic [59:0] expected [$];
   logic [31:0] expected_dropped;
   logic [31:0] expected_fits;
+  bit          has_hold = 1'b0;
   int          errors = 0;
   int          received = 0;
   int          cycle = 0;
@@ -92,6 +93,10 @@ module lane_tb;
       end
       case (line[0])
         "S", "C", "X": stimulus.push_back(line);
+        "H": begin
+          stimulus.push_back(line);
+          has_hold = 1'b1;
+        end
         "R": begin
           void'($sscanf(line, "R %h", record));
           expected.push_back(record);
@@ -172,6 +177,62 @@ module lane_tb;
     ready_q2 <= ready_q1;
   end
 
+  // Credit stall and samples behind a sweep
+  logic hold_results = 1'b0;
+  bit   credit_checked = 1'b0;
+  int   blocked = 0;
+  int   spare = 0;
+  int   spare_sent = 0;
+
+  task automatic wait_status(input logic [31:0] expected_value, input string when);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (8) @(negedge clk);
+      register_access(1'b0, 8'h00, 32'd0, value);
+      polls++;
+    end while (value != expected_value && polls < 100);
+    if (value != expected_value) begin
+      fail($sformatf("LANE_STATUS reads %08h %s, expected %08h", value, when, expected_value));
+    end
+  endtask
+
+  // Write CONTROL while samples of a contact that the case never sends stream in, so that the last of them
+  // arrive after slot_ready falls and wait through the sweep. They are dropped whatever their order against the
+  // clear, and DROPPED counts them.
+  task automatic clear_behind_sweep(input int contact);
+    logic [31:0] value;
+    bit streaming;
+    streaming = 1'b1;
+    fork
+      begin
+        do begin
+          @(negedge clk);
+          slot_valid = streaming && ready_q2;
+          slot_contact = 10'(contact);
+          slot_index = 4'd5;
+          slot_time = 12'h5A0;
+          slot_logval = 16'h2000;
+          slot_var = 13'h0300;
+          slot_noweight = 1'b0;
+          spare_sent += int'(slot_valid);
+        end while (streaming);
+      end
+      begin
+        repeat (6) @(negedge clk);
+        register_access(1'b1, 8'h01, 32'd1, value);
+        streaming = 1'b0;
+      end
+    join
+    register_access(1'b0, 8'h00, 32'd0, value);
+    $display("LANE_STATUS %08h with samples behind the sweep at cycle %0d", value, cycle);
+    if (value != 32'd1) begin
+      fail($sformatf("LANE_STATUS reads %08h with samples waiting behind the sweep, expected 00000001", value));
+    end
+    wait_status(32'd2, "once the samples behind the sweep have issued");
+  endtask
+
   task automatic send_all();
     string line;
     int contact;
@@ -185,15 +246,39 @@ module lane_tb;
       @(negedge clk);
       slot_valid = 1'b0;
       line = stimulus[0];
+      if (ready_q2) begin
+        blocked = 0;
+      end
       if (line[0] == "C") begin
         void'(stimulus.pop_front());
         drain_input();
         register_access(1'b1, 8'h01, 32'd1, value);
         register_access(1'b0, 8'h00, 32'd0, value);
-        if (value != 32'd1) begin
-          fail("LANE_STATUS does not show the sweep");
+        if (value != 32'd3) begin
+          fail($sformatf("LANE_STATUS reads %08h in a sweep with the input drained, expected 00000003", value));
         end
         $display("cleared fits at cycle %0d", cycle);
+        if ($sscanf(line, "C %h", spare) == 1) begin
+          wait_status(32'd2, "after the sweep");
+          clear_behind_sweep(spare);
+        end
+      end else if (line[0] == "H") begin
+        void'(stimulus.pop_front());
+        hold_results = 1'b1;
+        blocked = 0;
+        $display("fit_ready held low from cycle %0d until samples wait for a result credit", cycle);
+      end else if (hold_results && !ready_q2) begin
+        blocked++;
+        if (blocked == 40) begin
+          register_access(1'b0, 8'h00, 32'd0, value);
+          $display("LANE_STATUS %08h with samples waiting for a result credit at cycle %0d", value, cycle);
+          if (value != 32'd0) begin
+            fail($sformatf("LANE_STATUS reads %08h while samples wait for a result credit, expected 00000000",
+                           value));
+          end
+          hold_results = 1'b0;
+          credit_checked = 1'b1;
+        end
       end else if (line[0] == "X") begin
         void'(stimulus.pop_front());
         void'($sscanf(line, "X %h", records_before_reset));
@@ -203,6 +288,7 @@ module lane_tb;
         end
         repeat (30) @(negedge clk);
         apply_reset();
+        spare_sent = 0;
       end else if (ready_q2 && ($urandom_range(99) >= 10)) begin
         void'(stimulus.pop_front());
         void'($sscanf(line, "S %h %h %h %h %h %h", contact, index, time_value, logval, variance, noweight));
@@ -218,6 +304,10 @@ module lane_tb;
     end
     @(negedge clk);
     slot_valid = 1'b0;
+    if (hold_results) begin
+      fail("the stimulus ended before the lane waited for a result credit");
+      hold_results = 1'b0;
+    end
   endtask
 
   int records_before_reset = 0;
@@ -249,7 +339,7 @@ module lane_tb;
   end
 
   always @(negedge clk) begin
-    if ($urandom_range(99) < ready_stall_percent) begin
+    if (hold_results || $urandom_range(99) < ready_stall_percent) begin
       fit_ready = 1'b0;
     end else begin
       fit_ready = 1'b1;
@@ -331,11 +421,19 @@ module lane_tb;
     end
     repeat (40) @(negedge clk);
 
-    // Counters
+    // Counters and status
     register_access(1'b0, 8'h02, 32'd0, value);
-    $display("DROPPED %0d (expected %0d)", value, expected_dropped);
-    if (value != expected_dropped) begin
+    $display("DROPPED %0d (expected %0d, of which %0d sent around fit clears)", value, expected_dropped + spare_sent,
+             spare_sent);
+    if (value != expected_dropped + spare_sent) begin
       fail("DROPPED mismatch");
+    end
+    register_access(1'b0, 8'h00, 32'd0, value);
+    if (value != 32'd2) begin
+      fail($sformatf("LANE_STATUS reads %08h with the input drained, expected 00000002", value));
+    end
+    if (has_hold && !credit_checked) begin
+      fail("LANE_STATUS was not read with samples waiting for a result credit");
     end
     register_access(1'b0, 8'h03, 32'd0, value);
     $display("FITS %0d (expected %0d)", value, expected_fits);
