@@ -173,9 +173,8 @@ ROUTE_TCL := $(COMMON_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/summary.tcl
 
 # The route repair (repair_route.tcl) takes the markers that the lane's ECO route leaves: it takes
 # the router's steering blockages off and checks the routing rules again around them. The
-# conditioner's ECO does not route: its database and its marker report are the detailed route's
-# (two 3 nm shorts of net1689 to an SRAM's M4 obstruction in r33's route, which the router's two
-# rounds kept and sign-off's routing check does not find), and they pass on unchanged.
+# conditioner's ECO routes only when it inserts cells, so its database and marker report are
+# otherwise the detailed route's, and they pass on unchanged.
 ROUTE_REPAIR_LEVELS := cda_lane
 
 define route_rules

@@ -248,9 +248,9 @@ puts "eco: $clock_hold_swaps clock cells swapped to SLVT for hold"
 # the target, with setup slack for it, gets an RVT buffer beside the register. In r33 the lane kept
 # four pins at 352 ps on one long wire, and 29 input-port registers behind the delayed input clock
 # gate at -2.8 ps at FF, after the swaps.
-# Nets routed again because sign-off's routing check marked them where the router saw nothing: the
-# lane's _09223_ lay too close to a VDD M3 shape at (76.349, 41.040) um in r33.
-set reroute_nets [dict create cda_lane {_09223_} cda_conditioner {}]
+# Nets routed again because sign-off's routing check marked them where the router saw nothing. The
+# names belong to one netlist, so the list is empty until a layout's sign-off names such a net.
+set reroute_nets [dict create cda_lane {} cda_conditioner {}]
 set repairs {}
 set rerouted {}
 set written 0
