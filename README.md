@@ -10,7 +10,33 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 
 ![Top level after routing (r37)](doc/images/top_final.png)
 
-## Status: release 1.0
+## Status: RTL mended after release 1.0, layout of the new RTL in progress
+
+Release 1.0 is the design of commit `67b0e70`, signed off at every level in
+run `r37`. After it, the RTL was changed to mend three defects that gave
+wrong records for legal input (`doc/design_review.rst`, rows R3, S1 and
+D1):
+
+- `cda_top` now passes `CONTACTS_PER_LANE` to the conditioner and to every
+  lane. At 512, the built value, no partition changes; at 256 and 1,024
+  the partitions were built at 512 whatever the top's value.
+- `COND_STATUS` bit 1 and `LANE_STATUS` bit 1 show that every accepted
+  sample has left the conditioner and issued in its lane, and the
+  specification's steps for a change of contacts wait for them before the
+  fit clear (`doc/interface.rst`, "Fits"). Before, a sample still waiting in
+  a lane could open a fit after the clear.
+- A fit is referred to its first weighted sample, so a clamped index-0
+  sample no longer leaves the covariance unrepresentable. The state keeps
+  the full 12-bit origin, and the stored determinant mantissa keeps 12 bits
+  to make room (`doc/lane.rst`, "Formats").
+
+The testbench, the unit benches and the model cover each defect with a
+case that fails on commit `938d465` (`doc/testplan.rst`). The new RTL is
+being laid out from synthesis in run `r38` (`runs/r38_mended_rtl.rst`); no
+level of it is signed off yet. Until then, the figures below are those of
+release 1.0.
+
+### Release 1.0
 
 Release 1.0 is the design of commit `67b0e70`. One `make signoff` from a
 clean checkout of that commit, with an empty `build/`, is run `r37`
@@ -50,7 +76,7 @@ README, `doc/`, `runs/`), no input of any stage or check.
 | Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.48% VDD, 0.58% VSS | sign-off, r37 |
 | Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 319.3 mW with every partition's own run | sign-off, r37 |
 | Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,419 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r37 |
-| Lane fit error against double precision | stated bound | 1.40 LSB intercept, 0.99 LSB slope | `model/lane_error.py` |
+| Lane fit error against double precision | stated bound | 1.40 LSB intercept, 1.00 LSB slope (model of the mended RTL) | `model/lane_error.py` |
 | Testbench | every run passes, under 40 s | 11 of 11 runs pass; RTL simulation 7.8 s | sign-off, r37 |
 | Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r37 |
 | Coverage | 90% of lines and branches | 99.8% of lines (879 of 881) and of branches (428 of 429) | sign-off, r37 |
@@ -84,8 +110,9 @@ README, `doc/`, `runs/`), no input of any stage or check.
   gate at its registers' median point, widely spread gates cloned, early
   gated branches given delay stages, and the top's registers delayed to
   the partitions' mean (2.2 ps from it at SS in `r37`).
-- The specification, the review table, the model, the RTL and the testbench.
-  The RTL is frozen (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
+- The specification, the review table, the model, the RTL and the testbench,
+  with the three mends above. The RTL is frozen again at them
+  (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
 - The flow from synthesis to GDS at every level: scan swap and stitch with
   buffered scan ports, the partitions' clock trees split by estimated slew,
   global and detailed route with the register files' open edge strips
@@ -105,6 +132,22 @@ README, `doc/`, `runs/`), no input of any stage or check.
 
 ## What is open
 
+- The mended RTL is not laid out and signed off yet. Run `r38` builds every
+  level from synthesis (`runs/r38_mended_rtl.rst`); the figures of the
+  table above are release 1.0's until it ends.
+- The hold-buffer share now counts the routed ECO's hold buffers
+  (`eco_hold_buffer_<N>`) with those of `repair_timing` (`hold<N>`), and a
+  buffer whose name no stage gives fails the check. Its figures above were
+  taken with the earlier rule, which left out the lane's three ECO hold
+  buffers; the new rule's figures come with `r38`.
+- A weighted sample that arrives after the fit's first weighted sample but
+  is earlier in time is fitted 16 frames late (`doc/interface.rst`,
+  "Fits"). Only a fit whose index-0 sample is clamped can meet it, and a
+  field in frame order never sends it.
+- The lane's error bound covers the fits of `model/lane_error.py` with at
+  least three weighted samples; fits with two, and rising signals whose later
+  samples weigh far more than the first weighted one, are not bounded
+  (`doc/lane.rst`, "Error bound").
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
   at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
   at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
@@ -123,7 +166,7 @@ README, `doc/`, `runs/`), no input of any stage or check.
   report, the final stage and sign-off read +10.1 ps on the same database.
   The incremental timing figure was not traced.
 - Mutant survivor without a proof: in the lane's own draw,
-  `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:846`). It is
+  `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:849`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
   catches it at `fit_data`, but the top's bench cannot reach the clamp
   within its time bar, and the sign-off draw counts only that bench.
@@ -147,6 +190,10 @@ README, `doc/`, `runs/`), no input of any stage or check.
   for the engineer who places the block
 - `runs/`: the table of runs, the sign-off figures (`runs/signoff.csv`) and
   a record of each run that decided something
+- `flow/retired/`: ECO settings of earlier layouts, which the build does not
+  read. `cda_lane_reroute_nets.tcl` is the lane's list of nets routed again
+  in the ECO stage of release 1.0 (`r33` to `r37`); it names nets of that
+  netlist and runs at commit `938d465`, whose `flow/scripts/eco.tcl` holds it
 
 ## Tools
 
