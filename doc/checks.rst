@@ -136,7 +136,7 @@ Hold-buffer area
          ``clock_gate_stage_<N>``
        - the top's clock trunk (``SIDE`` is ``west`` or ``east``)
        - no
-     * - ``scan_enable_input``, ``scan_port_buffer_<N>``, ``port_<N>``,
+     * - ``scan_enable_input<N>``, ``scan_port_buffer_<N>``, ``port_<N>``,
          ``port_skew_<N>``
        - the scan-enable and port buffers of the placement and clock tree
          stages

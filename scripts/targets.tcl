@@ -54,7 +54,7 @@ set buffer_names {
   other {clock tree}                     {^(clkbuf_.+|clkload\d+|delaybuf_\d+_.+)$}
   other {clock splits}                   {^clock_split_\d+$}
   other {top clock trunk}                {^clock_(root|(west|east)_(foot|corner|branch)|tap_.+|top_tap|(top|root)_delay_\d+|gate_stage_\d+)$}
-  other {scan, port and skew buffers}    {^(scan_enable_input|scan_port_buffer_\d+|port_\d+|port_skew_\d+)$}
+  other {scan, port and skew buffers}    {^(scan_enable_input\d*|scan_port_buffer_\d+|port_\d+|port_skew_\d+)$}
   other {routed ECO repairs}             {^eco_(clock_split|setup_buffer|slew_buffer)_\d+$}
 }
 set hold_counts {}
