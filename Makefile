@@ -128,7 +128,7 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/.4_place.odb.done
 	$$(RESULT_CHECK)
 endef
 
-$(eval $(call level_rules,cda_lane,,$(BUILD)/cda_conditioner/1_synth.v))
+$(eval $(call level_rules,cda_lane,,))
 $(eval $(call level_rules,cda_conditioner,,$(BUILD)/cda_lane/2_floorplan.odb))
 $(eval $(call level_rules,cda_top,$(PARTITIONS),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib)))
 

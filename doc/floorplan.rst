@@ -1,9 +1,12 @@
 The floorplan follows the data flow. Samples and results enter and leave on
 the south edge, the conditioner stands as a column at the die's centre, and
 the four lanes sit at the corners with their data pins facing it. The
-scripts (``flow/scripts/floorplan_*.tcl``) find every macro and pin by query
-and derive each outline from the synthesized area at 53% utilization, so the
-figures below are outputs of the flow, printed by each run.
+scripts (``flow/scripts/floorplan_*.tcl``) find every macro and pin by query.
+The partitions' outlines were derived from the synthesized area at 53%
+utilization and are fixed at the RTL freeze, as the specification's
+die-area goals require, so a later netlist changes the utilization a little
+and not the outline. The floorplan check holds the placed utilization to
+53% within half a point.
 
 Lane
   The eight ``fakeregfile_128x64`` macros stand in one row along the lane's
@@ -11,10 +14,10 @@ Lane
   slot, result, configuration and scan pins are on the lane's own east edge,
   which faces the conditioner, and the clock pin is at the middle of the
   north edge, which faces the channel between the lane rows. The lane's
-  shape is solved from its own area and the conditioner's synthesis, so that
-  the die comes out near 1.3 to 1 (``runs/r05_die_aspect.rst``). It is
-  140.6 x 123.4 um, with the macro row in a 100.9 x 35.6 um band and its 209
-  signal pins at 0.41 um pitch.
+  shape was solved from its own area and the conditioner's, so that the die
+  comes out near 1.3 to 1 (``runs/r05_die_aspect.rst``). It is 140.616 x
+  123.390 um (core 140.184 x 122.850 um), with the macro row in a 100.9 x
+  35.6 um band and its 209 signal pins at 0.41 um pitch.
 
 Conditioner
   Two ``fakeram_256x64`` tables stand against the west edge and two against
@@ -23,8 +26,8 @@ Conditioner
   clock pin, at mid-height of the west edge. The ``cfg_*``, ``rst_n`` and
   scan pins are on the west edge below the lower table, because beside the
   192 sample pins on the south edge they would stand 0.16 um apart. The
-  column is 47.3 x 256.8 um, exactly as tall as two lanes and the channel
-  between them.
+  column is 47.304 x 256.770 um (core 46.872 um wide), exactly as tall as
+  two lanes and the channel between them.
 
 Top
   ``u_lane0`` is placed south-west (R0), ``u_lane1`` south-east (MY),

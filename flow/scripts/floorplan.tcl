@@ -115,7 +115,6 @@ set row_height 0.27
 set channel_width [expr {floor(10.0 / $site_width) * $site_width}]
 set channel_height [expr {floor(10.0 / $row_height) * $row_height}]
 set strip_height [expr {floor(12.0 / $row_height) * $row_height}]
-set target_utilization 0.53
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
 

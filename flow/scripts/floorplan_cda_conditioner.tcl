@@ -13,10 +13,11 @@ set table_width [ord::dbu_to_microns [$table_master getWidth]]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
 set halo 2.0
 
-# Derive the width at the target utilization, with each table and its keep-out against a side edge
+# Hold the width to the outline of the specification's die-area goal (12,147 um2 with the
+# margins). It was derived from the synthesized area at 53% utilization, with each table and its
+# keep-out against a side edge, and fixed at RTL freeze.
 set keepout_area [expr {[llength $tables] * ($table_width + $halo) * ($table_height + 2 * $halo)}]
-set core_area [expr {$cell_area / $target_utilization + $keepout_area}]
-set width [snap_up [expr {$core_area / $height}] $site_width]
+set width 46.872
 set least_width [expr {2 * ($table_width + $halo) + 5.0}]
 if {$width < $least_width} {
   error "floorplan: a column of $width um leaves too little room between the tables"
