@@ -48,7 +48,7 @@
    "rtl/cda_top_register_port.sv",
    "rtl/cda_top_registers.sv",
    "rtl/cda_top_sample_buffer.sv",
-   "rtl/cda_top.sv",
+   "tb/cda_top_partition_bench.sv",
    "tb/cda_tb.sv"
   ],
   "inc": [],

@@ -82,6 +82,14 @@ parameter of the design, and it takes about three minutes::
 
     bash tests/top/sizes.sh
 
+The partitions' sign-off runs (``signoff/cda_lane.toml`` and
+``signoff/cda_conditioner.toml``) run this bench around the partition under
+test, whose netlist has no parameters. They therefore take the top from
+``tb/cda_top_partition_bench.sv``, which
+``scripts/partition_bench_top.py`` writes from ``rtl/cda_top.sv`` with the
+partition instances at their default size of 512 instead of the top's. CI
+fails when the copy differs from what the script gives.
+
 Unit benches
 ------------
 

@@ -728,10 +728,14 @@ FIRST_WEIGHTED_FITS = {
 }
 
 
+# A contact whose samples find no open fit, sent where a lane's fit has ended
+FILLER_CONTACT = 40
+
+
 def first_weighted_phase(run):
     """Fits whose first samples are clamped, sent side by side, one sample of each in turn."""
     run.begin()
-    for contact in FIRST_WEIGHTED_FITS:
+    for contact in list(FIRST_WEIGHTED_FITS) + [FILLER_CONTACT]:
         for lane in range(LANES):
             run.write_entry(lane, contact, entry_value(0, 0, 0))
 
@@ -747,7 +751,7 @@ def first_weighted_phase(run):
                     frame, raster, intensity = samples[step]
                     word = slot_word(contact, frame, raster, 1, intensity)
                 else:
-                    word = slot_word(40, 3, 0, 1, 1000)
+                    word = slot_word(FILLER_CONTACT, 3, 0, 1, 1000)
                 beat |= word << (48 * lane)
             run.send(beat)
     run.end()

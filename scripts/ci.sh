@@ -15,6 +15,8 @@ benches() {
   bash tests/lane/run.sh
   bash tests/conditioner/run.sh
   bash tests/flow/run.sh
+  echo "ci: top of the partitions' sign-off benches"
+  python3 scripts/partition_bench_top.py --check
   echo "ci: testbench at 256 and 1,024 contacts a lane"
   bash tests/top/sizes.sh
 }
