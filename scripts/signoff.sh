@@ -3,7 +3,7 @@
 #
 # Stages run only where their inputs' content changed (stage markers, Makefile), so a call that was
 # stopped goes on from the last finished stage. SIGNOFF_FLAGS passes options to each sign-off run
-# (for example --record). Cores: each partition's route pins eight threads and the two partitions
+# (for example --record). Cores: the routes pin twelve threads (lane) and eight (conditioner), and the two partitions
 # are built side by side; the partitions' sign-off runs take five cores each while the top is built,
 # and the top's run takes ten while the project's own checks run beside it (15 cores in all).
 set -uo pipefail

@@ -391,7 +391,7 @@ proc eco_route {edited rewired drc_report} {
   # The router can stop on a pin left without an access point (DRT-1231), on a net that no edit
   # touched, next to a new cell (conditioner, first trial of this stage). The wires of that pin's
   # net then come off too, and the route runs again.
-  set_thread_count 8
+  set_thread_count [expr {$::level eq "cda_lane" ? 12 : 8}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30} message]
