@@ -12,13 +12,15 @@ release 1.0. The only flow change is in the lane's ECO stage
 (``6dc427a``): the list of nets to route again, which named a net of r37's
 netlist, is empty.
 
-The run is ``make -j2 lane-final conditioner-final`` in the working
-checkout with an empty ``build/``, started at 07:53 on the day of the
-change, followed by the partitions' sign-off runs, the top and the checks
-as ``scripts/signoff.sh`` runs them.
+The build is ``make -j2 lane-final conditioner-final`` in the working
+checkout with an empty ``build/``, followed by the partitions' sign-off
+runs, the top and the checks as ``scripts/signoff.sh`` runs them. It was
+started three times on the same day.
 
-The partitions
---------------
+First start (07:53)
+-------------------
+
+The flow of release 1.0 with the new RTL. Its stages gave:
 
 .. list-table::
    :header-rows: 1
@@ -30,34 +32,86 @@ The partitions
      - 49,605 cells, 6,675 um2 (no scan)
      - 28,343 cells, 4,016 um2
    * - floorplan
-     - utilization 52.9% with scan flops
-     - 53.1%
+     - die 140.940 x 123.660 um, utilization 52.9% with scan flops
+     - die 47.250 x 257.310 um, 53.1%
    * - global route (after its repair)
      - 5,352 s; setup +3.0 ps at SS, hold -4.9 ps at FF (TNS -39.9 ps),
        60,778 cells, hold buffers 7.93% of cell area, overflow 0
-     - 1,287 s; setup -9.6 ps at SS (one endpoint), hold -10.6 ps at FF,
+     - 1,287 s; setup -9.5 ps at SS (one endpoint), hold -10.6 ps at FF,
        32,925 cells, hold buffers 3.36%
    * - detailed route
-     - started at 09:40
+     - stopped after its first iteration (see below)
      - 5,627 s, 0 router violations; setup -9.6 ps at SS (the table
        access's ``held_slot`` to a table macro's write data), hold -1.4 ps
        at FF
    * - ECO
      -
      - 127 s: 14 clock cells swapped to balance the registers' clock
-       arrivals (267.7 to 332.0 ps at SS), 9 cells to SLVT, 13 to slower
-       twins for hold, no new cell, no route
+       arrivals, 9 cells to SLVT, 13 to slower twins for hold, no new cell
    * - final
      -
      - setup +14.8 ps at SS, hold +4.0 ps at FF, 32,925 cells, 0 router
        violations
 
 Before its timing repair, the lane's global route read -135.8 ps at SS,
-on paths into the register files' write data; the repair left +3.0 ps,
-close to r35's figures at the same stage.
+on paths into the register files' write data; the repair left +3.0 ps.
 
-As in r37, the conditioner's ECO session printed a setup figure for its own
-database that the stages after it do not read: ``eco: slow setup wns
--1061.7 ps`` from ``sta::worst_slack``, while the path report of the same
-session (``5_4_eco_setup_slow.txt``) shows +15.2 ps as its worst path and
-the final stage, which times the database afresh, +14.8 ps.
+As in r37, the conditioner's ECO session printed a setup figure that the
+stages after it do not read: ``eco: slow setup wns -1061.7 ps`` from
+``sta::worst_slack``, while the path report of the same session shows
++15.2 ps as its worst path and the final stage, which times the database
+afresh, +14.8 ps.
+
+A sign-off run of that conditioner (``--record``) failed on two counts:
+
+* ``goals``: ``die_area_um2: 12158 (at most 12147)``. The floorplan
+  derived each partition's outline from its synthesized area at 53%
+  utilization, and the new netlists are larger (the lane keeps four more
+  bits of ``origin`` in each of its 18 pipeline stages), so the conditioner
+  came out one site column wider and the lane's die at 17,429 um2 against
+  its goal of 17,351. Commit ``a1c4427`` holds both outlines at release
+  1.0's (lane 140.616 x 123.390 um, conditioner 47.304 x 256.770 um), where
+  the new netlists give 53.2% at the floorplan.
+* ``design``, ``gatesim``, ``mutants``, ``power`` and ``ir``: the bench
+  overrides the partition's parameter (``rtl/cda_top.sv:114 cda_conditioner
+  #``), and the netlist has no parameter to take it. Commit ``3a1a0f8``
+  gives the partitions' sign-off benches a copy of the top whose partition
+  instances keep their default size, written by
+  ``scripts/partition_bench_top.py`` and held to ``rtl/cda_top.sv`` in CI.
+  Gate simulation also found that the clamp run's second phase sent a
+  contact whose table entry it never wrote; with the entry written,
+  ``signoff run signoff/cda_conditioner.toml --only
+  lock,design,bench,gatesim`` passes (24 of 24 gate-level items).
+
+The lane's detailed route was stopped at 10:28, after its first iteration
+(24,865 violations), because its outline had to change. The record rows
+that the failed run wrote to ``runs/signoff.csv`` were not kept.
+
+Second and third start (10:29 and 10:46)
+----------------------------------------
+
+Both partitions from the floorplan with the fixed outlines. The second
+start was stopped at the start of global route to pin the lane's routes to
+twelve threads (commit ``e36b04d``), which changes the route stages' inputs
+of both partitions before either had run them.
+
+The ECO summary's setup figure
+------------------------------
+
+The conditioner's ECO stage of the first start was run again on a copy of
+its detailed-route database, outside the build, with a few lines appended
+after ``eco.tcl``::
+
+   dbg: worst slack slow -1061.7012866877753
+   dbg: find_timing_paths worst 15.165092 at g_slot[2].u_slot.ready$_SDFF_PP0_/D
+   worst slack max -1061.7
+   dbg: arrivals_invalid
+   dbg: worst slack slow 15.165091465464041
+
+``sta::worst_slack``, which the stage summary prints, keeps a stale value
+after the ECO's cell swaps, and ``report_checks -slack_max 0`` finds no
+path at all. Once the arrivals are invalidated, it reads the +15.2 ps that
+the path search and the final stage give. The figure is the same kind as
+r37's -734.0 ps. The stage's database is not affected, and the stage
+summary was left as it is in this run, because changing ``eco.tcl`` would
+change the inputs of the conditioner's ECO stage while the build runs.

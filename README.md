@@ -161,10 +161,13 @@ README, `doc/`, `runs/`), no input of any stage or check.
   stages gave `r35`'s layout exactly. The cause of the
   flip was not found: the command alone repeats on one input. The stage
   markers keep a stage from running again while its inputs stand.
-- The conditioner's ECO session printed setup -734.0 ps at SS on one
-  endpoint after swapping a FIFO clock gate to SLVT, while its own path
-  report, the final stage and sign-off read +10.1 ps on the same database.
-  The incremental timing figure was not traced.
+- The conditioner's ECO session prints a setup figure that is not the
+  database's (-734.0 ps in `r37`, -1061.7 ps in `r38`'s first build), while
+  its own path report, the final stage and sign-off read the true one. The
+  figure is a stale value of OpenSTA's `sta::worst_slack` after the swaps:
+  in the same session `find_timing_paths` finds +15.2 ps as the worst path,
+  and `sta::arrivals_invalid` turns the figure into +15.2 ps too
+  (`runs/r38_mended_rtl.rst`). The ECO stage still prints it.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:849`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
