@@ -6,12 +6,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Layer adjustments
 # Every register file brings about 150 nets out of the 4 um channel at its west edge, and only M3
-# and M5 run along it, so those layers keep 90% of their tracks. M2 keeps the stock 25% back for
-# pin access in the rows, and M4 carries the pin stubs out of the channels.
+# and M5 run along it, so M3 keeps 90% of its tracks and M5 94%: with 90% on M5, one gcell of the
+# channel west of the lane's fourth register file kept an overflow of 1 (22 nets on 21 tracks) after
+# 30 congestion iterations in r38. M2 keeps the stock 25% back for pin access in the rows, and M4
+# carries the pin stubs out of the channels.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M5 0.06
 
 # Route and keep the overflow. An incremental route prints no congestion table and writes its
 # report only where a gcell overflows, so its overflow is the count of that report's entries.
