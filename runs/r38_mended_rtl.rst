@@ -87,13 +87,28 @@ The lane's detailed route was stopped at 10:28, after its first iteration
 (24,865 violations), because its outline had to change. The record rows
 that the failed run wrote to ``runs/signoff.csv`` were not kept.
 
-Second and third start (10:29 and 10:46)
-----------------------------------------
+Second to fourth start (10:29 to 11:03)
+---------------------------------------
 
-Both partitions from the floorplan with the fixed outlines. The second
-start was stopped at the start of global route to pin the lane's routes to
-twelve threads (commit ``e36b04d``), which changes the route stages' inputs
-of both partitions before either had run them.
+Both partitions from the floorplan with the fixed outlines (53.2% at the
+floorplan). The second start was stopped at the start of global route to
+pin the lane's routes to twelve threads (commit ``e36b04d``), which changes
+the route stages' inputs of both partitions before either had run them.
+
+In the third, the lane's global route stopped with ``GRT-0116`` after 30
+congestion iterations, on one gcell::
+
+   violation type: Vertical congestion
+   comment: capacity:21 usage:22 overflow:1
+   bbox = (39.9000, 31.3500) - (40.4700, 31.9200) on Layer -
+
+It lies in the 4 um channel west of the fourth register file, where the
+read data of the macros leave on M3 and M5, and most of its nets are
+``u_state.bank_low`` bits. The smaller outline leaves a little less room
+than the first start's, which routed with no overflow. Commit ``bff6f74``
+keeps 94% of M5's tracks for global route instead of 90% (the router's own
+hint was 6%), and the fourth start routes both partitions with no overflow
+after the first route.
 
 The ECO summary's setup figure
 ------------------------------
