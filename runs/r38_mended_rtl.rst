@@ -130,3 +130,28 @@ the path search and the final stage give. The figure is the same kind as
 r37's -734.0 ps. The stage's database is not affected, and the stage
 summary was left as it is in this run, because changing ``eco.tcl`` would
 change the inputs of the conditioner's ECO stage while the build runs.
+
+Fourth start, to the stop of the working session
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - cda_lane
+     - cda_conditioner
+   * - placement (``make check-targets``'s rule)
+     - utilization 53.06% (7,229.3 of 13,624.6 um2 of rows)
+     - 53.38% (4,558.6 of 8,539.4 um2)
+   * - tree
+     - setup +3.0 ps at SS, hold +15.3 ps at SS
+     - setup +12.4 ps, hold +8.9 ps at FF, hold buffers 2.19%
+   * - global route (after its repair)
+     - 4,318 s; setup -1.3 ps at SS (TNS -2.1 ps), hold -6.1 ps at FF
+       (TNS -83.8 ps), 61,428 cells, hold buffers 8.46% of cell area,
+       overflow 0
+     - 1,121 s; setup +16.7 ps, hold +13.4 ps at FF, 32,909 cells, hold
+       buffers 3.47%, overflow 0
+   * - detailed route
+     - started at 12:15 on twelve threads
+     - started at 11:22 on eight threads
