@@ -32,9 +32,11 @@ D1):
 
 The testbench, the unit benches and the model cover each defect with a
 case that fails on commit `938d465` (`doc/testplan.rst`). The new RTL is
-being laid out from synthesis in run `r38` (`runs/r38_mended_rtl.rst`); no
-level of it is signed off yet. Until then, the figures below are those of
-release 1.0.
+being laid out from synthesis in run `r38` (`runs/r38_mended_rtl.rst`),
+which so far has both partitions through global route with no overflow, in
+the outlines of the specification's die-area goals, and their detailed
+routes under way. No level of the new RTL is signed off yet. Until then,
+the figures below are those of release 1.0.
 
 ### Release 1.0
 
