@@ -153,5 +153,13 @@ Fourth start, to the stop of the working session
      - 1,121 s; setup +16.7 ps, hold +13.4 ps at FF, 32,909 cells, hold
        buffers 3.47%, overflow 0
    * - detailed route
-     - started at 12:15 on twelve threads
-     - started at 11:22 on eight threads
+     - started at 12:15 on twelve threads; 22,381 violations after the
+       first iteration; unfinished at the stop
+     - started at 11:22 on eight threads beside the lane's twelve; 1
+       violation after 30 iterations, then the stage's first round of
+       routing the nets around it again; unfinished at the stop
+
+The working session ended at 13:40 with both detailed routes running, so
+the run stops there. Both partitions' global-route databases are saved,
+and the next ``make`` call starts at their detailed routes. No sign-off run
+of the new RTL's layout has been made.
