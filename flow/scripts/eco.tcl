@@ -300,6 +300,8 @@ puts "eco: $remaining pins over their slew limit after the swaps"
 if {!$written} {
   write_stage 5_4_eco.odb
 }
+# The swaps leave sta::worst_slack with arrivals of the cells before them; time the final netlist afresh
+sta::arrivals_invalid
 write_summary 5_4_eco [list "cells new or resized before the route [llength $edited]" \
   "cells new after the swaps [llength $repairs]" "nets named for a new route [llength $rerouted]" \
   "clock cells swapped for port register skew $port_swaps" \
