@@ -131,8 +131,8 @@ r37's -734.0 ps. The stage's database is not affected, and the stage
 summary was left as it is in this run, because changing ``eco.tcl`` would
 change the inputs of the conditioner's ECO stage while the build runs.
 
-Fourth start, to the stop of the working session
-------------------------------------------------
+Fourth start
+------------
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +152,62 @@ Fourth start, to the stop of the working session
        overflow 0
      - 1,121 s; setup +16.7 ps, hold +13.4 ps at FF, 32,909 cells, hold
        buffers 3.47%, overflow 0
-   * - detailed route
-     - started at 12:15 on twelve threads; 22,381 violations after the
-       first iteration; unfinished at the stop
-     - started at 11:22 on eight threads beside the lane's twelve; 1
-       violation after 30 iterations, then the stage's first round of
-       routing the nets around it again; unfinished at the stop
 
-The working session ended at 13:40 with both detailed routes running, so
-the run stops there. Both partitions' global-route databases are saved,
-and the next ``make`` call starts at their detailed routes. No sign-off run
-of the new RTL's layout has been made.
+The build was stopped at 13:40 during both detailed routes and started
+again at 13:46 from the saved global-route databases, with one change of
+an input: commit ``5da45d5`` has the ECO stage invalidate OpenSTA's
+arrivals before its summary (section above), which changes only the ECO
+stage's inputs. The lane ran as ``make lane-final`` and the conditioner
+beside it as ``nice -n 5 make conditioner-final``, so that the lane's
+twelve router threads kept their cores and the conditioner's eight took
+what was left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - cda_lane
+     - cda_conditioner
+   * - detailed route
+     - 18 violations after the router's 31 iterations (0 to 30); 42 after the
+       first round of routing the 165 nets within 1 um of them again;
+       the second round (540 nets within 3 um) unfinished at the time of
+       writing
+     - 9,746 s; 1 violation after the router's iterations and after both
+       rounds (an M4 spacing of ``net1622`` to the obstruction of a table
+       macro in slot 3); setup +5.6 ps at SS, hold +2.3 ps at FF
+   * - ECO
+     -
+     - 55 s: 11 clock cells swapped to balance the registers' clock
+       arrivals (266.8 to 325.9 ps at SS after it), 1 cell to a slower
+       twin for hold, no new cell; the summary now reads setup +5.7 ps, as
+       the final stage does
+   * - final
+     -
+     - setup +5.7 ps at SS, hold +4.3 ps at FF, 32,909 cells, 5,183.2 um2
+       of cells (60.7% of the rows), 1 router violation
+
+Sign-off of the conditioner
+---------------------------
+
+``signoff run signoff/cda_conditioner.toml --out
+build/signoff/cda_conditioner -j 4 --record`` on the final database::
+
+   SIGNOFF PASS cda_conditioner: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   figures: ... die_area_um2=12146 core_area_um2=12010 cell_area_um2=5183.2
+   wire_length_um=2.1672e+05 power_mw=42.392 period_ns=0.941
+   setup_slack_ns=0.005729 hold_slack_ns=0.004276 timed_endpoints=30382
+
+Its ``routing`` check passes, so the router's one M4 spacing marker at
+the table macro is not a violation of the layout that sign-off reads
+(release 1.0's conditioner had two such router markers at an SRAM's
+obstruction). Its ``drc`` check ran the deck on 36 of the die's 130
+windows. The mutant draw has one survivor, ``contact_6[9]`` inverted in
+slot 2, which is the equivalent mutant that ``tb/pending`` lists
+(``equivalent-mutant-contact-bit9``).
+
+``scripts/targets.tcl`` on the conditioner's databases (the rules of
+``make check-targets``): utilization 53.38% placed, hold buffers 3.47%
+(2,469 ``hold<N>``, 0 ``eco_hold_buffer_<N>``, 0 buffers of unknown
+name), SLVT 0.47% of cells: PASS.

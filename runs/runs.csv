@@ -82,3 +82,6 @@ r37,cda_top,"6_final (make signoff, second part: built on the partitions' r37 vi
 r37,cda_conditioner,"release run (signoff run --release) on the r37 database: SIGNOFF PASS, 29 passed, record 18 of 18",0.0 (worst +10.1),0.0,7.7 (sign-off),0,0 (sign-off routing),5180.8,60.7,32832,r37_clean_build.rst
 r37,cda_lane,"release run (signoff run --release) on the r37 database: SIGNOFF PASS, 29 passed, record 18 of 18",0.0 (worst +2.9),0.0,0.15 (sign-off),0,0 (sign-off routing),8478.3,62.2,61319,r37_clean_build.rst
 r37,cda_top,"release run (signoff run --release) on the r37 database: SIGNOFF PASS, 30 passed, record 19 of 19",0.0 (worst +18.0),0.0,4.2 (sign-off),0,0 (router),1282.6,12.7,8138,r37_clean_build.rst
+r38,cda_lane,"5_2_grt (fourth start: new RTL, outline at the die-area goal, M5 adjustment 0.06; after its repair)",-1.3,-2.1,-6.1 (fast),0,,8498.1,62.4,61428,r38_mended_rtl.rst
+r38,cda_conditioner,"5_2_grt (fourth start: new RTL, outline at the die-area goal; after its repair)",0.0 (worst +16.7),0.0,13.4 (fast),0,,5183.2,60.7,32909,r38_mended_rtl.rst
+r38,cda_conditioner,"6_final (drt 9,746 s at nice 5 beside the lane; ECO: 11 clock cells swapped for balance, 1 slower twin; SIGNOFF PASS, 28 passed, --record; targets: placed 53.38%, hold buffers 3.47%, 0 unknown names)",0.0 (worst +5.7 sign-off),0.0,4.3 (sign-off),0,1 (router; sign-off routing passes),5183.2,60.7,32909,r38_mended_rtl.rst
