@@ -32,11 +32,19 @@ D1):
 
 The testbench, the unit benches and the model cover each defect with a
 case that fails on commit `938d465` (`doc/testplan.rst`). The new RTL is
-being laid out from synthesis in run `r38` (`runs/r38_mended_rtl.rst`),
-which so far has both partitions through global route with no overflow, in
-the outlines of the specification's die-area goals, and their detailed
-routes under way. No level of the new RTL is signed off yet. Until then,
-the figures below are those of release 1.0.
+being laid out from synthesis in run `r38` (`runs/r38_mended_rtl.rst`), in
+the outlines of the specification's die-area goals. So far:
+
+- `cda_conditioner` is built to GDS and signed off: `SIGNOFF PASS`, 28
+  passed, setup +5.7 ps at SS, hold +4.3 ps at FF, 42.4 mW, hold buffers
+  3.47% of cell area (`r38`).
+- `cda_lane` is in its detailed route (see the run record for where it
+  stands); its ECO, final stage and sign-off are to come.
+- `cda_top` is not built on the new partitions yet.
+
+Until every level is signed off, the table below is release 1.0's, and
+release 1.0's figures stand for the lane and the top only as figures of
+the earlier RTL.
 
 ### Release 1.0
 
@@ -122,7 +130,9 @@ README, `doc/`, `runs/`), no input of any stage or check.
   port-register skew and clock balance and, in the partitions, adds
   repeaters and hold buffers and routes only their nets, a route repair of
   the lane's last markers, fill and stream. Each stage runs only when the
-  content of its inputs changed.
+  content of its inputs changed. The ECO stage times its netlist afresh
+  before its summary, which in `r38`'s conditioner reads +5.7 ps as the
+  final stage does.
 - Partition views written from the final databases, one corner a session,
   from constraints without a driving cell, with the M5 supply pins split at
   the top's M8 pitch; the top is built only on them (a make dependency).
@@ -139,9 +149,11 @@ README, `doc/`, `runs/`), no input of any stage or check.
   table above are release 1.0's until it ends.
 - The hold-buffer share now counts the routed ECO's hold buffers
   (`eco_hold_buffer_<N>`) with those of `repair_timing` (`hold<N>`), and a
-  buffer whose name no stage gives fails the check. Its figures above were
-  taken with the earlier rule, which left out the lane's three ECO hold
-  buffers; the new rule's figures come with `r38`.
+  buffer whose name no stage gives fails the check. Its figures in the
+  table were taken with the earlier rule, which left out the lane's three
+  ECO hold buffers. By the new rule, `r38`'s conditioner has 3.47% (2,469
+  `hold<N>`, no ECO hold buffer, no buffer of unknown name); the lane's
+  and the top's figures come with their `r38` layouts.
 - A weighted sample that arrives after the fit's first weighted sample but
   is earlier in time is fitted 16 frames late (`doc/interface.rst`,
   "Fits"). Only a fit whose index-0 sample is clamped can meet it, and a
@@ -163,13 +175,6 @@ README, `doc/`, `runs/`), no input of any stage or check.
   stages gave `r35`'s layout exactly. The cause of the
   flip was not found: the command alone repeats on one input. The stage
   markers keep a stage from running again while its inputs stand.
-- The conditioner's ECO session prints a setup figure that is not the
-  database's (-734.0 ps in `r37`, -1061.7 ps in `r38`'s first build), while
-  its own path report, the final stage and sign-off read the true one. The
-  figure is a stale value of OpenSTA's `sta::worst_slack` after the swaps:
-  in the same session `find_timing_paths` finds +15.2 ps as the worst path,
-  and `sta::arrivals_invalid` turns the figure into +15.2 ps too
-  (`runs/r38_mended_rtl.rst`). The ECO stage still prints it.
 - Mutant survivor without a proof: in the lane's own draw,
   `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:849`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
