@@ -169,10 +169,15 @@ what was left.
      - cda_lane
      - cda_conditioner
    * - detailed route
-     - 18 violations after the router's 31 iterations (0 to 30); 42 after the
-       first round of routing the 165 nets within 1 um of them again;
-       the second round (540 nets within 3 um) unfinished at the time of
-       writing
+     - 15,997 s; 18 violations after the router's 31 iterations (0 to
+       30), 42 after the first round of routing the 165 nets within 1 um of
+       them again, 52 after the second (540 nets within 3 um): 46 of them
+       at the east edge of ``u_state.g_bank[3].u_low`` near (99, 34) um,
+       where its read and write data meet the open edge strip, and 6 shorts
+       of ``net2193`` with the M4 obstruction of ``u_state.g_bank[1].u_high``
+       at (37.1, 20.3) um; setup -38.2 ps at SS (TNS -137.2 ps; the
+       ``hold`` register through an AND gate and two wire repeaters to a
+       register file's write data), hold -14.4 ps at FF (TNS -301.3 ps)
      - 9,746 s; 1 violation after the router's iterations and after both
        rounds (an M4 spacing of ``net1622`` to the obstruction of a table
        macro in slot 3); setup +5.6 ps at SS, hold +2.3 ps at FF
@@ -186,6 +191,13 @@ what was left.
      -
      - setup +5.7 ps at SS, hold +4.3 ps at FF, 32,909 cells, 5,183.2 um2
        of cells (60.7% of the rows), 1 router violation
+
+The lane's two rounds of routing the nets around the violations again
+raised the count from 18 to 42 and then to 52, and the stage keeps the
+last round's wires, not the best. In release 1.0's lane the rounds left 11
+violations, which the ECO stage's route and the route repair cleared. The
+rounds were left as they are in this run, since a change would make the
+lane's detailed route, four and a half hours, run again.
 
 Sign-off of the conditioner
 ---------------------------
