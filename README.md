@@ -38,8 +38,10 @@ the outlines of the specification's die-area goals. So far:
 - `cda_conditioner` is built to GDS and signed off: `SIGNOFF PASS`, 28
   passed, setup +5.7 ps at SS, hold +4.3 ps at FF, 42.4 mW, hold buffers
   3.47% of cell area (`r38`).
-- `cda_lane` is in its detailed route (see the run record for where it
-  stands); its ECO, final stage and sign-off are to come.
+- `cda_lane` is routed (`5_3_drt`: 52 router violations, 46 of them at
+  one register file's east edge, setup -38.2 ps at SS and hold -14.4 ps
+  at FF before the ECO). Its routed ECO was under way when the build was
+  stopped; the ECO, route repair, final stage and sign-off are to come.
 - `cda_top` is not built on the new partitions yet.
 
 Until every level is signed off, the table below is release 1.0's, and
