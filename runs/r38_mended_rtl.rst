@@ -199,6 +199,28 @@ violations, which the ECO stage's route and the route repair cleared. The
 rounds were left as they are in this run, since a change would make the
 lane's detailed route, four and a half hours, run again.
 
+The lane's ECO stage started at 18:10. Before its route it swapped 29
+clock cells to balance the registers' clock arrivals (266.0 to 325.5 ps
+at SS after it), 64 cells to SLVT for setup, 73 cells to slower twins and
+9 clock cells to SLVT for hold, repeated three nets over the slew limit
+and put hold buffers beside the input registers whose setup slack allowed
+it. It left these hold misses at FF (the figures are the stage's, before
+its route), whose setup slack is under the 30 ps reserve that a hold
+buffer needs::
+
+   eco: u_input.arrival[50]$_DFF_P_/D misses hold by -1.6 ps with 20.666580 ps of setup slack, left
+   eco: u_input.arrival[53]$_DFF_P_/D misses hold by -0.4 ps with 17.570057 ps of setup slack, left
+   eco: u_input.arrival[8]$_DFF_P_/D misses hold by -0.7 ps with 18.435476 ps of setup slack, left
+   eco: u_input.arrival[9]$_DFF_P_/D misses hold by -1.3 ps with 19.307446 ps of setup slack, left
+   eco: slot_ready$_SDFF_PP0_/D misses hold by -3.3 ps with 11.567303 ps of setup slack, left
+
+(the figure after "misses hold by" is the pin's hold slack; the lines
+with a positive figure are pins under the stage's 4 ps hold target). Its
+route of the 18 new cells' nets had 18 router violations at its 13th
+iteration at 19:08, when the build was stopped unfinished. The lane's
+detailed-route database is saved, and the next ``make lane-final`` starts
+at the ECO.
+
 Sign-off of the conditioner
 ---------------------------
 

@@ -37,11 +37,12 @@ the outlines of the specification's die-area goals. So far:
 
 - `cda_conditioner` is built to GDS and signed off: `SIGNOFF PASS`, 28
   passed, setup +5.7 ps at SS, hold +4.3 ps at FF, 42.4 mW, hold buffers
-  3.47% of cell area (`r38`).
+  3.47% of cell area (`r38`, from the stage inputs of commit `5da45d5`;
+  later commits change only `README.md` and `runs/`).
 - `cda_lane` is routed (`5_3_drt`: 52 router violations, 46 of them at
   one register file's east edge, setup -38.2 ps at SS and hold -14.4 ps
-  at FF before the ECO). Its routed ECO was under way when the build was
-  stopped; the ECO, route repair, final stage and sign-off are to come.
+  at FF before the ECO). Its routed ECO was stopped unfinished; the ECO,
+  route repair, final stage and sign-off are to come.
 - `cda_top` is not built on the new partitions yet.
 
 Until every level is signed off, the table below is release 1.0's, and
@@ -165,8 +166,14 @@ README, `doc/`, `runs/`), no input of any stage or check.
   samples weigh far more than the first weighted one, are not bounded
   (`doc/lane.rst`, "Error bound").
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
-  at FF) with no margin: a hold buffer of the ECO stage cost 27 ps of setup
-  at `u_input.arrival[27]`, whose 30 ps reserve is too small there.
+  at FF) with no margin in release 1.0: a hold buffer of the ECO stage cost
+  27 ps of setup at `u_input.arrival[27]`, whose 30 ps reserve is too small
+  there. In `r38`'s lane the ECO stage, before its route, leaves four
+  `u_input.arrival` bits and `slot_ready` missing hold at FF by 0.4 to
+  3.3 ps, with 11.6 to 20.7 ps of setup slack, under the reserve.
+- The detailed route's rounds of routing the nets around the router's
+  violations again keep the last round's wires, which can be worse than the
+  first route's (`r38`'s lane: 18, then 42, then 52 violations).
 - A build is not repeatable byte for byte: the `optimize_mirroring` call
   in the placement and tree stages flips a few cells either way between
   runs on the same inputs. In `r37` the conditioner's placement differed
