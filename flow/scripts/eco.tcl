@@ -242,6 +242,71 @@ if {$::env(LEVEL) ne "cda_top"} {
 }
 puts "eco: $clock_hold_swaps clock cells swapped to SLVT for hold"
 
+# Hold misses still left on paths whose setup slack is under the swaps' reserve above: try each
+# data cell of the failing path to its slower twin, time it, and keep the swap only where the
+# endpoint's hold slack improves and the setup slack through the cell stays at 8 ps or more. r38's
+# lane kept 30 input-port registers between -3.5 and 0 ps of hold at FF with 13 to 26 ps of setup
+# slack at SS, under the 25 ps reserve of the swaps above and the 30 ps of the hold buffers below.
+proc eco_hold_by_trial_twins {hold_target setup_floor} {
+  set kept 0
+  for {set round 0} {$round < 3} {incr round} {
+    set path_pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $hold_target -sort_by_slack] {
+      set points [get_property $path points]
+      set pins {}
+      foreach point $points {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      lappend path_pins [get_full_name [get_property [lindex $points end] pin]] $pins
+    }
+    set changed 0
+    foreach {endpoint pins} $path_pins {
+      foreach pin_name $pins {
+        set hold [get_property [get_pins $endpoint] slack_min]
+        if {$hold eq "" || $hold eq "INF" || $hold >= $hold_target} {
+          break
+        }
+        set inst [eco_db_inst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set master [$inst getMaster]
+        # Registers and clock gates keep their cells: their twins move setup and clock arrival too
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]} {
+          continue
+        }
+        set twin [slower_twin [$master getName]]
+        if {$twin eq "" || $twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        set new_hold [get_property [get_pins $endpoint] slack_min]
+        set setup [get_property [get_pins $pin_name] slack_max]
+        if {$setup ne "INF" && $setup >= $setup_floor && $new_hold > $hold + 0.05} {
+          puts [format "eco: %s to %s, hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
+            [$inst getName] [$twin getName] $endpoint $hold $new_hold $setup]
+          incr changed
+        } else {
+          $inst swapMaster $master
+        }
+      }
+    }
+    incr kept $changed
+    puts [format "eco: trial hold round %d, %d paths under %.1f ps, %d cells kept at a slower twin" \
+      $round [expr {[llength $path_pins] / 2}] $hold_target $changed]
+    if {!$changed} {
+      break
+    }
+  }
+  return $kept
+}
+set trial_hold_swaps [eco_hold_by_trial_twins $hold_target 8.0]
+puts "eco: $trial_hold_swaps cells kept at a slower twin for hold by trial"
+
 # Partitions: the misses that no swap mends get cells of their own, and only the nets of those
 # cells are routed again, from an incremental global route. A net with pins over the slew limit
 # gets a repeater (eco_repeat_slew_nets); a register input that still misses hold by more than half
@@ -307,4 +372,5 @@ write_summary 5_4_eco [list "cells new or resized before the route [llength $edi
   "clock cells swapped for port register skew $port_swaps" \
   "clock cells swapped to balance clock arrivals $balance_swaps" "clock cells swapped for hold $clock_hold_swaps" \
   "cells swapped to SLVT $swapped" "cells swapped to a slower twin for hold $hold_swapped" \
+  "cells kept at a slower twin for hold by trial $trial_hold_swaps" \
   "pins over their slew limit $remaining"]
