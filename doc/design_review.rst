@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below was shown by a failing
 case, and the plan was then corrected. A second review of the plan added the
-cases S1 to S4. Case D1 was shown later against the design, and the
+cases S1 to S4. Cases D1 to D3 were shown later against the design, and the
 specification was corrected in the same way. Test runs are named as in
 :doc:`testplan`.
 
@@ -189,11 +189,35 @@ specification was corrected in the same way. Test runs are named as in
      - serious
      - The fit is referred to its first weighted sample. ``origin`` keeps
        all 12 bits of that sample's ``d`` (state bits 12:5 and 109:106), and
-       the stored determinant mantissa keeps its top 12 bits to make room.
-       A weighted sample that arrives after the first weighted one but is
-       earlier in time is fitted 16 frames later, which a field in frame
-       order never sends (:doc:`interface`, "Fits").
+       the stored determinant mantissa keeps 12 bits to make room.
      - bench ``clamp`` (second phase), lane unit case ``clamped_first``, and
+       ``model/lane_error.py``
+   * - D2
+     - After a clamped index-0 sample, repeats of the first weighted sample
+       (frame 1 six times at intensity 8192, then frames 2 to 15) gave
+       intercept 13726 and slope -501 instead of 13611 and -474. The repeats
+       land at ``tau = 0``, where ``P11`` lies far below the shared exponent
+       of ``P22``, so each repeat was weighed against a ``P11`` of 0, its
+       value was lost and ``P22`` grew until its exponent saturated.
+     - serious
+     - While every weighted sample shares one time, the update takes
+       ``P11 = det / 2^20`` and keeps ``P22`` (:doc:`lane`, "Update"). The
+       stored determinant is rounded instead of truncated, since it then
+       carries the repeats' weight alone.
+     - bench ``fit_order``, lane unit case ``repeated_first``, and
+       ``model/lane_error.py``
+   * - D3
+     - After a clamped index-0 sample, a weighted sample earlier in time than
+       the fit's first weighted sample (frame 8 first, then frames 1 to 7 and
+       9 to 15) was fitted at ``d + 4096``: intercept 10265 and slope 250
+       instead of 13730 and -502. The interface lets the samples of a period
+       arrive in any order.
+     - serious
+     - Elapsed time is signed, and such a sample becomes the fit's origin:
+       the update is formed at its own time, where the covariance is ``s``
+       and ``u2`` (:doc:`lane`, "Earlier samples"). No applied sample lies
+       before the origin, so the covariance terms stay non-negative.
+     - bench ``fit_order``, lane unit case ``out_of_order``, and
        ``model/lane_error.py``
 
 A register request caught by the core reset is served after the reset (see

@@ -196,12 +196,10 @@ The following rules settle the special cases.
   0) with ``count`` 0.
 * Time in a fit is counted from its first weighted (not clamped) sample.
   Clamped samples ahead of it, the index-0 sample included, therefore leave
-  the record as if that sample had opened the fit. A weighted sample whose
-  ``d`` is below that of the fit's first weighted sample is fitted at
-  ``d + 4096``. This can happen only when the index-0 sample is clamped and
-  a sample that arrives after the first weighted one is earlier in time,
-  which a field that images each contact once a frame, in frame order, never
-  sends.
+  the record as if that sample had opened the fit. The weighted samples of a
+  fit may arrive in any order, and several may share one time. The record
+  is the weighted least-squares fit of all of them at their own times
+  (``d``), whatever the order.
 * Two samples of one contact may arrive closer together than the lane's
   update takes. The later one waits until the earlier one has been written
   back, so every sample is applied in arrival order.

@@ -12,23 +12,26 @@ bit for bit.
 Update
 ~~~~~~
 
-The regressor is ``phi = [1, tau]``, where ``tau`` is the time since the fit's
-first weighted sample in units of four frames::
+The regressor is ``phi = [1, tau]``, where ``tau`` is the signed time since
+the fit's origin in units of four frames::
 
-    tau = ((d - origin) mod 4096) / 1024
+    tau = (d - origin) / 1024
 
-Here ``d`` is the slot's 12-bit time and ``origin`` is ``d`` of the fit's
-first weighted (not clamped) sample, kept in the state. The index-0 sample
-sets ``origin`` to its own ``d``, and while the fit has no weighted sample
-(``fill`` 1) the next weighted sample sets it again. The first weighted
-update then has ``tau = 0``, so from the diagonal prior it leaves a
-covariance with no off-diagonal term. Referred to an earlier time, such as
-that of a clamped index-0 sample, the covariance after the first weighted
-sample would be a large rank-one term plus a part far below the resolution
-of the 16-bit mantissas, and a second weighted sample close to the first
-would be fitted from truncation noise. The first weighted sample can fall in
-any of the 16 windows, so ``origin`` keeps all 12 bits of ``d``. The
-intercept is moved back to the pulse when the record is formed.
+Here ``d`` is the slot's 12-bit time and ``origin`` is kept in the state.
+The index-0 sample sets ``origin`` to its own ``d``, and while the fit has no
+weighted sample (``fill`` 1) the next weighted (not clamped) sample sets it
+again. The first weighted update then has ``tau = 0``, so from the diagonal
+prior it leaves a covariance with no off-diagonal term. Referred to an earlier
+time, such as that of a clamped index-0 sample, the covariance after the
+first weighted sample would be a large rank-one term plus a part far below
+the resolution of the 16-bit mantissas, and a second weighted sample close to
+the first would be fitted from truncation noise. The first weighted sample
+can fall in any of the 16 windows, so ``origin`` keeps all 12 bits of ``d``.
+The intercept is moved back to the pulse when the record is formed.
+
+Samples of a period may arrive in any order. A weighted sample whose ``d`` is
+below ``origin`` becomes the fit's origin (see `Earlier samples`_), so every
+weighted sample applied so far lies at ``tau`` of 0 or more.
 
 For variance ``v``, coefficients ``theta = [a, c]``, covariance ``P`` and its
 determinant ``det``, one update is::
@@ -41,10 +44,35 @@ determinant ``det``, one update is::
 
 For two parameters the covariance line equals ``P - g u u'``, because
 ``s P - u u'`` is ``det`` times the outer product of ``[tau, -1]``. Since
-``tau`` is never negative, ``P12`` is never positive, and every term of the
-line is non-negative, so there is no cancellation. The plain form
+``tau`` is never negative in this form, ``P12`` is never positive, and every
+term of the line is non-negative, so there is no cancellation. The plain form
 ``P - g u u'`` subtracts nearly equal terms after the first sample, when the
 prior is large, and 16-bit mantissas then lose the covariance.
+
+While every weighted sample of the fit shares one time, ``P`` is diagonal
+with ``P22`` at the prior's ``2^20``, and ``P11`` is far below the resolution
+of the shared exponent. Such a fit is recognized by ``tau = 0``, ``Q12 = 0``
+and ``P22`` equal to the prior's (mantissa ``0x8000``, ``eP`` 63). Its
+update takes ``P11 = det / 2^20`` for ``u1`` and ``s``, keeps ``P22`` and
+``P12``, and stores ``P11`` as 0. Without this, a repeat of the first weighted
+sample would be weighed against a ``P11`` of 0, and ``P22`` would grow with
+every repeat.
+
+Earlier samples
+^^^^^^^^^^^^^^^
+
+A weighted sample with ``d`` below ``origin`` is applied at its own time,
+which becomes the new ``origin``. ``u``, ``s`` and ``e`` are formed as above
+with the negative ``tau``. Moved to the sample's time, the covariance before
+the update has ``P11 = s`` and ``P12 = u2``, and ``u2`` is never positive
+there. The update is then::
+
+    a := y - g v e                 c += g u2 e
+    P := g [v s, v u2; v u2, v P22 + det]
+    det := g v det
+
+The three covariance terms are brought to one exponent and packed as in the
+other updates.
 
 A clamped sample (``noweight``) skips the update. At index 0 the state is set
 to the prior before the update.
@@ -87,8 +115,8 @@ entries share one exponent.
      - bits 11:8 of ``origin``
    * - 120:110
      - ``det``
-     - mantissa bits 14:4, the top 12 bits of the 16-bit mantissa with the
-       leading one implicit, truncated (bits 3:0 taken as 0 when read)
+     - mantissa bits 14:4, the 16-bit mantissa rounded to 12 bits with the
+       leading one implicit (bits 3:0 taken as 0 when read)
    * - 127:121
      - ``eD``
      - ``det = mantissa * 2^(eD - 102)``, and ``eD = 0`` means zero
@@ -103,8 +131,11 @@ The slot fields enter as ``y = logval / 1024`` and
 at 23 fraction bits and normalized. The denominator sum ``s = u1 + u2 tau``
 is formed exactly from the wide ``u`` and normalized from 41 bits.
 
-Every narrowing to a 16-bit mantissa truncates, and so does the narrowing of
-the determinant to 12 bits when it is stored. A coefficient step
+Every narrowing to a 16-bit mantissa truncates. The determinant is rounded
+half up to 12 bits when it is stored, and a carry out of the mantissa raises
+``eD`` by one (at ``eD`` 127 the mantissa stays all ones). Truncating it
+instead biased ``det`` low at every update, and a fit that repeats its
+first weighted sample carries that sample's weight in ``det`` alone. A coefficient step
 ``g u e`` is truncated in magnitude and then added with its sign, and ``a``
 and ``c`` saturate. The record rounds half up:
 
@@ -157,7 +188,8 @@ so read to write is 21 cycles. The update never stalls after issue.
    * - 1
      - macro read, bank multiplexer
    * - 2
-     - entry decode, prior at index 0, elapsed time, drop decision
+     - entry decode, prior at index 0, signed elapsed time, single-time and
+       earlier-sample flags, drop decision
    * - 3 to 4
      - first products (``Q12 tau``, ``P22 tau``, ``c tau``, ``v P``,
        ``v det``, ``det tau``), sample minus intercept
@@ -175,9 +207,9 @@ so read to write is 21 cycles. The update never stalls after issue.
    * - 10
      - compare the exponents of ``s`` and ``v``, normalize the sums
    * - 11
-     - denominator ``v + s``
+     - denominator ``v + s``, start ``v s`` and ``v u2`` of an earlier sample
    * - 12
-     - seed lookup
+     - seed lookup, an earlier sample's covariance terms on one exponent
    * - 13 to 14
      - ``D x0``
    * - 15 to 16
@@ -187,7 +219,8 @@ so read to write is 21 cycles. The update never stalls after issue.
    * - 19
      - scale the coefficient steps, pack ``P`` and ``det``
    * - 20
-     - coefficient update with saturation, entry assembly
+     - coefficient update with saturation, determinant rounding, entry
+       assembly
    * - 21
      - state write
    * - 22 to 23
@@ -270,14 +303,14 @@ Counts are drawn from a Poisson distribution, and the slot fields are formed
 as the conditioner would form them, so a sample of 0 counts is clamped and
 some fits at 4 counts start with a clamped sample. The script checks
 ``count`` against the number of weighted samples in every fit, but compares
-the fit itself only where it has at least three weighted samples. The
-others are left out: with fewer than two weighted samples the
+the fit itself only where its weighted samples fall on at least three
+different times. The others are left out: with fewer than two times the
 double-precision fit is not determined, and fits with two were not
 measured, so the bound is not stated for them. Run::
 
     python3 model/lane_error.py
 
-.. list-table:: Largest error against double precision (seed 1, 200 fits per row)
+.. list-table:: Largest error against double precision, fits in time order (seed 1, 200 fits per row)
    :header-rows: 1
 
    * - Signal
@@ -291,36 +324,36 @@ measured, so the bound is not stated for them. Run::
      - 0
      - 200
      - 0
-     - 1.346
-     - 0.656
-     - 0.00483
+     - 1.002
+     - 0.690
+     - 0.00349
    * - 4 counts
      - 0.0625
      - 200
      - 0
-     - 1.232
+     - 1.031
      - 0.683
-     - 0.00465
+     - 0.00374
    * - 4 counts
      - 0.25
      - 200
      - 0
-     - 1.359
+     - 1.171
      - 0.734
-     - 0.00431
+     - 0.00338
    * - 4 counts
      - 1
      - 124
      - 76
-     - 1.119
      - 1.000
+     - 0.708
      - 0.00376
    * - 4 counts
      - 2
      - 9
      - 191
      - 0.701
-     - 1.000
+     - 0.429
      - 0.00376
    * - 65,000 counts
      - 0
@@ -328,28 +361,28 @@ measured, so the bound is not stated for them. Run::
      - 0
      - 0.961
      - 0.633
-     - 0.00377
+     - 0.00272
    * - 65,000 counts
      - 0.0625
      - 200
      - 0
      - 0.991
      - 0.634
-     - 0.00466
+     - 0.00373
    * - 65,000 counts
      - 0.25
      - 200
      - 0
      - 1.396
      - 0.669
-     - 0.00353
+     - 0.00287
    * - 65,000 counts
      - 1
      - 200
      - 0
      - 1.321
      - 0.776
-     - 0.00436
+     - 0.00431
    * - 65,000 counts
      - 2
      - 200
@@ -358,13 +391,193 @@ measured, so the bound is not stated for them. Run::
      - 0.989
      - 0.00379
 
+A second table starts every fit with a clamped index-0 sample. A repeated
+fit sends the time of its first weighted sample 2 to 8 times, the copies
+equal or drawn anew, and a shuffled fit sends indices 1 to 14 in a random
+order. Fits with fewer than three weighted times are left out.
+
+.. list-table:: Largest error against double precision, repeated and shuffled fits (seed 1001, 200 fits per row)
+   :header-rows: 1
+
+   * - Arrival
+     - Signal
+     - Rate
+     - Fits compared
+     - Left out
+     - Intercept (LSB)
+     - Slope (LSB)
+     - Quality (relative)
+   * - repeated
+     - 4 counts
+     - 0
+     - 200
+     - 0
+     - 1.296
+     - 0.649
+     - 0.00400
+   * - repeated
+     - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 1.353
+     - 0.662
+     - 0.00390
+   * - repeated
+     - 4 counts
+     - 0.25
+     - 200
+     - 0
+     - 1.365
+     - 0.637
+     - 0.00410
+   * - repeated
+     - 4 counts
+     - 1
+     - 51
+     - 149
+     - 1.000
+     - 0.667
+     - 0.00376
+   * - repeated
+     - 4 counts
+     - 2
+     - 0
+     - 200
+     - -
+     - -
+     - -
+   * - repeated
+     - 65,000 counts
+     - 0
+     - 200
+     - 0
+     - 1.121
+     - 0.630
+     - 0.00402
+   * - repeated
+     - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 1.143
+     - 0.722
+     - 0.00398
+   * - repeated
+     - 65,000 counts
+     - 0.25
+     - 200
+     - 0
+     - 1.526
+     - 0.809
+     - 0.00328
+   * - repeated
+     - 65,000 counts
+     - 1
+     - 200
+     - 0
+     - 1.475
+     - 0.809
+     - 0.00398
+   * - repeated
+     - 65,000 counts
+     - 2
+     - 200
+     - 0
+     - 1.072
+     - 0.872
+     - 0.00403
+   * - shuffled
+     - 4 counts
+     - 0
+     - 200
+     - 0
+     - 0.934
+     - 0.724
+     - 0.00436
+   * - shuffled
+     - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.998
+     - 0.638
+     - 0.00364
+   * - shuffled
+     - 4 counts
+     - 0.25
+     - 200
+     - 0
+     - 1.034
+     - 0.624
+     - 0.00399
+   * - shuffled
+     - 4 counts
+     - 1
+     - 62
+     - 138
+     - 1.000
+     - 1.056
+     - 0.00376
+   * - shuffled
+     - 4 counts
+     - 2
+     - 2
+     - 198
+     - 0.000
+     - 0.000
+     - 0.00376
+   * - shuffled
+     - 65,000 counts
+     - 0
+     - 200
+     - 0
+     - 0.867
+     - 0.598
+     - 0.00252
+   * - shuffled
+     - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 1.029
+     - 0.680
+     - 0.00318
+   * - shuffled
+     - 65,000 counts
+     - 0.25
+     - 200
+     - 0
+     - 1.027
+     - 0.617
+     - 0.00411
+   * - shuffled
+     - 65,000 counts
+     - 1
+     - 200
+     - 0
+     - 1.059
+     - 0.690
+     - 0.00353
+   * - shuffled
+     - 65,000 counts
+     - 2
+     - 200
+     - 0
+     - 1.106
+     - 0.897
+     - 0.00349
+
 The stated bound is 2 LSB of intercept, 1.5 LSB of slope and 1/128 of the
-quality, and the script fails (exit 1) above it. The figures include the
-half LSB of the output rounding. The bound covers only the fits measured
-here, 16 samples one a frame at the two signals and the rates of the table
-with the first sample weighted or not, and does not hold for others, such
-as a rising signal whose later samples weigh far more than its first
-weighted one. With ``--fixed-p-exponent`` the covariance is kept in plain
+quality, and the script fails (exit 1) above it in either table. The figures
+include the half LSB of the output rounding. The bound covers only the fits
+measured here, 16 samples one a frame at the two signals and the rates of
+the tables, with the first sample weighted or not, in time order or
+shuffled, and with the first weighted time repeated up to 8 times. It does
+not hold for others, such as a rising signal whose later samples weigh far
+more than its first weighted one, fits with repeats of later times (more than
+16 weighted samples), and fits whose first two weighted times lie within a
+few raster steps of each other. With ``--fixed-p-exponent`` the covariance is kept in plain
 fixed point, and the script fails with errors of tens of thousands of LSB.
 
 Verification
@@ -405,6 +618,16 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
        clamped samples, followed by up to three weighted samples at one time
        or a few steps apart, with ``fit_ready`` held low until the lane waits
        for a result credit, and a ``CONTROL`` clear before the last period
+   * - ``repeated_first``
+     - fits whose first weighted time is sent 2 to 8 times (some 17, 24 or
+       31 times), with equal or different values and some copies after
+       later samples, among them a first weighted sample sent six times after
+       a clamped index 0, beside fits that start weighted
+   * - ``out_of_order``
+     - fits whose weighted samples arrive out of time order after a clamped
+       index 0 (the first weighted sample later than others, scripted and
+       random shuffles, missing and doubled frames, the latest sample
+       first), and the same orders with a weighted index 0
 
 Implementation estimate
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -111,7 +111,11 @@ The lane's bench takes the vectors in ``tests/cases/lane``, which
 Case ``clamped_first`` sends fits whose first samples are clamped, at index 0
 alone or at every index up to 14, followed by up to three weighted samples at
 the same time or one or two steps apart and then one a frame, beside fits
-that start weighted. From its second pulse period the bench holds
+that start weighted. Case ``repeated_first`` sends the first weighted time of
+a fit 2 to 31 times, and case ``out_of_order`` sends the weighted samples of
+a fit out of time order, both after clamped and after weighted index-0
+samples (:doc:`lane`, "Verification"). From its second pulse period the
+bench holds
 ``fit_ready`` low until ``slot_ready`` has been low for 40 cycles, and
 ``LANE_STATUS`` must then read 0, because samples wait for a result credit.
 At a fit clear of any case the bench drains the input, writes ``CONTROL``
@@ -316,10 +320,21 @@ period that the function mode signs off.
        samples between weighted ones, and a single weighted sample at
        index 15. The generator checks that the model gives intercept 15360
        and slope -2048 (within 2 LSB) for the first two and 10205 and 0 for
-       the third.
-     - Finding R12, review cases S3 and D1, finding R8 (model's extremes),
-       "Fits"
-     - 0.4
+       the third. A third phase sends eleven fits of contact 0 one at a
+       time, each sample at current 1 on baseline 0 and followed by 25
+       dropped beats of other contacts at frame 3: after a clamped index 0,
+       frame 1 six times, frame 4 three and two times at raster 50 (frame 1
+       clamped too), frame 8 first, frames 1 to 14 in the order 9, 3, 12, 5,
+       1, 14, 7, 2, 11, 4, 13, 6, 10, 8, frame 5 at raster 128 before raster
+       0, frame 2 twice with a steep decay, and time order; and three of
+       these orders after a weighted index 0. The generator checks every
+       record against a double-precision weighted fit of its samples and
+       against the figures of review cases D2 and D3 (13611 and -474, 13305
+       and -413, 13730 and -502, 13655 and -488), within 2 LSB of intercept
+       and 1.5 LSB of slope, and its count.
+     - Finding R12, review cases S3, D1, D2 and D3, finding R8 (model's
+       extremes), "Fits"
+     - 0.8
    * - ``phase``
      - Pulse times later and earlier than the raster time, equal, one apart,
        and across the frame wrap (raster 255 against pulse time 0 and the
@@ -587,6 +602,35 @@ commit's RTL with this testbench and these cases.
    * - Conditioner cases ``stream``, ``contacts_256`` and ``contacts_1024``
      - ``COND_STATUS`` reads 1 with the stream drained, where 3 is expected.
 
+Each test below fails on the design of commit ed68046, which referred a fit
+to its first weighted sample but took elapsed time modulo 4096 and kept
+``P22`` growing under repeats of that sample (review cases D2 and D3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - Failure on ed68046
+   * - ``clamp``, third phase
+     - 12 of its 44 records equal the model's. Lane 0 gives intercept 13726
+       and slope -501 for frame 1 sent six times (model 13610 and -474),
+       13418 and -434 for frame 4 sent three times (13305 and -412), 10265
+       and 250 and 10742 and 189 for the two shuffled orders (13730 and
+       -502), and 11983 and -54 for frame 5 at raster 128 first (13655 and
+       -488).
+   * - Lane case ``repeated_first``
+     - 91 errors at each stall rate; 67 records are off by more than 1 LSB,
+       by up to 1470 LSB of intercept and 213 of slope.
+   * - Lane case ``out_of_order``
+     - 86 errors; 76 records are off by more than 1 LSB, by up to 16006 LSB
+       of intercept and 2508 of slope.
+   * - Lane case ``clamped_first``
+     - 66 errors, from its repeated first weighted samples.
+   * - ``model/lane_error.py`` with that commit's model
+     - ``FAIL`` in the second table, with errors up to 25708 LSB of
+       intercept, 4738 LSB of slope and 1.68 of quality.
+
 Mutants
 -------
 
@@ -642,8 +686,8 @@ for one mutant each:
 
 The partitions' own mutant draws (``signoff/cda_lane.toml`` and
 ``signoff/cda_conditioner.toml``) simulate the whole top with the mutant in
-every instance of the partition, and their design files list the eleven
-runs other than ``contact_change``. With these eleven runs,
+every instance of the partition, and their design files list the twelve
+runs. With the eleven runs other than ``contact_change``,
 ``signoff run signoff/cda_conditioner.toml --only lock,design,bench,mutants``
 catches 29 of 30 (97%) over all modules and 20 of 20 in control logic. Its
 one survivor, ``contact_6[9]`` inverted in slot 2, changes no port of the

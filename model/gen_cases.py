@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.classifier import DEFAULT_THRESHOLDS, classify, record  # noqa: E402
-from model.conditioner import Conditioner  # noqa: E402
+from model.conditioner import Conditioner, condition, variance_value  # noqa: E402
 from model.lane import Lane  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
@@ -768,6 +768,98 @@ def first_weighted_phase(run):
                 raise RuntimeError(f"{run.name}: the model fits contact {contact} as {got}")
 
 
+def stepped(frames, raster=0):
+    """Intensities that halve every four frames, from 2^13 in frames 0 to 3."""
+    return [(frame, raster, 1 << (13 - frame // 4)) for frame in frames]
+
+
+# Fits of contact 0 after a clamped index-0 sample, as (frame, raster, intensity) at current 1 on baseline 0 and a
+# pulse at time 0, with the intercept and slope of a double-precision weighted fit of their samples where stated
+ARRIVAL_FITS = (
+    # Frame 1 six times
+    ([(0, 0, 0)] + stepped([1] * 6 + list(range(2, 16))), (13611, -474)),
+    # Frame 1 clamped too and frame 4 three times, at raster 50
+    ([(0, 0, 0), (1, 0, 0)] + stepped([4] * 3 + list(range(5, 16)), 50), (13305, -413)),
+    # Frame 8 first
+    ([(0, 0, 0)] + stepped([8, *range(1, 8), *range(9, 16)]), (13730, -502)),
+    # Frames 1 to 14 shuffled
+    ([(0, 0, 0)] + stepped([9, 3, 12, 5, 1, 14, 7, 2, 11, 4, 13, 6, 10, 8, 15]), (13730, -502)),
+    # Frame 5 at raster 128 and then at raster 0
+    ([(0, 0, 0), (5, 128, 4096)] + stepped(range(5, 16)), (13655, -488)),
+    # Frame 2 twice, then a steep decay
+    ([(0, 0, 0), (2, 0, 8192), (2, 0, 8192)] + [(frame, 0, 1 << (15 - frame)) for frame in range(3, 16)],
+     (15360, -2048)),
+    # Time order, and frame 4 twice
+    ([(0, 0, 0)] + stepped(range(1, 16)), None),
+    ([(0, 0, 0), (1, 0, 0)] + stepped([4] * 2 + list(range(5, 16)), 50), None),
+    # Frame 1 six times, frame 8 first and frame 5 at raster 128 first, each after a weighted index 0
+    (stepped([0] + [1] * 6 + list(range(2, 16))), None),
+    (stepped([0, 8, *range(1, 8), *range(9, 16)]), None),
+    (stepped([0]) + [(5, 128, 4096)] + stepped(range(5, 16)), None),
+)
+
+# Contacts that no fit of clamp uses, sent in frame 3 between two samples of contact 0, so that they are dropped
+ARRIVAL_FILLERS = [16 * position + 9 for position in range(25)]
+
+INTERCEPT_BOUND = 2
+SLOPE_BOUND = 1.5
+
+
+def weighted_line(words, entry):
+    """Intercept and slope of a double-precision weighted least-squares fit, in record units."""
+    sums = [0.0] * 5
+    for word in words:
+        sample = condition(word, entry)
+        if sample["noweight"]:
+            continue
+        t = sample["time"] / 256
+        y = sample["logval"] / 1024
+        weight = 1 / variance_value(sample["var"])
+        sums = [total + term for total, term in zip(sums, (weight, weight * t, weight * t * t, weight * y,
+                                                             weight * t * y))]
+    determinant = sums[0] * sums[2] - sums[1] ** 2
+    intercept = (sums[2] * sums[3] - sums[1] * sums[4]) / determinant
+    slope = (sums[0] * sums[4] - sums[1] * sums[3]) / determinant
+    return intercept * 1024, slope * 2048
+
+
+def arrival_phase(run):
+    """Fits of one contact in every slot after a clamped index-0 sample, one at a time, with repeated first
+    weighted times and samples earlier than the first weighted one."""
+    run.begin()
+    entry = entry_value(0, 0, 0)
+    for contact in [0] + ARRIVAL_FILLERS:
+        for lane in range(LANES):
+            run.write_entry(lane, contact, entry)
+    for samples, _ in ARRIVAL_FITS:
+        for frame, raster, intensity in samples:
+            run.send(sum(slot_word(0, frame, raster, 1, intensity) << (48 * lane) for lane in range(LANES)))
+            for contact in ARRIVAL_FILLERS:
+                run.send(sum(slot_word(contact, 3, 0, 1, 1000) << (48 * lane) for lane in range(LANES)))
+    run.end()
+
+    # Each lane's records must lie within the error bound of the double-precision fit
+    phase = run.phases[-1]
+    for lane in range(LANES):
+        start = phase["record_start"][lane]
+        records = run.records[lane][start:start + phase["record_count"][lane]]
+        if len(records) != len(ARRIVAL_FITS):
+            raise RuntimeError(f"{run.name}: lane {lane} gives {len(records)} records")
+        for word, (samples, stated) in zip(records, ARRIVAL_FITS):
+            got = (signed16((word >> 14) & 0xFFFF), signed16((word >> 30) & 0xFFFF))
+            weighted = sum(1 for _, _, intensity in samples if intensity > 0)
+            words = [slot_word(0, frame, raster, 1, intensity) for frame, raster, intensity in samples]
+            references = [weighted_line(words, entry)]
+            if stated is not None:
+                references.append(stated)
+            for intercept, slope in references:
+                if abs(got[0] - intercept) > INTERCEPT_BOUND or abs(got[1] - slope) > SLOPE_BOUND:
+                    raise RuntimeError(f"{run.name}: the model fits {got}, double precision gives "
+                                       f"{intercept:.1f} and {slope:.1f}")
+            if (word >> 46) & 31 != weighted:
+                raise RuntimeError(f"{run.name}: count {(word >> 46) & 31} for {weighted} weighted samples")
+
+
 def build_clamp():
     run = Run("clamp", 5)
     contacts = [clamp_contacts(run.rng, lane) for lane in range(LANES)]
@@ -776,6 +868,7 @@ def build_clamp():
     stream_frames(run, contacts, 0, 32)
     run.end()
     first_weighted_phase(run)
+    arrival_phase(run)
     return run
 
 

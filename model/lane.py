@@ -158,7 +158,8 @@ class Lane:
             # The fit is referred to its first weighted sample
             if state["count"] == 0:
                 state["origin"] = time
-            elapsed = (time - state["origin"]) & 0xFFF
+            # Signed: a sample may be earlier than the fit's first weighted sample
+            elapsed = time - state["origin"]
             state = self.update(state, elapsed, signed(logval, 16), var & 0x1FFF)
 
         if index != 15:
@@ -199,7 +200,11 @@ class Lane:
         det_scale = state["det_exponent"] - DET_BIAS
         vm, v_scale = decode_variance(var)
 
-        # First products
+        # While every weighted sample of the fit shares one time, the covariance is diagonal, P22 is the prior's
+        # and P11 = det / P22 lies below the shared exponent: such a sample takes P11 from the determinant
+        single = d == 0 and q12 == 0 and p22 == UNIT and state["p_exponent"] == PRIOR_P_EXPONENT
+
+        # First products, with the sign of the elapsed time
         qd = q12 * d
         pd = p22 * d
         cd = c * d
@@ -213,20 +218,28 @@ class Lane:
         u1 = (p11 << 10) - qd
         u2 = pd - (q12 << 10)
         e = (y << 13) - (a << 10) - cd
-        dtt = dd * d
+        dtt = dm * d * d
 
         u1n, u1_zeros = normalize(abs(u1), 28)
-        u2n, u2_zeros = normalize(abs(u2), 28)
+        # u2 takes 29 bits when the elapsed time is negative
+        u2n, u2_zeros = normalize(abs(u2), 29)
+        u2_zeros -= 1
         en, e_zeros = normalize(abs(e), 32)
+        if single:
+            # u1 = 1024 P11 / 2^p_scale with P11 = det / 2^20 and p_scale 5
+            u1 = dm
+            u1n = dm
+            u1_zeros = 129 - state["det_exponent"]
 
-        # Determinant terms as one block
-        merged = dtt | (dd << 10) | (dm << 20)
+        # Determinant terms as one block, from the magnitude of the elapsed time
+        dd_wide = abs(dd) << 10
+        merged = dtt | dd_wide | (dm << 20)
         top = 35
         for bit in (39, 38, 37, 36):
             if merged >> bit:
                 top = bit
                 break
-        det_block = [dtt >> (top - 23), (dd << 10) >> (top - 23), (dm << 20) >> (top - 23)]
+        det_block = [dtt >> (top - 23), dd_wide >> (top - 23), (dm << 20) >> (top - 23)]
         det_block_scale = det_scale - 20 + top - 23
 
         # Variance times covariance as one block
@@ -261,6 +274,9 @@ class Lane:
             s = 0
         sn, s_zeros = normalize(s, 41)
         s_scale = p_scale + 5 - s_zeros
+        if single:
+            sn = dm
+            s_scale = state["det_exponent"] - 122
         vn = vm << 7
         vn_scale = v_scale - 7
         if sn == 0:
@@ -292,8 +308,22 @@ class Lane:
             gain = UNIT
             gain_scale = -31 - den_scale
 
-        # Coefficient update
-        a = self.step_coefficient(a, u1, e, ue1, p_scale, u1_zeros, e_zeros, gain, gain_scale, A_MIN, A_MAX)
+        # A weighted sample earlier than the origin becomes the fit's origin, so no sample lies before it. At the
+        # sample's time the intercept after the update is y - g v e, and the covariance before it has P11 = s and
+        # P12 = u2, which is never positive there, so the covariance sums are v s, v |u2| and v P22 + det
+        earlier = d < 0
+        if earlier:
+            a = self.step_coefficient(y << 3, -1, e, (vm << 7) * en, p_scale, 9 - v_scale + p_scale, e_zeros, gain,
+                                      gain_scale, A_MIN, A_MAX)
+            vs, vs_shift = self.variance_product(vm, sn)
+            vu, vu_shift = self.variance_product(vm, u2n)
+            terms = [(vs, v_scale + s_scale + vs_shift),
+                     (vu, v_scale + p_scale + 2 - u2_zeros + vu_shift),
+                     (sums[2], sum_scale)]
+            sum_scale = max(scale for _, scale in terms)
+            sums = [shift_right(value, sum_scale - scale, 16) for value, scale in terms]
+        else:
+            a = self.step_coefficient(a, u1, e, ue1, p_scale, u1_zeros, e_zeros, gain, gain_scale, A_MIN, A_MAX)
         c = self.step_coefficient(c, u2, e, ue2, p_scale, u2_zeros, e_zeros, gain, gain_scale, C_MIN, C_MAX)
 
         # Covariance and determinant update
@@ -304,6 +334,10 @@ class Lane:
             mantissas = [0, 0, 0]
             p_exponent = 0
         p_exponent = min(p_exponent, 63)
+        if single:
+            # P22 and P12 stay as they are, and P11 stays below the shared exponent's resolution
+            mantissas = [0, 0, UNIT]
+            p_exponent = PRIOR_P_EXPONENT
 
         product = gain * vdet
         det_shift = 16 if product >> 31 else 15
@@ -314,15 +348,32 @@ class Lane:
             det_exponent = 0
         det_exponent = min(det_exponent, 127)
 
+        # Round the determinant to the 12 bits that the state keeps, carrying into its exponent
+        if det_exponent:
+            rounded = (dm + 8) >> 4
+            if rounded >> 12:
+                if det_exponent < 127:
+                    rounded = 0x800
+                    det_exponent += 1
+                else:
+                    rounded = 0xFFF
+            dm = rounded << 4
+
         return {
             "started": 1,
             "count": min(state["count"] + 1, COUNT_MAX),
-            "origin": state["origin"],
+            "origin": state["origin"] + d if earlier else state["origin"],
             "a": a, "c": c,
             "p11": mantissas[0], "q12": mantissas[1], "p22": mantissas[2],
             "p_exponent": p_exponent,
             "det": dm, "det_exponent": det_exponent,
         }
+
+    @staticmethod
+    def variance_product(vm, mantissa):
+        product = vm * mantissa
+        shift = 9 if product >> 24 else 8
+        return product >> shift, shift
 
     @staticmethod
     def step_coefficient(value, u, e, ue, p_scale, u_zeros, e_zeros, gain, gain_scale, low, high):
@@ -349,6 +400,10 @@ class Lane:
 def _signal_fields(rng, amplitude, rate, t, current=512):
     expected = amplitude * 2.0 ** (-rate * t)
     counts = max(0, round(expected + rng.gauss(0, expected ** 0.5)))
+    return _count_fields(counts, current)
+
+
+def _count_fields(counts, current=512):
     if counts <= 0:
         return round(math.log2(1 / current) * 1024) & 0xFFFF, 0x0FF, 1
     logval = round(math.log2(counts / current) * 1024) & 0xFFFF
@@ -468,6 +523,151 @@ def _case_clamped_first(rng, contacts_per_lane):
     return events
 
 
+def _stepped(frames, raster=0):
+    # Counts halve every four frames, from 2^13 in frames 0 to 3
+    return [(frame, raster, 1 << (13 - frame // 4)) for frame in frames]
+
+
+# Scripted fits at current 1 on a pulse at time 0, as (frame, raster, counts), with frame 0 clamped unless noted
+SCRIPTED_REPEATS = (
+    # Frame 1 six times
+    [(0, 0, 0)] + _stepped([1] * 6 + list(range(2, 16))),
+    # The same with frame 0 weighted
+    _stepped([0] + [1] * 6 + list(range(2, 16))),
+    # Frame 1 clamped too, frame 4 three times at raster 50
+    [(0, 0, 0), (1, 0, 0)] + _stepped([4] * 3 + list(range(5, 16)), 50),
+    # The same with frame 4 twice
+    [(0, 0, 0), (1, 0, 0)] + _stepped([4] * 2 + list(range(5, 16)), 50),
+    # Frame 2 twice, then a steep decay
+    [(0, 0, 0), (2, 0, 8192), (2, 0, 8192)] + [(frame, 0, 1 << (15 - frame)) for frame in range(3, 16)],
+    # Frame 3 eight times at falling counts
+    [(0, 0, 0)] + [(3, 9, 9000 - 1000 * copy) for copy in range(8)] + _stepped(range(4, 16), 9),
+)
+
+SHUFFLED = [9, 3, 12, 5, 1, 14, 7, 2, 11, 4, 13, 6, 10, 8, 15]
+
+SCRIPTED_ORDERS = (
+    # Frame 8 first
+    [(0, 0, 0)] + _stepped([8, *range(1, 8), *range(9, 16)]),
+    # Frames 1 to 14 shuffled
+    [(0, 0, 0)] + _stepped(SHUFFLED),
+    # Frame 5 at raster 128 and then at raster 0
+    [(0, 0, 0), (5, 128, 4096)] + _stepped(range(5, 16)),
+    # Time order
+    [(0, 0, 0)] + _stepped(range(1, 16)),
+    # The first three with frame 0 weighted
+    _stepped([0, 8, *range(1, 8), *range(9, 16)]),
+    _stepped([0] + SHUFFLED),
+    _stepped([0]) + [(5, 128, 4096)] + _stepped(range(5, 16)),
+)
+
+
+def _scripted_events(chosen, fits):
+    # Send the fits side by side, one sample of each in turn
+    rows = []
+    for contact, samples in zip(chosen, fits):
+        rows.append([("S", contact, frame, frame * 256 + raster) + _count_fields(counts, 1)
+                     for frame, raster, counts in samples])
+    return _interleave(rows)
+
+
+def _interleave(fits):
+    events = []
+    for step in range(max(len(samples) for samples in fits)):
+        events += [samples[step] for samples in fits if step < len(samples)]
+    return events
+
+
+def _case_repeated_first(rng, contacts_per_lane):
+    # Fits whose first weighted time arrives 2 to 8 times, in some fits more than 16 times, mostly after clamped
+    # samples, with a quarter of the fits weighted from index 0. Some copies arrive after later samples. The last
+    # period has four contacts, so that copies meet an earlier sample of their contact in flight.
+    chosen = rng.sample(range(contacts_per_lane), 48)
+    clamped_fields = _count_fields(0)
+    events = _scripted_events(chosen, SCRIPTED_REPEATS)
+    for period in range(3):
+        fits = []
+        for contact in chosen if period < 2 else chosen[:4]:
+            amplitude = rng.choice((40, 2000, 65000))
+            rate = rng.choice((0.0, 0.25, 1.0, 2.0))
+            raster = rng.randrange(256)
+            first = rng.choice((1, 1, 2, 3, 5, 9, 14))
+            weighted_start = rng.random() < 0.25
+            copies = rng.choice((2, 3, 4, 5, 6, 7, 8)) if rng.random() < 0.85 else rng.choice((17, 24, 31))
+            equal = rng.random() < 0.5
+
+            # Decay from the repeated time on, so that its copies are weighted
+            def fields(index):
+                return _signal_fields(rng, amplitude, rate, max(0, index - first))
+
+            samples = []
+            for index in range(16):
+                time = index * 256 + raster
+                if index < first:
+                    samples.append(("S", contact, index, time) + (fields(index) if weighted_start else clamped_fields))
+                elif index == first:
+                    repeated = fields(index)
+                    for _ in range(copies):
+                        samples.append(("S", contact, index, time) + repeated)
+                        if not equal:
+                            repeated = fields(index)
+                else:
+                    samples.append(("S", contact, index, time) + fields(index))
+
+            # Move one or two copies behind later samples, and keep at least one in place
+            if rng.random() < 0.3 and first < 14:
+                moved = min(rng.choice((1, 2)), copies - 1)
+                for number in range(moved):
+                    copy = samples.pop(first)
+                    samples.insert(rng.randrange(first + copies - number, len(samples)), copy)
+            fits.append(samples)
+        events += _interleave(fits)
+    return events
+
+
+def _case_out_of_order(rng, contacts_per_lane):
+    # Fits whose samples of indices 1 to 14 arrive shuffled, mostly after a clamped index-0 sample, so that the
+    # first weighted sample is later in time than others. Some frames are missing, sent twice at other raster
+    # times, or clamped. The last period has four contacts, as in repeated_first.
+    chosen = rng.sample(range(contacts_per_lane), 48)
+    events = _scripted_events(chosen, SCRIPTED_ORDERS)
+    for period in range(3):
+        fits = []
+        for contact in chosen if period < 2 else chosen[:4]:
+            amplitude = rng.choice((40, 2000, 65000))
+            rate = rng.choice((0.0, 0.0625, 0.25, 1.0))
+            raster = rng.randrange(256)
+            weighted_start = rng.random() < 0.2
+            middle = []
+            for index in range(1, 15):
+                if rng.random() < 0.1:
+                    continue
+                middle.append((index, raster))
+                if rng.random() < 0.1:
+                    middle.append((index, rng.randrange(256)))
+            rng.shuffle(middle)
+
+            # Put the latest sample first in half of the fits
+            if middle and rng.random() < 0.5:
+                latest = max(range(len(middle)), key=lambda position: middle[position])
+                middle.insert(0, middle.pop(latest))
+
+            opening = ("S", contact, 0, raster) + _count_fields(0)
+            if weighted_start:
+                opening = ("S", contact, 0, raster) + _signal_fields(rng, amplitude, rate, raster / 256)
+            samples = [opening]
+            for index, time_raster in middle + [(15, raster)]:
+                time = index * 256 + time_raster
+                if rng.random() < 0.05:
+                    fields = _count_fields(0)
+                else:
+                    fields = _signal_fields(rng, amplitude, rate, time / 256)
+                samples.append(("S", contact, index, time) + fields)
+            fits.append(samples)
+        events += _interleave(fits)
+    return events
+
+
 CASES = (
     ("fits", 512, _case_fits),
     ("aligned", 512, _case_aligned),
@@ -476,6 +676,8 @@ CASES = (
     ("banks1024", 1024, _case_banks),
     ("underflow", 512, _case_underflow),
     ("clamped_first", 512, _case_clamped_first),
+    ("repeated_first", 512, _case_repeated_first),
+    ("out_of_order", 512, _case_out_of_order),
 )
 
 

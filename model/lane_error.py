@@ -46,6 +46,14 @@ def signed16(value):
     return value - (1 << 16) if value >> 15 else value
 
 
+def slot_fields(index, d, counts):
+    if counts <= 0:
+        return index, d, round(math.log2(1 / CURRENT) * 1024), 0x0FF, 1
+    logval = round(math.log2(counts / CURRENT) * 1024)
+    var = encode_variance((1 / math.log(2)) ** 2 / counts)
+    return index, d, logval, var, 0
+
+
 def make_fit(rng, amplitude, rate):
     raster = int(rng.integers(0, 256))
     samples = []
@@ -53,13 +61,31 @@ def make_fit(rng, amplitude, rate):
         d = index * 256 + raster
         t = d / 256
         counts = int(rng.poisson(amplitude * 2.0 ** (-rate * t)))
-        if counts <= 0:
-            samples.append((index, d, round(math.log2(1 / CURRENT) * 1024), 0x0FF, 1))
-            continue
-        logval = round(math.log2(counts / CURRENT) * 1024)
-        var = encode_variance((1 / math.log(2)) ** 2 / counts)
-        samples.append((index, d, logval, var, 0))
+        samples.append(slot_fields(index, d, counts))
     return samples
+
+
+def make_repeated_fit(rng, amplitude, rate):
+    # Clamp index 0 and send the first weighted sample's time 2 to 8 times, the copies equal or drawn anew
+    samples = make_fit(rng, amplitude, rate)
+    samples[0] = slot_fields(0, samples[0][1], 0)
+    copies = int(rng.integers(2, 9))
+    equal = rng.random() < 0.5
+    for position, (index, d, _, _, noweight) in enumerate(samples):
+        if not noweight:
+            expected = amplitude * 2.0 ** (-rate * d / 256)
+            extra = [samples[position] if equal else slot_fields(index, d, int(rng.poisson(expected)))
+                     for _ in range(copies - 1)]
+            samples[position + 1:position + 1] = extra
+            break
+    return samples
+
+
+def make_shuffled_fit(rng, amplitude, rate):
+    # Clamp index 0 and send indices 1 to 14 in random order
+    samples = make_fit(rng, amplitude, rate)
+    middle = [samples[index] for index in rng.permutation(np.arange(1, 15))]
+    return [slot_fields(0, samples[0][1], 0)] + middle + [samples[15]]
 
 
 def reference(samples):
@@ -86,6 +112,39 @@ def run_fit(model, samples):
     return intercept, slope, quality, count
 
 
+def measure(model, rng, make, amplitude, rate):
+    errors = [0.0, 0.0, 0.0]
+    fits = 0
+    skipped = 0
+    failed = False
+    for _ in range(FITS_PER_CASE):
+        samples = make(rng, amplitude, rate)
+        intercept, slope, quality, count = run_fit(model, samples)
+        weighted = sum(1 for sample in samples if not sample[4])
+        if count != weighted:
+            print(f"count {count} for {weighted} weighted samples")
+            failed = True
+
+        # Leave out fits that a line through the data cannot determine
+        times = len({sample[1] for sample in samples if not sample[4]})
+        if times < 3:
+            skipped += 1
+            continue
+        ref_intercept, ref_slope, ref_quality, _ = reference(samples)
+        errors[0] = max(errors[0], abs(intercept - ref_intercept) * 1024)
+        errors[1] = max(errors[1], abs(slope - ref_slope) * 2048)
+        errors[2] = max(errors[2], abs(quality / ref_quality - 1))
+        fits += 1
+    return errors, fits, skipped, failed
+
+
+def verdict(worst, title):
+    print(f"{title}: worst intercept error {worst[0]:.3f} LSB (bound {INTERCEPT_BOUND})")
+    print(f"{title}: worst slope error {worst[1]:.3f} LSB (bound {SLOPE_BOUND})")
+    print(f"{title}: worst quality error {worst[2]:.5f} relative (bound {QUALITY_BOUND:.5f})")
+    return worst[0] > INTERCEPT_BOUND or worst[1] > SLOPE_BOUND or worst[2] > QUALITY_BOUND
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fixed-p-exponent", action="store_true",
@@ -94,42 +153,36 @@ def main():
     args = parser.parse_args()
 
     model = FixedExponentLane() if args.fixed_p_exponent else lane.Lane()
-    rng = np.random.default_rng(args.seed)
-    worst = [0.0, 0.0, 0.0]
     failed = False
 
+    # Fits one a frame in time order
+    rng = np.random.default_rng(args.seed)
+    worst = [0.0, 0.0, 0.0]
     print("signal  counts  rate   fits  skipped  intercept  slope  quality")
     for name, amplitude in AMPLITUDES:
         for rate in RATES:
-            errors = [0.0, 0.0, 0.0]
-            fits = 0
-            skipped = 0
-            for _ in range(FITS_PER_CASE):
-                samples = make_fit(rng, amplitude, rate)
-                intercept, slope, quality, count = run_fit(model, samples)
-                weighted = sum(1 for sample in samples if not sample[4])
-                if count != weighted:
-                    print(f"count {count} for {weighted} weighted samples")
-                    failed = True
-
-                # Leave out fits that a line through the data cannot determine
-                if weighted < 3:
-                    skipped += 1
-                    continue
-                ref_intercept, ref_slope, ref_quality, _ = reference(samples)
-                errors[0] = max(errors[0], abs(intercept - ref_intercept) * 1024)
-                errors[1] = max(errors[1], abs(slope - ref_slope) * 2048)
-                errors[2] = max(errors[2], abs(quality / ref_quality - 1))
-                fits += 1
+            errors, fits, skipped, count_failed = measure(model, rng, make_fit, amplitude, rate)
+            failed |= count_failed
             print(f"{name:7s} {amplitude:6d}  {rate:6.4f} {fits:4d}  {skipped:7d}"
                   f"  {errors[0]:9.3f}  {errors[1]:5.3f}  {errors[2]:7.5f}")
             worst = [max(w, e) for w, e in zip(worst, errors)]
+    failed |= verdict(worst, "time order")
 
-    print(f"worst intercept error {worst[0]:.3f} LSB (bound {INTERCEPT_BOUND})")
-    print(f"worst slope error {worst[1]:.3f} LSB (bound {SLOPE_BOUND})")
-    print(f"worst quality error {worst[2]:.5f} relative (bound {QUALITY_BOUND:.5f})")
-    if worst[0] > INTERCEPT_BOUND or worst[1] > SLOPE_BOUND or worst[2] > QUALITY_BOUND:
-        failed = True
+    # Clamped index 0, then a repeated first weighted time or a shuffled order, from a generator of their own
+    rng = np.random.default_rng(args.seed + 1000)
+    worst = [0.0, 0.0, 0.0]
+    print()
+    print("arrival   signal  counts  rate   fits  skipped  intercept  slope  quality")
+    for arrival, make in (("repeated", make_repeated_fit), ("shuffled", make_shuffled_fit)):
+        for name, amplitude in AMPLITUDES:
+            for rate in RATES:
+                errors, fits, skipped, count_failed = measure(model, rng, make, amplitude, rate)
+                failed |= count_failed
+                print(f"{arrival:9s} {name:7s} {amplitude:6d}  {rate:6.4f} {fits:4d}  {skipped:7d}"
+                      f"  {errors[0]:9.3f}  {errors[1]:5.3f}  {errors[2]:7.5f}")
+                worst = [max(w, e) for w, e in zip(worst, errors)]
+    failed |= verdict(worst, "repeated and shuffled")
+
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 

@@ -44,6 +44,8 @@ module cda_lane_update #(
     logic [11:0]        origin;
     logic [15:0]        p22;
     logic [5:0]         p_exponent;
+    logic               single;
+    logic               earlier;
   } keep_t;
 
   logic                      [LAST:0] valid /* verilator split_var */;
@@ -124,7 +126,17 @@ module cda_lane_update #(
   assign dropped = valid[2] & ~open;
   assign release_credit = dropped & (&index_2);
 
+  logic [12:0] difference;
+  logic [12:0] difference_negated;
+  logic [15:0] q12_2;
+
+  // Elapsed time is signed, since a sample can be earlier than the fit's first weighted sample
+  assign difference = {1'b0, time_2} - {1'b0, origin};
+  assign difference_negated = {1'b0, origin} - {1'b0, time_2};
+  assign q12_2 = start ? 16'h0000 : state_2[83:68];
+
   logic [11:0] elapsed_3;
+  logic        elapsed_negative_3;
   logic [15:0] p11_3;
   logic [15:0] q12_3;
   logic [15:0] det_3;
@@ -141,9 +153,14 @@ module cda_lane_update #(
   assign keep_next.a = start ? 19'sd0 : state_2[31:13];
   assign keep_next.c = start ? 20'sd0 : state_2[51:32];
   assign keep_next.count = start ? 5'd0 : state_2[4:0] - 5'd1;
-  assign keep_next.origin = origin;
+  // A weighted sample earlier than the origin becomes the fit's origin
+  assign keep_next.earlier = difference[12] & ~noweight_2;
+  assign keep_next.origin = keep_next.earlier ? time_2 : origin;
   assign keep_next.p22 = start ? 16'h8000 : state_2[99:84];
   assign keep_next.p_exponent = start ? 6'd63 : state_2[105:100];
+  // While every weighted sample shares one time, P11 lies below the shared exponent and comes from the determinant
+  assign keep_next.single = difference == 13'd0 && q12_2 == 16'h0000 && keep_next.p22 == 16'h8000
+                            && keep_next.p_exponent == 6'd63;
 
   // Carry the tag and the kept fields down the pipeline
   cda_lane_delay #(
@@ -157,17 +174,18 @@ module cda_lane_update #(
 
   cda_lane_delay #(
     .WIDTH ($bits(keep_t)),
-    .STAGES(18)
+    .STAGES(3)
   ) u_keep (
-    .stage_clk(stage_clk[20:3]),
+    .stage_clk(stage_clk[5:3]),
     .d        (keep_next),
-    .taps     (keep)
+    .taps     (keep[5:3])
   );
 
   always_ff @(posedge stage_clk[3]) begin
-    elapsed_3 <= time_2 - origin;
+    elapsed_3 <= difference[12] ? difference_negated[11:0] : difference[11:0];
+    elapsed_negative_3 <= difference[12];
     p11_3 <= start ? 16'h8000 : state_2[67:52];
-    q12_3 <= start ? 16'h0000 : state_2[83:68];
+    q12_3 <= q12_2;
     det_3 <= start ? 16'h8000 : (|state_2[127:121] ? {1'b1, state_2[120:110], 4'd0} : 16'd0);
     det_exponent_3 <= start ? 7'd127 : state_2[127:121];
     logval_3 <= logval_2;
@@ -262,6 +280,8 @@ module cda_lane_update #(
 
   logic [11:0] elapsed_4;
   logic [11:0] elapsed_5;
+  logic        elapsed_negative_4;
+  logic        elapsed_negative_5;
   logic [15:0] p11_4;
   logic [15:0] p11_5;
   logic [15:0] q12_4;
@@ -271,11 +291,13 @@ module cda_lane_update #(
   logic [6:0]  det_exponent_4;
   logic [6:0]  det_exponent_5;
   logic [15:0] logval_4;
+  logic [15:0] logval_5;
   logic [12:0] var_4;
   logic [12:0] var_5;
 
   always_ff @(posedge stage_clk[4]) begin
     elapsed_4 <= elapsed_3;
+    elapsed_negative_4 <= elapsed_negative_3;
     p11_4 <= p11_3;
     q12_4 <= q12_3;
     det_4 <= det_3;
@@ -286,32 +308,60 @@ module cda_lane_update #(
 
   // Stage 4: sample minus intercept, with the sign correction of c times elapsed time
   logic signed [33:0] ya_5;
+  logic signed [33:0] c_correction;
+
+  assign c_correction = keep[4].c[19] ? $signed({2'd0, elapsed_4, 20'd0}) : 34'sd0;
 
   always_ff @(posedge stage_clk[5]) begin
     elapsed_5 <= elapsed_4;
+    elapsed_negative_5 <= elapsed_negative_4;
     p11_5 <= p11_4;
     q12_5 <= q12_4;
     det_5 <= det_4;
     det_exponent_5 <= det_exponent_4;
     var_5 <= var_4;
+    logval_5 <= logval_4;
     ya_5 <= $signed({{5{logval_4[15]}}, logval_4, 13'd0}) - $signed({{5{keep[4].a[18]}}, keep[4].a, 10'd0})
-          + (keep[4].c[19] ? $signed({2'd0, elapsed_4, 20'd0}) : 34'sd0);
+          + (elapsed_negative_4 ? -c_correction : c_correction);
   end
+
+  // Rebase an earlier sample's intercept on the sample itself once the error is formed: a = y - g v e
+  keep_t keep_rebased;
+
+  always_comb begin
+    keep_rebased = keep[5];
+    if (keep[5].earlier) begin
+      keep_rebased.a = {logval_5, 3'd0};
+    end
+  end
+
+  cda_lane_delay #(
+    .WIDTH ($bits(keep_t)),
+    .STAGES(15)
+  ) u_keep_late (
+    .stage_clk(stage_clk[20:6]),
+    .d        (keep_rebased),
+    .taps     (keep[20:6])
+  );
 
   // Stage 5: gain vector, prediction error and the variance block
   logic signed [28:0] u1;
   logic signed [28:0] u1_negated;
-  logic signed [28:0] u2;
-  logic signed [28:0] u2_negated;
+  logic signed [29:0] u2;
+  logic signed [29:0] u2_negated;
+  logic signed [29:0] pd_term;
   logic               variance_high;
   logic signed [9:0]  p_scale_5;
   logic signed [9:0]  v_scale_5;
   logic signed [9:0]  det_scale_5;
 
-  assign u1 = $signed({3'd0, p11_5, 10'd0}) - $signed({1'b0, qd_5[27:0]});
-  assign u1_negated = $signed({1'b0, qd_5[27:0]}) - $signed({3'd0, p11_5, 10'd0});
-  assign u2 = $signed({1'b0, pd_5[27:0]}) - $signed({3'd0, q12_5, 10'd0});
-  assign u2_negated = $signed({3'd0, q12_5, 10'd0}) - $signed({1'b0, pd_5[27:0]});
+  // u1 = p11 - q12 t and u2 = p22 t - q12 with the sign of t
+  assign u1 = elapsed_negative_5 ? $signed({3'd0, p11_5, 10'd0}) + $signed({1'b0, qd_5[27:0]})
+                                 : $signed({3'd0, p11_5, 10'd0}) - $signed({1'b0, qd_5[27:0]});
+  assign u1_negated = -u1;
+  assign pd_term = elapsed_negative_5 ? -$signed({2'd0, pd_5[27:0]}) : $signed({2'd0, pd_5[27:0]});
+  assign u2 = pd_term - $signed({4'd0, q12_5, 10'd0});
+  assign u2_negated = $signed({4'd0, q12_5, 10'd0}) - pd_term;
   assign variance_high = vp11_5[24] | vq12_5[24] | vp22_5[24];
   assign p_scale_5 = $signed({4'd0, keep[5].p_exponent}) - 10'sd58;
   assign v_scale_5 = -10'sd7 - $signed({5'd0, var_5[12:8]});
@@ -319,7 +369,7 @@ module cda_lane_update #(
 
   logic signed [28:0] u1_6;
   logic [27:0]        u1_magnitude_6;
-  logic [27:0]        u2_magnitude_6;
+  logic [28:0]        u2_magnitude_6;
   logic               u1_negative_6;
   logic               u2_negative_6;
   logic signed [33:0] error_6;
@@ -331,15 +381,19 @@ module cda_lane_update #(
   logic [15:0]        det_6;
   logic signed [9:0]  det_scale_6;
   logic [11:0]        elapsed_6;
+  logic               elapsed_negative_6;
   logic [12:0]        var_6;
+  logic signed [33:0] cd_5;
+
+  assign cd_5 = $signed({2'd0, cd_high_5[27:0], 4'd0}) + $signed({2'd0, cd_low_5});
 
   always_ff @(posedge stage_clk[6]) begin
     u1_6 <= u1;
     u1_negative_6 <= u1[28];
     u1_magnitude_6 <= u1[28] ? u1_negated[27:0] : u1[27:0];
-    u2_negative_6 <= u2[28];
-    u2_magnitude_6 <= u2[28] ? u2_negated[27:0] : u2[27:0];
-    error_6 <= ya_5 - $signed({2'd0, cd_high_5[27:0], 4'd0}) - $signed({2'd0, cd_low_5});
+    u2_negative_6 <= u2[29];
+    u2_magnitude_6 <= u2[29] ? u2_negated[28:0] : u2[28:0];
+    error_6 <= elapsed_negative_5 ? ya_5 + cd_5 : ya_5 - cd_5;
     v_block_6[0] <= variance_high ? vp11_5[24:1] : vp11_5[23:0];
     v_block_6[1] <= variance_high ? vq12_5[24:1] : vq12_5[23:0];
     v_block_6[2] <= variance_high ? vp22_5[24:1] : vp22_5[23:0];
@@ -350,6 +404,7 @@ module cda_lane_update #(
     det_6 <= det_5;
     det_scale_6 <= det_scale_5;
     elapsed_6 <= elapsed_5;
+    elapsed_negative_6 <= elapsed_negative_5;
     var_6 <= var_5;
   end
 
@@ -380,7 +435,7 @@ module cda_lane_update #(
   cda_lane_multiplier u_su_high (
     .first_clk(stage_clk[7]),
     .second_clk(stage_clk[8]),
-    .multiplicand(u2_magnitude_6[27:12]),
+    .multiplicand(u2_magnitude_6[28:13]),
     .multiplier({4'd0, elapsed_6}),
     .product(su_high_8)
   );
@@ -388,7 +443,7 @@ module cda_lane_update #(
   cda_lane_multiplier u_su_low (
     .first_clk(stage_clk[7]),
     .second_clk(stage_clk[8]),
-    .multiplicand({4'd0, u2_magnitude_6[11:0]}),
+    .multiplicand({3'd0, u2_magnitude_6[12:0]}),
     .multiplier({4'd0, elapsed_6}),
     .product(su_low_8)
   );
@@ -406,7 +461,7 @@ module cda_lane_update #(
     .zeros(u1_zeros)
   );
 
-  cda_lane_normalize #(.WIDTH(28)) u_normalize_u2 (
+  cda_lane_normalize #(.WIDTH(29)) u_normalize_u2 (
     .value(u2_magnitude_6),
     .mantissa(u2_mantissa),
     .zeros(u2_zeros)
@@ -432,6 +487,7 @@ module cda_lane_update #(
   logic [15:0]        det_7;
   logic signed [9:0]  det_scale_7;
   logic [12:0]        var_7;
+  logic               elapsed_negative_7;
 
   always_ff @(posedge stage_clk[7]) begin
     u1_7 <= u1_6;
@@ -452,6 +508,7 @@ module cda_lane_update #(
     det_7 <= det_6;
     det_scale_7 <= det_scale_6;
     var_7 <= var_6;
+    elapsed_negative_7 <= elapsed_negative_6;
   end
 
   // Stage 7: normalize the error, add the determinant terms
@@ -481,14 +538,29 @@ module cda_lane_update #(
   logic [15:0]        vdet_8;
   logic signed [9:0]  vdet_scale_8;
   logic [12:0]        var_8;
+  logic               elapsed_negative_8;
+  logic [4:0]         u2_zeros_8;
 
+  // A single-time fit takes u1 = 1024 P11 from the determinant, P11 = det / 2^20
   always_ff @(posedge stage_clk[8]) begin
     u1_8 <= u1_7;
-    u1_mantissa_8 <= u1_mantissa_7;
+    if (keep[7].earlier) begin
+      u1_mantissa_8 <= {1'b1, var_7[7:0], 7'd0};
+    end else if (keep[7].single) begin
+      u1_mantissa_8 <= det_7;
+    end else begin
+      u1_mantissa_8 <= u1_mantissa_7;
+    end
     u2_mantissa_8 <= u2_mantissa_7;
     error_mantissa_8 <= error_mantissa;
-    ue_base_8[0] <= $signed({4'd0, keep[7].p_exponent}) - 10'sd63 - $signed({5'd0, u1_zeros_7}) - $signed({5'd0, error_zeros});
-    ue_base_8[1] <= $signed({4'd0, keep[7].p_exponent}) - 10'sd63 - $signed({5'd0, u2_zeros_7}) - $signed({5'd0, error_zeros});
+    if (keep[7].earlier) begin
+      ue_base_8[0] <= -10'sd21 - $signed({5'd0, var_7[12:8]}) - $signed({5'd0, error_zeros});
+    end else if (keep[7].single) begin
+      ue_base_8[0] <= det_scale_7 - 10'sd27 - $signed({5'd0, error_zeros});
+    end else begin
+      ue_base_8[0] <= $signed({4'd0, keep[7].p_exponent}) - 10'sd63 - $signed({5'd0, u1_zeros_7}) - $signed({5'd0, error_zeros});
+    end
+    ue_base_8[1] <= $signed({4'd0, keep[7].p_exponent}) - 10'sd62 - $signed({5'd0, u2_zeros_7}) - $signed({5'd0, error_zeros});
     u2_negative_8 <= u2_negative_7;
     dtt_8 <= {dtt_high_7[27:0], 12'd0} + {16'd0, dtt_low_7[23:0]};
     dd_8 <= dd_7;
@@ -500,9 +572,12 @@ module cda_lane_update #(
     vdet_8 <= vdet_7;
     vdet_scale_8 <= vdet_scale_7;
     var_8 <= var_7;
+    elapsed_negative_8 <= elapsed_negative_7;
+    u2_zeros_8 <= u2_zeros_7;
   end
 
-  assign sign_next = {u2_negative_7 ^ error_negative_7, u1_negative_7 ^ error_negative_7};
+  assign sign_next = {u2_negative_7 ^ error_negative_7,
+                      (keep[7].earlier | (u1_negative_7 & ~keep[7].single)) ^ error_negative_7};
 
   // Stages 8 and 9: error products
   logic [31:0] ue_10 [2];
@@ -524,12 +599,12 @@ module cda_lane_update #(
   );
 
   // Stage 8: denominator sum s = u1 + u2 t
-  logic signed [41:0] su_term;
-  logic signed [41:0] s_sum;
+  logic signed [43:0] su_term;
+  logic signed [43:0] s_sum;
 
-  assign su_term = $signed({2'd0, su_high_8[27:0], 12'd0}) + $signed({18'd0, su_low_8[23:0]});
-  assign s_sum = u2_negative_8 ? $signed({{3{u1_8[28]}}, u1_8, 10'd0}) - su_term
-                               : $signed({{3{u1_8[28]}}, u1_8, 10'd0}) + su_term;
+  assign su_term = $signed({3'd0, su_high_8[27:0], 13'd0}) + $signed({19'd0, su_low_8[24:0]});
+  assign s_sum = u2_negative_8 ^ elapsed_negative_8 ? $signed({{5{u1_8[28]}}, u1_8, 10'd0}) - su_term
+                                                    : $signed({{5{u1_8[28]}}, u1_8, 10'd0}) + su_term;
 
   // Stage 8: scale the determinant terms as one block and compare it with the variance block
   logic [39:0]       det_terms [3];
@@ -569,9 +644,13 @@ module cda_lane_update #(
   logic [15:0]        vdet_9;
   logic signed [9:0]  vdet_scale_9;
   logic [12:0]        var_9;
+  logic [15:0]        det_9;
+  logic signed [9:0]  det_scale_9;
+  logic [15:0]        u2_mantissa_9;
+  logic [4:0]         u2_zeros_9;
 
   always_ff @(posedge stage_clk[9]) begin
-    s_9 <= s_sum[41] ? 41'd0 : s_sum[40:0];
+    s_9 <= s_sum[43] ? 41'd0 : s_sum[40:0];
     for (int term = 0; term < 3; term++) begin
       det_block_9[term] <= 24'(det_terms[term] >> (5'd12 + {2'd0, det_top}));
     end
@@ -588,6 +667,10 @@ module cda_lane_update #(
     vdet_9 <= vdet_8;
     vdet_scale_9 <= vdet_scale_8;
     var_9 <= var_8;
+    det_9 <= det_8;
+    det_scale_9 <= det_scale_8;
+    u2_mantissa_9 <= u2_mantissa_8;
+    u2_zeros_9 <= u2_zeros_8;
   end
 
   // Stage 9: normalize the denominator sum, add the covariance blocks
@@ -615,6 +698,10 @@ module cda_lane_update #(
   logic [15:0]        vdet_10;
   logic signed [9:0]  vdet_scale_10;
   logic [12:0]        var_10;
+  logic [15:0]        det_10;
+  logic signed [9:0]  det_scale_10;
+  logic [15:0]        u2_mantissa_10;
+  logic [4:0]         u2_zeros_10;
 
   always_ff @(posedge stage_clk[10]) begin
     s_mantissa_10 <= s_mantissa;
@@ -625,6 +712,10 @@ module cda_lane_update #(
     vdet_10 <= vdet_9;
     vdet_scale_10 <= vdet_scale_9;
     var_10 <= var_9;
+    det_10 <= det_9;
+    det_scale_10 <= det_scale_9;
+    u2_mantissa_10 <= u2_mantissa_9;
+    u2_zeros_10 <= u2_zeros_9;
   end
 
   // Stage 10: compare the exponents of s and v, take the top of the sums and error products
@@ -633,8 +724,12 @@ module cda_lane_update #(
   logic signed [9:0] scale_difference;
   logic signed [9:0] scale_difference_negated;
   logic              sum_high;
+  logic [15:0]       s_value;
 
-  assign s_scale = $signed({4'd0, keep[10].p_exponent}) - 10'sd53 - $signed({4'd0, s_zeros_10});
+  // A single-time fit takes s = P11 = det / 2^20
+  assign s_value = keep[10].single ? det_10 : s_mantissa_10;
+  assign s_scale = keep[10].single ? det_scale_10 - 10'sd20
+                                   : $signed({4'd0, keep[10].p_exponent}) - 10'sd53 - $signed({4'd0, s_zeros_10});
   assign v_scale_10 = -10'sd14 - $signed({5'd0, var_10[12:8]});
   assign scale_difference = s_scale - v_scale_10;
   assign scale_difference_negated = v_scale_10 - s_scale;
@@ -653,9 +748,9 @@ module cda_lane_update #(
   logic signed [9:0]  vdet_scale_11;
 
   always_ff @(posedge stage_clk[11]) begin
-    s_mantissa_11 <= s_mantissa_10;
+    s_mantissa_11 <= s_value;
     v_mantissa_11 <= {1'b1, var_10[7:0], 7'd0};
-    if (s_mantissa_10 == 16'd0) begin
+    if (s_value == 16'd0) begin
       s_larger_11 <= 1'b0;
       scale_distance_11 <= 5'd16;
       larger_scale_11 <= v_scale_10;
@@ -678,6 +773,41 @@ module cda_lane_update #(
     end
     vdet_11 <= vdet_10;
     vdet_scale_11 <= vdet_scale_10;
+  end
+
+  // Stages 11 and 12: covariance terms of an earlier sample at its own time, v P11 = v s and v P12 = v u2
+  logic [31:0]       vs_12;
+  logic [31:0]       vu_12;
+  logic signed [9:0] vs_base_11;
+  logic signed [9:0] vu_base_11;
+  logic signed [9:0] vs_base_12;
+  logic signed [9:0] vu_base_12;
+
+  cda_lane_multiplier u_vs (
+    .first_clk(stage_clk[11]),
+    .second_clk(stage_clk[12]),
+    .multiplicand(s_value),
+    .multiplier({7'd0, 1'b1, var_10[7:0]}),
+    .product(vs_12)
+  );
+
+  cda_lane_multiplier u_vu (
+    .first_clk(stage_clk[11]),
+    .second_clk(stage_clk[12]),
+    .multiplicand(u2_mantissa_10),
+    .multiplier({7'd0, 1'b1, var_10[7:0]}),
+    .product(vu_12)
+  );
+
+  always_ff @(posedge stage_clk[11]) begin
+    vs_base_11 <= v_scale_10 + 10'sd7 + s_scale;
+    vu_base_11 <= $signed({4'd0, keep[10].p_exponent}) - 10'sd62 - $signed({5'd0, var_10[12:8]})
+                - $signed({5'd0, u2_zeros_10});
+  end
+
+  always_ff @(posedge stage_clk[12]) begin
+    vs_base_12 <= vs_base_11;
+    vu_base_12 <= vu_base_11;
   end
 
   // Stage 11: denominator v + s
@@ -719,11 +849,60 @@ module cda_lane_update #(
 
   cda_lane_delay #(
     .WIDTH ($bits(wait_t)),
-    .STAGES(6)
+    .STAGES(1)
   ) u_wait (
-    .stage_clk(stage_clk[17:12]),
+    .stage_clk(stage_clk[12:12]),
     .d        (wait_next),
-    .taps     (waiting)
+    .taps     (waiting[12:12])
+  );
+
+  // Stage 12: an earlier sample's covariance sums, v s, -v u2 and v P22 + det, on one exponent
+  logic [15:0]       term_mantissa [3];
+  logic signed [9:0] term_scale [3];
+  logic signed [9:0] top_scale;
+  logic signed [9:0] term_distance [3];
+  wait_t             wait_rebased;
+
+  assign term_mantissa[0] = vs_12[24] ? vs_12[24:9] : vs_12[23:8];
+  assign term_scale[0] = vs_base_12 + (vs_12[24] ? 10'sd9 : 10'sd8);
+  assign term_mantissa[1] = vu_12[24] ? vu_12[24:9] : vu_12[23:8];
+  assign term_scale[1] = vu_base_12 + (vu_12[24] ? 10'sd9 : 10'sd8);
+  assign term_mantissa[2] = waiting[12].sum_mantissa[2];
+  assign term_scale[2] = waiting[12].sum_scale;
+
+  always_comb begin
+    top_scale = term_scale[0];
+    if (term_scale[1] > top_scale) begin
+      top_scale = term_scale[1];
+    end
+    if (term_scale[2] > top_scale) begin
+      top_scale = term_scale[2];
+    end
+  end
+
+  always_comb begin
+    wait_rebased = waiting[12];
+    if (keep[12].earlier) begin
+      for (int term = 0; term < 3; term++) begin
+        term_distance[term] = top_scale - term_scale[term];
+        wait_rebased.sum_mantissa[term] = term_distance[term] > 10'sd15 ? 16'd0
+                                        : term_mantissa[term] >> term_distance[term][3:0];
+      end
+      wait_rebased.sum_scale = top_scale;
+    end else begin
+      for (int term = 0; term < 3; term++) begin
+        term_distance[term] = 10'sd0;
+      end
+    end
+  end
+
+  cda_lane_delay #(
+    .WIDTH ($bits(wait_t)),
+    .STAGES(5)
+  ) u_wait_late (
+    .stage_clk(stage_clk[17:13]),
+    .d        (wait_rebased),
+    .taps     (waiting[17:13])
   );
 
   cda_lane_delay #(
@@ -844,6 +1023,13 @@ module cda_lane_update #(
     end else if (p_exponent_sum > 10'sd63) begin
       p_exponent_next = 6'd63;
     end
+    // A single-time fit keeps P22 and P12, and P11 stays below the resolution of the shared exponent
+    if (keep[19].single) begin
+      p_next[0] = 16'd0;
+      p_next[1] = 16'd0;
+      p_next[2] = 16'h8000;
+      p_exponent_next = 6'd63;
+    end
     det_next = det_high ? det_product_19[31:16] : det_product_19[30:15];
     det_exponent_next = det_exponent_sum[6:0];
     if (det_exponent_sum < 10'sd0) begin
@@ -857,7 +1043,7 @@ module cda_lane_update #(
   logic [19:0] delta_20 [2];
   logic [15:0] p_20 [3];
   logic [5:0]  p_exponent_20;
-  logic [10:0] det_20;
+  logic [12:0] det_20;
   logic [6:0]  det_exponent_20;
   logic [4:0]  count_20;
 
@@ -865,9 +1051,29 @@ module cda_lane_update #(
     delta_20 <= delta;
     p_20 <= p_next;
     p_exponent_20 <= p_exponent_next;
-    det_20 <= det_next[14:4];
+    det_20 <= det_next[15:3];
     det_exponent_20 <= det_exponent_next;
     count_20 <= keep[19].count == 5'd30 ? 5'd30 : keep[19].count + 5'd1;
+  end
+
+  // Stage 20: round the determinant to the 12 bits that the state keeps, carrying into its exponent
+  logic [12:0] det_rounded;
+  logic [10:0] det_stored;
+  logic [6:0]  det_exponent_stored;
+
+  assign det_rounded = {1'b0, det_20[12:1]} + {12'd0, det_20[0]};
+
+  always_comb begin
+    det_stored = det_rounded[10:0];
+    det_exponent_stored = det_exponent_20;
+    if (det_rounded[12]) begin
+      if (det_exponent_20 == 7'd127) begin
+        det_stored = 11'h7FF;
+      end else begin
+        det_stored = 11'd0;
+        det_exponent_stored = det_exponent_20 + 7'd1;
+      end
+    end
   end
 
   // Stage 20: coefficient update with saturation
@@ -900,7 +1106,7 @@ module cda_lane_update #(
   logic [127:0] updated_entry;
   logic [127:0] prior_entry;
 
-  assign updated_entry = {det_exponent_20, det_20, keep[20].origin[11:8], p_exponent_20, p_20[2], p_20[1], p_20[0],
+  assign updated_entry = {det_exponent_stored, det_stored, keep[20].origin[11:8], p_exponent_20, p_20[2], p_20[1], p_20[0],
                           c_next, a_next, keep[20].origin[7:0], count_20 + 5'd1};
   assign prior_entry = {7'd127, 11'd0, keep[20].origin[11:8], 6'd63, 16'h8000, 16'h0000, 16'h8000, 20'd0, 19'd0,
                         keep[20].origin[7:0], 5'd1};

@@ -2133,7 +2133,8 @@ module cda_tb #(
   initial begin wait (started == REGISTERS); run_registers(); finish_run(); end
   initial begin
     wait (started == CLAMP);
-    run_plain("clamped samples, the signal extremes, and fits whose first samples are clamped");
+    run_plain({"clamped samples, the signal extremes, fits whose first samples are clamped, and fits with a ",
+               "repeated first weighted time or samples earlier than it"});
     finish_run();
   end
   initial begin

@@ -41,7 +41,7 @@ if [ "$1" = "netlist" ]; then
   # shellcheck disable=SC2086
   verilator $flags -DNETLIST --Mdir "$build/obj_netlist" -o lane_tb "$build/netlist.v" $bench \
     > "$build/build_netlist.log" 2>&1 || { echo "build failed, see $build/build_netlist.log"; exit 1; }
-  for name in fits aligned random clamped_first; do
+  for name in fits aligned random clamped_first repeated_first out_of_order; do
     run_case "$build/obj_netlist/lane_tb" "$name" 50
   done
 else
@@ -51,7 +51,7 @@ else
     verilator $flags -GCONTACTS_PER_LANE=$size --Mdir "$build/obj_$size" -o lane_tb $rtl $bench \
       > "$build/build_$size.log" 2>&1 || { echo "build failed, see $build/build_$size.log"; exit 1; }
     case $size in
-      512) cases="fits aligned random underflow clamped_first" ;;
+      512) cases="fits aligned random underflow clamped_first repeated_first out_of_order" ;;
       256) cases="banks256" ;;
       1024) cases="banks1024" ;;
     esac
