@@ -169,6 +169,12 @@ export ECO_ROUTE
 export SLOW_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
 export FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
 ROUTE_SETTINGS = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+
+# Rounds of routing again around the violations that the detailed route leaves (detail_route.tcl).
+# The lane's two rounds in r38 took 2 h 37 min and left 42 and then 52 violations where the route
+# had left 18, so the lane runs none, and its ECO route and the route repair take what is left.
+DRT_ROUNDS_cda_lane := 0
+DRT_ROUNDS_cda_conditioner := 2
 ROUTE_TCL := $(COMMON_TCL) $(SCRIPTS)/corners.tcl $(SCRIPTS)/summary.tcl
 
 # The route repair (repair_route.tcl) takes the markers that the lane's ECO route leaves: it takes
@@ -201,10 +207,10 @@ $(BUILD)/$(1)/5_2_grt.odb: $(BUILD)/$(1)/.5_2_grt.odb.done
 	$$(RESULT_CHECK)
 
 $(BUILD)/$(1)/.drt.stamp: FORCE
-	@$(STAMP) $$@ '$(ROUTE_SETTINGS)' $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl $(SDC_DIR)/$(1).*sdc
+	@$(STAMP) $$@ '$(ROUTE_SETTINGS) DRT_ROUNDS=$(DRT_ROUNDS_$(1))' $(ROUTE_TCL) $(SCRIPTS)/detail_route.tcl $(SDC_DIR)/$(1).*sdc
 
 $(BUILD)/$(1)/.5_3_drt.odb.done: $(BUILD)/$(1)/.drt.stamp $(BUILD)/$(1)/5_2_grt.odb
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= \
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) CORNER_LIBS= MACRO_LIBS= DRT_ROUNDS=$(DRT_ROUNDS_$(1)) \
 	  $(RUN) $(BUILD)/$(1) 5_3_drt $(BUILD)/$(1)/5_3_drt.odb $(OPENROAD) $(SCRIPTS)/detail_route.tcl
 	@touch $$@
 

@@ -70,10 +70,10 @@ block_open_macro_edges [ord::get_db_block]
 
 # Route on the layers that read_design set, on a pinned thread count so that runs repeat: twelve for
 # the lane, whose route is the longest stage of the build, and eight for the conditioner. The
-# router stops after 30 iterations, and the nets of what is left are routed again below: the
-# lane's r31 route held 4 violations from its 12th iteration to its 46th, whose last tiles
-# iterations took over half an hour each (2 h 45 min in all, stopped), while the conditioner's
-# route ends clean after 15.
+# router stops after 30 iterations, and the nets of what is left are routed again below in as
+# many rounds as the level's DRT_ROUNDS: the lane's r31 route held 4 violations from its 12th
+# iteration to its 46th, whose last tiles iterations took over half an hour each (2 h 45 min in
+# all, stopped), while the conditioner's route ends clean after 15.
 set_thread_count [expr {$::env(LEVEL) eq "cda_lane" ? 12 : 8}]
 detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1 -droute_end_iter 30
 set violations [drt::detailed_route_num_drvs]
@@ -120,8 +120,9 @@ proc nets_near {block boxes margin} {
   }
   return $names
 }
+set rounds $::env(DRT_ROUNDS)
 foreach round {1 2} margin {1.0 3.0} {
-  if {$violations == 0} {
+  if {$round > $rounds || $violations == 0} {
     break
   }
   set channel [open $report_dir/5_3_drt_drc.rpt]
