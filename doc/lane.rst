@@ -71,8 +71,9 @@ there. The update is then::
     P := g [v s, v u2; v u2, v P22 + det]
     det := g v det
 
-The three covariance terms are brought to one exponent and packed as in the
-other updates.
+``v s`` and ``v u2`` take the top 12 bits of the ``s`` and ``u2``
+mantissas, which keeps the two products small, and the three covariance
+terms are brought to one exponent and packed as in the other updates.
 
 A clamped sample (``noweight``) skips the update. At index 0 the state is set
 to the prior before the update.

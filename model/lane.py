@@ -371,9 +371,10 @@ class Lane:
 
     @staticmethod
     def variance_product(vm, mantissa):
-        product = vm * mantissa
-        shift = 9 if product >> 24 else 8
-        return product >> shift, shift
+        # The top 12 bits of the mantissa times the 9-bit variance mantissa
+        product = vm * (mantissa >> 4)
+        shift = 5 if product >> 20 else 4
+        return product >> shift, shift + 4
 
     @staticmethod
     def step_coefficient(value, u, e, ue, p_scale, u_zeros, e_zeros, gain, gain_scale, low, high):

@@ -347,7 +347,6 @@ module cda_lane_update #(
   // Stage 5: gain vector, prediction error and the variance block
   logic signed [28:0] u1;
   logic signed [28:0] u1_negated;
-  logic signed [29:0] u2;
   logic signed [29:0] u2_negated;
   logic signed [29:0] pd_term;
   logic               variance_high;
@@ -355,13 +354,13 @@ module cda_lane_update #(
   logic signed [9:0]  v_scale_5;
   logic signed [9:0]  det_scale_5;
 
-  // u1 = p11 - q12 t and u2 = p22 t - q12 with the sign of t
+  // u1 = p11 - q12 t and u2 = p22 t - q12; before the origin u1 is a sum and u2 a negative sum
   assign u1 = elapsed_negative_5 ? $signed({3'd0, p11_5, 10'd0}) + $signed({1'b0, qd_5[27:0]})
                                  : $signed({3'd0, p11_5, 10'd0}) - $signed({1'b0, qd_5[27:0]});
-  assign u1_negated = -u1;
-  assign pd_term = elapsed_negative_5 ? -$signed({2'd0, pd_5[27:0]}) : $signed({2'd0, pd_5[27:0]});
-  assign u2 = pd_term - $signed({4'd0, q12_5, 10'd0});
-  assign u2_negated = $signed({4'd0, q12_5, 10'd0}) - pd_term;
+  assign u1_negated = $signed({1'b0, qd_5[27:0]}) - $signed({3'd0, p11_5, 10'd0});
+  assign pd_term = elapsed_negative_5 ? $signed({2'd0, pd_5[27:0]}) + $signed({4'd0, q12_5, 10'd0})
+                                      : $signed({2'd0, pd_5[27:0]}) - $signed({4'd0, q12_5, 10'd0});
+  assign u2_negated = $signed({4'd0, q12_5, 10'd0}) - $signed({2'd0, pd_5[27:0]});
   assign variance_high = vp11_5[24] | vq12_5[24] | vp22_5[24];
   assign p_scale_5 = $signed({4'd0, keep[5].p_exponent}) - 10'sd58;
   assign v_scale_5 = -10'sd7 - $signed({5'd0, var_5[12:8]});
@@ -376,6 +375,7 @@ module cda_lane_update #(
   logic [23:0]        v_block_6 [3];
   logic signed [9:0]  v_block_scale_6;
   logic [15:0]        vdet_6;
+  logic               vdet_wide_6;
   logic signed [9:0]  vdet_scale_6;
   logic [27:0]        dd_6;
   logic [15:0]        det_6;
@@ -391,14 +391,15 @@ module cda_lane_update #(
     u1_6 <= u1;
     u1_negative_6 <= u1[28];
     u1_magnitude_6 <= u1[28] ? u1_negated[27:0] : u1[27:0];
-    u2_negative_6 <= u2[29];
-    u2_magnitude_6 <= u2[29] ? u2_negated[28:0] : u2[28:0];
+    u2_negative_6 <= elapsed_negative_5 | pd_term[29];
+    u2_magnitude_6 <= pd_term[29] & ~elapsed_negative_5 ? u2_negated[28:0] : pd_term[28:0];
     error_6 <= elapsed_negative_5 ? ya_5 + cd_5 : ya_5 - cd_5;
     v_block_6[0] <= variance_high ? vp11_5[24:1] : vp11_5[23:0];
     v_block_6[1] <= variance_high ? vq12_5[24:1] : vq12_5[23:0];
     v_block_6[2] <= variance_high ? vp22_5[24:1] : vp22_5[23:0];
     v_block_scale_6 <= p_scale_5 + v_scale_5 + {9'd0, variance_high};
     vdet_6 <= vdet_5[24] ? vdet_5[24:9] : vdet_5[23:8];
+    vdet_wide_6 <= vdet_5[24];
     vdet_scale_6 <= v_scale_5 + det_scale_5 + (vdet_5[24] ? 10'sd9 : 10'sd8);
     dd_6 <= dd_5[27:0];
     det_6 <= det_5;
@@ -481,6 +482,7 @@ module cda_lane_update #(
   logic [23:0]        v_block_7 [3];
   logic signed [9:0]  v_block_scale_7;
   logic signed [9:0]  block_base_7;
+  logic               vdet_wide_7;
   logic [15:0]        vdet_7;
   logic signed [9:0]  vdet_scale_7;
   logic [27:0]        dd_7;
@@ -503,6 +505,7 @@ module cda_lane_update #(
     v_block_scale_7 <= v_block_scale_6;
     block_base_7 <= v_block_scale_6 - det_scale_6 + 10'sd8;
     vdet_7 <= vdet_6;
+    vdet_wide_7 <= vdet_wide_6;
     vdet_scale_7 <= vdet_scale_6;
     dd_7 <= dd_6;
     det_7 <= det_6;
@@ -535,6 +538,7 @@ module cda_lane_update #(
   logic [23:0]        v_block_8 [3];
   logic signed [9:0]  v_block_scale_8;
   logic signed [9:0]  block_base_8;
+  logic               vdet_wide_8;
   logic [15:0]        vdet_8;
   logic signed [9:0]  vdet_scale_8;
   logic [12:0]        var_8;
@@ -570,6 +574,7 @@ module cda_lane_update #(
     v_block_scale_8 <= v_block_scale_7;
     block_base_8 <= block_base_7;
     vdet_8 <= vdet_7;
+    vdet_wide_8 <= vdet_wide_7;
     vdet_scale_8 <= vdet_scale_7;
     var_8 <= var_7;
     elapsed_negative_8 <= elapsed_negative_7;
@@ -644,13 +649,17 @@ module cda_lane_update #(
   logic [15:0]        vdet_9;
   logic signed [9:0]  vdet_scale_9;
   logic [12:0]        var_9;
-  logic [15:0]        det_9;
-  logic signed [9:0]  det_scale_9;
+  logic               vdet_wide_9;
   logic [15:0]        u2_mantissa_9;
   logic [4:0]         u2_zeros_9;
 
   always_ff @(posedge stage_clk[9]) begin
-    s_9 <= s_sum[43] ? 41'd0 : s_sum[40:0];
+    // A single-time fit takes s = P11 = det / 2^20, normalized already
+    if (keep[8].single) begin
+      s_9 <= {det_8, 25'd0};
+    end else begin
+      s_9 <= s_sum[43] ? 41'd0 : s_sum[40:0];
+    end
     for (int term = 0; term < 3; term++) begin
       det_block_9[term] <= 24'(det_terms[term] >> (5'd12 + {2'd0, det_top}));
     end
@@ -667,8 +676,7 @@ module cda_lane_update #(
     vdet_9 <= vdet_8;
     vdet_scale_9 <= vdet_scale_8;
     var_9 <= var_8;
-    det_9 <= det_8;
-    det_scale_9 <= det_scale_8;
+    vdet_wide_9 <= vdet_wide_8;
     u2_mantissa_9 <= u2_mantissa_8;
     u2_zeros_9 <= u2_zeros_8;
   end
@@ -698,8 +706,7 @@ module cda_lane_update #(
   logic [15:0]        vdet_10;
   logic signed [9:0]  vdet_scale_10;
   logic [12:0]        var_10;
-  logic [15:0]        det_10;
-  logic signed [9:0]  det_scale_10;
+  logic               vdet_wide_10;
   logic [15:0]        u2_mantissa_10;
   logic [4:0]         u2_zeros_10;
 
@@ -712,8 +719,7 @@ module cda_lane_update #(
     vdet_10 <= vdet_9;
     vdet_scale_10 <= vdet_scale_9;
     var_10 <= var_9;
-    det_10 <= det_9;
-    det_scale_10 <= det_scale_9;
+    vdet_wide_10 <= vdet_wide_9;
     u2_mantissa_10 <= u2_mantissa_9;
     u2_zeros_10 <= u2_zeros_9;
   end
@@ -726,10 +732,11 @@ module cda_lane_update #(
   logic              sum_high;
   logic [15:0]       s_value;
 
-  // A single-time fit takes s = P11 = det / 2^20
-  assign s_value = keep[10].single ? det_10 : s_mantissa_10;
-  assign s_scale = keep[10].single ? det_scale_10 - 10'sd20
-                                   : $signed({4'd0, keep[10].p_exponent}) - 10'sd53 - $signed({4'd0, s_zeros_10});
+  // The determinant's scale comes back from that of v det: v det / 2^20 over v
+  assign s_value = s_mantissa_10;
+  assign s_scale = keep[10].single
+    ? vdet_scale_10 + $signed({5'd0, var_10[12:8]}) - (vdet_wide_10 ? 10'sd22 : 10'sd21)
+    : $signed({4'd0, keep[10].p_exponent}) - 10'sd53 - $signed({4'd0, s_zeros_10});
   assign v_scale_10 = -10'sd14 - $signed({5'd0, var_10[12:8]});
   assign scale_difference = s_scale - v_scale_10;
   assign scale_difference_negated = v_scale_10 - s_scale;
@@ -775,7 +782,8 @@ module cda_lane_update #(
     vdet_scale_11 <= vdet_scale_10;
   end
 
-  // Stages 11 and 12: covariance terms of an earlier sample at its own time, v P11 = v s and v P12 = v u2
+  // Stages 11 and 12: covariance terms of an earlier sample at its own time, v P11 = v s and v P12 = v u2, from the
+  // top 12 bits of s and u2
   logic [31:0]       vs_12;
   logic [31:0]       vu_12;
   logic signed [9:0] vs_base_11;
@@ -786,7 +794,7 @@ module cda_lane_update #(
   cda_lane_multiplier u_vs (
     .first_clk(stage_clk[11]),
     .second_clk(stage_clk[12]),
-    .multiplicand(s_value),
+    .multiplicand({4'd0, s_value[15:4]}),
     .multiplier({7'd0, 1'b1, var_10[7:0]}),
     .product(vs_12)
   );
@@ -794,7 +802,7 @@ module cda_lane_update #(
   cda_lane_multiplier u_vu (
     .first_clk(stage_clk[11]),
     .second_clk(stage_clk[12]),
-    .multiplicand(u2_mantissa_10),
+    .multiplicand({4'd0, u2_mantissa_10[15:4]}),
     .multiplier({7'd0, 1'b1, var_10[7:0]}),
     .product(vu_12)
   );
@@ -863,10 +871,10 @@ module cda_lane_update #(
   logic signed [9:0] term_distance [3];
   wait_t             wait_rebased;
 
-  assign term_mantissa[0] = vs_12[24] ? vs_12[24:9] : vs_12[23:8];
-  assign term_scale[0] = vs_base_12 + (vs_12[24] ? 10'sd9 : 10'sd8);
-  assign term_mantissa[1] = vu_12[24] ? vu_12[24:9] : vu_12[23:8];
-  assign term_scale[1] = vu_base_12 + (vu_12[24] ? 10'sd9 : 10'sd8);
+  assign term_mantissa[0] = vs_12[20] ? vs_12[20:5] : vs_12[19:4];
+  assign term_scale[0] = vs_base_12 + (vs_12[20] ? 10'sd9 : 10'sd8);
+  assign term_mantissa[1] = vu_12[20] ? vu_12[20:5] : vu_12[19:4];
+  assign term_scale[1] = vu_base_12 + (vu_12[20] ? 10'sd9 : 10'sd8);
   assign term_mantissa[2] = waiting[12].sum_mantissa[2];
   assign term_scale[2] = waiting[12].sum_scale;
 
