@@ -13,9 +13,9 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 ## Status: RTL mended after release 1.0, layout of the new RTL in progress
 
 Release 1.0 is the design of commit `67b0e70`, signed off at every level in
-run `r37`. After it, the RTL was changed to mend three defects that gave
-wrong records for legal input (`doc/design_review.rst`, rows R3, S1 and
-D1):
+run `r37`. After it, the RTL was changed to mend defects that gave wrong
+records for legal input (`doc/design_review.rst`, rows R3, S1 and D1 to
+D3):
 
 - `cda_top` now passes `CONTACTS_PER_LANE` to the conditioner and to every
   lane. At 512, the built value, no partition changes; at 256 and 1,024
@@ -29,21 +29,26 @@ D1):
   sample no longer leaves the covariance unrepresentable. The state keeps
   the full 12-bit origin, and the stored determinant mantissa keeps 12 bits
   to make room (`doc/lane.rst`, "Formats").
+- After a clamped index-0 sample, repeats of the first weighted sample are
+  fitted with their weight (the update takes `P11` from the determinant
+  while every weighted sample shares one time, and the stored determinant
+  is rounded), and a weighted sample earlier in time than the first
+  weighted one becomes the fit's origin instead of being fitted 16 frames
+  late (`doc/lane.rst`, "Update" and "Earlier samples"). The lane's
+  synthesized area grows from 6,675 to 6,985 um2.
 
 The testbench, the unit benches and the model cover each defect with a
-case that fails on commit `938d465` (`doc/testplan.rst`). The new RTL is
-being laid out from synthesis in run `r38` (`runs/r38_mended_rtl.rst`), in
-the outlines of the specification's die-area goals. So far:
+case that fails on the design before its mend (`doc/testplan.rst`).
+`model/lane_error.py` holds the fit to its bound in time order and, after
+a clamped index 0, with a repeated first weighted time or a shuffled order
+(`doc/lane.rst`, "Error bound").
 
-- `cda_conditioner` is built to GDS and signed off: `SIGNOFF PASS`, 28
-  passed, setup +5.7 ps at SS, hold +4.3 ps at FF, 42.4 mW, hold buffers
-  3.47% of cell area (`r38`, from the stage inputs of commit `5da45d5`;
-  later commits change only `README.md` and `runs/`).
-- `cda_lane` is routed (`5_3_drt`: 52 router violations, 46 of them at
-  one register file's east edge, setup -38.2 ps at SS and hold -14.4 ps
-  at FF before the ECO). Its routed ECO was stopped unfinished; the ECO,
-  route repair, final stage and sign-off are to come.
-- `cda_top` is not built on the new partitions yet.
+The RTL of the first three mends was laid out in run `r38`
+(`runs/r38_mended_rtl.rst`): `cda_conditioner` is built to GDS and signed
+off there (`SIGNOFF PASS`, 28 passed, setup +5.7 ps at SS, hold +4.3 ps at
+FF), and its RTL has not changed since. The lane of the last mend is laid
+out again in run `r39` (`runs/r39_fit_order.rst`); `cda_top` is not built
+on the new partitions yet.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
@@ -124,7 +129,7 @@ README, `doc/`, `runs/`), no input of any stage or check.
   gated branches given delay stages, and the top's registers delayed to
   the partitions' mean (2.2 ps from it at SS in `r37`).
 - The specification, the review table, the model, the RTL and the testbench,
-  with the three mends above. The RTL is frozen again at them
+  with the mends above. The RTL is frozen again at them
   (`doc/plan.rst`, "RTL freeze"), and coverage runs in CI.
 - The flow from synthesis to GDS at every level: scan swap and stitch with
   buffered scan ports, the partitions' clock trees split by estimated slew,
@@ -147,9 +152,17 @@ README, `doc/`, `runs/`), no input of any stage or check.
 
 ## What is open
 
-- The mended RTL is not laid out and signed off yet. Run `r38` builds every
-  level from synthesis (`runs/r38_mended_rtl.rst`); the figures of the
-  table above are release 1.0's until it ends.
+- The mended RTL is not laid out and signed off at the lane and the top
+  yet. Run `r39` lays out the lane of the last mend
+  (`runs/r39_fit_order.rst`); the figures of the table above are release
+  1.0's until the top signs off on it.
+- The lane's placed utilization is 56.0% in `r39` (7,626.5 um2 of cells),
+  against the requirements' 53%. The lane's outline is the locked die-area
+  goal of 17,351 um2, fixed at the RTL freeze at 53%, and the fit mend of
+  review rows D2 and D3 added 4.6% to the lane's synthesized area. The
+  requirement and the locked goal cannot both hold with the mended RTL;
+  the outline stays at the goal. The floorplan check of CI (50% to 56% after
+  global placement) reads 55.7%.
 - The hold-buffer share now counts the routed ECO's hold buffers
   (`eco_hold_buffer_<N>`) with those of `repair_timing` (`hold<N>`), and a
   buffer whose name no stage gives fails the check. Its figures in the
@@ -157,23 +170,33 @@ README, `doc/`, `runs/`), no input of any stage or check.
   ECO hold buffers. By the new rule, `r38`'s conditioner has 3.47% (2,469
   `hold<N>`, no ECO hold buffer, no buffer of unknown name); the lane's
   and the top's figures come with their `r38` layouts.
-- A weighted sample that arrives after the fit's first weighted sample but
-  is earlier in time is fitted 16 frames late (`doc/interface.rst`,
-  "Fits"). Only a fit whose index-0 sample is clamped can meet it, and a
-  field in frame order never sends it.
-- The lane's error bound covers the fits of `model/lane_error.py` with at
-  least three weighted samples; fits with two, and rising signals whose later
-  samples weigh far more than the first weighted one, are not bounded
-  (`doc/lane.rst`, "Error bound").
+- The lane's error bound covers the fits of `model/lane_error.py` whose
+  weighted samples fall on at least three times: in time order, shuffled,
+  or with the first weighted time sent up to 8 times (`doc/lane.rst`,
+  "Error bound"). It does not cover fits with two times, rising signals
+  whose later samples weigh far more than the first weighted one, fits
+  that repeat later times (more than 16 weighted samples, up to 2.5 LSB of
+  intercept and 2.7 LSB of slope seen in the model), and fits whose first
+  two weighted times lie within a few raster steps of each other. In the
+  lane case `clamped_first`, two such fits of 16 and 17 samples give
+  -4086/73 and -3576/-21 where double precision gives -3849.9/33.4 and
+  -3689.9/-2.0; the design before the mend was off there too.
 - The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
   at FF) with no margin in release 1.0: a hold buffer of the ECO stage cost
   27 ps of setup at `u_input.arrival[27]`, whose 30 ps reserve is too small
-  there. In `r38`'s lane the ECO stage, before its route, leaves four
-  `u_input.arrival` bits and `slot_ready` missing hold at FF by 0.4 to
-  3.3 ps, with 11.6 to 20.7 ps of setup slack, under the reserve.
+  there. In `r38`'s lane the ECO stage, before its route, leaves 30 input
+  registers and `slot_ready` missing hold at FF by up to 3.5 ps, with 13 to
+  26 ps of setup slack. Their paths already run through four or five
+  `BUFx2` hold buffers, which the ECO's slower-twin swaps leave at RVT, so
+  its trial swaps (kept only where hold improves and 8 ps of setup stay)
+  mended one of them. At FF the input registers' clock arrives about 49 ps
+  after the register that the input delays count from, and 21 ps before it
+  at SS.
 - The detailed route's rounds of routing the nets around the router's
   violations again keep the last round's wires, which can be worse than the
-  first route's (`r38`'s lane: 18, then 42, then 52 violations).
+  first route's (`r38`'s lane: 18, then 42, then 52 violations). The lane
+  now runs none (`DRT_ROUNDS_cda_lane` in the `Makefile`), and the
+  conditioner keeps two.
 - A build is not repeatable byte for byte: the `optimize_mirroring` call
   in the placement and tree stages flips a few cells either way between
   runs on the same inputs. In `r37` the conditioner's placement differed
@@ -185,7 +208,7 @@ README, `doc/`, `runs/`), no input of any stage or check.
   flip was not found: the command alone repeats on one input. The stage
   markers keep a stage from running again while its inputs stand.
 - Mutant survivor without a proof: in the lane's own draw,
-  `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:849`). It is
+  `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:1043`). It is
   not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
   catches it at `fit_data`, but the top's bench cannot reach the clamp
   within its time bar, and the sign-off draw counts only that bench.
