@@ -1,0 +1,63 @@
+r39: the lane laid out again with the fit mend
+==============================================
+
+Commits ``e180ef2`` and ``fca8907`` change the lane's update pipeline to mend
+two more cases of wrong records after a clamped index-0 sample (review rows
+D2 and D3): repeats of the first weighted sample lost their weight, and a
+weighted sample earlier than the first weighted one was fitted at
+``d + 4096``. The conditioner's and the top's RTL are unchanged, so r39
+builds only the lane from synthesis. The conditioner of r38 stands, and the
+top is built on the new lane's views once they exist.
+
+The lane is built with ``make lane-grt`` and then ``make lane-route`` in a
+checkout of ``fca8907`` (``3e1a023`` for the route), at nice 5 beside r38's
+lane ECO.
+
+Area
+----
+
+The mend adds two 12x9 products and their alignment in stages 11 and 12, a
+second delay line for the rebased intercept, sign handling of the elapsed
+time and about 250 flops. The first version, with 16-bit operands in those
+products (``e180ef2``), placed at 56.4%; with the top 12 bits of ``s`` and
+``u2`` (``fca8907``, error figures unchanged) the area drops by 34 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r38 (RTL of ``d1091c7``)
+     - r39 (RTL of ``fca8907``)
+   * - Synthesis
+     - 49,605 cells, 6,675.5 um2
+     - 51,952 cells, 6,985.1 um2
+   * - Floorplan utilization
+     - 53.2%
+     - 55.6%
+   * - Floorplan check after global placement (CI, 50% to 56%)
+     - passed in CI of 745f645
+     - 55.7%, pass
+   * - Placed
+     - 48,911 cells, 7,229.3 um2, 53.1%
+     - 52,120 cells, 7,626.5 um2, 56.0%
+
+The outline stays at the locked die-area goal of 17,351 um2
+(140.616 x 123.390 um), fixed at the RTL freeze for 53%. The requirements'
+53% would need about 18,300 um2 with this netlist, which the goal does not
+allow, so the placed utilization of 53% within half a point is not met.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 134 s, 51,952 cells
+   * - placement
+     - setup -1.5 ps at ideal clocks, 52,120 cells, 56.0%
+   * - clock tree
+     - 339 s; before global route's repair, setup -141.5 ps at SS and hold
+       -44.2 ps at FF, clock skew 142.3 ps at SS
