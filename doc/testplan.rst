@@ -636,11 +636,11 @@ Mutants
 
 ``signoff run signoff/cda_top.toml --only mutants`` draws 30 mutants over
 all modules and 20 in control logic. The bench must catch 85% and 70% of
-them. On commit e180ef2, with all twelve runs,
+them. On commit fca8907, with all twelve runs,
 ``signoff run -j 4 signoff/cda_top.toml --only lock,design,bench,mutants,coverage``
 passes: the bench catches 28 of 30 (93%) over all modules and 17 of 20
 (85%) in control logic, coverage reaches 99.6% of lines and 99.4% of
-branches, and ``rtl_simulation_s`` is 9.2 s. Its survivors are the
+branches, and ``rtl_simulation_s`` is 8.9 s. Its survivors are the
 determinant block's ``det_merged`` bit and the reciprocal's
 ``refined_17[31]`` (below), a state bank's ``read_hit`` stuck at 1, and two
 mutants of ``poll_lane`` in ``cda_top_registers``. The other figures in this
