@@ -61,6 +61,13 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 # and flat timing reads hold inside a block a few picoseconds worse than the block alone.
 repair_timing -hold -hold_margin [expr {$level eq "cda_lane" ? 20 : 15}]
 
+# Legalize the lane's hold buffers before the second slew repair: r39's lane crashed in the
+# router's pin access (FlexGCWorker::initDesign, signal 11) during that repair, with 472 hold
+# buffers still where repair_timing had put them
+if {$level eq "cda_lane"} {
+  detailed_placement
+}
+
 # Repair slew again, since setup and hold repair load nets after the first pass. Setup keeps
 # 15 ps of margin, because the lane lost 6 ps from global to detailed route (r27).
 unset_case_analysis $scan_enable
