@@ -245,3 +245,56 @@ slot 2, which is the equivalent mutant that ``tb/pending`` lists
 ``make check-targets``): utilization 53.38% placed, hold buffers 3.47%
 (2,469 ``hold<N>``, 0 ``eco_hold_buffer_<N>``, 0 buffers of unknown
 name), SLVT 0.47% of cells: PASS.
+
+Lane ECO and route repair, run again
+------------------------------------
+
+``make lane-final`` ran again from the lane's saved detailed route, with the
+ECO stage of ``ed68046``: after its own hold loop, a hold path still under
+the target tries each data cell at its slower twin and keeps the swap only
+where hold improves and 8 ps of setup stay through the cell. It kept one
+cell::
+
+   eco: _85555_ to AOI21x1_ASAP7_75t_L, hold at slot_ready$_SDFF_PP0_/D -3.3 -> -2.7 ps, setup through it 8.8 ps
+   eco: trial hold round 0, 56 paths under 4.0 ps, 1 cells kept at a slower twin
+
+The input registers' paths run through five ``BUFx2`` cells (four hold
+buffers of global route and the input buffer), and the ECO's hold loop had
+already swapped the two that were not RVT, so nothing was left to try.
+Before that loop, at FF, ``u_input.arrival[13]`` read hold -7.1 ps and setup
++38.9 ps at SS: its clock arrives at 196.8 ps at FF and 274.3 ps at SS, the
+register that the input delays count from at 147.9 ps and 295.8 ps.
+
+The ECO stage took 10,557 s on twelve threads, most of it in the route of
+its 18 new cells (15 hold buffers, 3 repeaters): 17 violations after the
+router's 30 iterations, 30 after its round of routing the 9 violations'
+nets again. Its end state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 5_4_eco
+   * - Setup at SS
+     - -2.3 ps (one endpoint)
+   * - Hold at FF
+     - -2.2 ps, TNS -23.2 ps (input registers)
+   * - Cells
+     - 61,446, 8,499.6 um2, hold buffers 8.46% of cell area
+   * - Router markers
+     - 30
+
+The route repair then took the register files' steering blockages off and
+failed::
+
+   repair: 30 markers in 5_4_eco_drc.rpt
+   repair: 8 routing blockages inside macros taken off
+   repair: 9 markers left by the routing check near the ECO's markers
+   Error: repair_route.tcl, 133 repair: 9 routing markers remain near the ECO's markers (5_5_repair_drc.rpt)
+
+Most of the markers are M2 and M3 corner spacing and end-of-line spacing
+at x = 103.7 um, the east edge of ``u_state.g_bank[3].u_low``, where the
+detailed route's markers were too. This lane is not taken further: the RTL
+of review rows D2 and D3 replaces it (run r39), and the ECO route's round
+of routing again, like the detailed route's, ended with more violations
+than it started with.
