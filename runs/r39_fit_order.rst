@@ -61,3 +61,30 @@ Stages
    * - clock tree
      - 339 s; before global route's repair, setup -141.5 ps at SS and hold
        -44.2 ps at FF, clock skew 142.3 ps at SS
+   * - global route
+     - overflow 0 after the first route; setup -111.6 ps at SS before the
+       repair and -20.3 ps after it (16 endpoints, the worst at
+       ``u_update.covariance_sum_10[73]``), 472 hold buffers with hold at
+       -1.0 ps left at ``u_input.arrival[10]``; then signal 11 (below)
+
+Global route crash
+------------------
+
+Both starts of the global-route stage ended in a segmentation fault in the
+second ``repair_design``, the slew repair after the hold repair, at its
+first iteration::
+
+   [INFO RSZ-0032] Inserted 472 hold buffers.
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+           0 |     +0.0% |       0 |       0 |             0 |     64584
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+    5# drt::FlexPA::genPatternsGC(...)
+    8# drt::FlexPA::genInstRowPattern(...)
+
+The trace is the router's pin access for a row of instances, which the
+stage set up with ``pin_access`` before its first route. The first start
+(4,188 s) ran the stage as in r38; the second (3,690 s, ``c3e3ea0``)
+legalized the hold buffers first and crashed at the same point, so the
+unlegalized buffers are not the cause.

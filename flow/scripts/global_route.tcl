@@ -34,7 +34,12 @@ proc route_globally {report args} {
   return $overflow
 }
 
-pin_access
+# The lane routes without the router's pin access: with it, OpenROAD crashed twice in r39 in that
+# pin access (signal 11 in FlexGCWorker::initDesign) during the second slew repair below, and the
+# stage ran through without it
+if {$level ne "cda_lane"} {
+  pin_access
+}
 set overflow [route_globally $report_dir/5_2_grt_congestion.rpt -congestion_iterations 30 -verbose]
 puts "grt: overflow $overflow after the first route"
 estimate_parasitics -global_routing
@@ -61,9 +66,7 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 # and flat timing reads hold inside a block a few picoseconds worse than the block alone.
 repair_timing -hold -hold_margin [expr {$level eq "cda_lane" ? 20 : 15}]
 
-# Legalize the lane's hold buffers before the second slew repair: r39's lane crashed in the
-# router's pin access (FlexGCWorker::initDesign, signal 11) during that repair, with 472 hold
-# buffers still where repair_timing had put them
+# Legalize the lane's hold buffers, so that the second slew repair sees them where they stay
 if {$level eq "cda_lane"} {
   detailed_placement
 }
