@@ -88,3 +88,37 @@ stage set up with ``pin_access`` before its first route. The first start
 (4,188 s) ran the stage as in r38; the second (3,690 s, ``c3e3ea0``)
 legalized the hold buffers first and crashed at the same point, so the
 unlegalized buffers are not the cause.
+
+A trial of the stage without ``pin_access`` for the lane, in a scratch
+build from the same tree, ran through in 2,940 s. The flow now leaves the
+router's pin access out of the lane's global route (``421fafd``; the
+conditioner keeps it), and the third start gave the trial's database byte
+for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 5_2_grt (third start, 2,733 s)
+   * - Overflow
+     - 0
+   * - Setup at SS
+     - -21.6 ps, TNS -104.2 ps (``u_update.block_distance_9[0]`` to
+       ``u_update.covariance_sum_10[73]``, the covariance sums of stage 9)
+   * - Hold at FF
+     - -0.6 ps, TNS -0.7 ps
+   * - Cells
+     - 64,368, 8,862.4 um2, routed density 65.0%
+   * - Hold buffers
+     - 9,647, 703.3 um2, 7.94% of cell area
+
+The conditioner's stages in the same build folder ran again from the
+detailed route, whose settings changed with the lane's (``DRT_ROUNDS``),
+and from the ECO, whose script changed (``ed68046``): both gave r38's
+databases byte for byte (9,705 s and 87 s), so its final database, views
+and sign-off of r38 stand.
+
+Still to come: the lane's detailed route (without reroute rounds), ECO,
+route repair, final stage, views and sign-off, then the top. r38's lane
+showed what the ECO has to meet here: the input registers' hold at FF, and
+router markers at the east edge of ``u_state.g_bank[3].u_low``.

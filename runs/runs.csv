@@ -88,3 +88,5 @@ r38,cda_conditioner,"6_final (drt 9,746 s at nice 5 beside the lane; ECO: 11 clo
 r38,cda_lane,"5_3_drt (fourth start, 12 threads beside the conditioner at nice 5; 18 violations after the router's iterations, 42 and 52 after the two reroute rounds, at bank[3].u_low's east edge and bank[1].u_high)",-38.2,-137.2,-14.4 (fast),0,52 (router),8498.1,62.4,61428,r38_mended_rtl.rst
 r39,cda_lane,"4_place (RTL of fca8907: fit mend of review rows D2 and D3; synthesis 51,952 cells, 6,985.1 um2; outline at the die-area goal; ideal clocks)",-1.5,-1.7,6.5 (ideal),,,7626.5,56.0,52120,r39_fit_order.rst
 r38,cda_lane,"5_4_eco (ECO of ed68046 from the saved detailed route: 29 clock cells for balance, 64 SLVT, 73 slower twins and 1 by trial for hold, 9 clock cells for hold, 18 new cells; 10,557 s; route 17 then 30 violations after its round; route repair failed with 9 markers near the ECO's, at bank[3].u_low's east edge; not taken further)",-2.3,-2.3,-2.2 (fast),0,30 (router),8499.6,62.4,61446,r38_mended_rtl.rst
+r39,cda_lane,"5_2_grt (third start: the first two crashed OpenROAD in the router's pin access during the second slew repair; the lane's global route now leaves pin_access out; 2,733 s)",-21.6,-104.2,-0.6 (fast),0,,8862.4,65.0,64368,r39_fit_order.rst
+r39,cda_conditioner,"5_4_eco (detailed route and ECO run again for their changed settings and script; both gave r38's databases byte for byte, so r38's final stage and sign-off stand)",0.0 (worst +5.7 sign-off),0.0,4.3 (sign-off),0,1 (router),5183.2,60.7,32909,r39_fit_order.rst

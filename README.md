@@ -46,9 +46,14 @@ a clamped index 0, with a repeated first weighted time or a shuffled order
 The RTL of the first three mends was laid out in run `r38`
 (`runs/r38_mended_rtl.rst`): `cda_conditioner` is built to GDS and signed
 off there (`SIGNOFF PASS`, 28 passed, setup +5.7 ps at SS, hold +4.3 ps at
-FF), and its RTL has not changed since. The lane of the last mend is laid
-out again in run `r39` (`runs/r39_fit_order.rst`); `cda_top` is not built
-on the new partitions yet.
+FF), and its RTL has not changed since; r38's lane did not close (setup
+-2.3 ps, hold -2.2 ps and route markers after its ECO) and is replaced. The
+lane of the last mend is laid out again in run `r39`
+(`runs/r39_fit_order.rst`): it is placed at 56.0% in the locked outline and
+globally routed with overflow 0, after two starts of the stage crashed
+OpenROAD in the router's pin access, which the lane's global route now
+leaves out. Its detailed route, ECO and sign-off are to come, and
+`cda_top` is not built on the new partitions yet.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
