@@ -633,10 +633,9 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
 Implementation estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow's synthesis of the lane (``build/cda_lane/1_synth.v``, run r38)
-gives 49,605 cells, of which 7,854 are flops and 42 are clock gates, plus the
-8 macros, and 6,675 um2 of standard-cell area. At global route in r38, before
-its timing repair, the worst setup paths end at the register files' write
-data (cycle 21), at -136 ps; after it, the worst end at the ``DROPPED``
-counter, the input register and ``slot_ready``, at +3.0 ps or more. The
-macro timing is typical-only, so every path through a macro is an estimate.
+The flow's synthesis of the lane (``build/cda_lane/1_synth.v``, run r39)
+gives 51,952 cells, of which 8,090 are flops and 42 are clock gates, plus the
+8 macros, and 6,985 um2 of standard-cell area. At global route in r39, after
+its timing repair, the worst setup path ends at the covariance sums of
+stage 9, at -21.6 ps at SS, and hold at FF misses by 0.6 ps. The macro
+timing is typical-only, so every path through a macro is an estimate.
