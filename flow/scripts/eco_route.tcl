@@ -411,10 +411,11 @@ proc eco_route {edited rewired drc_report} {
   set violations [drt::detailed_route_num_drvs]
   puts "eco: $violations violations after detailed route"
 
-  # Route again the nets of any violation left, as the detailed route stage does
-  # One round at most: on the lane the route keeps every other wire but sweeps the whole die each
-  # iteration, some 8 minutes at first (r34)
-  for {set round 1} {$violations > 0 && $round <= 1} {incr round} {
+  # Route again the nets of any violation left, as the detailed route stage does. One round at
+  # most, and none on the lane: there the route keeps every other wire but sweeps the whole die
+  # each iteration, some 8 minutes at first (r34), and r38's round took its markers from 17 to 30
+  set rounds [expr {$::level eq "cda_lane" ? 0 : 1}]
+  for {set round 1} {$violations > 0 && $round <= $rounds} {incr round} {
     set channel [open $drc_report]
     set text [read $channel]
     close $channel

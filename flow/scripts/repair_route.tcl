@@ -1,28 +1,12 @@
-# Route repair on the routed lane: the markers that the ECO stage's route left
+# Route repair on the routed lane: the markers that the last route (the ECO's or the detailed route's) left
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/scripts/summary.tcl
 read_design 5_4_eco.odb
 set block [ord::get_db_block]
 
-# The ECO stage's marker report is this run's only where the stage routed (its summary counts the
-# new cells and the nets named for a new route)
-proc summary_count {path label} {
-  if {![file exists $path]} {
-    error "repair: $path is missing"
-  }
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^$label (\\d+)$" $text -> count]} {
-    error "repair: no line '$label' in $path"
-  }
-  return $count
-}
-set eco_summary $report_dir/5_4_eco_summary.txt
-if {[summary_count $eco_summary "cells new after the swaps"] == 0 &&
-    [summary_count $eco_summary "nets named for a new route"] == 0} {
-  error "repair: the ECO stage did not route, so its marker report is not this run's"
-}
+# The markers of the last route: the ECO stage writes 5_4_eco_drc.rpt from its own route, or copies
+# the detailed route's report when it inserts no cell (its swaps keep every cell's footprint), so
+# the report always belongs to 5_4_eco.odb
 if {![file exists $report_dir/5_4_eco_drc.rpt]} {
   error "repair: 5_4_eco_drc.rpt is missing"
 }
@@ -79,7 +63,7 @@ foreach obstruction [$block getObstructions] {
 }
 puts "repair: $removed routing blockages inside macros taken off"
 
-# Check the routing rules again around each marker that the ECO's route left, 4 um about it, and
+# Check the routing rules again around each marker that the last route left, 4 um about it, and
 # keep the markers within 2 um of one (the check reads wires cut at its box's edge as line ends)
 set violations 0
 if {[llength $eco_boxes]} {
@@ -117,7 +101,7 @@ if {[llength $eco_boxes]} {
       puts -nonewline $channel $entry
       incr violations
     } else {
-      puts "repair: check marker away from the ECO's markers, left to sign-off: [string map {\n { }} $entry]"
+      puts "repair: check marker away from the route's markers, left to sign-off: [string map {\n { }} $entry]"
     }
   }
   close $channel
@@ -127,9 +111,9 @@ if {[llength $eco_boxes]} {
 } else {
   file copy -force $report_dir/5_4_eco_drc.rpt $report_dir/5_5_repair_drc.rpt
 }
-puts "repair: $violations markers left by the routing check near the ECO's markers"
+puts "repair: $violations markers left by the routing check near the route's markers"
 if {$violations > 0} {
-  error "repair: $violations routing markers remain near the ECO's markers (5_5_repair_drc.rpt)"
+  error "repair: $violations routing markers remain near the route's markers (5_5_repair_drc.rpt)"
 }
 write_stage 5_5_repair.odb
 
