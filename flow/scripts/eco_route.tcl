@@ -391,10 +391,14 @@ proc eco_route {edited rewired drc_report} {
   # The router can stop on a pin left without an access point (DRT-1231), on a net that no edit
   # touched, next to a new cell (conditioner, first trial of this stage). The wires of that pin's
   # net then come off too, and the route runs again.
+  # The lane's route stops after 15 iterations: r38's ECO route was down to the detailed route's
+  # own 18 markers by its 11th iteration and at 17 after its 30th, whose last 15 took some 30
+  # minutes over the whole die.
   set_thread_count [expr {$::level eq "cda_lane" ? 12 : 8}]
+  set end_iteration [expr {$::level eq "cda_lane" ? 15 : 30}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $end_iteration} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
       break
