@@ -118,7 +118,99 @@ and from the ECO, whose script changed (``ed68046``): both gave r38's
 databases byte for byte (9,705 s and 87 s), so its final database, views
 and sign-off of r38 stand.
 
-Still to come: the lane's detailed route (without reroute rounds), ECO,
-route repair, final stage, views and sign-off, then the top. r38's lane
-showed what the ECO has to meet here: the input registers' hold at FF, and
-router markers at the east edge of ``u_state.g_bank[3].u_low``.
+Detailed route
+--------------
+
+``make lane-route`` in a checkout of ``e04a04d``, 12 threads, 30
+iterations and no reroute round (``DRT_ROUNDS`` 0 for the lane): 9,179 s.
+Violations after each iteration: 21,197, 5,155, 4,385, 731, 332, 153,
+119, 101, 97, 94, 89, 66, 64, 64, 35, 32, 32, 83, 36, 32, 27, 26, 24, 24,
+23, 23, 21, 21, 16, 15, 15 (r38: 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 5_3_drt
+   * - Setup at SS
+     - -29.6 ps, TNS -181.1 ps: ``hold$_SDFF_PP1_`` to
+       ``u_state.g_bank[1].u_high/wdata_in[14]``, through a fanout tree of
+       BUFx2 cells with 21 to 32 loads each (slews up to 142 ps), an AND2
+       and two long-wire buffers
+   * - Hold
+     - +10.6 ps at SS; -4.9 ps at FF, TNS -18.3 ps
+   * - Clock
+     - latency 191.3 to 338.6 ps at SS (skew 147.3 ps)
+   * - Router markers
+     - 15, all but one at the north-east corner of
+       ``u_state.g_bank[3].u_low`` (99.1, 33.9 um), the east end of the
+       macro row: 4 against the steering blockages that the stage puts in
+       the register files' east strips (3 there, 1 at ``g_bank[0].u_low``),
+       2 against the macro's own obstruction, 4 shorts between signal nets
+       on M2 to M5 within 0.2 um of the corner, and 5 spacing markers to VSS
+       on M3 and M4 at (99.9, 35.9) and (102.8, 34.8 to 35.9)
+
+ECO
+---
+
+``make lane-repair`` (ECO of ``6e1088a``: no reroute round on the lane,
+15 route iterations): 3,904 s.
+
+- Swaps: 4 clock cells for port-register skew, 20 to balance the
+  registers' clock arrivals (238.2 to 338.6 ps at SS before, 247.2 to
+  325.5 after), 138 cells to SLVT for setup, 39 slower twins for hold, 5
+  more kept by trial, 1 clock cell for hold.
+- One hold buffer, at ``u_input.arrival[15]`` (hold +0.9 ps, under half
+  the 4 ps target, with 30.4 ps of setup slack).
+- The route of its one net: the first attempt stopped after its second
+  iteration with DRT-1231 on ``head_logval[14]$_DFFE_PP_/SI``, a pin that
+  no edit touched (197 markers at that point); the second, with that
+  net's wires taken off too, had 394 markers after iteration 0 and 206
+  after its 15th (199 metal-spacing markers, mostly on M2, between
+  gated-clock and clock nets and VDD or VSS, spread over the die). The
+  router's first pass on a routed lane marks wires that the detailed route
+  had left clean (r38's ECO route started at 305), and here the remaining
+  iterations did not take them back out.
+- After the ECO: setup -5.1 ps at SS, at ``u_input.arrival[15]``, the
+  register that the hold buffer went to (its 30.4 ps of setup slack did
+  not cover the buffer and its routed wire); hold +6.4 ps at SS and
+  -1.1 ps at FF, at ``slot_ready``; 64,369 cells, SLVT 2.9% by count, hold
+  buffers 7.94% of cell area. TNS at SS is -5.1 ps too, so after the
+  swaps no other endpoint misses setup (-29.6 ps before the ECO).
+
+Route repair
+------------
+
+The first start of the route repair was killed by the kernel for memory
+(48 GB): its check ran on one window around all 206 markers, which was
+the whole lane. The stage now checks a window about each marker in turn.
+
+Corner of the macro row
+-----------------------
+
+The lane's register files stand in one row on the south edge, each with
+its pins on its west edge, and every layer the lane routes on but M5 is
+blocked over them. Logic that drives their write data sits in the pocket
+east of the row (x 101 to 140 um, y 0 to 34 um), and its nets to the
+other macros and to the logic north of the row turn at the row's
+north-east corner, where the routes of r38 and r39 left their markers.
+In r39's detailed route, the cell area whose centres lie in a window is
+79% of the window beside the corner (x 101 to 106 um, y 28 to 34 um) and
+66% north of it (x 99 to 104 um, y 34 to 40 um, the macro's 2 um halo
+included), against a routed density of 65.0% over the lane.
+
+A trial in a scratch build puts soft placement blockages, 4 um wide, east
+of that macro's halo along the row's height and north of its corner. It
+keeps the rows, so the floorplan utilization stays 55.6%. After global
+placement, the cell density beside the corner falls from 63% to 9%
+(x 101 to 106 um, y 28 to 34 um) and north of it from 50% to 22%
+(x 99 to 104 um, y 34 to 40 um). Hard blockages failed the placement
+check on the taps and end caps in the rows under them. The trial is not
+yet routed, and the flow is unchanged.
+
+Not closed
+----------
+
+r39's lane ends here: its ECO route left 206 markers, its detailed route
+15, and setup (-5.1 ps) and hold at FF (-1.1 ps) are not met. The lane is
+not signed off and the top is not built on it.

@@ -90,3 +90,5 @@ r39,cda_lane,"4_place (RTL of fca8907: fit mend of review rows D2 and D3; synthe
 r38,cda_lane,"5_4_eco (ECO of ed68046 from the saved detailed route: 29 clock cells for balance, 64 SLVT, 73 slower twins and 1 by trial for hold, 9 clock cells for hold, 18 new cells; 10,557 s; route 17 then 30 violations after its round; route repair failed with 9 markers near the ECO's, at bank[3].u_low's east edge; not taken further)",-2.3,-2.3,-2.2 (fast),0,30 (router),8499.6,62.4,61446,r38_mended_rtl.rst
 r39,cda_lane,"5_2_grt (third start: the first two crashed OpenROAD in the router's pin access during the second slew repair; the lane's global route now leaves pin_access out; 2,733 s)",-21.6,-104.2,-0.6 (fast),0,,8862.4,65.0,64368,r39_fit_order.rst
 r39,cda_conditioner,"5_4_eco (detailed route and ECO run again for their changed settings and script; both gave r38's databases byte for byte, so r38's final stage and sign-off stand)",0.0 (worst +5.7 sign-off),0.0,4.3 (sign-off),0,1 (router),5183.2,60.7,32909,r39_fit_order.rst
+r39,cda_lane,"5_3_drt (12 threads, 30 iterations, no reroute round; 9,179 s; 15 markers, 14 of them at the north-east corner of bank[3].u_low and 4 at steering blockages)",-29.6,-181.1,-4.9 (fast),0,15 (router),8862.4,65.0,64368,r39_fit_order.rst
+r39,cda_lane,"5_4_eco (138 cells to SLVT, 44 slower twins, 25 clock cells; 1 hold buffer, whose route stopped once on DRT-1231 and left 206 markers after 15 iterations; 3,904 s; route repair killed for memory; not closed)",-5.1,-5.1,-1.1 (fast),,206 (router),8862.5,65.0,64369,r39_fit_order.rst

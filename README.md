@@ -49,11 +49,14 @@ off there (`SIGNOFF PASS`, 28 passed, setup +5.7 ps at SS, hold +4.3 ps at
 FF), and its RTL has not changed since; r38's lane did not close (setup
 -2.3 ps, hold -2.2 ps and route markers after its ECO) and is replaced. The
 lane of the last mend is laid out again in run `r39`
-(`runs/r39_fit_order.rst`): it is placed at 56.0% in the locked outline and
-globally routed with overflow 0, after two starts of the stage crashed
+(`runs/r39_fit_order.rst`): it is placed at 56.0% in the locked outline,
+globally routed with overflow 0 (after two starts of the stage crashed
 OpenROAD in the router's pin access, which the lane's global route now
-leaves out. Its detailed route, ECO and sign-off are to come, and
-`cda_top` is not built on the new partitions yet.
+leaves out) and routed in detail with 15 router markers, 14 of them at the
+north-east corner of the macro row. Its ECO left setup at -5.1 ps (SS),
+hold at -1.1 ps (FF) and 206 markers from the route of one hold buffer, so
+r39's lane is not closed, and `cda_top` is not built on the new partitions
+yet.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
@@ -158,9 +161,21 @@ README, `doc/`, `runs/`), no input of any stage or check.
 ## What is open
 
 - The mended RTL is not laid out and signed off at the lane and the top
-  yet. Run `r39` lays out the lane of the last mend
-  (`runs/r39_fit_order.rst`); the figures of the table above are release
-  1.0's until the top signs off on it.
+  yet; the figures of the table above are release 1.0's until the top
+  signs off on it. Run `r39` (`runs/r39_fit_order.rst`) took the lane of
+  the last mend through its ECO, not closed:
+  - The detailed route leaves markers at the north-east corner of the
+    lane's macro row (`u_state.g_bank[3].u_low`), where nets from the
+    logic east of the row turn north and west: 15 in r39 and 18 in r38,
+    shorts among them. A trial floorplan with soft placement blockages
+    beside that corner takes the cell density there from 63% to 9% after
+    global placement; it is not yet routed, and the flow is unchanged.
+  - The ECO's route of new cells sweeps the whole lane and, from its first
+    pass, marks wires that the detailed route left clean: r39's one hold
+    buffer ended with 206 markers after 15 iterations (r38's ECO route,
+    30 iterations, ended at 30). After the ECO, setup is -5.1 ps at SS at
+    `u_input.arrival[15]`, the input register that the buffer went to
+    (30.4 ps before it), and hold -1.1 ps at FF at `slot_ready`.
 - The lane's placed utilization is 56.0% in `r39` (7,626.5 um2 of cells),
   against the requirements' 53%. The lane's outline is the locked die-area
   goal of 17,351 um2, fixed at the RTL freeze at 53%, and the fit mend of
