@@ -63,30 +63,36 @@ foreach obstruction [$block getObstructions] {
 }
 puts "repair: $removed routing blockages inside macros taken off"
 
-# Check the routing rules again around each marker that the last route left, 4 um about it, and
-# keep the markers within 2 um of one (the check reads wires cut at its box's edge as line ends)
+# Check the routing rules again around each marker that the last route left, 4 um about it, one
+# marker's window at a time, and keep the markers within 2 um of one (the check reads wires cut at
+# its box's edge as line ends). One window around every marker at once took the whole lane when
+# r39's ECO route left 206 markers across the die, and the check ran out of the machine's 47 GB.
 set violations 0
 if {[llength $eco_boxes]} {
   set margin [ord::microns_to_dbu 2.0]
-  set window {}
+  set text ""
+  set index 0
   foreach box $eco_boxes {
     lassign $box x0 y0 x1 y1
-    if {![llength $window]} {
-      set window [list $x0 $y0 $x1 $y1]
-    }
-    lassign $window wx0 wy0 wx1 wy1
-    set window [list [expr {min($wx0, $x0)}] [expr {min($wy0, $y0)}] [expr {max($wx1, $x1)}] \
-      [expr {max($wy1, $y1)}]]
+    set check [list [expr {$x0 - 2 * $margin}] [expr {$y0 - 2 * $margin}] \
+      [expr {$x1 + 2 * $margin}] [expr {$y1 + 2 * $margin}]]
+    drt::check_drc -box $check -output_file $report_dir/5_5_repair_check_$index.rpt -marker_name repair
+    set source [open $report_dir/5_5_repair_check_$index.rpt]
+    append text [read $source]
+    close $source
+    file delete $report_dir/5_5_repair_check_$index.rpt
+    incr index
   }
-  lassign $window wx0 wy0 wx1 wy1
-  set check [list [expr {$wx0 - 2 * $margin}] [expr {$wy0 - 2 * $margin}] \
-    [expr {$wx1 + 2 * $margin}] [expr {$wy1 + 2 * $margin}]]
-  drt::check_drc -box $check -output_file $report_dir/5_5_repair_check.rpt -marker_name repair
+  set channel [open $report_dir/5_5_repair_check.rpt w]
+  puts -nonewline $channel $text
+  close $channel
   set channel [open $report_dir/5_5_repair_drc.rpt w]
-  set source [open $report_dir/5_5_repair_check.rpt]
-  set text [read $source]
-  close $source
+  set seen [dict create]
   foreach entry [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox = [^\n]*\n} $text] {
+    if {[dict exists $seen $entry]} {
+      continue
+    }
+    dict set seen $entry 1
     regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x0 y0 x1 y1
     set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
     set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
