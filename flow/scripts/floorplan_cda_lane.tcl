@@ -35,6 +35,24 @@ foreach ram $rams {
   set x [expr {$x + $ram_width + $ram_gap}]
 }
 
+# Keep the placer off the north-east corner of the macro row, where nets from the logic east of the
+# row turn north and west: soft blockages 4 um wide east of the last macro's halo, along the row,
+# and north of its halo at the corner. The routes of r38 and r39 left their markers there (14 of
+# r39's 15, shorts among them), where cells took 79% of the area beside the corner.
+# Soft blockages keep the rows, so taps stay legal and the utilization stays that of the rows.
+set corner_macro [$block findInst [lindex $rams end]]
+set box [$corner_macro getBBox]
+set halo_dbu [ord::microns_to_dbu $halo]
+set strip [ord::microns_to_dbu 4.0]
+set core [$block getCoreArea]
+foreach {x0 y0 x1 y1} [list \
+  [expr {[$box xMax] + $halo_dbu}] [$core yMin] [expr {[$box xMax] + $halo_dbu + $strip}] [expr {[$box yMax] + $halo_dbu}] \
+  [expr {[$box xMax] - $strip}] [expr {[$box yMax] + $halo_dbu}] [expr {[$box xMax] + $halo_dbu + $strip}] \
+    [expr {[$box yMax] + $halo_dbu + [ord::microns_to_dbu 2.0]}]] {
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
+puts "floorplan: soft placement blockages east and north of [lindex $rams end]'s corner"
+
 # Clock at the middle of the north edge
 place_edge_pins clk north M5 [expr {$width / 2 - 0.5}] [expr {$width / 2 + 0.5}]
 
