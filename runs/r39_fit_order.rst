@@ -183,7 +183,10 @@ Route repair
 
 The first start of the route repair was killed by the kernel for memory
 (48 GB): its check ran on one window around all 206 markers, which was
-the whole lane. The stage now checks a window about each marker in turn.
+the whole lane. The stage now checks a window about each marker in turn
+(``8d3ee15``): run again on r39's ECO database it took 1,046 s, and its check
+found 60 markers within 2 um of the route's 206 once the steering
+blockages were off, so the stage stops there as it should.
 
 Corner of the macro row
 -----------------------
@@ -205,8 +208,42 @@ keeps the rows, so the floorplan utilization stays 55.6%. After global
 placement, the cell density beside the corner falls from 63% to 9%
 (x 101 to 106 um, y 28 to 34 um) and north of it from 50% to 22%
 (x 99 to 104 um, y 34 to 40 um). Hard blockages failed the placement
-check on the taps and end caps in the rows under them. The trial is not
-yet routed, and the flow is unchanged.
+check on the taps and end caps in the rows under them.
+
+The lane's floorplan takes these blockages from ``8f7d066``. Built with it
+from r39's synthesis to global route (scratch build, the stages of
+``8f7d066``), the lane gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r39
+     - With the corner blockages
+   * - Clock tree: setup at SS after its repair
+     - +2.8 ps
+     - -15.2 ps
+   * - Global route: overflow
+     - 0
+     - 0
+   * - Global route: setup at SS
+     - -21.6 ps, TNS -104.2 ps
+     - -32.1 ps, TNS -657.0 ps (``u_update.u_vs.product[20]`` to
+       ``u_update.u_wait_late.g_stage[0].q[44]``, from the product of
+       ``v`` and ``s`` into the update's delay line)
+   * - Global route: hold at FF
+     - -0.6 ps
+     - +2.6 ps
+   * - Cells
+     - 64,368, 8,862.4 um2, 65.0%
+     - 63,617, 8,803.5 um2, 64.6%
+   * - Hold buffers
+     - 7.94% of cell area
+     - 7.46%
+
+Its setup misses by more, over more endpoints, on update paths away from
+the corner; in r39 the ECO's swaps alone closed -29.6 ps after the
+detailed route. It is not routed in detail yet.
 
 Not closed
 ----------

@@ -167,9 +167,11 @@ README, `doc/`, `runs/`), no input of any stage or check.
   - The detailed route leaves markers at the north-east corner of the
     lane's macro row (`u_state.g_bank[3].u_low`), where nets from the
     logic east of the row turn north and west: 15 in r39 and 18 in r38,
-    shorts among them. A trial floorplan with soft placement blockages
-    beside that corner takes the cell density there from 63% to 9% after
-    global placement; it is not yet routed, and the flow is unchanged.
+    shorts among them. The lane's floorplan now puts soft placement
+    blockages beside that corner (commit `8f7d066`), which take the cell
+    density there from 63% to 9% after global placement. Built with them
+    to global route (overflow 0, setup -32.1 ps at SS against r39's
+    -21.6 ps, hold +2.6 ps at FF), the lane is not routed in detail yet.
   - The ECO's route of new cells sweeps the whole lane and, from its first
     pass, marks wires that the detailed route left clean: r39's one hold
     buffer ended with 206 markers after 15 iterations (r38's ECO route,
