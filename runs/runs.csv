@@ -92,3 +92,4 @@ r39,cda_lane,"5_2_grt (third start: the first two crashed OpenROAD in the router
 r39,cda_conditioner,"5_4_eco (detailed route and ECO run again for their changed settings and script; both gave r38's databases byte for byte, so r38's final stage and sign-off stand)",0.0 (worst +5.7 sign-off),0.0,4.3 (sign-off),0,1 (router),5183.2,60.7,32909,r39_fit_order.rst
 r39,cda_lane,"5_3_drt (12 threads, 30 iterations, no reroute round; 9,179 s; 15 markers, 14 of them at the north-east corner of bank[3].u_low and 4 at steering blockages)",-29.6,-181.1,-4.9 (fast),0,15 (router),8862.4,65.0,64368,r39_fit_order.rst
 r39,cda_lane,"5_4_eco (138 cells to SLVT, 44 slower twins, 25 clock cells; 1 hold buffer, whose route stopped once on DRT-1231 and left 206 markers after 15 iterations; 3,904 s; route repair killed for memory; not closed)",-5.1,-5.1,-1.1 (fast),,206 (router),8862.5,65.0,64369,r39_fit_order.rst
+r39,cda_lane,"5_2_grt (scratch build of the stages of 8f7d066 from r39's synthesis: soft placement blockages at the macro row's north-east corner; 2,303 s; not routed in detail)",-32.1,-657.0,2.6 (fast),0,,8803.5,64.6,63617,r39_fit_order.rst
