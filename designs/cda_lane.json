@@ -12,6 +12,8 @@
   "rtl/cda_lane_normalize.sv",
   "rtl/cda_lane_reciprocal.sv",
   "rtl/cda_lane_record.sv",
+  "rtl/cda_lane_round.sv",
+  "rtl/cda_lane_round_sum.sv",
   "rtl/cda_lane_result.sv",
   "rtl/cda_lane_update.sv",
   "rtl/cda_state_ram.sv"

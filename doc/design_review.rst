@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below was shown by a failing
 case, and the plan was then corrected. A second review of the plan added the
-cases S1 to S4. Cases D1 to D3 were shown later against the design, and the
+cases S1 to S4. Cases D1 to D4 were shown later against the design, and the
 specification was corrected in the same way. Test runs are named as in
 :doc:`testplan`.
 
@@ -91,9 +91,10 @@ specification was corrected in the same way. Test runs are named as in
        16-frame fit is 1.5 LSB. The slope's gain is then wrong by about two
        thirds, and for a contact 256 times brighter ``P22`` rounds to zero.
      - serious
-     - ``P`` keeps a shared exponent in the state, and operands are
-       normalized after the read and before the write. The model states the
-       error bound at the dimmest and brightest signal.
+     - The state keeps the values with a wide range (``d1``, ``S`` and
+       ``h``) as 16-bit floats, each with its own exponent, and operands are
+       normalized after the read. The model states the error bound at the
+       dimmest and brightest signal.
      - ``model/lane_error.py`` at both extremes, and the bench vectors
        drawn from the model
    * - R9
@@ -163,9 +164,9 @@ specification was corrected in the same way. Test runs are named as in
        clamped samples move the slope of a fast decay by 15%, and a clamped
        sample at index 0 sets the intercept to 0.
      - serious
-     - Each slot carries a ``noweight`` flag. The lane then forces the gain
-       to zero, keeps the coefficients and covariance (the prior at index 0)
-       and counts the sample.
+     - Each slot carries a ``noweight`` flag. The lane then skips the
+       update, keeps the state (the prior at index 0) and counts the
+       sample.
      - bench ``clamp``
    * - S4
      - Under back-pressure, beats accepted before a table write but still
@@ -187,11 +188,11 @@ specification was corrected in the same way. Test runs are named as in
        truncation noise. The record gave intercept 1244 and slope 3611
        (class 2) instead of 15360 and -2048 (class 1).
      - serious
-     - The fit is referred to its first weighted sample. ``origin`` keeps
-       all 12 bits of that sample's ``d`` (state bits 12:5 and 109:106), and
-       the stored determinant mantissa keeps 12 bits to make room.
+     - The fit's prior is placed at its first weighted sample, which sets
+       ``t0`` to its own ``d`` and is applied at ``tau = 0``
+       (:doc:`lane`, "Update"). Clamped samples ahead of it leave no trace.
      - bench ``clamp`` (second phase), lane unit case ``clamped_first``, and
-       ``model/lane_error.py``
+       ``model/lane_error.py`` (second table)
    * - D2
      - After a clamped index-0 sample, repeats of the first weighted sample
        (frame 1 six times at intensity 8192, then frames 2 to 15) gave
@@ -200,12 +201,11 @@ specification was corrected in the same way. Test runs are named as in
        of ``P22``, so each repeat was weighed against a ``P11`` of 0, its
        value was lost and ``P22`` grew until its exponent saturated.
      - serious
-     - While every weighted sample shares one time, the update takes
-       ``P11 = det / 2^20`` and keeps ``P22`` (:doc:`lane`, "Update"). The
-       stored determinant is rounded instead of truncated, since it then
-       carries the repeats' weight alone.
-     - bench ``fit_order``, lane unit case ``repeated_first``, and
-       ``model/lane_error.py``
+     - Repeats take the same update as every other sample. A sample at
+       ``t0`` adds nothing to ``S`` and ``h``, moves ``a`` by its share, and
+       adds its weight to ``1/d1`` (:doc:`lane`, "Update").
+     - bench ``clamp`` (third phase), lane unit case ``repeated_first``,
+       and ``model/lane_error.py`` (second table)
    * - D3
      - After a clamped index-0 sample, a weighted sample earlier in time than
        the fit's first weighted sample (frame 8 first, then frames 1 to 7 and
@@ -213,12 +213,34 @@ specification was corrected in the same way. Test runs are named as in
        instead of 13730 and -502. The interface lets the samples of a period
        arrive in any order.
      - serious
-     - Elapsed time is signed, and such a sample becomes the fit's origin:
-       the update is formed at its own time, where the covariance is ``s``
-       and ``u2`` (:doc:`lane`, "Earlier samples"). No applied sample lies
-       before the origin, so the covariance terms stay non-negative.
-     - bench ``fit_order``, lane unit case ``out_of_order``, and
-       ``model/lane_error.py``
+     - Elapsed time ``tau = d - t0`` is signed, and a sample earlier than
+       ``t0`` takes the same update as any other (:doc:`lane`, "Update").
+       The state holds weighted means and sums about them, so the record
+       does not depend on the arrival order apart from rounding.
+     - bench ``clamp`` (third phase), lane unit case ``out_of_order``, and
+       ``model/lane_error.py`` (second table)
+   * - D4
+     - After a clamped index-0 sample, frame 2 at raster 0 (intensity 8192)
+       and at raster 1 (4096) and frames 3 to 15 at ``2^(15 - frame)``, all
+       at current 1, gave intercept 15334 and slope -2038 instead of the
+       weighted fit's 14896 and -1862. The second weighted sample set the
+       slope of the line through the first two, about ``(y2 - y1) / tau``,
+       which lay beyond the range of the slope state, so the slope
+       saturated and the later samples corrected a wrong state. At fewer
+       raster steps apart the shared-exponent covariance lost its precision
+       as well. Fits whose first two weighted samples lay a few raster steps
+       apart were off by hundreds of LSB, with index 0 clamped or weighted
+       and in either arrival order.
+     - serious
+     - The state keeps the weighted mean time ``t0`` and value ``a``,
+       ``d1 = 1 / sum(w)`` and the sums ``S`` and ``h`` about the means,
+       each of the last three as a 16-bit float with its own exponent. The
+       slope is formed only in the record, as ``h / S`` saturated to the
+       record's range (:doc:`lane`, "Update" and "Formats"). Every weighted
+       sample takes the same update, with no special case for samples at
+       one time or earlier than the others.
+     - ``model/lane_error.py`` (third table), lane unit case
+       ``close_first``, and bench ``clamp`` (fourth phase)
 
 A register request caught by the core reset is served after the reset (see
 :doc:`interface`, "Requests that meet"). It is covered by the bench's reset

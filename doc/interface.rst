@@ -194,7 +194,7 @@ The following rules settle the special cases.
   coefficients nor the covariance, and it does not count in ``count``. A
   fit whose every sample was clamped reports the prior (intercept and slope
   0) with ``count`` 0.
-* Time in a fit is counted from its first weighted (not clamped) sample.
+* A fit's prior is placed at its first weighted (not clamped) sample.
   Clamped samples ahead of it, the index-0 sample included, therefore leave
   the record as if that sample had opened the fit. The weighted samples of a
   fit may arrive in any order, and several may share one time. The record

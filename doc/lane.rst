@@ -1,144 +1,194 @@
 Fit lane
 --------
 
-Each lane keeps a weighted two-parameter recursive least-squares fit for every
-one of its ``CONTACTS_PER_LANE`` contacts and updates it with one sample per
-cycle. A sample reads its contact's 128-bit state from the state memory, runs
-through a fixed-latency update pipeline, and is written back 21 cycles after
-the read. The sample with window index 15 also produces a ``fit_data``
-record. The bit-accurate reference is ``model/lane.py``, and the RTL matches it
-bit for bit.
+Each lane keeps a weighted two-parameter recursive least-squares fit for
+every one of its ``CONTACTS_PER_LANE`` contacts and updates it with one
+sample per cycle. The fit is referred to the weighted mean time of its
+samples, where the covariance of intercept and slope is diagonal. The state
+holds the intercept there and its variance, the slope in information form
+(the sum ``h`` below, the slope divided by its variance), the inverse of the
+slope's variance (``S``) and the count. A sample reads its contact's 128-bit
+state from the state memory, runs through a fixed-latency update pipeline,
+and is written back 21 cycles after the read. The sample with window index
+15 also produces a ``fit_data`` record. The bit-accurate reference is
+``model/lane.py``, and the RTL matches it bit for bit.
 
 Update
 ~~~~~~
 
-The regressor is ``phi = [1, tau]``, where ``tau`` is the signed time since
-the fit's origin in units of four frames::
+A weighted sample has the time ``d`` (12 bits, in raster steps of 1/256
+frame), the value ``y`` and the variance ``v``, and its weight is
+``w = 1/v``. The state of a fit holds:
 
-    tau = (d - origin) / 1024
+* ``t0``, the weighted mean time;
+* ``a``, the weighted mean value;
+* ``d1 = 1 / sum(w)``, the variance of ``a``;
+* ``S = sum w (t - t0)^2``;
+* ``h = sum w (t - t0)(y - a)``.
 
-Here ``d`` is the slot's 12-bit time and ``origin`` is kept in the state.
-The index-0 sample sets ``origin`` to its own ``d``, and while the fit has no
-weighted sample (``fill`` 1) the next weighted (not clamped) sample sets it
-again. The first weighted update then has ``tau = 0``, so from the diagonal
-prior it leaves a covariance with no off-diagonal term. Referred to an earlier
-time, such as that of a clamped index-0 sample, the covariance after the
-first weighted sample would be a large rank-one term plus a part far below
-the resolution of the 16-bit mantissas, and a second weighted sample close to
-the first would be fitted from truncation noise. The first weighted sample
-can fall in any of the 16 windows, so ``origin`` keeps all 12 bits of ``d``.
-The intercept is moved back to the pulse when the record is formed.
+One update is::
 
-Samples of a period may arrive in any order. A weighted sample whose ``d`` is
-below ``origin`` becomes the fit's origin (see `Earlier samples`_), so every
-weighted sample applied so far lies at ``tau`` of 0 or more.
+    tau = d - t0
+    r = 1 / (v + d1)
+    omega = d1 r          omega_bar = v r
+    S := S + r tau^2
+    h := h + r tau (y - a)
+    t0 := t0 + omega tau
+    a := a + omega (y - a)
+    d1 := v omega
 
-For variance ``v``, coefficients ``theta = [a, c]``, covariance ``P`` and its
-determinant ``det``, one update is::
+``omega`` is the new sample's share of the means, and ``omega_bar`` is
+``1 - omega``. While ``omega`` is 1/2 or more, the means move by the step
+less ``omega_bar`` times it (``t0 := t0 + tau - omega_bar tau``, and the same
+for ``a``), because a 16-bit ``omega`` close to 1 would lose the small part
+that ``omega_bar`` keeps. ``h`` is formed with ``a`` from before the update.
+The record is formed from the state when index 15 has been applied::
 
-    u = P phi        s = phi' u        g = 1 / (v + s)
-    e = y - a - c tau
-    a += g u1 e      c += g u2 e
-    P := g (v P + det [tau^2, -tau; -tau, 1])
-    det := g v det
+    c = h / S
+    intercept = a - c t0
 
-For two parameters the covariance line equals ``P - g u u'``, because
-``s P - u u'`` is ``det`` times the outer product of ``[tau, -1]``. Since
-``tau`` is never negative in this form, ``P12`` is never positive, and every
-term of the line is non-negative, so there is no cancellation. The plain form
-``P - g u u'`` subtracts nearly equal terms after the first sample, when the
-prior is large, and 16-bit mantissas then lose the covariance.
+Index 0 sets the state to the prior: ``a = 0``, ``h = 0``, ``d1 = 2^20``
+(``log2`` squared), ``S = 1`` and ``t0`` at the index-0 sample's ``d``. While
+the fit has no weighted sample, the next weighted (not clamped) sample sets
+``t0`` to its own ``d``. That sample is then applied at ``tau = 0``, so it
+leaves ``S`` and ``h`` at the prior and places the prior at its own time.
+Clamped samples ahead of it, the index-0 sample included, leave no trace in
+the record. The prior ``S = 1`` holds the slope's variance at 1 (``log2``
+per raster step, squared) before the fit has two weighted times.
 
-While every weighted sample of the fit shares one time, ``P`` is diagonal
-with ``P22`` at the prior's ``2^20``, and ``P11`` is far below the resolution
-of the shared exponent. Such a fit is recognized by ``tau = 0``, ``Q12 = 0``
-and ``P22`` equal to the prior's (mantissa ``0x8000``, ``eP`` 63). Its
-update takes ``P11 = det / 2^20`` for ``u1`` and ``s``, keeps ``P22`` and
-``P12``, and stores ``P11`` as 0. Without this, a repeat of the first weighted
-sample would be weighed against a ``P11`` of 0, and ``P22`` would grow with
-every repeat.
+Every weighted sample takes the same update, whatever its time against the
+others. Samples may arrive in any order, and a sample earlier than ``t0``
+simply has a negative ``tau``. Several samples may share one time, and two
+samples may lie one raster step apart. ``t0`` and ``a`` stay the running
+weighted means and ``S`` and ``h`` the sums about them, so apart from
+rounding the record is the weighted least-squares fit of the samples and
+the prior, in any arrival order.
 
-Earlier samples
-^^^^^^^^^^^^^^^
-
-A weighted sample with ``d`` below ``origin`` is applied at its own time,
-which becomes the new ``origin``. ``u``, ``s`` and ``e`` are formed as above
-with the negative ``tau``. Moved to the sample's time, the covariance before
-the update has ``P11 = s`` and ``P12 = u2``, and ``u2`` is never positive
-there. The update is then::
-
-    a := y - g v e                 c += g u2 e
-    P := g [v s, v u2; v u2, v P22 + det]
-    det := g v det
-
-``v s`` and ``v u2`` take the top 12 bits of the ``s`` and ``u2``
-mantissas, which keeps the two products small, and the three covariance
-terms are brought to one exponent and packed as in the other updates.
-
-A clamped sample (``noweight``) skips the update. At index 0 the state is set
-to the prior before the update.
+A clamped sample (``noweight``) skips the update, so at index 0 it leaves
+the prior.
 
 Formats
 ~~~~~~~
 
-Every multiplier operand is at most 16 bits. Values with a wide range are
-carried as a 16-bit mantissa and an exponent, and the three covariance
-entries share one exponent.
+``d1``, ``S`` and ``h`` have a wide range, so they are held as 16-bit
+floats: a 16-bit mantissa with its top bit set, times a power of two. In the
+state the exponent is stored in 7 bits with a bias, and a stored exponent of
+0 means zero. The state packing follows ``FIELDS`` in ``model/lane.py``.
 
 .. list-table:: State entry (128 bits, bits 63:0 in the low macro of the bank)
    :header-rows: 1
 
    * - Bits
+     - Width
      - Field
      - Format
    * - 4:0
+     - 5
      - ``fill``
      - 0 for an empty entry, otherwise the weighted sample count plus one
        (count saturates at 30)
-   * - 12:5
-     - ``origin``
-     - bits 7:0 of ``origin``, the time of the fit's first weighted sample
-       (see `Update`_)
-   * - 31:13
+   * - 34:5
+     - 30
+     - ``t0``
+     - weighted mean time, unsigned, 12 integer and 18 fraction bits of
+       raster steps
+   * - 53:35
+     - 19
      - ``a``
-     - intercept at the origin, signed, 13 fraction bits, saturating
-   * - 51:32
-     - ``c``
-     - slope per four frames, signed, 13 fraction bits, saturating
-   * - 67:52, 83:68, 99:84
-     - ``P11``, ``Q12``, ``P22``
-     - unsigned mantissas, ``Q12 = -P12``
-   * - 105:100
-     - ``eP``
-     - ``P = mantissa * 2^(eP - 58)``
-   * - 109:106
-     - ``origin``
-     - bits 11:8 of ``origin``
-   * - 120:110
-     - ``det``
-     - mantissa bits 14:4, the 16-bit mantissa rounded to 12 bits with the
-       leading one implicit (bits 3:0 taken as 0 when read)
-   * - 127:121
-     - ``eD``
-     - ``det = mantissa * 2^(eD - 102)``, and ``eD = 0`` means zero
+     - weighted mean value, signed, 13 fraction bits of ``log2``,
+       saturating
+   * - 69:54
+     - 16
+     - ``d1`` mantissa
+     -
+   * - 76:70
+     - 7
+     - ``d1`` exponent
+     - ``d1 = mantissa * 2^(exponent - 70)``
+   * - 92:77
+     - 16
+     - ``S`` mantissa
+     -
+   * - 99:93
+     - 7
+     - ``S`` exponent
+     - ``S = mantissa * 2^(exponent - 40)``
+   * - 115:100
+     - 16
+     - ``h`` mantissa
+     -
+   * - 122:116
+     - 7
+     - ``h`` exponent
+     - ``|h| = mantissa * 2^(exponent - 80)``
+   * - 123
+     - 1
+     - ``h`` sign
+     - 1 for a negative ``h``, 0 when ``h`` is zero
+   * - 127:124
+     - 4
+     - unused
+     - written 0
 
-The prior is ``a = c = 0``, ``P = 2^20 I`` (mantissas ``0x8000``, ``eP``
-63) and ``det = 2^40`` (``eD`` 127, stored mantissa bits 0), with ``origin``
-set to ``d`` of the index-0 sample. The sweep writes all zeros, which is an
-empty entry.
+.. list-table:: Stored floats
+   :header-rows: 1
 
-The slot fields enter as ``y = logval / 1024`` and
-``v = (256 + M) * 2^(-7 - E)``. The prediction error ``e`` is formed exactly
-at 23 fraction bits and normalized. The denominator sum ``s = u1 + u2 tau``
-is formed exactly from the wide ``u`` and normalized from 41 bits.
+   * - Value
+     - Bias
+     - Units
+     - Prior (mantissa, stored exponent)
+     - Above the range
+     - Below the range
+   * - ``d1``
+     - 70
+     - ``log2`` squared
+     - ``0x8000``, 75
+     - exponent held at 127 (not reached, because ``d1`` never grows)
+     - flushed to zero
+   * - ``S``
+     - 40
+     - weight times raster steps squared
+     - ``0x8000``, 25
+     - saturates (mantissa ``0xFFFF``, exponent 127)
+     - zero (not reached, because ``S`` never falls below the prior)
+   * - ``h``
+     - 80
+     - weight times raster steps times ``log2``
+     - zero
+     - saturates with its sign
+     - flushed to zero
 
-Every narrowing to a 16-bit mantissa truncates. The determinant is rounded
-half up to 12 bits when it is stored, and a carry out of the mantissa raises
-``eD`` by one (at ``eD`` 127 the mantissa stays all ones). Truncating it
-instead biased ``det`` low at every update, and a fit that repeats its
-first weighted sample carries that sample's weight in ``det`` alone. A coefficient step
-``g u e`` is truncated in magnitude and then added with its sign, and ``a``
-and ``c`` saturate. The record rounds half up:
+The sweep writes all zeros, which is an empty entry.
+
+The slot fields enter as ``y = logval / 1024``, taken with 13 fraction bits,
+and ``v = (256 + M) * 2^(-7 - E)``, a float with the mantissa
+``(256 + M) * 2^7``. The update rounds as follows:
+
+* ``tau`` (18 fraction bits) and ``y - a`` (13 fraction bits) are formed
+  exactly and normalized to 16-bit floats by truncation.
+* A product of two floats keeps the top 16 bits of the 32-bit product,
+  truncated.
+* A sum of two floats (``v + d1``, ``S + r tau^2`` and
+  ``h + r tau (y - a)``) aligns the smaller term to the larger with 8 guard
+  bits, truncating below them, and rounds the result half up to 16 bits. A
+  term 24 or more binary places below the other drops out.
+* The share of a step (``omega`` or ``omega_bar`` times ``tau`` or
+  ``y - a``) is taken to fixed point at 18 or 13 fraction bits, rounded half
+  up in magnitude, and added or subtracted with its sign. The step itself is
+  the truncated 16-bit ``tau`` or ``y - a``.
+* ``t0`` is held within its 30 bits, and ``a`` saturates at 19 bits.
+* ``d1 = v omega`` is the truncated product, flushed to zero below its
+  range.
+* ``S`` and ``h`` are stored as rounded, and saturate or flush as given in
+  the table.
+
+The record takes ``1/S`` from the reciprocal and ``c`` as the truncated
+product of ``h`` and ``1/S``. ``c`` is then taken to fixed point with 23
+fraction bits of ``log2`` per raster step, rounded half up in magnitude, and
+saturated to 20 bits (``-2^19`` to ``2^19 - 1``), the range of the record's
+slope. The product ``c t0`` takes ``t0`` rounded half up to 4 fraction bits
+(16 bits, held at ``0xFFFF``) and is formed as two 16x16 products, of the
+top 16 and the low 4 bits of ``|c|``. The record rounds half up:
 
 .. list-table:: Record fields from the state
    :header-rows: 1
@@ -146,15 +196,17 @@ and ``c`` saturate. The record rounds half up:
    * - Field
      - Value
    * - ``intercept``
-     - ``(a * 2^10 - c * origin + 2^12) >> 13`` with the 12-bit ``origin``,
+     - ``(a * 2^14 - c * t + 2^16) >> 17`` with ``t`` the rounded ``t0``,
        saturated to 16 bits
    * - ``slope``
-     - ``(c + 8) >> 4``, saturated to 16 bits
+     - ``(c + 8) >> 4``, saturated to 16 bits (``log2`` per frame with 11
+       fraction bits)
    * - ``count``
      - weighted samples of the fit
    * - ``quality``
-     - ``P22 / 16`` (the slope variance per frame squared) in the variance
-       format, mantissa truncated; at or above 4 it reads ``E = 0, M = 255``,
+     - ``2^16 / S`` (the slope variance per frame squared) in the variance
+       format, ``E`` from the exponent of ``1/S`` and ``M`` from bits 14:7 of
+       its mantissa, truncated; at or above 4 it reads ``E = 0, M = 255``,
        below ``2^-30`` it reads ``E = 31, M = 0``
 
 A fit whose every sample was clamped reports intercept 0, slope 0, count 0 and
@@ -163,15 +215,17 @@ the prior's quality, ``E = 0, M = 255``.
 Reciprocal
 ~~~~~~~~~~
 
-The denominator ``v + s`` is normalized to a mantissa ``D`` in
+Two reciprocals are formed by the same circuit: ``r = 1 / (v + d1)`` in the
+update, and ``1/S`` for the record. The denominator's mantissa ``D`` lies in
 ``[2^15, 2^16)``. Bits 14:8 of ``D`` select a seed from a 128-entry table,
 ``x0 = round(2^24 / (257 + 2i))``, the reciprocal at the middle of each
-interval. One Newton step follows: ``r`` is bits 31:16 of the complement of
-``D * x0`` (``2 - D x0``, one unit in the last place low), and the gain is
-the top of ``x0 * r``. For every ``D`` the relative error of the gain is
-below ``2.1 * 2^-15``. Only ``D = 0xFFFF`` gives a product below ``2^30``,
-and its gain is held at ``0x8000`` to keep the mantissa normalized. The table
-is built by a constant function in ``cda_lane_reciprocal``.
+interval. One Newton step follows: bits 31:16 of ``D * x0`` are
+complemented, which gives ``2 - D x0`` one unit in the last place low, and
+the result is the top 16 bits of ``x0`` times that. For every ``D`` the
+relative error of the result is below ``2.1 * 2^-15``. Only ``D = 0xFFFF``
+gives a product below ``2^30``, and its result is held at ``0x8000`` to keep
+the mantissa normalized. The table is built by a constant function in
+``cda_lane_reciprocal``.
 
 Pipeline
 ~~~~~~~~
@@ -189,46 +243,59 @@ so read to write is 21 cycles. The update never stalls after issue.
    * - 1
      - macro read, bank multiplexer
    * - 2
-     - entry decode, prior at index 0, signed elapsed time, single-time and
-       earlier-sample flags, drop decision
-   * - 3 to 4
-     - first products (``Q12 tau``, ``P22 tau``, ``c tau``, ``v P``,
-       ``v det``, ``det tau``), sample minus intercept
+     - entry decode, prior at index 0, ``t0`` of the first weighted sample,
+       ``tau`` and ``y - a``, exponents of ``v`` and ``d1`` compared and the
+       smaller term aligned, drop decision
+   * - 3
+     - normalize ``tau`` and ``y - a``, sum ``v + d1`` and round
+   * - 4
+     - seed lookup for ``r``, start ``tau^2`` and ``tau (y - a)``
    * - 5
-     - ``u1``, ``u2``, error sum, variance block
+     - start ``D x0`` for ``r``, finish ``tau^2`` and ``tau (y - a)``
    * - 6
-     - normalize ``u``, error magnitude, start ``|u2| tau`` and ``det tau^2``
-   * - 7
-     - normalize the error, sum ``det tau^2``
-   * - 8
-     - ``s`` exact, scale the determinant block and compare it with the
-       variance block, start the error products
+     - finish ``D x0``, normalize ``tau^2`` and ``tau (y - a)``
+   * - 7 to 8
+     - ``x0 (2 - D x0)`` for ``r``
    * - 9
-     - normalize ``s``, covariance sums
+     - normalize ``r``, start ``d1 r``, ``v r``, ``r tau^2`` and
+       ``r tau (y - a)``
    * - 10
-     - compare the exponents of ``s`` and ``v``, normalize the sums
+     - finish the four products
    * - 11
-     - denominator ``v + s``, start ``v s`` and ``v u2`` of an earlier sample
+     - choose ``omega`` or ``omega_bar``, order the terms of ``S`` and ``h``
    * - 12
-     - seed lookup, an earlier sample's covariance terms on one exponent
-   * - 13 to 14
-     - ``D x0``
-   * - 15 to 16
-     - ``x0 (2 - D x0)``
-   * - 17 to 18
-     - gain products for ``a``, ``c``, ``P`` and ``det``
+     - sum and round ``S``, sum ``h``, start the share of the steps and
+       ``v omega``
+   * - 13
+     - ``S`` to its stored range, round ``h``, seed lookup for ``1/S``,
+       finish the share of the steps and ``v omega``
+   * - 14
+     - ``h`` to its stored range, steps to fixed point, ``d1`` to its stored
+       range, start ``D x0`` for ``1/S``
+   * - 15
+     - the steps of ``t0`` and ``a`` (the share, or the step less the
+       share), finish ``D x0``
+   * - 16
+     - move ``t0`` and ``a``, start ``x0 (2 - D x0)`` for ``1/S``
+   * - 17
+     - limit ``t0`` and ``a``, count the sample, finish ``x0 (2 - D x0)``
+   * - 18
+     - normalize ``1/S``, quality, start ``h / S``
    * - 19
-     - scale the coefficient steps, pack ``P`` and ``det``
+     - finish ``h / S``
    * - 20
-     - coefficient update with saturation, determinant rounding, entry
-       assembly
+     - ``c`` to fixed point with saturation, entry assembly
    * - 21
-     - state write
-   * - 22 to 23
-     - ``c * origin``, rounding, quality, push to the result buffer
+     - state write, start ``c t0``
+   * - 22
+     - finish ``c t0``
+   * - 23
+     - intercept and slope rounding and saturation, push to the result
+       buffer
 
-Every 16x16 multiply takes two cycles: partial products reduced to two rows
-in the first, the final add in the second.
+Every multiply takes two cycles: partial products reduced to two rows in the
+first, the final add in the second. The update's multiplies are 16x16, and
+so are the two products of the record's ``c t0``.
 
 Issue, hazards and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,11 +372,15 @@ as the conditioner would form them, so a sample of 0 counts is clamped and
 some fits at 4 counts start with a clamped sample. The script checks
 ``count`` against the number of weighted samples in every fit, but compares
 the fit itself only where its weighted samples fall on at least three
-different times. The others are left out: with fewer than two times the
-double-precision fit is not determined, and fits with two were not
-measured, so the bound is not stated for them. Run::
+different times. Fits on fewer times are left out. On one time the
+double-precision fit is not determined. On two, the slope variance can pass
+the top of the quality format, and two times a few raster steps apart can
+give a slope beyond the record's range, which the lane saturates. Run::
 
     python3 model/lane_error.py
+
+The script draws each table from its own generator, seeded 1, 1001 and 2001
+with the default ``--seed 1``.
 
 .. list-table:: Largest error against double precision, fits in time order (seed 1, 200 fits per row)
    :header-rows: 1
@@ -325,77 +396,77 @@ measured, so the bound is not stated for them. Run::
      - 0
      - 200
      - 0
-     - 1.002
-     - 0.690
-     - 0.00349
+     - 0.900
+     - 0.553
+     - 0.00388
    * - 4 counts
      - 0.0625
      - 200
      - 0
-     - 1.031
-     - 0.683
-     - 0.00374
+     - 0.778
+     - 0.565
+     - 0.00371
    * - 4 counts
      - 0.25
      - 200
      - 0
-     - 1.171
-     - 0.734
+     - 0.691
+     - 0.529
      - 0.00338
    * - 4 counts
      - 1
      - 124
      - 76
-     - 1.000
-     - 0.708
+     - 0.604
+     - 0.660
      - 0.00376
    * - 4 counts
      - 2
      - 9
      - 191
-     - 0.701
-     - 0.429
-     - 0.00376
+     - 0.412
+     - 0.571
+     - 0.00329
    * - 65,000 counts
      - 0
      - 200
      - 0
-     - 0.961
-     - 0.633
-     - 0.00272
+     - 0.743
+     - 0.555
+     - 0.00271
    * - 65,000 counts
      - 0.0625
      - 200
      - 0
-     - 0.991
-     - 0.634
+     - 0.783
+     - 0.542
      - 0.00373
    * - 65,000 counts
      - 0.25
      - 200
      - 0
-     - 1.396
-     - 0.669
-     - 0.00287
+     - 0.968
+     - 0.581
+     - 0.00264
    * - 65,000 counts
      - 1
      - 200
      - 0
-     - 1.321
-     - 0.776
-     - 0.00431
+     - 0.910
+     - 0.687
+     - 0.00364
    * - 65,000 counts
      - 2
      - 200
      - 0
-     - 1.152
-     - 0.989
+     - 0.951
+     - 0.818
      - 0.00379
 
 A second table starts every fit with a clamped index-0 sample. A repeated
 fit sends the time of its first weighted sample 2 to 8 times, the copies
 equal or drawn anew, and a shuffled fit sends indices 1 to 14 in a random
-order. Fits with fewer than three weighted times are left out.
+order.
 
 .. list-table:: Largest error against double precision, repeated and shuffled fits (seed 1001, 200 fits per row)
    :header-rows: 1
@@ -413,112 +484,112 @@ order. Fits with fewer than three weighted times are left out.
      - 0
      - 200
      - 0
-     - 1.296
-     - 0.649
-     - 0.00400
+     - 0.901
+     - 0.556
+     - 0.00362
    * - repeated
      - 4 counts
      - 0.0625
      - 200
      - 0
-     - 1.353
-     - 0.662
+     - 0.960
+     - 0.515
      - 0.00390
    * - repeated
      - 4 counts
      - 0.25
      - 200
      - 0
-     - 1.365
-     - 0.637
-     - 0.00410
+     - 0.832
+     - 0.584
+     - 0.00379
    * - repeated
      - 4 counts
      - 1
      - 51
      - 149
-     - 1.000
-     - 0.667
+     - 0.706
+     - 0.556
      - 0.00376
    * - repeated
      - 4 counts
      - 2
      - 0
      - 200
-     - -
-     - -
-     - -
+     - 0.000
+     - 0.000
+     - 0.00000
    * - repeated
      - 65,000 counts
      - 0
      - 200
      - 0
-     - 1.121
-     - 0.630
-     - 0.00402
+     - 0.849
+     - 0.536
+     - 0.00398
    * - repeated
      - 65,000 counts
      - 0.0625
      - 200
      - 0
-     - 1.143
-     - 0.722
-     - 0.00398
+     - 0.810
+     - 0.529
+     - 0.00387
    * - repeated
      - 65,000 counts
      - 0.25
      - 200
      - 0
-     - 1.526
-     - 0.809
-     - 0.00328
+     - 0.792
+     - 0.573
+     - 0.00327
    * - repeated
      - 65,000 counts
      - 1
      - 200
      - 0
-     - 1.475
-     - 0.809
-     - 0.00398
+     - 0.841
+     - 0.678
+     - 0.00368
    * - repeated
      - 65,000 counts
      - 2
      - 200
      - 0
-     - 1.072
-     - 0.872
-     - 0.00403
+     - 0.941
+     - 0.969
+     - 0.00347
    * - shuffled
      - 4 counts
      - 0
      - 200
      - 0
-     - 0.934
-     - 0.724
-     - 0.00436
+     - 0.781
+     - 0.531
+     - 0.00354
    * - shuffled
      - 4 counts
      - 0.0625
      - 200
      - 0
-     - 0.998
-     - 0.638
-     - 0.00364
+     - 0.766
+     - 0.518
+     - 0.00349
    * - shuffled
      - 4 counts
      - 0.25
      - 200
      - 0
-     - 1.034
-     - 0.624
-     - 0.00399
+     - 0.664
+     - 0.533
+     - 0.00365
    * - shuffled
      - 4 counts
      - 1
      - 62
      - 138
-     - 1.000
-     - 1.056
+     - 0.593
+     - 0.579
      - 0.00376
    * - shuffled
      - 4 counts
@@ -533,53 +604,440 @@ order. Fits with fewer than three weighted times are left out.
      - 0
      - 200
      - 0
-     - 0.867
-     - 0.598
-     - 0.00252
+     - 0.746
+     - 0.529
+     - 0.00205
    * - shuffled
      - 65,000 counts
      - 0.0625
      - 200
      - 0
-     - 1.029
-     - 0.680
-     - 0.00318
+     - 0.629
+     - 0.533
+     - 0.00284
    * - shuffled
      - 65,000 counts
      - 0.25
      - 200
      - 0
-     - 1.027
-     - 0.617
-     - 0.00411
+     - 0.847
+     - 0.570
+     - 0.00379
    * - shuffled
      - 65,000 counts
      - 1
      - 200
      - 0
-     - 1.059
-     - 0.690
+     - 1.006
+     - 0.641
      - 0.00353
    * - shuffled
      - 65,000 counts
      - 2
      - 200
      - 0
-     - 1.106
-     - 0.897
+     - 0.824
+     - 0.900
      - 0.00349
 
+A third table places the first two weighted samples of every fit 1 to 16
+raster steps apart. With a clamped start, index 0 is clamped and the first
+weighted sample to arrive is replaced by a pair at its index, in time order
+in the fits sent in time order and in either order in the shuffled ones.
+With a weighted start, index 0 lies up to the gap before the end of frame 0,
+index 1 lies the rest of the gap into frame 1, and index 1 follows index 0.
+Indices 1 to 14 arrive in time order or shuffled. Both samples of the pair
+are drawn with at least one count, so that they are weighted.
+
+.. list-table:: Largest error against double precision, first two weighted samples 1 to 16 raster steps apart (seed 2001, 200 fits per row)
+   :header-rows: 1
+
+   * - Start
+     - Arrival
+     - Signal
+     - Rate
+     - Fits compared
+     - Left out
+     - Intercept (LSB)
+     - Slope (LSB)
+     - Quality (relative)
+   * - clamped
+     - time order
+     - 4 counts
+     - 0
+     - 200
+     - 0
+     - 0.837
+     - 0.574
+     - 0.00389
+   * - clamped
+     - time order
+     - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.736
+     - 0.556
+     - 0.00371
+   * - clamped
+     - time order
+     - 4 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.644
+     - 0.563
+     - 0.00378
+   * - clamped
+     - time order
+     - 4 counts
+     - 1
+     - 139
+     - 61
+     - 0.734
+     - 0.729
+     - 0.00351
+   * - clamped
+     - time order
+     - 4 counts
+     - 2
+     - 20
+     - 180
+     - 0.303
+     - 0.320
+     - 0.00279
+   * - clamped
+     - time order
+     - 65,000 counts
+     - 0
+     - 200
+     - 0
+     - 0.866
+     - 0.562
+     - 0.00262
+   * - clamped
+     - time order
+     - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.982
+     - 0.538
+     - 0.00349
+   * - clamped
+     - time order
+     - 65,000 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.823
+     - 0.576
+     - 0.00373
+   * - clamped
+     - time order
+     - 65,000 counts
+     - 1
+     - 200
+     - 0
+     - 0.862
+     - 0.688
+     - 0.00368
+   * - clamped
+     - time order
+     - 65,000 counts
+     - 2
+     - 200
+     - 0
+     - 0.975
+     - 0.816
+     - 0.00366
+   * - clamped
+     - shuffled
+     - 4 counts
+     - 0
+     - 200
+     - 0
+     - 0.688
+     - 0.536
+     - 0.00380
+   * - clamped
+     - shuffled
+     - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.726
+     - 0.523
+     - 0.00378
+   * - clamped
+     - shuffled
+     - 4 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.745
+     - 0.540
+     - 0.00376
+   * - clamped
+     - shuffled
+     - 4 counts
+     - 1
+     - 139
+     - 61
+     - 0.579
+     - 0.661
+     - 0.00363
+   * - clamped
+     - shuffled
+     - 4 counts
+     - 2
+     - 18
+     - 182
+     - 0.549
+     - 0.538
+     - 0.00293
+   * - clamped
+     - shuffled
+     - 65,000 counts
+     - 0
+     - 200
+     - 0
+     - 0.671
+     - 0.528
+     - 0.00231
+   * - clamped
+     - shuffled
+     - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.641
+     - 0.538
+     - 0.00325
+   * - clamped
+     - shuffled
+     - 65,000 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.755
+     - 0.556
+     - 0.00379
+   * - clamped
+     - shuffled
+     - 65,000 counts
+     - 1
+     - 200
+     - 0
+     - 0.698
+     - 0.647
+     - 0.00368
+   * - clamped
+     - shuffled
+     - 65,000 counts
+     - 2
+     - 200
+     - 0
+     - 0.845
+     - 0.791
+     - 0.00344
+   * - weighted
+     - time order
+     - 4 counts
+     - 0
+     - 200
+     - 0
+     - 0.772
+     - 0.514
+     - 0.00371
+   * - weighted
+     - time order
+     - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.796
+     - 0.532
+     - 0.00393
+   * - weighted
+     - time order
+     - 4 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.696
+     - 0.549
+     - 0.00382
+   * - weighted
+     - time order
+     - 4 counts
+     - 1
+     - 146
+     - 54
+     - 0.645
+     - 0.710
+     - 0.00341
+   * - weighted
+     - time order
+     - 4 counts
+     - 2
+     - 32
+     - 168
+     - 0.523
+     - 0.679
+     - 0.00290
+   * - weighted
+     - time order
+     - 65,000 counts
+     - 0
+     - 200
+     - 0
+     - 0.782
+     - 0.533
+     - 0.00280
+   * - weighted
+     - time order
+     - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.771
+     - 0.558
+     - 0.00362
+   * - weighted
+     - time order
+     - 65,000 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.813
+     - 0.553
+     - 0.00245
+   * - weighted
+     - time order
+     - 65,000 counts
+     - 1
+     - 200
+     - 0
+     - 0.850
+     - 0.692
+     - 0.00214
+   * - weighted
+     - time order
+     - 65,000 counts
+     - 2
+     - 200
+     - 0
+     - 0.813
+     - 0.906
+     - 0.00350
+   * - weighted
+     - shuffled
+     - 4 counts
+     - 0
+     - 200
+     - 0
+     - 0.755
+     - 0.546
+     - 0.00345
+   * - weighted
+     - shuffled
+     - 4 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.767
+     - 0.543
+     - 0.00361
+   * - weighted
+     - shuffled
+     - 4 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.810
+     - 0.556
+     - 0.00373
+   * - weighted
+     - shuffled
+     - 4 counts
+     - 1
+     - 141
+     - 59
+     - 0.703
+     - 0.648
+     - 0.00345
+   * - weighted
+     - shuffled
+     - 4 counts
+     - 2
+     - 35
+     - 165
+     - 0.582
+     - 0.572
+     - 0.00337
+   * - weighted
+     - shuffled
+     - 65,000 counts
+     - 0
+     - 200
+     - 0
+     - 0.764
+     - 0.516
+     - 0.00258
+   * - weighted
+     - shuffled
+     - 65,000 counts
+     - 0.0625
+     - 200
+     - 0
+     - 0.728
+     - 0.540
+     - 0.00364
+   * - weighted
+     - shuffled
+     - 65,000 counts
+     - 0.25
+     - 200
+     - 0
+     - 0.924
+     - 0.549
+     - 0.00244
+   * - weighted
+     - shuffled
+     - 65,000 counts
+     - 1
+     - 200
+     - 0
+     - 0.927
+     - 0.677
+     - 0.00226
+   * - weighted
+     - shuffled
+     - 65,000 counts
+     - 2
+     - 200
+     - 0
+     - 0.820
+     - 0.882
+     - 0.00380
+
 The stated bound is 2 LSB of intercept, 1.5 LSB of slope and 1/128 of the
-quality, and the script fails (exit 1) above it in either table. The figures
-include the half LSB of the output rounding. The bound covers only the fits
-measured here, 16 samples one a frame at the two signals and the rates of
-the tables, with the first sample weighted or not, in time order or
-shuffled, and with the first weighted time repeated up to 8 times. It does
-not hold for others, such as a rising signal whose later samples weigh far
-more than its first weighted one, fits with repeats of later times (more than
-16 weighted samples), and fits whose first two weighted times lie within a
-few raster steps of each other. With ``--fixed-p-exponent`` the covariance is kept in plain
-fixed point, and the script fails with errors of tens of thousands of LSB.
+quality, and the script fails (exit 1) above it in any table or on a wrong
+``count``. The figures include the half LSB of the output rounding. The
+bound covers only the fits measured here: 16 samples one a frame at the two
+signals and the rates of the tables, with the first sample weighted or not,
+in time order or shuffled, with the first weighted time repeated up to 8
+times, or with the first two weighted samples 1 to 16 raster steps apart. It
+does not hold for others, such as a rising signal whose later samples weigh
+far more than its first weighted one. Fits with repeats of later times (more
+than 16 weighted samples) were not measured.
+
+With ``--short-sums`` the model keeps only the top 8 bits of the ``S`` and
+``h`` mantissas, and the script fails in all three tables. The worst errors
+are 31.572 LSB of intercept, 74.145 LSB of slope and 0.04690 of quality in
+time order, 67.586, 83.089 and 0.04576 for repeated and shuffled fits, and
+49.297, 65.644 and 0.04804 for close first samples.
 
 Verification
 ~~~~~~~~~~~~
@@ -611,9 +1069,10 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
    * - ``banks256``, ``banks1024``
      - fits spread over every bank at the smallest and largest lane size
    * - ``underflow``
-     - one fit of 4,902 samples at variance exponent 31 and elapsed times
-       of 256 and 3,839, whose determinant exponent reaches 0 after 3,901
-       samples, so the last samples pass through the underflow clamp
+     - one fit of 4,902 samples at variance exponent 31, which the
+       conditioner never sends, at elapsed times of 256 and 3,839 in turn.
+       Its ``d1`` falls lowest and its ``S`` grows largest of all the cases,
+       but no stored value flushes or saturates
    * - ``clamped_first``
      - 40 contacts over four pulse periods whose fits start with 0 to 15
        clamped samples, followed by up to three weighted samples at one time
@@ -629,6 +1088,21 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
        index 0 (the first weighted sample later than others, scripted and
        random shuffles, missing and doubled frames, the latest sample
        first), and the same orders with a weighted index 0
+   * - ``close_first``
+     - six scripted fits at current 1 whose first two weighted samples lie
+       1 to 12 raster steps apart (among them the fits of review case D4),
+       then three pulse periods of 48, 48 and 4 contacts whose first two
+       weighted samples lie 1 to 16 raster steps apart. Such a fit starts
+       either with a weighted index 0 late in frame 0 and index 1 early in
+       frame 1, or with a clamped index 0, clamped samples up to the pair's
+       index and the pair at that index, in time order or, in shuffled fits,
+       in either order. The pair arrives
+       ahead of the other weighted samples, and the other indices up to 14
+       arrive in time order or shuffled. The generator stops unless every
+       fit has the right ``count`` and every fit on three or more weighted
+       times lies within the error bound of a double-precision fit (106
+       counts and 92 fits in ``python3 model/lane.py --cases
+       tests/cases/lane``)
 
 Implementation estimate
 ~~~~~~~~~~~~~~~~~~~~~~~

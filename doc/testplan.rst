@@ -114,8 +114,10 @@ the same time or one or two steps apart and then one a frame, beside fits
 that start weighted. Case ``repeated_first`` sends the first weighted time of
 a fit 2 to 31 times, and case ``out_of_order`` sends the weighted samples of
 a fit out of time order, both after clamped and after weighted index-0
-samples (:doc:`lane`, "Verification"). From its second pulse period the
-bench holds
+samples. Case ``close_first`` places the first two weighted samples of a fit
+1 to 16 raster steps apart, after a clamped index 0 or as a weighted index 0
+late in frame 0 and index 1 early in frame 1 (:doc:`lane`,
+"Verification"). From the second pulse period of ``clamped_first`` the lane's bench holds
 ``fit_ready`` low until ``slot_ready`` has been low for 40 cycles, and
 ``LANE_STATUS`` must then read 0, because samples wait for a result credit.
 At a fit clear of any case the bench drains the input, writes ``CONTROL``
@@ -125,6 +127,10 @@ the last of them arrive after ``slot_ready`` falls. ``LANE_STATUS`` must then
 read 1 (sweep running, samples waiting), and 2 once they have issued. These
 samples are dropped whatever their order against the clear, and ``DROPPED``
 must count them. ``LANE_STATUS`` reads 2 at the end of every case.
+
+``python3 model/lane_error.py`` holds the model to the lane's error bound in
+three tables, the third of them with the first two weighted samples 1 to 16
+raster steps apart (:doc:`lane`, "Error bound").
 
 The conditioner's bench reads ``COND_STATUS`` as 3 once a case has drained.
 Halfway through ``stream``, ``contacts_256`` and ``contacts_1024`` it stops
@@ -301,16 +307,11 @@ period that the function mode signs off.
        Also the signal extremes: one count above the baseline at current
        1023, full scale at current 1 and 0, and a rising signal. Twelve short
        fits, with raster time, current and intensity set at each index,
-       drive the lane's limits: the slope at its largest value, the
-       intercept at both ends, both coefficients at both ends, the
-       covariance exponent at its top, a negative second gain term, a
-       negative denominator sum and a variance far above it. The last three
-       reach carry patterns that no other fit of the bench reaches: in the
-       upper partial product of ``det tau^2``, in the lower partial product
-       of ``u2 tau``, and in the ``P11`` covariance product just below a
-       carry into its mantissa. Their sample values were chosen with the
-       reference model so that each fit reaches its pattern (see
-       `Mutants`_). A second phase sends eight fits side by side, each
+       take the record to its limits. In the model's records two of them
+       saturate the slope at 32767 and two the intercept at 32767, and the
+       other eight, of two to six weighted samples, stay inside the range.
+       Three of them (fits 29 to 31) were chosen with the reference model as
+       answers to mutants (see `Mutants`_). A second phase sends eight fits side by side, each
        sample at current 1 on baseline 0: index 0 clamped (intensity 0),
        frame 2 twice at 8192 and frames 3 to 15 at ``2^(15 - frame)``, the
        same with a weighted index 0, index 0 clamped and frame 8 twice at
@@ -329,10 +330,23 @@ period that the function mode signs off.
        0, frame 2 twice with a steep decay, and time order; and three of
        these orders after a weighted index 0. The generator checks every
        record against a double-precision weighted fit of its samples and
-       against the figures of review cases D2 and D3 (13611 and -474, 13305
-       and -413, 13730 and -502, 13655 and -488), within 2 LSB of intercept
-       and 1.5 LSB of slope, and its count.
-     - Finding R12, review cases S3, D1, D2 and D3, finding R8 (model's
+       against the figures of review cases D1 to D3 (13611 and -474, 13305
+       and -413, 13730 and -502, 13655 and -488, 15360 and -2048), within
+       2 LSB of intercept and 1.5 LSB of slope, and its count. A fourth
+       phase sends six fits on the same terms whose first two weighted
+       samples lie a few raster steps apart: after a clamped index 0, frame
+       2 at raster 0 (8192) and raster 1 (4096) and frames 3 to 15 at
+       ``2^(15 - frame)``, the same with the second frame-2 sample at raster
+       4 and at raster 12, and with raster 1 sent before raster 0; a
+       weighted index 0 at raster 255 (32768), frame 1 at raster 0 (8192) and
+       frames 2 to 15 at ``2^(15 - frame)``; and after a clamped index 0,
+       frame 1 at rasters 0 and 3 (8192 and 4096) and frames 2 to 15 at
+       ``2^(13 - frame/4)``, with ``frame/4`` rounded down. The generator
+       holds each record to the double-precision fit of its samples and to
+       the figures of review case D4 (14895.9 and -1862.2, 14903.7 and
+       -1866.2, 14924.1 and -1876.6, 14895.9 and -1862.2, 16080.3 and
+       -2409.7, 13534.1 and -456.1) on the same terms.
+     - Finding R12, review cases S3 and D1 to D4, finding R8 (model's
        extremes), "Fits"
      - 0.8
    * - ``phase``
@@ -630,6 +644,28 @@ to its first weighted sample but took elapsed time modulo 4096 and kept
    * - ``model/lane_error.py`` with that commit's model
      - ``FAIL`` in the second table, with errors up to 25708 LSB of
        intercept, 4738 LSB of slope and 1.68 of quality.
+
+Each test below fails on the design of commit d16855e, which kept a
+recursive least-squares state with a shared-exponent covariance (review case
+D4). The bench and the lane's bench were built from that commit's RTL and
+run on these cases, and ``model/lane_error.py`` ran on that commit's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - Failure on d16855e
+   * - ``clamp``, fourth phase
+     - None of its 24 records equals the model's. The intercepts are off by
+       up to 469 LSB and the slopes by up to 235 LSB.
+   * - Lane case ``close_first``
+     - 72 errors at each stall rate. That commit's model gives the same
+       records, and 41 of them are off by more than 1 LSB, by up to 2917 LSB
+       of intercept and 824 of slope.
+   * - ``model/lane_error.py`` with that commit's model
+     - ``FAIL`` in the third table, with errors up to 24673.423 LSB of
+       intercept and 31964.710 LSB of slope.
 
 Mutants
 -------

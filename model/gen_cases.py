@@ -593,33 +593,33 @@ def build_registers():
     return run
 
 
-# Short fits that drive the lane's limits, as raster, current and intensity at each window index on a baseline of
-# 0 and a pulse at time 0
+# Short fits at the extremes of the slot fields, as raster, current and intensity at each window index on a baseline
+# of 0 and a pulse at time 0
 EXTREME_FITS = {
     # Largest slope
     20: {0: (0, 1023, 1), 1: (0, 1, 65535)},
-    # Intercept and a at the top
+    # Intercept at the top
     21: {0: (1, 512, 1), 8: (255, 1, 1), 10: (0, 1, 2), 11: (255, 1, 30000), 12: (128, 1023, 300)},
-    # c at the top
+    # Slope at the top
     22: {0: (254, 1023, 65535), 1: (0, 1, 300)},
-    # c at the bottom
+    # Slope at the bottom
     23: {0: (128, 1, 1), 1: (254, 1023, 65535), 2: (1, 1023, 30000), 6: (255, 1023, 65535), 12: (255, 1023, 65535)},
-    # Intercept and a at the bottom
+    # Intercept at the bottom
     24: {0: (128, 512, 300), 3: (128, 512, 1), 8: (254, 1, 65535), 10: (0, 1023, 65535), 13: (0, 1023, 30000)},
-    # Negative denominator sum s
+    # Dim and bright samples in one window
     25: {0: (222, 1023, 2), 1: (0, 644, 1), 3: (0, 1023, 2), 7: (254, 1, 65535), 8: (0, 512, 30000),
          10: (255, 512, 65535)},
-    # Covariance exponent at the top
+    # Two samples far apart, one dim
     26: {0: (255, 1023, 1), 1: (0, 1, 300), 3: (255, 1023, 65535), 7: (254, 1023, 2), 8: (0, 512, 65535)},
-    # Variance far above s
+    # A bright start and dim samples late in the window
     27: {0: (115, 512, 56783), 4: (255, 512, 30000), 10: (254, 512, 65535), 11: (1, 512, 1), 12: (255, 740, 2)},
-    # Negative second gain term u2
+    # Three samples, two of them late
     28: {0: (128, 512, 2), 12: (255, 1, 65535), 13: (0, 1023, 30000)},
-    # Carries of the upper product of det tau^2
+    # Four samples at random extremes
     29: {0: (19, 634, 7352), 5: (106, 395, 40933), 9: (153, 59, 106), 15: (79, 422, 20803)},
-    # Carries of the lower product of u2 tau
+    # Four samples at random extremes
     30: {0: (130, 912, 31086), 1: (163, 173, 23380), 12: (86, 732, 3246), 15: (161, 823, 98)},
-    # A covariance product just below a carry into the P11 mantissa
+    # Four samples at random extremes
     31: {0: (252, 1015, 25), 5: (129, 1023, 48268), 6: (47, 1, 36758), 15: (120, 1, 45728)},
 }
 
@@ -798,6 +798,28 @@ ARRIVAL_FITS = (
     (stepped([0]) + [(5, 128, 4096)] + stepped(range(5, 16)), None),
 )
 
+
+def steep(frames):
+    """Intensities that halve every frame, from 2^15 in frame 0."""
+    return [(frame, 0, 1 << (15 - frame)) for frame in frames]
+
+
+# Fits of contact 0 whose first two weighted samples lie a few raster steps apart, on the same terms as
+# ARRIVAL_FITS, with the intercept and slope of a double-precision weighted fit of their samples
+CLOSE_FITS = (
+    # Frame 2 at rasters 0 and 1, then a steep decay
+    ([(0, 0, 0), (2, 0, 8192), (2, 1, 4096)] + steep(range(3, 16)), (14895.9, -1862.2)),
+    # The second frame-2 sample at raster 4 and at raster 12
+    ([(0, 0, 0), (2, 0, 8192), (2, 4, 4096)] + steep(range(3, 16)), (14903.7, -1866.2)),
+    ([(0, 0, 0), (2, 0, 8192), (2, 12, 4096)] + steep(range(3, 16)), (14924.1, -1876.6)),
+    # Raster 1 sent before raster 0
+    ([(0, 0, 0), (2, 1, 4096), (2, 0, 8192)] + steep(range(3, 16)), (14895.9, -1862.2)),
+    # Frame 0 weighted at raster 255, frame 1 at raster 0
+    ([(0, 255, 32768), (1, 0, 8192)] + steep(range(2, 16)), (16080.3, -2409.7)),
+    # Frame 1 at rasters 0 and 3, then intensities halving every four frames
+    ([(0, 0, 0), (1, 0, 8192), (1, 3, 4096)] + stepped(range(2, 16)), (13534.1, -456.1)),
+)
+
 # Contacts that no fit of clamp uses, sent in frame 3 between two samples of contact 0, so that they are dropped
 ARRIVAL_FILLERS = [16 * position + 9 for position in range(25)]
 
@@ -823,15 +845,15 @@ def weighted_line(words, entry):
     return intercept * 1024, slope * 2048
 
 
-def arrival_phase(run):
-    """Fits of one contact in every slot after a clamped index-0 sample, one at a time, with repeated first
-    weighted times and samples earlier than the first weighted one."""
+def arrival_phase(run, fits):
+    """Fits of one contact in every slot, one at a time with 25 other contacts between its samples, each held to
+    the error bound of a double-precision fit of its slot fields."""
     run.begin()
     entry = entry_value(0, 0, 0)
     for contact in [0] + ARRIVAL_FILLERS:
         for lane in range(LANES):
             run.write_entry(lane, contact, entry)
-    for samples, _ in ARRIVAL_FITS:
+    for samples, _ in fits:
         for frame, raster, intensity in samples:
             run.send(sum(slot_word(0, frame, raster, 1, intensity) << (48 * lane) for lane in range(LANES)))
             for contact in ARRIVAL_FILLERS:
@@ -843,9 +865,9 @@ def arrival_phase(run):
     for lane in range(LANES):
         start = phase["record_start"][lane]
         records = run.records[lane][start:start + phase["record_count"][lane]]
-        if len(records) != len(ARRIVAL_FITS):
+        if len(records) != len(fits):
             raise RuntimeError(f"{run.name}: lane {lane} gives {len(records)} records")
-        for word, (samples, stated) in zip(records, ARRIVAL_FITS):
+        for word, (samples, stated) in zip(records, fits):
             got = (signed16((word >> 14) & 0xFFFF), signed16((word >> 30) & 0xFFFF))
             weighted = sum(1 for _, _, intensity in samples if intensity > 0)
             words = [slot_word(0, frame, raster, 1, intensity) for frame, raster, intensity in samples]
@@ -868,7 +890,8 @@ def build_clamp():
     stream_frames(run, contacts, 0, 32)
     run.end()
     first_weighted_phase(run)
-    arrival_phase(run)
+    arrival_phase(run, ARRIVAL_FITS)
+    arrival_phase(run, CLOSE_FITS)
     return run
 
 

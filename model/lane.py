@@ -5,18 +5,26 @@ import math
 import os
 import random
 
-P_BIAS = 58
-DET_BIAS = 102
-PRIOR_P_EXPONENT = 63
-PRIOR_DET_EXPONENT = 127
-UNIT = 0x8000
-
 COUNT_MAX = 30
 A_MIN = -(1 << 18)
 A_MAX = (1 << 18) - 1
 C_MIN = -(1 << 19)
 C_MAX = (1 << 19) - 1
-DELTA_MAX = (1 << 20) - 1
+UNIT = 0x8000
+
+# t0 is unsigned, 12 integer and 18 fraction bits of raster steps
+T_FRACTION = 18
+T_MAX = (1 << 30) - 1
+
+# Exponent biases of the stored floats; a stored exponent of 0 means zero
+D1_BIAS = 70
+S_BIAS = 40
+H_BIAS = 80
+EXPONENT_MAX = 127
+
+# Prior: d1 = 2^20 (log2 squared), S = 1 (weight times raster steps squared, 2^-20 in units of four frames)
+PRIOR_D1 = (UNIT, 5)
+PRIOR_S = (UNIT, -15)
 
 
 def seed_table():
@@ -33,12 +41,6 @@ def normalize(value, width):
     return mantissa, leading_zeros
 
 
-def shift_right(value, amount, limit):
-    if amount >= limit:
-        return 0
-    return value >> amount
-
-
 def signed(value, width):
     value &= (1 << width) - 1
     if value >> (width - 1):
@@ -50,36 +52,140 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+# Floats are (mantissa, exponent) with a 16-bit mantissa in [2^15, 2^16) and the value mantissa * 2^exponent, or a
+# mantissa of 0 for zero. Signed floats carry a sign bit in front.
+
+def to_float(magnitude, width, fraction):
+    # A non-negative fixed-point value of `width` bits, truncated to 16 bits
+    if magnitude == 0:
+        return 0, 0
+    mantissa, zeros = normalize(magnitude, width)
+    return mantissa, width - 16 - zeros - fraction
+
+
+def multiply(x, y):
+    # 16x16 product, truncated to 16 bits
+    if x[0] == 0 or y[0] == 0:
+        return 0, 0
+    product = x[0] * y[0]
+    if product >> 31:
+        return product >> 16, x[1] + y[1] + 16
+    return (product >> 15) & 0xFFFF, x[1] + y[1] + 15
+
+
+def round_float(value, exponent):
+    # A non-negative integer times 2^exponent, rounded half up to 16 bits
+    if value == 0:
+        return 0, 0
+    top = value.bit_length()
+    if top <= 16:
+        return value << (16 - top), exponent - (16 - top)
+    shift = top - 16
+    mantissa = (value + (1 << (shift - 1))) >> shift
+    exponent += shift
+    if mantissa >> 16:
+        mantissa >>= 1
+        exponent += 1
+    return mantissa, exponent
+
+
+def add(x, y, x_negative=False, y_negative=False):
+    # Sum of two signed floats, the smaller aligned to the larger with 8 guard bits (truncated), rounded half up
+    if x[0] == 0:
+        return y_negative, y
+    if y[0] == 0:
+        return x_negative, x
+    if (y[1], y[0]) > (x[1], x[0]):
+        x, y, x_negative, y_negative = y, x, y_negative, x_negative
+    distance = x[1] - y[1]
+    big = x[0] << 8
+    small = (y[0] << 8) >> distance if distance < 24 else 0
+    total = big - small if x_negative != y_negative else big + small
+    return x_negative, round_float(total, x[1] - 8)
+
+
+def to_fixed(value, fraction):
+    # Signed float (negative, (mantissa, exponent)) to a fixed-point integer, rounded half up in magnitude
+    negative, (mantissa, exponent) = value
+    shift = exponent + fraction
+    if shift >= 0:
+        magnitude = mantissa << shift
+    elif shift > -32:
+        magnitude = (mantissa + (1 << (-shift - 1))) >> -shift
+    else:
+        magnitude = 0
+    return -magnitude if negative else magnitude
+
+
+def reciprocal(x):
+    # Seed and one Newton step on the mantissa; the relative error is below 2.1 * 2^-15
+    denominator, scale = x
+    seed = SEED[(denominator >> 8) & 127]
+    product = denominator * seed
+    residual = (~product & 0xFFFFFFFF) >> 16
+    product = seed * residual
+    if product >> 31:
+        return product >> 16, -30 - scale
+    if product >> 30:
+        return (product >> 15) & 0xFFFF, -31 - scale
+    # Hold the mantissa normalized for the one denominator that lands just below 1/2
+    return UNIT, -31 - scale
+
+
+def encode(value, bias, saturate):
+    # Stored 7-bit exponent: 0 for zero or below the range, the largest value at the top
+    mantissa, exponent = value
+    stored = exponent + bias
+    if mantissa == 0 or stored < 1:
+        return 0, 0
+    if stored > EXPONENT_MAX:
+        return (0xFFFF, EXPONENT_MAX) if saturate else (mantissa, EXPONENT_MAX)
+    return mantissa, stored
+
+
+def decode(mantissa, stored, bias):
+    if stored == 0:
+        return 0, 0
+    return mantissa, stored - bias
+
+
+def kept(value, bias, saturate):
+    # The value as the state keeps it
+    return decode(*encode(value, bias, saturate), bias)
+
+
+def decode_variance(var):
+    # v = (256 + m) * 2^(-7 - e), as a 16-bit mantissa
+    return (256 + (var & 255)) << 7, -14 - ((var >> 8) & 31)
+
+
 def prior(origin):
-    return {
-        "started": 1, "count": 0, "origin": origin, "a": 0, "c": 0,
-        "p11": UNIT, "q12": 0, "p22": UNIT, "p_exponent": PRIOR_P_EXPONENT,
-        "det": UNIT, "det_exponent": PRIOR_DET_EXPONENT,
-    }
+    return {"started": 1, "count": 0, "t0": origin << T_FRACTION, "a": 0,
+            "d1": PRIOR_D1, "s": PRIOR_S, "h": (False, (0, 0))}
 
 
 # State packing: (name, low bit, width); the low macro holds bits 63:0
 FIELDS = (
     ("fill", 0, 5),
-    ("origin", 5, 8),
-    ("origin_high", 106, 4),
-    ("a", 13, 19),
-    ("c", 32, 20),
-    ("p11", 52, 16),
-    ("q12", 68, 16),
-    ("p22", 84, 16),
-    ("p_exponent", 100, 6),
-    ("det", 110, 11),
-    ("det_exponent", 121, 7),
+    ("t0", 5, 30),
+    ("a", 35, 19),
+    ("d1_mantissa", 54, 16),
+    ("d1_exponent", 70, 7),
+    ("s_mantissa", 77, 16),
+    ("s_exponent", 93, 7),
+    ("h_mantissa", 100, 16),
+    ("h_exponent", 116, 7),
+    ("h_sign", 123, 1),
 )
 
 
 def pack(state):
-    fields = dict(state)
-    fields["fill"] = state["count"] + 1 if state["started"] else 0
-    fields["origin_high"] = state["origin"] >> 8
-    # The determinant keeps the top 12 bits of its mantissa, the leading one implicit
-    fields["det"] = state["det"] >> 4
+    fields = {"fill": state["count"] + 1 if state["started"] else 0, "t0": state["t0"], "a": state["a"]}
+    fields["d1_mantissa"], fields["d1_exponent"] = encode(state["d1"], D1_BIAS, False)
+    fields["s_mantissa"], fields["s_exponent"] = encode(state["s"], S_BIAS, True)
+    h_negative, h = state["h"]
+    fields["h_mantissa"], fields["h_exponent"] = encode(h, H_BIAS, True)
+    fields["h_sign"] = int(h_negative) if fields["h_mantissa"] else 0
     word = 0
     for name, low, width in FIELDS:
         word |= (fields[name] & ((1 << width) - 1)) << low
@@ -87,41 +193,29 @@ def pack(state):
 
 
 def unpack(word):
-    state = {}
-    for name, low, width in FIELDS:
-        state[name] = (word >> low) & ((1 << width) - 1)
-    state["origin"] |= state.pop("origin_high") << 8
-    state["det"] <<= 4
-    state["a"] = signed(state["a"], 19)
-    state["c"] = signed(state["c"], 20)
-    # The determinant mantissa keeps its leading one implicit, and exponent 0 means zero
-    if state["det_exponent"]:
-        state["det"] |= UNIT
-    else:
-        state["det"] = 0
-    state["started"] = 1 if state["fill"] else 0
-    state["count"] = max(state["fill"] - 1, 0)
-    del state["fill"]
-    return state
+    fields = {name: (word >> low) & ((1 << width) - 1) for name, low, width in FIELDS}
+    return {
+        "started": 1 if fields["fill"] else 0,
+        "count": max(fields["fill"] - 1, 0),
+        "t0": fields["t0"],
+        "a": signed(fields["a"], 19),
+        "d1": decode(fields["d1_mantissa"], fields["d1_exponent"], D1_BIAS),
+        "s": decode(fields["s_mantissa"], fields["s_exponent"], S_BIAS),
+        "h": (bool(fields["h_sign"]), decode(fields["h_mantissa"], fields["h_exponent"], H_BIAS)),
+    }
 
 
-def decode_variance(var):
-    exponent = (var >> 8) & 31
-    mantissa = var & 255
-    return 256 + mantissa, -7 - exponent
-
-
-def encode_quality(p22, p_scale):
-    if p22 == 0:
+def encode_quality(r):
+    # Slope variance 2^16 / S (per frame, S in raster steps), from r = 1 / S, in the variance format
+    mantissa, exponent = r
+    if mantissa == 0:
         return (31 << 8) | 0
-    top = p22.bit_length() - 1
-    exponent = 5 - top - p_scale
-    mantissa = ((p22 << (15 - top)) >> 7) & 255
-    if exponent < 0:
+    quality_exponent = -30 - exponent
+    if quality_exponent < 0:
         return (0 << 8) | 255
-    if exponent > 31:
+    if quality_exponent > 31:
         return (31 << 8) | 0
-    return (exponent << 8) | mantissa
+    return (quality_exponent << 8) | ((mantissa >> 7) & 255)
 
 
 class Lane:
@@ -144,8 +238,7 @@ class Lane:
     def step(self, contact, index, time, logval, var, noweight):
         contact &= self.contacts_per_lane - 1
         index &= 15
-        word = self.entries[contact]
-        state = unpack(word)
+        state = unpack(self.entries[contact])
 
         # Drop a sample that finds no open fit
         if index != 0 and not state["started"]:
@@ -155,12 +248,10 @@ class Lane:
         if index == 0:
             state = prior(time)
         if not noweight:
-            # The fit is referred to its first weighted sample
+            # The first weighted sample moves the fit's reference time to its own
             if state["count"] == 0:
-                state["origin"] = time
-            # Signed: a sample may be earlier than the fit's first weighted sample
-            elapsed = time - state["origin"]
-            state = self.update(state, elapsed, signed(logval, 16), var & 0x1FFF)
+                state["t0"] = time << T_FRACTION
+            state = self.update(state, time, signed(logval, 16), var & 0x1FFF)
 
         if index != 15:
             self.entries[contact] = pack(state)
@@ -171,229 +262,68 @@ class Lane:
         self.fits = (self.fits + 1) & 0xFFFFFFFF
         return self.record(contact, state)
 
-    def record(self, contact, state):
-        # Move the intercept from the fit's origin back to the pulse
-        shifted = (state["a"] << 10) - state["c"] * state["origin"]
-        intercept = clamp((shifted + (1 << 12)) >> 13, -32768, 32767)
-        slope = clamp((state["c"] + 8) >> 4, -32768, 32767)
-        quality = encode_quality(state["p22"], state["p_exponent"] - P_BIAS)
+    @staticmethod
+    def update(state, d, y, var):
+        # Weighted mean time t0 and value a, and the centred sums S = sum w (t - t0)^2 and h = sum w (t - t0)(y - a),
+        # each sample weighted by w = 1 / v; d1 = 1 / sum w is the variance of a
+        v = decode_variance(var)
+        d1 = state["d1"]
+
+        # Elapsed time from t0 (18 fraction bits) and sample minus mean (13 fraction bits), as 16-bit floats
+        tau = (d << T_FRACTION) - state["t0"]
+        ya = (y << 3) - state["a"]
+        tau_negative = tau < 0
+        ya_negative = ya < 0
+        tau_float = to_float(abs(tau), 30, T_FRACTION)
+        ya_float = to_float(abs(ya), 20, 13)
+
+        # r = 1 / (v + d1); the new sample's share of the mean is omega = d1 r, and the rest omega_bar = v r
+        r = reciprocal(add(v, d1)[1])
+        omega = multiply(d1, r)
+        omega_bar = multiply(v, r)
+
+        # S and h grow by r tau^2 and r tau (y - a)
+        s = add(state["s"], multiply(r, multiply(tau_float, tau_float)))[1]
+        h_negative, h = state["h"]
+        h = add(h, multiply(r, multiply(tau_float, ya_float)), h_negative, tau_negative != ya_negative)
+
+        # The mean moves by omega times the step, or by the step less omega_bar times it when omega is 1/2 or
+        # more, so that a share near 1 keeps its precision
+        tau_step = to_fixed((tau_negative, tau_float), T_FRACTION)
+        ya_step = to_fixed((ya_negative, ya_float), 13)
+        if omega[0] == 0 or omega[1] <= -17:
+            t0 = state["t0"] + to_fixed((tau_negative, multiply(omega, tau_float)), T_FRACTION)
+            a = state["a"] + to_fixed((ya_negative, multiply(omega, ya_float)), 13)
+        else:
+            t0 = state["t0"] + tau_step - to_fixed((tau_negative, multiply(omega_bar, tau_float)), T_FRACTION)
+            a = state["a"] + ya_step - to_fixed((ya_negative, multiply(omega_bar, ya_float)), 13)
+
+        return {
+            "started": 1,
+            "count": min(state["count"] + 1, COUNT_MAX),
+            "t0": clamp(t0, 0, T_MAX),
+            "a": clamp(a, A_MIN, A_MAX),
+            "d1": kept(multiply(v, omega), D1_BIAS, False),
+            "s": kept(s, S_BIAS, True),
+            "h": (h[0], kept(h[1], H_BIAS, True)),
+        }
+
+    @staticmethod
+    def record(contact, state):
+        # c = h / S in log2 per raster step
+        r = reciprocal(state["s"])
+        c = clamp(to_fixed((state["h"][0], multiply(state["h"][1], r)), 23), C_MIN, C_MAX)
+
+        # Move the mean back to the pulse: intercept = a - c t0, with t0 rounded to 4 fraction bits
+        shifted = (state["a"] << 14) - c * min((state["t0"] + (1 << 13)) >> 14, 0xFFFF)
+        intercept = clamp((shifted + (1 << 16)) >> 17, -32768, 32767)
+        slope = clamp((c + 8) >> 4, -32768, 32767)
+        quality = encode_quality(r)
         return (contact
                 | (intercept & 0xFFFF) << 10
                 | (slope & 0xFFFF) << 26
                 | state["count"] << 42
                 | quality << 47)
-
-    def pack_covariance(self, products, exponent):
-        high = any(product >> 31 for product in products)
-        shift = 16 if high else 15
-        mantissas = [(product >> shift) & 0xFFFF for product in products]
-        return mantissas, exponent + shift
-
-    def update(self, state, d, y, var):
-        a = state["a"]
-        c = state["c"]
-        p11 = state["p11"]
-        q12 = state["q12"]
-        p22 = state["p22"]
-        dm = state["det"]
-        p_scale = state["p_exponent"] - P_BIAS
-        det_scale = state["det_exponent"] - DET_BIAS
-        vm, v_scale = decode_variance(var)
-
-        # While every weighted sample of the fit shares one time, the covariance is diagonal, P22 is the prior's
-        # and P11 = det / P22 lies below the shared exponent: such a sample takes P11 from the determinant
-        single = d == 0 and q12 == 0 and p22 == UNIT and state["p_exponent"] == PRIOR_P_EXPONENT
-
-        # First products, with the sign of the elapsed time
-        qd = q12 * d
-        pd = p22 * d
-        cd = c * d
-        vp11 = vm * p11
-        vq12 = vm * q12
-        vp22 = vm * p22
-        vdm = vm * dm
-        dd = dm * d
-
-        # Gain vector and prediction error
-        u1 = (p11 << 10) - qd
-        u2 = pd - (q12 << 10)
-        e = (y << 13) - (a << 10) - cd
-        dtt = dm * d * d
-
-        u1n, u1_zeros = normalize(abs(u1), 28)
-        # u2 takes 29 bits when the elapsed time is negative
-        u2n, u2_zeros = normalize(abs(u2), 29)
-        u2_zeros -= 1
-        en, e_zeros = normalize(abs(e), 32)
-        if single:
-            # u1 = 1024 P11 / 2^p_scale with P11 = det / 2^20 and p_scale 5
-            u1 = dm
-            u1n = dm
-            u1_zeros = 129 - state["det_exponent"]
-
-        # Determinant terms as one block, from the magnitude of the elapsed time
-        dd_wide = abs(dd) << 10
-        merged = dtt | dd_wide | (dm << 20)
-        top = 35
-        for bit in (39, 38, 37, 36):
-            if merged >> bit:
-                top = bit
-                break
-        det_block = [dtt >> (top - 23), dd_wide >> (top - 23), (dm << 20) >> (top - 23)]
-        det_block_scale = det_scale - 20 + top - 23
-
-        # Variance times covariance as one block
-        v_shift = 1 if (vp11 | vq12 | vp22) >> 24 else 0
-        v_block = [vp11 >> v_shift, vq12 >> v_shift, vp22 >> v_shift]
-        v_block_scale = p_scale + v_scale + v_shift
-
-        # Covariance sums with one exponent
-        if v_block_scale >= det_block_scale:
-            distance = v_block_scale - det_block_scale
-            sums = [v + shift_right(b, distance, 24) for v, b in zip(v_block, det_block)]
-            sum_scale = v_block_scale
-        else:
-            distance = det_block_scale - v_block_scale
-            sums = [b + shift_right(v, distance, 24) for v, b in zip(v_block, det_block)]
-            sum_scale = det_block_scale
-        sum_shift = 9 if (sums[0] | sums[1] | sums[2]) >> 24 else 8
-        sums = [value >> sum_shift for value in sums]
-        sum_scale += sum_shift
-
-        vdet_shift = 9 if vdm >> 24 else 8
-        vdet = vdm >> vdet_shift
-        vdet_scale = v_scale + det_scale + vdet_shift
-
-        # Error products
-        ue1 = u1n * en
-        ue2 = u2n * en
-
-        # Denominator, exact from the wide gain vector
-        s = (u1 << 10) + u2 * d
-        if s < 0:
-            s = 0
-        sn, s_zeros = normalize(s, 41)
-        s_scale = p_scale + 5 - s_zeros
-        if single:
-            sn = dm
-            s_scale = state["det_exponent"] - 122
-        vn = vm << 7
-        vn_scale = v_scale - 7
-        if sn == 0:
-            denominator = vn
-            den_scale = vn_scale
-        elif s_scale >= vn_scale:
-            denominator = sn + shift_right(vn, s_scale - vn_scale, 16)
-            den_scale = s_scale
-        else:
-            denominator = vn + shift_right(sn, vn_scale - s_scale, 16)
-            den_scale = vn_scale
-        if denominator >> 16:
-            denominator >>= 1
-            den_scale += 1
-
-        # Reciprocal, seed and one Newton step
-        seed = SEED[(denominator >> 8) & 127]
-        product = denominator * seed
-        residual = (~product & 0xFFFFFFFF) >> 16
-        product = seed * residual
-        if product >> 31:
-            gain = product >> 16
-            gain_scale = -30 - den_scale
-        elif product >> 30:
-            gain = (product >> 15) & 0xFFFF
-            gain_scale = -31 - den_scale
-        else:
-            # Hold the gain normalized for the one denominator that lands just below 1/2
-            gain = UNIT
-            gain_scale = -31 - den_scale
-
-        # A weighted sample earlier than the origin becomes the fit's origin, so no sample lies before it. At the
-        # sample's time the intercept after the update is y - g v e, and the covariance before it has P11 = s and
-        # P12 = u2, which is never positive there, so the covariance sums are v s, v |u2| and v P22 + det
-        earlier = d < 0
-        if earlier:
-            a = self.step_coefficient(y << 3, -1, e, (vm << 7) * en, p_scale, 9 - v_scale + p_scale, e_zeros, gain,
-                                      gain_scale, A_MIN, A_MAX)
-            vs, vs_shift = self.variance_product(vm, sn)
-            vu, vu_shift = self.variance_product(vm, u2n)
-            terms = [(vs, v_scale + s_scale + vs_shift),
-                     (vu, v_scale + p_scale + 2 - u2_zeros + vu_shift),
-                     (sums[2], sum_scale)]
-            sum_scale = max(scale for _, scale in terms)
-            sums = [shift_right(value, sum_scale - scale, 16) for value, scale in terms]
-        else:
-            a = self.step_coefficient(a, u1, e, ue1, p_scale, u1_zeros, e_zeros, gain, gain_scale, A_MIN, A_MAX)
-        c = self.step_coefficient(c, u2, e, ue2, p_scale, u2_zeros, e_zeros, gain, gain_scale, C_MIN, C_MAX)
-
-        # Covariance and determinant update
-        products = [gain * value for value in sums]
-        mantissas, exponent = self.pack_covariance(products, gain_scale + sum_scale)
-        p_exponent = exponent + P_BIAS
-        if p_exponent < 0:
-            mantissas = [0, 0, 0]
-            p_exponent = 0
-        p_exponent = min(p_exponent, 63)
-        if single:
-            # P22 and P12 stay as they are, and P11 stays below the shared exponent's resolution
-            mantissas = [0, 0, UNIT]
-            p_exponent = PRIOR_P_EXPONENT
-
-        product = gain * vdet
-        det_shift = 16 if product >> 31 else 15
-        dm = (product >> det_shift) & 0xFFFF
-        det_exponent = gain_scale + vdet_scale + det_shift + DET_BIAS
-        if det_exponent < 0:
-            dm = 0
-            det_exponent = 0
-        det_exponent = min(det_exponent, 127)
-
-        # Round the determinant to the 12 bits that the state keeps, carrying into its exponent
-        if det_exponent:
-            rounded = (dm + 8) >> 4
-            if rounded >> 12:
-                if det_exponent < 127:
-                    rounded = 0x800
-                    det_exponent += 1
-                else:
-                    rounded = 0xFFF
-            dm = rounded << 4
-
-        return {
-            "started": 1,
-            "count": min(state["count"] + 1, COUNT_MAX),
-            "origin": state["origin"] + d if earlier else state["origin"],
-            "a": a, "c": c,
-            "p11": mantissas[0], "q12": mantissas[1], "p22": mantissas[2],
-            "p_exponent": p_exponent,
-            "det": dm, "det_exponent": det_exponent,
-        }
-
-    @staticmethod
-    def variance_product(vm, mantissa):
-        # The top 12 bits of the mantissa times the 9-bit variance mantissa
-        product = vm * (mantissa >> 4)
-        shift = 5 if product >> 20 else 4
-        return product >> shift, shift + 4
-
-    @staticmethod
-    def step_coefficient(value, u, e, ue, p_scale, u_zeros, e_zeros, gain, gain_scale, low, high):
-        if ue >> 31:
-            top = ue >> 16
-            top_shift = 16
-        else:
-            top = (ue >> 15) & 0xFFFF
-            top_shift = 15
-        product = top * gain
-        shift = -(p_scale + 8 - u_zeros - e_zeros + top_shift + gain_scale)
-        if product == 0:
-            delta = 0
-        elif shift <= 11:
-            delta = DELTA_MAX
-        else:
-            delta = shift_right(product, shift, 32)
-        negative = (u < 0) != (e < 0)
-        return clamp(value - delta if negative else value + delta, low, high)
 
 
 # Test vectors for the lane testbench
@@ -477,8 +407,8 @@ def _case_banks(rng, contacts_per_lane):
 
 
 def _case_underflow(rng, contacts_per_lane):
-    # Drive one fit's determinant exponent below 0 with the smallest variance and the widest time spread. About 4,900
-    # samples reach the clamp at variance exponent 31, which the conditioner never sends (its exponent stays below 17).
+    # One fit of about 4,900 samples at the smallest variance and the widest time spread, which takes d1 lowest and S
+    # highest of all the cases, at variance exponent 31, which the conditioner never sends (its exponent stays below 17)
     contact = rng.randrange(contacts_per_lane)
     events = [("S", contact, 0, 0, 0x4000, 0x1F00, 0)]
     for number in range(4900):
@@ -669,6 +599,138 @@ def _case_out_of_order(rng, contacts_per_lane):
     return events
 
 
+
+def _steep(frames):
+    # Counts halve every frame, from 2^15 in frame 0
+    return [(frame, 0, 1 << (15 - frame)) for frame in frames]
+
+
+# Scripted fits whose first two weighted samples lie a few raster steps apart, on the same terms as the others
+SCRIPTED_CLOSE = (
+    # Frame 2 at rasters 0 and 1, then a steep decay
+    [(0, 0, 0), (2, 0, 8192), (2, 1, 4096)] + _steep(range(3, 16)),
+    # The second frame-2 sample at raster 4 and at raster 12
+    [(0, 0, 0), (2, 0, 8192), (2, 4, 4096)] + _steep(range(3, 16)),
+    [(0, 0, 0), (2, 0, 8192), (2, 12, 4096)] + _steep(range(3, 16)),
+    # Raster 1 sent before raster 0
+    [(0, 0, 0), (2, 1, 4096), (2, 0, 8192)] + _steep(range(3, 16)),
+    # Frame 0 weighted at raster 255, frame 1 at raster 0
+    [(0, 255, 32768), (1, 0, 8192)] + _steep(range(2, 16)),
+    # Frame 1 at rasters 0 and 3, then counts halving every four frames
+    [(0, 0, 0), (1, 0, 8192), (1, 3, 4096)] + _stepped(range(2, 16)),
+)
+
+INTERCEPT_BOUND = 2
+SLOPE_BOUND = 1.5
+
+
+def _weighted_fields(rng, amplitude, rate, t):
+    # Draw at least one count, so that the sample is weighted
+    expected = amplitude * 2.0 ** (-rate * t)
+    return _count_fields(max(1, round(expected + rng.gauss(0, expected ** 0.5))))
+
+
+def _double_fit(samples):
+    # Weighted least-squares line in record units, or None for fewer than three weighted times
+    rows = []
+    for _, _, _, time, logval, var, noweight in samples:
+        if not noweight:
+            variance = (1 + (var & 255) / 256) * 2.0 ** (1 - (var >> 8))
+            rows.append((time / 256, signed(logval, 16) / 1024, 1 / variance))
+    if len({row[0] for row in rows}) < 3:
+        return None
+    sums = [sum(w * t ** p * y ** q for t, y, w in rows) for p, q in ((0, 0), (1, 0), (2, 0), (0, 1), (1, 1))]
+    determinant = sums[0] * sums[2] - sums[1] ** 2
+    intercept = (sums[2] * sums[3] - sums[1] * sums[4]) / determinant
+    slope = (sums[0] * sums[4] - sums[1] * sums[3]) / determinant
+    return intercept * 1024, slope * 2048
+
+
+def _check_close_fits(fits, contacts_per_lane):
+    # Hold every fit to the lane's error bound against double precision, and its count to its weighted samples
+    misses = 0
+    compared = 0
+    for samples in fits:
+        lane = Lane(contacts_per_lane)
+        for _, contact, index, time, logval, var, noweight in samples:
+            record = lane.step(contact, index, time, logval, var, noweight)
+        got = (signed(record >> 10, 16), signed(record >> 26, 16), (record >> 42) & 31)
+        weighted = min(sum(1 for sample in samples if not sample[6]), COUNT_MAX)
+        reference = _double_fit(samples)
+        if reference is None:
+            reference = got[:2]
+        else:
+            compared += 1
+        if got[2] != weighted or abs(got[0] - reference[0]) > INTERCEPT_BOUND or \
+                abs(got[1] - reference[1]) > SLOPE_BOUND:
+            print(f"close_first: contact {samples[0][1]:03x} fits {got[0]} / {got[1]}, count {got[2]}; double "
+                  f"precision gives {reference[0]:.1f} / {reference[1]:.1f}, count {weighted}")
+            misses += 1
+    if misses:
+        raise RuntimeError(f"close_first: {misses} of {len(fits)} fits miss the error bound")
+    print(f"close_first: {len(fits)} counts right, {compared} fits on three or more weighted times within the error "
+          f"bound")
+
+
+def _case_close_first(rng, contacts_per_lane):
+    # Fits whose first two weighted samples lie 1 to 16 raster steps apart: a weighted index 0 late in frame 0 and
+    # index 1 early in frame 1, or a clamped index 0 and a pair at one index after clamped samples. The pair arrives
+    # ahead of the other weighted samples, and the other indices up to 14 arrive in time order or shuffled. The last
+    # period has four contacts, as in repeated_first.
+    chosen = rng.sample(range(contacts_per_lane), 48)
+    clamped_fields = _count_fields(0)
+    scripted = [[("S", contact, frame, frame * 256 + raster) + _count_fields(counts, 1)
+                 for frame, raster, counts in samples] for contact, samples in zip(chosen, SCRIPTED_CLOSE)]
+    events = _interleave(scripted)
+    checked = list(scripted)
+    for period in range(3):
+        fits = []
+        for contact in chosen if period < 2 else chosen[:4]:
+            amplitude = rng.choice((40, 2000, 65000))
+            rate = rng.choice((0.0, 0.25, 1.0, 2.0))
+            raster = rng.randrange(256)
+            gap = rng.randrange(1, 17)
+            shuffled = rng.random() < 0.5
+            weighted_start = rng.random() < 0.4
+
+            # Keep the pair weighted
+            def sample(index, time, weighted=False):
+                draw = _weighted_fields if weighted else _signal_fields
+                return ("S", contact, index, time) + draw(rng, amplitude, rate, time / 256)
+
+            if weighted_start:
+                late = rng.randrange(1, gap + 1)
+                pair = [sample(0, 256 - late, True), sample(1, 256 + gap - late, True)]
+                middle = [[sample(index, index * 256 + raster)] for index in range(2, 15)]
+                if shuffled:
+                    rng.shuffle(middle)
+                samples = pair + [event for group in middle for event in group]
+            else:
+                first = rng.choice((1, 1, 2, 3, 5, 9, 14))
+                time = first * 256 + raster
+                other = time + gap if raster + gap < 256 else time - gap
+                pair = [sample(first, time, True), sample(first, other, True)]
+                if shuffled and rng.random() < 0.5 or not shuffled and other < time:
+                    pair.reverse()
+                middle = [[("S", contact, index, index * 256 + raster) + clamped_fields] for index in range(1, first)]
+                middle += [[sample(index, index * 256 + raster)] for index in range(first + 1, 15)]
+                if shuffled:
+                    rng.shuffle(middle)
+
+                # Send the pair ahead of every other weighted sample
+                position = first - 1
+                if shuffled:
+                    weighted = [position for position, group in enumerate(middle) if not group[0][6]]
+                    position = weighted[0] if weighted else len(middle)
+                middle.insert(position, pair)
+                samples = [("S", contact, 0, raster) + clamped_fields] + [event for group in middle for event in group]
+            fits.append(samples + [sample(15, 15 * 256 + raster)])
+        events += _interleave(fits)
+        checked += fits
+    _check_close_fits(checked, contacts_per_lane)
+    return events
+
+
 CASES = (
     ("fits", 512, _case_fits),
     ("aligned", 512, _case_aligned),
@@ -679,6 +741,7 @@ CASES = (
     ("clamped_first", 512, _case_clamped_first),
     ("repeated_first", 512, _case_repeated_first),
     ("out_of_order", 512, _case_out_of_order),
+    ("close_first", 512, _case_close_first),
 )
 
 

@@ -21,15 +21,15 @@ RATES = (0.0, 0.0625, 0.25, 1.0, 2.0)
 FITS_PER_CASE = 200
 
 
-class FixedExponentLane(lane.Lane):
-    def pack_covariance(self, products, exponent):
-        target = lane.PRIOR_P_EXPONENT - lane.P_BIAS
-        shift = target - exponent
-        if shift >= 0:
-            mantissas = [product >> shift for product in products]
-        else:
-            mantissas = [min(product << -shift, 0xFFFF) for product in products]
-        return [min(value, 0xFFFF) for value in mantissas], target
+class ShortSumsLane(lane.Lane):
+    @staticmethod
+    def update(state, d, y, var):
+        # Keep the top 8 bits of the S and h mantissas
+        state = lane.Lane.update(state, d, y, var)
+        h_negative, (h_mantissa, h_exponent) = state["h"]
+        state["s"] = (state["s"][0] & 0xFF00, state["s"][1])
+        state["h"] = (h_negative, (h_mantissa & 0xFF00, h_exponent))
+        return state
 
 
 def encode_variance(variance):
@@ -88,6 +88,40 @@ def make_shuffled_fit(rng, amplitude, rate):
     return [slot_fields(0, samples[0][1], 0)] + middle + [samples[15]]
 
 
+def weighted_counts(rng, amplitude, rate, d):
+    # Draw at least one count, so that the sample is weighted
+    return max(1, int(rng.poisson(amplitude * 2.0 ** (-rate * d / 256))))
+
+
+def make_close_fit(rng, amplitude, rate, weighted_start, shuffled):
+    # Place the first two weighted samples 1 to 16 raster steps apart: a weighted index 0 late in frame 0 and
+    # index 1 early in frame 1, or a pair at the first weighted index to arrive after a clamped index 0
+    samples = make_fit(rng, amplitude, rate)
+    gap = int(rng.integers(1, 17))
+    middle = samples[1:15]
+    if shuffled:
+        middle = [middle[position] for position in rng.permutation(len(middle))]
+
+    if weighted_start:
+        late = int(rng.integers(1, gap + 1))
+        samples[0] = slot_fields(0, 256 - late, weighted_counts(rng, amplitude, rate, 256 - late))
+        partner = slot_fields(1, 256 + gap - late, weighted_counts(rng, amplitude, rate, 256 + gap - late))
+
+        # A second index 0 would restart the fit, so index 1 is the partner and follows index 0
+        middle = [sample for sample in middle if sample[0] != 1]
+        return [samples[0], partner] + middle + [samples[15]]
+
+    position = next((number for number, sample in enumerate(middle) if not sample[4]), 0)
+    index, d, _, _, _ = middle[position]
+    other = d + gap if (d & 255) + gap < 256 else d - gap
+    pair = [slot_fields(index, d, weighted_counts(rng, amplitude, rate, d)),
+            slot_fields(index, other, weighted_counts(rng, amplitude, rate, other))]
+    if shuffled and rng.random() < 0.5 or not shuffled and other < d:
+        pair.reverse()
+    middle[position:position + 1] = pair
+    return [slot_fields(0, samples[0][1], 0)] + middle + [samples[15]]
+
+
 def reference(samples):
     rows = [(d / 256, logval / 1024, 1 / decode_variance(var))
             for _, d, logval, var, noweight in samples if not noweight]
@@ -125,7 +159,8 @@ def measure(model, rng, make, amplitude, rate):
             print(f"count {count} for {weighted} weighted samples")
             failed = True
 
-        # Leave out fits that a line through the data cannot determine
+        # Leave out fits on fewer than three weighted times. With two, the slope variance can pass the top of the
+        # quality format, and two times a few raster steps apart can give a slope beyond the record's range.
         times = len({sample[1] for sample in samples if not sample[4]})
         if times < 3:
             skipped += 1
@@ -147,12 +182,12 @@ def verdict(worst, title):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fixed-p-exponent", action="store_true",
-                        help="store P in plain fixed point, to show that the check fails")
+    parser.add_argument("--short-sums", action="store_true",
+                        help="keep 8 mantissa bits of S and h, to show that the check fails")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    model = FixedExponentLane() if args.fixed_p_exponent else lane.Lane()
+    model = ShortSumsLane() if args.short_sums else lane.Lane()
     failed = False
 
     # Fits one a frame in time order
@@ -182,6 +217,25 @@ def main():
                       f"  {errors[0]:9.3f}  {errors[1]:5.3f}  {errors[2]:7.5f}")
                 worst = [max(w, e) for w, e in zip(worst, errors)]
     failed |= verdict(worst, "repeated and shuffled")
+
+    # First two weighted samples 1 to 16 raster steps apart, from a generator of their own
+    rng = np.random.default_rng(args.seed + 2000)
+    worst = [0.0, 0.0, 0.0]
+    print()
+    print("start     arrival   signal  counts  rate   fits  skipped  intercept  slope  quality")
+    for start, weighted_start in (("clamped", False), ("weighted", True)):
+        for arrival, shuffled in (("time", False), ("shuffled", True)):
+            def make(rng, amplitude, rate):
+                return make_close_fit(rng, amplitude, rate, weighted_start, shuffled)
+
+            for name, amplitude in AMPLITUDES:
+                for rate in RATES:
+                    errors, fits, skipped, count_failed = measure(model, rng, make, amplitude, rate)
+                    failed |= count_failed
+                    print(f"{start:9s} {arrival:9s} {name:7s} {amplitude:6d}  {rate:6.4f} {fits:4d}  {skipped:7d}"
+                          f"  {errors[0]:9.3f}  {errors[1]:5.3f}  {errors[2]:7.5f}")
+                    worst = [max(w, e) for w, e in zip(worst, errors)]
+    failed |= verdict(worst, "close first samples")
 
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0

@@ -1,7 +1,7 @@
-// Reciprocal of the fit denominator
+// Reciprocal of a normalized mantissa
 
 module cda_lane_reciprocal (
-  input  logic [17:13] stage_clk,
+  input  logic [4:0]   stage_clk,
   input  logic [15:0]  denominator,
   output logic [15:0]  gain,
   output logic         gain_low
@@ -20,56 +20,56 @@ module cda_lane_reciprocal (
 
   localparam seed_table_t SEED = build_seed_table();
 
-  logic [15:0] denominator_13;
-  logic [15:0] seed_13;
-  logic [15:0] seed_15;
-  logic [15:0] seed_14;
-  logic [31:0] estimate_15;
+  logic [15:0] denominator_0;
+  logic [15:0] seed_0;
+  logic [15:0] seed_2;
+  logic [15:0] seed_1;
+  logic [31:0] estimate_2;
   logic [15:0] residual;
-  logic [31:0] refined_17;
+  logic [31:0] refined_4;
 
   // Look up the seed
-  always_ff @(posedge stage_clk[13]) begin
-    denominator_13 <= denominator;
-    seed_13 <= SEED[denominator[14:8]];
+  always_ff @(posedge stage_clk[0]) begin
+    denominator_0 <= denominator;
+    seed_0 <= SEED[denominator[14:8]];
   end
 
   cda_lane_multiplier u_estimate (
-    .first_clk   (stage_clk[14]),
-    .second_clk  (stage_clk[15]),
-    .multiplicand(denominator_13),
-    .multiplier  (seed_13),
-    .product     (estimate_15)
+    .first_clk   (stage_clk[1]),
+    .second_clk  (stage_clk[2]),
+    .multiplicand(denominator_0),
+    .multiplier  (seed_0),
+    .product     (estimate_2)
   );
 
-  always_ff @(posedge stage_clk[14]) begin
-    seed_14 <= seed_13;
+  always_ff @(posedge stage_clk[1]) begin
+    seed_1 <= seed_0;
   end
 
-  always_ff @(posedge stage_clk[15]) begin
-    seed_15 <= seed_14;
+  always_ff @(posedge stage_clk[2]) begin
+    seed_2 <= seed_1;
   end
 
   // Take 2 - d*x as the complement, one unit in the last place low
-  assign residual = ~estimate_15[31:16];
+  assign residual = ~estimate_2[31:16];
 
   cda_lane_multiplier u_refine (
-    .first_clk   (stage_clk[16]),
-    .second_clk  (stage_clk[17]),
-    .multiplicand(seed_15),
+    .first_clk   (stage_clk[3]),
+    .second_clk  (stage_clk[4]),
+    .multiplicand(seed_2),
     .multiplier  (residual),
-    .product     (refined_17)
+    .product     (refined_4)
   );
 
   // Normalize, and hold the one denominator that lands just below 1/2 at 1/2
   always_comb begin
     gain_low = 1'b1;
     gain = 16'h8000;
-    if (refined_17[31]) begin
-      gain = refined_17[31:16];
+    if (refined_4[31]) begin
+      gain = refined_4[31:16];
       gain_low = 1'b0;
-    end else if (refined_17[30]) begin
-      gain = refined_17[30:15];
+    end else if (refined_4[30]) begin
+      gain = refined_4[30:15];
     end
   end
 

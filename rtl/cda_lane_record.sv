@@ -6,11 +6,11 @@ module cda_lane_record #(
   input  logic [23:22]             stage_clk,
   input  logic [ADDRESS_BITS-1:0]  contact,
   input  logic signed [18:0]       a,
-  input  logic signed [19:0]       c,
+  input  logic [19:0]              c_magnitude,
+  input  logic                     c_negative,
   input  logic [4:0]               count,
-  input  logic [15:0]              p22,
-  input  logic [5:0]               p_exponent,
-  input  logic [11:0]              origin,
+  input  logic [12:0]              quality,
+  input  logic [15:0]              t0,
   output logic [59:0]              record
 );
 
@@ -20,73 +20,69 @@ module cda_lane_record #(
   logic signed [18:0]      a_23;
   logic signed [19:0]      c_22;
   logic signed [19:0]      c_23;
+  logic                    c_negative_22;
+  logic                    c_negative_23;
   logic [4:0]              count_22;
   logic [4:0]              count_23;
-  logic [15:0]             p22_21;
-  logic [15:0]             p22_22;
-  logic [5:0]              p_exponent_22;
-  logic [5:0]              p_exponent_23;
-  logic [11:0]             origin_22;
-  logic [11:0]             origin_23;
+  logic [12:0]             quality_22;
+  logic [12:0]             quality_23;
   logic [31:0]             shift_high_23;
   logic [31:0]             shift_low_23;
 
   always_ff @(posedge stage_clk[22]) begin
     contact_22 <= contact;
     a_22 <= a;
-    c_22 <= c;
+    c_22 <= c_negative ? -$signed(c_magnitude) : $signed(c_magnitude);
+    c_negative_22 <= c_negative;
     count_22 <= count;
-    p22_21 <= p22;
-    p_exponent_22 <= p_exponent;
-    origin_22 <= origin;
+    quality_22 <= quality;
   end
 
   always_ff @(posedge stage_clk[23]) begin
     contact_23 <= contact_22;
     a_23 <= a_22;
     c_23 <= c_22;
+    c_negative_23 <= c_negative_22;
     count_23 <= count_22;
-    p22_22 <= p22_21;
-    p_exponent_23 <= p_exponent_22;
-    origin_23 <= origin_22;
+    quality_23 <= quality_22;
   end
 
-  // Slope times the fit origin, in two products
+  // Slope times the mean time, in two products
   cda_lane_multiplier u_shift_high (
-    .first_clk(stage_clk[22]),
-    .second_clk(stage_clk[23]),
-    .multiplicand(c[19:4]),
-    .multiplier({4'd0, origin}),
-    .product(shift_high_23)
+    .first_clk   (stage_clk[22]),
+    .second_clk  (stage_clk[23]),
+    .multiplicand(c_magnitude[19:4]),
+    .multiplier  (t0),
+    .product     (shift_high_23)
   );
 
   cda_lane_multiplier u_shift_low (
-    .first_clk(stage_clk[22]),
-    .second_clk(stage_clk[23]),
-    .multiplicand({12'd0, c[3:0]}),
-    .multiplier({4'd0, origin}),
-    .product(shift_low_23)
+    .first_clk   (stage_clk[22]),
+    .second_clk  (stage_clk[23]),
+    .multiplicand({12'd0, c_magnitude[3:0]}),
+    .multiplier  (t0),
+    .product     (shift_low_23)
   );
 
   // Move the intercept back to the pulse and round
-  logic signed [32:0] origin_shift;
-  logic signed [32:0] intercept_sum;
-  logic signed [19:0] intercept_wide;
+  logic [35:0]        shift;
+  logic signed [37:0] intercept_sum;
+  logic signed [20:0] intercept_wide;
   logic [15:0]        intercept;
   logic signed [16:0] slope_wide;
   logic [15:0]        slope;
 
-  assign origin_shift = $signed({1'b0, shift_high_23[27:0], 4'd0}) + $signed({17'd0, shift_low_23[15:0]})
-                      - (c_23[19] ? $signed({1'b0, origin_23, 20'd0}) : 33'sd0);
-  assign intercept_sum = $signed({{4{a_23[18]}}, a_23, 10'd0}) - origin_shift + 33'sd4096;
-  assign intercept_wide = intercept_sum[32:13];
+  assign shift = {shift_high_23, 4'd0} + 36'(shift_low_23[19:0]);
+  assign intercept_sum = c_negative_23 ? $signed({{5{a_23[18]}}, a_23, 14'd0}) + $signed({2'd0, shift}) + 38'sd65536
+                                       : $signed({{5{a_23[18]}}, a_23, 14'd0}) - $signed({2'd0, shift}) + 38'sd65536;
+  assign intercept_wide = intercept_sum[37:17];
   assign slope_wide = 17'(($signed({c_23[19], c_23}) + 21'sd8) >>> 4);
 
   always_comb begin
     intercept = intercept_wide[15:0];
-    if (intercept_wide > 20'sd32767) begin
+    if (intercept_wide > 21'sd32767) begin
       intercept = 16'h7FFF;
-    end else if (intercept_wide < -20'sd32768) begin
+    end else if (intercept_wide < -21'sd32768) begin
       intercept = 16'h8000;
     end
     slope = slope_wide[15:0];
@@ -95,32 +91,9 @@ module cda_lane_record #(
     end
   end
 
-  // Slope variance in the variance format
-  logic [15:0]       p22_mantissa;
-  logic [4:0]        p22_zeros;
-  logic signed [9:0] quality_exponent;
-  logic [12:0]       quality;
-
-  cda_lane_normalize #(.WIDTH(16)) u_normalize_p22 (
-    .value(p22_22),
-    .mantissa(p22_mantissa),
-    .zeros(p22_zeros)
-  );
-
-  assign quality_exponent = $signed({5'd0, p22_zeros}) + 10'sd48 - $signed({4'd0, p_exponent_23});
-
-  always_comb begin
-    quality = {quality_exponent[4:0], p22_mantissa[14:7]};
-    if (p22_22 == 16'd0 || quality_exponent > 10'sd31) begin
-      quality = {5'd31, 8'd0};
-    end else if (quality_exponent < 10'sd0) begin
-      quality = {5'd0, 8'd255};
-    end
-  end
-
   logic [9:0] contact_field;
 
   assign contact_field = 10'(contact_23);
-  assign record = {quality, count_23, slope, intercept, contact_field};
+  assign record = {quality_23, count_23, slope, intercept, contact_field};
 
 endmodule

@@ -268,8 +268,8 @@ sources.VSS = [
 
 [[coverage.exclude]]
 module = "cda_lane_reciprocal"
-text = ["if (refined_17[31]) begin"]
-reason = "refined_17 never reaches 2^31. The denominator always has bit 15 set, because the variance mantissa keeps its leading one and a nonzero s mantissa is normalized, and over all 32,768 such values the seed and one Newton step give at most 0x7FFF017F."
+text = ["if (refined_4[31]) begin"]
+reason = "refined_4 never reaches 2^31. Both denominators, v + d1 and S, are rounded to normalized mantissas with bit 15 set, and over all 32,768 such values the seed and one Newton step give at most 0x7FFF017F."
 
 # Register port handshake between reg_clk and clk
 [[crossing]]

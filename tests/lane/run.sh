@@ -11,7 +11,7 @@ mkdir -p "$build"
 
 rtl="$root/rtl/cda_lane.sv $root/rtl/cda_lane_input.sv $root/rtl/cda_lane_issue.sv \
   $root/rtl/cda_lane_update.sv $root/rtl/cda_lane_multiplier.sv $root/rtl/cda_lane_normalize.sv \
-  $root/rtl/cda_lane_reciprocal.sv $root/rtl/cda_lane_record.sv $root/rtl/cda_lane_delay.sv \
+  $root/rtl/cda_lane_reciprocal.sv $root/rtl/cda_lane_record.sv $root/rtl/cda_lane_round.sv $root/rtl/cda_lane_round_sum.sv $root/rtl/cda_lane_delay.sv \
   $root/rtl/cda_lane_result.sv $root/rtl/cda_lane_cfg.sv $root/rtl/cda_state_ram.sv \
   $root/rtl/cda_clock_gate.sv"
 bench="$root/models/fakeregfile_128x64.sv $root/models/ICGx2_ASAP7_75t_L.sv $root/tests/lane/lane_tb.sv"
@@ -41,7 +41,7 @@ if [ "$1" = "netlist" ]; then
   # shellcheck disable=SC2086
   verilator $flags -DNETLIST --Mdir "$build/obj_netlist" -o lane_tb "$build/netlist.v" $bench \
     > "$build/build_netlist.log" 2>&1 || { echo "build failed, see $build/build_netlist.log"; exit 1; }
-  for name in fits aligned random clamped_first repeated_first out_of_order; do
+  for name in fits aligned random clamped_first repeated_first out_of_order close_first; do
     run_case "$build/obj_netlist/lane_tb" "$name" 50
   done
 else
@@ -51,7 +51,7 @@ else
     verilator $flags -GCONTACTS_PER_LANE=$size --Mdir "$build/obj_$size" -o lane_tb $rtl $bench \
       > "$build/build_$size.log" 2>&1 || { echo "build failed, see $build/build_$size.log"; exit 1; }
     case $size in
-      512) cases="fits aligned random underflow clamped_first repeated_first out_of_order" ;;
+      512) cases="fits aligned random underflow clamped_first repeated_first out_of_order close_first" ;;
       256) cases="banks256" ;;
       1024) cases="banks1024" ;;
     esac
