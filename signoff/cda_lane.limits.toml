@@ -25,7 +25,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# Outline at 53% partition utilization, fixed at RTL freeze
+# Outline at 53% partition utilization of the RTL frozen after the fit mends
+# (about 18,300 um2 for the lane of r39, 7,626.5 um2 placed), with room for
+# the mend of fits whose first two weighted samples are close in time
 [[goal]]
 figure = "die_area_um2"
-max = 17351
+max = 18600

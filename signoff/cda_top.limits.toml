@@ -55,7 +55,8 @@ load_ff = 5.0
 figure = "bench_field_cycles"
 max = 8200
 
-# Outline at 53% partition utilization, fixed at RTL freeze
+# Outline at 53% partition utilization of the RTL frozen after the fit mends:
+# four lanes of at most 18,600 um2, the conditioner and the channels
 [[goal]]
 figure = "die_area_um2"
-max = 94057
+max = 99600
