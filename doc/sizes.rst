@@ -1,4 +1,4 @@
-.. list-table:: Placed sizes at 941 ps, slow corner (placement run of ``runs/``)
+.. list-table:: Placed sizes at 941 ps, slow corner (placement of run r40)
    :header-rows: 1
 
    * - Level
@@ -10,18 +10,18 @@
      - Clock gates
      - Setup WNS
    * - ``cda_lane``
-     - 140.6 x 123.4
-     - 48,790
-     - 7,201
-     - 52.9%
-     - 7,813
+     - 130.0 x 115.8
+     - 40,886
+     - 6,025
+     - 53.1%
+     - 6,694
      - 42
-     - 0 ps
+     - -0.3 ps
    * - ``cda_conditioner``
-     - 47.3 x 256.8
-     - 28,108
-     - 4,530
-     - 53.0%
+     - 50.2 x 241.7
+     - 28,347
+     - 4,555
+     - 53.4%
      - 7,237
      - 151
      - 0 ps

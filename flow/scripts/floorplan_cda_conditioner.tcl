@@ -13,11 +13,11 @@ set table_width [ord::dbu_to_microns [$table_master getWidth]]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
 set halo 2.0
 
-# Hold the width to the outline of the specification's die-area goal (12,147 um2 with the
-# margins). It was derived from the synthesized area at 53% utilization, with each table and its
-# keep-out against a side edge, and fixed at RTL freeze.
+# Hold the die to the specification's die-area goal (12,147 um2 with the margins): the widest core
+# on the site grid that the goal allows beside the column's height, which the lanes set
+# (runs/r40_lane_outline.rst). The netlist is that of the RTL freeze.
 set keepout_area [expr {[llength $tables] * ($table_width + $halo) * ($table_height + 2 * $halo)}]
-set width 46.872
+set width 49.788
 set least_width [expr {2 * ($table_width + $halo) + 5.0}]
 if {$width < $least_width} {
   error "floorplan: a column of $width um leaves too little room between the tables"

@@ -13,12 +13,11 @@ set ram_count [llength $rams]
 set row_width [expr {$ram_count * ($ram_width + $ram_gap) + $halo}]
 set band_height [expr {$ram_height + $halo}]
 
-# Hold the core to the outline of the specification's die-area goal (17,351 um2 with the margins).
-# It was solved from the synthesized area at 53% utilization with the die at 1.3 to 1
-# (runs/r05_die_aspect.rst) and fixed at RTL freeze, so a later netlist raises the utilization a
-# little instead of the outline; the floorplan check holds utilization to 53% +- 0.5.
-set width 140.184
-set height 122.850
+# Hold the core to the outline fixed at RTL freeze, solved from the placed area at 53% utilization
+# with the top die at 1.3 to 1 (runs/r40_lane_outline.rst); the floorplan check holds utilization
+# to 53% +- 0.5.
+set width 129.600
+set height 115.290
 if {$width < $row_width} {
   error "floorplan: the macro row of $row_width um does not fit the lane's core of $width um"
 }
