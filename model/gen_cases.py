@@ -621,6 +621,15 @@ EXTREME_FITS = {
     30: {0: (130, 912, 31086), 1: (163, 173, 23380), 12: (86, 732, 3246), 15: (161, 823, 98)},
     # Four samples at random extremes
     31: {0: (252, 1015, 25), 5: (129, 1023, 48268), 6: (47, 1, 36758), 15: (120, 1, 45728)},
+    # The sum S + r tau^2 rounds up to the next power of two, at index 15 and at index 5
+    32: {0: (162, 512, 24050), 4: (202, 1023, 29435), 13: (135, 1, 23398), 14: (20, 1023, 32996),
+         15: (134, 512, 20798)},
+    33: {0: (44, 512, 60403), 1: (171, 1023, 3617), 5: (177, 1023, 25491), 11: (128, 368, 33017),
+         15: (52, 1023, 50685)},
+    # Products h / S whose bits below the mantissa lie within 32 of a carry into it
+    34: {0: (197, 1, 57411), 15: (2, 275, 28066)},
+    35: {0: (242, 702, 26151), 1: (195, 512, 44330), 3: (194, 1, 55129), 5: (142, 512, 10762), 7: (148, 1, 15597),
+         15: (53, 682, 58616)},
 }
 
 
@@ -636,11 +645,13 @@ def clamp_contacts(rng, lane):
             return round(baseline + amplitude * 2.0 ** (-rate * time / 256))
         return shape
 
-    size = 32
+    size = 36
     contacts = []
     for position in range(size):
-        number = 16 * position + lane
-        raster = (position * 256) // size
+        # Give positions from 32 on the numbers 4 to 7 in the low bits, because 16 * position + lane would pass the
+        # lane's 512 contacts and share an entry with position - 32
+        number = 16 * (position % 32) + 4 * (position // 32) + lane
+        raster = (position * 8) % 256
         contact = random_contact(rng, number, raster, 0, raster)
         baseline = contact.baseline
         if position == 1:
@@ -725,6 +736,9 @@ FIRST_WEIGHTED_FITS = {
         + [(frame, 0, 5000 >> (frame - 7)) for frame in range(9, 16)],
     # One weighted sample, at index 15
     13: [(frame, 0, 0) for frame in range(15)] + [(15, 0, 700)],
+    # One count a raster step either side of a bright sample, which returns t0 to it and leaves h a small remainder,
+    # then a sample at exactly t0, whose zero product with tau has an exponent far above that of h
+    14: [(0, 0, 0), (3, 128, 65535), (3, 127, 1), (3, 129, 1), (3, 128, 1000), (15, 0, 0)],
 }
 
 
