@@ -93,3 +93,9 @@ r39,cda_conditioner,"5_4_eco (detailed route and ECO run again for their changed
 r39,cda_lane,"5_3_drt (12 threads, 30 iterations, no reroute round; 9,179 s; 15 markers, 14 of them at the north-east corner of bank[3].u_low and 4 at steering blockages)",-29.6,-181.1,-4.9 (fast),0,15 (router),8862.4,65.0,64368,r39_fit_order.rst
 r39,cda_lane,"5_4_eco (138 cells to SLVT, 44 slower twins, 25 clock cells; 1 hold buffer, whose route stopped once on DRT-1231 and left 206 markers after 15 iterations; 3,904 s; route repair killed for memory; not closed)",-5.1,-5.1,-1.1 (fast),,206 (router),8862.5,65.0,64369,r39_fit_order.rst
 r39,cda_lane,"5_2_grt (scratch build of the stages of 8f7d066 from r39's synthesis: soft placement blockages at the macro row's north-east corner; 2,303 s; not routed in detail)",-32.1,-657.0,2.6 (fast),0,,8803.5,64.6,63617,r39_fit_order.rst
+r40,cda_lane,"4_place (outline 130.032 x 115.830 um from the placed area at 53%; synthesis 41,011 cells, 5,524.3 um2)",-0.3,-1.8,-9.0 (ideal clocks),,,6025.2,53.1,40886,r40_lane_outline.rst
+r40,cda_conditioner,"4_place (outline 50.220 x 241.650 um, the widest that the die-area goal allows)",0.0 (worst +3.5),0.0,1.0 (ideal clocks),,,4555.2,53.4,28347,r40_lane_outline.rst
+r40,cda_conditioner,"5_2_grt (868 s)",0.0 (worst +15.6),0.0,13.8 (fast),0,,5168.9,60.6,32617,r40_lane_outline.rst
+r40,cda_lane,"5_2_grt (first start, 1,752 s; hold repair stopped at -6.9 ps on input-port paths)",-3.4,-3.7,-9.3 (fast),0,,7012.9,61.8,50661,r40_lane_outline.rst
+r40,cda_lane,"5_2_grt (second hold repair after the second slew repair, 2,298 s)",-3.4,-3.7,-6.9 (fast),0,,7026.7,61.9,50850,r40_lane_outline.rst
+r40,cda_conditioner,"6_final (detailed route 4,489 s, 0 markers; ECO 67 s)",0.0 (worst +16.3),0.0,4.1 (fast),0,0 (router),5168.9,60.6,32617,r40_lane_outline.rst

@@ -79,8 +79,19 @@ set_case_analysis 0 $scan_enable
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
-check_placement -verbose
 estimate_parasitics -global_routing
+
+# Repair the lane's hold again after the second slew repair, which left the fast corner 9.3 ps
+# short on the delay line of the weighted means and on input-port paths (r40). Setup keeps
+# 10 ps on the input ports, whose hold and setup share the arrival registers.
+if {$level eq "cda_lane"} {
+  repair_timing -hold -hold_margin 20 -setup_margin 10
+  global_route -start_incremental
+  detailed_placement
+  set overflow [route_globally $report_dir/5_2_grt_repaired.rpt -end_incremental]
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
 
 write_summary 5_2_grt [list "overflow $overflow"]
 write_stage 5_2_grt.odb
