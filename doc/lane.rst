@@ -1107,9 +1107,10 @@ unless ``fit_ready`` was high two cycles before, reads ``DROPPED`` and
 Implementation estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow's synthesis of the lane (``build/cda_lane/1_synth.v``, run r39)
-gives 51,952 cells, of which 8,090 are flops and 42 are clock gates, plus the
-8 macros, and 6,985 um2 of standard-cell area. At global route in r39, after
-its timing repair, the worst setup path ends at the covariance sums of
-stage 9, at -21.6 ps at SS, and hold at FF misses by 0.6 ps. The macro
-timing is typical-only, so every path through a macro is an estimate.
+The flow's synthesis of the lane (``build/cda_lane/1_synth.v``, run r40)
+gives 41,011 cells, of which 6,694 are flops and 42 are clock gates, plus the
+8 macros, and 5,524 um2 of standard-cell area. At global route in r40, after
+its timing repair, the worst setup path runs from ``slot_logval[0]`` to the
+input register ``u_input.arrival[14]``, at -3.4 ps at SS, and hold at FF
+misses by 6.9 ps on other input-port paths. The macro timing is
+typical-only, so every path through a macro is an estimate.

@@ -107,6 +107,14 @@ if {$::env(LEVEL) ne "cda_top"} {
 }
 puts "eco: $balance_swaps clock cells swapped to balance the registers' clock arrivals"
 
+# Lane: the input registers behind the arrival clock gate are clocked about 50 ps after the input
+# delays' reference at FF and 20 ps before it at SS, so the slot ports' paths missed hold at FF and
+# setup at SS together (r40)
+set gate_swaps 0
+if {$::env(LEVEL) eq "cda_lane"} {
+  set gate_swaps [eco_gate_window u_input.u_arrival_gate.u_icg]
+}
+
 # Swap cells on the failing setup paths to their SLVT twins, where the hold slack allows. A twin has
 # the same outline and pins, so the routing stays as it is.
 set margin 5.0
@@ -370,7 +378,8 @@ sta::arrivals_invalid
 write_summary 5_4_eco [list "cells new or resized before the route [llength $edited]" \
   "cells new after the swaps [llength $repairs]" "nets named for a new route [llength $rerouted]" \
   "clock cells swapped for port register skew $port_swaps" \
-  "clock cells swapped to balance clock arrivals $balance_swaps" "clock cells swapped for hold $clock_hold_swaps" \
+  "clock cells swapped to balance clock arrivals $balance_swaps" \
+  "clock cells swapped across the arrival gate $gate_swaps" "clock cells swapped for hold $clock_hold_swaps" \
   "cells swapped to SLVT $swapped" "cells swapped to a slower twin for hold $hold_swapped" \
   "cells kept at a slower twin for hold by trial $trial_hold_swaps" \
   "pins over their slew limit $remaining"]

@@ -812,3 +812,97 @@ proc eco_hold_by_clock {endpoint_pins hold_target setup_margin} {
   }
   return $swapped
 }
+
+# Spread a clock gate's arrivals across the corners: its single-fanout feed buffers to RVT and the
+# buffers of its gated tree to SLVT. RVT slows more from FF to SS than SLVT, so the gated
+# registers' clock comes earlier at FF and later at SS, and the gate's enable gets a later clock at
+# SS. The swaps stand only if the worst slack, setup and hold, over the design and over the gate's
+# enable and its registers' inputs improves.
+proc eco_gate_window {gate_name} {
+  set gate [get_cells $gate_name]
+  set feed {}
+  set pin [get_pins -of_objects $gate -filter "direction==input && is_clock==1"]
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend feed [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+
+  # Walk the gated tree through its buffers to the registers
+  set tree {}
+  set registers {}
+  set nets [list [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          lappend tree [get_full_name $cell]
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        } else {
+          lappend registers $cell
+        }
+      }
+    }
+    set nets $next
+  }
+  set ends [get_pins -of_objects $gate -filter "direction==input && is_clock==0"]
+  foreach register $registers {
+    lappend ends {*}[get_pins -quiet -of_objects $register -filter "direction==input && is_clock==0"]
+  }
+
+  set before [eco_worst_window $ends]
+  set swapped {}
+  foreach {names vt} [list $feed R $tree SL] {
+    foreach name $names {
+      set inst [eco_db_inst $name]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base]} {
+        continue
+      }
+      set twin [$::db findMaster ${base}$vt]
+      if {$twin eq "NULL" || $twin eq $master} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swapped $inst $master
+    }
+  }
+  set after [eco_worst_window $ends]
+  if {$after <= $before} {
+    foreach {inst master} $swapped {
+      $inst swapMaster $master
+    }
+    puts [format "eco: gate %s keeps its cells (worst slack %.1f ps, %.1f ps with the swaps)" $gate_name $before $after]
+    return 0
+  }
+  puts [format "eco: gate %s, %d feed cells to RVT and %d tree cells to SLVT, worst slack %.1f -> %.1f ps over %d pins" \
+    $gate_name [llength $feed] [llength $tree] $before $after [llength $ends]]
+  return [expr {[llength $swapped] / 2}]
+}
+
+proc eco_worst_window {pins} {
+  sta::arrivals_invalid
+  set worst [expr {min([worst_slack -max], [worst_slack -min])}]
+  foreach pin $pins {
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}

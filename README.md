@@ -15,9 +15,9 @@ once) and `cda_lane` (placed four times), around 36 SRAM macros.
 Release 1.0 is the design of commit `67b0e70`, signed off at every level in
 run `r37`. After it, the RTL was changed to mend defects that gave wrong
 records for legal input (`doc/design_review.rst`, rows R3, S1 and D1 to
-D3):
+D4):
 
-- `cda_top` now passes `CONTACTS_PER_LANE` to the conditioner and to every
+- `cda_top` passes `CONTACTS_PER_LANE` to the conditioner and to every
   lane. At 512, the built value, no partition changes; at 256 and 1,024
   the partitions were built at 512 whatever the top's value.
 - `COND_STATUS` bit 1 and `LANE_STATUS` bit 1 show that every accepted
@@ -25,38 +25,33 @@ D3):
   specification's steps for a change of contacts wait for them before the
   fit clear (`doc/interface.rst`, "Fits"). Before, a sample still waiting in
   a lane could open a fit after the clear.
-- A fit is referred to its first weighted sample, so a clamped index-0
-  sample no longer leaves the covariance unrepresentable. The state keeps
-  the full 12-bit origin, and the stored determinant mantissa keeps 12 bits
-  to make room (`doc/lane.rst`, "Formats").
-- After a clamped index-0 sample, repeats of the first weighted sample are
-  fitted with their weight (the update takes `P11` from the determinant
-  while every weighted sample shares one time, and the stored determinant
-  is rounded), and a weighted sample earlier in time than the first
-  weighted one becomes the fit's origin instead of being fitted 16 frames
-  late (`doc/lane.rst`, "Update" and "Earlier samples"). The lane's
-  synthesized area grows from 6,675 to 6,985 um2.
+- The lane's update keeps the weighted means of time and value and the
+  weighted sums of squares and products about them, in place of a
+  covariance with a shared exponent (`doc/lane.rst`, "Update" and
+  "Formats"). A fit is right whatever the order of its samples, after a
+  clamped or a weighted index 0, with repeated times, and when its first
+  weighted samples lie a few raster steps apart, which the earlier update
+  saturated. Latency, repeat spacing and throughput are unchanged, and the
+  lane's synthesized area falls from 6,985 to 5,524 um2.
 
 The testbench, the unit benches and the model cover each defect with a
 case that fails on the design before its mend (`doc/testplan.rst`).
-`model/lane_error.py` holds the fit to its bound in time order and, after
-a clamped index 0, with a repeated first weighted time or a shuffled order
+`model/lane_error.py` holds the fit to its bound in time order, with a
+repeated first weighted time or a shuffled order after a clamped index 0,
+and with the first two weighted samples 1 to 16 raster steps apart
 (`doc/lane.rst`, "Error bound").
 
-The RTL of the first three mends was laid out in run `r38`
-(`runs/r38_mended_rtl.rst`): `cda_conditioner` is built to GDS and signed
-off there (`SIGNOFF PASS`, 28 passed, setup +5.7 ps at SS, hold +4.3 ps at
-FF), and its RTL has not changed since; r38's lane did not close (setup
--2.3 ps, hold -2.2 ps and route markers after its ECO) and is replaced. The
-lane of the last mend is laid out again in run `r39`
-(`runs/r39_fit_order.rst`): it is placed at 56.0% in the locked outline,
-globally routed with overflow 0 (after two starts of the stage crashed
-OpenROAD in the router's pin access, which the lane's global route now
-leaves out) and routed in detail with 15 router markers, 14 of them at the
-north-east corner of the macro row. Its ECO left setup at -5.1 ps (SS),
-hold at -1.1 ps (FF) and 206 markers from the route of one hold buffer, so
-r39's lane is not closed, and `cda_top` is not built on the new partitions
-yet.
+The RTL is frozen at commit `bd46abb`, and run `r40`
+(`runs/r40_lane_outline.rst`) lays it out. The outlines are derived again
+from the placed areas at 53% (lane 130.032 x 115.830 um, conditioner
+50.220 x 241.650 um, die 330.8 x 254.3 um), within the specification's
+die-area goals of 18,600 and 99,600 um2; the lane places at 53.1% and the
+conditioner at 53.4%. `cda_conditioner` is built to GDS in `r40` and its
+`signoff run` passes every check but `record` (setup +16.3 ps at SS, hold
++4.1 ps at FF, 0 router markers), whose figures are recorded with its
+release run. The lane is globally routed with overflow 0 (setup -3.4 ps at
+SS and hold -6.9 ps at FF, both on the slot ports' paths) and is being
+routed in detail; `cda_top` is not built on the new partitions yet.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
@@ -102,7 +97,7 @@ README, `doc/`, `runs/`), no input of any stage or check.
 | Static IR drop | 2.5% per rail: 0.5% in each partition, 2.0% at the top | lane 0.29%, conditioner 0.27%, top 0.48% VDD, 0.58% VSS | sign-off, r37 |
 | Power (SS, workload, `reg_clk` at 10 ns) | measured | lane 68.4 mW, conditioner 42.4 mW, top 319.3 mW with every partition's own run | sign-off, r37 |
 | Top DRC and LVS | no marker, no short | no marker on the 189 of 945 windows that the deck ran on (109,419 markers in 18 rules that stock blocks break too are not judged); LVS traced to the pins with no short | sign-off, r37 |
-| Lane fit error against double precision | stated bound | 1.40 LSB intercept, 1.00 LSB slope (model of the mended RTL) | `model/lane_error.py` |
+| Lane fit error against double precision | 2 LSB intercept, 1.5 LSB slope | 1.01 LSB intercept, 0.97 LSB slope, the largest of the three tables (model of the RTL of `bd46abb`) | `model/lane_error.py` |
 | Testbench | every run passes, under 40 s | 11 of 11 runs pass; RTL simulation 7.8 s | sign-off, r37 |
 | Mutants (top draw) | 85% over all modules, 70% in control | 28 of 30, 17 of 20 | sign-off, r37 |
 | Coverage | 90% of lines and branches | 99.8% of lines (879 of 881) and of branches (428 of 429) | sign-off, r37 |
@@ -160,60 +155,34 @@ README, `doc/`, `runs/`), no input of any stage or check.
 
 ## What is open
 
-- The mended RTL is not laid out and signed off at the lane and the top
+- The RTL frozen at `bd46abb` is not signed off at the lane and the top
   yet; the figures of the table above are release 1.0's until the top
-  signs off on it. Run `r39` (`runs/r39_fit_order.rst`) took the lane of
-  the last mend through its ECO, not closed:
-  - The detailed route leaves markers at the north-east corner of the
-    lane's macro row (`u_state.g_bank[3].u_low`), where nets from the
-    logic east of the row turn north and west: 15 in r39 and 18 in r38,
-    shorts among them. The lane's floorplan now puts soft placement
-    blockages beside that corner (commit `8f7d066`), which take the cell
-    density there from 63% to 9% after global placement. Built with them
-    to global route (overflow 0, setup -32.1 ps at SS against r39's
-    -21.6 ps, hold +2.6 ps at FF), the lane is not routed in detail yet.
-  - The ECO's route of new cells sweeps the whole lane and, from its first
-    pass, marks wires that the detailed route left clean: r39's one hold
-    buffer ended with 206 markers after 15 iterations (r38's ECO route,
-    30 iterations, ended at 30). After the ECO, setup is -5.1 ps at SS at
-    `u_input.arrival[15]`, the input register that the buffer went to
-    (30.4 ps before it), and hold -1.1 ps at FF at `slot_ready`.
-- The lane's placed utilization is 56.0% in `r39` (7,626.5 um2 of cells),
-  against the requirements' 53%. The lane's outline is the locked die-area
-  goal of 17,351 um2, fixed at the RTL freeze at 53%, and the fit mend of
-  review rows D2 and D3 added 4.6% to the lane's synthesized area. The
-  requirement and the locked goal cannot both hold with the mended RTL;
-  the outline stays at the goal. The floorplan check of CI (50% to 56% after
-  global placement) reads 55.7%.
-- The hold-buffer share now counts the routed ECO's hold buffers
+  signs off on it. Run `r40` (`runs/r40_lane_outline.rst`) builds it: the
+  conditioner is final and passes every sign-off check but `record`, the
+  lane is in detailed route, and the top waits for the lane's views.
+- The hold-buffer share counts the routed ECO's hold buffers
   (`eco_hold_buffer_<N>`) with those of `repair_timing` (`hold<N>`), and a
   buffer whose name no stage gives fails the check. Its figures in the
   table were taken with the earlier rule, which left out the lane's three
-  ECO hold buffers. By the new rule, `r38`'s conditioner has 3.47% (2,469
-  `hold<N>`, no ECO hold buffer, no buffer of unknown name); the lane's
-  and the top's figures come with their `r38` layouts.
+  ECO hold buffers. In `r40` the conditioner has 3.05% and the lane 8.18%
+  at global route; the final figures come with `make check-targets` on the
+  signed-off layout.
 - The lane's error bound covers the fits of `model/lane_error.py` whose
-  weighted samples fall on at least three times: in time order, shuffled,
-  or with the first weighted time sent up to 8 times (`doc/lane.rst`,
-  "Error bound"). It does not cover fits with two times, rising signals
-  whose later samples weigh far more than the first weighted one, fits
-  that repeat later times (more than 16 weighted samples, up to 2.5 LSB of
-  intercept and 2.7 LSB of slope seen in the model), and fits whose first
-  two weighted times lie within a few raster steps of each other. In the
-  lane case `clamped_first`, two such fits of 16 and 17 samples give
-  -4086/73 and -3576/-21 where double precision gives -3849.9/33.4 and
-  -3689.9/-2.0; the design before the mend was off there too.
-- The lane's input registers hold setup (+2.9 ps at SS) and hold (+0.15 ps
-  at FF) with no margin in release 1.0: a hold buffer of the ECO stage cost
-  27 ps of setup at `u_input.arrival[27]`, whose 30 ps reserve is too small
-  there. In `r38`'s lane the ECO stage, before its route, leaves 30 input
-  registers and `slot_ready` missing hold at FF by up to 3.5 ps, with 13 to
-  26 ps of setup slack. Their paths already run through four or five
-  `BUFx2` hold buffers, which the ECO's slower-twin swaps leave at RVT, so
-  its trial swaps (kept only where hold improves and 8 ps of setup stay)
-  mended one of them. At FF the input registers' clock arrives about 49 ps
-  after the register that the input delays count from, and 21 ps before it
-  at SS.
+  weighted samples fall on at least three times (`doc/lane.rst`, "Error
+  bound"). It does not hold for rising signals whose later samples weigh
+  far more than the first weighted one, and fits that repeat later times
+  (more than 16 weighted samples) were not measured.
+- The lane's input registers sit behind the arrival clock gate, whose
+  clock comes after the input delays' reference at FF (about 50 ps in
+  `r40`) and before it at SS (about 20 ps), since the reference flop's
+  gated branch slows more from FF to SS than the gate's buffer chain. The
+  slot ports' paths therefore miss hold at FF and setup at SS together:
+  after global route in `r40`, hold -6.9 ps at FF on 12 registers and
+  `slot_ready`, setup -3.4 ps at SS. The routed ECO swaps the gate's feed
+  buffers to RVT and its tree to SLVT, which at placement parasitics
+  brought every register behind the gate to +1.7 ps of hold and -1.0 ps of
+  setup, and leaves `slot_ready` (-3.7 ps of hold) and
+  `u_input.arrival_valid` (-2.9 ps of setup) to its other swaps.
 - The detailed route's rounds of routing the nets around the router's
   violations again keep the last round's wires, which can be worse than the
   first route's (`r38`'s lane: 18, then 42, then 52 violations). The lane
@@ -229,11 +198,6 @@ README, `doc/`, `runs/`), no input of any stage or check.
   stages gave `r35`'s layout exactly. The cause of the
   flip was not found: the command alone repeats on one input. The stage
   markers keep a stage from running again while its inputs stand.
-- Mutant survivor without a proof: in the lane's own draw,
-  `det_exponent_sum < 0` stuck at 0 (`rtl/cda_lane_update.sv:1043`). It is
-  not equivalent: the lane's unit test `underflow` (`tests/lane/run.sh`)
-  catches it at `fit_data`, but the top's bench cannot reach the clamp
-  within its time bar, and the sign-off draw counts only that bench.
 - The SRAM macros have typical views only, so every figure on a path
   through a macro, the partitions' timing models and the power figures
   are estimates.
