@@ -816,8 +816,8 @@ proc eco_hold_by_clock {endpoint_pins hold_target setup_margin} {
 # Spread a clock gate's arrivals across the corners: its single-fanout feed buffers to RVT and the
 # buffers of its gated tree to SLVT. RVT slows more from FF to SS than SLVT, so the gated
 # registers' clock comes earlier at FF and later at SS, and the gate's enable gets a later clock at
-# SS. The swaps stand only if the worst slack, setup and hold, over the design and over the gate's
-# enable and its registers' inputs improves.
+# SS. The swaps stand only if the worst slack, setup and hold, over the gate's enable and its
+# registers' inputs improves, and the design's worst slack ends no lower than both.
 proc eco_gate_window {gate_name} {
   set gate [get_cells $gate_name]
   set feed {}
@@ -864,6 +864,7 @@ proc eco_gate_window {gate_name} {
   }
 
   set before [eco_worst_window $ends]
+  set design_before [eco_worst_design]
   set swapped {}
   foreach {names vt} [list $feed R $tree SL] {
     foreach name $names {
@@ -881,11 +882,13 @@ proc eco_gate_window {gate_name} {
     }
   }
   set after [eco_worst_window $ends]
-  if {$after <= $before} {
+  set design_after [eco_worst_design]
+  if {$after <= $before || $design_after < min($design_before, $after) - 0.05} {
     foreach {inst master} $swapped {
       $inst swapMaster $master
     }
-    puts [format "eco: gate %s keeps its cells (worst slack %.1f ps, %.1f ps with the swaps)" $gate_name $before $after]
+    puts [format "eco: gate %s keeps its cells (worst slack at its pins %.1f ps, %.1f ps with the swaps, %.1f ps in the design)" \
+      $gate_name $before $after $design_after]
     return 0
   }
   puts [format "eco: gate %s, %d feed cells to RVT and %d tree cells to SLVT, worst slack %.1f -> %.1f ps over %d pins" \
@@ -895,7 +898,7 @@ proc eco_gate_window {gate_name} {
 
 proc eco_worst_window {pins} {
   sta::arrivals_invalid
-  set worst [expr {min([worst_slack -max], [worst_slack -min])}]
+  set worst 1e9
   foreach pin $pins {
     foreach property {slack_max slack_min} {
       set slack [get_property $pin $property]
@@ -905,4 +908,9 @@ proc eco_worst_window {pins} {
     }
   }
   return $worst
+}
+
+proc eco_worst_design {} {
+  sta::arrivals_invalid
+  return [expr {min([worst_slack -max], [worst_slack -min])}]
 }
