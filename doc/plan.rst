@@ -279,11 +279,12 @@ runs are listed in :doc:`testplan`.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. With the twelve runs of the testbench on the RTL of
-review rows R3, S1 and D1 to D3, the bench covers 99.6% of the lines and
-99.4% of the branches (``signoff run signoff/cda_top.toml --only
-lock,design,bench,mutants,coverage`` on commit fca8907), and catches 28 of
-30 mutants over all modules and 17 of 20 in the control logic. Coverage runs in continuous integration from the freeze on. Any
+The RTL is frozen at commit bd46abb, the RTL of review rows R3, S1 and D1
+to D4. With the sixteen runs of the testbench the bench covers 97.9% of the
+lines and 97.6% of the branches (``signoff run signoff/cda_top.toml --only
+lock,design,bench,mutants,coverage``), and catches 30 of 30 mutants over
+all modules and 17 of 20 in the control logic (:doc:`testplan`,
+"Mutants"). Coverage runs in continuous integration from the freeze on. Any
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test.
 

@@ -53,11 +53,12 @@ compiler half an hour.
 The twelve runs must take less than 40 s together, because gate-level
 simulation and mutation testing repeat them. Each edge of either clock costs
 a full evaluation of the design, so register transfers, and table loads in
-particular, take most of the simulated cycles. They took 9.7 s
+particular, take most of the simulated cycles. They took 13.7 s of CPU time
 (``rtl_simulation_s``) in
-``signoff run -j 4 signoff/cda_top.toml --only lock,design,bench``, with
-the eleven runs other than ``contact_change`` at 9.2 s. The time of each run
-in the table under `Runs`_ is its wall time in that command's bench logs.
+``signoff run signoff/cda_top.toml -j 3 --only lock,design,bench,mutants,coverage``
+on the RTL of commit bd46abb with the cases listed here, with the eleven
+runs other than ``contact_change`` at 13.3 s. The time of each run in the
+table under `Runs`_ is its CPU time in that command's bench logs.
 
 Most of the simulator's time went into two combinational loops of the lane
 that Verilator reports as ``UNOPTFLAT`` and evaluates as whole vectors until
@@ -66,12 +67,13 @@ through the hazard check and come back as ``valid[0]``, and the reduction
 rows of every ``cda_lane_multiplier``, which are one unpacked array. A
 ``split_var`` metacomment on each declaration lets Verilator schedule them
 bit by bit. The change is a comment, and the synthesized netlists of
-``cda_lane`` and ``cda_top`` are byte-identical before and after it. The
-sign-off figure ``rtl_simulation_s`` fell from 42.3 s to 5.9 s, in
+``cda_lane`` and ``cda_top`` were byte-identical with and without it. On the
+design before commit bd46abb the metacomments cut ``rtl_simulation_s``
+from 42.3 s to 5.9 s, in
 ``signoff run signoff/cda_top.toml --only lock,design,bench`` before the
-change and ``signoff run signoff/cda_top.toml --only
-lock,design,bench,mutants`` after it and after the clamp fits below, both
-on the same two cores.
+change and ``signoff run signoff/cda_top.toml --only lock,design,bench,mutants``
+after it and after fits 29 to 31 of ``clamp`` were added, both on the same
+two cores.
 
 The sign-off runs cover the built size alone. ``tests/top/sizes.sh``, which
 CI runs with the unit benches, builds the bench and the design at 256 and at
@@ -253,7 +255,7 @@ period that the function mode signs off.
        ``FIGURE field_start_ns`` and ``FIGURE field_end_ns``.
      - Throughput target, finding R10, every record, "Table access while
        samples stream"
-     - 3.0
+     - 4.4
    * - ``hazard``
      - Lane 0 sends one contact in 48 consecutive beats: a fit of 32
        samples, which repeats indices 1 to 14 so that ``count`` saturates at
@@ -262,7 +264,7 @@ period that the function mode signs off.
        lane repeats a contact inside the lane's in-flight window. Gaps in
        ``sample_valid`` and ``result_ready``. Records bit for bit.
      - "A repeat of an in-flight contact", ``count`` limit
-     - 0.3
+     - 0.4
    * - ``backpressure``
      - Two aligned fields of 64 contacts a lane. In the first,
        ``result_ready`` is low for 150 to 600 cycles at a time. In the
@@ -274,7 +276,7 @@ period that the function mode signs off.
        registers), so the stream must run to its end. Every record arrives
        exactly once and in order.
      - Finding R5, result port
-     - 0.9
+     - 1.0
    * - ``registers``
      - ``ID``, ``PARAMS``, ``STATUS`` (1), ``COND_STATUS`` (3) and every
        ``LANE_STATUS`` (2) after reset, reset values of the thresholds and
@@ -298,28 +300,39 @@ period that the function mode signs off.
      - Findings R4 and S4, "Table access while samples stream", "Both
        entries of one word", register map and the bits outside a field,
        table address alias
-     - 1.0
+     - 1.5
    * - ``clamp``
      - Signals at and below the baseline: at index 0 only, at index 15 only,
        at every index (intensity below, equal to the baseline, baseline
        0xFFFF, intensity 0 on baseline 0), at every other index, and fits
        with exactly 8 and 7 samples above the baseline against ``MIN_COUNT``.
        Also the signal extremes: one count above the baseline at current
-       1023, full scale at current 1 and 0, and a rising signal. Twelve short
-       fits, with raster time, current and intensity set at each index,
-       take the record to its limits. In the model's records two of them
-       saturate the slope at 32767 and two the intercept at 32767, and the
-       other eight, of two to six weighted samples, stay inside the range.
-       Three of them (fits 29 to 31) were chosen with the reference model as
-       answers to mutants (see `Mutants`_). A second phase sends eight fits side by side, each
-       sample at current 1 on baseline 0: index 0 clamped (intensity 0),
+       1023, full scale at current 1 and 0, and a rising signal. Sixteen
+       short fits (positions 20 to 35), with raster time, current and
+       intensity set at each index, take the record to its limits. In the
+       model's records two of them saturate the slope at 32767 and two the
+       intercept at 32767, and the other twelve, of two to six weighted
+       samples, stay inside the range. Fits 32 to 35 were chosen with the
+       reference model as answers to mutants of the lane (see `Mutants`_).
+       In fits 32 and 33 the sum ``S + r tau^2`` rounds up to the next power
+       of two, and in fits 34 and 35 the bits of the product ``h / S`` below
+       its mantissa lie within 32 of a carry into it. The fit at position
+       ``p`` of lane ``l`` takes contact
+       ``16 (p mod 32) + 4 floor(p / 32) + l``, which keeps every contact
+       below 512. A second phase sends nine fits side by side, each sample
+       at current 1 on baseline 0: index 0 clamped (intensity 0),
        frame 2 twice at 8192 and frames 3 to 15 at ``2^(15 - frame)``, the
        same with a weighted index 0, index 0 clamped and frame 8 twice at
        1000 and frame 15 at 1000, the same with the second frame-8 sample at
        raster 1, indices 0 to 8 clamped and three samples at frame 9, two
        samples one raster step apart across a frame boundary, clamped
-       samples between weighted ones, and a single weighted sample at
-       index 15. The generator checks that the model gives intercept 15360
+       samples between weighted ones, a single weighted sample at
+       index 15, and after a clamped index 0 a sample of 65535 at frame 3,
+       raster 128, one count at rasters 127 and 129, 1000 at raster 128
+       again and a clamped index 15. The last of these answers a mutant:
+       its fourth weighted sample lies at exactly ``t0``, so that its
+       product with ``tau`` is zero.
+       The generator checks that the model gives intercept 15360
        and slope -2048 (within 2 LSB) for the first two and 10205 and 0 for
        the third. A third phase sends eleven fits of contact 0 one at a
        time, each sample at current 1 on baseline 0 and followed by 25
@@ -348,7 +361,7 @@ period that the function mode signs off.
        -2409.7, 13534.1 and -456.1) on the same terms.
      - Finding R12, review cases S3 and D1 to D4, finding R8 (model's
        extremes), "Fits"
-     - 0.8
+     - 1.5
    * - ``phase``
      - Pulse times later and earlier than the raster time, equal, one apart,
        and across the frame wrap (raster 255 against pulse time 0 and the
@@ -362,7 +375,7 @@ period that the function mode signs off.
        cleared through ``CONTROL`` (see `Fit clears`_), and the new contacts
        stream from frame 6. No record mixes old and new contacts.
      - Finding R2, review case S1, "Lane initialization sweep"
-     - 0.5
+     - 0.6
    * - ``reset_idle``
      - A field under non-default thresholds, with counters left set. With
        the stream stopped and every record taken, ``rst_n`` is asserted alone
@@ -371,7 +384,7 @@ period that the function mode signs off.
        index-15 sample of every contact, highest contact first, must then be
        dropped, and the first records after reset must match the model.
      - Finding R1
-     - 0.4
+     - 0.7
    * - ``reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic, with register reads
        running through it: records before it are checked as a prefix of the
@@ -384,7 +397,7 @@ period that the function mode signs off.
        read in turn (see `Requests caught by a reset`_). A clean stream ends
        the run.
      - "A register request caught by the core reset", reset lengths
-     - 1.7
+     - 1.6
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 4 cycles in mid-traffic. A write of
        ``SLOPE_SLOW`` is raised a quarter cycle after ``reg_rst_n`` falls,
@@ -396,7 +409,7 @@ period that the function mode signs off.
        register-port reset is then swept over every ``reg_clk`` cycle of a
        transfer while samples stream.
      - "A register request caught by the register-port reset"
-     - 0.6
+     - 0.7
    * - ``reset_both``
      - Both resets together at their minimum lengths in mid-traffic: the
        tables keep their entries, the thresholds return to their reset
@@ -416,11 +429,11 @@ period that the function mode signs off.
        then sends frames 1 to 7 in every slot. No record of contact 7 may
        leave, and ``DROPPED`` must count its seven samples in every lane.
      - Review case S1, "Fits", ``COND_STATUS`` and ``LANE_STATUS`` bit 1
-     - 0.5
+     - 0.4
    * - All twelve
      -
      -
-     - 9.7
+     - 13.7
 
 Fit clears
 ~~~~~~~~~~
@@ -671,19 +684,51 @@ Mutants
 -------
 
 ``signoff run signoff/cda_top.toml --only mutants`` draws 30 mutants over
-all modules and 20 in control logic. The bench must catch 85% and 70% of
-them. On commit fca8907, with all twelve runs,
-``signoff run -j 4 signoff/cda_top.toml --only lock,design,bench,mutants,coverage``
-passes: the bench catches 28 of 30 (93%) over all modules and 17 of 20
-(85%) in control logic, coverage reaches 99.6% of lines and 99.4% of
-branches, and ``rtl_simulation_s`` is 8.9 s. Its survivors are the
-determinant block's ``det_merged`` bit and the reciprocal's
-``refined_17[31]`` (below), a state bank's ``read_hit`` stuck at 1, and two
-mutants of ``poll_lane`` in ``cda_top_registers``. The other figures in this
-section were measured with the eleven runs other than ``contact_change`` on
-the design of commit 938d465, where the bench caught 28 of 30 (93%) over
-all modules and 17 of 20 (85%) in control logic. These checks were written
-for one mutant each:
+all modules and 20 in control logic, and the bench must catch 85% and 70% of
+them. The partitions' own draws (``signoff/cda_lane.toml`` and
+``signoff/cda_conditioner.toml``) simulate the whole top with the mutant in
+every instance of the partition, and their design files list the twelve
+runs. On the RTL of commit bd46abb with the cases listed here, the three
+draws gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - Command
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``signoff run signoff/cda_top.toml -j 3 --only lock,design,bench,mutants,coverage``
+     - 30 of 30 (100%)
+     - 17 of 20 (85%)
+     - ``read_hit`` of bank 0 in lane 2, ``poll_lane`` bit 0 and bit 1
+       (control)
+   * - ``signoff run signoff/cda_lane.toml -j 4 --only mutants``
+     - 28 of 30 (93.3%), and 3 more that the command proved equivalent
+     - 19 of 20 (95%)
+     - The ``t0`` lower limit and the zero flag of ``h``, the input
+       buffer's entry 4 (control)
+   * - ``signoff run signoff/cda_conditioner.toml -j 3 --only lock,design,bench,mutants``
+     - 29 of 30 (96.7%), after 2 that the command set aside by its rule
+       were drawn again
+     - 20 of 20 (100%)
+     - ``contact_6[9]`` in slot 2
+
+Every survivor but one changes no port and is listed in the table at the
+end of this section. This one is not shown to be equivalent, and no test
+catches it:
+
+* ``u_round_h.value[5]`` stuck at 1 in the zero flag of the rounder
+  (``cda_lane_round``, lane draw). It changes the stored ``h`` only when the
+  sum for ``h`` is exactly 0. ``h`` is then kept as mantissa 0 with an
+  exponent about 30 below the sum's, where the design stores 0. This
+  reaches a port only if the record reads that ``h`` while its exponent can
+  still saturate ``c``, or if a later ``r tau (y - a)`` lies more than 30
+  binades below the sum and is added at that exponent. No stimulus is known
+  that does either.
+
+These checks were written for one mutant each:
 
 .. list-table::
    :header-rows: 1
@@ -717,56 +762,22 @@ for one mutant each:
    * - ``!request_write`` stuck at 0 in the read tracking
        (``cda_conditioner_table_access``)
      - Table reads beside the stream in frames 0 to 13 (``workload``)
-   * - A carry of the upper partial product of ``det tau^2``
-       (``cda_lane_multiplier`` in ``u_dtt_high``)
-     - Scripted fit 29 of ``clamp``, against the model
-   * - A carry of the lower partial product of ``u2 tau``
-       (``cda_lane_multiplier`` in ``u_su_low``)
-     - Scripted fit 30 of ``clamp``, against the model
-   * - A constant carry bit of the ``P11`` covariance product
-       (``cda_lane_multiplier`` in ``g_covariance_product[0]``)
-     - Scripted fit 31 of ``clamp``, against the model
+   * - ``rounded[16]`` stuck at 0 in the exponent increment of ``S``
+       (``cda_lane_round_sum`` in ``u_round_s``)
+     - Scripted fits 32 and 33 of ``clamp``, against the model
+   * - A carry bit of the ``h / S`` product's reduction
+       (``cda_lane_multiplier`` in ``u_c``)
+     - Scripted fits 34 and 35 of ``clamp``, against the model
+   * - ``tau_ya_zero_11`` stuck at 0 (``cda_lane_update``)
+     - Fit 14 of the second phase of ``clamp``, against the model
 
-The partitions' own mutant draws (``signoff/cda_lane.toml`` and
-``signoff/cda_conditioner.toml``) simulate the whole top with the mutant in
-every instance of the partition, and their design files list the twelve
-runs. With the eleven runs other than ``contact_change``,
-``signoff run signoff/cda_conditioner.toml --only lock,design,bench,mutants``
-catches 29 of 30 (97%) over all modules and 20 of 20 in control logic. Its
-one survivor, ``contact_6[9]`` inverted in slot 2, changes no port of the
-top (below).
-
-The lane's draw with all eleven runs caught 25 of 30 (83%) over all
-modules and 18 of 20 (90%) in control logic. Four of its survivors were
-partial-product bits of ``cda_lane_multiplier``. The reference model, with
-each of these mutants written into its products, showed which fits give
-a different record, and three of them became fits 29 to 31 of ``clamp``.
-The fourth adds 32 to the reciprocal's refinement product and changes no
-port (below). With these fits a second run of the draw catches 28 of 30 (93%) over all
-modules and 18 of 20 (90%) in control logic, and with the third phase of
-``backpressure`` 28 of 30 (93%) and 19 of 20 (95%). This survivor
-remains:
-
-* The determinant exponent's underflow clamp stuck at 0
-  (``cda_lane_update``). It changes the lane's ``fit_data``, and the lane
-  unit case ``underflow`` catches it after 4,902 samples at variance
-  exponent 31. Through the conditioner the variance exponent stays below
-  17, and in the model one contact sent full-scale samples at elapsed
-  times of 256 and 3,839 reaches the clamp only after 256,991 samples.
-  A contact issues at most once in 22 cycles, so that run would take more
-  than 5.6 million cycles, far beyond the bench's 40 seconds.
-
-``needs_credit`` stuck at 1 in the issue (control) stalled samples other
-than index 15 while no result credit was free, and survived until the third
-phase of ``backpressure``. That phase closes exactly the 11 fits that the
+``needs_credit`` stuck at 1 in the issue (control) stalls samples other
+than index 15 while no result credit is free. The third phase of
+``backpressure`` answers it. That phase closes exactly the 11 fits that the
 top holds for lane 0 under held ``result_ready``, 48 beats apart so that
 each record settles before the next, and then sends 400 beats that close
-none. The design takes all 1,027 beats of the phase. The mutant stalls
-lane 0 at the first beat after its last credit, and the stream stops after
-607 beats.
-
-The input buffer's write position compare for entry 4 stuck at 1 (control)
-survives as well, but changes no port (below).
+none. The design takes all 1,027 beats of the phase, and the mutant stalls
+lane 0 at the first beat after its last credit.
 
 A survivor that changes no port is argued in ``tb/pending``, one row each,
 and no test can catch it. These are:
@@ -777,15 +788,18 @@ and no test can catch it. These are:
 
    * - Mutant
      - Why no port changes
-   * - ``det_merged[1]`` loses ``dd_8[27]`` (``cda_lane_update``)
-     - The bit decides the determinant block's scale only while ``dtt_8``
-       is below 2^38, and a set ``dd_8[27]`` makes ``dtt_8`` larger than
-       that.
-   * - ``refined_17[31]`` stuck at 0 (``cda_lane_reciprocal``)
+   * - Bit 0 of the constant in ``t0_sum_17 < 33'sd0`` inverted
+       (``cda_lane_update``)
+     - The test then reads ``t0_sum_17 < 1``. The two differ only at
+       ``t0_sum_17 = 0``, where the limit gives ``t0_next`` of 0 and so does
+       the unlimited path.
+   * - ``refined_4[31]`` stuck at 0 in either reciprocal
+       (``cda_lane_reciprocal``)
      - The refined reciprocal never reaches 2^31 for a denominator with
-       bit 15 set, which every denominator has.
-   * - Bit 5 of partial product 13 inverted in ``u_refine``
-       (``cda_lane_multiplier``)
+       bit 15 set, and both denominators (``v + d1`` and ``S``) are rounded
+       to such mantissas.
+   * - Bit 5 of partial product 13 inverted in ``u_refine`` of either
+       reciprocal (``cda_lane_multiplier``)
      - It adds 32 to the refined reciprocal, whose low 15 bits never
        exceed 0x7FD2 for a denominator with bit 15 set, so the gain is
        unchanged.
@@ -807,17 +821,36 @@ Coverage
 
 ``signoff run signoff/cda_top.toml --only coverage`` runs the sign-off runs
 with line and branch coverage and needs 90% of each. In
-``signoff run -j 4 signoff/cda_top.toml --only lock,design,bench,coverage``
-the twelve runs reach 879 of 881 lines (99.8%) and 428 of 429 branches
-(99.8%). The true arm of
-``if (refined_17[31])`` in ``cda_lane_reciprocal`` is excluded in
-``signoff/cda_top.toml``, for the reason given above.
+``signoff run signoff/cda_top.toml -j 3 --only lock,design,bench,mutants,coverage``
+on the RTL of commit bd46abb, the twelve runs reach 854 of 872 lines (97.9%)
+and 447 of 458 branches (97.6%). The true arm of ``if (refined_4[31])`` in
+``cda_lane_reciprocal`` is excluded in ``signoff/cda_top.toml``, for the
+reason given under `Mutants`_.
 
-The one branch left is the upper limit of the determinant exponent
-(``det_exponent_sum > 127`` in ``cda_lane_update``). The prior starts the
-determinant at that exponent and an update does not make the determinant
-larger, so no stimulus is known to reach it. It is not excluded, because
-this has not been shown for the rounded arithmetic.
+The branches that no run takes are limits of the lane's number formats, and
+the lines left lie inside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Branch
+   * - ``cda_lane_round``
+     - The carry out of rounding (``rounded[16]``), which gives mantissa
+       0x8000
+   * - ``cda_lane_update``
+     - ``S`` above and below its stored exponent range (``s_stored > 127``
+       and ``s_stored < 1``), ``h`` above it (``h_stored > 127``) and
+       ``d1`` above it (``d1_next_stored > 127``)
+   * - ``cda_lane_update``
+     - ``t0`` below 0 and above its 30 bits (``t0_sum_17``), and ``a``
+       beyond its 19 bits at either end (``a_sum_17``)
+   * - ``cda_lane_update``
+     - The quality exponent above 31, and the record's ``t0`` rounding up
+       to 2^16 (``t0_rounded[16]``), where it is held at 0xFFFF
+
+None of them is excluded, because none has been shown to be unreachable.
 
 Misses
 ------
