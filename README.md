@@ -198,6 +198,11 @@ README, `doc/`, `runs/`), no input of any stage or check.
   stages gave `r35`'s layout exactly. The cause of the
   flip was not found: the command alone repeats on one input. The stage
   markers keep a stage from running again while its inputs stand.
+- Mutant survivor without a proof: in the lane's own draw, bit 5 of the
+  value stuck at 1 in the zero flag of the rounding of `h`
+  (`rtl/cda_lane_round.sv:27`). It changes the stored `h` only when the
+  sum is exactly 0, and no bench case shows it at a port
+  (`doc/testplan.rst`, "Mutants").
 - The SRAM macros have typical views only, so every figure on a path
   through a macro, the partitions' timing models and the power figures
   are estimates.
