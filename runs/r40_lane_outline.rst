@@ -95,3 +95,44 @@ with some 770 ps of setup to spare.
 The global-route stage now repairs the lane's hold once more after the
 second slew repair, keeping 10 ps of setup, and routes the new buffers
 incrementally.
+
+Conditioner
+-----------
+
+The conditioner's tree and global route ran once (112 s and 868 s). Its
+global route ran again for the lane's change of the stage's script and gave
+the same database byte for byte. Detailed route (4,489 s), ECO (67 s),
+final stage and stream followed, and the views were written one corner a
+session::
+
+   final: slow setup wns 0.0 ps, tns 0.0 ps, worst slack 16.3 ps
+   final: fast hold worst slack 4.1 ps, tns 0.0 ps
+   final: cell area 5168.9 um2, utilization 60.6%
+   final: hold buffers 2161, 157.5 um2, 3.05% of cell area
+   final: router violations 0
+
+``signoff run signoff/cda_conditioner.toml -j 3 --record``::
+
+   SIGNOFF PASS cda_conditioner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - Setup, SS
+     - +16.3 ps
+   * - Hold, FF
+     - +4.1 ps
+   * - Clock-pin slew, TT
+     - 48.0 ps
+   * - Port-register skew, SS
+     - 17.9 ps
+   * - Static IR drop
+     - 0.25% VDD, 0.25% VSS
+   * - Power (SS, workload)
+     - 42.2 mW
+   * - DRC, LVS
+     - 0 markers, 0 shorts and 0 opens
+   * - Mutants, own draw
+     - 29 of 30, 20 of 20

@@ -99,3 +99,4 @@ r40,cda_conditioner,"5_2_grt (868 s)",0.0 (worst +15.6),0.0,13.8 (fast),0,,5168.
 r40,cda_lane,"5_2_grt (first start, 1,752 s; hold repair stopped at -6.9 ps on input-port paths)",-3.4,-3.7,-9.3 (fast),0,,7012.9,61.8,50661,r40_lane_outline.rst
 r40,cda_lane,"5_2_grt (second hold repair after the second slew repair, 2,298 s)",-3.4,-3.7,-6.9 (fast),0,,7026.7,61.9,50850,r40_lane_outline.rst
 r40,cda_conditioner,"6_final (detailed route 4,489 s, 0 markers; ECO 67 s)",0.0 (worst +16.3),0.0,4.1 (fast),0,0 (router),5168.9,60.6,32617,r40_lane_outline.rst
+r40,cda_conditioner,"sign-off (signoff run --record on the final database: SIGNOFF PASS, 28 passed)",0.0 (worst +16.3 sign-off),0.0,4.1 (sign-off),0,0 (router),5168.9,60.6,32617,r40_lane_outline.rst

@@ -3,18 +3,18 @@ cda_conditioner,bench_aligned_field_cycles,9643
 cda_conditioner,bench_field_cycles,8192
 cda_conditioner,bench_field_end_ns,56631
 cda_conditioner,bench_field_start_ns,48923
-cda_conditioner,cell_area_um2,5183.16
-cda_conditioner,core_area_um2,12010
-cda_conditioner,die_area_um2,12146.2
+cda_conditioner,cell_area_um2,5168.95
+cda_conditioner,core_area_um2,12004.4
+cda_conditioner,die_area_um2,12135.7
 cda_conditioner,excepted_endpoints,0
 cda_conditioner,exceptions,2
-cda_conditioner,hold_slack_ns,0.004276
+cda_conditioner,hold_slack_ns,0.004088
 cda_conditioner,period_ns,0.941
-cda_conditioner,power_mw,42.3922
-cda_conditioner,setup_slack_ns,0.005729
+cda_conditioner,power_mw,42.1599
+cda_conditioner,setup_slack_ns,0.016279
 cda_conditioner,synth_cells,28339
-cda_conditioner,timed_endpoints,30382
-cda_conditioner,wire_length_um,216723
+cda_conditioner,timed_endpoints,30380
+cda_conditioner,wire_length_um,208032
 cda_lane,bench_aligned_field_cycles,9643
 cda_lane,bench_field_cycles,8192
 cda_lane,bench_field_end_ns,56631
