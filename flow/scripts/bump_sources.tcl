@@ -9,17 +9,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(OUT) w]
 
-# Bump array: rows 40 um apart, VSS and VDD alternating 20 um apart along a row
-set rows {}
-for {set y 14.73} {$y < 260.0} {set y [expr {$y + 40.0}]} { lappend rows $y }
-set columns(VSS) {}
-set columns(VDD) {}
-for {set x 10.216} {$x < 345.0} {set x [expr {$x + 40.0}]} { lappend columns(VSS) $x }
-for {set x 30.216} {$x < 345.0} {set x [expr {$x + 40.0}]} { lappend columns(VDD) $x }
-
 # Pad and feed points. Sign-off widens each point to a 1.6 um square, so points go 1.6 um apart
 # along every strap that lies under the pad for at least that width.
 set pad 12.0
+
+# Bump array: rows 40 um apart, VSS and VDD alternating 20 um apart along a row, each pad inside the die
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set rows {}
+for {set y 14.73} {$y + $pad / 2 <= $height} {set y [expr {$y + 40.0}]} { lappend rows $y }
+set columns(VSS) {}
+set columns(VDD) {}
+for {set x 10.216} {$x + $pad / 2 <= $width} {set x [expr {$x + 40.0}]} { lappend columns(VSS) $x }
+for {set x 30.216} {$x + $pad / 2 <= $width} {set x [expr {$x + 40.0}]} { lappend columns(VDD) $x }
 set step 1.6
 set count [expr {int($pad / $step + 1e-6)}]
 
