@@ -156,20 +156,6 @@ sources.VDD = [
   ["M9", 271.216, 216.330], ["M9", 271.216, 217.930], ["M9", 271.216, 219.530], ["M9", 265.216, 209.930], ["M9", 265.216, 211.530], ["M9", 265.216, 213.130], ["M9", 265.216, 214.730], ["M9", 265.216, 216.330],
   ["M9", 265.216, 217.930], ["M9", 265.216, 219.530], ["M9", 313.216, 209.930], ["M9", 313.216, 211.530], ["M9", 313.216, 213.130], ["M9", 313.216, 214.730], ["M9", 313.216, 216.330], ["M9", 313.216, 217.930],
   ["M9", 313.216, 219.530], ["M9", 307.216, 209.930], ["M9", 307.216, 211.530], ["M9", 307.216, 213.130], ["M9", 307.216, 214.730], ["M9", 307.216, 216.330], ["M9", 307.216, 217.930], ["M9", 307.216, 219.530],
-  ["M9", 31.216, 249.930], ["M9", 31.216, 251.530], ["M9", 31.216, 253.130], ["M9", 31.216, 254.730], ["M9", 31.216, 256.330], ["M9", 31.216, 257.930], ["M9", 31.216, 259.530], ["M9", 25.216, 249.930],
-  ["M9", 25.216, 251.530], ["M9", 25.216, 253.130], ["M9", 25.216, 254.730], ["M9", 25.216, 256.330], ["M9", 25.216, 257.930], ["M9", 25.216, 259.530], ["M9", 73.216, 249.930], ["M9", 73.216, 251.530],
-  ["M9", 73.216, 253.130], ["M9", 73.216, 254.730], ["M9", 73.216, 256.330], ["M9", 73.216, 257.930], ["M9", 73.216, 259.530], ["M9", 67.216, 249.930], ["M9", 67.216, 251.530], ["M9", 67.216, 253.130],
-  ["M9", 67.216, 254.730], ["M9", 67.216, 256.330], ["M9", 67.216, 257.930], ["M9", 67.216, 259.530], ["M9", 115.216, 249.930], ["M9", 115.216, 251.530], ["M9", 115.216, 253.130], ["M9", 115.216, 254.730],
-  ["M9", 115.216, 256.330], ["M9", 115.216, 257.930], ["M9", 115.216, 259.530], ["M9", 109.216, 249.930], ["M9", 109.216, 251.530], ["M9", 109.216, 253.130], ["M9", 109.216, 254.730], ["M9", 109.216, 256.330],
-  ["M9", 109.216, 257.930], ["M9", 109.216, 259.530], ["M9", 151.216, 249.930], ["M9", 151.216, 251.530], ["M9", 151.216, 253.130], ["M9", 151.216, 254.730], ["M9", 151.216, 256.330], ["M9", 151.216, 257.930],
-  ["M9", 151.216, 259.530], ["M9", 145.216, 249.930], ["M9", 145.216, 251.530], ["M9", 145.216, 253.130], ["M9", 145.216, 254.730], ["M9", 145.216, 256.330], ["M9", 145.216, 257.930], ["M9", 145.216, 259.530],
-  ["M9", 193.216, 249.930], ["M9", 193.216, 251.530], ["M9", 193.216, 253.130], ["M9", 193.216, 254.730], ["M9", 193.216, 256.330], ["M9", 193.216, 257.930], ["M9", 193.216, 259.530], ["M9", 187.216, 249.930],
-  ["M9", 187.216, 251.530], ["M9", 187.216, 253.130], ["M9", 187.216, 254.730], ["M9", 187.216, 256.330], ["M9", 187.216, 257.930], ["M9", 187.216, 259.530], ["M9", 235.216, 249.930], ["M9", 235.216, 251.530],
-  ["M9", 235.216, 253.130], ["M9", 235.216, 254.730], ["M9", 235.216, 256.330], ["M9", 235.216, 257.930], ["M9", 235.216, 259.530], ["M9", 229.216, 249.930], ["M9", 229.216, 251.530], ["M9", 229.216, 253.130],
-  ["M9", 229.216, 254.730], ["M9", 229.216, 256.330], ["M9", 229.216, 257.930], ["M9", 229.216, 259.530], ["M9", 271.216, 249.930], ["M9", 271.216, 251.530], ["M9", 271.216, 253.130], ["M9", 271.216, 254.730],
-  ["M9", 271.216, 256.330], ["M9", 271.216, 257.930], ["M9", 271.216, 259.530], ["M9", 265.216, 249.930], ["M9", 265.216, 251.530], ["M9", 265.216, 253.130], ["M9", 265.216, 254.730], ["M9", 265.216, 256.330],
-  ["M9", 265.216, 257.930], ["M9", 265.216, 259.530], ["M9", 313.216, 249.930], ["M9", 313.216, 251.530], ["M9", 313.216, 253.130], ["M9", 313.216, 254.730], ["M9", 313.216, 256.330], ["M9", 313.216, 257.930],
-  ["M9", 313.216, 259.530], ["M9", 307.216, 249.930], ["M9", 307.216, 251.530], ["M9", 307.216, 253.130], ["M9", 307.216, 254.730], ["M9", 307.216, 256.330], ["M9", 307.216, 257.930], ["M9", 307.216, 259.530],
 ]
 sources.VSS = [
   ["M9", 10.216, 9.930], ["M9", 10.216, 11.530], ["M9", 10.216, 13.130], ["M9", 10.216, 14.730], ["M9", 10.216, 16.330], ["M9", 10.216, 17.930], ["M9", 10.216, 19.530], ["M9", 52.216, 9.930],
@@ -183,48 +169,41 @@ sources.VSS = [
   ["M9", 208.216, 11.530], ["M9", 208.216, 13.130], ["M9", 208.216, 14.730], ["M9", 208.216, 16.330], ["M9", 208.216, 17.930], ["M9", 208.216, 19.530], ["M9", 250.216, 9.930], ["M9", 250.216, 11.530],
   ["M9", 250.216, 13.130], ["M9", 250.216, 14.730], ["M9", 250.216, 16.330], ["M9", 250.216, 17.930], ["M9", 250.216, 19.530], ["M9", 292.216, 9.930], ["M9", 292.216, 11.530], ["M9", 292.216, 13.130],
   ["M9", 292.216, 14.730], ["M9", 292.216, 16.330], ["M9", 292.216, 17.930], ["M9", 292.216, 19.530], ["M9", 286.216, 9.930], ["M9", 286.216, 11.530], ["M9", 286.216, 13.130], ["M9", 286.216, 14.730],
-  ["M9", 286.216, 16.330], ["M9", 286.216, 17.930], ["M9", 286.216, 19.530], ["M9", 334.216, 9.930], ["M9", 334.216, 11.530], ["M9", 334.216, 13.130], ["M9", 334.216, 14.730], ["M9", 334.216, 16.330],
-  ["M9", 334.216, 17.930], ["M9", 334.216, 19.530], ["M9", 328.216, 9.930], ["M9", 328.216, 11.530], ["M9", 328.216, 13.130], ["M9", 328.216, 14.730], ["M9", 328.216, 16.330], ["M9", 328.216, 17.930],
-  ["M9", 328.216, 19.530], ["M9", 10.216, 49.930], ["M9", 10.216, 51.530], ["M9", 10.216, 53.130], ["M9", 10.216, 54.730], ["M9", 10.216, 56.330], ["M9", 10.216, 57.930], ["M9", 10.216, 59.530],
-  ["M9", 52.216, 49.930], ["M9", 52.216, 51.530], ["M9", 52.216, 53.130], ["M9", 52.216, 54.730], ["M9", 52.216, 56.330], ["M9", 52.216, 57.930], ["M9", 52.216, 59.530], ["M9", 46.216, 49.930],
-  ["M9", 46.216, 51.530], ["M9", 46.216, 53.130], ["M9", 46.216, 54.730], ["M9", 46.216, 56.330], ["M9", 46.216, 57.930], ["M9", 46.216, 59.530], ["M9", 94.216, 49.930], ["M9", 94.216, 51.530],
-  ["M9", 94.216, 53.130], ["M9", 94.216, 54.730], ["M9", 94.216, 56.330], ["M9", 94.216, 57.930], ["M9", 94.216, 59.530], ["M9", 88.216, 49.930], ["M9", 88.216, 51.530], ["M9", 88.216, 53.130],
-  ["M9", 88.216, 54.730], ["M9", 88.216, 56.330], ["M9", 88.216, 57.930], ["M9", 88.216, 59.530], ["M9", 130.216, 49.930], ["M9", 130.216, 51.530], ["M9", 130.216, 53.130], ["M9", 130.216, 54.730],
-  ["M9", 130.216, 56.330], ["M9", 130.216, 57.930], ["M9", 130.216, 59.530], ["M9", 172.216, 49.930], ["M9", 172.216, 51.530], ["M9", 172.216, 53.130], ["M9", 172.216, 54.730], ["M9", 172.216, 56.330],
-  ["M9", 172.216, 57.930], ["M9", 172.216, 59.530], ["M9", 166.216, 49.930], ["M9", 166.216, 51.530], ["M9", 166.216, 53.130], ["M9", 166.216, 54.730], ["M9", 166.216, 56.330], ["M9", 166.216, 57.930],
-  ["M9", 166.216, 59.530], ["M9", 214.216, 49.930], ["M9", 214.216, 51.530], ["M9", 214.216, 53.130], ["M9", 214.216, 54.730], ["M9", 214.216, 56.330], ["M9", 214.216, 57.930], ["M9", 214.216, 59.530],
-  ["M9", 208.216, 49.930], ["M9", 208.216, 51.530], ["M9", 208.216, 53.130], ["M9", 208.216, 54.730], ["M9", 208.216, 56.330], ["M9", 208.216, 57.930], ["M9", 208.216, 59.530], ["M9", 250.216, 49.930],
-  ["M9", 250.216, 51.530], ["M9", 250.216, 53.130], ["M9", 250.216, 54.730], ["M9", 250.216, 56.330], ["M9", 250.216, 57.930], ["M9", 250.216, 59.530], ["M9", 292.216, 49.930], ["M9", 292.216, 51.530],
-  ["M9", 292.216, 53.130], ["M9", 292.216, 54.730], ["M9", 292.216, 56.330], ["M9", 292.216, 57.930], ["M9", 292.216, 59.530], ["M9", 286.216, 49.930], ["M9", 286.216, 51.530], ["M9", 286.216, 53.130],
-  ["M9", 286.216, 54.730], ["M9", 286.216, 56.330], ["M9", 286.216, 57.930], ["M9", 286.216, 59.530], ["M9", 334.216, 49.930], ["M9", 334.216, 51.530], ["M9", 334.216, 53.130], ["M9", 334.216, 54.730],
-  ["M9", 334.216, 56.330], ["M9", 334.216, 57.930], ["M9", 334.216, 59.530], ["M9", 328.216, 49.930], ["M9", 328.216, 51.530], ["M9", 328.216, 53.130], ["M9", 328.216, 54.730], ["M9", 328.216, 56.330],
-  ["M9", 328.216, 57.930], ["M9", 328.216, 59.530], ["M9", 10.216, 89.930], ["M9", 10.216, 91.530], ["M9", 10.216, 93.130], ["M9", 10.216, 94.730], ["M9", 10.216, 96.330], ["M9", 10.216, 97.930],
-  ["M9", 10.216, 99.530], ["M9", 52.216, 89.930], ["M9", 52.216, 91.530], ["M9", 52.216, 93.130], ["M9", 52.216, 94.730], ["M9", 52.216, 96.330], ["M9", 52.216, 97.930], ["M9", 52.216, 99.530],
-  ["M9", 46.216, 89.930], ["M9", 46.216, 91.530], ["M9", 46.216, 93.130], ["M9", 46.216, 94.730], ["M9", 46.216, 96.330], ["M9", 46.216, 97.930], ["M9", 46.216, 99.530], ["M9", 94.216, 89.930],
-  ["M9", 94.216, 91.530], ["M9", 94.216, 93.130], ["M9", 94.216, 94.730], ["M9", 94.216, 96.330], ["M9", 94.216, 97.930], ["M9", 94.216, 99.530], ["M9", 88.216, 89.930], ["M9", 88.216, 91.530],
-  ["M9", 88.216, 93.130], ["M9", 88.216, 94.730], ["M9", 88.216, 96.330], ["M9", 88.216, 97.930], ["M9", 88.216, 99.530], ["M9", 130.216, 89.930], ["M9", 130.216, 91.530], ["M9", 130.216, 93.130],
-  ["M9", 130.216, 94.730], ["M9", 130.216, 96.330], ["M9", 130.216, 97.930], ["M9", 130.216, 99.530], ["M9", 172.216, 89.930], ["M9", 172.216, 91.530], ["M9", 172.216, 93.130], ["M9", 172.216, 94.730],
-  ["M9", 172.216, 96.330], ["M9", 172.216, 97.930], ["M9", 172.216, 99.530], ["M9", 166.216, 89.930], ["M9", 166.216, 91.530], ["M9", 166.216, 93.130], ["M9", 166.216, 94.730], ["M9", 166.216, 96.330],
-  ["M9", 166.216, 97.930], ["M9", 166.216, 99.530], ["M9", 214.216, 89.930], ["M9", 214.216, 91.530], ["M9", 214.216, 93.130], ["M9", 214.216, 94.730], ["M9", 214.216, 96.330], ["M9", 214.216, 97.930],
-  ["M9", 214.216, 99.530], ["M9", 208.216, 89.930], ["M9", 208.216, 91.530], ["M9", 208.216, 93.130], ["M9", 208.216, 94.730], ["M9", 208.216, 96.330], ["M9", 208.216, 97.930], ["M9", 208.216, 99.530],
-  ["M9", 250.216, 89.930], ["M9", 250.216, 91.530], ["M9", 250.216, 93.130], ["M9", 250.216, 94.730], ["M9", 250.216, 96.330], ["M9", 250.216, 97.930], ["M9", 250.216, 99.530], ["M9", 292.216, 89.930],
-  ["M9", 292.216, 91.530], ["M9", 292.216, 93.130], ["M9", 292.216, 94.730], ["M9", 292.216, 96.330], ["M9", 292.216, 97.930], ["M9", 292.216, 99.530], ["M9", 286.216, 89.930], ["M9", 286.216, 91.530],
-  ["M9", 286.216, 93.130], ["M9", 286.216, 94.730], ["M9", 286.216, 96.330], ["M9", 286.216, 97.930], ["M9", 286.216, 99.530], ["M9", 334.216, 89.930], ["M9", 334.216, 91.530], ["M9", 334.216, 93.130],
-  ["M9", 334.216, 94.730], ["M9", 334.216, 96.330], ["M9", 334.216, 97.930], ["M9", 334.216, 99.530], ["M9", 328.216, 89.930], ["M9", 328.216, 91.530], ["M9", 328.216, 93.130], ["M9", 328.216, 94.730],
-  ["M9", 328.216, 96.330], ["M9", 328.216, 97.930], ["M9", 328.216, 99.530], ["M9", 10.216, 129.930], ["M9", 10.216, 131.530], ["M9", 10.216, 133.130], ["M9", 10.216, 134.730], ["M9", 10.216, 136.330],
-  ["M9", 10.216, 137.930], ["M9", 10.216, 139.530], ["M9", 52.216, 129.930], ["M9", 52.216, 131.530], ["M9", 52.216, 133.130], ["M9", 52.216, 134.730], ["M9", 52.216, 136.330], ["M9", 52.216, 137.930],
-  ["M9", 52.216, 139.530], ["M9", 46.216, 129.930], ["M9", 46.216, 131.530], ["M9", 46.216, 133.130], ["M9", 46.216, 134.730], ["M9", 46.216, 136.330], ["M9", 46.216, 137.930], ["M9", 46.216, 139.530],
-  ["M9", 94.216, 129.930], ["M9", 94.216, 131.530], ["M9", 94.216, 133.130], ["M9", 94.216, 134.730], ["M9", 94.216, 136.330], ["M9", 94.216, 137.930], ["M9", 94.216, 139.530], ["M9", 88.216, 129.930],
-  ["M9", 88.216, 131.530], ["M9", 88.216, 133.130], ["M9", 88.216, 134.730], ["M9", 88.216, 136.330], ["M9", 88.216, 137.930], ["M9", 88.216, 139.530], ["M9", 130.216, 129.930], ["M9", 130.216, 131.530],
-  ["M9", 130.216, 133.130], ["M9", 130.216, 134.730], ["M9", 130.216, 136.330], ["M9", 130.216, 137.930], ["M9", 130.216, 139.530], ["M9", 172.216, 129.930], ["M9", 172.216, 131.530], ["M9", 172.216, 133.130],
-  ["M9", 172.216, 134.730], ["M9", 172.216, 136.330], ["M9", 172.216, 137.930], ["M9", 172.216, 139.530], ["M9", 166.216, 129.930], ["M9", 166.216, 131.530], ["M9", 166.216, 133.130], ["M9", 166.216, 134.730],
-  ["M9", 166.216, 136.330], ["M9", 166.216, 137.930], ["M9", 166.216, 139.530], ["M9", 214.216, 129.930], ["M9", 214.216, 131.530], ["M9", 214.216, 133.130], ["M9", 214.216, 134.730], ["M9", 214.216, 136.330],
-  ["M9", 214.216, 137.930], ["M9", 214.216, 139.530], ["M9", 208.216, 129.930], ["M9", 208.216, 131.530], ["M9", 208.216, 133.130], ["M9", 208.216, 134.730], ["M9", 208.216, 136.330], ["M9", 208.216, 137.930],
-  ["M9", 208.216, 139.530], ["M9", 250.216, 129.930], ["M9", 250.216, 131.530], ["M9", 250.216, 133.130], ["M9", 250.216, 134.730], ["M9", 250.216, 136.330], ["M9", 250.216, 137.930], ["M9", 250.216, 139.530],
-  ["M9", 292.216, 129.930], ["M9", 292.216, 131.530], ["M9", 292.216, 133.130], ["M9", 292.216, 134.730], ["M9", 292.216, 136.330], ["M9", 292.216, 137.930], ["M9", 292.216, 139.530], ["M9", 286.216, 129.930],
-  ["M9", 286.216, 131.530], ["M9", 286.216, 133.130], ["M9", 286.216, 134.730], ["M9", 286.216, 136.330], ["M9", 286.216, 137.930], ["M9", 286.216, 139.530], ["M9", 334.216, 129.930], ["M9", 334.216, 131.530],
-  ["M9", 334.216, 133.130], ["M9", 334.216, 134.730], ["M9", 334.216, 136.330], ["M9", 334.216, 137.930], ["M9", 334.216, 139.530], ["M9", 328.216, 129.930], ["M9", 328.216, 131.530], ["M9", 328.216, 133.130],
-  ["M9", 328.216, 134.730], ["M9", 328.216, 136.330], ["M9", 328.216, 137.930], ["M9", 328.216, 139.530], ["M9", 10.216, 169.930], ["M9", 10.216, 171.530], ["M9", 10.216, 173.130], ["M9", 10.216, 174.730],
+  ["M9", 286.216, 16.330], ["M9", 286.216, 17.930], ["M9", 286.216, 19.530], ["M9", 10.216, 49.930], ["M9", 10.216, 51.530], ["M9", 10.216, 53.130], ["M9", 10.216, 54.730], ["M9", 10.216, 56.330],
+  ["M9", 10.216, 57.930], ["M9", 10.216, 59.530], ["M9", 52.216, 49.930], ["M9", 52.216, 51.530], ["M9", 52.216, 53.130], ["M9", 52.216, 54.730], ["M9", 52.216, 56.330], ["M9", 52.216, 57.930],
+  ["M9", 52.216, 59.530], ["M9", 46.216, 49.930], ["M9", 46.216, 51.530], ["M9", 46.216, 53.130], ["M9", 46.216, 54.730], ["M9", 46.216, 56.330], ["M9", 46.216, 57.930], ["M9", 46.216, 59.530],
+  ["M9", 94.216, 49.930], ["M9", 94.216, 51.530], ["M9", 94.216, 53.130], ["M9", 94.216, 54.730], ["M9", 94.216, 56.330], ["M9", 94.216, 57.930], ["M9", 94.216, 59.530], ["M9", 88.216, 49.930],
+  ["M9", 88.216, 51.530], ["M9", 88.216, 53.130], ["M9", 88.216, 54.730], ["M9", 88.216, 56.330], ["M9", 88.216, 57.930], ["M9", 88.216, 59.530], ["M9", 130.216, 49.930], ["M9", 130.216, 51.530],
+  ["M9", 130.216, 53.130], ["M9", 130.216, 54.730], ["M9", 130.216, 56.330], ["M9", 130.216, 57.930], ["M9", 130.216, 59.530], ["M9", 172.216, 49.930], ["M9", 172.216, 51.530], ["M9", 172.216, 53.130],
+  ["M9", 172.216, 54.730], ["M9", 172.216, 56.330], ["M9", 172.216, 57.930], ["M9", 172.216, 59.530], ["M9", 166.216, 49.930], ["M9", 166.216, 51.530], ["M9", 166.216, 53.130], ["M9", 166.216, 54.730],
+  ["M9", 166.216, 56.330], ["M9", 166.216, 57.930], ["M9", 166.216, 59.530], ["M9", 214.216, 49.930], ["M9", 214.216, 51.530], ["M9", 214.216, 53.130], ["M9", 214.216, 54.730], ["M9", 214.216, 56.330],
+  ["M9", 214.216, 57.930], ["M9", 214.216, 59.530], ["M9", 208.216, 49.930], ["M9", 208.216, 51.530], ["M9", 208.216, 53.130], ["M9", 208.216, 54.730], ["M9", 208.216, 56.330], ["M9", 208.216, 57.930],
+  ["M9", 208.216, 59.530], ["M9", 250.216, 49.930], ["M9", 250.216, 51.530], ["M9", 250.216, 53.130], ["M9", 250.216, 54.730], ["M9", 250.216, 56.330], ["M9", 250.216, 57.930], ["M9", 250.216, 59.530],
+  ["M9", 292.216, 49.930], ["M9", 292.216, 51.530], ["M9", 292.216, 53.130], ["M9", 292.216, 54.730], ["M9", 292.216, 56.330], ["M9", 292.216, 57.930], ["M9", 292.216, 59.530], ["M9", 286.216, 49.930],
+  ["M9", 286.216, 51.530], ["M9", 286.216, 53.130], ["M9", 286.216, 54.730], ["M9", 286.216, 56.330], ["M9", 286.216, 57.930], ["M9", 286.216, 59.530], ["M9", 10.216, 89.930], ["M9", 10.216, 91.530],
+  ["M9", 10.216, 93.130], ["M9", 10.216, 94.730], ["M9", 10.216, 96.330], ["M9", 10.216, 97.930], ["M9", 10.216, 99.530], ["M9", 52.216, 89.930], ["M9", 52.216, 91.530], ["M9", 52.216, 93.130],
+  ["M9", 52.216, 94.730], ["M9", 52.216, 96.330], ["M9", 52.216, 97.930], ["M9", 52.216, 99.530], ["M9", 46.216, 89.930], ["M9", 46.216, 91.530], ["M9", 46.216, 93.130], ["M9", 46.216, 94.730],
+  ["M9", 46.216, 96.330], ["M9", 46.216, 97.930], ["M9", 46.216, 99.530], ["M9", 94.216, 89.930], ["M9", 94.216, 91.530], ["M9", 94.216, 93.130], ["M9", 94.216, 94.730], ["M9", 94.216, 96.330],
+  ["M9", 94.216, 97.930], ["M9", 94.216, 99.530], ["M9", 88.216, 89.930], ["M9", 88.216, 91.530], ["M9", 88.216, 93.130], ["M9", 88.216, 94.730], ["M9", 88.216, 96.330], ["M9", 88.216, 97.930],
+  ["M9", 88.216, 99.530], ["M9", 130.216, 89.930], ["M9", 130.216, 91.530], ["M9", 130.216, 93.130], ["M9", 130.216, 94.730], ["M9", 130.216, 96.330], ["M9", 130.216, 97.930], ["M9", 130.216, 99.530],
+  ["M9", 172.216, 89.930], ["M9", 172.216, 91.530], ["M9", 172.216, 93.130], ["M9", 172.216, 94.730], ["M9", 172.216, 96.330], ["M9", 172.216, 97.930], ["M9", 172.216, 99.530], ["M9", 166.216, 89.930],
+  ["M9", 166.216, 91.530], ["M9", 166.216, 93.130], ["M9", 166.216, 94.730], ["M9", 166.216, 96.330], ["M9", 166.216, 97.930], ["M9", 166.216, 99.530], ["M9", 214.216, 89.930], ["M9", 214.216, 91.530],
+  ["M9", 214.216, 93.130], ["M9", 214.216, 94.730], ["M9", 214.216, 96.330], ["M9", 214.216, 97.930], ["M9", 214.216, 99.530], ["M9", 208.216, 89.930], ["M9", 208.216, 91.530], ["M9", 208.216, 93.130],
+  ["M9", 208.216, 94.730], ["M9", 208.216, 96.330], ["M9", 208.216, 97.930], ["M9", 208.216, 99.530], ["M9", 250.216, 89.930], ["M9", 250.216, 91.530], ["M9", 250.216, 93.130], ["M9", 250.216, 94.730],
+  ["M9", 250.216, 96.330], ["M9", 250.216, 97.930], ["M9", 250.216, 99.530], ["M9", 292.216, 89.930], ["M9", 292.216, 91.530], ["M9", 292.216, 93.130], ["M9", 292.216, 94.730], ["M9", 292.216, 96.330],
+  ["M9", 292.216, 97.930], ["M9", 292.216, 99.530], ["M9", 286.216, 89.930], ["M9", 286.216, 91.530], ["M9", 286.216, 93.130], ["M9", 286.216, 94.730], ["M9", 286.216, 96.330], ["M9", 286.216, 97.930],
+  ["M9", 286.216, 99.530], ["M9", 10.216, 129.930], ["M9", 10.216, 131.530], ["M9", 10.216, 133.130], ["M9", 10.216, 134.730], ["M9", 10.216, 136.330], ["M9", 10.216, 137.930], ["M9", 10.216, 139.530],
+  ["M9", 52.216, 129.930], ["M9", 52.216, 131.530], ["M9", 52.216, 133.130], ["M9", 52.216, 134.730], ["M9", 52.216, 136.330], ["M9", 52.216, 137.930], ["M9", 52.216, 139.530], ["M9", 46.216, 129.930],
+  ["M9", 46.216, 131.530], ["M9", 46.216, 133.130], ["M9", 46.216, 134.730], ["M9", 46.216, 136.330], ["M9", 46.216, 137.930], ["M9", 46.216, 139.530], ["M9", 94.216, 129.930], ["M9", 94.216, 131.530],
+  ["M9", 94.216, 133.130], ["M9", 94.216, 134.730], ["M9", 94.216, 136.330], ["M9", 94.216, 137.930], ["M9", 94.216, 139.530], ["M9", 88.216, 129.930], ["M9", 88.216, 131.530], ["M9", 88.216, 133.130],
+  ["M9", 88.216, 134.730], ["M9", 88.216, 136.330], ["M9", 88.216, 137.930], ["M9", 88.216, 139.530], ["M9", 130.216, 129.930], ["M9", 130.216, 131.530], ["M9", 130.216, 133.130], ["M9", 130.216, 134.730],
+  ["M9", 130.216, 136.330], ["M9", 130.216, 137.930], ["M9", 130.216, 139.530], ["M9", 172.216, 129.930], ["M9", 172.216, 131.530], ["M9", 172.216, 133.130], ["M9", 172.216, 134.730], ["M9", 172.216, 136.330],
+  ["M9", 172.216, 137.930], ["M9", 172.216, 139.530], ["M9", 166.216, 129.930], ["M9", 166.216, 131.530], ["M9", 166.216, 133.130], ["M9", 166.216, 134.730], ["M9", 166.216, 136.330], ["M9", 166.216, 137.930],
+  ["M9", 166.216, 139.530], ["M9", 214.216, 129.930], ["M9", 214.216, 131.530], ["M9", 214.216, 133.130], ["M9", 214.216, 134.730], ["M9", 214.216, 136.330], ["M9", 214.216, 137.930], ["M9", 214.216, 139.530],
+  ["M9", 208.216, 129.930], ["M9", 208.216, 131.530], ["M9", 208.216, 133.130], ["M9", 208.216, 134.730], ["M9", 208.216, 136.330], ["M9", 208.216, 137.930], ["M9", 208.216, 139.530], ["M9", 250.216, 129.930],
+  ["M9", 250.216, 131.530], ["M9", 250.216, 133.130], ["M9", 250.216, 134.730], ["M9", 250.216, 136.330], ["M9", 250.216, 137.930], ["M9", 250.216, 139.530], ["M9", 292.216, 129.930], ["M9", 292.216, 131.530],
+  ["M9", 292.216, 133.130], ["M9", 292.216, 134.730], ["M9", 292.216, 136.330], ["M9", 292.216, 137.930], ["M9", 292.216, 139.530], ["M9", 286.216, 129.930], ["M9", 286.216, 131.530], ["M9", 286.216, 133.130],
+  ["M9", 286.216, 134.730], ["M9", 286.216, 136.330], ["M9", 286.216, 137.930], ["M9", 286.216, 139.530], ["M9", 10.216, 169.930], ["M9", 10.216, 171.530], ["M9", 10.216, 173.130], ["M9", 10.216, 174.730],
   ["M9", 10.216, 176.330], ["M9", 10.216, 177.930], ["M9", 10.216, 179.530], ["M9", 52.216, 169.930], ["M9", 52.216, 171.530], ["M9", 52.216, 173.130], ["M9", 52.216, 174.730], ["M9", 52.216, 176.330],
   ["M9", 52.216, 177.930], ["M9", 52.216, 179.530], ["M9", 46.216, 169.930], ["M9", 46.216, 171.530], ["M9", 46.216, 173.130], ["M9", 46.216, 174.730], ["M9", 46.216, 176.330], ["M9", 46.216, 177.930],
   ["M9", 46.216, 179.530], ["M9", 94.216, 169.930], ["M9", 94.216, 171.530], ["M9", 94.216, 173.130], ["M9", 94.216, 174.730], ["M9", 94.216, 176.330], ["M9", 94.216, 177.930], ["M9", 94.216, 179.530],
@@ -235,35 +214,19 @@ sources.VSS = [
   ["M9", 214.216, 176.330], ["M9", 214.216, 177.930], ["M9", 214.216, 179.530], ["M9", 208.216, 169.930], ["M9", 208.216, 171.530], ["M9", 208.216, 173.130], ["M9", 208.216, 174.730], ["M9", 208.216, 176.330],
   ["M9", 208.216, 177.930], ["M9", 208.216, 179.530], ["M9", 250.216, 169.930], ["M9", 250.216, 171.530], ["M9", 250.216, 173.130], ["M9", 250.216, 174.730], ["M9", 250.216, 176.330], ["M9", 250.216, 177.930],
   ["M9", 250.216, 179.530], ["M9", 292.216, 169.930], ["M9", 292.216, 171.530], ["M9", 292.216, 173.130], ["M9", 292.216, 174.730], ["M9", 292.216, 176.330], ["M9", 292.216, 177.930], ["M9", 292.216, 179.530],
-  ["M9", 286.216, 169.930], ["M9", 286.216, 171.530], ["M9", 286.216, 173.130], ["M9", 286.216, 174.730], ["M9", 286.216, 176.330], ["M9", 286.216, 177.930], ["M9", 286.216, 179.530], ["M9", 334.216, 169.930],
-  ["M9", 334.216, 171.530], ["M9", 334.216, 173.130], ["M9", 334.216, 174.730], ["M9", 334.216, 176.330], ["M9", 334.216, 177.930], ["M9", 334.216, 179.530], ["M9", 328.216, 169.930], ["M9", 328.216, 171.530],
-  ["M9", 328.216, 173.130], ["M9", 328.216, 174.730], ["M9", 328.216, 176.330], ["M9", 328.216, 177.930], ["M9", 328.216, 179.530], ["M9", 10.216, 209.930], ["M9", 10.216, 211.530], ["M9", 10.216, 213.130],
-  ["M9", 10.216, 214.730], ["M9", 10.216, 216.330], ["M9", 10.216, 217.930], ["M9", 10.216, 219.530], ["M9", 52.216, 209.930], ["M9", 52.216, 211.530], ["M9", 52.216, 213.130], ["M9", 52.216, 214.730],
-  ["M9", 52.216, 216.330], ["M9", 52.216, 217.930], ["M9", 52.216, 219.530], ["M9", 46.216, 209.930], ["M9", 46.216, 211.530], ["M9", 46.216, 213.130], ["M9", 46.216, 214.730], ["M9", 46.216, 216.330],
-  ["M9", 46.216, 217.930], ["M9", 46.216, 219.530], ["M9", 94.216, 209.930], ["M9", 94.216, 211.530], ["M9", 94.216, 213.130], ["M9", 94.216, 214.730], ["M9", 94.216, 216.330], ["M9", 94.216, 217.930],
-  ["M9", 94.216, 219.530], ["M9", 88.216, 209.930], ["M9", 88.216, 211.530], ["M9", 88.216, 213.130], ["M9", 88.216, 214.730], ["M9", 88.216, 216.330], ["M9", 88.216, 217.930], ["M9", 88.216, 219.530],
-  ["M9", 130.216, 209.930], ["M9", 130.216, 211.530], ["M9", 130.216, 213.130], ["M9", 130.216, 214.730], ["M9", 130.216, 216.330], ["M9", 130.216, 217.930], ["M9", 130.216, 219.530], ["M9", 172.216, 209.930],
-  ["M9", 172.216, 211.530], ["M9", 172.216, 213.130], ["M9", 172.216, 214.730], ["M9", 172.216, 216.330], ["M9", 172.216, 217.930], ["M9", 172.216, 219.530], ["M9", 166.216, 209.930], ["M9", 166.216, 211.530],
-  ["M9", 166.216, 213.130], ["M9", 166.216, 214.730], ["M9", 166.216, 216.330], ["M9", 166.216, 217.930], ["M9", 166.216, 219.530], ["M9", 214.216, 209.930], ["M9", 214.216, 211.530], ["M9", 214.216, 213.130],
-  ["M9", 214.216, 214.730], ["M9", 214.216, 216.330], ["M9", 214.216, 217.930], ["M9", 214.216, 219.530], ["M9", 208.216, 209.930], ["M9", 208.216, 211.530], ["M9", 208.216, 213.130], ["M9", 208.216, 214.730],
-  ["M9", 208.216, 216.330], ["M9", 208.216, 217.930], ["M9", 208.216, 219.530], ["M9", 250.216, 209.930], ["M9", 250.216, 211.530], ["M9", 250.216, 213.130], ["M9", 250.216, 214.730], ["M9", 250.216, 216.330],
-  ["M9", 250.216, 217.930], ["M9", 250.216, 219.530], ["M9", 292.216, 209.930], ["M9", 292.216, 211.530], ["M9", 292.216, 213.130], ["M9", 292.216, 214.730], ["M9", 292.216, 216.330], ["M9", 292.216, 217.930],
-  ["M9", 292.216, 219.530], ["M9", 286.216, 209.930], ["M9", 286.216, 211.530], ["M9", 286.216, 213.130], ["M9", 286.216, 214.730], ["M9", 286.216, 216.330], ["M9", 286.216, 217.930], ["M9", 286.216, 219.530],
-  ["M9", 334.216, 209.930], ["M9", 334.216, 211.530], ["M9", 334.216, 213.130], ["M9", 334.216, 214.730], ["M9", 334.216, 216.330], ["M9", 334.216, 217.930], ["M9", 334.216, 219.530], ["M9", 328.216, 209.930],
-  ["M9", 328.216, 211.530], ["M9", 328.216, 213.130], ["M9", 328.216, 214.730], ["M9", 328.216, 216.330], ["M9", 328.216, 217.930], ["M9", 328.216, 219.530], ["M9", 10.216, 249.930], ["M9", 10.216, 251.530],
-  ["M9", 10.216, 253.130], ["M9", 10.216, 254.730], ["M9", 10.216, 256.330], ["M9", 10.216, 257.930], ["M9", 10.216, 259.530], ["M9", 52.216, 249.930], ["M9", 52.216, 251.530], ["M9", 52.216, 253.130],
-  ["M9", 52.216, 254.730], ["M9", 52.216, 256.330], ["M9", 52.216, 257.930], ["M9", 52.216, 259.530], ["M9", 46.216, 249.930], ["M9", 46.216, 251.530], ["M9", 46.216, 253.130], ["M9", 46.216, 254.730],
-  ["M9", 46.216, 256.330], ["M9", 46.216, 257.930], ["M9", 46.216, 259.530], ["M9", 94.216, 249.930], ["M9", 94.216, 251.530], ["M9", 94.216, 253.130], ["M9", 94.216, 254.730], ["M9", 94.216, 256.330],
-  ["M9", 94.216, 257.930], ["M9", 94.216, 259.530], ["M9", 88.216, 249.930], ["M9", 88.216, 251.530], ["M9", 88.216, 253.130], ["M9", 88.216, 254.730], ["M9", 88.216, 256.330], ["M9", 88.216, 257.930],
-  ["M9", 88.216, 259.530], ["M9", 130.216, 249.930], ["M9", 130.216, 251.530], ["M9", 130.216, 253.130], ["M9", 130.216, 254.730], ["M9", 130.216, 256.330], ["M9", 130.216, 257.930], ["M9", 130.216, 259.530],
-  ["M9", 172.216, 249.930], ["M9", 172.216, 251.530], ["M9", 172.216, 253.130], ["M9", 172.216, 254.730], ["M9", 172.216, 256.330], ["M9", 172.216, 257.930], ["M9", 172.216, 259.530], ["M9", 166.216, 249.930],
-  ["M9", 166.216, 251.530], ["M9", 166.216, 253.130], ["M9", 166.216, 254.730], ["M9", 166.216, 256.330], ["M9", 166.216, 257.930], ["M9", 166.216, 259.530], ["M9", 214.216, 249.930], ["M9", 214.216, 251.530],
-  ["M9", 214.216, 253.130], ["M9", 214.216, 254.730], ["M9", 214.216, 256.330], ["M9", 214.216, 257.930], ["M9", 214.216, 259.530], ["M9", 208.216, 249.930], ["M9", 208.216, 251.530], ["M9", 208.216, 253.130],
-  ["M9", 208.216, 254.730], ["M9", 208.216, 256.330], ["M9", 208.216, 257.930], ["M9", 208.216, 259.530], ["M9", 250.216, 249.930], ["M9", 250.216, 251.530], ["M9", 250.216, 253.130], ["M9", 250.216, 254.730],
-  ["M9", 250.216, 256.330], ["M9", 250.216, 257.930], ["M9", 250.216, 259.530], ["M9", 292.216, 249.930], ["M9", 292.216, 251.530], ["M9", 292.216, 253.130], ["M9", 292.216, 254.730], ["M9", 292.216, 256.330],
-  ["M9", 292.216, 257.930], ["M9", 292.216, 259.530], ["M9", 286.216, 249.930], ["M9", 286.216, 251.530], ["M9", 286.216, 253.130], ["M9", 286.216, 254.730], ["M9", 286.216, 256.330], ["M9", 286.216, 257.930],
-  ["M9", 286.216, 259.530], ["M9", 334.216, 249.930], ["M9", 334.216, 251.530], ["M9", 334.216, 253.130], ["M9", 334.216, 254.730], ["M9", 334.216, 256.330], ["M9", 334.216, 257.930], ["M9", 334.216, 259.530],
-  ["M9", 328.216, 249.930], ["M9", 328.216, 251.530], ["M9", 328.216, 253.130], ["M9", 328.216, 254.730], ["M9", 328.216, 256.330], ["M9", 328.216, 257.930], ["M9", 328.216, 259.530],
+  ["M9", 286.216, 169.930], ["M9", 286.216, 171.530], ["M9", 286.216, 173.130], ["M9", 286.216, 174.730], ["M9", 286.216, 176.330], ["M9", 286.216, 177.930], ["M9", 286.216, 179.530], ["M9", 10.216, 209.930],
+  ["M9", 10.216, 211.530], ["M9", 10.216, 213.130], ["M9", 10.216, 214.730], ["M9", 10.216, 216.330], ["M9", 10.216, 217.930], ["M9", 10.216, 219.530], ["M9", 52.216, 209.930], ["M9", 52.216, 211.530],
+  ["M9", 52.216, 213.130], ["M9", 52.216, 214.730], ["M9", 52.216, 216.330], ["M9", 52.216, 217.930], ["M9", 52.216, 219.530], ["M9", 46.216, 209.930], ["M9", 46.216, 211.530], ["M9", 46.216, 213.130],
+  ["M9", 46.216, 214.730], ["M9", 46.216, 216.330], ["M9", 46.216, 217.930], ["M9", 46.216, 219.530], ["M9", 94.216, 209.930], ["M9", 94.216, 211.530], ["M9", 94.216, 213.130], ["M9", 94.216, 214.730],
+  ["M9", 94.216, 216.330], ["M9", 94.216, 217.930], ["M9", 94.216, 219.530], ["M9", 88.216, 209.930], ["M9", 88.216, 211.530], ["M9", 88.216, 213.130], ["M9", 88.216, 214.730], ["M9", 88.216, 216.330],
+  ["M9", 88.216, 217.930], ["M9", 88.216, 219.530], ["M9", 130.216, 209.930], ["M9", 130.216, 211.530], ["M9", 130.216, 213.130], ["M9", 130.216, 214.730], ["M9", 130.216, 216.330], ["M9", 130.216, 217.930],
+  ["M9", 130.216, 219.530], ["M9", 172.216, 209.930], ["M9", 172.216, 211.530], ["M9", 172.216, 213.130], ["M9", 172.216, 214.730], ["M9", 172.216, 216.330], ["M9", 172.216, 217.930], ["M9", 172.216, 219.530],
+  ["M9", 166.216, 209.930], ["M9", 166.216, 211.530], ["M9", 166.216, 213.130], ["M9", 166.216, 214.730], ["M9", 166.216, 216.330], ["M9", 166.216, 217.930], ["M9", 166.216, 219.530], ["M9", 214.216, 209.930],
+  ["M9", 214.216, 211.530], ["M9", 214.216, 213.130], ["M9", 214.216, 214.730], ["M9", 214.216, 216.330], ["M9", 214.216, 217.930], ["M9", 214.216, 219.530], ["M9", 208.216, 209.930], ["M9", 208.216, 211.530],
+  ["M9", 208.216, 213.130], ["M9", 208.216, 214.730], ["M9", 208.216, 216.330], ["M9", 208.216, 217.930], ["M9", 208.216, 219.530], ["M9", 250.216, 209.930], ["M9", 250.216, 211.530], ["M9", 250.216, 213.130],
+  ["M9", 250.216, 214.730], ["M9", 250.216, 216.330], ["M9", 250.216, 217.930], ["M9", 250.216, 219.530], ["M9", 292.216, 209.930], ["M9", 292.216, 211.530], ["M9", 292.216, 213.130], ["M9", 292.216, 214.730],
+  ["M9", 292.216, 216.330], ["M9", 292.216, 217.930], ["M9", 292.216, 219.530], ["M9", 286.216, 209.930], ["M9", 286.216, 211.530], ["M9", 286.216, 213.130], ["M9", 286.216, 214.730], ["M9", 286.216, 216.330],
+  ["M9", 286.216, 217.930], ["M9", 286.216, 219.530],
 ]
 
 [[coverage.exclude]]

@@ -20,10 +20,10 @@ if {$stage in {4_place 4_1_gpl}} {
 set corner $::env(CORNER)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef.whole
-  # Split the M5 supply pins at the top's M8 pair pitch, 6.063 um, which pdn_top.tcl derives from the
+  # Split the M5 supply pins at the top's M8 pair pitch, 6.291 um, which pdn_top.tcl derives from the
   # partitions' mid-rows and prints, and where it checks every boundary against its straps
   source $flow_dir/scripts/segment_supply_pins.tcl
-  set m8_pair_pitch 6.063
+  set m8_pair_pitch 6.291
   set supply_segment_phases {VSS 0.0 VDD 0.0}
   segment_supply_pins $level_dir/$level.lef.whole $level_dir/$level.lef.tmp $m8_pair_pitch $supply_segment_phases
   file rename -force $level_dir/$level.lef.tmp $level_dir/$level.lef
