@@ -401,9 +401,10 @@ The lane and the top had not been routed when this was run.
 
 The M9 straps are 1.6 um wide at a pitch of 40 um for each rail, with VDD
 and VSS alternating 20 um apart (``flow/scripts/pdn_top.tcl``). The
-coordinates follow the top's die of 349.1 x 269.5 um and must be written
-again if the die changes, because a supply point that misses the strap
-fails the sign-off run.
+bump array covers the die with every pad inside it, 48 bumps a rail on the
+die of 330.8 x 254.3 um, and ``flow/scripts/bump_sources.tcl`` writes the
+feed points again from the top's grid whenever the die changes, because a
+supply point that misses the strap fails the sign-off run.
 
 Figures
 ~~~~~~~
