@@ -136,3 +136,114 @@ session::
      - 0 markers, 0 shorts and 0 opens
    * - Mutants, own draw
      - 29 of 30, 20 of 20
+
+The second start of the lane's global route (2,298 s) with the added hold
+repair::
+
+   grt: slow setup wns -3.4 ps, tns -3.7 ps, worst slack -3.4 ps
+   grt: fast hold worst slack -6.9 ps, tns -73.1 ps
+   grt: cells 50850 (flops 6694, clock gates 42, buffers 11651, clock buffers 759, taps 1662 apart)
+   grt: hold buffers 7889, 575.1 um2, 8.18% of cell area
+   grt: overflow 0
+
+The repair inserted 189 hold buffers and cleared the delay line of the
+means, and stopped at -6.9 ps (RSZ-0064) on twelve input registers behind
+the arrival clock gate and on ``slot_ready``. Two of those registers,
+``u_input.arrival[14]`` and ``[6]``, miss setup at SS and hold at FF at
+once. In the SS path the reference flop's clock arrives at 320.4 ps through
+its gated branch, and the register's at about 300 ps through the arrival
+gate's four delay buffers and three port-skew buffers (``BUFx12f`` in LVT);
+at FF the same branches give 160.1 and 211.8 ps. The gated branch of the
+reference (an ``ICGx2`` driving its tree, then ``clock_split`` and a leaf
+buffer) slows by a factor of 2.0 from FF to SS, the arrival gate's buffer
+chain by 1.6, so no data delay meets both corners there.
+
+Swap trials on the global-route database, each in a session of its own
+(placement parasitics), timed the input registers, ``slot_ready``,
+``u_input.arrival_valid`` and the gate's enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swap
+     - Worst hold, FF
+     - Worst setup, SS
+     - Gate enable setup, SS
+   * - none
+     - -7.7 ps (18 pins)
+     - -2.9 ps
+     - +10.9 ps
+   * - port-skew buffers to RVT
+     - -8.3 ps (22 pins)
+     - -2.9 ps
+     - +19.1 ps
+   * - gate tree to SLVT
+     - -3.7 ps (1 pin)
+     - -12.9 ps (23 pins)
+     - +10.9 ps
+   * - feed chain to RVT
+     - -7.1 ps (16 pins)
+     - -2.9 ps
+     - +25.1 ps
+   * - feed chain to RVT, gate tree to SLVT
+     - -3.7 ps (``slot_ready`` alone)
+     - -2.9 ps (``u_input.arrival_valid``)
+     - +22.4 ps
+
+The last row is the routed ECO's new swap (``eco_gate_window`` in
+``flow/scripts/eco_route.tcl``): the five single-fanout buffers ahead of
+the gate to RVT and its five tree buffers to SLVT, kept only if the worst
+slack at the gate's pins improves and the design's does not fall below it.
+It brings every register behind the gate to +1.7 ps of hold and -1.0 ps of
+setup there. ``slot_ready`` and ``u_input.arrival_valid`` are on the main
+tree and are left to the ECO's other swaps. The ECO was not run on a routed
+lane in r40.
+
+Lane detailed route
+-------------------
+
+The detailed route (12 threads, 30 iterations) started from the second
+global route. Its violations by iteration fell slowly after the first
+passes, and from iteration 9 on each pass used little more than one core
+(cpu time 12:05 for 9:28 elapsed at iteration 19)::
+
+   iteration   0      1     2     3     4     5     6     7    8    9
+   violations  18868  5378  4776  2150  1635  1350  1212  1052  927  848
+   iteration   10   11   12   13   14   15   16   17   18   19
+   violations  583  432  266  265  224  222  209  220  168  162
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      5      0      4      0
+   EOL                  8      5      0      6      0      2
+   Metal Spacing        4     26      0      7      0      2
+   Short               11      5      0      7      0      0
+   eolKeepOut          24     13      0     27      0      6
+
+r39's lane, with more cells at a higher density in the earlier outline,
+ended with 15 markers after its 30 iterations. The route was still running
+at iteration 20, after 3 h 35 min, when the build stopped, so its marker
+positions, the ECO, the final stage and the lane's views are not in r40.
+
+Top on provisional views
+------------------------
+
+To find faults of the new die before the lane is final, the top was built
+to global route in a build folder of its own, on the conditioner's final
+views and lane views written from the lane's placed database (ideal clocks,
+``ABSTRACT_STAGE=4_place``). The grid stage stopped at first::
+
+   pdn: M8 straps 2.0 um wide, 1.0 um apart, pairs at 6.291 um
+   Error: pdn.tcl, 28 pdn: a VDD pin segment of u_conditioner ends at y = 66.324 um, 0.008 um from an M8 strap of its net
+
+The top's M8 pair pitch follows the lanes' mid-rows, 6.291 um with the new
+lane height, while the abstracts still split the partitions' supply pins at
+r37's 6.063 um. With the pitch in ``flow/scripts/abstract.tcl`` set to
+6.291 um the grid passes (7,938 segment boundaries, each at least 0.494 um
+from a strap of its net). The bump feed points of ``signoff/cda_top.toml``
+were written again from that grid: 48 bumps a rail, all inside the die
+(``flow/scripts/bump_sources.tcl`` now reads the die's size).
+
+The top's outline came out at 330.804 x 254.340 um (core 330.372 x 253.800
+um, 1.30 to 1), with channels of 10.032 and 9.996 um, a lane-row channel of
+9.996 um and a south strip of 11.922 um. Its global route had overflow 0;
+its timing is not judged here, since the lane views carry no clock tree.
