@@ -220,9 +220,11 @@ passes, and from iteration 9 on each pass used little more than one core
    eolKeepOut          24     13      0     27      0      6
 
 r39's lane, with more cells at a higher density in the earlier outline,
-ended with 15 markers after its 30 iterations. The route was still running
-at iteration 20, after 3 h 35 min, when the build stopped, so its marker
-positions, the ECO, the final stage and the lane's views are not in r40.
+ended with 15 markers after its 30 iterations. This route was stopped at
+iteration 20, after 3 h 28 min, since its remaining passes of some ten
+minutes each, the ECO, the lane's sign-off and the top could not have
+finished in the build's time. Its marker positions, the ECO, the final
+stage and the lane's views are therefore not in r40.
 
 Top on provisional views
 ------------------------

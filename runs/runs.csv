@@ -100,5 +100,5 @@ r40,cda_lane,"5_2_grt (first start, 1,752 s; hold repair stopped at -6.9 ps on i
 r40,cda_lane,"5_2_grt (second hold repair after the second slew repair, 2,298 s)",-3.4,-3.7,-6.9 (fast),0,,7026.7,61.9,50850,r40_lane_outline.rst
 r40,cda_conditioner,"6_final (detailed route 4,489 s, 0 markers; ECO 67 s)",0.0 (worst +16.3),0.0,4.1 (fast),0,0 (router),5168.9,60.6,32617,r40_lane_outline.rst
 r40,cda_conditioner,"sign-off (signoff run --record on the final database: SIGNOFF PASS, 28 passed)",0.0 (worst +16.3 sign-off),0.0,4.1 (sign-off),0,0 (router),5168.9,60.6,32617,r40_lane_outline.rst
-r40,cda_lane,"5_3_drt (12 threads, 30 iterations; 162 violations at iteration 19, still running at iteration 20 after 3 h 35 min when the build stopped; not finished)",,,,0,162 (router; iteration 19),7026.7,61.9,50850,r40_lane_outline.rst
+r40,cda_lane,"5_3_drt (12 threads, 30 iterations; 162 violations at iteration 19; stopped at iteration 20 after 3 h 28 min; not finished)",,,,0,162 (router; iteration 19),7026.7,61.9,50850,r40_lane_outline.rst
 r40,cda_top,"5_2_grt (own build folder, on the conditioner's final views and lane views from the placed lane; grid stage first stopped on the supply-pin split pitch, mended; timing not judged)",,,,0,,1347.9,14.2,9005,r40_lane_outline.rst
