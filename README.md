@@ -46,12 +46,16 @@ The RTL is frozen at commit `bd46abb`, and run `r40`
 from the placed areas at 53% (lane 130.032 x 115.830 um, conditioner
 50.220 x 241.650 um, die 330.8 x 254.3 um), within the specification's
 die-area goals of 18,600 and 99,600 um2; the lane places at 53.1% and the
-conditioner at 53.4%. `cda_conditioner` is built to GDS in `r40` and its
-`signoff run` passes every check but `record` (setup +16.3 ps at SS, hold
-+4.1 ps at FF, 0 router markers), whose figures are recorded with its
-release run. The lane is globally routed with overflow 0 (setup -3.4 ps at
-SS and hold -6.9 ps at FF, both on the slot ports' paths) and is being
-routed in detail; `cda_top` is not built on the new partitions yet.
+conditioner at 53.4%. `cda_conditioner` is built to GDS at its new outline
+and signed off (`SIGNOFF PASS`, 28 passed, setup +16.3 ps at SS, hold
++4.1 ps at FF, 0 DRC markers, figures recorded in `runs/signoff.csv`). The
+lane is globally routed with overflow 0 (setup -3.4 ps at SS and hold
+-6.9 ps at FF, both on the slot ports' paths); its detailed route was
+stopped at iteration 20 of 30 with 162 violations, so the lane has no final
+database yet. `cda_top` was built only to global route, on lane views from
+the placed lane, to try the new die: that run found and mended the
+supply-pin split pitch and the bump feed points. The figures of this
+paragraph come from commit `93e913c` and the stages named in the record.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
@@ -112,6 +116,9 @@ README, `doc/`, `runs/`), no input of any stage or check.
   passing, and the release runs (`--release`) of every level pass on the
   same databases. Earlier, level by level: lane and conditioner in `r35`,
   top in `r36`.
+- `cda_conditioner` at the outline of `r40` (50.220 x 241.650 um), on the
+  frozen RTL: `SIGNOFF PASS`, 28 passed, recorded
+  (`runs/r40_lane_outline.rst`).
 - Hand-off views of every level (`make handoff`, built by `make signoff`):
   GDS (the top's with the partitions and macros merged in), LEF, Liberty at
   the slow, typical and fast corners, netlist, SPEF for each corner and the
@@ -151,15 +158,19 @@ README, `doc/`, `runs/`), no input of any stage or check.
   level (workload with `reg_clk` at 10 ns), coverage and mutants pass in
   sign-off; each partition's own draw passes its mutant bar.
 - Placed partition utilization within half a point of 53% (52.97% and
-  53.26%), channels, hold-buffer area and SLVT share (`make check-targets`).
+  53.26%), channels, hold-buffer area and SLVT share (`make check-targets`,
+  release 1.0). At the outlines of `r40` the lane places at 53.1% and the
+  conditioner at 53.4% (placement summaries; `make check-targets` needs
+  the final top).
 
 ## What is open
 
 - The RTL frozen at `bd46abb` is not signed off at the lane and the top
   yet; the figures of the table above are release 1.0's until the top
-  signs off on it. Run `r40` (`runs/r40_lane_outline.rst`) builds it: the
-  conditioner is final and passes every sign-off check but `record`, the
-  lane is in detailed route, and the top waits for the lane's views.
+  signs off on it. In `r40` the conditioner is signed off, the lane's
+  detailed route did not converge in its time (162 violations after 20
+  iterations, most of them end-of-line keep-out, spacing and shorts on M2
+  to M4, positions not read), and the top waits for the lane's views.
 - The hold-buffer share counts the routed ECO's hold buffers
   (`eco_hold_buffer_<N>`) with those of `repair_timing` (`hold<N>`), and a
   buffer whose name no stage gives fails the check. Its figures in the
@@ -182,7 +193,8 @@ README, `doc/`, `runs/`), no input of any stage or check.
   buffers to RVT and its tree to SLVT, which at placement parasitics
   brought every register behind the gate to +1.7 ps of hold and -1.0 ps of
   setup, and leaves `slot_ready` (-3.7 ps of hold) and
-  `u_input.arrival_valid` (-2.9 ps of setup) to its other swaps.
+  `u_input.arrival_valid` (-2.9 ps of setup) to its other swaps. The ECO
+  has not run on a routed lane with this swap yet.
 - The detailed route's rounds of routing the nets around the router's
   violations again keep the last round's wires, which can be worse than the
   first route's (`r38`'s lane: 18, then 42, then 52 violations). The lane
