@@ -249,3 +249,9 @@ The top's outline came out at 330.804 x 254.340 um (core 330.372 x 253.800
 um, 1.30 to 1), with channels of 10.032 and 9.996 um, a lane-row channel of
 9.996 um and a south strip of 11.922 um. Its global route had overflow 0;
 its timing is not judged here, since the lane views carry no clock tree.
+
+.. figure:: ../doc/images/lane_placed.png
+
+   The lane of r40 after placement (``scripts/layout_png.py`` on the DEF
+   of ``4_place.odb``): the register-file row in the south-west band, the
+   slot and result pins on the east edge.
