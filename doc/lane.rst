@@ -1028,10 +1028,10 @@ quality, and the script fails (exit 1) above it in any table or on a wrong
 bound covers only the fits measured here: 16 samples one a frame at the two
 signals and the rates of the tables, with the first sample weighted or not,
 in time order or shuffled, with the first weighted time repeated up to 8
-times, or with the first two weighted samples 1 to 16 raster steps apart. It
-does not hold for others, such as a rising signal whose later samples weigh
-far more than its first weighted one. Fits with repeats of later times (more
-than 16 weighted samples) were not measured.
+times, or with the first two weighted samples 1 to 16 raster steps apart.
+Other fits, such as a rising signal whose later samples weigh far more than
+its first weighted one, or fits that repeat later times (more than 16
+weighted samples), were not measured.
 
 With ``--short-sums`` the model keeps only the top 8 bits of the ``S`` and
 ``h`` mantissas, and the script fails in all three tables. The worst errors

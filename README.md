@@ -180,9 +180,9 @@ README, `doc/`, `runs/`), no input of any stage or check.
   signed-off layout.
 - The lane's error bound covers the fits of `model/lane_error.py` whose
   weighted samples fall on at least three times (`doc/lane.rst`, "Error
-  bound"). It does not hold for rising signals whose later samples weigh
-  far more than the first weighted one, and fits that repeat later times
-  (more than 16 weighted samples) were not measured.
+  bound"). Rising signals whose later samples weigh far more than the
+  first weighted one, and fits that repeat later times (more than 16
+  weighted samples), were not measured.
 - The lane's input registers sit behind the arrival clock gate, whose
   clock comes after the input delays' reference at FF (about 50 ps in
   `r40`) and before it at SS (about 20 ps), since the reference flop's
