@@ -74,8 +74,11 @@ block_open_macro_edges [ord::get_db_block]
 # many rounds as the level's DRT_ROUNDS: the lane's r31 route held 4 violations from its 12th
 # iteration to its 46th, whose last tiles iterations took over half an hour each (2 h 45 min in
 # all, stopped), while the conditioner's route ends clean after 15.
+# Each iteration writes its markers (5_3_drt_drc.rpt-<iteration>), so that a slow route's spots can
+# be read while it runs.
 set_thread_count [expr {$::env(LEVEL) eq "cda_lane" ? 12 : 8}]
-detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1 -droute_end_iter 30
+detailed_route -output_drc $report_dir/5_3_drt_drc.rpt -verbose 1 -droute_end_iter 30 \
+  -drc_report_iter_step 1
 set violations [drt::detailed_route_num_drvs]
 puts "drt: $violations violations after detailed route"
 
