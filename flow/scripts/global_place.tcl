@@ -6,8 +6,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Buffer the ports so that each pin drives one short net
 buffer_ports
 
-# Place for timing
-global_placement -timing_driven -routability_driven -density 0.65
+# Place for timing. The lane spreads its cells at a target density of 0.56, just above its 53%
+# utilization: at 0.65 the placer packed the logic over the east end of the macro row to 90% and
+# more of a 2.85 um bin (34 bins over 100% after global route), whose guides the detailed route of
+# r40 could not clear (162 violations at iteration 19). At 0.56 the global route of r41 has 15 such
+# bins, a lower peak of guide demand there, and better slack at both corners
+# (runs/r41_lane_density.rst). The conditioner keeps 0.65, at which it routes clean.
+set density [expr {$level eq "cda_lane" ? 0.56 : 0.65}]
+global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 
 # Stitch the scan chains by location
