@@ -1,0 +1,104 @@
+r41: the lane placed at a lower target density
+==============================================
+
+r41 builds every level again from the committed files, from synthesis on,
+in a new build folder (``make`` at 4 threads a stage; detailed routes at
+the thread counts that ``detail_route.tcl`` pins). The RTL is that of
+``bd46abb`` and the outlines those of r40.
+
+Rebuild to global route
+-----------------------
+
+From synthesis to global route, the lane and the conditioner gave r40's
+figures again: lane synthesis 41,011 cells and 5,524.3 um2, placed at
+53.1% with 6,025.2 um2, global route with overflow 0, setup -3.4 ps at SS
+and hold -6.9 ps at FF, 50,850 cells, 8.18% hold buffers (2,236 s).
+
+Where the lane's route crowds
+-----------------------------
+
+r40's detailed route of this database stopped at 162 violations after
+iteration 19, with each late iteration on about one core. To find where
+its guides crowd, the global route's guides were counted per gcell
+(0.57 um) and layer and set against each layer's tracks less the global
+router's adjustment, and the placed cell area was summed in 2.85 um bins
+(cell centres; bins over 100% hold cells that reach into the next bin).
+The demand measure counts a net once on every layer of its pin stacks, so
+it reads high everywhere; only its ranking is used.
+
+The busiest windows of 5 x 5 gcells all lay over the east end of the
+macro row, north of ``u_state.g_bank[3]`` (x 85 to 97 um, y 37 to 59 um),
+with guide demand of 1.2 to 1.5 times the estimate on M2 to M4. The cell
+area there was 90% to 113% of the bins, while the band north of the
+western macros (y 34 to 42 um, x 0 to 60 um) held 10% to 20%. The placer's
+target density of 0.65 lets the timing-driven placement pack the logic of
+the update and the fourth bank to 65%, and the hold and slew repairs of
+the later stages then add some 1,000 um2 mostly beside it.
+
+Target density 0.56 and 0.60
+----------------------------
+
+Two builds from the same floorplan differed only in the global placer's
+target density. Both ran to global route side by side at 4 threads;
+the one at 0.60 was stopped in its repairs, once 0.56 had finished, to
+give the cores to the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.65 (r40, again in r41)
+     - 0.60
+     - 0.56
+   * - Placed utilization
+     - 53.1%
+     - 53.2%
+     - 53.2%
+   * - Setup at SS after the tree
+     - -3.3 ps
+     - +8.2 ps
+     - +5.9 ps
+   * - Hold at FF after the tree
+     - -6.5 ps
+     - -10.2 ps
+     - -4.6 ps
+   * - Setup at SS, first global route
+     - -19.3 ps
+     - -60.7 ps
+     - -24.7 ps
+   * - Setup at SS, end of global route
+     - -3.4 ps
+     - stopped
+     - +1.3 ps
+   * - Hold at FF, end of global route
+     - -6.9 ps
+     - stopped
+     - -1.6 ps
+   * - Hold buffers, end of global route
+     - 8.18%
+     - stopped
+     - 8.33%
+   * - Cell area, end of global route
+     - 7,026.7 um2 (61.9%)
+     - stopped
+     - 7,131.1 um2 (62.9%)
+   * - Bins over 85% / 100% (of those over 30%)
+     - 197 / 34 of 1,251
+     - not counted
+     - 147 / 15 of 1,357
+   * - Busiest 5 x 5 gcell window (demand measure)
+     - 1.19
+     - not counted
+     - 1.04
+   * - Overflow
+     - 0
+     - 0
+     - 0
+
+At 0.56 the eight busiest windows lie along the north edge of the macro
+row from x 51 to 101 um, half of them still over the fourth bank, at
+demands of 0.94 to 1.04. The flow
+takes 0.56 for the lane (``global_place.tcl``); the conditioner keeps
+0.65. The main build's global placement, run again with the committed
+script, gave the experiment's ``4_1_gpl.odb`` byte for byte, so its later
+stages stood.
