@@ -102,3 +102,8 @@ r40,cda_conditioner,"6_final (detailed route 4,489 s, 0 markers; ECO 67 s)",0.0 
 r40,cda_conditioner,"sign-off (signoff run --record on the final database: SIGNOFF PASS, 28 passed)",0.0 (worst +16.3 sign-off),0.0,4.1 (sign-off),0,0 (router),5168.9,60.6,32617,r40_lane_outline.rst
 r40,cda_lane,"5_3_drt (12 threads, 30 iterations; 162 violations at iteration 19; stopped at iteration 20 after 3 h 28 min; not finished)",,,,0,162 (router; iteration 19),7026.7,61.9,50850,r40_lane_outline.rst
 r40,cda_top,"5_2_grt (own build folder, on the conditioner's final views and lane views from the placed lane; grid stage first stopped on the supply-pin split pitch, mended; timing not judged)",,,,0,,1347.9,14.2,9005,r40_lane_outline.rst
+r41,cda_lane,"5_2_grt (rebuild of r40's stages on a new machine: the same figures; 2,236 s)",-3.4,-3.7,-6.9 (fast),0,,7026.7,61.9,50850,r41_lane_density.rst
+r41,cda_lane,"4_place (global placement at a target density of 0.60; trial)",0.0 (worst +2.5),0.0,4.2 (ideal clocks),,,6037.4,53.2,,r41_lane_density.rst
+r41,cda_lane,"5_2_grt (target density 0.60; trial stopped in its repairs; figures after the first route)",-60.7,-2386.9,-7.1 (fast),0,,6483.4,57.2,,r41_lane_density.rst
+r41,cda_lane,"4_place (global placement at a target density of 0.56)",0.0 (worst +2.8),0.0,3.2 (ideal clocks),,,6034.0,53.2,40964,r41_lane_density.rst
+r41,cda_lane,"5_2_grt (global placement at a target density of 0.56; 2,271 s)",0.0 (worst +1.3),0.0,-1.6 (fast),0,,7131.1,62.9,51556,r41_lane_density.rst
