@@ -399,8 +399,8 @@ ns, the 8,190 cycles of the field), with 100% of 120,520 pins annotated.
 
 The lane and the top had not been routed when this was run.
 
-The M9 straps are 1.6 um wide at a pitch of 40 um for each rail, with VDD
-and VSS alternating 20 um apart (``flow/scripts/pdn_top.tcl``). The
+The M9 straps are 2.0 um wide, with VDD and VSS alternating 1.0 um apart
+and each rail's straps 6 um apart (``flow/scripts/pdn_top.tcl``). The
 bump array covers the die with every pad inside it, 48 bumps a rail on the
 die of 330.8 x 254.3 um, and ``flow/scripts/bump_sources.tcl`` writes the
 feed points again from the top's grid whenever the die changes, because a

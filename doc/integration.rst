@@ -167,16 +167,18 @@ the channels' M5 straps through via stacks.
    :start-after: .. _integration-straps:
    :end-before: .. _integration-chains:
 
-The sign-off configuration of the top places the bumps in seven rows,
-40 um apart from y = 14.73 um. In each row ``VDD`` stands at x = 30.216 um
-and every 40 um after (8 bumps), and ``VSS`` at x = 10.216 um and every
-40 um after (9 bumps), so each rail's bumps are 40 um apart both ways. Each
-bump lands on a 12 um square pad, which covers one or two M9 straps of its
-rail and feeds them at points 1.6 um apart over the pad's height
+The sign-off configuration of the top places the bumps in rows 40 um
+apart from y = 14.73 um, with ``VSS`` at x = 10.216 um and ``VDD`` at
+x = 30.216 um and every 40 um after, each pad inside the die: on the die of
+330.804 x 254.340 um that is six rows of 8 bumps a rail, 48 a rail, so each
+rail's bumps are 40 um apart both ways. The M9 straps are 2.0 um wide,
+VDD and VSS alternating 1.0 um apart, and each rail's straps repeat every
+6 um. Each bump lands on a 12 um square pad, which feeds the M9 straps of
+its rail that lie under it at points 1.6 um apart over the pad's height
 (``flow/scripts/bump_sources.tcl`` writes the points from the top's grid).
 
 Each partition's supply pins are its M5 straps, which run its full height.
-Its abstract gives each strap as abutting rectangles 6.063 um long, one for
+Its abstract gives each strap as abutting rectangles 6.291 um long, one for
 each M8 strap of its net at the top, with boundaries in the 1.0 um gap of
 each M8 pair (``flow/scripts/segment_supply_pins.tcl``). The metal is one
 strap; the segments tell a drop solver that the current enters along the
