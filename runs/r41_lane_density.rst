@@ -102,3 +102,37 @@ takes 0.56 for the lane (``global_place.tcl``); the conditioner keeps
 0.65. The main build's global placement, run again with the committed
 script, gave the experiment's ``4_1_gpl.odb`` byte for byte, so its later
 stages stood.
+
+Lane detailed route
+-------------------
+
+The detailed route (12 threads, 30 iterations) of the global route at
+0.56 ran 9,940 s, the first 80 minutes beside the conditioner's route
+(8 threads, nice 5). Violations by iteration, against r40's route of the
+earlier placement::
+
+   iteration   0      1     2     3    4    5    6   7   8   9   10  11
+   r41         14043  4159  3503  636  236  125  41  23  22  22  17  17
+   r40         18868  5378  4776  2150 1635 1350 1212 1052 927 848 583 432
+
+   iteration   12  13  14 to 30
+   r41         5   5   2 (each)
+   r40         266 265 (stopped at iteration 20 with 162)
+
+From iteration 14 on each pass took about 2.5 minutes. The markers of
+iteration 8 (22) lay at the north-east corner of ``u_state.g_bank[3].u_low``
+(x 99.1 um, y 33.2 to 34.1 um, M2 to M5, against the macro's obstruction
+and its own pins) and in the strip east of it (x 99.9 to 101.7 um,
+y 39.4 to 46.0 um), with a few at x 73 and 88 um just north of the macro
+row. The route ends with 2, both on one clock net,
+``clknet_2_1_0_u_update.g_gate[18].u_gate.gated_clk``, at (101.7, 44.6) um:
+a metal spacing on M5 and a cut spacing on V4.
+
+``5_3_drt`` on the extracted wires::
+
+   drt: slow setup wns -15.8 ps, tns -15.8 ps, worst slack -15.8 ps
+   drt: fast hold worst slack -3.0 ps, tns -3.0 ps
+   drt: slow clock latency 196.8 to 359.5 ps, skew 162.8 ps
+   drt: cell area 7131.1 um2, utilization 62.9%
+   drt: hold buffers 8153, 594.4 um2, 8.33% of cell area
+   drt: router violations 2

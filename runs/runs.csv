@@ -107,3 +107,4 @@ r41,cda_lane,"4_place (global placement at a target density of 0.60; trial)",0.0
 r41,cda_lane,"5_2_grt (target density 0.60; trial stopped in its repairs; figures after the first route)",-60.7,-2386.9,-7.1 (fast),0,,6483.4,57.2,,r41_lane_density.rst
 r41,cda_lane,"4_place (global placement at a target density of 0.56)",0.0 (worst +2.8),0.0,3.2 (ideal clocks),,,6034.0,53.2,40964,r41_lane_density.rst
 r41,cda_lane,"5_2_grt (global placement at a target density of 0.56; 2,271 s)",0.0 (worst +1.3),0.0,-1.6 (fast),0,,7131.1,62.9,51556,r41_lane_density.rst
+r41,cda_lane,"5_3_drt (12 threads, 30 iterations, 9,940 s; 2 markers on one clock net at (101.7, 44.6) um)",-15.8,-15.8,-3.0 (fast),0,2 (router),7131.1,62.9,51556,r41_lane_density.rst
