@@ -14,6 +14,13 @@ figures again: lane synthesis 41,011 cells and 5,524.3 um2, placed at
 53.1% with 6,025.2 um2, global route with overflow 0, setup -3.4 ps at SS
 and hold -6.9 ps at FF, 50,850 cells, 8.18% hold buffers (2,236 s).
 
+The conditioner went on to its final stage and stream in the same build
+(detailed route 0 violations) and gave r40's final figures: setup +16.3 ps
+at SS, hold +4.1 ps at FF, 32,617 cells, 5,168.9 um2, hold buffers 3.05%.
+Its detailed route then ran again, since the route's script changed during
+the build (each iteration's markers are now written); the route's result
+does not depend on that.
+
 Where the lane's route crowds
 -----------------------------
 

@@ -41,21 +41,26 @@ repeated first weighted time or a shuffled order after a clamped index 0,
 and with the first two weighted samples 1 to 16 raster steps apart
 (`doc/lane.rst`, "Error bound").
 
-The RTL is frozen at commit `bd46abb`, and run `r40`
-(`runs/r40_lane_outline.rst`) lays it out. The outlines are derived again
-from the placed areas at 53% (lane 130.032 x 115.830 um, conditioner
-50.220 x 241.650 um, die 330.8 x 254.3 um), within the specification's
-die-area goals of 18,600 and 99,600 um2; the lane places at 53.1% and the
-conditioner at 53.4%. `cda_conditioner` is built to GDS at its new outline
-and signed off (`SIGNOFF PASS`, 28 passed, setup +16.3 ps at SS, hold
-+4.1 ps at FF, 0 DRC markers, figures recorded in `runs/signoff.csv`). The
-lane is globally routed with overflow 0 (setup -3.4 ps at SS and hold
--6.9 ps at FF, both on the slot ports' paths); its detailed route was
-stopped at iteration 20 of 30 with 162 violations, so the lane has no final
-database yet. `cda_top` was built only to global route, on lane views from
+The RTL is frozen at commit `bd46abb`, and runs `r40` and `r41`
+(`runs/r40_lane_outline.rst`, `runs/r41_lane_density.rst`) lay it out. The
+outlines are derived again from the placed areas at 53% (lane 130.032 x
+115.830 um, conditioner 50.220 x 241.650 um, die 330.8 x 254.3 um), within
+the specification's die-area goals of 18,600 and 99,600 um2.
+`cda_conditioner` is built to GDS at its new outline (placed at 53.4%) and
+signed off in `r40` (`SIGNOFF PASS`, 28 passed, setup +16.3 ps at SS, hold
++4.1 ps at FF, 0 DRC markers, figures recorded in `runs/signoff.csv`);
+`r41` built it again from synthesis and its final stage gave the same
+figures. The lane's detailed route of `r40` stopped at 162 violations:
+its placement had packed the logic over the east end of the macro row.
+In `r41` the lane places at a target density of 0.56 in place of 0.65
+(placed at 53.2%), and its detailed route ends after 30 iterations with 2
+markers on one clock net, setup -15.8 ps at SS and hold -3.0 ps at FF
+(`slot_ready`), 8.33% hold buffers. The lane's routed ECO, route repair,
+final stage and views, and the whole top, are not built on this route
+yet. `cda_top` was built only to global route in `r40`, on lane views from
 the placed lane, to try the new die: that run found and mended the
 supply-pin split pitch and the bump feed points. The figures of this
-paragraph come from commit `93e913c` and the stages named in the record.
+paragraph come from commit `COMMIT` and the stages named in the records.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
@@ -159,25 +164,27 @@ README, `doc/`, `runs/`), no input of any stage or check.
   sign-off; each partition's own draw passes its mutant bar.
 - Placed partition utilization within half a point of 53% (52.97% and
   53.26%), channels, hold-buffer area and SLVT share (`make check-targets`,
-  release 1.0). At the outlines of `r40` the lane places at 53.1% and the
-  conditioner at 53.4% (placement summaries; `make check-targets` needs
-  the final top).
+  release 1.0). At the outlines of `r40` the conditioner places at 53.4%
+  and, at the placement density of `r41`, the lane at 53.2% (placement
+  summaries; `make check-targets` needs the final top).
 
 ## What is open
 
 - The RTL frozen at `bd46abb` is not signed off at the lane and the top
   yet; the figures of the table above are release 1.0's until the top
-  signs off on it. In `r40` the conditioner is signed off, the lane's
-  detailed route did not converge in its time (162 violations after 20
-  iterations, most of them end-of-line keep-out, spacing and shorts on M2
-  to M4, positions not read), and the top waits for the lane's views.
+  signs off on it. The last finished and signed-off layout is release 1.0
+  (commit `67b0e70`, run `r37`), whose RTL has the defects mended above.
+  In `r41` the conditioner is final and the lane is routed in detail
+  (2 router markers, setup -15.8 ps at SS, hold -3.0 ps at FF); the
+  lane's ECO, route repair, final stage and views and the top are still
+  to be built.
 - The hold-buffer share counts the routed ECO's hold buffers
   (`eco_hold_buffer_<N>`) with those of `repair_timing` (`hold<N>`), and a
   buffer whose name no stage gives fails the check. Its figures in the
   table were taken with the earlier rule, which left out the lane's three
-  ECO hold buffers. In `r40` the conditioner has 3.05% and the lane 8.18%
-  at global route; the final figures come with `make check-targets` on the
-  signed-off layout.
+  ECO hold buffers. In `r40` the conditioner's final layout has 3.05%, and
+  in `r41` the lane has 8.33% after detailed route; the final figures come
+  with `make check-targets` on the signed-off layout.
 - The lane's error bound covers the fits of `model/lane_error.py` whose
   weighted samples fall on at least three times (`doc/lane.rst`, "Error
   bound"). Rising signals whose later samples weigh far more than the
@@ -187,14 +194,13 @@ README, `doc/`, `runs/`), no input of any stage or check.
   clock comes after the input delays' reference at FF (about 50 ps in
   `r40`) and before it at SS (about 20 ps), since the reference flop's
   gated branch slows more from FF to SS than the gate's buffer chain. The
-  slot ports' paths therefore miss hold at FF and setup at SS together:
-  after global route in `r40`, hold -6.9 ps at FF on 12 registers and
-  `slot_ready`, setup -3.4 ps at SS. The routed ECO swaps the gate's feed
-  buffers to RVT and its tree to SLVT, which at placement parasitics
-  brought every register behind the gate to +1.7 ps of hold and -1.0 ps of
-  setup, and leaves `slot_ready` (-3.7 ps of hold) and
-  `u_input.arrival_valid` (-2.9 ps of setup) to its other swaps. The ECO
-  has not run on a routed lane with this swap yet.
+  slot ports' paths therefore have little room at either corner: after
+  global route in `r40`, hold -6.9 ps at FF on 12 registers and
+  `slot_ready`, setup -3.4 ps at SS. At the placement of `r41` the lane's
+  detailed route leaves the registers behind the gate at +1.2 ps of hold
+  at FF and `slot_ready` at -3.0 ps. The routed ECO swaps the gate's feed
+  buffers to RVT and its tree to SLVT where that helps; it has not yet
+  finished on a routed lane.
 - The detailed route's rounds of routing the nets around the router's
   violations again keep the last round's wires, which can be worse than the
   first route's (`r38`'s lane: 18, then 42, then 52 violations). The lane
