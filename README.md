@@ -60,7 +60,7 @@ final stage and views, and the whole top, are not built on this route
 yet. `cda_top` was built only to global route in `r40`, on lane views from
 the placed lane, to try the new die: that run found and mended the
 supply-pin split pitch and the bump feed points. The figures of this
-paragraph come from commit `COMMIT` and the stages named in the records.
+paragraph come from commit `e078a84` and the stages named in the records.
 
 Until every level is signed off, the table below is release 1.0's, and
 release 1.0's figures stand for the lane and the top only as figures of
