@@ -143,3 +143,17 @@ a metal spacing on M5 and a cut spacing on V4.
    drt: cell area 7131.1 um2, utilization 62.9%
    drt: hold buffers 8153, 594.4 um2, 8.33% of cell area
    drt: router violations 2
+
+Lane routed ECO (not finished)
+------------------------------
+
+The ECO stage (``eco.tcl``) on this route swapped 15 cells to SLVT for
+setup, one cell to a slower twin for hold and kept one more by trial
+(``input66`` to ``BUFx2_ASAP7_75t_R``: hold at ``u_input.arrival[7]`` from
+4.0 to 5.9 ps, setup through it 12.9 ps), and added 7 repeaters for pins
+over the slew limit. Its incremental route of their nets, at 4 threads
+beside the conditioner's second route and the continuous-integration
+run, had 815 violations after its first iteration and 207 after its
+second, some 55 minutes in, when the build was stopped. The route repair,
+the final stage, the lane's views and sign-off, and the top are not part
+of r41.
